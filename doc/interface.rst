@@ -1,0 +1,330 @@
+Dory-MUS interface specification
+================================
+
+Dory-MUS (top level ``dory_mus``) takes logical-to-physical mapping updates from the host
+and relocations from garbage collection (GC), orders them per logical page number (LPN),
+keeps them in a four-bank log and drains the log into a cache of mapping-table segments.
+Segments are loaded from and written back to flash over two AXI4-Stream ports in the DMA
+clock domain. The firmware looks mappings up through a separate request port.
+
+This document states what is seen at the ports and is the reference for verification.
+All sizes are given for the planned ``NUM_BANKS`` = 4.
+
+Clocks and resets
+-----------------
+
+=============  =====  ========================================================
+port           dir    description
+=============  =====  ========================================================
+``core_clk``   in     core clock, 117.6 MHz (8.5 ns)
+``core_rst_n`` in     core reset, active low, asserted asynchronously
+``dma_clk``    in     DMA clock, 100 MHz (10.0 ns), asynchronous to ``core_clk``
+``dma_rst_n``  in     DMA reset, active low, asserted asynchronously
+=============  =====  ========================================================
+
+Every port is sampled or driven on the rising edge of its clock. The segment ports
+(``seg_ld_*``, ``seg_wb_*``) belong to ``dma_clk``, all other ports to ``core_clk``.
+Each reset is released synchronously inside the block. Each reset may be asserted alone;
+the section on resets gives the effect of each.
+
+Ports
+-----
+
+Every input is registered at the port, and every ``ready`` and ``valid`` output comes
+straight from a flop. A transfer takes place in a cycle where ``valid`` and ``ready``
+are both high. A ``valid`` output, once high, stays high with its data unchanged until
+the transfer.
+
+Host update stream (west)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ==========================================
+port              dir  width  description
+================  ===  =====  ==========================================
+``host_valid``    in   1      word valid
+``host_ready``    out  1      word accepted when high with ``host_valid``
+``host_data``     in   64     host word, format below
+================  ===  =====  ==========================================
+
+============  ========  ================================================
+bits          field     description
+============  ========  ================================================
+[63:60]       opcode    ``4'h1`` update, ``4'hC`` configuration write
+[59:32]       lpn       logical page number (update); [39:32] register address (configuration)
+[31:0]        ppn       physical page number (update); register value (configuration)
+============  ========  ================================================
+
+A host word with any other opcode is malformed. It is accepted, takes a sequence number,
+has no other effect and increments ``stat_malformed_count``.
+
+GC relocation stream (west)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ==========================================
+port                dir  width  description
+==================  ===  =====  ==========================================
+``gc_valid``        in   1      word valid
+``gc_ready``        out  1      word accepted
+``gc_data``         in   96     GC word, format below
+``gc_done_valid``   out  1      completion valid
+``gc_done_ready``   in   1      completion taken
+``gc_done_lpn``     out  28     LPN of the relocation
+``gc_done_ppn``     out  32     new PPN of the relocation
+``gc_done_status``  out  2      outcome, table below
+==================  ===  =====  ==========================================
+
+============  ============  ==============================================
+bits          field         description
+============  ============  ==============================================
+[95:92]       opcode        ``4'h2`` relocation
+[91:64]       lpn           logical page number
+[63:32]       expected      the PPN that GC has moved the data from
+[31:0]        new           the PPN that GC has moved the data to
+============  ============  ==============================================
+
+================  =========  ===================================================
+``gc_done_status``  name     meaning
+================  =========  ===================================================
+0                 COMMIT     the mapping of ``lpn`` was ``expected`` and is now ``new``
+1                 STALE      the mapping of ``lpn`` was not ``expected``; nothing changed
+2                 MALFORMED  the opcode was not ``4'h2``; nothing changed
+================  =========  ===================================================
+
+Every accepted GC word produces exactly one completion. Completions may leave in any
+order.
+
+Lookup port (north)
+~~~~~~~~~~~~~~~~~~~
+
+===================  ===  =====  ==========================================
+port                 dir  width  description
+===================  ===  =====  ==========================================
+``lkp_req_valid``    in   1      request valid
+``lkp_req_ready``    out  1      request accepted
+``lkp_req_tag``      in   6      tag, returned with the response
+``lkp_req_lpn``      in   28     LPN to look up
+``lkp_rsp_valid``    out  1      response valid
+``lkp_rsp_ready``    in   1      response taken
+``lkp_rsp_tag``      out  6      tag of the request
+``lkp_rsp_ppn``      out  32     mapping, 0 when the result is MISS
+``lkp_rsp_result``   out  2      0 MISS, 1 LOG, 2 CACHE
+===================  ===  =====  ==========================================
+
+Responses leave in request order. A request accepted in cycle *t* with no bank conflict
+and ``lkp_rsp_ready`` high produces its response in cycle *t* + 8. The block holds at most
+8 requests between acceptance and response, so ``lkp_req_ready`` falls while responses
+are held back. The result is LOG when
+the mapping came from a host update or relocation that has not yet been drained, CACHE
+when it came from a resident segment, and MISS when the LPN has no pending entry and its
+segment is not resident.
+
+Segment load stream (east, ``dma_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  ===  =====  ==========================================
+port                 dir  width  description
+===================  ===  =====  ==========================================
+``seg_ld_tvalid``    in   1      AXI4-Stream TVALID
+``seg_ld_tready``    out  1      AXI4-Stream TREADY
+``seg_ld_tdata``     in   64     two mappings, even LPN in [31:0], odd LPN in [63:32]
+``seg_ld_tlast``     in   1      last beat of a segment
+===================  ===  =====  ==========================================
+
+Segment write-back and load-request stream (east, ``dma_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  ===  =====  ==========================================
+port                 dir  width  description
+===================  ===  =====  ==========================================
+``seg_wb_tvalid``    out  1      AXI4-Stream TVALID
+``seg_wb_tready``    in   1      AXI4-Stream TREADY
+``seg_wb_tdata``     out  64     header or data beat
+``seg_wb_tlast``     out  1      last beat of a packet
+``seg_wb_tuser``     out  2      [0] packet kind, 1 load request, 0 write-back; [1] abort
+===================  ===  =====  ==========================================
+
+A segment holds the mappings of 256 consecutive LPNs, and its number is ``lpn[27:8]``.
+Every packet on ``seg_wb_`` begins with a header beat whose ``tdata[19:0]`` is the segment
+number and whose other bits are 0. A load request is the header beat alone, with TLAST.
+A write-back is the header beat followed by 128 data beats in word order, TLAST on the
+last; data word *w* holds the mappings of LPNs ``256*seg + 2*w`` (bits [31:0]) and
+``256*seg + 2*w + 1`` (bits [63:32]). ``tuser[0]`` is constant over a packet. ``tuser[1]``
+is 1 only on the TLAST beat of a write-back that a core reset has cut, whose data is then
+to be discarded by the DMA.
+
+The DMA returns one 128-beat packet on ``seg_ld_`` for each load request, in request
+order, TLAST on beat 128. For a load, the DMA must return the data of the last complete
+write-back of that segment that left ``seg_wb_`` before the load request, or flash
+contents if there is none.
+
+BIST port (south)
+~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ==========================================
+port                dir  width  description
+==================  ===  =====  ==========================================
+``bist_en``         in   1      request BIST mode
+``bist_ready``      out  1      the macros are under BIST control
+``bist_men``        in   1      memory enable to every macro
+``bist_wen``        in   1      write enable
+``bist_ren``        in   1      read enable
+``bist_addr``       in   9      address; the 256-word macros take part only when [8] is 0
+``bist_din``        in   64     write data, or expected data with a read
+``bist_bm``         in   64     write bit mask
+``bist_fail``       out  12    sticky compare failure, one bit per macro
+==================  ===  =====  ==========================================
+
+Macro order in ``bist_fail``: bit 2*b + w is way *w* of log bank *b*, and bits 8 to 11 are
+cache macros 0 to 3. Commands on ``bist_*`` are registered at the port and reach every
+macro one cycle later. A read compares the macro's data with the ``bist_din`` of the same
+command and sets the macro's ``bist_fail`` bit on a mismatch. ``bist_fail`` clears when
+``bist_en`` rises.
+
+Status port (south)
+~~~~~~~~~~~~~~~~~~~
+
+==========================  ===  =====  ==========================================
+port                        dir  width  description
+==========================  ===  =====  ==========================================
+``stat_ready``              out  1      the log sweep has ended and BIST is off
+``stat_dma_up``             out  1      the DMA side is out of reset
+``stat_log_entries``        out  12     valid log entries over all banks
+``stat_seg_valid``          out  16     resident segment slots
+``stat_update_count``       out  16     host updates accepted, wrapping
+``stat_commit_count``       out  16     relocations committed, wrapping
+``stat_stale_count``        out  16     relocations found stale, wrapping
+``stat_malformed_count``    out  8      malformed host and GC words, wrapping
+``stat_load_count``         out  16     segment loads completed, wrapping
+``stat_writeback_count``    out  16     segment write-backs acknowledged, wrapping
+==========================  ===  =====  ==========================================
+
+The counters clear on a core reset and on a write to COUNTER_CLEAR.
+
+Scan port (south)
+~~~~~~~~~~~~~~~~~
+
+============  ===  =====  ==================================================
+port          dir  width  description
+============  ===  =====  ==================================================
+``scan_mode`` in   1      0 in functional use; 1 bypasses the reset synchronizers
+``scan_en``   in   1      shift enable, also the clock gates' test enable
+``scan_in``   in   8      chain inputs, [6:0] core clock, [7] DMA clock
+``scan_out``  out  8      chain outputs, in the same order
+============  ===  =====  ==================================================
+
+``scan_mode`` and ``scan_en`` must be 0 in functional use.
+
+Configuration registers
+-----------------------
+
+A configuration write is a host word with opcode ``4'hC``. It takes effect in acceptance
+order with the host and GC words around it. Registers cannot be read back.
+
+=======  =====================  =====  =======  ================================================
+addr     name                   bits   reset    description
+=======  =====================  =====  =======  ================================================
+0x00     DRAIN_WATERMARK        [8:0]  256      a bank drains while it holds more valid entries than this
+0x01     GC_PRIORITY_THRESHOLD  [2:0]  6        reserved for the relocation priority; writes have no effect
+0x02     COUNTER_CLEAR          --     --       any write clears the ``stat_*_count`` counters
+0x03     FLUSH                  [0]    0        1 drains every bank down to empty, ignoring the watermark
+0x04     CLEAN                  --     --       any write writes back every dirty resident segment once
+=======  =====================  =====  =======  ================================================
+
+Writes to other addresses have no effect.
+
+Mapping behaviour
+-----------------
+
+Sequence and banks
+~~~~~~~~~~~~~~~~~~
+
+Each accepted word takes a 16-bit sequence number in acceptance order. When host and GC
+words are accepted in one cycle, the host word takes the lower number. The LPN selects a
+log bank by a hash of all 28 bits, modulo ``NUM_BANKS``.
+
+Address hash
+~~~~~~~~~~~~
+
+The bank, set and tag of an LPN are fixed functions, which tests use to aim words at one
+bank or set.
+
+=========  ==============================================================================
+value      definition
+=========  ==============================================================================
+tag        ``lpn[27:8]``, which is also the segment number
+fold       ``tag[7:0] ^ tag[15:8] ^ {4'b0, tag[19:16]}``
+set        ``lpn[7:0] ^ fold``
+nibbles    ``lpn[3:0] ^ lpn[7:4] ^ lpn[11:8] ^ lpn[15:12] ^ lpn[19:16] ^ lpn[23:20] ^ lpn[27:24]``
+bank       ``nibbles % NUM_BANKS``
+=========  ==============================================================================
+
+Each bank holds 256 sets of two ways, so a bank holds at most 512 pending entries and a set
+at most two. A host update to an LPN that is not pending in a full set waits at the head of
+its bank's host queue until the drain frees a way. Bank queues hold 4 host updates and 8
+relocations.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+1. Host updates to one LPN take effect in acceptance order. A host update to an LPN that
+   is pending in the log replaces the pending mapping (coalescing).
+2. A relocation takes effect only after every host update to its LPN accepted before it.
+   It then compares its expected PPN with the current mapping: COMMIT and replace when
+   equal, STALE otherwise. A host update accepted after a relocation may take effect before
+   it, and the relocation then sees that update's PPN. That order is free.
+3. A lookup returns the newest mapping from all host updates accepted in earlier cycles
+   and all relocations whose COMMIT completion left before the lookup was accepted. It may
+   also reflect words accepted in the same or later cycles.
+4. A lookup of an LPN with no pending entry whose segment is not resident returns MISS.
+   Lookups never start a load.
+5. Each GC word produces one completion.
+6. Load requests and write-backs leave on ``seg_wb_`` in the order in which the block
+   decides them. A write-back of a segment always leaves before a later load request of
+   that segment.
+
+Drain and cache
+~~~~~~~~~~~~~~~
+
+A bank drains a set while it holds more valid entries than DRAIN_WATERMARK, while a host
+update waits for a full set, or while FLUSH is 1. Draining moves the entries into their
+resident segment. When the segment is not resident the block loads it, first writing back
+a dirty victim if all 16 slots are in use. Write-backs and loads are the only traffic on
+the segment ports. CLEAN writes back every resident segment that has been changed since
+its load.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+All core flops clear. The log, the segment tags and all queues are emptied. Every core
+port is not ready (``host_ready``, ``gc_ready``, ``lkp_req_ready`` low, ``gc_done_valid``
+and ``lkp_rsp_valid`` low) from the assertion of ``core_rst_n`` until the log sweep has
+cleared all 256 sets of every bank, about 260 cycles after the release. ``stat_ready`` then
+rises. The first word accepted after that sees an empty log and an empty cache.
+
+On the DMA side, a write-back in progress is closed with a TLAST beat that has
+``tuser[1]`` = 1. The rest of a load in progress, and every load that was requested before
+the reset and is still to come, are accepted and discarded. The DMA side keeps
+``seg_ld_tready`` and the TLAST tracking under ``dma_rst_n`` alone, so ``seg_ld_tready``
+never changes asynchronously to ``dma_clk``.
+
+DMA reset alone
+~~~~~~~~~~~~~~~
+
+The DMA-side stream logic clears at once: ``seg_ld_tready`` and ``seg_wb_tvalid`` fall and
+stay low until ``dma_rst_n`` is released and both sides are out of reset. The host, GC and
+lookup ports go on. Log and cache contents survive. A write-back whose TLAST was not
+accepted before the reset is sent again, and a load whose data had not all arrived is
+requested again, in that order, before any new load.
+
+BIST mode
+~~~~~~~~~
+
+When ``bist_en`` rises, the core ports go not ready, the pipelines empty and
+``bist_ready`` rises. From then until ``bist_en`` falls, the ``bist_*`` commands alone
+reach the macros. When ``bist_en`` falls, ``bist_ready`` falls and the block runs the log
+sweep and clears the segment tags, as after a core reset, because the patterns have
+overwritten the macros. Pending log entries and dirty segments are lost. ``stat_ready``
+rises when the sweep ends.
