@@ -13,14 +13,14 @@ All sizes are given for the planned ``NUM_BANKS`` = 4.
 Clocks and resets
 -----------------
 
-=============  =====  ========================================================
-port           dir    description
-=============  =====  ========================================================
-``core_clk``   in     core clock, 117.6 MHz (8.5 ns)
-``core_rst_n`` in     core reset, active low, asserted asynchronously
-``dma_clk``    in     DMA clock, 100 MHz (10.0 ns), asynchronous to ``core_clk``
-``dma_rst_n``  in     DMA reset, active low, asserted asynchronously
-=============  =====  ========================================================
+==============  =====  ========================================================
+port            dir    description
+==============  =====  ========================================================
+``core_clk``    in     core clock, 117.6 MHz (8.5 ns)
+``core_rst_n``  in     core reset, active low, asserted asynchronously
+``dma_clk``     in     DMA clock, 100 MHz (10.0 ns), asynchronous to ``core_clk``
+``dma_rst_n``   in     DMA reset, active low, asserted asynchronously
+==============  =====  ========================================================
 
 Every port is sampled or driven on the rising edge of its clock. The segment ports
 (``seg_ld_*``, ``seg_wb_*``) belong to ``dma_clk``, all other ports to ``core_clk``.
@@ -82,13 +82,13 @@ bits          field         description
 [31:0]        new           the PPN that GC has moved the data to
 ============  ============  ==============================================
 
-================  =========  ===================================================
-``gc_done_status``  name     meaning
-================  =========  ===================================================
-0                 COMMIT     the mapping of ``lpn`` was ``expected`` and is now ``new``
-1                 STALE      the mapping of ``lpn`` was not ``expected``; nothing changed
-2                 MALFORMED  the opcode was not ``4'h2``; nothing changed
-================  =========  ===================================================
+==================  =========  ===================================================
+``gc_done_status``  name       meaning
+==================  =========  ===================================================
+0                   COMMIT     the mapping of ``lpn`` was ``expected`` and is now ``new``
+1                   STALE      the mapping of ``lpn`` was not ``expected``; nothing changed
+2                   MALFORMED  the opcode was not ``4'h2``; nothing changed
+==================  =========  ===================================================
 
 Every accepted GC word produces exactly one completion. Completions may leave in any
 order.
@@ -171,7 +171,7 @@ port                dir  width  description
 ``bist_addr``       in   9      address; the 256-word macros take part only when [8] is 0
 ``bist_din``        in   64     write data, or expected data with a read
 ``bist_bm``         in   64     write bit mask
-``bist_fail``       out  12    sticky compare failure, one bit per macro
+``bist_fail``       out  12     sticky compare failure, one bit per macro
 ==================  ===  =====  ==========================================
 
 Macro order in ``bist_fail``: bit 2*b + w is way *w* of log bank *b*, and bits 8 to 11 are
@@ -203,14 +203,14 @@ The counters clear on a core reset and on a write to COUNTER_CLEAR.
 Scan port (south)
 ~~~~~~~~~~~~~~~~~
 
-============  ===  =====  ==================================================
-port          dir  width  description
-============  ===  =====  ==================================================
-``scan_mode`` in   1      0 in functional use; 1 bypasses the reset synchronizers
-``scan_en``   in   1      shift enable, also the clock gates' test enable
-``scan_in``   in   8      chain inputs, [6:0] core clock, [7] DMA clock
-``scan_out``  out  8      chain outputs, in the same order
-============  ===  =====  ==================================================
+=============  ===  =====  ==================================================
+port           dir  width  description
+=============  ===  =====  ==================================================
+``scan_mode``  in   1      0 in functional use; 1 bypasses the reset synchronizers
+``scan_en``    in   1      shift enable, also the clock gates' test enable
+``scan_in``    in   8      chain inputs, [6:0] core clock, [7] DMA clock
+``scan_out``   out  8      chain outputs, in the same order
+=============  ===  =====  ==================================================
 
 ``scan_mode`` and ``scan_en`` must be 0 in functional use.
 
@@ -317,7 +317,10 @@ The DMA-side stream logic clears at once: ``seg_ld_tready`` and ``seg_wb_tvalid`
 stay low until ``dma_rst_n`` is released and both sides are out of reset. The host, GC and
 lookup ports go on. Log and cache contents survive. A write-back whose TLAST was not
 accepted before the reset is sent again, and a load whose data had not all arrived is
-requested again, in that order, before any new load.
+requested again, in that order, before any new load. A write-back whose TLAST was
+accepted before the reset can be sent again too, with the same or newer data. The DMA
+must therefore keep every write-back whose TLAST it has accepted, and must return no data
+after its reset for a load that was requested before it.
 
 BIST mode
 ~~~~~~~~~

@@ -1,0 +1,185 @@
+Dory-MUS design review
+======================
+
+Before any design work the plan was reviewed by reviewers who had no part in it. They
+worked concrete cases through it step by step and reported only faults that they could
+show with a failing case. The plan was then fixed. Rows DR-1 to DR-16 are the findings on
+the plan, and rows R2-1 to R2-5 are cases found in the same way on the micro-architecture,
+whose fixes the design specification contains. Tests named ``+test=`` are runs of the
+testbench, and ``make model`` runs the Murphi models of the ordering protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Bank 1's host queue is full behind a head that waits for a full set while a segment
+       loads, and an update of LPN X sits in the ingress skid buffer. A lookup of X that
+       searches only the queue, the pipeline and the log returns the old PPN.
+     - A lookup also searches the host skid buffer and the dispatch register, youngest first,
+       so it sees every host update accepted in an earlier cycle.
+     - ``+test=races`` (lookup of X while its bank's host queue is held full behind a full
+       set and a pending load)
+   * - DR-2
+     - high
+     - Host update H (X to P3, sequence 500) waits behind a blocked head while relocation R
+       (X, P1 to P2, sequence 501) takes the port, matches P1 and commits, and H then
+       overwrites it. Letting relocations win makes this routine.
+     - A relocation starts only when its bank's host queue holds no older host update to its
+       LPN, and in-order dispatch keeps every older word ahead of it. The first fix, which
+       made such a relocation stale, was replaced (R2-1).
+     - ``+test=races``, and again with the relocation-priority threshold reached
+   * - DR-3
+     - high
+     - R waits in the check queue while H to the same LPN is in the log, and the segment
+       arrives. R reads the word at edge k and writes at k+2, H's merge writes P3 at k+1, R
+       matches its old read and writes P2, and H's clear succeeds, so P3 is lost.
+     - An operation on a cache word does not start while another on the same word is
+       between A and C, except where the bypass register covers it.
+     - ``+test=races`` (merge and check op on one word ready in the same cycle)
+   * - DR-4
+     - high
+     - A core reset comes while a write-back is at beat 50 of 128 with TREADY low and a
+       load at beat 41. The DMA-side ready stays high while the reader is in reset,
+       ``seg_wb_tvalid`` drops without TLAST, and the following packets are misaligned.
+     - A cut write-back is closed with a TLAST beat that carries the abort flag
+       (``tuser[1]``), the rest of a cut load is discarded up to its TLAST, and the segment
+       ports accept nothing new until both sides are out of reset. R2-3 and R2-5 refine it.
+     - ``+test=core_reset`` (beats 0, 1, 64 and 127 of a load and of a write-back, TREADY
+       high and low)
+   * - DR-5
+     - high
+     - An update is in stage A when ``A_BIST_EN`` rises, its C write is ignored, and the
+       patterns then leave valid bits set in every entry or clear every pending entry.
+     - BIST is a mode change. The ports go not ready, the pipelines empty, the macro enables
+       are held low for a cycle either side of the ``A_BIST_EN`` edge, and the log sweep and
+       tag clear run on exit.
+     - ``+test=bist``
+   * - DR-6
+     - high
+     - The reset synchronizer flops sit on a scan chain, so shifting 0101 through them
+       pulses the core reset every second clock and clears every core flop.
+     - The reset synchronizer passes the raw reset pin while ``scan_mode`` is 1, and the
+       reset crossing is constrained by mode.
+     - Scan shift simulation through every chain with ``core_rst_n`` held high
+   * - DR-7
+     - high
+     - The 330 um west strip must hold the 5,296 queue and skid flops after scan with their
+       multiplexers, about 391,000 um2 in 531,300 um2, which is 74% at the start.
+     - The west strip is about 470 um wide, the spine about 280 um and the east strip about
+       135 um.
+     - Density map of the first placement
+   * - DR-8
+     - medium
+     - The outline was sized on the area before scan. About 9,000 scan flops at 14.5 um2
+       more each raise the utilization to 55.4%.
+     - Utilization is counted on the placed netlist with scan flops and macros, before the
+       clock tree and repair, which gives a core of 2,494 x 1,663 um.
+     - Floorplan check at the first placement
+   * - DR-9
+     - medium
+     - The sizing rule can choose three banks, which sustain 375 updates per 1,000 cycles and
+       load the busiest bank port above one slot a cycle. Six banks in a split bank column
+       need 3,243 um of width against 2,631 um.
+     - The bank count is chosen from 4 to 6, extra pairs stack in the cache column (1,740 um
+       within 1,801 um at six banks), and the update goal becomes 125 per bank.
+     - Trial synthesis cell counts at 3, 4, 5 and 6 banks
+   * - DR-10
+     - medium
+     - A drained entry cost a read plus a compare-and-clear read and write, 3 x 0.125 slots
+       a cycle, so the bank port needed 0.875 slots a cycle.
+     - One drain read and one compare-and-clear drain both ways of a set, 0.69 slots a cycle
+       in all.
+     - ``+test=workload`` (update figure)
+   * - DR-11
+     - medium
+     - Firmware polls one LPN of bank 0 every cycle. Strict lookup priority never grants
+       bank 0's queues, its skid buffer fills and ready falls for every bank.
+     - An operation that has waited 32 cycles takes the next slot, and lookups to that bank
+       are held until it has started.
+     - ``+test=starve``
+   * - DR-12
+     - medium
+     - A workload that measured 992 lookups per 1,000 cycles met a goal that allowed 1% loss.
+     - Lookup slots are reserved two cycles ahead in each bank and cache macro, so a lookup
+       never waits at uniform spread, and the goal is 1,000.
+     - ``+test=workload`` (lookup figure)
+   * - DR-13
+     - medium
+     - The workload spreads LPNs only over cached segments, so no load or write-back runs
+       and the link never limits the measured rate.
+     - The design specification derives the widest spread from the link and the log size
+       (42 segments), and a second workload run at that spread reports its figure. It also
+       shows that the drain of this revision falls well short of that bound.
+     - ``+test=wide``
+   * - DR-14
+     - medium
+     - FIFO words written on one clock are read on the other without a bound. With 8.5 and
+       10 ns periods the nearest edges are 0.5 ns apart, so setup fails, or a clock group
+       fails the constrained check.
+     - FIFO words are a qualified crossing with the same ``set_max_delay`` of one core
+       period and no hold check as the synchronized crossings.
+     - Sign-off crossings and constrained checks
+   * - DR-15
+     - low
+     - A clock leaf at 8 sinks, the kit's fanout limit, fails the electrical check when a
+       flop of the relocation-priority change joins it.
+     - Leaves near the configuration registers and the bank arbiters are built with 7 sinks
+       or fewer.
+     - Electrical check of the relocation-priority change
+   * - DR-16
+     - none
+     - The locked cell figure is 62,000, twice the estimate, so a netlist far above the
+       planned size would pass the size check.
+     - No change. The locked figure is a ceiling, because synthesis settings alone move the
+       count by half. The planned size is held by the sizing step, which sets the bank count
+       nearest 31,000 cells and reports the count.
+     - Trial synthesis cell counts
+   * - R2-1
+     - high
+     - X maps to P0. Host update X to P1 waits in the host queue behind a full set, and
+       relocation (X, expected P1, new P2) arrives. The first DR-2 rule drops it as stale,
+       although in acceptance order it follows the update and must commit.
+     - The relocation waits until no older host update to its LPN is in the host queue and
+       only then compares, so it commits and X ends at P2.
+     - ``+test=races`` (held update, then matching relocation), ``make model``
+   * - R2-2
+     - high
+     - A DMA reset cuts the end of a write-back that the core already took as finished when
+       its last beat left the FIFO. The slot is refilled and the segment's latest mappings
+       never reach flash.
+     - A write-back is finished only when the DMA side has seen its TLAST beat accepted and
+       that acknowledgement has crossed to the core. The slot stays EVICTING until then, and
+       unacknowledged write-backs are sent again before any load.
+     - ``+test=dma_reset``, ``make model``
+   * - R2-3
+     - high
+     - A core reset comes between a load request and its data. The DMA then returns the old
+       load, and its beats fill the slot of a new load of another segment.
+     - The DMA side counts load requests accepted at the port less load TLAST beats
+       received, keeps the count through a core reset, and discards that many complete
+       loads.
+     - ``+test=core_reset`` (reset between a load request and its first beat), ``make model``
+   * - R2-4
+     - high
+     - Relocation R (X, expected P0, new P2) misses the log and waits for its segment. Host
+       update X to P1 is then accepted and written into the log. R later finds P0 in the
+       cache and commits, although an update that took effect before it holds P1.
+     - Every host write to the log is broadcast to the drain unit, which marks a matching
+       check-queue entry stale, and ``chk_cancel`` stops the one check op in flight.
+     - ``+test=races`` (relocation waiting for a load, then a host update), ``make model``
+   * - R2-5
+     - high
+     - The raw core reset acted on the DMA-side receiver directly, so ``seg_ld_tready``
+       could change asynchronously to ``dma_clk`` and the DMA could see a ready that changed
+       within its setup window.
+     - The core reset's assertion reaches the DMA side only through a synchronizer. The
+       DMA-side receiver and its TLAST tracking stay under the DMA reset alone and discard
+       the beats that belong to the reset core.
+     - ``+test=core_reset``, sign-off crossings check

@@ -1,0 +1,829 @@
+Dory-MUS design specification
+=============================
+
+Dory-MUS is the mapping-table update serializer of a DRAM-less SSD controller. It takes
+host mapping updates and garbage-collection (GC) relocations, orders them per logical page
+number (LPN), holds them in a set-associative log of four banks and drains the log into a
+cache of 16 mapping-table segments. Segments are loaded from flash and written back to it
+over two AXI4-Stream ports. Lookups from the firmware's read path search the same
+structures. What is seen at the ports and registers is specified in the interface
+specification, which this document implements.
+
+The block is one flat level, ``dory_mus``, in IHP SG13G2. It contains 12 single-port SRAM
+macros and about 31,000 standard cells before scan, with ``NUM_BANKS`` = 4. The core logic
+runs on ``core_clk`` at 117.6 MHz. The DMA side of the segment streams runs on ``dma_clk`` at
+100 MHz, which is asynchronous to the core clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_ingress``
+     - ``mus_ingress``
+     - Two-entry skid buffers for the host and GC streams, opcode decode, sequence stamp,
+       bank hash and one dispatch register
+   * - ``u_config``
+     - ``mus_config``
+     - Configuration registers, written by host words with the configuration opcode
+   * - ``u_lookup``
+     - ``mus_lookup``
+     - Request skid buffer, hash and slot match, announce register, response merge and
+       response FIFO
+   * - ``g_bank[b].u_bank``
+     - ``mus_log_bank``
+     - Host queue (4), GC queue (8), lookup slot, arbiter, A/R/C pipeline with bypass
+       register, drain port, compare-and-clear register, completion buffer (2), reset sweep,
+       BIST compare and the two ways ``u_way0`` and ``u_way1``
+   * - ``u_drain``
+     - ``mus_drain``
+     - Drain scheduler, relocation check queue (8), segment tags and slot states (16) and
+       slot replacement
+   * - ``u_seg_cache``
+     - ``mus_seg_cache``
+     - Four 512x64 macros (``g_macro[m].u_sram``), each with its own A/R/C pipeline, client
+       arbitration and BIST compare
+   * - ``u_seg_engine``
+     - ``mus_seg_engine``
+     - Load and write-back sequencing, the two asynchronous FIFOs, the DMA-side stream
+       registers and the reset handling between the domains
+   * - ``u_status``
+     - ``mus_status``
+     - Merge of all relocation completions onto ``gc_done_*``, counters and status outputs
+   * - ``u_bist``
+     - ``mus_bist``
+     - BIST port registers, mode sequencing and the sticky fail flags
+   * - ``u_core_reset``, ``u_dma_reset``
+     - ``mus_reset_sync``
+     - Reset synchronizers of the two domains
+
+Macros, clock gates and synchronizers sit behind wrappers. ``mus_sram_256x64`` and
+``mus_sram_512x64`` each hold one macro as ``u_macro`` (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist``), with ``A_DLY`` tied to 1 and ``A_BIST_CLK`` on the
+``A_CLK`` net. ``mus_clock_gate`` holds one ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
+Clock gates serve large register arrays that are written rarely (queue storage, FIFO words,
+segment tags), and each drives at most about 64 flops of one array. ``mus_sync`` is a
+two-stage synchronizer whose flops are named ``sync_q``, and its first stage feeds only the
+second.
+
+Formats
+-------
+
+Words at the ports
+~~~~~~~~~~~~~~~~~~
+
+A host word (64 bits) holds an opcode, an LPN and a PPN, and a GC word (96 bits) holds an
+opcode, an LPN, the expected PPN and the new PPN, from the top bit down. The bit positions
+and opcodes are given in the interface specification, section Ports. Every accepted word
+takes a 16-bit sequence number in acceptance order, and the host word takes the lower
+number when both streams deliver in one cycle. At most about 60 words are in flight at once
+(skid buffers, dispatch register, 48 queue entries and the pipelines), far fewer than half
+of the 65,536 sequence numbers, so a modulo compare orders any two of them.
+
+Bank, set and tag
+~~~~~~~~~~~~~~~~~
+
+The bank, set and tag functions are defined in the interface specification, section
+Address hash. The tag ``lpn[27:8]`` is also the segment number, and because the set is
+``lpn[7:0]`` XORed with a fold of the tag, the LPN is rebuilt from tag and set as
+``{tag, set ^ fold(tag)}`` (``mus_pkg::rebuild_lpn``). The bank is the XOR of the seven
+nibbles of the LPN modulo ``NUM_BANKS``, which spreads uniform LPNs evenly over four banks.
+
+Log entry
+~~~~~~~~~
+
+A log entry is one 64-bit word, packed by ``mus_pkg::pack_entry``. An all-zero word is an
+empty entry.
+
+=========  =================  ===========================================
+bits       field              x of the pins on the macro edge
+=========  =================  ===========================================
+[63:54]    PPN [31:22]        672 to 774 um
+[53:43]    sequence [10:0]    549 to 661 um
+[42]       valid              538 um
+[41:22]    tag                258 to 526 um
+[21:0]     PPN [21:0]         11 to 247 um
+=========  =================  ===========================================
+
+The order follows the macro's pins. Address and control pins lie at the middle of the pin
+edge (x = 376 to 408 um), data bits 31 and 32 lie beside them, and bits 0 and 63 lie at the
+ends, at a pitch of 11.24 um. Valid and tag decide the way select, which every bit's
+multiplexer needs, so they sit around the address pins, and the PPN and sequence bits lie
+outward. The sequence field keeps the low 11 bits of the sequence number of the word that
+last wrote the entry.
+
+Segment words
+~~~~~~~~~~~~~
+
+A segment holds the 256 mappings of LPNs ``256*seg`` to ``256*seg + 255`` in 128 words.
+Word *w* holds LPN ``256*seg + 2*w`` in bits [31:0] and LPN ``256*seg + 2*w + 1`` in bits
+[63:32], as on the segment streams. An LPN therefore lives in word ``lpn[7:1]``, half
+``lpn[0]``. Cache slot *s* keeps word *w* in macro ``w[1:0]`` at address ``32*s + w[6:2]``,
+so the 16 slots fill the four 512x64 macros exactly and consecutive words fall in
+different macros.
+
+Bank pipeline
+-------------
+
+Each bank has one port into its two ways, used by one operation a cycle at most. An
+operation passes three stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - A
+     - k
+     - The arbiter starts the operation and drives address, ``A_MEN`` and ``A_REN`` of both
+       ways
+   * - R
+     - k+1
+     - Both macros read, and their outputs are registered at the end of the cycle with no
+       logic in between
+   * - C
+     - k+2
+     - Both ways and the bypass register are compared, the write of both macros is driven,
+       and the bypass register is loaded with what was written
+
+An operation that may write reserves the port in its C cycle, so the arbiter starts
+nothing two cycles after it. The reservation is made whether or not C then writes. The
+bypass register holds the set and both ways' words that C wrote in the previous cycle.
+An operation started in k+1 read its set before that write landed, and its C uses the
+bypass words in place of the read data when the sets match. Operations started in k+3 or
+later read the written data from the macros. Back-to-back operations on one set therefore
+always see each other. The compare-and-swap decision takes the one C cycle, from the
+registered read data to the macro pins, and its timing is derived in the section Timing
+budgets.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Operation
+     - Rule
+   * - Lookup (reads)
+     - Announced by ``lk_valid`` and ``lk_lpn`` in cycle T, its A is in T+2 exactly. Its
+       result (``lk_res_valid``, ``lk_res_hit``, ``lk_res_ppn``) is registered at the end of
+       its C and valid in T+5. While a lookup is announced the arbiter starts no operation
+       that writes, because it would write in T+2.
+   * - Host update (writes)
+     - Takes the head of the host queue. C overwrites the entry when the LPN is present
+       (coalescing), else writes a free way. When the set is full C writes nothing, the update
+       stays at the head and the bank drains that set first. The head is popped only when C
+       has written it, and only one host update is in the pipeline at a time.
+   * - Relocation (writes)
+     - Takes the head of the GC queue. It starts only when no host update to its LPN with an
+       older sequence number (16-bit modulo compare) is in the host queue, the head in flight
+       included, and only with a completion-buffer slot and a check credit free. When the LPN
+       is present, C writes the new PPN and reports COMMIT if the entry holds the expected PPN,
+       and reports STALE with no write otherwise. When the LPN is absent, the relocation is
+       pushed to the check queue. Only one relocation is in the pipeline at a time.
+   * - Drain read (reads)
+     - Reads a set chosen by the bank: a full set that a host update waits for, else the set
+       under a scan pointer, which moves on after each read. It runs while the bank holds more
+       entries than DRAIN_WATERMARK, while FLUSH is 1 and entries remain, or while a host
+       update waits for a full set, and only when ``dr_ready`` is high and no drain read of the
+       bank is in flight. In C it presents both ways' valid bits, tags and PPNs on ``dr_*``,
+       bypass applied. A set with no valid way produces no ``dr_valid``.
+   * - Compare-and-clear (writes)
+     - Comes from the drain through a one-entry register (``clr_valid``, ``clr_ready``). In C,
+       each way in ``clr_way_mask`` is cleared only if it is valid with the same tag and PPN as
+       were drained, so an entry that a host update has changed meanwhile stays in the log.
+   * - Sweep (writes)
+     - After reset and on ``sweep_start``, writes all-zero words to the 256 sets of both ways,
+       one set a cycle. The queues accept nothing until ``sweep_done`` rises.
+
+A relocation that completes in the log writes its COMMIT or STALE completion into the
+bank's two-entry completion buffer and returns its own check credit. A relocation pushed to
+the check queue keeps its credit until its completion has been accepted. Each bank has two
+check credits, so the eight-entry check queue cannot overflow.
+
+Two outputs leave the pipeline registered. The host write broadcast (``hw_valid``,
+``hw_lpn``) is valid in the cycle after a C stage that wrote a host update, and the check
+push (``chk_push_*``) is valid in the cycle after the C stage of a relocation whose LPN was
+absent.
+
+Arbiter
+~~~~~~~
+
+The arbiter starts at most one operation a cycle, and never in a reserved cycle. It takes
+the first that is ready in this order:
+
+1. the announced lookup, whose cycle is reserved two cycles ahead
+2. an operation that has waited 32 cycles or more
+3. compare-and-clear
+4. host update
+5. relocation
+6. drain read
+
+An operation that has waited 32 cycles raises ``lk_block`` (registered), and the lookup
+unit then announces no new lookup to this bank until that operation has started. Lookups
+already announced keep their slots. This keeps a firmware loop that polls one bank from
+starving its updates. The choice between a host update and a relocation sits in one block
+(``gc_wins``), and the GC queue's occupancy ``gq_count`` is kept beside it for the change
+described in the section Relocation priority.
+
+BIST compare
+~~~~~~~~~~~~
+
+While ``bist_mode`` is 1, both ways take the BIST commands through ``A_BIST_EN`` and their
+BIST pins. While ``bist_mode`` or ``mem_hold`` is 1, no functional operation starts and
+``A_MEN`` is 0. A BIST read in cycle k (``men``, ``ren`` and address bit 8 clear) is compared
+at the end of k+1 with the ``bist_din`` of cycle k, and a mismatch pulses the way's fail bit
+in k+2.
+
+Lookup pipeline
+---------------
+
+A lookup takes a fixed path from acceptance to response. Cycle *t* is the cycle in which
+the request is accepted, and T = *t* + 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - t
+     - The request enters the two-entry skid buffer (``lkp_req_ready`` comes from a flop)
+   * - t+1
+     - Bank, set and tag are computed, the tag is compared with the 16 segment tags, and
+       the announce register is loaded
+   * - t+2 (T)
+     - ``lk_valid[bank]`` and ``lk_lpn`` go to the bank, ``cl_valid``, ``cl_slot`` and
+       ``cl_word`` to the cache on a slot hit, ``search_lpn`` to the ingress and every
+       bank, the search results are registered, and the bank starts no writing operation
+       (it would write in t+4)
+   * - t+3
+     - The cache macro starts no writing operation (it would write in t+5)
+   * - t+4
+     - Bank A
+   * - t+5
+     - Bank R, cache A
+   * - t+6
+     - Bank C, result registered, cache R, data registered at the macro
+   * - t+7
+     - Merge of the search, log and cache results into the response register
+   * - t+8
+     - ``lkp_rsp_valid`` with the response
+
+The merge takes the first of these that hits: the ingress search, a bank search (any
+bank), the log result, and the cache word (bits [31:0] for an even LPN, [63:32] for an
+odd one). Otherwise the result is MISS with PPN 0. The ingress search finds the youngest
+host update to ``search_lpn`` in the host skid buffer or the dispatch register, and each
+bank's search finds the youngest one in its host queue. Both searches are combinational in
+T, so an update that moves from the dispatch register to a host queue in that cycle is
+seen on one side or the other.
+
+A request whose bank has ``lk_block`` high, or whose cache macro (``word[1:0]``) has
+``cl_block`` high, waits in the skid head, unannounced, until both are low. Requests stay in
+order, so a held request holds those behind it. The response FIFO covers every request
+between acceptance and the FIFO's output, so nothing is lost while ``lkp_rsp_ready`` is low,
+and with ``lkp_rsp_ready`` high and no block a request is accepted every cycle.
+
+Drain, check queue and segment cache
+------------------------------------
+
+Drain
+~~~~~
+
+The drain unit holds a one-set input buffer for each bank (``dr_ready`` is high while it is
+empty). For each valid entry of a set it rebuilds the LPN and finds the entry's segment
+among the slots. When the segment is resident it issues a merge, which writes the PPN into
+half ``lpn[0]`` of word ``lpn[7:1]``. When it is not, it requests the load and waits. Once
+both entries of the set have merged, it sends one compare-and-clear to the bank with the
+merged tags and PPNs. Sets are taken in arrival order within a bank, and the banks are
+served round robin. The drain writes the cache before it clears the log, so an entry is
+never absent from both.
+
+Check queue
+~~~~~~~~~~~
+
+Relocations whose LPN was absent from the log wait in the check queue (8 entries) and are
+taken in order, one check op in flight at a time. When the head's segment is resident, a
+check op compares the expected PPN with half ``lpn[0]`` of the word and writes the new PPN
+if they are equal, and the result goes out as COMMIT or STALE. When it is not resident,
+the load is requested as for a drain.
+
+A host update to the same LPN that is written into the log after a relocation was pushed
+makes that relocation stale. The drain sees such writes on the host write broadcast and
+marks every matching entry, which then completes as STALE without a cache operation. For
+the check op in flight, ``chk_cancel`` is high in its C cycle if a matching broadcast came in
+any cycle from its push up to the cycle before that C, and the op then writes nothing and
+reports STALE. The mark does not compare PPNs. It differs from a serial order only when the
+later host update wrote exactly the PPN that the relocation expects, which a flash
+translation layer does not do, because GC has just moved the data away from that PPN.
+
+The check credit of an entry returns to its bank (``chk_credit_return``) when its
+completion has been accepted by the status unit.
+
+Slot states
+~~~~~~~~~~~
+
+The 16 segment tags and slot states are flops in the drain unit. A slot is visible to
+lookups (``seg_valid``) while it is VALID or EVICTING.
+
+========  ======================================================================================
+state     meaning
+========  ======================================================================================
+INVALID   holds no segment
+LOADING   a load has been requested into the slot, and its data has not all been written
+VALID     holds its segment, clean or dirty, and takes merges, check ops and lookups
+EVICTING  dirty victim whose write-back is under way, visible to lookups, and no new operation starts on it
+========  ======================================================================================
+
+A merge or a committing check op marks its slot dirty. A load ends with ``ld_done`` and
+leaves the slot VALID and clean. A victim is chosen round robin among INVALID slots, else
+clean VALID slots, else dirty VALID slots, and never among slots with operations in flight,
+LOADING or EVICTING slots. An INVALID or clean victim leaves view at once and becomes
+LOADING. A dirty victim becomes EVICTING and its write-back is requested. It becomes INVALID
+only on ``wb_done``, which the segment engine gives once the DMA side has seen the
+write-back's TLAST beat accepted at the port, and only then can a load be requested into it.
+
+Load data is never written into a slot sooner than 8 cycles after the slot stopped being
+visible, which covers a lookup that matched the old tag in *t* + 1 and reads the macro in
+*t* + 5. This is checked by an assertion. An entry whose segment is LOADING or EVICTING waits
+until the slot is VALID or INVALID again, so a segment is held in one slot at most.
+
+CLEAN writes back every dirty VALID slot once. The slot stays VALID and is marked clean
+when its write-back request is accepted, and any later write marks it dirty again. The tag
+clear after BIST makes every slot INVALID.
+
+Segment cache
+~~~~~~~~~~~~~
+
+Each of the four cache macros has its own A/R/C pipeline like a bank's. Its read data is
+registered at the end of R right at the macro, C compares and writes, a bypass register
+covers the word written in the previous cycle, and nothing starts in a cycle reserved for a
+write. An operation on a word never starts while another operation on the same word is
+between A and C, unless the bypass covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Client
+     - Rule
+   * - Lookup read
+     - Announced by ``cl_valid`` in T and read in T+3 exactly, with ``cl_res_data`` valid in
+       T+5. No writing operation may start in T+1.
+   * - Drain op
+     - Read, modify and write of one half-word. A merge writes ``op_new`` into the half. A
+       check op writes ``op_new`` only if the half equals ``op_expected`` and ``chk_cancel`` is
+       low in its C cycle. The result (``res_valid``, ``res_id``, ``res_match``) comes in the
+       cycle after C, and ``res_match`` is 1 for a merge.
+   * - Segment-engine read
+     - Write-back data, read only. Data is valid two cycles after the grant, in grant order.
+   * - Segment-engine write
+     - Load data, write only.
+
+A client that has waited 32 cycles raises ``cl_block`` of its macro (registered) until it has
+started, and lookups to that macro are then held. The BIST compare works as in the banks,
+with fail bits [3:0] for macros 0 to 3.
+
+Segment engine
+~~~~~~~~~~~~~~
+
+The segment engine serves the drain's requests in acceptance order. A write-back reads the
+slot's 128 words through the cache and sends the header and 128 data beats. A load request
+sends its header beat, and load data from the DMA is written into the slot of the oldest
+outstanding load, after which ``ld_done`` pulses. ``wb_done`` pulses only when the DMA side
+has seen the write-back's TLAST beat accepted at the port. That acknowledgement crosses to
+the core as a Gray count of completed write-backs. Headers and write-back data cross to the
+DMA side in one asynchronous FIFO, and load data crosses to the core in another.
+
+Ordering rules
+--------------
+
+The rules are those of the interface specification, section Ordering rules, and are
+numbered as there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 68
+
+   * - No.
+     - Rule
+     - How it is enforced
+   * - 1
+     - Host updates to one LPN in acceptance order, with coalescing
+     - One dispatch register releases words in sequence order, and a bank's host queue is a
+       FIFO with one host update in the pipeline at a time. The head is popped only after C
+       wrote it, and the bypass register gives C the word written in the cycle before. A
+       compare-and-clear clears only an entry that still holds the drained PPN.
+   * - 2
+     - A relocation after every older host update to its LPN, then compare
+     - In-order dispatch puts every older word into its queue first. A relocation starts only
+       when its bank's host queue holds no older host update to its LPN. It then compares
+       in the log, or, when the LPN is absent, in the cache through the check queue. A host
+       write after the push marks it stale, and ``chk_cancel`` stops the one check op in
+       flight. A check op on a cache word is exclusive against merges to that word.
+   * - 3
+     - A lookup sees every host update accepted in an earlier cycle and every COMMIT
+       whose completion has left
+     - The searches in T cover the skid buffer, the dispatch register and the host queues.
+       The log read in T+2 cannot meet a write in that cycle, and C applies the bypass. The
+       cache read in T+3 follows the log read, the drain writes the cache before it clears the
+       log, EVICTING slots stay visible, and a slot is not refilled within 8 cycles of leaving
+       view.
+   * - 4
+     - MISS for an LPN with no pending entry and no resident segment
+     - Loads are requested only by the drain unit. A lookup never waits for a load.
+   * - 5
+     - One completion for each GC word
+     - A relocation starts only with a completion-buffer slot and a check credit. Malformed
+       GC words go to a completion buffer in the ingress, which accepts GC words only while
+       that buffer has room. The status unit merges all completion sources.
+   * - 6
+     - ``seg_wb_`` order, and a write-back before a later load of the same segment
+     - The segment engine sends requests in acceptance order, and the drain requests a load
+       into a dirty victim's slot only after that write-back's acknowledgement.
+
+Two Murphi models check these rules at the smallest size at which requests collide. One
+models the messages between the units, and a message that a state does not expect is an
+error. The other models the bank pipeline and the cache word discipline cycle by cycle, with
+the stalls and bypasses given above and no others. Both check ownership, data, order and
+deadlock. Their sizes, run times and counterexamples, and what their writer had to decide,
+are recorded with the models, and each counterexample is also a testbench test.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============  =================================  ===========================================
+clock         uncertainty (hold, setup)          domain
+============  =================================  ===========================================
+``core_clk``  0.05 ns, 0.25 ns                   every unit but the DMA side of the segment engine
+``dma_clk``   0.05 ns, 0.30 ns                   segment stream registers and the DMA side of both FIFOs
+============  =================================  ===========================================
+
+The periods are those of the interface specification, section Clocks and resets. No clock
+is divided or generated inside the block.
+
+Every crossing goes through ``mus_sync`` or is qualified by a synchronized signal:
+
+* the Gray pointers of both FIFOs
+* the reset requests between the domains and ``dma_up``
+* the Gray count of acknowledged write-backs
+* the FIFO words, which are written on one clock and read on the other through a multiplexer
+  selected by the reader's pointer and qualified by the synchronized writer's pointer.
+
+Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (8.5 ns) and no
+hold check. No clock groups and no blanket false paths are used.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has its own reset pin. ``mus_reset_sync`` asserts its output asynchronously and
+releases it through two flops. While ``scan_mode`` is 1 it passes the raw reset pin instead,
+so that shifting through its flops never pulses a reset. Every flop with a reset uses the
+synchronized reset of its own domain. Each domain learns of the other's reset only through
+``mus_sync``.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The effect at the ports is given in the interface specification, section Resets. The core
+side clears, and each bank then runs its sweep, which takes 256 cycles. The core reset's
+assertion reaches the DMA side only through a synchronizer, never directly, so
+``seg_ld_tready`` and the TLAST tracking stay under ``dma_rst_n`` alone. The DMA side then
+closes an open write-back with a TLAST beat that has ``tuser[1]`` = 1, and beats after the cut
+carry no meaning. It discards the rest of a load in progress and every load requested before
+the reset and not yet returned. It knows how many by a count, kept in the DMA domain through
+the core reset, of load requests accepted at the port less load TLAST beats received. Both
+FIFOs are cleared on both sides through synchronized reset requests, and the segment ports
+accept nothing new from the core until both sides are out of reset.
+
+DMA reset alone
+~~~~~~~~~~~~~~~
+
+The DMA side clears at once under its own reset. The core side keeps its list of outstanding
+requests (write-backs not acknowledged and loads not completed) and waits for ``dma_up``, the
+DMA side's release synchronized into the core. It then sends the unacknowledged write-backs
+again, reading their slots again (the drain keeps them EVICTING or VALID), then the
+unfinished loads, and only then any new request. Load data already written for an unfinished
+load is overwritten. The host, GC and lookup ports go on throughout.
+
+Modes
+~~~~~
+
+======  ======================================  ========================================
+mode    case analysis                           clocks
+======  ======================================  ========================================
+func    ``scan_mode`` = 0, ``scan_en`` = 0      ``core_clk`` 8.5 ns, ``dma_clk`` 10.0 ns
+scan    ``scan_mode`` = 1, ``scan_en`` free     both 40 ns (25 MHz shift)
+======  ======================================  ========================================
+
+In scan mode both shift and capture are timed. Scan flops replace the functional flops after
+the floorplan, and the chains are stitched by location after a first global placement.
+There are eight chains. Chains 0 to 6 hold the core-domain flops, balanced within 5% of each
+other, and chain 7 holds every DMA-domain flop. No chain mixes clocks or ends on a
+synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, so the
+gated arrays shift like the rest. ``scan_out`` is tied to 0 in the RTL and connected when the
+chains are stitched.
+
+BIST
+~~~~
+
+BIST is a mode change, because BIST patterns overwrite the log and the cache. When
+``bist_en`` rises, every core port goes not ready and the pipelines empty. The macros' enables
+are then held low for one cycle (``mem_hold``), after which ``bist_mode`` sets ``A_BIST_EN``
+on every macro and ``bist_ready`` rises. The BIST port commands are registered at the port,
+and the registers are held at 0 outside BIST and around each ``A_BIST_EN`` edge. When
+``bist_en`` falls, ``bist_ready`` and ``bist_mode`` fall, the enables are held low for one more
+cycle, and the sweep and the tag clear run as after a core reset. ``bist_fail`` clears when
+``bist_en`` rises.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+==========================  ======  ====================  ==============
+macro                       count   size                  area
+==========================  ======  ====================  ==============
+256x64 (log ways)           8       784.48 x 118.78 um    93,181 um2
+512x64 (segment cache)      4       784.48 x 191.34 um    150,102 um2
+all macros                  12                            1,345,854 um2
+==========================  ======  ====================  ==============
+
+The cells take about 0.68 mm2 before scan, which is the estimate for about 31,000 cells.
+Scan replaces about 9,000 flops, and each scan flop adds 14.5 um2 (``sg13g2_dfrbpq_1`` at
+49.0 um2 against ``sg13g2_sdfrbpq_1`` at 63.5 um2), so the cells take about 0.81 mm2 with
+scan. Utilization is counted on the placed netlist with its scan flops and macros, before
+the clock tree and repair. At 52% the core is (0.811 + 1.346) / 0.52 = 4.148 mm2, and a
+rectangle of 1.5:1 is 2,494 um wide and 1,663 um high.
+
+Columns
+~~~~~~~
+
+Data flows from west to east, and the core is divided into five columns.
+
+=================  ==========  =====================================================================
+column             width       contents
+=================  ==========  =====================================================================
+west strip         470 um      ingress, configuration, the bank queues
+bank column        804.5 um    four bank pairs, each with its channel
+spine              280 um      lookup unit at the north end, drain unit in the middle, status and BIST at the south end
+cache column       804.5 um    two cache pairs, each with its channel
+east strip         135 um      DMA side of the segment engine
+=================  ==========  =====================================================================
+
+The widths add up to the core width. A macro column is the macro width with a halo of
+10 um on each side. The west strip holds the queue and skid flops (5,296 after scan at
+63.5 um2) with their read multiplexers, about 391,000 um2 in 470 x 1,663 um, so it starts
+near 50% density.
+
+Each bank is a face-to-face pair. Way 0 is placed mirrored (MX) with its pins up, and way 1
+above it unmirrored with its pins down, across a channel of 120 um (110 to 130 um allowed).
+The channel holds the bank's read registers, compare-and-swap logic, bypass register and
+arbiter, and measures 784.5 x 120 um, about 94,100 um2. Both ways have bit *k* at the same
+x, so the datapath is bit-sliced under the pins, and the tag compare sits at the middle near
+the address pins. A pair is 2 x 118.78 + 120 = 357.6 um high. The pairs are stacked with
+20 um gaps, bank 0 at the south, so the column is 4 x 357.6 + 3 x 20 = 1,490 um high. The
+bank queues reach their channel from its west mouth, and the lookup and drain units from its
+east mouth.
+
+The cache column holds two pairs of 512x64 macros in the same arrangement, with 100 um
+channels (about 78,400 um2 each). A cache pair is 2 x 191.34 + 100 = 482.7 um high, and the
+column of two pairs is 985 um high, placed at mid-height beside the drain unit.
+
+The macros block Metal1 to Metal4, so no signal crosses a macro column vertically, and
+only Metal5 crosses it horizontally. Signals run in the channels and the gaps between
+pairs.
+
+With five or six banks the extra pairs stack in the cache column above the cache pairs. At
+six banks that column is 985 + 20 + 2 x 357.6 + 20 = 1,740 um high. The core at six banks is
+at least 1,801 um high (the same cell area with two more pairs of macros), so it fits.
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+Every macro keeps a halo of 10 um. No channel mouth is filled above 60% density, and at
+least 30% of the area around each bank arbiter is left free for the relocation-priority
+change. The read outputs of the cache macros are registered within a few tens of microns of
+their pins, because their read path leaves little time (section Timing budgets).
+
+Pins
+~~~~
+
+Pins sit in bit order, grouped by interface. The west and east edges use Metal3 and the
+north and south edges Metal2.
+
+=====  ================================================================  ====  =============================
+edge   ports                                                             pins  placement
+=====  ================================================================  ====  =============================
+west   ``host_*``, ``gc_*`` (with ``gc_done_*``)                         228   level with the bank column
+north  ``lkp_req_*``, ``lkp_rsp_*``                                      78    above the spine's lookup unit
+east   ``seg_ld_*``, ``seg_wb_*``, ``dma_clk``, ``dma_rst_n``            138   level with the segment engine
+south  ``bist_*``, ``stat_*``, ``scan_*``, ``core_clk``, ``core_rst_n``  292   ``core_clk`` below the spine
+=====  ================================================================  ====  =============================
+
+The 228 west pins over the 1,490 um of the bank column leave a pitch of 6.5 um.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins on the cell rows,
+horizontal Metal5 straps and vertical TopMetal1 straps, and the supply pins (VDD and VSS)
+are the TopMetal1 straps. TopMetal2 is left free for the chip. Each macro's ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins are vertical Metal4 stripes at a pitch of 11.24 um, and Metal5
+straps run across every macro to connect them. ``VDD!`` and ``VDDARRAY!`` both connect to VDD.
+
+The stripes do not span the whole macro. ``VSS!`` runs the full height, but 64 of the 68
+``VDD!`` stripes end 38.8 um from the pin edge, and ``VDDARRAY!`` starts 45.5 um from it.
+Each macro therefore needs a VDD strap over the band next to its pin edge and another over
+the array band beyond 45.5 um, besides its VSS straps. In a mirrored way the pin edge is at
+the top.
+
+The static drop is at most 3% of the supply on each rail, 36 mV at the typical 1.2 V,
+measured from the TopMetal1 pins. The block is one level, so the whole 3% is its own.
+
+Clock tree
+----------
+
+The core tree reaches about 9,000 flops and 12 macros, whose ``A_CLK`` and ``A_BIST_CLK`` share
+one net. ``core_clk`` enters on the south edge below the spine, near the middle of the die.
+A trunk runs north along the spine, with branches west and east along the channels and the
+gaps between pairs, and no trunk crosses a macro column. The farthest sinks, at the north
+corners of the west strip, lie about 3.1 mm of route from the pin. The DMA tree is local to
+the east strip.
+
+Insertion delay is at most 3.0 ns in each domain at the slow corner, from the clock port to
+every sink, macros included, so that it matches the FTL processor and the flash channel
+blocks. The macro clock pins and their read registers are balanced on the same branch, so
+that the read paths lose no time to skew. Leaves near the configuration registers and the
+bank arbiters are built with 7 sinks or fewer, so that the relocation-priority change can
+add a flop to each within the kit's fanout limit of 8.
+
+Timing budgets
+--------------
+
+The design has one level, so flat timing across a hierarchy does not apply. The macro
+figures below come from the kit's Liberty views of both macros, which exist for the slow
+(1.08 V, 125 C), typical and fast corners, so they are not estimates on a typical-only
+model. The macros' fast view is at -55 C while the cells' fast corner is at -40 C, so hold
+figures at the macro pins at the fast corner are estimates. Logic delays in the tables are
+estimates until the first placement.
+
+At the slow corner a path has (8.5 - 0.25) / 1.05 = 7.86 ns before the 5% late derate. The
+derates on the clock paths cost a further 5% of each branch that launch and capture do not
+share.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the edge. The external delays count from the mean clock arrival
+at the port registers, so the insertion delay does not eat the budget, and the registers
+on port paths must stay within the sign-off limit of port skew around that mean.
+
+==============================  =========  ===============  ==============================
+ports                           clock      external delay   left inside (func)
+==============================  =========  ===============  ==============================
+``host_*``, ``gc_*``            core       3.8 ns           4.45 ns
+``lkp_req_*``                   core       3.4 ns           4.85 ns
+``lkp_rsp_*``                   core       4.2 ns           4.05 ns
+``stat_*`` (outputs)            core       4.6 ns           3.65 ns
+``bist_*`` and the other ports  core       3.4 ns           4.85 ns
+``seg_*``                       dma        5.0 ns           4.70 ns
+every port in scan mode         both       10 ns            29.7 ns
+==============================  =========  ===============  ==============================
+
+The inside figure is the period less the external delay and the setup uncertainty. The
+minimum external delay is 0 everywhere. Inputs are driven by ``sg13g2_buf_2`` and outputs see
+20 fF.
+
+Compare-and-swap loop
+~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from the read registers and the bypass register, through the tag and PPN
+compares, to the address, data, bit-mask and write-enable pins of both macros and back into
+the bypass register.
+
+====================================================================  ====
+step                                                                  ns
+====================================================================  ====
+read register clock to output                                         0.45
+tag and PPN compares of both ways and the bypass, and the way select  2.0
+way select broadcast over 390 um to bits 0 and 63                     0.5
+data, bit-mask and write-enable multiplexer                           0.3
+``A_WEN`` setup (slow view, 0.11 ns clock slew, 0.35 ns data slew)    0.64
+sum                                                                   3.9
+margin in 7.86 ns                                                     4.0
+====================================================================  ====
+
+The margin covers the wires along the channel, the derate on the unshared clock path, and
+the delay cells that hold requires on the same pins.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+=============================================================  =======  =======
+step                                                           256x64   512x64
+=============================================================  =======  =======
+``A_CLK`` to ``A_DOUT`` (slow view, 0.19 ns clock slew, 5 fF)  5.23 ns  6.48 ns
+register setup                                                 0.2 ns   0.2 ns
+left for wire and clock skew in 7.86 ns                        2.4 ns   1.2 ns
+=============================================================  =======  =======
+
+Across the slow view's table ``A_CLK`` to ``A_DOUT`` ranges from 5.04 to 5.46 ns and from
+6.31 to 6.73 ns. The read outputs are therefore registered right at the pins with no logic
+in front, and their clock is balanced with the macro's clock pin.
+
+Hold at the macro inputs is long at the slow corner: up to 1.22 ns on ``A_DIN`` and ``A_BM``
+and up to 1.38 ns on ``A_ADDR``, at the table's largest slews (0.48 and 0.64 ns in the fast
+view). Delay cells are placed in the channels on the short paths into those pins, which the
+channel height allows for.
+
+Sizing and throughput
+---------------------
+
+Bank count
+~~~~~~~~~~
+
+``NUM_BANKS`` is set once, after a trial synthesis at 3, 4, 5 and 6 banks, to the value from
+4 to 6 whose cell count is nearest 31,000, and it is never used to pad the design. Three
+banks are excluded because updates sustain one per cycle per eight banks, which is 375 per
+1,000 cycles at three banks, and because the busiest bank would need more than one slot a
+cycle. With another bank count the update goal becomes 125 per 1,000 cycles per bank.
+
+The hash takes a 4-bit value modulo ``NUM_BANKS``, so with three, five or six banks the
+shares are uneven. Each update takes two slots of its bank's port (A and the reserved C),
+each drained entry 1.5 slots (a drain read and a compare-and-clear that reads and writes,
+for two entries), and each lookup one slot. At 0.5 updates and 1 lookup a cycle the busiest
+bank carries its share times (1 + 0.5 x 3.5).
+
+===========  ====================  ===================================
+banks        busiest bank's share  its port load (slots a cycle)
+===========  ====================  ===================================
+3            6/16                  1.03
+4            4/16                  0.69
+5            4/16                  0.69
+6            3/16                  0.52
+===========  ====================  ===================================
+
+Port budget per bank
+~~~~~~~~~~~~~~~~~~~~
+
+At four banks each bank takes a quarter of the traffic. Lookups use 1/4 = 0.25 slots a
+cycle. Updates arrive at 0.5 / 4 = 0.125 a cycle and take two slots each, 0.25 slots. Each
+update creates one entry at most, so entries arrive at 0.125 a cycle or less and cost
+1.5 slots each, 0.19 slots. The port carries 0.69 slots a cycle in all and is free 31% of
+the time. The check queue runs one check op at a time, about one every four cycles, which
+covers relocations that miss the log up to 0.25 a cycle. The workload run measures the
+update and lookup rates at a spread of 16 segments.
+
+Widest spread
+~~~~~~~~~~~~~
+
+When LPNs are spread over more segments than the cache holds, segments are replaced. A
+replacement of a dirty segment moves 130 beats out on ``seg_wb_`` (a write-back of 129 beats
+and a load request of one) and 128 beats in on ``seg_ld_``. The two streams run at once, so
+the outbound stream sets the pace: 130 beats at 100 MHz take 1.30 us, which is 153 core
+cycles. The link carries at most 6.5 replacements per 1,000 core cycles. This assumes that
+the DMA takes write-back beats while it returns load data. A DMA that serializes them needs
+258 beats, or 304 core cycles, for each replacement.
+
+With LPNs spread uniformly over *S* segments, 16 of them resident, the log decides how many
+entries one residency can serve. It holds at most 2,048 entries (4 banks x 512), which is
+2,048 / *S* for each segment, so a new entry costs at least (*S* - 16) / 2,048
+replacements. One update every two cycles then needs 0.5 x (*S* - 16) / 2,048 to stay at
+or below 1 / 153, which gives *S* <= 16 + 2 x 2,048 / 153 = 42.8.
+
+The link and the log bound the spread at 42 segments. The wide workload run, which reports
+``FIGURE updates_per_kcycle_wide``, spreads LPNs uniformly over 42 segments, with loads and
+write-backs running and the other settings of the workload run.
+
+The bound assumes that one residency drains every entry of its segment in the log. The
+drain of this revision takes sets in scan order and waits for each missing segment, so it
+does not group entries by segment, and the check queue also waits for each missing segment.
+A drained entry then misses with a probability of (*S* - 16) / *S*. At 42 segments, with the
+log full, 19% of host updates coalesce (2,048 pending of 10,752 LPNs) and each new entry
+costs 0.62 replacements. A host update then costs about 0.5 replacements, and the link
+limits the rate to about 13 updates per 1,000 cycles. With this drain, one update every two
+cycles holds only while the spread stays within the 16 segments that the cache holds. The wide run measures the actual figure, and reaching the
+bound needs a drain that groups entries by segment.
+
+Relocation priority
+-------------------
+
+A later change lets relocations win at a bank while its GC queue holds at least
+GC_PRIORITY_THRESHOLD entries (3 bits, reset value 6). It changes only ``gc_wins`` in each bank
+arbiter and adds the register at the reserved address 0x01. The relocation gate against
+older host updates stays, so ordering rule 2 holds under either priority. The change adds at
+most 150 cells and moves at most 400, and its flops join existing clock leaves and scan
+chains. Macros, pins, grid and clock tree stay as they are.
