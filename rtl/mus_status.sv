@@ -43,6 +43,8 @@ module mus_status #(
   logic [SOURCES-1:0] masked_valid;
   logic [SOURCES-1:0] candidates;
   logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] taken;
+  logic [SOURCES-1:0] waiting;
   logic [27:0] grant_lpn;
   logic [31:0] grant_ppn;
   logic [1:0] grant_status;
@@ -59,11 +61,14 @@ module mus_status #(
   logic [11:0] entries_sum;
 
   // round-robin grant
-  assign masked_valid = src_valid & above_last;
-  assign candidates = (|masked_valid) ? masked_valid : src_valid;
-  assign grant = (count == 2'd2) ? '0 : candidates & (~candidates + 1'b1);
-  assign src_ready = grant;
-  assign push = |grant;
+  // The grant is chosen a cycle ahead among the sources that stay valid, so src_ready comes from
+  // flops and no path runs from a source's valid back to its own ready.
+  assign taken = src_valid & src_ready;
+  assign waiting = src_valid & ~src_ready;
+  assign masked_valid = waiting & above_last;
+  assign candidates = (|masked_valid) ? masked_valid : waiting;
+  assign src_ready = grant & {SOURCES{count != 2'd2}};
+  assign push = |taken;
 
   always_comb begin
     grant_lpn = '0;
@@ -78,9 +83,13 @@ module mus_status #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grant <= '0;
       above_last <= '1;
-    end else if (push) begin
-      above_last <= ~(grant | (grant - 1'b1));
+    end else begin
+      grant <= candidates & (~candidates + 1'b1);
+      if (push) begin
+        above_last <= ~(taken | (taken - 1'b1));
+      end
     end
   end
 
