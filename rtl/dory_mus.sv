@@ -226,8 +226,6 @@ module dory_mus #(
     end
   end
 
-  assign all_idle = ingress_idle && lookup_idle && &bank_idle && drain_idle && cache_idle && engine_idle && status_idle;
-
   // ingress and configuration
   mus_ingress #(
     .NUM_BANKS(NUM_BANKS)
@@ -573,6 +571,11 @@ module dory_mus #(
   );
 
   // bist
+  // mem_hold follows all_idle by one cycle, so a unit must drop idle in any cycle in which it
+  // starts an operation of its own.
+  assign all_idle = ingress_idle && lookup_idle && &bank_idle && drain_idle && cache_idle
+                    && engine_idle && status_idle;
+
   mus_bist #(
     .NUM_BANKS(NUM_BANKS)
   ) u_bist (

@@ -183,7 +183,8 @@ module mus_ingress #(
 
   // dispatch register
   assign dispatch_valid = |hq_push_valid || |gq_push_valid || cfg_write || dispatch_malformed;
-  assign dispatch_leave = |(hq_push_valid & hq_push_ready) || |(gq_push_valid & gq_push_ready) || cfg_write || dispatch_malformed;
+  assign dispatch_leave = |(hq_push_valid & hq_push_ready) || |(gq_push_valid & gq_push_ready)
+                          || cfg_write || dispatch_malformed;
   assign dispatch_free = !dispatch_valid || dispatch_leave;
   assign host_pop = pick_host && dispatch_free;
   assign gc_pop = pick_gc && dispatch_free;
@@ -257,7 +258,8 @@ module mus_ingress #(
   assign mal_done_ppn = mal_ppn[0];
 
   // host update search, youngest first
-  assign search_match[2] = host_count == 2'd2 && host_entry[1][63:60] == OP_UPDATE && host_entry[1][59:32] == search_lpn;
+  assign search_match[2] = host_count == 2'd2 && host_entry[1][63:60] == OP_UPDATE
+                           && host_entry[1][59:32] == search_lpn;
   assign search_match[1] = host_count != 2'd0 && host_head_update && host_entry[0][59:32] == search_lpn;
   assign search_match[0] = |hq_push_valid && push_lpn == search_lpn;
   assign search_hit = |search_match;
@@ -272,10 +274,12 @@ module mus_ingress #(
     end
   end
 
-  assign idle = host_count == 2'd0 && gc_count == 2'd0 && !dispatch_valid && mal_count == 2'd0 && !host_ready && !gc_ready;
+  assign idle = host_count == 2'd0 && gc_count == 2'd0 && !dispatch_valid && mal_count == 2'd0
+                && !host_ready && !gc_ready;
 
   // checks
-  mal_buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !mal_push || mal_count != 2'd2 || mal_pop)
+  mal_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !mal_push || mal_count != 2'd2 || mal_pop)
     else $error("malformed completion buffer overflow");
 
   head_distance: assert property (@(posedge clk) disable iff (!rst_n)

@@ -283,10 +283,12 @@ module mus_lookup #(
     cl_res_valid == (merge_valid && stage_cache[STAGES-1]))
     else $error("cache result out of step with the lookup pipeline");
 
-  fifo_room: assert property (@(posedge clk) disable iff (!rst_n) !fifo_push || fifo_count != 4'(FIFO_DEPTH))
+  fifo_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !fifo_push || fifo_count != 4'(FIFO_DEPTH))
     else $error("lookup response fifo overflow");
 
-  single_residency: assert property (@(posedge clk) disable iff (!rst_n) (slot_hit & (slot_hit - 16'd1)) == 16'd0)
+  single_residency: assert property (@(posedge clk) disable iff (!rst_n)
+    (slot_hit & (slot_hit - 16'd1)) == 16'd0)
     else $error("segment resident in two slots");
 
 endmodule
