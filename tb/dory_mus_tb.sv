@@ -1,0 +1,1710 @@
+`timescale 1ns/1ps
+
+module dory_mus_tb;
+  import mus_ref_model_pkg::*;
+
+  localparam real DMA_PERIOD_NS = 10.0;
+  localparam real DRIVE_DELAY_NS = 1.0;
+  localparam int ERROR_LIMIT = 40;
+  localparam int WIDE_SEGMENTS = 24;
+
+  typedef struct {
+    logic [27:0] lpn;
+    int expect_result;
+  } lookup_item_t;
+
+  // clocks and resets
+  real core_period_ns = 8.5;
+  logic core_clk = 0;
+  logic dma_clk = 0;
+  logic core_rst_n = 0;
+  logic dma_rst_n = 0;
+
+  // host and GC streams
+  logic        host_valid = 0;
+  logic        host_ready;
+  logic [63:0] host_data = '0;
+  logic        gc_valid = 0;
+  logic        gc_ready;
+  logic [95:0] gc_data = '0;
+  logic        gc_done_valid;
+  logic        gc_done_ready = 0;
+  logic [27:0] gc_done_lpn;
+  logic [31:0] gc_done_ppn;
+  logic [1:0]  gc_done_status;
+
+  // lookups
+  logic        lkp_req_valid = 0;
+  logic        lkp_req_ready;
+  logic [5:0]  lkp_req_tag = '0;
+  logic [27:0] lkp_req_lpn = '0;
+  logic        lkp_rsp_valid;
+  logic        lkp_rsp_ready = 0;
+  logic [5:0]  lkp_rsp_tag;
+  logic [31:0] lkp_rsp_ppn;
+  logic [1:0]  lkp_rsp_result;
+
+  // segment streams
+  logic        seg_ld_tvalid;
+  logic        seg_ld_tready;
+  logic [63:0] seg_ld_tdata;
+  logic        seg_ld_tlast;
+  logic        seg_wb_tvalid;
+  logic        seg_wb_tready;
+  logic [63:0] seg_wb_tdata;
+  logic        seg_wb_tlast;
+  logic [1:0]  seg_wb_tuser;
+
+  // BIST, status and scan
+  logic        bist_en = 0;
+  logic        bist_ready;
+  logic        bist_men = 0;
+  logic        bist_wen = 0;
+  logic        bist_ren = 0;
+  logic [8:0]  bist_addr = '0;
+  logic [63:0] bist_din = '0;
+  logic [63:0] bist_bm = '0;
+  logic [11:0] bist_fail;
+  logic        stat_ready;
+  logic        stat_dma_up;
+  logic [11:0] stat_log_entries;
+  logic [15:0] stat_seg_valid;
+  logic [15:0] stat_update_count;
+  logic [15:0] stat_commit_count;
+  logic [15:0] stat_stale_count;
+  logic [7:0]  stat_malformed_count;
+  logic [15:0] stat_load_count;
+  logic [15:0] stat_writeback_count;
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  dory_mus dut (
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_n),
+    .dma_clk              (dma_clk),
+    .dma_rst_n            (dma_rst_n),
+    .host_valid           (host_valid),
+    .host_ready           (host_ready),
+    .host_data            (host_data),
+    .gc_valid             (gc_valid),
+    .gc_ready             (gc_ready),
+    .gc_data              (gc_data),
+    .gc_done_valid        (gc_done_valid),
+    .gc_done_ready        (gc_done_ready),
+    .gc_done_lpn          (gc_done_lpn),
+    .gc_done_ppn          (gc_done_ppn),
+    .gc_done_status       (gc_done_status),
+    .lkp_req_valid        (lkp_req_valid),
+    .lkp_req_ready        (lkp_req_ready),
+    .lkp_req_tag          (lkp_req_tag),
+    .lkp_req_lpn          (lkp_req_lpn),
+    .lkp_rsp_valid        (lkp_rsp_valid),
+    .lkp_rsp_ready        (lkp_rsp_ready),
+    .lkp_rsp_tag          (lkp_rsp_tag),
+    .lkp_rsp_ppn          (lkp_rsp_ppn),
+    .lkp_rsp_result       (lkp_rsp_result),
+    .seg_ld_tvalid        (seg_ld_tvalid),
+    .seg_ld_tready        (seg_ld_tready),
+    .seg_ld_tdata         (seg_ld_tdata),
+    .seg_ld_tlast         (seg_ld_tlast),
+    .seg_wb_tvalid        (seg_wb_tvalid),
+    .seg_wb_tready        (seg_wb_tready),
+    .seg_wb_tdata         (seg_wb_tdata),
+    .seg_wb_tlast         (seg_wb_tlast),
+    .seg_wb_tuser         (seg_wb_tuser),
+    .bist_en              (bist_en),
+    .bist_ready           (bist_ready),
+    .bist_men             (bist_men),
+    .bist_wen             (bist_wen),
+    .bist_ren             (bist_ren),
+    .bist_addr            (bist_addr),
+    .bist_din             (bist_din),
+    .bist_bm              (bist_bm),
+    .bist_fail            (bist_fail),
+    .stat_ready           (stat_ready),
+    .stat_dma_up          (stat_dma_up),
+    .stat_log_entries     (stat_log_entries),
+    .stat_seg_valid       (stat_seg_valid),
+    .stat_update_count    (stat_update_count),
+    .stat_commit_count    (stat_commit_count),
+    .stat_stale_count     (stat_stale_count),
+    .stat_malformed_count (stat_malformed_count),
+    .stat_load_count      (stat_load_count),
+    .stat_writeback_count (stat_writeback_count),
+    .scan_mode            (scan_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  mus_dma_model u_dma (
+    .dma_clk       (dma_clk),
+    .dma_rst_n     (dma_rst_n),
+    .seg_ld_tvalid (seg_ld_tvalid),
+    .seg_ld_tready (seg_ld_tready),
+    .seg_ld_tdata  (seg_ld_tdata),
+    .seg_ld_tlast  (seg_ld_tlast),
+    .seg_wb_tvalid (seg_wb_tvalid),
+    .seg_wb_tready (seg_wb_tready),
+    .seg_wb_tdata  (seg_wb_tdata),
+    .seg_wb_tlast  (seg_wb_tlast),
+    .seg_wb_tuser  (seg_wb_tuser)
+  );
+
+  // bench state
+  string test_name = "smoke";
+  int seed = 1;
+  mus_flash_image flash;
+  mus_ref_model model;
+  mus_random random;
+  longint cycle = 0;
+  bit finished = 0;
+
+  // stimulus settings
+  bit host_auto = 0;
+  bit gc_auto = 0;
+  bit lookup_auto = 0;
+  int host_idle_percent = 0;
+  int gc_idle_percent = 0;
+  int lookup_idle_percent = 0;
+  int rsp_ready_percent = 100;
+  int done_ready_percent = 100;
+  int malformed_permille = 0;
+  int config_permille = 0;
+  int coalesce_percent = 30;
+  int gc_fresh_percent = 15;
+  int gc_wrong_percent = 20;
+  int lookup_fresh_percent = 20;
+  int bank_filter = -1;
+  logic [19:0] segment_base = 20'h00100;
+  int segment_count = 16;
+  logic [31:0] ppn_counter = 0;
+  logic [19:0] next_fresh_segment = 20'h08000;
+
+  // driver queues
+  logic [63:0] host_queue[$];
+  logic [95:0] gc_queue[$];
+  lookup_item_t lookup_queue[$];
+  lookup_item_t lookup_current = '{lpn: '0, expect_result: -1};
+  logic [5:0] next_tag = '0;
+  bit final_phase = 0;
+
+  // monitor state
+  mus_lookup open_lookups[$];
+  mus_relocation relocation_by_ppn[logic [31:0]];
+  longint host_accept_cycle[logic [31:0]];
+  logic [27:0] touched_lpns[$];
+  bit touched_set[int];
+  bit reset_acted = 0;
+  bit epoch_pending = 1;
+  longint stat_ready_cycle = 0;
+  longint epoch_first_lookup = 0;
+  longint host_words = 0;
+  longint host_updates = 0;
+  longint gc_words = 0;
+  longint lookups_accepted = 0;
+  longint lookups_answered = 0;
+  longint completions = 0;
+  longint lookups_during_dma_reset = 0;
+  int last_latency = 0;
+  int max_latency = 0;
+  int max_open_lookups = 0;
+  int epochs_started = 0;
+
+  // counters since the last COUNTER_CLEAR, core reset or BIST exit
+  int count_updates = 0;
+  int count_malformed = 0;
+  int count_commit = 0;
+  int count_stale = 0;
+  int base_loads = 0;
+  int base_writebacks = 0;
+
+  // outputs seen in the previous cycle
+  bit rsp_waiting = 0;
+  logic [5:0] rsp_waiting_tag = '0;
+  logic [31:0] rsp_waiting_ppn = '0;
+  logic [1:0] rsp_waiting_result = '0;
+  bit done_waiting = 0;
+  logic [27:0] done_waiting_lpn = '0;
+  logic [31:0] done_waiting_ppn = '0;
+  logic [1:0] done_waiting_status = '0;
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0t ns: %s", $realtime, message);
+  endfunction
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      ;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(DMA_PERIOD_NS / 2.0);
+      dma_clk = ~dma_clk;
+    end
+  end
+
+  // word generation
+  function automatic logic [31:0] next_ppn();
+    logic [30:0] scrambled;
+    ppn_counter++;
+    scrambled = ppn_counter[30:0] * 31'h5BD1E995;
+    return {1'b0, scrambled};
+  endfunction
+
+  function automatic logic [27:0] pick_lpn();
+    logic [19:0] segment;
+    logic [27:0] lpn;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      segment = segment_base + 20'(random.below(segment_count));
+      lpn = {segment, 8'(random.below(256))};
+      if (bank_filter < 0 || lpn_bank(lpn) == bank_filter)
+        return lpn;
+    end
+    return lpn;
+  endfunction
+
+  function automatic logic [27:0] pick_touched();
+    if (touched_lpns.size() == 0)
+      return pick_lpn();
+    return touched_lpns[random.below(touched_lpns.size())];
+  endfunction
+
+  function automatic logic [63:0] update_word(logic [27:0] lpn, logic [31:0] ppn);
+    return {OPCODE_UPDATE, lpn, ppn};
+  endfunction
+
+  function automatic logic [63:0] config_word(logic [7:0] address, logic [31:0] value);
+    return {OPCODE_CONFIG, 20'h0, address, value};
+  endfunction
+
+  function automatic logic [95:0] relocation_word(logic [27:0] lpn, logic [31:0] expected, logic [31:0] new_ppn);
+    return {OPCODE_RELOCATE, lpn, expected, new_ppn};
+  endfunction
+
+  function automatic logic [3:0] malformed_host_opcode();
+    logic [3:0] opcode;
+    opcode = 4'(random.below(16));
+    if (opcode == OPCODE_UPDATE || opcode == OPCODE_CONFIG)
+      opcode = 4'hF;
+    return opcode;
+  endfunction
+
+  function automatic logic [63:0] next_host_word();
+    int roll;
+    logic [27:0] lpn;
+    roll = random.below(1000);
+    if (roll < malformed_permille)
+      return {malformed_host_opcode(), random.word64()[59:0]};
+    if (roll < malformed_permille + config_permille) begin
+      case (random.below(8))
+        0, 1: return config_word(REG_DRAIN_WATERMARK, random.chance(50) ? 32'(random.below(64)) : 32'(random.below(520)));
+        2: return config_word(REG_FLUSH, 32'd1);
+        3, 4: return config_word(REG_FLUSH, 32'd0);
+        5: return config_word(REG_CLEAN, random.next());
+        6: return config_word(REG_COUNTER_CLEAR, 32'd0);
+        default: return config_word(random.chance(50) ? REG_GC_PRIORITY_THRESHOLD : 8'(5 + random.below(250)), random.next());
+      endcase
+    end
+    if (random.chance(coalesce_percent))
+      lpn = pick_touched();
+    else
+      lpn = pick_lpn();
+    return update_word(lpn, next_ppn());
+  endfunction
+
+  function automatic logic [95:0] next_gc_word();
+    logic [27:0] lpn;
+    logic [31:0] expected;
+    if (random.below(1000) < malformed_permille) begin
+      logic [3:0] opcode;
+      opcode = 4'(random.below(16));
+      if (opcode == OPCODE_RELOCATE)
+        opcode = 4'h0;
+      return {opcode, random.word64()[59:0], next_ppn()};
+    end
+    if (random.chance(gc_fresh_percent))
+      lpn = pick_lpn();
+    else
+      lpn = pick_touched();
+    if (random.chance(gc_wrong_percent))
+      expected = random.chance(50) ? (random.next() >> 1) : flash.read(int'(lpn));
+    else
+      expected = model.likely_current(lpn);
+    return relocation_word(lpn, expected, next_ppn());
+  endfunction
+
+  function automatic lookup_item_t next_lookup_item();
+    lookup_item_t item;
+    item.expect_result = -1;
+    if (random.chance(lookup_fresh_percent))
+      item.lpn = pick_lpn();
+    else
+      item.lpn = pick_touched();
+    return item;
+  endfunction
+
+  // monitor, run at every core clock edge
+  task automatic core_monitor();
+    bit host_fire;
+    bit gc_fire;
+    bit lookup_fire;
+    bit response_fire;
+    bit done_fire;
+
+    if (core_rst_n !== 1'b1) begin
+      if (reset_acted && (host_ready !== 1'b0 || gc_ready !== 1'b0 || lkp_req_ready !== 1'b0
+                          || gc_done_valid !== 1'b0 || lkp_rsp_valid !== 1'b0))
+        fail("a core port is ready or valid while core_rst_n is asserted");
+      rsp_waiting = 0;
+      done_waiting = 0;
+      return;
+    end
+    if (!reset_acted)
+      return;
+
+    if ($isunknown({host_ready, gc_ready, lkp_req_ready, gc_done_valid, lkp_rsp_valid, stat_ready, bist_ready, stat_dma_up}))
+      fail("a ready, valid or status output is unknown after reset");
+
+    if (epoch_pending && stat_ready === 1'b1) begin
+      int dropped;
+      epoch_pending = 0;
+      stat_ready_cycle = cycle;
+      epoch_first_lookup = -1;
+      epochs_started++;
+      dropped = model.new_epoch();
+      if (dropped != 0)
+        note($sformatf("%0d deferred checks dropped at the end of the epoch", dropped));
+      count_updates = 0;
+      count_malformed = 0;
+      count_commit = 0;
+      count_stale = 0;
+      base_loads = u_dma.loads_delivered;
+      base_writebacks = u_dma.writebacks;
+    end
+
+    if (epoch_pending && (host_ready || gc_ready || lkp_req_ready || gc_done_valid || lkp_rsp_valid))
+      fail("a core port is ready or valid after a reset or BIST, before stat_ready rose");
+    if (bist_ready && (host_ready || gc_ready || lkp_req_ready))
+      fail("a core input port is ready while bist_ready is high");
+
+    // held outputs
+    if (rsp_waiting && (lkp_rsp_valid !== 1'b1 || lkp_rsp_tag !== rsp_waiting_tag
+                        || lkp_rsp_ppn !== rsp_waiting_ppn || lkp_rsp_result !== rsp_waiting_result))
+      fail("lkp_rsp: response changed or fell before lkp_rsp_ready");
+    if (done_waiting && (gc_done_valid !== 1'b1 || gc_done_lpn !== done_waiting_lpn
+                         || gc_done_ppn !== done_waiting_ppn || gc_done_status !== done_waiting_status))
+      fail("gc_done: completion changed or fell before gc_done_ready");
+
+    host_fire = host_valid && host_ready;
+    gc_fire = gc_valid && gc_ready;
+    lookup_fire = lkp_req_valid && lkp_req_ready;
+    response_fire = lkp_rsp_valid && lkp_rsp_ready;
+    done_fire = gc_done_valid && gc_done_ready;
+
+    // host word
+    if (host_fire) begin
+      host_words++;
+      case (host_data[63:60])
+        OPCODE_UPDATE: begin
+          model.host_update(host_data[59:32], host_data[31:0], cycle);
+          host_accept_cycle[host_data[31:0]] = cycle;
+          host_updates++;
+          count_updates++;
+          if (!touched_set.exists(int'(host_data[59:32]))) begin
+            touched_set[int'(host_data[59:32])] = 1;
+            touched_lpns.push_back(host_data[59:32]);
+          end
+        end
+        OPCODE_CONFIG: begin
+          model.host_other(cycle);
+          if (host_data[39:32] == REG_COUNTER_CLEAR) begin
+            count_updates = 0;
+            count_malformed = 0;
+            count_commit = 0;
+            count_stale = 0;
+            base_loads = u_dma.loads_delivered;
+            base_writebacks = u_dma.writebacks;
+          end
+        end
+        default: begin
+          model.host_other(cycle);
+          count_malformed++;
+        end
+      endcase
+    end
+
+    // GC word
+    if (gc_fire) begin
+      mus_relocation r;
+      gc_words++;
+      r = model.relocation_accepted(gc_data, cycle);
+      relocation_by_ppn[r.new_ppn] = r;
+      if (r.malformed)
+        count_malformed++;
+    end
+
+    // lookup request
+    if (lookup_fire) begin
+      mus_lookup lookup;
+      lookup = new();
+      lookup.tag = lkp_req_tag;
+      lookup.lpn = lkp_req_lpn;
+      lookup.cycle = cycle;
+      lookup.expect_result = lookup_current.expect_result;
+      lookup.must_equal_flash = final_phase;
+      open_lookups.push_back(lookup);
+      lookups_accepted++;
+      if (epoch_first_lookup < 0)
+        epoch_first_lookup = cycle;
+      if (!dma_rst_n)
+        lookups_during_dma_reset++;
+    end
+
+    // lookup response
+    if (response_fire) begin
+      if (open_lookups.size() == 0)
+        fail($sformatf("lkp_rsp: response tag %0d with no open request", lkp_rsp_tag));
+      else begin
+        mus_lookup lookup;
+        lookup = open_lookups.pop_front();
+        lookups_answered++;
+        lookup.response_cycle = cycle;
+        lookup.result = lkp_rsp_result;
+        lookup.ppn = lkp_rsp_ppn;
+        last_latency = int'(cycle - lookup.cycle);
+        if (last_latency > max_latency)
+          max_latency = last_latency;
+        if (lkp_rsp_tag !== lookup.tag)
+          fail($sformatf("lkp_rsp: tag %0d, the oldest open request has tag %0d (lpn %h)", lkp_rsp_tag, lookup.tag, lookup.lpn));
+        else
+          model.judge_lookup(lookup, u_dma.writeback_open(lpn_segment(lookup.lpn)));
+      end
+    end
+
+    // GC completion
+    if (done_fire) begin
+      completions++;
+      if (gc_done_status == STATUS_COMMIT)
+        count_commit++;
+      if (gc_done_status == STATUS_STALE)
+        count_stale++;
+      model.relocation_done(gc_done_lpn, gc_done_ppn, gc_done_status, cycle);
+    end
+
+    if (open_lookups.size() > max_open_lookups)
+      max_open_lookups = open_lookups.size();
+    if (open_lookups.size() > 8)
+      fail($sformatf("lkp: %0d requests held between acceptance and response", open_lookups.size()));
+
+    rsp_waiting = lkp_rsp_valid && !lkp_rsp_ready;
+    rsp_waiting_tag = lkp_rsp_tag;
+    rsp_waiting_ppn = lkp_rsp_ppn;
+    rsp_waiting_result = lkp_rsp_result;
+    done_waiting = gc_done_valid && !gc_done_ready;
+    done_waiting_lpn = gc_done_lpn;
+    done_waiting_ppn = gc_done_ppn;
+    done_waiting_status = gc_done_status;
+  endtask
+
+  // drivers, run a little after every core clock edge
+  task automatic core_drive();
+    bit host_fire;
+    bit gc_fire;
+    bit lookup_fire;
+    host_fire = host_valid && host_ready === 1'b1 && core_rst_n;
+    gc_fire = gc_valid && gc_ready === 1'b1 && core_rst_n;
+    lookup_fire = lkp_req_valid && lkp_req_ready === 1'b1 && core_rst_n;
+
+    // directed words go back to back, generated ones with random gaps
+    if (!host_valid || host_fire) begin
+      host_valid = 0;
+      if (host_queue.size() != 0) begin
+        host_data = host_queue.pop_front();
+        host_valid = 1;
+      end else if (host_queue.size() == 0 && host_auto && !random.chance(host_idle_percent)) begin
+        host_data = next_host_word();
+        host_valid = 1;
+      end
+    end
+
+    if (!gc_valid || gc_fire) begin
+      gc_valid = 0;
+      if (gc_queue.size() != 0) begin
+        gc_data = gc_queue.pop_front();
+        gc_valid = 1;
+      end else if (gc_queue.size() == 0 && gc_auto && !random.chance(gc_idle_percent)) begin
+        gc_data = next_gc_word();
+        gc_valid = 1;
+      end
+    end
+
+    if (!lkp_req_valid || lookup_fire) begin
+      lkp_req_valid = 0;
+      if (lookup_queue.size() != 0) begin
+        lookup_current = lookup_queue.pop_front();
+        lkp_req_valid = 1;
+      end else if (lookup_queue.size() == 0 && lookup_auto && !random.chance(lookup_idle_percent)) begin
+        lookup_current = next_lookup_item();
+        lkp_req_valid = 1;
+      end
+      if (lkp_req_valid) begin
+        lkp_req_lpn = lookup_current.lpn;
+        lkp_req_tag = next_tag;
+        next_tag++;
+      end
+    end
+
+    lkp_rsp_ready = random.chance(rsp_ready_percent);
+    gc_done_ready = random.chance(done_ready_percent);
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      core_monitor();
+      if (model.errors > ERROR_LIMIT)
+        finish_bench();
+      #(DRIVE_DELAY_NS);
+      core_drive();
+    end
+  end
+
+  // the DMA reset is watched on its own clock
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b0)
+      reset_acted = 1;
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("lookups %0d answered %0d, host words %0d, GC words %0d, completions %0d, loads %0d, write-backs %0d (%0d aborted), max lookup latency %0d, max open lookups %0d",
+             lookups_accepted, lookups_answered, host_words, gc_words, completions, u_dma.loads_delivered,
+             u_dma.writebacks, u_dma.writebacks_aborted, max_latency, max_open_lookups);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  // helpers for the test programs
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void send_update(logic [27:0] lpn, logic [31:0] ppn);
+    host_queue.push_back(update_word(lpn, ppn));
+  endfunction
+
+  function automatic void send_config(logic [7:0] address, logic [31:0] value);
+    host_queue.push_back(config_word(address, value));
+  endfunction
+
+  function automatic void send_relocation(logic [27:0] lpn, logic [31:0] expected, logic [31:0] new_ppn);
+    gc_queue.push_back(relocation_word(lpn, expected, new_ppn));
+  endfunction
+
+  function automatic void send_lookup(logic [27:0] lpn, int expect_result = -1);
+    lookup_item_t item;
+    item.lpn = lpn;
+    item.expect_result = expect_result;
+    lookup_queue.push_back(item);
+  endfunction
+
+  function automatic bit host_idle();
+    return host_queue.size() == 0 && !host_valid;
+  endfunction
+
+  function automatic bit inputs_idle();
+    return host_idle() && gc_queue.size() == 0 && !gc_valid && lookup_queue.size() == 0 && !lkp_req_valid;
+  endfunction
+
+  function automatic int open_relocation_count();
+    int count;
+    count = 0;
+    foreach (model.open_relocations[i])
+      if (!model.open_relocations[i].orphan)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_host_idle(string where, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!host_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: host words not accepted after %0d cycles (host_ready %b)", where, limit, host_ready));
+        return;
+      end
+    end
+  endtask
+
+  // stop the generators and wait until every accepted word has finished
+  task automatic quiesce(string where, int limit = 30000);
+    int waited;
+    host_auto = 0;
+    gc_auto = 0;
+    lookup_auto = 0;
+    waited = 0;
+    while (!inputs_idle() || open_lookups.size() != 0 || open_relocation_count() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not quiet after %0d cycles: %0d host, %0d GC, %0d lookups queued, %0d lookups and %0d relocations open",
+                       where, limit, host_queue.size() + host_valid, gc_queue.size() + gc_valid,
+                       lookup_queue.size() + lkp_req_valid, open_lookups.size(), open_relocation_count()));
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_log_empty(string where, int limit = 60000);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 16) begin
+      @(posedge core_clk);
+      quiet = stat_log_entries == 0 ? quiet + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: log still holds %0d entries after %0d cycles of FLUSH", where, stat_log_entries, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dma_idle(string where, int quiet_cycles = 600, int limit = 60000);
+    int waited;
+    waited = 0;
+    while (!(u_dma.idle() && $realtime - u_dma.last_beat_time > quiet_cycles * core_period_ns)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: segment streams still busy after %0d cycles", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic flush_and_clean(string where);
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle(where);
+    wait_log_empty(where);
+    send_config(REG_CLEAN, 32'd0);
+    wait_host_idle(where);
+    wait_dma_idle(where);
+    send_config(REG_FLUSH, 32'd0);
+    wait_host_idle(where);
+    wait_cycles(20);
+  endtask
+
+  // The flash image must hold a final value of every LPN, and lookups must
+  // agree with it.
+  task automatic final_check(string where, int lookup_limit = 300);
+    int checked;
+    int wrong;
+    quiesce({where, " before FLUSH"});
+    flush_and_clean(where);
+    checked = 0;
+    wrong = 0;
+    foreach (model.history[key]) begin
+      logic [31:0] candidates[$];
+      logic [31:0] value;
+      bit found;
+      model.final_candidates(28'(key), candidates);
+      value = flash.read(key);
+      found = 0;
+      foreach (candidates[i])
+        if (candidates[i] == value)
+          found = 1;
+      checked++;
+      if (!found) begin
+        wrong++;
+        if (wrong <= 8)
+          fail($sformatf("%s: flash holds %h for lpn %h after FLUSH and CLEAN, expected %h (of %0d values)",
+                         where, value, key, candidates[0], candidates.size()));
+      end
+    end
+    if (wrong > 8)
+      fail($sformatf("%s: %0d LPNs wrong in flash in all", where, wrong));
+    if (stat_log_entries != 0)
+      fail($sformatf("%s: stat_log_entries %0d after FLUSH", where, stat_log_entries));
+    final_phase = 1;
+    for (int i = 0; i < lookup_limit && i < touched_lpns.size(); i++)
+      send_lookup(touched_lpns[random.below(touched_lpns.size())]);
+    quiesce({where, " final lookups"});
+    final_phase = 0;
+    note($sformatf("%s: %0d LPNs checked in flash, %0d deferred checks left", where, checked, model.deferred_count()));
+    if (model.deferred_count() != 0)
+      fail($sformatf("%s: %0d checks still deferred", where, model.deferred_count()));
+  endtask
+
+  function automatic int popcount16(logic [15:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 16; i++)
+      count += value[i];
+    return count;
+  endfunction
+
+  task automatic check_counters(string where);
+    wait_cycles(40);
+    if (stat_update_count != 16'(count_updates))
+      fail($sformatf("%s: stat_update_count %0d, expected %0d", where, stat_update_count, count_updates));
+    if (stat_malformed_count != 8'(count_malformed))
+      fail($sformatf("%s: stat_malformed_count %0d, expected %0d", where, stat_malformed_count, count_malformed));
+    if (stat_commit_count != 16'(count_commit))
+      fail($sformatf("%s: stat_commit_count %0d, expected %0d", where, stat_commit_count, count_commit));
+    if (stat_stale_count != 16'(count_stale))
+      fail($sformatf("%s: stat_stale_count %0d, expected %0d", where, stat_stale_count, count_stale));
+    if (stat_load_count != 16'(u_dma.loads_delivered - base_loads))
+      fail($sformatf("%s: stat_load_count %0d, expected %0d", where, stat_load_count, u_dma.loads_delivered - base_loads));
+    if (stat_writeback_count != 16'(u_dma.writebacks - base_writebacks))
+      fail($sformatf("%s: stat_writeback_count %0d, expected %0d", where, stat_writeback_count,
+                     u_dma.writebacks - base_writebacks));
+  endtask
+
+  // The nibbles of the set index alone decide the bank, so the two low bits
+  // of the requested set are adjusted to land in the requested bank.
+  function automatic logic [27:0] lpn_for(logic [19:0] segment, int bank, int set);
+    logic [7:0] index;
+    logic [7:0] fold;
+    logic [3:0] nibbles;
+    index = 8'(set);
+    nibbles = index[7:4] ^ index[3:0];
+    index[1:0] = index[1:0] ^ (nibbles[1:0] ^ 2'(bank));
+    fold = segment[7:0] ^ segment[15:8] ^ {4'b0, segment[19:16]};
+    return {segment, index ^ fold};
+  endfunction
+
+  function automatic logic [19:0] fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd1;
+    return next_fresh_segment;
+  endfunction
+
+  task automatic wait_stat_ready(string where, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (stat_ready !== 1'b1 || epoch_pending) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: stat_ready not high %0d cycles after the reset or BIST", where, limit));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    epoch_pending = 1;
+    open_lookups.delete();
+    model.orphan_open(0);
+    rsp_waiting = 0;
+    done_waiting = 0;
+  endtask
+
+  // tests
+  function automatic logic [27:0] lpn_in_set(logic [19:0] segment, int set);
+    logic [7:0] fold;
+    fold = segment[7:0] ^ segment[15:8] ^ {4'b0, segment[19:16]};
+    return {segment, 8'(set) ^ fold};
+  endfunction
+
+  task automatic flush_log(string where);
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle(where);
+    wait_log_empty(where);
+    send_config(REG_FLUSH, 32'd0);
+    wait_host_idle(where);
+  endtask
+
+  task automatic wait_host_accepted(logic [31:0] ppn, string where, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!host_accept_cycle.exists(ppn)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: host update to ppn %h not accepted after %0d cycles", where, ppn, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_relocation_accepted(logic [31:0] ppn, string where, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!relocation_by_ppn.exists(ppn)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: relocation to ppn %h not accepted after %0d cycles", where, ppn, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_status(logic [31:0] ppn, logic [1:0] status, string where);
+    if (!relocation_by_ppn.exists(ppn))
+      fail($sformatf("%s: relocation to ppn %h was never accepted", where, ppn));
+    else if (!relocation_by_ppn[ppn].done)
+      fail($sformatf("%s: relocation to ppn %h has no completion", where, ppn));
+    else if (relocation_by_ppn[ppn].status != status)
+      fail($sformatf("%s: relocation to ppn %h completed %s, expected %s", where, ppn,
+                     status_name(relocation_by_ppn[ppn].status), status_name(status)));
+  endfunction
+
+  // smoke
+  task automatic test_smoke();
+    logic [19:0] segments[4];
+    logic [27:0] lpns[12];
+    logic [31:0] ppn;
+    logic [31:0] commit_ppn;
+    logic [31:0] stale_ppn;
+    int writebacks_before;
+
+    for (int i = 0; i < 4; i++)
+      segments[i] = fresh_segment();
+    if (stat_log_entries != 0 || stat_seg_valid != 0 || stat_dma_up !== 1'b1)
+      fail($sformatf("smoke: after reset stat_log_entries %0d stat_seg_valid %h stat_dma_up %b",
+                     stat_log_entries, stat_seg_valid, stat_dma_up));
+    check_counters("smoke power-up");
+
+    // latency on an idle block
+    send_lookup(lpn_in_set(segments[0], 200), int'(RESULT_MISS));
+    quiesce("smoke latency");
+    if (last_latency != 8)
+      fail($sformatf("smoke: lookup answered %0d cycles after acceptance on an idle block, expected 8", last_latency));
+    for (int i = 0; i < 4; i++) begin
+      send_lookup(lpn_in_set(segments[1], 100 + i), int'(RESULT_MISS));
+      quiesce("smoke latency");
+      if (last_latency != 8)
+        fail($sformatf("smoke: lookup answered after %0d cycles, expected 8", last_latency));
+      wait_cycles(5);
+    end
+
+    // updates in distinct sets, then coalescing
+    for (int i = 0; i < 12; i++) begin
+      lpns[i] = lpn_in_set(segments[i / 4], 8 * i + 1);
+      send_update(lpns[i], next_ppn());
+    end
+    send_update(lpns[0], next_ppn());
+    send_update(lpns[5], next_ppn());
+    send_update(lpns[10], next_ppn());
+    send_update(lpns[10], next_ppn());
+    quiesce("smoke updates");
+    wait_cycles(30);
+    if (stat_log_entries != 12)
+      fail($sformatf("smoke: stat_log_entries %0d after 16 updates to 12 LPNs, expected 12", stat_log_entries));
+    check_counters("smoke updates");
+    for (int i = 0; i < 12; i++)
+      send_lookup(lpns[i], int'(RESULT_LOG));
+    send_lookup(lpn_in_set(segments[2], 201), int'(RESULT_MISS));
+    quiesce("smoke log lookups");
+
+    // malformed words
+    host_queue.push_back({4'h0, 60'h123456789ABCDEF});
+    host_queue.push_back({4'hF, 60'h0FEDCBA98765432});
+    gc_queue.push_back({4'h3, lpns[4], 32'h1234_5678, 32'h0765_4321});
+    quiesce("smoke malformed");
+    expect_status(32'h0765_4321, STATUS_MALFORMED, "smoke malformed");
+    check_counters("smoke malformed");
+
+    // relocations against log entries
+    commit_ppn = next_ppn();
+    stale_ppn = next_ppn();
+    send_relocation(lpns[1], model.likely_current(lpns[1]), commit_ppn);
+    send_relocation(lpns[2], 32'h0000_0BAD, stale_ppn);
+    quiesce("smoke relocations");
+    expect_status(commit_ppn, STATUS_COMMIT, "smoke relocation in the log");
+    expect_status(stale_ppn, STATUS_STALE, "smoke relocation in the log");
+    send_lookup(lpns[1], int'(RESULT_LOG));
+    send_lookup(lpns[2], int'(RESULT_LOG));
+    quiesce("smoke relocation lookups");
+    check_counters("smoke relocations");
+
+    // drain watermark
+    send_config(REG_DRAIN_WATERMARK, 32'd1);
+    wait_host_idle("smoke watermark");
+    for (int waited = 0; int'(stat_log_entries) > NUM_BANKS && waited < 20000; waited++)
+      @(posedge core_clk);
+    wait_dma_idle("smoke watermark", 200);
+    if (int'(stat_log_entries) > NUM_BANKS)
+      fail($sformatf("smoke: stat_log_entries %0d with DRAIN_WATERMARK 1, expected at most %0d", stat_log_entries, NUM_BANKS));
+    if (stat_seg_valid == 0)
+      fail("smoke: no segment resident after the drain");
+    send_config(REG_DRAIN_WATERMARK, 32'd256);
+    send_config(REG_GC_PRIORITY_THRESHOLD, 32'd1);
+    send_config(8'h5A, 32'hFFFF_FFFF);
+
+    // everything into the cache
+    flush_log("smoke flush");
+    if (popcount16(stat_seg_valid) != 3)
+      fail($sformatf("smoke: stat_seg_valid %h after FLUSH, expected 3 resident segments", stat_seg_valid));
+    for (int i = 0; i < 12; i++)
+      send_lookup(lpns[i], int'(RESULT_CACHE));
+    send_lookup(lpn_in_set(segments[1], 202), int'(RESULT_CACHE));
+    send_lookup(lpn_in_set(segments[2], 203), int'(RESULT_CACHE));
+    quiesce("smoke cache lookups");
+
+    // relocations checked in the cache, one on a segment that must be loaded
+    commit_ppn = next_ppn();
+    send_relocation(lpns[3], model.likely_current(lpns[3]), commit_ppn);
+    ppn = next_ppn();
+    send_relocation(lpn_in_set(segments[3], 17), flash.read(int'(lpn_in_set(segments[3], 17))), ppn);
+    quiesce("smoke cache relocations");
+    expect_status(commit_ppn, STATUS_COMMIT, "smoke relocation in the cache");
+    expect_status(ppn, STATUS_COMMIT, "smoke relocation on a loaded segment");
+    send_lookup(lpns[3]);
+    send_lookup(lpn_in_set(segments[3], 17));
+    quiesce("smoke cache relocation lookups");
+    check_counters("smoke cache relocations");
+
+    // counter clear and CLEAN
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    wait_host_idle("smoke counter clear");
+    check_counters("smoke counter clear");
+    writebacks_before = u_dma.writebacks;
+    send_config(REG_CLEAN, 32'd0);
+    wait_host_idle("smoke clean");
+    wait_dma_idle("smoke clean");
+    if (u_dma.writebacks - writebacks_before != 4)
+      fail($sformatf("smoke: CLEAN wrote back %0d segments, expected 4", u_dma.writebacks - writebacks_before));
+    writebacks_before = u_dma.writebacks;
+    send_config(REG_CLEAN, 32'd0);
+    wait_host_idle("smoke second clean");
+    wait_dma_idle("smoke second clean");
+    if (u_dma.writebacks != writebacks_before)
+      fail($sformatf("smoke: a second CLEAN wrote back %0d segments, expected none", u_dma.writebacks - writebacks_before));
+    check_counters("smoke clean");
+    send_update(lpns[6], next_ppn());
+    send_lookup(lpns[6], int'(RESULT_LOG));
+    quiesce("smoke after clean");
+    check_counters("smoke after clean");
+    final_check("smoke");
+  endtask
+
+  // mixed random traffic
+  task automatic test_random();
+    segment_base = fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd64;
+    segment_count = 24;
+    host_idle_percent = 30;
+    gc_idle_percent = 50;
+    lookup_idle_percent = 20;
+    rsp_ready_percent = 70;
+    done_ready_percent = 70;
+    malformed_permille = 10;
+    config_permille = 8;
+    u_dma.ready_percent = 70;
+    u_dma.valid_percent = 80;
+    u_dma.latency_cycles = 20;
+    u_dma.latency_random = 1;
+    send_config(REG_DRAIN_WATERMARK, 32'd16);
+    host_auto = 1;
+    gc_auto = 1;
+    lookup_auto = 1;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_cycles(1800);
+      rsp_ready_percent = 0;
+      done_ready_percent = 0;
+      u_dma.ready_percent = 5;
+      wait_cycles(200);
+      rsp_ready_percent = 70;
+      done_ready_percent = 70;
+      u_dma.ready_percent = 70;
+    end
+
+    // a clean count from a quiet point
+    quiesce("random traffic");
+    send_config(REG_FLUSH, 32'd0);
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    wait_host_idle("random counter clear");
+    config_permille = 0;
+    host_auto = 1;
+    gc_auto = 1;
+    lookup_auto = 1;
+    wait_cycles(1500);
+    quiesce("random burst");
+    flush_and_clean("random");
+    check_counters("random");
+    malformed_permille = 0;
+    final_check("random");
+  endtask
+
+  // sustained throughput
+  task automatic test_workload(bit wide);
+    longint updates_before;
+    longint lookups_before;
+    longint window_start;
+    int updates_per_kcycle;
+    int lookups_per_kcycle;
+    int waited;
+    int window;
+
+    segment_base = fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd64;
+    segment_count = wide ? WIDE_SEGMENTS : SEGMENT_SLOTS;
+    coalesce_percent = 0;
+    gc_fresh_percent = 100;
+    gc_wrong_percent = 10;
+    lookup_fresh_percent = 100;
+    host_auto = 1;
+    gc_auto = 1;
+    lookup_auto = 1;
+
+    // warm-up until the cache is full
+    waited = 0;
+    while (popcount16(stat_seg_valid) < SEGMENT_SLOTS && waited < (wide ? 6000 : 30000)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (popcount16(stat_seg_valid) < SEGMENT_SLOTS && !wide)
+      fail($sformatf("workload: only %0d segments resident after %0d cycles of warm-up", popcount16(stat_seg_valid), waited));
+    note($sformatf("workload: cache full after %0d cycles", waited));
+    wait_cycles(1000);
+
+    window = 3000;
+    updates_before = host_words + gc_words;
+    lookups_before = lookups_accepted;
+    window_start = cycle;
+    wait_cycles(window);
+    updates_per_kcycle = int'((host_words + gc_words - updates_before) * 1000 / (cycle - window_start));
+    lookups_per_kcycle = int'((lookups_accepted - lookups_before) * 1000 / (cycle - window_start));
+    if (wide) begin
+      $display("FIGURE updates_per_kcycle_wide %0d", updates_per_kcycle);
+      note($sformatf("wide: %0d segments, %0d loads and %0d write-backs so far, lookups %0d per 1000 cycles",
+                     WIDE_SEGMENTS, u_dma.loads_delivered, u_dma.writebacks, lookups_per_kcycle));
+    end else begin
+      $display("FIGURE updates_per_kcycle %0d", updates_per_kcycle);
+      $display("FIGURE lookups_per_kcycle %0d", lookups_per_kcycle);
+      if (updates_per_kcycle < 500)
+        fail($sformatf("workload: %0d updates per 1000 cycles, goal 500", updates_per_kcycle));
+      if (lookups_per_kcycle < 1000)
+        fail($sformatf("workload: %0d lookups per 1000 cycles, goal 1000", lookups_per_kcycle));
+    end
+    final_check(wide ? "wide" : "workload", 100);
+  endtask
+
+  // ordering races
+  task automatic fill_set(int bank, int set, output logic [27:0] first, output logic [27:0] second);
+    first = lpn_in_bank_set(bank, set);
+    second = lpn_in_bank_set(bank, set);
+    send_update(first, next_ppn());
+    send_update(second, next_ppn());
+    wait_host_idle("fill set");
+    wait_cycles(20);
+  endtask
+
+  function automatic logic [27:0] lpn_in_bank_set(int bank, int set);
+    return lpn_for(fresh_segment(), bank, set);
+  endfunction
+
+  task automatic settle(string where);
+    quiesce(where);
+    u_dma.latency_cycles = 0;
+    flush_log(where);
+    u_dma.latency_cycles = 300;
+  endtask
+
+  task automatic test_races();
+    logic [27:0] first;
+    logic [27:0] second;
+    logic [27:0] blocker;
+    logic [27:0] target;
+    logic [27:0] neighbour;
+    logic [31:0] old_ppn;
+    logic [31:0] host_ppn;
+    logic [31:0] new_ppn;
+    logic [31:0] neighbour_ppn;
+    int held;
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    u_dma.latency_cycles = 300;
+
+    // DR-1: lookup of an update held in the ingress behind a full bank queue
+    target = lpn_in_bank_set(1, 80);
+    send_update(target, next_ppn());
+    fill_set(1, 28, first, second);
+    blocker = lpn_in_bank_set(1, 28);
+    send_update(blocker, next_ppn());
+    for (int i = 0; i < 5; i++)
+      send_update(lpn_in_bank_set(1, 120 + 4 * i), next_ppn());
+    host_ppn = next_ppn();
+    send_update(target, host_ppn);
+    for (int i = 0; i < 8; i++)
+      send_update(lpn_in_bank_set(1, 160 + 4 * i), next_ppn());
+    wait_host_accepted(host_ppn, "DR-1");
+    wait_cycles(3);
+    held = 0;
+    send_lookup(target, int'(RESULT_LOG));
+    for (int i = 0; i < 12; i++) begin
+      @(posedge core_clk);
+      held += host_valid && !host_ready;
+    end
+    note($sformatf("DR-1: host stream held for %0d of the 12 cycles after the lookup", held));
+    if (held == 0)
+      fail("DR-1: the host stream was not held back, so the case did not arise");
+    settle("DR-1");
+
+    // DR-2: a relocation must not overtake an older host update, twice, the
+    // second time behind a GC queue filled to the priority threshold
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [27:0] resident;
+      target = lpn_in_bank_set(2, 36 + 4 * variant);
+      resident = {lpn_segment(target), lpn_in_set(lpn_segment(target), 100)[7:0]};
+      send_update(resident, next_ppn());
+      wait_host_idle("DR-2");
+      u_dma.latency_cycles = 0;
+      flush_log("DR-2 preload");
+      u_dma.latency_cycles = 300;
+      old_ppn = model.likely_current(target);
+      fill_set(2, 36 + 4 * variant, first, second);
+      host_ppn = next_ppn();
+      send_update(target, host_ppn);
+      wait_host_accepted(host_ppn, "DR-2");
+      wait_cycles(4);
+      if (variant == 1)
+        for (int i = 0; i < 7; i++) begin
+          logic [27:0] other;
+          other = lpn_in_bank_set(2, 100 + 4 * i);
+          send_relocation(other, flash.read(int'(other)), next_ppn());
+        end
+      new_ppn = next_ppn();
+      send_relocation(target, old_ppn, new_ppn);
+      quiesce("DR-2");
+      expect_status(new_ppn, STATUS_STALE, variant != 0 ? "DR-2 behind a full GC queue" : "DR-2");
+      send_lookup(target, int'(RESULT_LOG));
+      settle("DR-2");
+    end
+
+    // case a: the relocation waits for the older host update and commits
+    target = lpn_in_bank_set(3, 200);
+    send_update(target, next_ppn());
+    fill_set(3, 44, first, second);
+    blocker = lpn_in_bank_set(3, 44);
+    send_update(blocker, next_ppn());
+    host_ppn = next_ppn();
+    send_update(target, host_ppn);
+    wait_host_accepted(host_ppn, "case a");
+    wait_cycles(3);
+    new_ppn = next_ppn();
+    send_relocation(target, host_ppn, new_ppn);
+    quiesce("case a");
+    expect_status(new_ppn, STATUS_COMMIT, "case a");
+    send_lookup(target, int'(RESULT_LOG));
+    settle("case a");
+    send_lookup(target);
+    quiesce("case a final");
+    if (flash.read(int'(target)) != new_ppn && model.likely_current(target) != new_ppn)
+      fail("case a: the LPN does not end at the relocated PPN");
+
+    // case d and DR-3: a relocation waiting for its segment meets a younger
+    // host update of the same LPN, then of the other LPN in the same word
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [27:0] other;
+      target = lpn_in_bank_set(0, 212 + 4 * variant);
+      other = variant != 0 ? (target ^ 28'd1) : target;
+      old_ppn = flash.read(int'(target));
+      new_ppn = next_ppn();
+      u_dma.latency_cycles = 200;
+      send_relocation(target, old_ppn, new_ppn);
+      wait_relocation_accepted(new_ppn, "case d");
+      wait_cycles(3);
+      host_ppn = next_ppn();
+      send_update(other, host_ppn);
+      send_config(REG_FLUSH, 32'd1);
+      quiesce("case d");
+      wait_log_empty("case d");
+      send_config(REG_FLUSH, 32'd0);
+      quiesce("case d");
+      if (variant == 0) begin
+        note($sformatf("case d: relocation completed %s", status_name(relocation_by_ppn[new_ppn].status)));
+        send_lookup(target, int'(RESULT_CACHE));
+        quiesce("case d lookup");
+        if (model.likely_current(target) != host_ppn && relocation_by_ppn[new_ppn].status == STATUS_COMMIT)
+          note("case d: the relocation committed before the host update, which the ordering rules allow");
+      end else begin
+        expect_status(new_ppn, STATUS_COMMIT, "DR-3 on the other LPN of the word");
+        send_lookup(target, int'(RESULT_CACHE));
+        send_lookup(other, int'(RESULT_CACHE));
+        quiesce("DR-3 lookups");
+      end
+    end
+
+    u_dma.latency_cycles = 0;
+    final_check("races");
+  endtask
+
+  // core reset alone
+  task automatic prepare_dirty_segment(output logic [19:0] segment);
+    segment = fresh_segment();
+    for (int i = 0; i < 4; i++)
+      send_update(lpn_in_set(segment, 16 * i + 5), next_ppn());
+    flush_log("dirty segment");
+  endtask
+
+  task automatic core_reset_pulse();
+    #(0.3 + random.below(50) / 10.0);
+    assert_core_reset();
+    repeat (6) @(posedge core_clk);
+    #(2.1);
+    core_rst_n = 1;
+  endtask
+
+  task automatic first_access_after_reset(logic [19:0] resident_segment, string where);
+    send_lookup(lpn_in_set(resident_segment, 5), int'(RESULT_MISS));
+    send_lookup(lpn_in_set(fresh_segment(), 9), int'(RESULT_MISS));
+    wait_stat_ready(where);
+    wait_cycles(4);
+    if (epoch_first_lookup < 0 || epoch_first_lookup > stat_ready_cycle + 2)
+      fail($sformatf("%s: the lookup held at the port was not accepted within 2 cycles of stat_ready", where));
+  endtask
+
+  task automatic background_traffic(bit on);
+    host_auto = on;
+    gc_auto = on;
+    lookup_auto = on;
+  endtask
+
+  task automatic test_core_reset();
+    logic [19:0] segment;
+    int aborted_before;
+    int writebacks_before;
+    int waited;
+    bit stall;
+    int beats[4] = '{0, 1, 64, 127};
+
+    segment_base = fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd8;
+    segment_count = 2;
+    host_idle_percent = 85;
+    gc_idle_percent = 95;
+    lookup_idle_percent = 70;
+    rsp_ready_percent = 80;
+    done_ready_percent = 80;
+    gc_fresh_percent = 0;
+
+    // write-back cut at a beat, with TREADY held low there or running
+    for (int round = 0; round < 8; round++) begin
+      stall = round % 2 == 0;
+      prepare_dirty_segment(segment);
+      background_traffic(1);
+      if (stall)
+        u_dma.stall_at_beat = beats[round / 2];
+      aborted_before = u_dma.writebacks_aborted;
+      writebacks_before = u_dma.writebacks;
+      send_config(REG_CLEAN, 32'd0);
+      waited = 0;
+      while (waited < 6000) begin
+        @(posedge dma_clk);
+        #(DRIVE_DELAY_NS + 0.5);
+        waited++;
+        if (stall ? u_dma.stalled
+                  : (seg_wb_tvalid && !seg_wb_tuser[0] && u_dma.packet_beats == beats[round / 2]
+                     && (beats[round / 2] == 0 ? !u_dma.packet_open : u_dma.packet_open)))
+          break;
+      end
+      if (waited >= 6000) begin
+        fail($sformatf("core reset round %0d: no write-back reached beat %0d", round, beats[round / 2]));
+        u_dma.release_stall();
+        continue;
+      end
+      note($sformatf("core reset during a write-back at beat %0d, TREADY %s", beats[round / 2], stall ? "low" : "running"));
+      core_reset_pulse();
+      repeat (10) @(posedge dma_clk);
+      u_dma.release_stall();
+      waited = 0;
+      while (u_dma.packet_open && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      if (u_dma.packet_open)
+        fail($sformatf("core reset round %0d: the cut write-back never ended with TLAST", round));
+      else if (u_dma.writebacks_aborted == aborted_before)
+        note($sformatf("core reset round %0d: the write-back completed before the reset reached it", round));
+      first_access_after_reset(segment, $sformatf("core reset round %0d", round));
+      background_traffic(0);
+      quiesce("core reset write-back");
+    end
+
+    // load cut at a beat
+    for (int round = 0; round < 4; round++) begin
+      segment = fresh_segment();
+      background_traffic(1);
+      send_update(lpn_in_set(segment, 3), next_ppn());
+      send_config(REG_FLUSH, 32'd1);
+      waited = 0;
+      while (waited < 6000) begin
+        @(posedge dma_clk);
+        #(DRIVE_DELAY_NS + 0.5);
+        waited++;
+        if (u_dma.jobs.size() != 0 && u_dma.jobs[0].segment == segment && u_dma.load_beats == beats[round]
+            && seg_ld_tvalid)
+          break;
+      end
+      if (waited >= 6000) begin
+        fail($sformatf("core reset load round %0d: no load of segment %h reached beat %0d", round, segment, beats[round]));
+        continue;
+      end
+      note($sformatf("core reset during a load at beat %0d", beats[round]));
+      core_reset_pulse();
+      first_access_after_reset(segment, $sformatf("core reset load round %0d", round));
+      waited = 0;
+      while (u_dma.jobs.size() != 0 && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_dma.jobs.size() != 0)
+        fail($sformatf("core reset load round %0d: the rest of the cut load was not taken", round));
+      background_traffic(0);
+      quiesce("core reset load");
+    end
+
+    // reset between a load request and its data
+    u_dma.latency_cycles = 150;
+    segment = fresh_segment();
+    send_update(lpn_in_set(segment, 3), next_ppn());
+    send_config(REG_FLUSH, 32'd1);
+    waited = 0;
+    while (!(u_dma.jobs.size() != 0 && u_dma.jobs[$].segment == segment) && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 6000)
+      fail("core reset before load data: no load request");
+    else begin
+      core_reset_pulse();
+      first_access_after_reset(segment, "core reset before load data");
+    end
+    u_dma.latency_cycles = 0;
+    segment = fresh_segment();
+    send_update(lpn_in_set(segment, 40), next_ppn());
+    flush_log("load after the reset");
+    for (int i = 0; i < 6; i++)
+      send_lookup(lpn_in_set(segment, 40 + 3 * i), int'(RESULT_CACHE));
+    quiesce("load after the reset");
+    if (u_dma.jobs.size() != 0)
+      fail("core reset before load data: the discarded load was not taken");
+
+    background_traffic(1);
+    wait_cycles(1500);
+    final_check("core reset");
+  endtask
+
+  // DMA reset alone
+  task automatic dma_reset_pulse(string where);
+    longint lookups_before;
+    #(0.4 + random.below(60) / 10.0);
+    lookups_before = lookups_accepted;
+    dma_rst_n = 0;
+    repeat (20) @(posedge dma_clk);
+    if (stat_dma_up !== 1'b0)
+      fail($sformatf("%s: stat_dma_up is %b 20 DMA cycles into the DMA reset", where, stat_dma_up));
+    if (lookups_accepted == lookups_before)
+      fail($sformatf("%s: no lookup accepted during the DMA reset", where));
+    #(3.3);
+    dma_rst_n = 1;
+  endtask
+
+  task automatic test_dma_reset();
+    int waited;
+
+    segment_base = fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd64;
+    segment_count = 24;
+    host_idle_percent = 20;
+    gc_idle_percent = 60;
+    lookup_idle_percent = 20;
+    u_dma.ready_percent = 100;
+    u_dma.valid_percent = 100;
+    send_config(REG_DRAIN_WATERMARK, 32'd4);
+    background_traffic(1);
+
+    // write-back after 120 of its 128 data beats
+    waited = 0;
+    while (waited < 30000) begin
+      @(posedge dma_clk);
+      #(DRIVE_DELAY_NS + 0.5);
+      waited++;
+      if (u_dma.packet_open && !u_dma.packet_load && u_dma.packet_beats == 121)
+        break;
+    end
+    if (waited >= 30000)
+      fail("DMA reset: no write-back in 30000 DMA cycles");
+    else begin
+      note($sformatf("DMA reset during the write-back of segment %h", u_dma.packet_segment));
+      dma_reset_pulse("DMA reset during a write-back");
+      waited = 0;
+      while (u_dma.resend_writeback && waited < 10000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      if (u_dma.resend_writeback)
+        fail($sformatf("DMA reset: the cut write-back of segment %h was not sent again", u_dma.resend_writeback_segment));
+    end
+    repeat (40) @(posedge dma_clk);
+    if (stat_dma_up !== 1'b1)
+      fail("DMA reset: stat_dma_up not high 40 DMA cycles after the release");
+
+    // load after 20 beats
+    waited = 0;
+    while (waited < 30000) begin
+      @(posedge dma_clk);
+      #(DRIVE_DELAY_NS + 0.5);
+      waited++;
+      if (u_dma.jobs.size() != 0 && u_dma.load_beats == 20)
+        break;
+    end
+    if (waited >= 30000)
+      fail("DMA reset: no load in 30000 DMA cycles");
+    else begin
+      note($sformatf("DMA reset during the load of segment %h", u_dma.jobs[0].segment));
+      dma_reset_pulse("DMA reset during a load");
+      waited = 0;
+      while (u_dma.resend_loads.size() != 0 && waited < 10000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      if (u_dma.resend_loads.size() != 0)
+        fail("DMA reset: the cut load was not requested again");
+    end
+
+    // reset with the streams idle
+    background_traffic(0);
+    quiesce("DMA reset");
+    wait_dma_idle("DMA reset", 100);
+    lookup_auto = 1;
+    dma_reset_pulse("DMA reset while idle");
+    background_traffic(1);
+    wait_cycles(2000);
+    final_check("DMA reset");
+  endtask
+
+  // BIST
+  task automatic bist_command(bit write, logic [8:0] address, logic [63:0] data, logic [63:0] mask);
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    bist_men = 1;
+    bist_wen = write;
+    bist_ren = !write;
+    bist_addr = address;
+    bist_din = data;
+    bist_bm = mask;
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    bist_men = 0;
+    bist_wen = 0;
+    bist_ren = 0;
+    wait_cycles(3);
+  endtask
+
+  task automatic enter_bist(string where);
+    int waited;
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    bist_en = 1;
+    waited = 0;
+    while (bist_ready !== 1'b1 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (bist_ready !== 1'b1) begin
+      fail($sformatf("%s: bist_ready not high 4000 cycles after bist_en", where));
+      finish_bench();
+    end
+    if (stat_ready !== 1'b0)
+      fail($sformatf("%s: stat_ready high while BIST is on", where));
+  endtask
+
+  task automatic leave_bist(string where);
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    if (open_lookups.size() != 0)
+      fail($sformatf("%s: %0d lookups unanswered at the end of BIST", where, open_lookups.size()));
+    bist_en = 0;
+    epoch_pending = 1;
+    open_lookups.delete();
+    model.orphan_open(1);
+    wait_cycles(2);
+    wait_stat_ready(where);
+    if (bist_ready !== 1'b0)
+      fail($sformatf("%s: bist_ready still high after BIST", where));
+  endtask
+
+  task automatic expect_bist_fail(logic [11:0] expected, string where);
+    wait_cycles(10);
+    if (bist_fail !== expected)
+      fail($sformatf("%s: bist_fail %h, expected %h", where, bist_fail, expected));
+  endtask
+
+  task automatic test_bist();
+    logic [19:0] resident;
+    logic [63:0] first_pattern;
+    logic [63:0] second_pattern;
+
+    segment_base = fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd16;
+    segment_count = 6;
+    host_idle_percent = 30;
+    gc_idle_percent = 60;
+    lookup_idle_percent = 30;
+    rsp_ready_percent = 90;
+    done_ready_percent = 90;
+    send_config(REG_DRAIN_WATERMARK, 32'd8);
+    background_traffic(1);
+    wait_cycles(2500);
+    resident = segment_base;
+
+    // BIST in mid-traffic
+    enter_bist("BIST");
+    first_pattern = 64'hA5A5_5A5A_0F0F_F0F0;
+    second_pattern = 64'h0123_4567_89AB_CDEF;
+    bist_command(1, 9'h005, first_pattern, '1);
+    bist_command(1, 9'h105, second_pattern, '1);
+    bist_command(0, 9'h005, first_pattern, '1);
+    bist_command(0, 9'h105, second_pattern, '1);
+    expect_bist_fail(12'h000, "BIST read with the right data");
+    bist_command(1, 9'h006, second_pattern, '1);
+    bist_command(1, 9'h006, first_pattern, 64'h0000_0000_FFFF_FFFF);
+    bist_command(0, 9'h006, {second_pattern[63:32], first_pattern[31:0]}, '1);
+    expect_bist_fail(12'h000, "BIST masked write");
+    bist_command(0, 9'h105, ~second_pattern, '1);
+    expect_bist_fail(12'hF00, "BIST wrong data in the upper half");
+    bist_command(0, 9'h005, first_pattern ^ 64'h1, '1);
+    expect_bist_fail(12'hFFF, "BIST wrong data in the lower half");
+    leave_bist("BIST");
+
+    // the first lookup after the sweep sees an empty cache
+    send_lookup(lpn_in_set(resident, 5), int'(RESULT_MISS));
+    send_lookup(lpn_in_set(resident, 6), int'(RESULT_MISS));
+    quiesce("after BIST");
+
+    // a second entry clears the fail flags
+    enter_bist("second BIST");
+    expect_bist_fail(12'h000, "second BIST entry");
+    bist_command(0, 9'h1FF, 64'h0, '1);
+    leave_bist("second BIST");
+
+    host_idle_percent = 30;
+    background_traffic(1);
+    wait_cycles(2500);
+    final_check("BIST");
+  endtask
+
+  // polling one bank must not starve its updates
+  task automatic test_starve();
+    logic [27:0] pool[48];
+    logic [19:0] segment;
+    longint host_before;
+    int waited;
+
+    segment = fresh_segment();
+    for (int i = 0; i < 48; i++)
+      pool[i] = lpn_for(segment, 0, 4 * i + 2);
+    segment_base = lpn_segment(pool[0]);
+    segment_count = 1;
+    bank_filter = 0;
+    lookup_fresh_percent = 100;
+    lookup_idle_percent = 0;
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    lookup_auto = 1;
+    wait_cycles(50);
+
+    host_before = host_updates;
+    for (int i = 0; i < 48; i++)
+      send_update(pool[i], next_ppn());
+    waited = 0;
+    while (stat_log_entries < 48 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stat_log_entries < 48)
+      fail($sformatf("starve: %0d of 48 updates in the log after %0d cycles of polling (%0d accepted)",
+                     stat_log_entries, waited, host_updates - host_before));
+    else
+      note($sformatf("starve: 48 updates in the log after %0d cycles", waited));
+
+    for (int i = 0; i < 8; i++)
+      send_relocation(pool[6 * i], model.likely_current(pool[6 * i]), next_ppn());
+    waited = 0;
+    while ((gc_queue.size() != 0 || gc_valid || open_relocation_count() != 0) && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (open_relocation_count() != 0 || gc_valid)
+      fail($sformatf("starve: relocations unfinished after %0d cycles of polling", waited));
+
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle("starve");
+    wait_log_empty("starve", 30000);
+    send_config(REG_FLUSH, 32'd0);
+    note($sformatf("starve: %0d lookups accepted in %0d cycles", lookups_accepted, cycle));
+    final_check("starve");
+  endtask
+
+
+  initial begin
+    flash = new();
+    model = new(flash);
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    random = new(longint'(seed));
+    u_dma.attach(model, seed);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
+
+    // both resets from time zero
+    #(3.0 * DMA_PERIOD_NS + 1.3);
+    dma_rst_n = 1;
+    #(4.0 * core_period_ns + 0.7);
+    core_rst_n = 1;
+    wait_stat_ready("power-up", 4000);
+
+    case (test_name)
+      "smoke": test_smoke();
+      "random": test_random();
+      "workload": test_workload(0);
+      "wide": test_workload(1);
+      "races": test_races();
+      "core_reset": test_core_reset();
+      "dma_reset": test_dma_reset();
+      "bist": test_bist();
+      "starve": test_starve();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+  // watchdog
+  initial begin
+    #(1_000_000.0);
+    fail("watchdog: the test did not finish within 1 ms of simulated time");
+    finish_bench();
+  end
+
+endmodule
