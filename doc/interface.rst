@@ -112,8 +112,10 @@ port                 dir  width  description
 
 Responses leave in request order. A request accepted in cycle *t* with no bank conflict
 and ``lkp_rsp_ready`` high produces its response in cycle *t* + 8. The block holds at most
-8 requests between acceptance and response, so ``lkp_req_ready`` falls while responses
-are held back. The result is LOG when
+9 requests that have been accepted and whose response has not been taken: the 8 of a full
+pipeline and one more accepted in the cycle in which ``lkp_rsp_ready`` falls, because
+``lkp_req_ready`` comes from a flop. ``lkp_req_ready`` stays low while responses are held
+back. The result is LOG when
 the mapping came from a host update or relocation that has not yet been drained, CACHE
 when it came from a resident segment, and MISS when the LPN has no pending entry and its
 segment is not resident.
