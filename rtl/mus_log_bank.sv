@@ -661,7 +661,7 @@ module mus_log_bank (
     end
   end
 
-  // host way: the same lpn, else the first free way
+  // host way, the same lpn first, else the first free way
   assign host_way[0] = tag_equal[0] || (!tag_equal[1] && !view_valid[0]);
   assign host_way[1] = !tag_equal[0] && (tag_equal[1] || (view_valid[0] && !view_valid[1]));
   assign host_full = host_way == 2'd0;
@@ -816,7 +816,7 @@ module mus_log_bank (
                 && !read_lookup && !read_host && !read_relocate && !read_clear && !read_drain
                 && !compare_lookup && !compare_host && !compare_relocate && !compare_clear && !compare_drain;
 
-  // contract checks
+  // assertions
   a_lookup_slot : assert property (@(posedge clk) disable iff (!rst_n) !lookup_start || (!compare_writes && !sweeping));
   a_lookup_sweep : assert property (@(posedge clk) disable iff (!rst_n) !lk_valid || !sweeping);
   a_drain_ready : assert property (@(posedge clk) disable iff (!rst_n) !dr_valid || dr_ready);
