@@ -8,6 +8,7 @@
     "rtl/mus_sram_256x64.sv",
     "rtl/mus_sram_512x64.sv",
     "rtl/mus_async_fifo.sv",
+    "rtl/mus_seg_stream.sv",
     "rtl/mus_seg_engine.sv",
     "rtl/mus_ingress.sv",
     "rtl/mus_config.sv",
@@ -21,26 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.5, "target_ns": 8.5},
-    {"port": "dma_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    },
+    {
+      "port": "dma_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "dma_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dma_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dory_mus_tb",
-    "files": ["tb/mus_ref_model.sv", "tb/mus_dma_model.sv", "tb/dory_mus_tb.sv"],
+    "files": [
+      "tb/mus_ref_model.sv",
+      "tb/mus_dma_model.sv",
+      "tb/dory_mus_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke", "+test=random +seed=1", "+test=random +seed=2", "+test=workload", "+test=wide",
-                 "+test=races", "+test=core_reset", "+test=dma_reset", "+test=bist", "+test=starve"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=wide",
+      "+test=races",
+      "+test=core_reset",
+      "+test=dma_reset",
+      "+test=bist",
+      "+test=starve"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mus_ref_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/dory_mus.func.sdc"]},
-  "goal": {"figure": "bench_updates_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/dory_mus.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
