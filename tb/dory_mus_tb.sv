@@ -6,7 +6,7 @@ module dory_mus_tb;
   localparam real DMA_PERIOD_NS = 10.0;
   localparam real DRIVE_DELAY_NS = 1.0;
   localparam int ERROR_LIMIT = 40;
-  localparam int WIDE_SEGMENTS = 24;
+  localparam int WIDE_SEGMENTS = 42;
 
   typedef struct {
     logic [27:0] lpn;
@@ -180,6 +180,8 @@ module dory_mus_tb;
   int bank_filter = -1;
   logic [19:0] segment_base = 20'h00100;
   int segment_count = 16;
+  int cold_percent = 0;
+  int cold_count = 0;
   logic [31:0] ppn_counter = 0;
   logic [19:0] next_fresh_segment = 20'h08000;
 
@@ -268,7 +270,10 @@ module dory_mus_tb;
     logic [19:0] segment;
     logic [27:0] lpn;
     for (int attempt = 0; attempt < 64; attempt++) begin
-      segment = segment_base + 20'(random.below(segment_count));
+      if (random.chance(cold_percent))
+        segment = segment_base + 20'(segment_count + random.below(cold_count));
+      else
+        segment = segment_base + 20'(random.below(segment_count));
       lpn = {segment, 8'(random.below(256))};
       if (bank_filter < 0 || lpn_bank(lpn) == bank_filter)
         return lpn;
@@ -363,6 +368,7 @@ module dory_mus_tb;
     bit lookup_fire;
     bit response_fire;
     bit done_fire;
+    int held;
 
     if (core_rst_n !== 1'b1) begin
       if (reset_acted && (host_ready !== 1'b0 || gc_ready !== 1'b0 || lkp_req_ready !== 1'b0
@@ -504,10 +510,12 @@ module dory_mus_tb;
       model.relocation_done(gc_done_lpn, gc_done_ppn, gc_done_status, cycle);
     end
 
-    if (open_lookups.size() > max_open_lookups)
-      max_open_lookups = open_lookups.size();
-    if (open_lookups.size() > 8)
-      fail($sformatf("lkp: %0d requests held between acceptance and response", open_lookups.size()));
+    // eight in the pipeline and one more while lkp_rsp_ready falls
+    held = open_lookups.size();
+    if (held > max_open_lookups)
+      max_open_lookups = held;
+    if (held > 9)
+      fail($sformatf("lkp: %0d requests accepted whose responses have not been taken", held));
 
     rsp_waiting = lkp_rsp_valid && !lkp_rsp_ready;
     rsp_waiting_tag = lkp_rsp_tag;
@@ -693,10 +701,15 @@ module dory_mus_tb;
     end
   endtask
 
+  // The quiet time counts from the later of the call and the last beat, so
+  // that a write-back which starts late is still waited for.
   task automatic wait_dma_idle(string where, int quiet_cycles = 600, int limit = 60000);
     int waited;
+    realtime start;
     waited = 0;
-    while (!(u_dma.idle() && $realtime - u_dma.last_beat_time > quiet_cycles * core_period_ns)) begin
+    start = $realtime;
+    while (!(u_dma.idle() && $realtime - (u_dma.last_beat_time > start ? u_dma.last_beat_time : start)
+                             > quiet_cycles * core_period_ns)) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
@@ -706,15 +719,19 @@ module dory_mus_tb;
     end
   endtask
 
-  task automatic flush_and_clean(string where);
+  task automatic flush_log(string where);
     send_config(REG_FLUSH, 32'd1);
     wait_host_idle(where);
     wait_log_empty(where);
+    send_config(REG_FLUSH, 32'd0);
+    wait_host_idle(where);
+  endtask
+
+  task automatic flush_and_clean(string where);
+    flush_log(where);
     send_config(REG_CLEAN, 32'd0);
     wait_host_idle(where);
     wait_dma_idle(where);
-    send_config(REG_FLUSH, 32'd0);
-    wait_host_idle(where);
     wait_cycles(20);
   endtask
 
@@ -830,14 +847,6 @@ module dory_mus_tb;
     fold = segment[7:0] ^ segment[15:8] ^ {4'b0, segment[19:16]};
     return {segment, 8'(set) ^ fold};
   endfunction
-
-  task automatic flush_log(string where);
-    send_config(REG_FLUSH, 32'd1);
-    wait_host_idle(where);
-    wait_log_empty(where);
-    send_config(REG_FLUSH, 32'd0);
-    wait_host_idle(where);
-  endtask
 
   task automatic wait_host_accepted(logic [31:0] ppn, string where, int limit = 4000);
     int waited;
@@ -998,6 +1007,21 @@ module dory_mus_tb;
     if (u_dma.writebacks != writebacks_before)
       fail($sformatf("smoke: a second CLEAN wrote back %0d segments, expected none", u_dma.writebacks - writebacks_before));
     check_counters("smoke clean");
+
+    // CLEAN while FLUSH is set
+    send_update(lpns[7], next_ppn());
+    send_update(lpns[0], next_ppn());
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle("smoke clean under flush");
+    wait_log_empty("smoke clean under flush");
+    writebacks_before = u_dma.writebacks;
+    send_config(REG_CLEAN, 32'd0);
+    wait_host_idle("smoke clean under flush");
+    wait_dma_idle("smoke clean under flush");
+    if (u_dma.writebacks - writebacks_before != 2)
+      fail($sformatf("smoke: CLEAN with FLUSH set wrote back %0d segments, expected 2", u_dma.writebacks - writebacks_before));
+    send_config(REG_FLUSH, 32'd0);
+
     send_update(lpns[6], next_ppn());
     send_lookup(lpns[6], int'(RESULT_LOG));
     quiesce("smoke after clean");
@@ -1009,7 +1033,9 @@ module dory_mus_tb;
   task automatic test_random();
     segment_base = fresh_segment();
     next_fresh_segment = next_fresh_segment + 20'd64;
-    segment_count = 24;
+    segment_count = 12;
+    cold_count = 12;
+    cold_percent = 1;
     host_idle_percent = 30;
     gc_idle_percent = 50;
     lookup_idle_percent = 20;
@@ -1017,9 +1043,9 @@ module dory_mus_tb;
     done_ready_percent = 70;
     malformed_permille = 10;
     config_permille = 8;
-    u_dma.ready_percent = 70;
-    u_dma.valid_percent = 80;
-    u_dma.latency_cycles = 20;
+    u_dma.ready_percent = 80;
+    u_dma.valid_percent = 90;
+    u_dma.latency_cycles = 8;
     u_dma.latency_random = 1;
     send_config(REG_DRAIN_WATERMARK, 32'd16);
     host_auto = 1;
@@ -1033,7 +1059,7 @@ module dory_mus_tb;
       wait_cycles(200);
       rsp_ready_percent = 70;
       done_ready_percent = 70;
-      u_dma.ready_percent = 70;
+      u_dma.ready_percent = 80;
     end
 
     // a clean count from a quiet point
@@ -1240,12 +1266,12 @@ module dory_mus_tb;
       wait_log_empty("case d");
       send_config(REG_FLUSH, 32'd0);
       quiesce("case d");
+      // The ordering rules would also let the relocation commit ahead of the
+      // update, but the design marks it stale once the update is in the log.
       if (variant == 0) begin
-        note($sformatf("case d: relocation completed %s", status_name(relocation_by_ppn[new_ppn].status)));
+        expect_status(new_ppn, STATUS_STALE, "case d");
         send_lookup(target, int'(RESULT_CACHE));
         quiesce("case d lookup");
-        if (model.likely_current(target) != host_ppn && relocation_by_ppn[new_ppn].status == STATUS_COMMIT)
-          note("case d: the relocation committed before the host update, which the ordering rules allow");
       end else begin
         expect_status(new_ppn, STATUS_COMMIT, "DR-3 on the other LPN of the word");
         send_lookup(target, int'(RESULT_CACHE));
@@ -1336,13 +1362,19 @@ module dory_mus_tb;
       core_reset_pulse();
       repeat (10) @(posedge dma_clk);
       u_dma.release_stall();
+
+      // With TREADY held low the reset reaches the DMA side before the
+      // packet can finish, so it must end with the abort flag.
       waited = 0;
-      while (u_dma.packet_open && waited < 2000) begin
+      while (u_dma.writebacks + u_dma.writebacks_aborted == writebacks_before + aborted_before && waited < 2000) begin
         @(posedge dma_clk);
         waited++;
       end
-      if (u_dma.packet_open)
+      if (u_dma.writebacks + u_dma.writebacks_aborted == writebacks_before + aborted_before)
         fail($sformatf("core reset round %0d: the cut write-back never ended with TLAST", round));
+      else if (u_dma.writebacks_aborted == aborted_before && stall)
+        fail($sformatf("core reset round %0d: the write-back held at beat %0d ended without the abort flag",
+                       round, beats[round / 2]));
       else if (u_dma.writebacks_aborted == aborted_before)
         note($sformatf("core reset round %0d: the write-back completed before the reset reached it", round));
       first_access_after_reset(segment, $sformatf("core reset round %0d", round));
