@@ -1,0 +1,133 @@
+-include model/model.mk
+include tools/tools.mk
+
+THREADS ?= 8
+export THREADS
+
+TOP := dory_mus
+SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_SCAN := constraints/$(TOP).scan.sdc
+DESIGN ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SETTINGS := flow/settings.tcl
+KIT_DIR := build/kit
+export KIT_DIR
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_LIBS := $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT_DIR)/$(macro)_$(corner).lib))
+SYNTH_DIR := build/synth
+FLOORPLAN_DIR := build/floorplan
+PLACE_DIR := build/place
+
+.PHONY: synth floorplan place cts route fill gds eco check-floorplan eqcheck early trial-banks clean FORCE
+.DELETE_ON_ERROR:
+
+# a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run-time copies of the macros' Liberty, whose A_DOUT limit of "6.4e-14" is in farads where the file's unit is pF
+$(KIT_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE $(DESIGN) $(RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS)
+	$(digest)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	printf '%s\n' $(RTL) > $(SYNTH_DIR)/files.txt
+	$(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# layout stages: floorplan, pins, scan flops, power grid, first placement, scan chains, placement
+stage = env IN=$(basename $(word 2,$^)) OUT=$(basename $@) SDC=$(SDC_FUNC) NETLIST=$(SYNTH_DIR)/$(TOP).v REPORTS=$(@D)/reports \
+	$(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+floorplan: $(FLOORPLAN_DIR)/4_grid.odb
+
+$(FLOORPLAN_DIR)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(SDC_FUNC) $(KIT_LIBS)
+	$(digest)
+$(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/1_floorplan.sha $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(@D)/reports
+	$(call stage,floorplan)
+
+$(FLOORPLAN_DIR)/2_pins.sha: FORCE $(FLOORPLAN_DIR)/1_floorplan.odb flow/pins.tcl flow/pin_order.cfg $(SETTINGS)
+	$(digest)
+$(FLOORPLAN_DIR)/2_pins.odb: $(FLOORPLAN_DIR)/2_pins.sha $(FLOORPLAN_DIR)/1_floorplan.odb
+	$(call stage,pins)
+
+$(FLOORPLAN_DIR)/3_scan.sha: FORCE $(FLOORPLAN_DIR)/2_pins.odb flow/scan_swap.tcl $(SETTINGS)
+	$(digest)
+$(FLOORPLAN_DIR)/3_scan.odb: $(FLOORPLAN_DIR)/3_scan.sha $(FLOORPLAN_DIR)/2_pins.odb
+	$(call stage,scan_swap)
+
+$(FLOORPLAN_DIR)/4_grid.sha: FORCE $(FLOORPLAN_DIR)/3_scan.odb flow/grid.tcl $(SETTINGS)
+	$(digest)
+$(FLOORPLAN_DIR)/4_grid.odb: $(FLOORPLAN_DIR)/4_grid.sha $(FLOORPLAN_DIR)/3_scan.odb
+	$(call stage,grid)
+
+place: $(PLACE_DIR)/$(TOP).def
+
+$(PLACE_DIR)/5_global.sha: FORCE $(FLOORPLAN_DIR)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(PLACE_DIR)/5_global.odb: $(PLACE_DIR)/5_global.sha $(FLOORPLAN_DIR)/4_grid.odb
+	@mkdir -p $(@D)/reports
+	$(call stage,global_place)
+
+$(PLACE_DIR)/6_stitch.sha: FORCE $(PLACE_DIR)/5_global.odb flow/scan_stitch.tcl $(SETTINGS)
+	$(digest)
+$(PLACE_DIR)/6_stitch.odb: $(PLACE_DIR)/6_stitch.sha $(PLACE_DIR)/5_global.odb
+	$(call stage,scan_stitch)
+
+$(PLACE_DIR)/7_place.sha: FORCE $(PLACE_DIR)/6_stitch.odb flow/place.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(PLACE_DIR)/7_place.odb: $(PLACE_DIR)/7_place.sha $(PLACE_DIR)/6_stitch.odb
+	$(call stage,place)
+
+$(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/7_place.odb
+	cp $(PLACE_DIR)/7_place.def $@
+	cp $(PLACE_DIR)/7_place.v $(PLACE_DIR)/$(TOP).v
+
+# stages of the next step
+cts route fill gds eco:
+	@echo "make $@: this stage is not in the flow yet; the flow ends at make place" >&2
+	@exit 1
+
+# floorplan and scan targets on the placed design, and one case that must fail
+check-floorplan: $(PLACE_DIR)/$(TOP).def
+	DEF=$(PLACE_DIR)/$(TOP).def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  log=build/check_$$(basename $$case .tcl).log; \
+	  DEF=$(PLACE_DIR)/$(TOP).def CASE=$$case openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; \
+	  if grep -q '^FAIL ' $$log; then \
+	    echo "check-floorplan: $$case caught: $$(grep -m1 '^FAIL ' $$log)"; \
+	  else \
+	    echo "check-floorplan: $$case was not caught, see $$log" >&2; exit 1; \
+	  fi; \
+	done
+
+# equivalence of the placed netlist, scan in functional mode, with the RTL
+eqcheck: $(PLACE_DIR)/$(TOP).def
+	$(EQUIV_RUN) build/eqcheck $(PLACE_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.txt
+
+# constraints and their coverage on the placed layout
+early: $(PLACE_DIR)/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def -j $(THREADS) --out build/signoff_early
+
+# cell counts at each allowed bank count, for the sizing decision only
+trial-banks: $(SYNTH_DIR)/$(TOP).v
+	@echo "banks,cells,logic,buffers,ties,flops,macros,cell_area_um2" > build/trial_banks.csv
+	@for banks in 3 4 5 6; do \
+	  mkdir -p build/trials/banks_$$banks; \
+	  $(SYNTH_RUN) build/trials/banks_$$banks $(SDC_FUNC) $(SYNTH_DIR)/files.txt NUM_BANKS=$$banks > build/trials/banks_$$banks/synth.log 2>&1 || exit 1; \
+	  echo "$$banks,$$($(CELL_COUNTS) build/trials/banks_$$banks)" >> build/trial_banks.csv; \
+	done
+	@cat build/trial_banks.csv
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log

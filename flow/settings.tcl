@@ -1,0 +1,64 @@
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set log_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set cache_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_lefs [list $platform/lef/$log_macro.lef $platform/lef/$cache_macro.lef]
+set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
+set slow_libs [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/${log_macro}_slow_1p08V_125C.lib \
+  $kit_dir/${cache_macro}_slow_1p08V_125C.lib]
+set site CoreSite
+set threads [expr {min(8, [info exists ::env(THREADS)] ? $::env(THREADS) : 8)}]
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 1.5
+set core_margin 10
+set halo 10
+set west_strip 470
+set spine 280
+set east_strip 135
+set log_channel 120
+set log_channel_range {110 130}
+set cache_channel 100
+set pair_gap 20
+set pairs_in_log_column 4
+set utilization_allowance 3
+
+# pins
+set pin_order flow/pin_order.cfg
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set core_chains 7
+set dma_chains 1
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+set scan_band_rows 8
+set chain_balance 5
+
+# power grid
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set top_strap_width 3.6
+set top_strap_pitch 60.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set port_buffer sg13g2_buf_4
+set read_register_rows 3
+set place_density 0.60
+set mouth_depth 60
+set mouth_density 60
+set arbiter_reach 60
+set arbiter_density 70
+set signal_layers Metal2-Metal5
