@@ -391,8 +391,7 @@ module dory_mus_tb;
       epoch_first_lookup = -1;
       epochs_started++;
       dropped = model.new_epoch();
-      if (dropped != 0)
-        note($sformatf("%0d deferred checks dropped at the end of the epoch", dropped));
+      note($sformatf("stat_ready rose in cycle %0d, %0d checks of the old contents dropped", cycle, dropped));
       count_updates = 0;
       count_malformed = 0;
       count_commit = 0;
@@ -1159,11 +1158,10 @@ module dory_mus_tb;
     logic [27:0] second;
     logic [27:0] blocker;
     logic [27:0] target;
-    logic [27:0] neighbour;
     logic [31:0] old_ppn;
     logic [31:0] host_ppn;
     logic [31:0] new_ppn;
-    logic [31:0] neighbour_ppn;
+    logic [27:0] queued[5];
     int held;
 
     rsp_ready_percent = 100;
@@ -1176,8 +1174,10 @@ module dory_mus_tb;
     fill_set(1, 28, first, second);
     blocker = lpn_in_bank_set(1, 28);
     send_update(blocker, next_ppn());
-    for (int i = 0; i < 5; i++)
-      send_update(lpn_in_bank_set(1, 120 + 4 * i), next_ppn());
+    for (int i = 0; i < 5; i++) begin
+      queued[i] = lpn_in_bank_set(1, 120 + 4 * i);
+      send_update(queued[i], next_ppn());
+    end
     host_ppn = next_ppn();
     send_update(target, host_ppn);
     for (int i = 0; i < 8; i++)
@@ -1186,11 +1186,13 @@ module dory_mus_tb;
     wait_cycles(3);
     held = 0;
     send_lookup(target, int'(RESULT_LOG));
+    for (int i = 0; i < 5; i++)
+      send_lookup(queued[i], int'(RESULT_LOG));
     for (int i = 0; i < 12; i++) begin
       @(posedge core_clk);
       held += host_valid && !host_ready;
     end
-    note($sformatf("DR-1: host stream held for %0d of the 12 cycles after the lookup", held));
+    note($sformatf("DR-1: host stream held for %0d of the 12 cycles after the lookups", held));
     if (held == 0)
       fail("DR-1: the host stream was not held back, so the case did not arise");
     settle("DR-1");
@@ -1629,9 +1631,10 @@ module dory_mus_tb;
     expect_bist_fail(12'hFFF, "BIST wrong data in the lower half");
     leave_bist("BIST");
 
-    // the first lookup after the sweep sees an empty cache
-    send_lookup(lpn_in_set(resident, 5), int'(RESULT_MISS));
-    send_lookup(lpn_in_set(resident, 6), int'(RESULT_MISS));
+    // A load requested before BIST may still fill a slot after the sweep,
+    // with flash contents, so only the values are checked here.
+    send_lookup(lpn_in_set(resident, 5));
+    send_lookup(lpn_in_set(resident, 6));
     quiesce("after BIST");
 
     // a second entry clears the fail flags

@@ -1,0 +1,193 @@
+Dory-MUS verification
+=====================
+
+The testbench ``dory_mus_tb`` drives ``dory_mus`` at its ports and judges every response
+against a reference model written from the interface specification. It instantiates the
+block once, as ``dut``, with its default parameters, and never looks inside it. The same
+sources run in Verilator (``--binary --timing``) and in the four-state simulator.
+
+Testbench
+---------
+
+The testbench consists of three files.
+
+==========================  ======================================================================
+file                        contents
+==========================  ======================================================================
+``tb/mus_ref_model.sv``     package ``mus_ref_model_pkg`` with the address hash, the flash image,
+                            the per-LPN mapping history and the legality checks for lookups,
+                            relocation outcomes and write-backs
+``tb/mus_dma_model.sv``     module ``mus_dma_model``, the DMA and flash partner on ``seg_ld_`` and
+                            ``seg_wb_``, with stream checks, back-pressure and load latency
+``tb/dory_mus_tb.sv``       top ``dory_mus_tb`` with clocks, resets, drivers, monitors, the tests
+                            and the watchdog
+==========================  ======================================================================
+
+The core clock period is taken from ``+period_ns`` (8.5 ns if absent) and the DMA clock runs
+at 10.0 ns. Both resets are asserted at time zero. Inputs are driven 1 ns after the rising
+edge of their clock and outputs are sampled at the edge, which keeps the bench free of
+races against gated clocks in netlist runs. Directed words are sent back to back, and
+generated traffic gets random valid gaps. ``lkp_rsp_ready``, ``gc_done_ready`` and the DMA
+model's TREADY and TVALID are randomized per test. A test is chosen with ``+test=NAME`` and
+its random stream with ``+seed=N``. The last line of a run is ``BENCH PASS`` or
+``BENCH FAIL``, and a run stops after 40 errors or 1 ms of simulated time.
+
+The flash image starts with a hash of each LPN that has bit 31 set. Generated PPNs have
+bit 31 clear and are never reused, so a value that comes from the wrong LPN, the wrong
+segment or an older load is always detected. The bench sets its own state before it reads
+it, and no output is judged before the first reset has been asserted.
+
+Scoreboard rules
+----------------
+
+The reference model keeps, for each LPN, the host updates accepted since the last core
+reset or BIST exit, the relocations with their acceptance and completion cycles, and the
+value the LPN held at the start of that period. It applies the ordering rules of the
+interface specification (section Mapping behaviour) as follows.
+
+* A lookup accepted in cycle *t* may return the mapping of the newest host update accepted
+  before *t*, or any mapping set later up to its response. A relocation whose COMMIT left
+  before *t* and that was accepted after that update replaces it as the oldest legal value.
+  A relocation accepted before that update counts only if its expected PPN matches a value
+  the LPN held after the update.
+* A relocation takes effect after every host update accepted before it and before its
+  completion. It may report COMMIT only if its expected PPN is a value the LPN could hold
+  in that span, and STALE only if some such value differs from its expected PPN.
+* While another relocation of the same LPN is open, a check that depends on it waits for
+  its completion and is then made. No check may remain open at the end of a run.
+* MISS must carry PPN 0, and the flash image must hold a legal value. If a write-back of
+  that segment is in progress on ``seg_wb_``, the check waits until it ends.
+* Every GC word gets exactly one completion, matched on its LPN and new PPN. Malformed words
+  must complete MALFORMED, well-formed ones COMMIT or STALE.
+* Lookup responses leave in request order with the request's tag. At most 9 requests may be
+  accepted whose responses have not been taken. A ``valid`` output, once high, holds with
+  its data until it is taken.
+* Every complete write-back may carry only values its LPNs held since the last reset, and
+  after a reset or BIST every LPN's flash value must be one it has held.
+* At the end of every test the log is flushed, every dirty segment is cleaned, and each
+  LPN's flash value must be a value it may end at. Lookups of a sample of the LPNs must then
+  equal the flash image.
+* The ``stat_*`` counters are compared with the bench's counts at quiet points that follow
+  a COUNTER_CLEAR written while the block was idle.
+* From the assertion of ``core_rst_n`` until ``stat_ready`` rises, no core port may be ready
+  or valid. While ``bist_ready`` is high, no input port may be ready. While ``dma_rst_n`` is
+  asserted, ``seg_wb_tvalid`` and ``seg_ld_tready`` must be low. No ready, valid or status
+  output may be unknown once reset has been asserted.
+
+The DMA model checks each packet on ``seg_wb_``: a header with bits 63 to 20 clear, a load
+request as a single beat with TLAST, a write-back of exactly 128 data beats, a constant
+``tuser[0]``, and ``tuser[1]`` only on the TLAST beat of a write-back. It drops an aborted
+write-back. It answers load requests in order with 128 beats taken from the flash image at
+the time of the request. After a DMA reset it requires the cut write-back to be sent again
+before any load request, and the loads that were still owed to be requested again first.
+
+Test plan
+---------
+
+The runs below are listed in ``design.json``. Design review findings are named by their row
+in the design review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Run
+     - What it covers
+     - Finding or case
+     - Pass criterion
+   * - ``+test=smoke``
+     - Lookup latency on an idle block, updates in distinct sets, coalescing, LOG, CACHE
+       and MISS results, malformed host and GC words, relocations in the log, in the cache
+       and on a segment that must be loaded, DRAIN_WATERMARK, FLUSH, CLEAN with and without
+       FLUSH, a second CLEAN, COUNTER_CLEAR, writes to the reserved and unused addresses
+     - Configuration registers
+     - Latency 8 cycles, exact log entry and resident segment counts, exact counters,
+       4 write-backs from the first CLEAN and none from the second, all scoreboard rules
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Mixed traffic over 12 segments with 1% of words on 12 more, malformed words,
+       configuration writes mid-traffic, back-pressure on ``lkp_rsp_``, ``gc_done_`` and both
+       segment streams, random load latency, then a counted burst, FLUSH and CLEAN
+     - DR-10
+     - All scoreboard rules, exact counters after the burst, flash image after CLEAN
+   * - ``+test=workload``
+     - All three input streams always valid, LPNs uniform over 16 segments, warm-up until
+       the cache is full and 1,000 cycles more, a window of 3,000 cycles
+     - DR-10, DR-12
+     - ``FIGURE updates_per_kcycle`` at least 500 and ``FIGURE lookups_per_kcycle`` at least
+       1,000, all scoreboard rules
+   * - ``+test=wide``
+     - As workload, over the 42 segments that the design specification derives (section
+       Widest spread), with loads and write-backs running
+     - DR-13
+     - ``FIGURE updates_per_kcycle_wide`` is reported, all scoreboard rules
+   * - ``+test=races``
+     - Lookups of an update held in the ingress and of updates held in the bank queue,
+       behind a full set and a slow load. A relocation behind an older held update, alone
+       and behind seven relocations of the same bank. A held update followed by a matching
+       relocation. A relocation waiting for its segment while a younger update of the same
+       LPN, then of the other LPN of the same cache word, enters the log under FLUSH.
+     - DR-1, DR-2, DR-3, R2-1 (case a), R2-4 (case d)
+     - LOG results with the held values, DR-2 STALE, case a COMMIT ending at the new PPN,
+       case d STALE ending at the update's PPN, the DR-3 relocation COMMIT with both LPNs
+       of the word kept
+   * - ``+test=core_reset``
+     - Core reset alone in light traffic during a write-back at beats 0, 1, 64 and 127 with
+       TREADY held low and running, during a load at beats 0, 1, 64 and 127, and between a
+       load request and its first beat, then a load of another segment
+     - DR-4, R2-3, R2-5
+     - No port ready before ``stat_ready``, the cut write-back ends with TLAST and, when
+       TREADY was held, ``tuser[1]``, the owed loads are taken, the held lookups are accepted
+       within 2 cycles of ``stat_ready`` and answer MISS, the later load brings its own data
+   * - ``+test=dma_reset``
+     - DMA reset alone after 120 of 128 write-back data beats, during a load and while idle,
+       with host, GC and lookup traffic running
+     - R2-2
+     - Lookups accepted during the reset, ``stat_dma_up`` low during and high after it, the
+       cut write-back sent again before any load, the cut load requested again, no mapping
+       lost
+   * - ``+test=bist``
+     - ``bist_en`` raised in traffic, writes and reads on both halves of the address space,
+       a masked write, wrong expected data in each half, a second entry, then traffic
+     - DR-5
+     - ``bist_ready`` rises and ``stat_ready`` is low, ``bist_fail`` 0, ``F00`` and ``FFF``
+       in turn and 0 again on the next entry, all lookups answered, ``stat_ready`` after the
+       sweep, all scoreboard rules afterwards
+   * - ``+test=starve``
+     - Lookups to bank 0 every cycle while 48 updates, 8 relocations and a FLUSH of bank 0
+       are pending
+     - DR-11
+     - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
+       empty after FLUSH
+
+Where the specification leaves a choice
+---------------------------------------
+
+The bench accepts either outcome wherever the interface specification allows more than
+one, with the exceptions noted here.
+
+* The ordering rules let a relocation that waits for its segment commit ahead of a younger
+  host update of the same LPN. The design marks it stale once the update is in the log
+  (design review, R2-4), and the races run requires STALE in that case. The random runs
+  accept either order.
+* A load that was requested before BIST may fill a slot after the sweep with flash
+  contents. After BIST the bench checks only the value of a lookup, not that it is MISS.
+* GC words accepted before BIST need not produce a completion, because the specification
+  does not say whether queued relocations finish before ``bist_ready`` rises. A completion
+  that does come is checked against the old contents. After a core reset no completion of
+  an earlier word may appear.
+* CLEAN is taken to write back a segment changed since its last load or write-back, so a
+  second CLEAN with no change in between writes nothing.
+* A write-back cut by a core reset while TREADY runs may still complete normally if its
+  last beat leaves before the reset reaches the DMA side.
+* A malformed GC word's completion is matched on the LPN and PPN fields of the word, and
+  otherwise on the oldest open malformed word.
+
+Not covered
+-----------
+
+The scan port is held at 0 and is covered by the scan shift simulation, not by this
+testbench. The relocation priority threshold has no effect in this revision, so the second
+DR-2 case only loads the GC queue to the threshold. The bench assumes ``NUM_BANKS`` = 4 when
+it aims words at a bank, and the update goal of 500 holds only for that count. The wide run
+reports its figure without a goal, because the design specification expects the rate to
+fall at that spread with the present drain.
