@@ -15,6 +15,14 @@ set dbu [$block getDbUnitsPerMicron]
 buffer_ports
 insert_buffer -net scan_mode -buffer_cell $port_buffer -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# keep-outs over every macro and its halo, which have no rows, so that global placement leaves no cell there
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+    [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+}
+
 # density limits in the channels
 # Each channel mouth stays at most 60% full, and the area around a bank arbiter keeps 30% free for the later change of
 # its priority. The arbiter drives the address pins at the middle of both ways' pin edges, so its area is centred there.

@@ -12,7 +12,7 @@ global_placement -incremental -timing_driven -density $place_density
 
 # the legalizer takes a density limit for a hard blockage and would empty the channel mouths, so the limits serve global placement alone
 foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
 estimate_parasitics -placement
@@ -22,6 +22,11 @@ repair_design
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
+detailed_placement
+
+# setup repair on legal places, so that the cells it adds land beside their neighbours and not across a macro
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
