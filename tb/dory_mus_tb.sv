@@ -590,7 +590,7 @@ module dory_mus_tb;
     end
   end
 
-  // the DMA reset is watched on its own clock
+  // outputs are judged only once a core reset has been seen
   always @(posedge core_clk)
     if (core_rst_n === 1'b0)
       reset_acted = 1;
