@@ -137,7 +137,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [FLIGHT-1:0] flight_valid_q;
   logic [FLIGHT-1:0] flight_check_q;
   logic [FLIGHT-1:0][BANK_W-1:0] flight_bank_q;
-  logic [FLIGHT-1:0] flight_way_q;
   logic [FLIGHT-1:0][SLOT_W-1:0] flight_slot_q;
 
   // segment slots
@@ -157,7 +156,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic done_valid_q;
   logic [BANK_W-1:0] done_bank_q;
   logic [3:0] done_pointer_q;
-  logic [NUM_BANKS-1:0] credit_return_q;
   logic [3:0] pick_pointer_q;
 
   logic ld_valid_q;
@@ -199,7 +197,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic candidate_free;
 
   // A check is picked only once the previous one has left the operation register, so it reaches stage A
-  // at least three cycles later and at most one check is ever between A and C.
+  // three cycles after it at the earliest and at most one check is ever between A and C.
   assign check_pick_allowed = !(candidate_valid_q && candidate_check_q) && !(op_valid_q && op_check_q);
 
   always_comb begin
@@ -556,7 +554,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     end
     flight_check_q <= {flight_check_q[FLIGHT-2:0], op_check_q};
     flight_bank_q <= {flight_bank_q[FLIGHT-2:0], op_bank_q};
-    flight_way_q <= {flight_way_q[FLIGHT-2:0], op_way_q};
     flight_slot_q <= {flight_slot_q[FLIGHT-2:0], op_slot_q};
   end
 
@@ -630,8 +627,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (wait_clear) begin
           set_waiting_q[b] <= 2'b00;
         end
-        if (flight_valid_q[2] && !flight_check_q[2] && flight_bank_q[2] == BANK_W'(b)) begin
-          set_merged_q[b][flight_way_q[2]] <= 1'b1;
+        // A merge counts once accepted, because its write lands in stage C, before any clear sent after
+        // it can reach stage C in the bank.
+        if (op_valid_q && op_ready && !op_check_q && op_bank_q == BANK_W'(b)) begin
+          set_merged_q[b][op_way_q] <= 1'b1;
         end
         if (clr_valid_q[b] && clr_ready[b]) begin
           clr_valid_q[b] <= 1'b0;
@@ -684,6 +683,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   end
 
   // check queue and completions
+  logic [NUM_BANKS-1:0] check_result;
   logic [NUM_BANKS-1:0] check_complete;
   logic [15:0] done_grant;
   logic done_start;
@@ -691,7 +691,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      check_complete[b] = check_head_valid[b] && (check_head_resolved[b] || (check_head_stale[b] && !check_claimed_q[b]));
+      check_result[b] = flight_valid_q[2] && flight_check_q[2] && flight_bank_q[2] == BANK_W'(b);
+      check_complete[b] = check_head_valid[b] && (check_head_resolved[b] || check_result[b] || (check_head_stale[b] && !check_claimed_q[b]));
     end
   end
 
@@ -711,7 +712,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       check_waiting_q <= '0;
       done_valid_q <= 1'b0;
       done_pointer_q <= '0;
-      credit_return_q <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int e = 0; e < 2; e++) begin
@@ -731,7 +731,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (wait_clear) begin
           check_waiting_q[b] <= 1'b0;
         end
-        if (flight_valid_q[2] && flight_check_q[2] && flight_bank_q[2] == BANK_W'(b)) begin
+        if (check_result[b]) begin
           check_claimed_q[b] <= 1'b0;
           check_resolved_q[b][check_head_q[b]] <= 1'b1;
           check_commit_q[b][check_head_q[b]] <= res_match;
@@ -746,7 +746,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
           check_resolved_q[b][check_tail_q[b]] <= 1'b0;
           check_tail_q[b] <= !check_tail_q[b];
         end
-        credit_return_q[b] <= done_accept && done_bank_q == BANK_W'(b);
       end
       if (done_start) begin
         done_valid_q <= 1'b1;
@@ -768,16 +767,26 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         done_bank_q <= BANK_W'(b);
         done_lpn <= check_head_lpn[b];
         done_ppn <= check_new_q[b][check_head_q[b]];
-        done_status <= check_head_resolved[b] && check_head_commit[b] ? DONE_COMMIT : DONE_STALE;
+        if (check_head_resolved[b]) begin
+          done_status <= check_head_commit[b] ? DONE_COMMIT : DONE_STALE;
+        end else begin
+          done_status <= check_result[b] && res_match ? DONE_COMMIT : DONE_STALE;
+        end
       end
     end
   end
 
   assign done_valid = done_valid_q;
-  assign chk_credit_return = credit_return_q;
+
+  // credit back to the bank as its completion is taken
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chk_credit_return[b] = done_accept && done_bank_q == BANK_W'(b);
+    end
+  end
 
   assign idle = set_valid_q == '0 && check_valid_q == '0 && !candidate_valid_q && !op_valid_q && flight_valid_q == '0
-             && clr_valid_q == '0 && !done_valid_q && credit_return_q == '0 && !ld_valid_q && !wb_valid_q
+             && clr_valid_q == '0 && !done_valid_q && !ld_valid_q && !wb_valid_q
              && slot_is_loading == '0 && slot_is_evicting == '0 && slot_writeback_q == '0 && slot_clean_q == '0;
 
   // contract checks
