@@ -151,9 +151,9 @@ while {[llength $loads] > $scan_fanout} {
   set drivers {}
   for {set start 0} {$start < [llength $loads]} {incr start $scan_fanout} {
     set group [lrange $loads $start [expr {$start + $scan_fanout - 1}]]
-    set name "scan_en_tree_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set index [llength $drivers]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
     [$buffer findITerm X] connect $net
     set x 0
     set y 0
