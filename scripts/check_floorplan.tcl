@@ -237,14 +237,14 @@ verdict layers [expr {$high eq {}}] [expr {$high eq {} ? "signals up to [$top_si
 
 # scan chains
 proc driven_loads {net {inverted 0}} {
-  # loads of a net as seen through the buffers and inverter pairs that repair put in, with odd inversions marked
+  # loads of a net as seen through the buffers, delay cells and inverter pairs that repair put in, with odd inversions marked
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
-      set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+    if {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+      set out [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
       if {$out ne "NULL"} { lappend found {*}[driven_loads $out [expr {$inverted ^ ($kind eq "inv")}]] }
     } else {
       lappend found [list $iterm $inverted]
