@@ -18,3 +18,7 @@ record                     runs
 ``setup_repair.rst``       place-01 to place-04
 ``read_registers.rst``     place-05, place-06
 =========================  ============================================================
+
+place-07 is the reference for the next step: a build of the committed RTL from a clean
+checkout, whose placed netlist eqcheck proves equal to the RTL and whose constraints pass the
+early sign-off run.

@@ -7,3 +7,4 @@ place-03,2026-12-21,9880d09 + keep-outs,place,-0.536,-1.965,-0.479,,,,keep-outs 
 place-04,2026-12-21,2726fea,place,+1.030,0.000,-0.480,,,2689049,setup repair after legalization
 place-05,2026-12-21,2726fea,place,+1.073,0.000,-0.488,0,,2690315,RTL of badfce5 with the drain in progress; trial global route
 place-06,2026-12-21,2726fea without read-register step,place,+1.010,0.000,,,,2690074,read registers left to the placer
+place-07,2026-12-21,d5d8d8b,place,+1.095,0.000,-0.500,,,2689729,clean checkout of the committed RTL; eqcheck equivalent; early sign-off partial with sdc constrained exceptions passed; check-floorplan passed
