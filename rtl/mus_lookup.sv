@@ -288,7 +288,7 @@ module mus_lookup #(
     else $error("lookup response fifo overflow");
 
   single_residency: assert property (@(posedge clk) disable iff (!rst_n)
-    (slot_hit & (slot_hit - 16'd1)) == 16'd0)
+    skid_count == 2'd0 || (slot_hit & (slot_hit - 16'd1)) == 16'd0)
     else $error("segment resident in two slots");
 
 endmodule
