@@ -107,5 +107,8 @@ foreach macro [$block getInsts] {
 
 global_placement -density $place_density
 
+# supply pins of the cells added in this stage
+global_connect
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def

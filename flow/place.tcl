@@ -44,6 +44,9 @@ foreach clock {core_clk dma_clk} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area >> $reports/place_summary.txt
 
+# supply pins of the cells added in this stage
+global_connect
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_verilog $::env(OUT).v

@@ -175,5 +175,8 @@ while {[llength $loads] > $scan_fanout} {
 }
 close $report
 
+# supply pins of the cells added in this stage
+global_connect
+
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
