@@ -17,7 +17,7 @@ SYNTH_DIR := build/synth
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
 
-.PHONY: synth floorplan place cts route fill gds eco check-floorplan eqcheck early trial-banks clean FORCE
+.PHONY: synth floorplan place cts route fill gds eco check-floorplan check-placed eqcheck early trial-banks clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
@@ -109,6 +109,18 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 	    echo "check-floorplan: $$case was not caught, see $$log" >&2; exit 1; \
 	  fi; \
 	done
+
+# constraints, endpoints, macros and supplies on the placed layout, each mode, and one case that must fail
+check-placed: $(PLACE_DIR)/$(TOP).def
+	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_func.log 2>&1 || { tail -20 build/check_placed_func.log; exit 1; }
+	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_SCAN) openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_scan.log 2>&1 || { tail -20 build/check_placed_scan.log; exit 1; }
+	@if DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) EXTRA_SDC=tests/cases/placed_unmatched.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_case.log 2>&1; then \
+	  echo "check-placed: tests/cases/placed_unmatched.sdc was not caught" >&2; exit 1; \
+	else \
+	  echo "check-placed: tests/cases/placed_unmatched.sdc caught: $$(grep -m1 '^FAIL ' build/check_placed_case.log)"; \
+	fi
+	@tail -1 build/check_placed_func.log
+	@tail -1 build/check_placed_scan.log
 
 # equivalence of the placed netlist, scan in functional mode, with the RTL
 eqcheck: $(PLACE_DIR)/$(TOP).def
