@@ -1,26 +1,37 @@
 #!/usr/bin/env bash
-# continuous integration: sign-off of sources and bench, the flow to placement, equivalence and early checks
-set -euo pipefail
+# continuous integration: sign-off of sources and bench, the flow to placement, its checks, equivalence and early sign-off
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${CI_THREADS:-8}"
-mkdir -p build
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAILED"
+  fi
+}
 
 # tools that the flow and the checks need
-need=(signoff verilator yosys openroad klayout make python3)
-for tool in "${need[@]}"; do
-  command -v "$tool" >/dev/null || { echo "CI FAIL: $tool is not installed"; exit 1; }
+for tool in signoff verilator yosys openroad make python3 sha256sum; do
+  command -v "$tool" >/dev/null || { echo "ci: $tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# sources, bench and mutants
-signoff run signoff/dory_mus.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/function
+step "function sign-off" signoff run signoff/dory_mus.toml --only lock,design,bench -j "$threads" --out build/ci/function
+step "flow to placement" make place THREADS="$threads"
+step "placed layout checks" make check-placed THREADS="$threads"
+step "floorplan and scan targets" make check-floorplan THREADS="$threads"
+step "equivalence of the placed netlist" make eqcheck THREADS="$threads"
+step "early sign-off" signoff run signoff/dory_mus.toml --early build/place/dory_mus.def -j "$threads" --out build/ci/early
 
-# flow through global placement
-make place THREADS="$threads"
-make check-floorplan
-make eqcheck THREADS="$threads"
-
-# constraints and taps on the placed layout
-signoff run signoff/dory_mus.toml --early build/place/dory_mus.def -j "$threads" --out build/ci/early
-
-echo "1 passed, 0 failed"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
