@@ -6,6 +6,7 @@ export THREADS
 
 TOP := dory_mus
 SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_SCAN := constraints/$(TOP).scan.sdc
 DESIGN ?= design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SETTINGS := flow/settings.tcl
