@@ -12,6 +12,9 @@ PNR_RUN = $(PNR) -exit
 # equivalence of a netlist with the RTL: WORK_DIR NETLIST STAGES_DIR FILE_LIST
 EQUIV_RUN = tools/eqcheck.sh
 
+# four-state simulation: LOG TOP FILE_LIST INCLUDE_DIR [+PLUSARG ..]
+SIM_RUN = tools/simulate.sh
+
 # logic cells, buffers, flops and macros of a synthesis: OUT_DIR
 CELL_COUNTS = tools/cell_counts.sh
 
