@@ -141,5 +141,29 @@ trial-banks: $(SYNTH_DIR)/$(TOP).v
 	done
 	@cat build/trial_banks.csv
 
+# scan shift through every chain of the placed netlist, and a netlist with two scan inputs swapped that must fail
+.PHONY: scan-shift four-state
+SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
+scan-shift: $(PLACE_DIR)/$(TOP).def
+	SIMULATE=$(SIM_RUN) tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) build/scan_shift/placed
+	@tclsh tests/cases/scan_shift_swap.tcl $(SCAN_NETLIST) build/scan_shift/swap/$(TOP).v
+	@SIMULATE=$(SIM_RUN) tclsh scripts/scan_shift.tcl build/scan_shift/swap/$(TOP).v build/scan_shift/swap > build/scan_shift/swap.log 2>&1; \
+	if grep -q '^FAIL shift chain' build/scan_shift/swap.log; then \
+	  echo "scan-shift: tests/cases/scan_shift_swap.tcl caught: $$(grep -m1 '^FAIL shift chain' build/scan_shift/swap.log)"; \
+	else \
+	  echo "scan-shift: tests/cases/scan_shift_swap.tcl was not caught by the shift, see build/scan_shift/swap.log" >&2; exit 1; \
+	fi
+
+# four-state simulation of the RTL, and a copy with one reset removed that must fail
+four-state:
+	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/rtl
+	@sh tests/cases/four_state_unreset_count.sh build/four_state/unreset_count/rtl
+	@SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/unreset_count build/four_state/unreset_count/rtl > build/four_state/unreset_count.log 2>&1; \
+	if grep -q '^FAIL known gc_done_valid' build/four_state/unreset_count.log; then \
+	  echo "four-state: tests/cases/four_state_unreset_count.sh caught: $$(grep -m1 '^FAIL known gc_done_valid' build/four_state/unreset_count.log)"; \
+	else \
+	  echo "four-state: tests/cases/four_state_unreset_count.sh was not caught, see build/four_state/unreset_count.log" >&2; exit 1; \
+	fi
+
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log
