@@ -93,9 +93,25 @@ $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/7_place.odb
 	cp $(PLACE_DIR)/7_place.def $@
 	cp $(PLACE_DIR)/7_place.v $(PLACE_DIR)/$(TOP).v
 
+# clock tree: trunk, branches and leaf trees, then repair with the tree at both corners
+CTS_DIR := build/cts
+
+cts: $(CTS_DIR)/9_repair.odb
+
+$(CTS_DIR)/8_tree.sha: FORCE $(PLACE_DIR)/7_place.odb flow/clock_tree.tcl $(SETTINGS) $(SDC_FUNC) $(KIT_LIBS)
+	$(digest)
+$(CTS_DIR)/8_tree.odb: $(CTS_DIR)/8_tree.sha $(PLACE_DIR)/7_place.odb
+	@mkdir -p $(@D)/reports
+	$(call stage,clock_tree)
+
+$(CTS_DIR)/9_repair.sha: FORCE $(CTS_DIR)/8_tree.odb flow/cts_repair.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(CTS_DIR)/9_repair.odb: $(CTS_DIR)/9_repair.sha $(CTS_DIR)/8_tree.odb
+	$(call stage,cts_repair)
+
 # stages of the next step
-cts route fill gds eco:
-	@echo "make $@: this stage is not in the flow yet; the flow ends at make place" >&2
+route fill gds eco:
+	@echo "make $@: this stage is not in the flow yet; the flow ends at make cts" >&2
 	@exit 1
 
 # floorplan and scan targets on the placed design, and one case that must fail
@@ -166,4 +182,4 @@ four-state:
 	fi
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log

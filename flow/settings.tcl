@@ -62,3 +62,19 @@ set mouth_density 60
 set arbiter_reach 60
 set arbiter_density 70
 set signal_layers Metal2-Metal5
+
+# clock tree
+set fast_libs [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/${log_macro}_fast_1p32V_m55C.lib \
+  $kit_dir/${cache_macro}_fast_1p32V_m55C.lib]
+set core_clock_port core_clk
+set dma_clock_port dma_clk
+set trunk_buffer sg13g2_buf_16
+set trunk_segment 800
+set pad_buffer sg13g2_buf_2
+set balance_tolerance 0.06
+set leaf_fanout 8
+set spare_leaf_fanout 7
+set spare_leaf_registers {u_config.* g_bank*.u_bank.gq_count* g_bank*.u_bank.age_* g_bank*.u_bank.lk_block* g_bank*.u_bank.read_host* g_bank*.u_bank.read_relocate*}
+set hold_margin 0.1
