@@ -18,7 +18,7 @@ SYNTH_DIR := build/synth
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
 
-.PHONY: synth floorplan place cts route fill gds eco check-floorplan check-placed eqcheck early trial-banks clean FORCE
+.PHONY: synth floorplan place cts route fill gds eco check-floorplan check-tree check-placed eqcheck early trial-banks clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
@@ -108,6 +108,19 @@ $(CTS_DIR)/9_repair.sha: FORCE $(CTS_DIR)/8_tree.odb flow/cts_repair.tcl $(SETTI
 	$(digest)
 $(CTS_DIR)/9_repair.odb: $(CTS_DIR)/9_repair.sha $(CTS_DIR)/8_tree.odb
 	$(call stage,cts_repair)
+
+# insertion delay, port register skew, spare leaves and utilization after the tree, and one case that must fail
+check-tree: $(CTS_DIR)/9_repair.odb
+	DEF=$(CTS_DIR)/9_repair.def openroad -exit -no_init -threads $(THREADS) scripts/check_tree.tcl
+	@for case in tests/cases/tree_*.tcl; do \
+	  log=build/check_$$(basename $$case .tcl).log; \
+	  DEF=$(CTS_DIR)/9_repair.def CASE=$$case openroad -exit -no_init -threads $(THREADS) scripts/check_tree.tcl > $$log 2>&1; \
+	  if grep -q '^FAIL ' $$log; then \
+	    echo "check-tree: $$case caught: $$(grep -m1 '^FAIL ' $$log)"; \
+	  else \
+	    echo "check-tree: $$case was not caught, see $$log" >&2; exit 1; \
+	  fi; \
+	done
 
 # stages of the next step
 route fill gds eco:

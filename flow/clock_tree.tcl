@@ -154,8 +154,9 @@ set cache_x [expr {($cache_x0 + $cache_x1) / 2}]
 set west_x [expr {($core_x0 + $log_x0 - $halo) / 2}]
 set east_x [expr {($east_x0 + $core_x1) / 2}]
 set taps {}
+set register_taps {}
 proc tap {input x y sinks} {
-  global taps
+  global taps register_taps
   foreach kind {registers gates} {
     set iterms [lmap sink $sinks { if {[lindex $sink 0] ne $kind} continue; lindex $sink 1 }]
     if {$iterms eq {}} continue
@@ -165,6 +166,7 @@ proc tap {input x y sinks} {
       $iterm connect $net
     }
     lappend taps $net
+    if {$kind eq "registers"} { lappend register_taps $net }
   }
 }
 foreach level $spine_levels {
@@ -242,6 +244,13 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
 # sinks below a net, through clock buffers and gates
 proc sinks {net} {
   set found {}
@@ -267,32 +276,37 @@ proc latest {net} {
   return $latest
 }
 
-# balance: each tap that is early gets buffers ahead of it until it is within the tolerance of the latest
+# balance: every register tap and every clock gate that is early gets buffers ahead of it, until it is within the
+# tolerance of the latest; gates are balanced one by one, because their own subtrees differ in depth
+set groups {}
+foreach net $register_taps {
+  lappend groups [list [[[driver $net] getInst] findITerm A] $net]
+}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend groups [list [$inst findITerm CLK] [$output getNet]] }
+}
 set_propagated_clock [all_clocks]
 set pad_master [$db findMaster $pad_buffer]
 set pads 0
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[lmap net $taps { latest $net }]]
+set target [tcl::mathfunc::max {*}[lmap group $groups { latest [lindex $group 1] }]]
 while 1 {
   estimate_parasitics -placement
-  set latencies [lmap net $taps { latest $net }]
   set early 0
-  foreach net $taps latency $latencies {
-    if {$latency > $target - $balance_tolerance} continue
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-    }
-    set input [[$buffer findITerm A] getNet]
-    set box [$buffer getBBox]
+  foreach group $groups {
+    lassign $group input output
+    if {[latest $output] > $target - $balance_tolerance} continue
+    set box [[$input getInst] getBBox]
     set pad [odb::dbInst_create $block $pad_master "clock_pad_$pads"]
     set padded [odb::dbNet_create $block "clock_pad_net_$pads"]
     $padded setSigType CLOCK
     incr pads
-    [$buffer findITerm A] disconnect
-    [$pad findITerm A] connect $input
+    set net [$input getNet]
+    $input disconnect
+    [$pad findITerm A] connect $net
     [$pad findITerm X] connect $padded
-    [$buffer findITerm A] connect $padded
+    $input connect $padded
     $pad setLocation [$box xMin] [$box yMin]
     $pad setPlacementStatus PLACED
     incr early
@@ -305,12 +319,6 @@ while 1 {
 # The ECO adds registers beside the configuration registers and the bank arbiters, so every leaf that clocks one of
 # them keeps at most seven sinks. A surplus sink goes to the nearest other leaf with room behind the same clock gate,
 # or behind none, and with the same count of inversions.
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 proc origin {net} {
   set inversions 0
   while {[set output [driver $net]] ne ""} {

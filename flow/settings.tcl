@@ -78,3 +78,4 @@ set leaf_fanout 8
 set spare_leaf_fanout 7
 set spare_leaf_registers {u_config.* g_bank*.u_bank.gq_count* g_bank*.u_bank.age_* g_bank*.u_bank.lk_block* g_bank*.u_bank.read_host* g_bank*.u_bank.read_relocate*}
 set hold_margin 0.1
+set insertion_limit 3.0
