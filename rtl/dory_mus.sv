@@ -164,19 +164,16 @@ module dory_mus #(
   // drain to cache and segment engine
   logic [15:0] seg_valid;
   logic [15:0][19:0] seg_tag;
-  logic op_valid;
-  logic op_ready;
-  logic [2:0] op_id;
-  logic [3:0] op_slot;
-  logic [6:0] op_word;
-  logic op_half;
-  logic [31:0] op_new;
-  logic op_check;
-  logic [31:0] op_expected;
+  logic [3:0] op_valid;
+  logic [3:0] op_ready;
+  logic [3:0][8:0] op_address;
+  logic [3:0] op_half;
+  logic [3:0] op_check;
+  logic [3:0][31:0] op_new;
+  logic [31:0] check_new;
+  logic [31:0] check_expected;
   logic chk_cancel;
-  logic res_valid;
-  logic [2:0] res_id;
-  logic res_match;
+  logic chk_match;
   logic ld_req_valid;
   logic ld_req_ready;
   logic [19:0] ld_req_seg;
@@ -416,17 +413,14 @@ module dory_mus #(
     .seg_tag          (seg_tag),
     .op_valid         (op_valid),
     .op_ready         (op_ready),
-    .op_id            (op_id),
-    .op_slot          (op_slot),
-    .op_word          (op_word),
+    .op_address       (op_address),
     .op_half          (op_half),
-    .op_new           (op_new),
     .op_check         (op_check),
-    .op_expected      (op_expected),
+    .op_new           (op_new),
+    .check_new        (check_new),
+    .check_expected   (check_expected),
     .chk_cancel       (chk_cancel),
-    .res_valid        (res_valid),
-    .res_id           (res_id),
-    .res_match        (res_match),
+    .chk_match        (chk_match),
     .ld_req_valid     (ld_req_valid),
     .ld_req_ready     (ld_req_ready),
     .ld_req_seg       (ld_req_seg),
@@ -456,17 +450,14 @@ module dory_mus #(
     .cl_res_data     (cl_res_data),
     .op_valid        (op_valid),
     .op_ready        (op_ready),
-    .op_id           (op_id),
-    .op_slot         (op_slot),
-    .op_word         (op_word),
+    .op_address      (op_address),
     .op_half         (op_half),
-    .op_new          (op_new),
     .op_check        (op_check),
-    .op_expected     (op_expected),
+    .op_new          (op_new),
+    .check_new       (check_new),
+    .check_expected  (check_expected),
     .chk_cancel      (chk_cancel),
-    .res_valid       (res_valid),
-    .res_id          (res_id),
-    .res_match       (res_match),
+    .chk_match       (chk_match),
     .se_rd_valid     (se_rd_valid),
     .se_rd_ready     (se_rd_ready),
     .se_rd_slot      (se_rd_slot),

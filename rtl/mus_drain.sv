@@ -28,19 +28,16 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   output logic [1:0] done_status,
   output logic [15:0] seg_valid,
   output logic [15:0][19:0] seg_tag,
-  output logic op_valid,
-  input  logic op_ready,
-  output logic [2:0] op_id,
-  output logic [3:0] op_slot,
-  output logic [6:0] op_word,
-  output logic op_half,
-  output logic [31:0] op_new,
-  output logic op_check,
-  output logic [31:0] op_expected,
+  output logic [3:0] op_valid,
+  input  logic [3:0] op_ready,
+  output logic [3:0][8:0] op_address,
+  output logic [3:0] op_half,
+  output logic [3:0] op_check,
+  output logic [3:0][31:0] op_new,
+  output logic [31:0] check_new,
+  output logic [31:0] check_expected,
   output logic chk_cancel,
-  input  logic res_valid,
-  input  logic [2:0] res_id,
-  input  logic res_match,
+  input  logic chk_match,
   output logic ld_req_valid,
   input  logic ld_req_ready,
   output logic [19:0] ld_req_seg,
@@ -60,11 +57,9 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   import mus_pkg::*;
 
-  // Merge results carry their bank as id and the check op carries CHECK_ID, so at most seven banks.
-  localparam int BANK_W = 3;
-  localparam logic [2:0] CHECK_ID = 3'd7;
+  localparam int BANK_W = NUM_BANKS > 4 ? 3 : 2;
   localparam int SOURCES = 2 * NUM_BANKS;
-  localparam int FLIGHT = 3;
+  localparam int MACROS = CACHE_MACROS;
 
   localparam logic [1:0] SLOT_INVALID = 2'd0;
   localparam logic [1:0] SLOT_LOADING = 2'd1;
@@ -119,25 +114,33 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_BANKS-1:0] check_claimed_q;
   logic [NUM_BANKS-1:0] check_waiting_q;
 
-  // candidate in the decide stage
-  logic candidate_valid_q;
-  logic candidate_check_q;
-  logic [BANK_W-1:0] candidate_bank_q;
-  logic candidate_way_q;
-  logic [TAG_W-1:0] candidate_tag_q;
-  logic [WORD_W-1:0] candidate_word_q;
-  logic candidate_half_q;
+  // miss register
+  logic miss_valid_q;
+  logic miss_check_q;
+  logic [BANK_W-1:0] miss_bank_q;
+  logic miss_way_q;
+  logic [TAG_W-1:0] miss_tag_q;
+  logic [NUM_SLOTS-1:0] miss_equal_q;
 
-  // operation register and operations in the cache pipeline
-  logic op_valid_q;
-  logic op_check_q;
-  logic [BANK_W-1:0] op_bank_q;
-  logic op_way_q;
-  logic [SLOT_W-1:0] op_slot_q;
-  logic [FLIGHT-1:0] flight_valid_q;
-  logic [FLIGHT-1:0] flight_check_q;
-  logic [FLIGHT-1:0][BANK_W-1:0] flight_bank_q;
-  logic [FLIGHT-1:0][SLOT_W-1:0] flight_slot_q;
+  // operation registers and check stages
+  logic [MACROS-1:0] op_valid_q;
+  logic [MACROS-1:0] op_check_q;
+  logic [MACROS-1:0][BANK_W-1:0] op_bank_q;
+  logic [MACROS-1:0] op_way_q;
+  logic [MACROS-1:0][SLOT_W-1:0] op_slot_q;
+  logic [MACROS-1:0][WORD_W-3:0] op_row_q;
+  logic [MACROS-1:0] op_half_q;
+  logic read_valid_q;
+  logic [BANK_W-1:0] read_bank_q;
+  logic [SLOT_W-1:0] read_slot_q;
+  logic compare_valid_q;
+  logic [BANK_W-1:0] compare_bank_q;
+  logic [SLOT_W-1:0] compare_slot_q;
+  logic [MACROS-1:0] merge_write;
+  logic [MACROS-1:0] check_start;
+
+  assign merge_write = op_valid_q & op_ready & ~op_check_q;
+  assign check_start = op_valid_q & op_ready & op_check_q;
 
   // segment slots
   logic [NUM_SLOTS-1:0][1:0] slot_state_q;
@@ -157,6 +160,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [BANK_W-1:0] done_bank_q;
   logic [3:0] done_pointer_q;
   logic [3:0] pick_pointer_q;
+  logic [1:0] check_passed_q;
 
   logic ld_valid_q;
   logic [SLOT_W-1:0] ld_slot_q;
@@ -174,15 +178,17 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       slot_is_valid[s] = slot_state_q[s] == SLOT_VALID;
       slot_is_loading[s] = slot_state_q[s] == SLOT_LOADING;
       slot_is_evicting[s] = slot_state_q[s] == SLOT_EVICTING;
-      slot_busy[s] = op_valid_q && op_slot_q == 4'(s);
-      for (int f = 0; f < FLIGHT; f++) begin
-        slot_busy[s] = slot_busy[s] || (flight_valid_q[f] && flight_slot_q[f] == 4'(s));
+      slot_busy[s] = (read_valid_q && read_slot_q == 4'(s)) || (compare_valid_q && compare_slot_q == 4'(s));
+      for (int m = 0; m < MACROS; m++) begin
+        slot_busy[s] = slot_busy[s] || (op_valid_q[m] && op_slot_q[m] == 4'(s));
       end
     end
   end
 
-  // pick a source for the candidate
+  // pick among free macros
   logic [NUM_BANKS-1:0][1:0] merge_open;
+  logic [NUM_BANKS-1:0][1:0][1:0] merge_macro;
+  logic [NUM_BANKS-1:0][1:0] merge_ready;
   logic [NUM_BANKS-1:0] merge_request;
   logic [NUM_BANKS-1:0] check_request;
   logic [NUM_BANKS-1:0] check_head_valid;
@@ -190,91 +196,125 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_BANKS-1:0] check_head_resolved;
   logic [NUM_BANKS-1:0] check_head_commit;
   logic [NUM_BANKS-1:0][LPN_W-1:0] check_head_lpn;
-  logic check_pick_allowed;
+  logic [MACROS-1:0] op_free;
+  logic [15:0] merge_picks;
+  logic [15:0] check_picks;
   logic [15:0] pick_requests;
+  logic merges_first;
   logic [15:0] pick_grant;
   logic pick;
-  logic candidate_free;
 
-  // A check is picked only once the previous one has left the operation register, so it reaches stage A
-  // three cycles after it at the earliest and at most one check is ever between A and C.
-  assign check_pick_allowed = !(candidate_valid_q && candidate_check_q) && !(op_valid_q && op_check_q);
+  assign op_free = ~op_valid_q | op_ready;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       merge_open[b] = set_way_valid_q[b] & ~set_issued_q[b] & ~set_claimed_q[b] & ~set_waiting_q[b];
-      merge_request[b] = set_valid_q[b] && merge_open[b] != 2'b00;
+      for (int w = 0; w < 2; w++) begin
+        merge_macro[b][w] = set_index_q[b][2:1] ^ tag_fold(set_tag_q[b][w])[2:1];
+        merge_ready[b][w] = merge_open[b][w] && op_free[merge_macro[b][w]];
+      end
+      merge_request[b] = set_valid_q[b] && merge_ready[b] != 2'b00;
       check_head_valid[b] = check_valid_q[b][check_head_q[b]];
       check_head_stale[b] = check_stale_q[b][check_head_q[b]];
       check_head_resolved[b] = check_resolved_q[b][check_head_q[b]];
       check_head_commit[b] = check_commit_q[b][check_head_q[b]];
       check_head_lpn[b] = check_lpn_q[b][check_head_q[b]];
       check_request[b] = check_head_valid[b] && !check_head_stale[b] && !check_head_resolved[b]
-                      && !check_claimed_q[b] && !check_waiting_q[b] && check_pick_allowed;
+                      && !check_claimed_q[b] && !check_waiting_q[b] && op_free[check_head_lpn[b][2:1]];
     end
-    pick_requests = '0;
-    pick_requests[SOURCES-1:0] = {check_request, merge_request};
+    merge_picks = '0;
+    check_picks = '0;
+    if (!miss_valid_q) begin
+      merge_picks[NUM_BANKS-1:0] = merge_request;
+      check_picks[SOURCES-1:NUM_BANKS] = check_request;
+    end
   end
 
-  assign pick_grant = rotate_first(pick_requests, pick_pointer_q);
+  // Sets go first, because a host update may wait for one, but a check passed over three times goes next.
+  assign pick_requests = merge_picks | check_picks;
+  assign merges_first = merge_picks != '0 && !(check_passed_q == 2'd3 && check_picks != '0);
+  assign pick_grant = rotate_first(merges_first ? merge_picks : check_picks, pick_pointer_q);
+  assign pick = pick_requests != '0;
 
-  assign pick = candidate_free && pick_requests != '0;
-
+  // one lane for each way
   logic pick_check;
   logic [BANK_W-1:0] pick_bank;
-  logic pick_way;
-  logic [TAG_W-1:0] pick_tag;
-  logic [SET_W-1:0] pick_low;
+  logic pick_stay;
+  logic [1:0] lane_valid;
+  logic [1:0][TAG_W-1:0] lane_tag;
+  logic [1:0][SET_W-1:0] lane_low;
 
   always_comb begin
     pick_check = 1'b0;
     pick_bank = '0;
-    pick_way = 1'b0;
-    pick_tag = '0;
-    pick_low = '0;
+    pick_stay = 1'b0;
+    lane_valid = 2'b00;
+    lane_tag = '0;
+    lane_low = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (pick_grant[b]) begin
         pick_bank = BANK_W'(b);
-        pick_way = !merge_open[b][0];
-        pick_tag = set_tag_q[b][pick_way];
-        pick_low = set_index_q[b] ^ tag_fold(pick_tag);
+        lane_valid[0] = merge_ready[b][0];
+        lane_valid[1] = merge_ready[b][1] && !(merge_ready[b][0] && merge_macro[b][0] == merge_macro[b][1]);
+        pick_stay = merge_open[b][1] && !lane_valid[1];
+        for (int w = 0; w < 2; w++) begin
+          lane_tag[w] = set_tag_q[b][w];
+          lane_low[w] = set_index_q[b] ^ tag_fold(set_tag_q[b][w]);
+        end
       end
       if (pick_grant[NUM_BANKS + b]) begin
         pick_check = 1'b1;
         pick_bank = BANK_W'(b);
-        pick_tag = check_head_lpn[b][LPN_W-1:SET_W];
-        pick_low = check_head_lpn[b][SET_W-1:0];
+        lane_valid[0] = 1'b1;
+        lane_tag[0] = check_head_lpn[b][LPN_W-1:SET_W];
+        lane_low[0] = check_head_lpn[b][SET_W-1:0];
       end
     end
   end
 
-  // decide: issue on a resident slot, else release and replace
+  // slot lookup
+  // A lane that finds no ready slot goes to the miss register with its tag compares. No pick is made while
+  // it decides in the next cycle, so no tag changes in between. Of two missing lanes the second waits.
+  logic [1:0][NUM_SLOTS-1:0] lane_equal;
+  logic [1:0][NUM_SLOTS-1:0] lane_match;
+  logic [1:0] lane_hit;
+  logic [1:0][SLOT_W-1:0] lane_slot;
+  logic [1:0][1:0] lane_macro;
+  logic [1:0] lane_issue;
+  logic [1:0] lane_miss;
   logic [NUM_SLOTS-1:0] tag_match;
   logic hit_ready;
-  logic [SLOT_W-1:0] hit_slot;
   logic absent;
-  logic issue;
-  logic release_candidate;
   logic replace;
   logic park;
 
   always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        lane_equal[l][s] = slot_tag_q[s] == lane_tag[l];
+        lane_match[l][s] = slot_state_q[s] != SLOT_INVALID && lane_equal[l][s];
+      end
+      lane_hit[l] = (lane_match[l] & slot_is_valid) != '0;
+      lane_slot[l] = onehot_index(lane_match[l]);
+      lane_macro[l] = lane_low[l][2:1];
+      lane_issue[l] = pick && lane_valid[l] && lane_hit[l];
+    end
+    lane_miss[0] = pick && lane_valid[0] && !lane_hit[0];
+    lane_miss[1] = pick && lane_valid[1] && !lane_hit[1] && !lane_miss[0];
+  end
+
+  always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      tag_match[s] = slot_state_q[s] != SLOT_INVALID && slot_tag_q[s] == candidate_tag_q;
+      tag_match[s] = slot_state_q[s] != SLOT_INVALID && miss_equal_q[s];
     end
   end
 
   assign hit_ready = (tag_match & slot_is_valid) != '0;
-  assign hit_slot = onehot_index(tag_match);
   assign absent = tag_match == '0;
-
-  assign issue = candidate_valid_q && hit_ready && (!op_valid_q || op_ready);
-  assign release_candidate = candidate_valid_q && !hit_ready;
-  assign candidate_free = !candidate_valid_q || issue || release_candidate;
 
   // victim choice
   // A slot whose load has completed but has had no operation yet is taken only when no dirty slot could
-  // follow, because the candidates that asked for it would otherwise lose it and load it again.
+  // follow, because the sources that asked for it would otherwise lose it and load it again.
   logic any_evicting;
   logic [15:0] victim_free;
   logic [15:0] victim_clean;
@@ -312,10 +352,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   assign victim = rotate_first(victim_tier, victim_pointer_q);
   assign victim_found = victim_tier != '0;
-  assign replace = release_candidate && absent && victim_found;
-  // A candidate with no victim waits for the next load or write-back to finish, unless only busy slots held it up.
+  assign replace = miss_valid_q && absent && victim_found;
+  // A source with no victim waits for the next load or write-back to finish, unless only busy slots held it up.
   assign event_pending = slot_is_loading != '0 || slot_is_evicting != '0 || slot_writeback_q != '0;
-  assign park = release_candidate && (!absent || replace || event_pending);
+  assign park = miss_valid_q && !hit_ready && (!absent || replace || event_pending);
 
   // load and write-back requests
   logic [15:0] load_candidates;
@@ -350,9 +390,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_SLOTS-1:0] slot_load_sent_next;
   logic [NUM_SLOTS-1:0] slot_fresh_next;
   logic [NUM_SLOTS-1:0] slot_hidden;
-  logic result_dirty;
-
-  assign result_dirty = flight_valid_q[2] && (!flight_check_q[2] || res_match);
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
@@ -374,8 +411,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         slot_fresh_next[s] = 1'b1;
       end
 
-      if (issue && hit_slot == 4'(s)) begin
-        slot_fresh_next[s] = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        if (lane_issue[l] && lane_slot[l] == 4'(s)) begin
+          slot_fresh_next[s] = 1'b0;
+        end
       end
 
       if (wb_done_valid && wb_done_slot == 4'(s)) begin
@@ -402,7 +441,12 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         slot_dirty_next[s] = 1'b0;
       end
 
-      if (result_dirty && flight_slot_q[2] == 4'(s)) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (merge_write[m] && op_slot_q[m] == 4'(s)) begin
+          slot_dirty_next[s] = 1'b1;
+        end
+      end
+      if (compare_valid_q && chk_match && compare_slot_q == 4'(s)) begin
         slot_dirty_next[s] = 1'b1;
       end
 
@@ -450,7 +494,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if (replace && victim[s] && !victim_tier_dirty) begin
-        slot_tag_q[s] <= candidate_tag_q;
+        slot_tag_q[s] <= miss_tag_q;
       end
     end
   end
@@ -502,89 +546,112 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign wb_req_valid = wb_valid_q;
   assign wb_req_slot = wb_slot_q;
 
-  // candidate register
+  // miss register and pick pointer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_valid_q <= 1'b0;
+      miss_valid_q <= 1'b0;
       pick_pointer_q <= '0;
+      check_passed_q <= '0;
     end else begin
-      if (candidate_free) begin
-        candidate_valid_q <= pick;
-      end
+      miss_valid_q <= lane_miss != 2'b00;
       if (pick) begin
-        pick_pointer_q <= onehot_index(pick_grant) + 4'd1;
+        pick_pointer_q <= onehot_index(pick_grant) + {3'd0, !pick_stay};
+      end
+      if (pick && !merges_first) begin
+        check_passed_q <= '0;
+      end else if (pick && check_picks != '0 && check_passed_q != 2'd3) begin
+        check_passed_q <= check_passed_q + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      candidate_check_q <= pick_check;
-      candidate_bank_q <= pick_bank;
-      candidate_way_q <= pick_way;
-      candidate_tag_q <= pick_tag;
-      candidate_word_q <= pick_low[SET_W-1:1];
-      candidate_half_q <= pick_low[0];
+      miss_check_q <= pick_check;
+      miss_bank_q <= pick_bank;
+      miss_way_q <= lane_miss[1];
+      miss_tag_q <= lane_tag[lane_miss[1]];
+      miss_equal_q <= lane_equal[lane_miss[1]];
     end
   end
 
-  // operation register and flight record
+  // operation registers and check stages R and C
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_valid_q <= 1'b0;
-      flight_valid_q <= '0;
+      op_valid_q <= '0;
+      read_valid_q <= 1'b0;
+      compare_valid_q <= 1'b0;
     end else begin
-      if (issue) begin
-        op_valid_q <= 1'b1;
-      end else if (op_ready) begin
-        op_valid_q <= 1'b0;
+      for (int m = 0; m < MACROS; m++) begin
+        if ((lane_issue[0] && lane_macro[0] == 2'(m)) || (lane_issue[1] && lane_macro[1] == 2'(m))) begin
+          op_valid_q[m] <= 1'b1;
+        end else if (op_ready[m]) begin
+          op_valid_q[m] <= 1'b0;
+        end
       end
-      flight_valid_q <= {flight_valid_q[FLIGHT-2:0], op_valid_q && op_ready};
+      read_valid_q <= check_start != '0;
+      compare_valid_q <= read_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      op_check_q <= candidate_check_q;
-      op_bank_q <= candidate_bank_q;
-      op_way_q <= candidate_way_q;
-      op_slot_q <= hit_slot;
-      op_word <= candidate_word_q;
-      op_half <= candidate_half_q;
+    for (int m = 0; m < MACROS; m++) begin
+      if (lane_issue[0] && lane_macro[0] == 2'(m)) begin
+        op_check_q[m] <= pick_check;
+        op_bank_q[m] <= pick_bank;
+        op_way_q[m] <= 1'b0;
+        op_slot_q[m] <= lane_slot[0];
+        op_row_q[m] <= lane_low[0][SET_W-1:3];
+        op_half_q[m] <= lane_low[0][0];
+      end else if (lane_issue[1] && lane_macro[1] == 2'(m)) begin
+        op_check_q[m] <= 1'b0;
+        op_bank_q[m] <= pick_bank;
+        op_way_q[m] <= 1'b1;
+        op_slot_q[m] <= lane_slot[1];
+        op_row_q[m] <= lane_low[1][SET_W-1:3];
+        op_half_q[m] <= lane_low[1][0];
+      end
     end
-    flight_check_q <= {flight_check_q[FLIGHT-2:0], op_check_q};
-    flight_bank_q <= {flight_bank_q[FLIGHT-2:0], op_bank_q};
-    flight_slot_q <= {flight_slot_q[FLIGHT-2:0], op_slot_q};
+    for (int m = 0; m < MACROS; m++) begin
+      if (check_start[m]) begin
+        read_bank_q <= op_bank_q[m];
+        read_slot_q <= op_slot_q[m];
+      end
+    end
+    compare_bank_q <= read_bank_q;
+    compare_slot_q <= read_slot_q;
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      op_address[m] = {op_slot_q[m], op_row_q[m]};
+    end
   end
 
   assign op_valid = op_valid_q;
+  assign op_half = op_half_q;
   assign op_check = op_check_q;
-  assign op_id = op_check_q ? CHECK_ID : op_bank_q;
-  assign op_slot = op_slot_q;
 
-  // operation data straight from its source, which holds it until the result
+  // operation data
+  // A merge takes op_new in its A cycle and a check op takes its data in its C cycle, both straight from the
+  // set buffer or check entry, which is held until its clear or completion.
+  logic [NUM_BANKS-1:0][PPN_W-1:0] check_head_new;
+
   always_comb begin
-    op_new = '0;
-    op_expected = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (op_bank_q == BANK_W'(b)) begin
-        op_new = op_check_q ? check_new_q[b][check_head_q[b]] : set_ppn_q[b][op_way_q];
-        op_expected = check_expected_q[b][check_head_q[b]];
-      end
+      check_head_new[b] = check_new_q[b][check_head_q[b]];
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      op_new[m] = set_ppn_q[op_bank_q[m]][op_way_q[m]];
     end
   end
 
-  // cancel of the check in stage C
-  always_comb begin
-    chk_cancel = 1'b0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (flight_bank_q[1] == BANK_W'(b) && check_head_stale[b]) begin
-        chk_cancel = flight_valid_q[1] && flight_check_q[1];
-      end
-    end
-  end
+  assign check_new = check_head_new[compare_bank_q];
+  assign check_expected = check_expected_q[compare_bank_q][check_head_q[compare_bank_q]];
+  assign chk_cancel = check_head_stale[compare_bank_q];
 
   // set buffers, merges and clears
+  logic [NUM_BANKS-1:0][1:0] merge_accept;
   logic [NUM_BANKS-1:0] set_complete;
   logic [15:0] clr_grant;
   logic clr_start;
@@ -594,7 +661,13 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      set_complete[b] = set_valid_q[b] && set_merged_q[b] == set_way_valid_q[b];
+      merge_accept[b] = 2'b00;
+      for (int m = 0; m < MACROS; m++) begin
+        if (merge_write[m] && op_bank_q[m] == BANK_W'(b)) begin
+          merge_accept[b][op_way_q[m]] = 1'b1;
+        end
+      end
+      set_complete[b] = set_valid_q[b] && (set_merged_q[b] | merge_accept[b]) == set_way_valid_q[b];
     end
   end
 
@@ -613,25 +686,20 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (pick && pick_grant[b]) begin
-          set_claimed_q[b][pick_way] <= 1'b1;
+          set_issued_q[b] <= set_issued_q[b] | lane_issue;
+          set_claimed_q[b] <= set_claimed_q[b] | lane_miss;
         end
-        if (candidate_valid_q && !candidate_check_q && candidate_bank_q == BANK_W'(b) && (issue || release_candidate)) begin
-          set_claimed_q[b][candidate_way_q] <= 1'b0;
-          if (issue) begin
-            set_issued_q[b][candidate_way_q] <= 1'b1;
-          end
+        if (miss_valid_q && !miss_check_q && miss_bank_q == BANK_W'(b)) begin
+          set_claimed_q[b][miss_way_q] <= 1'b0;
           if (park && !wait_clear) begin
-            set_waiting_q[b][candidate_way_q] <= 1'b1;
+            set_waiting_q[b][miss_way_q] <= 1'b1;
           end
         end
         if (wait_clear) begin
           set_waiting_q[b] <= 2'b00;
         end
-        // A merge counts once accepted, because its write lands in stage C, before any clear sent after
-        // it can reach stage C in the bank.
-        if (op_valid_q && op_ready && !op_check_q && op_bank_q == BANK_W'(b)) begin
-          set_merged_q[b][op_way_q] <= 1'b1;
-        end
+        // A merge is written in the cycle the cache takes it, so its clear may start in that cycle.
+        set_merged_q[b] <= set_merged_q[b] | merge_accept[b];
         if (clr_valid_q[b] && clr_ready[b]) begin
           clr_valid_q[b] <= 1'b0;
           set_valid_q[b] <= 1'b0;
@@ -664,7 +732,9 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     end
   end
 
-  assign dr_ready = ~set_valid_q;
+  // A bank can still start a drain read in the cycle of its sweep start, which would return entries from
+  // before the sweep, so no set is taken in the tag clear cycle that comes with it.
+  assign dr_ready = ~set_valid_q & ~{NUM_BANKS{tag_clear}};
   assign clr_valid = clr_valid_q;
 
   always_comb begin
@@ -691,7 +761,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      check_result[b] = flight_valid_q[2] && flight_check_q[2] && flight_bank_q[2] == BANK_W'(b);
+      check_result[b] = compare_valid_q && compare_bank_q == BANK_W'(b);
       check_complete[b] = check_head_valid[b] && (check_head_resolved[b] || check_result[b] || (check_head_stale[b] && !check_claimed_q[b]));
     end
   end
@@ -722,7 +792,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (pick && pick_grant[NUM_BANKS + b]) begin
           check_claimed_q[b] <= 1'b1;
         end
-        if (candidate_valid_q && candidate_check_q && candidate_bank_q == BANK_W'(b) && release_candidate) begin
+        if (miss_valid_q && miss_check_q && miss_bank_q == BANK_W'(b)) begin
           check_claimed_q[b] <= 1'b0;
           if (park && !wait_clear) begin
             check_waiting_q[b] <= 1'b1;
@@ -734,7 +804,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (check_result[b]) begin
           check_claimed_q[b] <= 1'b0;
           check_resolved_q[b][check_head_q[b]] <= 1'b1;
-          check_commit_q[b][check_head_q[b]] <= res_match;
+          check_commit_q[b][check_head_q[b]] <= chk_match;
         end
         if (done_start && done_grant[b]) begin
           check_valid_q[b][check_head_q[b]] <= 1'b0;
@@ -766,11 +836,11 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       if (done_start && done_grant[b]) begin
         done_bank_q <= BANK_W'(b);
         done_lpn <= check_head_lpn[b];
-        done_ppn <= check_new_q[b][check_head_q[b]];
+        done_ppn <= check_head_new[b];
         if (check_head_resolved[b]) begin
           done_status <= check_head_commit[b] ? DONE_COMMIT : DONE_STALE;
         end else begin
-          done_status <= check_result[b] && res_match ? DONE_COMMIT : DONE_STALE;
+          done_status <= check_result[b] && chk_match ? DONE_COMMIT : DONE_STALE;
         end
       end
     end
@@ -785,8 +855,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     end
   end
 
-  assign idle = set_valid_q == '0 && check_valid_q == '0 && !candidate_valid_q && !op_valid_q && flight_valid_q == '0
-             && clr_valid_q == '0 && !done_valid_q && !ld_valid_q && !wb_valid_q
+  assign idle = set_valid_q == '0 && check_valid_q == '0 && !miss_valid_q && op_valid_q == '0 && !read_valid_q
+             && !compare_valid_q && clr_valid_q == '0 && !done_valid_q && !ld_valid_q && !wb_valid_q
              && slot_is_loading == '0 && slot_is_evicting == '0 && slot_writeback_q == '0 && slot_clean_q == '0;
 
   // contract checks
@@ -798,15 +868,24 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         assert (!(chk_push_valid[b] && check_valid_q[b][check_tail_q[b]]))
           else $error("check push from bank %0d without a free entry", b);
       end
-      assert (res_valid == flight_valid_q[2])
-        else $error("cache result out of step with the operation");
-      assert (!res_valid || res_id == (flight_check_q[2] ? CHECK_ID : flight_bank_q[2]))
-        else $error("cache result id %0d does not match the operation", res_id);
-      assert ((tag_match & (tag_match - 16'd1)) == '0)
-        else $error("segment held in two slots");
-      assert (!(op_valid_q && op_ready && op_check_q && ((flight_valid_q[0] && flight_check_q[0]) || (flight_valid_q[1] && flight_check_q[1])))
-              && !(flight_valid_q[0] && flight_check_q[0] && flight_valid_q[1] && flight_check_q[1]))
-        else $error("two check ops between A and C");
+      assert (!chk_match || compare_valid_q)
+        else $error("check result without a check op in stage C");
+      for (int l = 0; l < 2; l++) begin
+        assert (!(pick && lane_valid[l]) || (lane_match[l] & (lane_match[l] - 16'd1)) == '0)
+          else $error("segment held in two slots");
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        automatic int checks = int'(miss_valid_q && miss_check_q && miss_bank_q == BANK_W'(b));
+        for (int m = 0; m < MACROS; m++) begin
+          checks += int'(op_valid_q[m] && op_check_q[m] && op_bank_q[m] == BANK_W'(b));
+          assert (!(dr_valid[b] && op_valid_q[m] && !op_check_q[m] && op_bank_q[m] == BANK_W'(b)))
+            else $error("set buffer of bank %0d replaced under a waiting merge", b);
+        end
+        checks += int'(read_valid_q && read_bank_q == BANK_W'(b));
+        checks += int'(compare_valid_q && compare_bank_q == BANK_W'(b));
+        assert (checks <= 1)
+          else $error("two check ops of bank %0d in flight", b);
+      end
     end
   end
 

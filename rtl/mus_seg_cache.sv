@@ -7,19 +7,16 @@ module mus_seg_cache (
   output logic [3:0] cl_block,
   output logic cl_res_valid,
   output logic [63:0] cl_res_data,
-  input  logic op_valid,
-  output logic op_ready,
-  input  logic [2:0] op_id,
-  input  logic [3:0] op_slot,
-  input  logic [6:0] op_word,
-  input  logic op_half,
-  input  logic [31:0] op_new,
-  input  logic op_check,
-  input  logic [31:0] op_expected,
+  input  logic [3:0] op_valid,
+  output logic [3:0] op_ready,
+  input  logic [3:0][8:0] op_address,
+  input  logic [3:0] op_half,
+  input  logic [3:0] op_check,
+  input  logic [3:0][31:0] op_new,
+  input  logic [31:0] check_new,
+  input  logic [31:0] check_expected,
   input  logic chk_cancel,
-  output logic res_valid,
-  output logic [2:0] res_id,
-  output logic res_match,
+  output logic chk_match,
   input  logic se_rd_valid,
   output logic se_rd_ready,
   input  logic [3:0] se_rd_slot,
@@ -69,24 +66,14 @@ module mus_seg_cache (
     lookup_macro_q <= {lookup_macro_q[4], lookup_word_q[3][1:0]};
   end
 
-  // drain operation pipe
-  logic op_read_valid_q;
-  logic [1:0] op_read_macro_q;
-  logic [ADDRESS_W-1:0] op_read_address_q;
-  logic op_read_half_q;
-  logic op_read_check_q;
-  logic [2:0] op_read_id_q;
-  logic [PPN_W-1:0] op_read_new_q;
-  logic [PPN_W-1:0] op_read_expected_q;
-
-  logic op_compare_valid_q;
-  logic [1:0] op_compare_macro_q;
-  logic [ADDRESS_W-1:0] op_compare_address_q;
-  logic op_compare_half_q;
-  logic op_compare_check_q;
-  logic [2:0] op_compare_id_q;
-  logic [PPN_W-1:0] op_compare_new_q;
-  logic [PPN_W-1:0] op_compare_expected_q;
+  // check op pipe, one check op a cycle at most
+  logic check_read_valid_q;
+  logic [1:0] check_read_macro_q;
+  logic check_read_half_q;
+  logic check_compare_valid_q;
+  logic [1:0] check_compare_macro_q;
+  logic check_compare_half_q;
+  logic [ADDRESS_W-1:0] check_compare_address_q;
 
   // segment engine read pipe
   logic [2:1] engine_read_valid_q;
@@ -99,6 +86,7 @@ module mus_seg_cache (
   logic [MACROS-1:0] write_slot;
   logic [MACROS-1:0] port_free;
   logic [MACROS-1:0] op_request;
+  logic [MACROS-1:0] check_turn;
   logic [MACROS-1:0] read_request;
   logic [MACROS-1:0] write_request;
 
@@ -108,25 +96,43 @@ module mus_seg_cache (
     for (int m = 0; m < MACROS; m++) begin
       lookup_read[m] = lookup_valid_q[3] && lookup_word_q[3][1:0] == 2'(m);
       lookup_reserve[m] = lookup_valid_q[1] && lookup_word_q[1][1:0] == 2'(m);
-      write_slot[m] = op_compare_valid_q && op_compare_macro_q == 2'(m);
+      write_slot[m] = check_compare_valid_q && check_compare_macro_q == 2'(m);
       port_free[m] = !hold && !write_slot[m] && !lookup_read[m];
-      op_request[m] = op_valid && op_word[1:0] == 2'(m) && !lookup_reserve[m];
+      op_request[m] = op_valid[m] && (!op_check[m] || check_turn[m]);
       read_request[m] = se_rd_valid && se_rd_word[1:0] == 2'(m);
       write_request[m] = se_wr_valid && se_wr_word[1:0] == 2'(m);
     end
   end
 
   // client ages
-  logic [AGE_W-1:0] op_age_q;
+  logic [MACROS-1:0][AGE_W-1:0] op_age_q;
   logic [AGE_W-1:0] read_age_q;
   logic [AGE_W-1:0] write_age_q;
-  logic op_aged;
+  logic [MACROS-1:0] op_aged;
   logic read_aged;
   logic write_aged;
 
-  assign op_aged = op_age_q[AGE_W-1];
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      op_aged[m] = op_age_q[m][AGE_W-1];
+    end
+  end
+
   assign read_aged = read_age_q[AGE_W-1];
   assign write_aged = write_age_q[AGE_W-1];
+
+  // one check op starts a cycle, an aged one first, else the lowest macro
+  logic [MACROS-1:0] check_ready;
+  logic [MACROS-1:0] check_aged;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      check_ready[m] = op_valid[m] && op_check[m] && !lookup_reserve[m] && port_free[m];
+      check_aged[m] = check_ready[m] && op_aged[m];
+    end
+  end
+
+  assign check_turn = check_aged != '0 ? check_aged & (~check_aged + 4'd1) : check_ready & (~check_ready + 4'd1);
 
   // port arbitration, an aged client first
   logic [MACROS-1:0] grant_op;
@@ -139,7 +145,7 @@ module mus_seg_cache (
       grant_read[m] = 1'b0;
       grant_write[m] = 1'b0;
       if (port_free[m]) begin
-        if (op_aged && op_request[m]) begin
+        if (op_aged[m] && op_request[m]) begin
           grant_op[m] = 1'b1;
         end else if (read_aged && read_request[m]) begin
           grant_read[m] = 1'b1;
@@ -156,7 +162,7 @@ module mus_seg_cache (
     end
   end
 
-  assign op_ready = |grant_op;
+  assign op_ready = grant_op;
   assign se_rd_ready = |grant_read;
   assign se_wr_ready = |grant_write;
 
@@ -166,10 +172,12 @@ module mus_seg_cache (
       read_age_q <= '0;
       write_age_q <= '0;
     end else begin
-      if (!op_valid || op_ready) begin
-        op_age_q <= '0;
-      end else if (!op_aged) begin
-        op_age_q <= op_age_q + AGE_W'(1);
+      for (int m = 0; m < MACROS; m++) begin
+        if (!op_valid[m] || op_ready[m]) begin
+          op_age_q[m] <= '0;
+        end else if (!op_aged[m]) begin
+          op_age_q[m] <= op_age_q[m] + AGE_W'(1);
+        end
       end
       if (!se_rd_valid || se_rd_ready) begin
         read_age_q <= '0;
@@ -189,7 +197,7 @@ module mus_seg_cache (
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      block_next[m] = (op_aged && op_valid && !op_ready && op_word[1:0] == 2'(m))
+      block_next[m] = (op_aged[m] && op_valid[m] && !op_ready[m])
                    || (read_aged && se_rd_valid && !se_rd_ready && se_rd_word[1:0] == 2'(m))
                    || (write_aged && se_wr_valid && !se_wr_ready && se_wr_word[1:0] == 2'(m));
     end
@@ -203,35 +211,38 @@ module mus_seg_cache (
     end
   end
 
-  // compare stage of the drain operation
+  // merges and check ops
+  // A merge writes its half alone in its A cycle. A check op reads in A and compares and writes in C, with
+  // check_new, check_expected and chk_cancel, which the drain drives in that cycle.
+  logic [MACROS-1:0] merge_write;
+  logic [MACROS-1:0] check_start;
   logic [MACROS-1:0][63:0] read_data_q;
   logic [MACROS-1:0][63:0] bypass_data_q;
+  logic [MACROS-1:0][1:0] bypass_half_q;
   logic [MACROS-1:0] bypass_hit_q;
   logic [MACROS-1:0][63:0] corrected;
-  logic [63:0] op_word_value;
-  logic [PPN_W-1:0] op_half_value;
-  logic op_write;
-  logic [PPN_W-1:0] op_half_result;
-  logic [63:0] op_result_word;
-  logic [63:0] op_mask;
+  logic [63:0] check_word;
+  logic [PPN_W-1:0] check_value;
+  logic check_write;
+  logic [PPN_W-1:0] check_half_result;
+  logic [63:0] check_result_word;
+
+  assign merge_write = grant_op & ~op_check;
+  assign check_start = grant_op & op_check;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      corrected[m] = bypass_hit_q[m] ? bypass_data_q[m] : read_data_q[m];
+      corrected[m][63:32] = bypass_hit_q[m] && bypass_half_q[m][1] ? bypass_data_q[m][63:32] : read_data_q[m][63:32];
+      corrected[m][31:0] = bypass_hit_q[m] && bypass_half_q[m][0] ? bypass_data_q[m][31:0] : read_data_q[m][31:0];
     end
   end
 
-  assign op_word_value = corrected[op_compare_macro_q];
-
-  assign op_half_value = op_compare_half_q ? op_word_value[63:32] : op_word_value[31:0];
-
-  assign op_write = !op_compare_check_q || (op_half_value == op_compare_expected_q && !chk_cancel);
-
-  assign op_half_result = op_write ? op_compare_new_q : op_half_value;
-
-  assign op_result_word = op_compare_half_q ? {op_half_result, op_word_value[31:0]} : {op_word_value[63:32], op_half_result};
-
-  assign op_mask = op_compare_half_q ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
+  assign check_word = corrected[check_compare_macro_q];
+  assign check_value = check_compare_half_q ? check_word[63:32] : check_word[31:0];
+  assign check_write = check_value == check_expected && !chk_cancel;
+  assign check_half_result = check_write ? check_new : check_value;
+  assign check_result_word = check_compare_half_q ? {check_half_result, check_word[31:0]} : {check_word[63:32], check_half_result};
+  assign chk_match = check_compare_valid_q && check_write;
 
   // macro ports
   logic [MACROS-1:0] macro_men;
@@ -243,27 +254,41 @@ module mus_seg_cache (
   logic [MACROS-1:0][63:0] macro_dout;
   logic [MACROS-1:0] read_start;
   logic [MACROS-1:0] write_done;
+  logic [MACROS-1:0] write_half;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      read_start[m] = (lookup_read[m] && !hold) || grant_op[m] || grant_read[m];
-      write_done[m] = write_slot[m] && op_write;
-      macro_men[m] = read_start[m] || grant_write[m] || write_done[m];
-      macro_wen[m] = grant_write[m] || write_done[m];
+      read_start[m] = (lookup_read[m] && !hold) || check_start[m] || grant_read[m];
+      write_done[m] = write_slot[m] && check_write;
+      macro_men[m] = read_start[m] || grant_write[m] || merge_write[m] || write_done[m];
+      macro_wen[m] = grant_write[m] || merge_write[m] || write_done[m];
       macro_ren[m] = read_start[m];
+      write_half[m] = merge_write[m] ? op_half[m] : check_compare_half_q;
       if (lookup_read[m]) begin
         macro_address[m] = {lookup_slot_q[3], lookup_word_q[3][6:2]};
       end else if (grant_op[m]) begin
-        macro_address[m] = {op_slot, op_word[6:2]};
+        macro_address[m] = op_address[m];
       end else if (grant_read[m]) begin
         macro_address[m] = {se_rd_slot, se_rd_word[6:2]};
       end else if (grant_write[m]) begin
         macro_address[m] = {se_wr_slot, se_wr_word[6:2]};
       end else begin
-        macro_address[m] = op_compare_address_q;
+        macro_address[m] = check_compare_address_q;
       end
-      macro_din[m] = grant_write[m] ? se_wr_data : {op_compare_new_q, op_compare_new_q};
-      macro_bm[m] = grant_write[m] ? {64{1'b1}} : op_mask;
+      if (grant_write[m]) begin
+        macro_din[m] = se_wr_data;
+      end else if (merge_write[m]) begin
+        macro_din[m] = {op_new[m], op_new[m]};
+      end else begin
+        macro_din[m] = {check_new, check_new};
+      end
+      if (grant_write[m]) begin
+        macro_bm[m] = {64{1'b1}};
+      end else if (write_half[m]) begin
+        macro_bm[m] = {{32{1'b1}}, {32{1'b0}}};
+      end else begin
+        macro_bm[m] = {{32{1'b0}}, {32{1'b1}}};
+      end
     end
   end
 
@@ -289,14 +314,14 @@ module mus_seg_cache (
 
   // read registers and bypass
   // The bypass takes every write of the previous cycle, including an unchanged word from a check that did
-  // not write, so that its hit does not wait for the compare.
+  // not write, so that its hit does not wait for the compare. A merge's bypass covers its half only.
   logic [MACROS-1:0] read_started_q;
   logic [MACROS-1:0][ADDRESS_W-1:0] read_address_q;
   logic [MACROS-1:0] write_occurs;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      write_occurs[m] = write_slot[m] || grant_write[m];
+      write_occurs[m] = write_slot[m] || grant_write[m] || merge_write[m];
     end
   end
 
@@ -305,7 +330,16 @@ module mus_seg_cache (
       read_data_q[m] <= macro_dout[m];
       read_address_q[m] <= macro_address[m];
       if (write_occurs[m]) begin
-        bypass_data_q[m] <= grant_write[m] ? se_wr_data : op_result_word;
+        if (grant_write[m]) begin
+          bypass_data_q[m] <= se_wr_data;
+          bypass_half_q[m] <= 2'b11;
+        end else if (merge_write[m]) begin
+          bypass_data_q[m] <= {op_new[m], op_new[m]};
+          bypass_half_q[m] <= {op_half[m], !op_half[m]};
+        end else begin
+          bypass_data_q[m] <= check_result_word;
+          bypass_half_q[m] <= 2'b11;
+        end
       end
     end
   end
@@ -322,39 +356,37 @@ module mus_seg_cache (
     end
   end
 
-  // operation, engine read and result registers
+  // check op and engine read registers
+  logic [1:0] check_macro;
+
+  always_comb begin
+    check_macro = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (check_start[m]) begin
+        check_macro = 2'(m);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_read_valid_q <= 1'b0;
-      op_compare_valid_q <= 1'b0;
+      check_read_valid_q <= 1'b0;
+      check_compare_valid_q <= 1'b0;
       engine_read_valid_q <= '0;
-      res_valid <= 1'b0;
     end else begin
-      op_read_valid_q <= op_ready;
-      op_compare_valid_q <= op_read_valid_q;
+      check_read_valid_q <= check_start != '0;
+      check_compare_valid_q <= check_read_valid_q;
       engine_read_valid_q <= {engine_read_valid_q[1], se_rd_ready};
-      res_valid <= op_compare_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_read_macro_q <= op_word[1:0];
-    op_read_address_q <= {op_slot, op_word[6:2]};
-    op_read_half_q <= op_half;
-    op_read_check_q <= op_check;
-    op_read_id_q <= op_id;
-    op_read_new_q <= op_new;
-    op_read_expected_q <= op_expected;
-    op_compare_macro_q <= op_read_macro_q;
-    op_compare_address_q <= op_read_address_q;
-    op_compare_half_q <= op_read_half_q;
-    op_compare_check_q <= op_read_check_q;
-    op_compare_id_q <= op_read_id_q;
-    op_compare_new_q <= op_read_new_q;
-    op_compare_expected_q <= op_read_expected_q;
+    check_read_macro_q <= check_macro;
+    check_read_half_q <= op_half[check_macro];
+    check_compare_macro_q <= check_read_macro_q;
+    check_compare_half_q <= check_read_half_q;
+    check_compare_address_q <= read_address_q[check_read_macro_q];
     engine_read_macro_q <= {engine_read_macro_q[1], se_rd_word[1:0]};
-    res_id <= op_compare_id_q;
-    res_match <= op_write;
   end
 
   // read data out
@@ -363,7 +395,7 @@ module mus_seg_cache (
   assign se_rd_data_valid = engine_read_valid_q[2];
   assign se_rd_data = corrected[engine_read_macro_q[2]];
 
-  assign idle = !(|lookup_valid_q) && !op_read_valid_q && !op_compare_valid_q && !(|engine_read_valid_q) && !res_valid;
+  assign idle = lookup_valid_q == '0 && !check_read_valid_q && !check_compare_valid_q && engine_read_valid_q == '0;
 
   // bist compare, two cycles after the read
   logic [2:1] bist_check_q;
@@ -388,6 +420,9 @@ module mus_seg_cache (
   end
 
   // reserved slots
+  assert property (@(posedge clk) disable iff (!rst_n) (check_start & (check_start - 4'd1)) == '0)
+    else $error("two check ops started in one cycle");
+
   for (genvar m = 0; m < MACROS; m++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) !(write_slot[m] && lookup_read[m]))
       else $error("lookup read collides with a reserved write on cache macro %0d", m);
