@@ -548,7 +548,7 @@ module mus_log_bank (
 
   // requests
   assign compare_writes = compare_host || compare_relocate || compare_clear;
-  assign port_free = !sweeping && !bist_mode && !mem_hold && !lookup_start && !compare_writes;
+  assign port_free = !sweeping && !sweep_start && !bist_mode && !mem_hold && !lookup_start && !compare_writes;
   assign write_free = port_free && !lk_valid;
   assign request_clear = clear_full && !read_clear && !compare_clear;
   assign request_host = host_valid != 4'd0 && !host_wait && !read_host && !compare_host;
