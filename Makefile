@@ -122,9 +122,54 @@ check-tree: $(CTS_DIR)/9_repair.odb
 	  fi; \
 	done
 
+# routing: global routes with repair, detailed routes, repair on extracted wires, fill
+ROUTE_DIR := build/route
+
+route: $(ROUTE_DIR)/12_repair.odb
+
+$(ROUTE_DIR)/10_groute.sha: FORCE $(CTS_DIR)/9_repair.odb flow/global_route.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(ROUTE_DIR)/10_groute.odb: $(ROUTE_DIR)/10_groute.sha $(CTS_DIR)/9_repair.odb
+	@mkdir -p $(@D)/reports
+	$(call stage,global_route)
+
+$(ROUTE_DIR)/11_droute.sha: FORCE $(ROUTE_DIR)/10_groute.odb flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(ROUTE_DIR)/11_droute.odb: $(ROUTE_DIR)/11_droute.sha $(ROUTE_DIR)/10_groute.odb
+	$(call stage,detail_route)
+
+$(ROUTE_DIR)/12_repair.sha: FORCE $(ROUTE_DIR)/11_droute.odb flow/route_repair.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(ROUTE_DIR)/12_repair.odb: $(ROUTE_DIR)/12_repair.sha $(ROUTE_DIR)/11_droute.odb
+	$(call stage,route_repair)
+
+fill: $(ROUTE_DIR)/$(TOP).def
+
+$(ROUTE_DIR)/13_fill.sha: FORCE $(ROUTE_DIR)/12_repair.odb flow/fill.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(ROUTE_DIR)/13_fill.odb: $(ROUTE_DIR)/13_fill.sha $(ROUTE_DIR)/12_repair.odb
+	$(call stage,fill)
+
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/13_fill.odb
+	cp $(ROUTE_DIR)/13_fill.def $@
+	cp $(ROUTE_DIR)/13_fill.v $(ROUTE_DIR)/$(TOP).v
+
+# layout of the cells and macros merged into the routed design
+GDS_DIR := build/gds
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+LAYOUT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM)/gds/$(macro).gds)
+
+gds: $(GDS_DIR)/$(TOP).gds
+
+$(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/merge_gds.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/merge_gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
+
 # stages of the next step
-route fill gds eco:
-	@echo "make $@: this stage is not in the flow yet; the flow ends at make cts" >&2
+eco:
+	@echo "make $@: this stage is not in the flow yet; the flow ends at make gds" >&2
 	@exit 1
 
 # floorplan and scan targets on the placed design, and one case that must fail
@@ -195,4 +240,4 @@ four-state:
 	fi
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log

@@ -79,3 +79,12 @@ set spare_leaf_fanout 7
 set spare_leaf_registers {u_config.* g_bank*.u_bank.gq_count* g_bank*.u_bank.age_* g_bank*.u_bank.lk_block* g_bank*.u_bank.read_host* g_bank*.u_bank.read_relocate*}
 set hold_margin 0.1
 set insertion_limit 3.0
+
+# routing
+set route_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_repair_rounds 6
+set routed_repair_rounds 3
+set setup_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
