@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/dory_mus.v"
-def = "build/place/dory_mus.def"
+def = "build/route/dory_mus.def"
 gds = "build/gds/dory_mus.gds"
 
 [[mode]]
@@ -14,6 +14,10 @@ sdc = ["constraints/dory_mus.func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/dory_mus.scan.sdc"]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT[*]"]
+reason = "the kit's Liberty gives A_DOUT a capacitance limit of 6.4e-14 in a file counted in pF, a figure meant in farads, so the constraints hold these pins to the 64 fF at the top of their own tables"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
