@@ -26,7 +26,7 @@ for tool in signoff verilator yosys openroad make python3 sha256sum; do
   command -v "$tool" >/dev/null || { echo "ci: $tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-step "function sign-off" signoff run signoff/dory_mus.toml --only lock,design,bench -j "$threads" --out build/ci/function
+step "function sign-off" signoff run signoff/dory_mus.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "flow to placement" make place THREADS="$threads"
 step "placed layout checks" make check-placed THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
