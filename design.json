@@ -66,7 +66,9 @@
       "+test=core_reset",
       "+test=dma_reset",
       "+test=bist",
-      "+test=starve"
+      "+test=starve",
+      "+test=registers",
+      "+test=cache"
     ]
   },
   "spec": "doc/interface.rst",

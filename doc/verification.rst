@@ -23,14 +23,16 @@ file                        contents
                             and the watchdog
 ==========================  ======================================================================
 
-The core clock period is taken from ``+period_ns`` (8.5 ns if absent) and the DMA clock runs
-at 10.0 ns. Both resets are asserted at time zero. Inputs are driven 1 ns after the rising
-edge of their clock and outputs are sampled at the edge, which keeps the bench free of
-races against gated clocks in netlist runs. Directed words are sent back to back, and
-generated traffic gets random valid gaps. ``lkp_rsp_ready``, ``gc_done_ready`` and the DMA
-model's TREADY and TVALID are randomized per test. A test is chosen with ``+test=NAME`` and
-its random stream with ``+seed=N``. The last line of a run is ``BENCH PASS`` or
-``BENCH FAIL``, and a run stops after 40 errors or 1 ms of simulated time.
+The core clock period is taken from ``+period_ns`` (8.5 ns if absent) and the DMA clock
+runs at 10.0 ns. Both resets are asserted at time zero. Inputs are driven 1 ns after the
+rising edge of their clock and outputs are sampled at the edge, which keeps the bench free
+of races against gated clocks in netlist runs. A word counts as taken at the edge where the
+monitor saw ``valid`` and ``ready`` high, because a registered ``ready`` can fall at that
+same edge, and the driver then presents the next word. Directed words are sent back to
+back, and generated traffic gets random valid gaps. ``lkp_rsp_ready``, ``gc_done_ready``
+and the DMA model's TREADY and TVALID are randomized per test. A test is chosen with
+``+test=NAME`` and its random stream with ``+seed=N``. The last line of a run is
+``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 1 ms of simulated time.
 
 The flash image starts with a hash of each LPN that has bit 31 set. Generated PPNs have
 bit 31 clear and are never reused, so a value that comes from the wrong LPN, the wrong
@@ -70,9 +72,11 @@ interface specification (section Mapping behaviour) as follows.
 * The ``stat_*`` counters are compared with the bench's counts at quiet points that follow
   a COUNTER_CLEAR written while the block was idle.
 * From the assertion of ``core_rst_n`` until ``stat_ready`` rises, no core port may be ready
-  or valid. While ``bist_ready`` is high, no input port may be ready. While ``dma_rst_n`` is
-  asserted, ``seg_wb_tvalid`` and ``seg_ld_tready`` must be low. No ready, valid or status
-  output may be unknown once reset has been asserted.
+  or valid. While ``bist_ready`` is high, no input port may be ready and neither
+  ``lkp_rsp_valid`` nor ``gc_done_valid`` may be high. When ``bist_ready`` rises, every
+  lookup and GC word accepted before must have been answered, because the pipelines empty
+  first. While ``dma_rst_n`` is asserted, ``seg_wb_tvalid`` and ``seg_ld_tready`` must be
+  low. No ready, valid or status output may be unknown once reset has been asserted.
 
 The DMA model checks each packet on ``seg_wb_``: a header with bits 63 to 20 clear, a load
 request as a single beat with TLAST, a write-back of exactly 128 data beats, a constant
@@ -80,6 +84,9 @@ request as a single beat with TLAST, a write-back of exactly 128 data beats, a c
 write-back. It answers load requests in order with 128 beats taken from the flash image at
 the time of the request. After a DMA reset it requires the cut write-back to be sent again
 before any load request, and the loads that were still owed to be requested again first.
+In the smoke and registers runs, where no lookup runs beside a load, it also requires every
+load beat to be taken in the cycle it is offered. That is the link rate of one beat per DMA
+cycle on which the design specification sizes the widest spread (section Widest spread).
 
 Test plan
 ---------
@@ -147,17 +154,48 @@ in the design review table.
        lost
    * - ``+test=bist``
      - ``bist_en`` raised in traffic, writes and reads on both halves of the address space,
-       a masked write, wrong expected data in each half, a second entry, then traffic
+       a masked write, wrong expected data in each half, a second entry, then traffic.
+       ``bist_en`` raised while nine lookup responses wait for ``lkp_rsp_ready``. A host
+       update, a relocation and a lookup presented 0 to 5 cycles after ``bist_en`` rises,
+       and each looked up after the sweep. Four entries while FLUSH drains 240 updates.
      - DR-5
      - ``bist_ready`` rises and ``stat_ready`` is low, ``bist_fail`` 0, ``F00`` and ``FFF``
-       in turn and 0 again on the next entry, all lookups answered, ``stat_ready`` after the
-       sweep, all scoreboard rules afterwards
+       in turn and 0 again on the next entry, all lookups answered, ``bist_ready`` low for
+       60 cycles while responses are held, no update from before BIST seen after it,
+       ``stat_ready`` after the sweep, all scoreboard rules afterwards
    * - ``+test=starve``
      - Lookups to bank 0 every cycle while 48 updates, 8 relocations and a FLUSH of bank 0
        are pending
      - DR-11
      - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
        empty after FLUSH
+   * - ``+test=registers``
+     - Six updates held below the watermark while DRAIN_WATERMARK (257),
+       GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
+       at a time with bit 0 set. The same writes with bit 0 clear while FLUSH is 1, then six
+       more updates. Updates in pairs of tags A5C9B, 3E7F4, C1AE6, 5B2E1, 96A35 and F0F6C
+       sharing a set in every bank, first in way 0 and then in way 1, drained by FLUSH.
+     - Configuration registers, address hash
+     - Six log entries and no load after each write, exact counters after COUNTER_CLEAR, no
+       write-back from CLEAN, the log empty within 3,000 cycles under FLUSH, CACHE results
+       with the drained values, all scoreboard rules
+   * - ``+test=cache``
+     - Sixteen relocations, each loading its segment and going stale on a younger update
+       before the data arrives, then a relocation on a seventeenth segment. Lookups every
+       cycle to the words of cache macro 2 in one resident segment and bank, while 16 updates
+       to the same macro in the other banks drain under FLUSH.
+     - Victim choice, DR-11
+     - The seventeenth segment loaded with no write-back, because no resident segment has
+       changed since its load, and its relocation COMMIT. The log empty within 2,500
+       cycles while the lookups still run, all lookups CACHE with the right value
+
+The run ``+test=bist_flush`` is kept out of ``design.json`` while it fails on the present
+RTL. After a core reset it puts one update into each of the 64 sets that bank 2 can use,
+each in a segment that is not resident, writes FLUSH and raises ``bist_en`` 0 to 11 cycles
+later. Where BIST entry is decided in the cycle in which the bank starts its first drain
+read (0 to 2 cycles), the set read arrives in the drain during BIST, is merged into the
+cache after the sweep and is seen by a later lookup and write-back. The interface
+specification requires such entries to be lost.
 
 Where the specification leaves a choice
 ---------------------------------------
@@ -171,10 +209,9 @@ one, with the exceptions noted here.
   accept either order.
 * A load that was requested before BIST may fill a slot after the sweep with flash
   contents. After BIST the bench checks only the value of a lookup, not that it is MISS.
-* GC words accepted before BIST need not produce a completion, because the specification
-  does not say whether queued relocations finish before ``bist_ready`` rises. A completion
-  that does come is checked against the old contents. After a core reset no completion of
-  an earlier word may appear.
+* The specification empties the pipelines before ``bist_ready`` rises, and the bench takes
+  this to include every accepted GC word, which must complete before it. After a core
+  reset no completion of an earlier word may appear.
 * CLEAN is taken to write back a segment changed since its last load or write-back, so a
   second CLEAN with no change in between writes nothing.
 * A write-back cut by a core reset while TREADY runs may still complete normally if its
@@ -191,3 +228,8 @@ DR-2 case only loads the GC queue to the threshold. The bench assumes ``NUM_BANK
 it aims words at a bank, and the update goal of 500 holds only for that count. The wide run
 reports its figure without a goal, because the design specification expects the rate to
 fall at that spread with the present drain.
+
+The bench does not judge which resident segment is replaced when several are clean, nor
+whether a write-back carries a word merged while it was being read, because both values are
+legal and the segment stays dirty. It bounds no rate other than those named above, so a
+change that only slows or speeds the drain or the load stream elsewhere goes unseen.

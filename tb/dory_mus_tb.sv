@@ -214,6 +214,12 @@ module dory_mus_tb;
   int max_latency = 0;
   int max_open_lookups = 0;
   int epochs_started = 0;
+  bit bist_ready_seen = 0;
+
+  // transfers seen at the last edge, for the drivers
+  bit host_taken = 0;
+  bit gc_taken = 0;
+  bit lookup_taken = 0;
 
   // counters since the last COUNTER_CLEAR, core reset or BIST exit
   int count_updates = 0;
@@ -370,6 +376,9 @@ module dory_mus_tb;
     bit done_fire;
     int held;
 
+    host_taken = 0;
+    gc_taken = 0;
+    lookup_taken = 0;
     if (core_rst_n !== 1'b1) begin
       if (reset_acted && (host_ready !== 1'b0 || gc_ready !== 1'b0 || lkp_req_ready !== 1'b0
                           || gc_done_valid !== 1'b0 || lkp_rsp_valid !== 1'b0))
@@ -418,6 +427,9 @@ module dory_mus_tb;
     lookup_fire = lkp_req_valid && lkp_req_ready;
     response_fire = lkp_rsp_valid && lkp_rsp_ready;
     done_fire = gc_done_valid && gc_done_ready;
+    host_taken = host_fire;
+    gc_taken = gc_fire;
+    lookup_taken = lookup_fire;
 
     // host word
     if (host_fire) begin
@@ -516,6 +528,14 @@ module dory_mus_tb;
     if (held > 9)
       fail($sformatf("lkp: %0d requests accepted whose responses have not been taken", held));
 
+    // the pipelines are empty once bist_ready is up
+    if (bist_ready && (lkp_rsp_valid || gc_done_valid))
+      fail($sformatf("lkp_rsp_valid %b or gc_done_valid %b while bist_ready is high", lkp_rsp_valid, gc_done_valid));
+    if (bist_ready && !bist_ready_seen && (held != 0 || open_relocation_count() != 0))
+      fail($sformatf("bist_ready rose with %0d lookups and %0d GC words accepted and not answered",
+                     held, open_relocation_count()));
+    bist_ready_seen = bist_ready;
+
     rsp_waiting = lkp_rsp_valid && !lkp_rsp_ready;
     rsp_waiting_tag = lkp_rsp_tag;
     rsp_waiting_ppn = lkp_rsp_ppn;
@@ -531,9 +551,11 @@ module dory_mus_tb;
     bit host_fire;
     bit gc_fire;
     bit lookup_fire;
-    host_fire = host_valid && host_ready === 1'b1 && core_rst_n;
-    gc_fire = gc_valid && gc_ready === 1'b1 && core_rst_n;
-    lookup_fire = lkp_req_valid && lkp_req_ready === 1'b1 && core_rst_n;
+    // Ready is registered and may fall at the edge that took the word, so the
+    // transfer is the one the monitor saw at that edge.
+    host_fire = host_taken;
+    gc_fire = gc_taken;
+    lookup_fire = lookup_taken;
 
     // directed words go back to back, generated ones with random gaps
     if (!host_valid || host_fire) begin
@@ -600,9 +622,9 @@ module dory_mus_tb;
       return;
     finished = 1;
     $display("FIGURE cycles %0d", cycle);
-    $display("lookups %0d answered %0d, host words %0d, GC words %0d, completions %0d, loads %0d, write-backs %0d (%0d aborted), max lookup latency %0d, max open lookups %0d",
+    $display("lookups %0d answered %0d, host words %0d, GC words %0d, completions %0d, loads %0d, write-backs %0d (%0d aborted), max lookup latency %0d, max open lookups %0d, load beats held back %0d",
              lookups_accepted, lookups_answered, host_words, gc_words, completions, u_dma.loads_delivered,
-             u_dma.writebacks, u_dma.writebacks_aborted, max_latency, max_open_lookups);
+             u_dma.writebacks, u_dma.writebacks_aborted, max_latency, max_open_lookups, u_dma.load_stalls);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -892,6 +914,8 @@ module dory_mus_tb;
     logic [31:0] stale_ppn;
     int writebacks_before;
 
+    // No lookup runs beside a load here, so every load beat is taken at once.
+    u_dma.full_rate_loads = 1;
     for (int i = 0; i < 4; i++)
       segments[i] = fresh_segment();
     if (stat_log_entries != 0 || stat_seg_valid != 0 || stat_dma_up !== 1'b1)
@@ -1555,22 +1579,23 @@ module dory_mus_tb;
     wait_cycles(3);
   endtask
 
-  task automatic enter_bist(string where);
+  task automatic enter_bist(string where, int limit = 4000);
     int waited;
     @(posedge core_clk);
     #(DRIVE_DELAY_NS);
     bist_en = 1;
     waited = 0;
-    while (bist_ready !== 1'b1 && waited < 4000) begin
+    while (bist_ready !== 1'b1 && waited < limit) begin
       @(posedge core_clk);
       waited++;
     end
     if (bist_ready !== 1'b1) begin
-      fail($sformatf("%s: bist_ready not high 4000 cycles after bist_en", where));
+      fail($sformatf("%s: bist_ready not high %0d cycles after bist_en", where, limit));
       finish_bench();
     end
     if (stat_ready !== 1'b0)
       fail($sformatf("%s: stat_ready high while BIST is on", where));
+    note($sformatf("%s: bist_ready after %0d cycles with %0d log entries", where, waited, stat_log_entries));
   endtask
 
   task automatic leave_bist(string where);
@@ -1598,6 +1623,7 @@ module dory_mus_tb;
     logic [19:0] resident;
     logic [63:0] first_pattern;
     logic [63:0] second_pattern;
+    int waited;
 
     segment_base = fresh_segment();
     next_fresh_segment = next_fresh_segment + 20'd16;
@@ -1642,6 +1668,69 @@ module dory_mus_tb;
     expect_bist_fail(12'h000, "second BIST entry");
     bist_command(0, 9'h1FF, 64'h0, '1);
     leave_bist("second BIST");
+
+    // requested while lookup responses are held at the port
+    rsp_ready_percent = 0;
+    for (int i = 0; i < 12; i++)
+      send_lookup(lpn_in_set(resident, 20 + i));
+    waited = 0;
+    while (open_lookups.size() < 9 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    bist_en = 1;
+    wait_cycles(60);
+    if (bist_ready !== 1'b0)
+      fail("BIST with held responses: bist_ready rose while lookup responses waited for lkp_rsp_ready");
+    rsp_ready_percent = 100;
+    enter_bist("BIST with held responses");
+    leave_bist("BIST with held responses");
+    quiesce("after BIST with held responses");
+
+    // a host update, a relocation and a lookup presented in each cycle
+    // around the request, then looked up after the sweep
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [27:0] host_lpn;
+      logic [27:0] gc_lpn;
+      host_lpn = lpn_in_set(resident, 40 + 2 * offset);
+      gc_lpn = lpn_in_set(resident, 41 + 2 * offset);
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS / 2.0);
+      bist_en = 1;
+      repeat (offset) @(posedge core_clk);
+      send_update(host_lpn, next_ppn());
+      send_relocation(gc_lpn, flash.read(int'(gc_lpn)), next_ppn());
+      send_lookup(host_lpn);
+      enter_bist($sformatf("BIST with words %0d cycles after the request", offset));
+      leave_bist($sformatf("BIST with words %0d cycles after the request", offset));
+      send_lookup(host_lpn);
+      send_lookup(gc_lpn);
+      quiesce($sformatf("after BIST with words %0d cycles after the request", offset));
+    end
+
+    // requested while FLUSH drains a full log
+    send_config(REG_DRAIN_WATERMARK, 32'd256);
+    for (int i = 0; i < 240; i++)
+      send_update(lpn_for(segment_base + 20'(i % 6), i % NUM_BANKS, (7 * i) % 256), next_ppn());
+    wait_host_idle("BIST during FLUSH");
+    for (int round = 0; round < 4; round++) begin
+      send_config(REG_FLUSH, 32'd1);
+      wait_host_idle("BIST during FLUSH");
+      wait_cycles(40 + 97 * round);
+      enter_bist($sformatf("BIST during FLUSH round %0d", round));
+      send_config(REG_FLUSH, 32'd0);
+      leave_bist($sformatf("BIST during FLUSH round %0d", round));
+      wait_host_idle("BIST during FLUSH");
+      for (int i = 0; i < 60; i++)
+        send_update(lpn_for(segment_base + 20'(i % 6), (i + round) % NUM_BANKS, (11 * i + round) % 256), next_ppn());
+      wait_host_idle("BIST during FLUSH");
+    end
+    for (int i = 0; i < 120; i++)
+      send_lookup(lpn_for(segment_base + 20'(i % 6), i % NUM_BANKS, (7 * i) % 256));
+    quiesce("after BIST during FLUSH");
+    flush_and_clean("after BIST during FLUSH");
 
     host_idle_percent = 30;
     background_traffic(1);
@@ -1702,6 +1791,254 @@ module dory_mus_tb;
   endtask
 
 
+  // BIST requested in each cycle around the first drain read of a FLUSH
+  task automatic test_bist_flush();
+    logic [27:0] lpns[$];
+    int errors_before;
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    for (int offset = 0; offset < 12; offset++) begin
+      // A core reset first, so that the log scan starts again from set 0
+      // and each offset meets the same drain read.
+      core_reset_pulse();
+      wait_stat_ready("BIST under FLUSH: reset");
+      lpns.delete();
+      for (int i = 0; i < 64; i++) begin
+        lpns.push_back(lpn_for(fresh_segment(), 2, 4 * i));
+        send_update(lpns[i], next_ppn());
+      end
+      wait_host_idle("BIST under FLUSH");
+      wait_cycles(40);
+      send_config(REG_FLUSH, 32'd1);
+      wait_host_idle("BIST under FLUSH");
+      repeat (offset) @(posedge core_clk);
+      errors_before = model.errors;
+      enter_bist($sformatf("BIST %0d cycles after FLUSH", offset));
+      send_config(REG_FLUSH, 32'd0);
+      leave_bist($sformatf("BIST %0d cycles after FLUSH", offset));
+
+      // time for a set taken before BIST to reach the cache
+      wait_cycles(1500);
+      foreach (lpns[i])
+        send_lookup(lpns[i]);
+      quiesce($sformatf("lookups after BIST %0d cycles after FLUSH", offset));
+      note($sformatf("BIST %0d cycles after FLUSH: %0d errors", offset, model.errors - errors_before));
+    end
+    final_check("BIST under FLUSH");
+  endtask
+
+  // configuration registers one at a time
+  task automatic expect_held(int entries, int loads, string where);
+    wait_host_idle(where);
+    wait_cycles(300);
+    if (stat_log_entries != 12'(entries))
+      fail($sformatf("%s: stat_log_entries %0d, expected %0d entries held below the watermark", where, stat_log_entries, entries));
+    if (u_dma.load_requests != loads)
+      fail($sformatf("%s: %0d loads requested, expected none", where, u_dma.load_requests - loads));
+  endtask
+
+  task automatic test_registers();
+    logic [19:0] segment;
+    logic [19:0] folded[6];
+    logic [27:0] held[6];
+    logic [27:0] paired[$];
+    logic [7:0] unused[4];
+    int loads;
+    int writebacks_before;
+    int waited;
+
+    u_dma.full_rate_loads = 1;
+    segment = fresh_segment();
+    for (int i = 0; i < 6; i++) begin
+      held[i] = lpn_in_set(segment, 37 * i + 2);
+      send_update(held[i], next_ppn());
+    end
+    loads = u_dma.load_requests;
+    expect_held(6, loads, "registers: updates below the watermark");
+
+    // bit 0 set in a write to any other address leaves FLUSH at 0
+    send_config(REG_DRAIN_WATERMARK, 32'd257);
+    expect_held(6, loads, "registers: DRAIN_WATERMARK 257");
+    send_config(REG_GC_PRIORITY_THRESHOLD, 32'hFFFF_FFFF);
+    expect_held(6, loads, "registers: GC_PRIORITY_THRESHOLD");
+    send_config(REG_COUNTER_CLEAR, 32'hFFFF_FFFF);
+    expect_held(6, loads, "registers: COUNTER_CLEAR");
+    check_counters("registers: COUNTER_CLEAR");
+    writebacks_before = u_dma.writebacks + u_dma.writebacks_aborted;
+    send_config(REG_CLEAN, 32'hFFFF_FFFF);
+    expect_held(6, loads, "registers: CLEAN with no resident segment");
+    if (u_dma.writebacks + u_dma.writebacks_aborted != writebacks_before)
+      fail("registers: CLEAN wrote back a segment although none was resident");
+    unused = '{8'h05, 8'h13, 8'h83, 8'hFF};
+    foreach (unused[i]) begin
+      send_config(unused[i], 32'hFFFF_FFFF);
+      expect_held(6, loads, $sformatf("registers: write to unused address %h", unused[i]));
+    end
+    for (int i = 0; i < 6; i++)
+      send_lookup(held[i], int'(RESULT_LOG));
+    quiesce("registers: held lookups");
+
+    // bit 0 clear in a write to any other address leaves FLUSH at 1
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle("registers: FLUSH");
+    wait_log_empty("registers: FLUSH", 20000);
+    send_config(REG_DRAIN_WATERMARK, 32'd256);
+    send_config(REG_GC_PRIORITY_THRESHOLD, 32'd0);
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    send_config(REG_CLEAN, 32'd0);
+    foreach (unused[i])
+      send_config(unused[i], 32'd0);
+    wait_host_idle("registers: writes under FLUSH");
+    for (int i = 0; i < 6; i++)
+      send_update(held[i], next_ppn());
+    wait_host_idle("registers: updates under FLUSH");
+    wait_log_empty("registers: updates under FLUSH", 3000);
+    send_config(REG_FLUSH, 32'd0);
+    wait_host_idle("registers: FLUSH off");
+    wait_dma_idle("registers: FLUSH off", 200);
+    check_counters("registers: FLUSH off");
+
+    // Tags with bits set in every field of the fold, two in one set of each
+    // bank, each first in way 0 of one bank and in way 1 of the next.
+    folded = '{20'hA5C9B, 20'h3E7F4, 20'hC1AE6, 20'h5B2E1, 20'h96A35, 20'hF0F6C};
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int pair = 0; pair < 3; pair++)
+        for (int way = 0; way < 2; way++) begin
+          logic [27:0] lpn;
+          lpn = lpn_for(folded[2 * pair + (way ^ (bank % 2))], bank, 80 * pair + 16 * bank + 5);
+          paired.push_back(lpn);
+          send_update(lpn, next_ppn());
+        end
+    wait_host_idle("registers: folded tags");
+    wait_cycles(30);
+    if (stat_log_entries != 12'(paired.size()))
+      fail($sformatf("registers: stat_log_entries %0d after %0d updates in pairs of sets, expected %0d",
+                     stat_log_entries, paired.size(), paired.size()));
+    flush_log("registers: folded tags");
+    foreach (paired[i])
+      send_lookup(paired[i], int'(RESULT_CACHE));
+    foreach (paired[i])
+      send_lookup(paired[i] ^ 28'h1);
+    quiesce("registers: folded tag lookups");
+    final_check("registers");
+  endtask
+
+  task automatic wait_relocation_done(logic [31:0] ppn, string where, int limit);
+    int waited;
+    waited = 0;
+    while (!(relocation_by_ppn.exists(ppn) && relocation_by_ppn[ppn].done)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: relocation to ppn %h not completed after %0d cycles", where, ppn, limit));
+        return;
+      end
+    end
+  endtask
+
+  // victim choice, and merges held up by lookups on one cache macro
+  task automatic test_cache();
+    logic [19:0] segments[17];
+    logic [27:0] lpns[17];
+    logic [27:0] polled[$];
+    logic [27:0] merged[$];
+    logic [19:0] segment;
+    logic [31:0] ppn;
+    int requests;
+    int packets_before;
+    int waited;
+    int quiet;
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    u_dma.latency_cycles = 100;
+
+    // Each relocation loads its segment and goes stale on a younger update
+    // before the data arrives, so no operation ever uses the slot.
+    for (int i = 0; i < 16; i++) begin
+      segments[i] = fresh_segment();
+      lpns[i] = lpn_in_set(segments[i], 13 * i + 6);
+      ppn = next_ppn();
+      requests = u_dma.load_requests;
+      send_relocation(lpns[i], flash.read(int'(lpns[i])), ppn);
+      waited = 0;
+      while (u_dma.load_requests == requests && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_dma.load_requests == requests)
+        fail($sformatf("cache: no load request for the relocation on segment %h", segments[i]));
+      send_update(lpns[i], next_ppn());
+      wait_relocation_done(ppn, "cache: relocation behind its load", 2000);
+      expect_status(ppn, STATUS_STALE, "cache: relocation overtaken by a younger update");
+    end
+    wait_dma_idle("cache: sixteen loads", 100);
+    if (popcount16(stat_seg_valid) != 16)
+      fail($sformatf("cache: stat_seg_valid %h after sixteen loads", stat_seg_valid));
+    if (stat_log_entries != 16)
+      fail($sformatf("cache: stat_log_entries %0d, expected the 16 updates", stat_log_entries));
+
+    // With no segment changed since its load, a seventeenth takes a slot
+    // without a write-back.
+    packets_before = u_dma.writebacks + u_dma.writebacks_aborted;
+    segments[16] = fresh_segment();
+    lpns[16] = lpn_in_set(segments[16], 77);
+    ppn = next_ppn();
+    send_relocation(lpns[16], flash.read(int'(lpns[16])), ppn);
+    wait_relocation_done(ppn, "cache: relocation on a seventeenth segment", 4000);
+    expect_status(ppn, STATUS_COMMIT, "cache: relocation on a seventeenth segment");
+    wait_dma_idle("cache: seventeenth segment", 100);
+    if (u_dma.writebacks + u_dma.writebacks_aborted != packets_before)
+      fail($sformatf("cache: %0d write-backs although no resident segment had changed since its load",
+                     u_dma.writebacks + u_dma.writebacks_aborted - packets_before));
+    if (u_dma.last_load_segment != segments[16])
+      fail($sformatf("cache: last load was of segment %h, expected %h", u_dma.last_load_segment, segments[16]));
+    send_lookup(lpns[16], int'(RESULT_CACHE));
+    quiesce("cache: seventeenth segment");
+    u_dma.latency_cycles = 0;
+    flush_and_clean("cache: victims");
+
+    // Lookups every cycle to words of cache macro 2 in one bank, while
+    // merges to the same macro from the other banks wait for their turn.
+    segment = fresh_segment();
+    send_update(lpn_in_set(segment, 1), next_ppn());
+    flush_log("cache: resident segment");
+    for (int low = 0; low < 256; low++) begin
+      logic [27:0] lpn;
+      lpn = {segment, 8'(low)};
+      if (lpn[2:1] != 2'd2)
+        continue;
+      if (lpn_bank(lpn) == 1)
+        polled.push_back(lpn);
+      else
+        merged.push_back(lpn);
+    end
+    for (int i = 0; i < 3000; i++)
+      send_lookup(polled[random.below(polled.size())], int'(RESULT_CACHE));
+    wait_cycles(40);
+    for (int i = 0; i < 16; i++)
+      send_update(merged[i], next_ppn());
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle("cache: merges under lookups");
+    waited = 0;
+    quiet = 0;
+    while (quiet < 16 && waited < 2500) begin
+      @(posedge core_clk);
+      quiet = stat_log_entries == 0 ? quiet + 1 : 0;
+      waited++;
+    end
+    if (quiet < 16)
+      fail($sformatf("cache: %0d entries still in the log after %0d cycles of FLUSH beside lookups to one macro",
+                     stat_log_entries, waited));
+    else
+      note($sformatf("cache: log empty %0d cycles after FLUSH beside lookups to one macro", waited));
+    if (lookup_queue.size() == 0)
+      fail("cache: the lookups ended before the log was empty");
+    send_config(REG_FLUSH, 32'd0);
+    quiesce("cache: lookups to one macro");
+    final_check("cache");
+  endtask
+
   initial begin
     flash = new();
     model = new(flash);
@@ -1730,6 +2067,9 @@ module dory_mus_tb;
       "dma_reset": test_dma_reset();
       "bist": test_bist();
       "starve": test_starve();
+      "registers": test_registers();
+      "cache": test_cache();
+      "bist_flush": test_bist_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -59,6 +59,10 @@ module mus_dma_model
   logic [19:0] resend_writeback_segment = '0;
   logic [19:0] resend_loads[$];
 
+  // load beats held back by seg_ld_tready, an error while full_rate_loads is set
+  int load_stalls = 0;
+  bit full_rate_loads = 0;
+
   int writebacks = 0;
   int writebacks_aborted = 0;
   int load_requests = 0;
@@ -250,6 +254,12 @@ module mus_dma_model
       wb_waiting_last = seg_wb_tlast;
       wb_waiting_user = seg_wb_tuser;
 
+      if (seg_ld_tvalid && !seg_ld_tready) begin
+        load_stalls++;
+        if (full_rate_loads && jobs.size() != 0)
+          fail($sformatf("seg_ld: beat %0d of the load of segment %h held back with no lookups on the cache",
+                         load_beats, jobs[0].segment));
+      end
       load_fire = seg_ld_tvalid && seg_ld_tready;
       if (load_fire) begin
         last_beat_time = $realtime;
