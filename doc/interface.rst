@@ -242,7 +242,7 @@ Sequence and banks
 
 Each accepted word takes a 16-bit sequence number in acceptance order. When host and GC
 words are accepted in one cycle, the host word takes the lower number. The LPN selects a
-log bank by a hash of all 28 bits, modulo ``NUM_BANKS``.
+log bank by a hash of four of its nibbles, modulo ``NUM_BANKS``.
 
 Address hash
 ~~~~~~~~~~~~
@@ -256,12 +256,13 @@ value      definition
 tag        ``lpn[27:8]``, which is also the segment number
 fold       ``tag[7:0] ^ tag[15:8] ^ {4'b0, tag[19:16]}``
 set        ``lpn[7:0] ^ fold``
-nibbles    ``lpn[3:0] ^ lpn[7:4] ^ lpn[11:8] ^ lpn[15:12] ^ lpn[19:16] ^ lpn[23:20] ^ lpn[27:24]``
-bank       ``nibbles % NUM_BANKS``
+hash       ``lpn[7:4] ^ lpn[11:8] ^ lpn[19:16] ^ lpn[27:24]``
+bank       ``hash % NUM_BANKS``
 =========  ==============================================================================
 
-Each bank holds 256 sets of two ways, so a bank holds at most 512 pending entries and a set
-at most two. A host update to an LPN that is not pending in a full set waits at the head of
+The hash shares no bit combination with the set index, so LPNs spread evenly over the
+segments reach every set of every bank. Each bank holds 256 sets of two ways, so a bank
+holds at most 512 pending entries and a set at most two. A host update to an LPN that is not pending in a full set waits at the head of
 its bank's host queue until the drain frees a way. Bank queues hold 4 host updates and 8
 relocations.
 

@@ -91,8 +91,13 @@ Bank, set and tag
 The bank, set and tag functions are defined in the interface specification, section
 Address hash. The tag ``lpn[27:8]`` is also the segment number, and because the set is
 ``lpn[7:0]`` XORed with a fold of the tag, the LPN is rebuilt from tag and set as
-``{tag, set ^ fold(tag)}`` (``mus_pkg::rebuild_lpn``). The bank is the XOR of the seven
-nibbles of the LPN modulo ``NUM_BANKS``, which spreads uniform LPNs evenly over four banks.
+``{tag, set ^ fold(tag)}`` (``mus_pkg::rebuild_lpn``). The bank is the XOR of nibbles 1,
+2, 4 and 6 of the LPN modulo ``NUM_BANKS`` (``mus_pkg::bank_hash``). Over GF(2) the two bank
+bits and the eight set bits are independent functions of the LPN, also when only the LPN's
+low byte and the low bits of the tag vary, as they do across consecutive segments. Uniform
+LPNs therefore reach every set of every bank. The first hash, the XOR of all seven nibbles,
+equalled ``set[1:0] ^ set[5:4]``, so each bank could use only 64 of its 256 sets, which the
+testbench found.
 
 Log entry
 ~~~~~~~~~

@@ -173,7 +173,7 @@ module mus_ingress #(
   assign pick_host = host_count != 2'd0 && (gc_count == 2'd0 || host_first);
   assign pick_gc = gc_count != 2'd0 && !pick_host;
   assign pick_lpn = pick_host ? host_entry[0][59:32] : gc_entry[0][91:64];
-  assign pick_hash = lpn_nibbles(pick_lpn) % 4'(NUM_BANKS);
+  assign pick_hash = bank_hash(pick_lpn) % 4'(NUM_BANKS);
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin

@@ -812,7 +812,7 @@ module mus_log_bank (
 
   // idle
   assign idle = !sweeping && host_valid == 4'd0 && gq_count == 4'd0 && !clear_full && done_full == 2'd0
-                && !lookup_announced && !lookup_start
+                && !lookup_announced && !lookup_start && !start_drain
                 && !read_lookup && !read_host && !read_relocate && !read_clear && !read_drain
                 && !compare_lookup && !compare_host && !compare_relocate && !compare_clear && !compare_drain;
 

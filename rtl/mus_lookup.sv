@@ -124,7 +124,7 @@ module mus_lookup #(
 
   // hash and hold
   assign head_lpn = skid_lpn[0];
-  assign head_hash = lpn_nibbles(head_lpn) % 4'(NUM_BANKS);
+  assign head_hash = bank_hash(head_lpn) % 4'(NUM_BANKS);
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin

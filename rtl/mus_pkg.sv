@@ -51,8 +51,10 @@ package mus_pkg;
     set_index = lpn[7:0] ^ tag_fold(lpn[27:8]);
   endfunction
 
-  function automatic logic [3:0] lpn_nibbles(input logic [LPN_W-1:0] lpn);
-    lpn_nibbles = lpn[3:0] ^ lpn[7:4] ^ lpn[11:8] ^ lpn[15:12] ^ lpn[19:16] ^ lpn[23:20] ^ lpn[27:24];
+  // The bank hash takes no bit combination that the set index also takes, so every bank uses all
+  // of its sets; a hash of all seven nibbles equals set[1:0] ^ set[5:4] and left each bank 64 sets.
+  function automatic logic [3:0] bank_hash(input logic [LPN_W-1:0] lpn);
+    bank_hash = lpn[7:4] ^ lpn[11:8] ^ lpn[19:16] ^ lpn[27:24];
   endfunction
 
   function automatic logic [LPN_W-1:0] rebuild_lpn(input logic [TAG_W-1:0] tag, input logic [SET_W-1:0] set);
