@@ -1,3 +1,5 @@
+model_default_goal := $(.DEFAULT_GOAL)
+
 MODEL_OUT ?= build/model
 MODEL_TIME_LIMIT ?= 300
 MODEL_THREADS ?= 2
@@ -47,3 +49,6 @@ $(addprefix model-,$(MODEL_RUNS)): model-%: model-tool
 	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_TIME_LIMIT) s" >&2; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_OUT)/$*.log; then \
 	  echo "model: $* failed, trace in $(MODEL_OUT)/$*.log" >&2; exit 1; fi
+
+# an included file must not take the default goal from the makefile that includes it
+.DEFAULT_GOAL := $(model_default_goal)
