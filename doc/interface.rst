@@ -274,7 +274,10 @@ Ordering rules
 2. A relocation takes effect only after every host update to its LPN accepted before it.
    It then compares its expected PPN with the current mapping: COMMIT and replace when
    equal, STALE otherwise. A host update accepted after a relocation may take effect before
-   it, and the relocation then sees that update's PPN. That order is free.
+   it, and the relocation then sees that update's PPN. That order is free. A relocation
+   whose LPN is not pending in the log is compared in the cache once its segment is
+   resident; if a host update to its LPN takes effect in the log before that compare, the
+   relocation completes STALE whatever the two PPNs are.
 3. A lookup returns the newest mapping from all host updates accepted in earlier cycles
    and all relocations whose COMMIT completion left before the lookup was accepted. It may
    also reflect words accepted in the same or later cycles.

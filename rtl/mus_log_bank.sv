@@ -554,7 +554,10 @@ module mus_log_bank (
   assign request_host = host_valid != 4'd0 && !host_wait && !read_host && !compare_host;
   assign request_relocate = gq_count != 4'd0 && !gc_head_changed && gc_head_free && check_credits != 2'd0
                           && done_full != 2'b11 && !read_relocate && !compare_relocate && !gc_pop;
-  assign request_drain = (scan_needed || wait_drain) && dr_ready && !read_drain && !compare_drain;
+  // A drain read waits until the last compare-and-clear has passed C. Otherwise a relocation that
+  // restores the drained PPN ahead of the clear lets the clear remove a mapping that was read again.
+  assign request_drain = (scan_needed || wait_drain) && dr_ready && !read_drain && !compare_drain
+                       && !clear_full && !read_clear && !compare_clear;
 
   // aging
   assign age_clear_next = (start_clear || !request_clear) ? 6'd0 : age_clear + {5'd0, !age_clear[5]};
