@@ -1,0 +1,46 @@
+Workload update rate
+====================
+
+The first bench run of the whole RTL measured 408 updates per 1,000 cycles in
+``+test=workload`` against the goal of 500, with lookups at 1,000. Counters bound into the
+banks and the drain for the 2,941-cycle measuring window (kept in ``build/``, not
+committed) showed where the cycles went.
+
+.. code-block:: text
+
+   bank 3: gq_push_ready low 2285 cycles, check credits at zero 2237 cycles
+   drain:  check latency, push to credit return, 26.1 cycles on average
+   drain:  check pick blocked 1970 cycles; operation refused by the cache 1259 of 2249
+
+Most relocations of the workload miss the log, so about a quarter of all words needed a
+compare in the cache. The drain allowed one check between pick and compare for the whole
+block, and its single operation register waited on whichever cache macro a lookup
+reservation blocked. The banks' two check credits ran out, their GC queues filled and the
+in-order dispatch stalled. Draining newly filled sets ahead of the scan was tried first and
+lowered the rate to 360, because it added merges on the same cache ports, so it was
+dropped.
+
+The drain now has one operation register per cache macro and one check in flight per
+bank, and a merge writes its half-word with the bit mask and needs no read. The check
+latency fell to 8.9 cycles.
+
+The bench then found that the bank hash, the XOR of all seven LPN nibbles modulo four,
+equalled ``set[1:0] ^ set[5:4]``. Each bank could fill only 64 of its 256 sets, so 28% of
+host updates found their set full. The hash now takes nibbles 1, 2, 4 and 6, which share
+no combination with the set bits.
+
+========================================  ===================  ===================
+RTL                                       updates per 1,000    lookups per 1,000
+========================================  ===================  ===================
+first whole RTL (1c74b8e)                 408                  1,000
+filled sets drained first (not kept)      360                  1,000
+operation register per macro (d7061f1)    544                  1,000
+bank hash apart from the set (8bd9f1b)    765                  1,000
+drain read after the clear (aea693c)      750                  1,000
+========================================  ===================  ===================
+
+All figures are from ``+test=workload`` with its fixed seed at 8.5 ns. Over 96 seeds the
+operation-register change gave a mean of 526 and a minimum of 482, so the goal was then
+met with little margin; the seed spread after the hash change was not measured. The wide
+run (42 segments) stays at 11 to 20 updates per 1,000 cycles, because the drain waits for
+each segment load in turn; that limit is listed in ``signoff/pending``.
