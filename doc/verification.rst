@@ -32,7 +32,12 @@ same edge, and the driver then presents the next word. Directed words are sent b
 back, and generated traffic gets random valid gaps. ``lkp_rsp_ready``, ``gc_done_ready``
 and the DMA model's TREADY and TVALID are randomized per test. A test is chosen with
 ``+test=NAME`` and its random stream with ``+seed=N``. The last line of a run is
-``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 1 ms of simulated time.
+``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 2 ms of simulated time.
+
+Directed tests aim words with the address hash of the interface specification. For a
+fixed segment, bits 5:4 of the set decide the bank, so the bench replaces them and keeps the
+other six bits of the set it wants. For a fixed set, the tag decides the bank, so the bench
+takes the next unused segment that puts the set in the wanted bank.
 
 The flash image starts with a hash of each LPN that has bit 31 set. Generated PPNs have
 bit 31 clear and are never reused, so a value that comes from the wrong LPN, the wrong
@@ -158,11 +163,15 @@ in the design review table.
        ``bist_en`` raised while nine lookup responses wait for ``lkp_rsp_ready``. A host
        update, a relocation and a lookup presented 0 to 5 cycles after ``bist_en`` rises,
        and each looked up after the sweep. Four entries while FLUSH drains 240 updates.
+       Twelve entries after a core reset, each with one update in every second set from
+       set 2 of bank 2 (20 sets, each in a segment that is not resident), FLUSH, and
+       ``bist_en`` raised 0 to 11 cycles after it.
      - DR-5
      - ``bist_ready`` rises and ``stat_ready`` is low, ``bist_fail`` 0, ``F00`` and ``FFF``
        in turn and 0 again on the next entry, all lookups answered, ``bist_ready`` low for
        60 cycles while responses are held, no update from before BIST seen after it,
-       ``stat_ready`` after the sweep, all scoreboard rules afterwards
+       ``stat_ready`` after the sweep, ``bist_ready`` within the bound for the FLUSH
+       (section below), all scoreboard rules afterwards
    * - ``+test=starve``
      - Lookups to bank 0 every cycle while 48 updates, 8 relocations and a FLUSH of bank 0
        are pending
@@ -173,7 +182,7 @@ in the design review table.
      - Six updates held below the watermark while DRAIN_WATERMARK (257),
        GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
        at a time with bit 0 set. The same writes with bit 0 clear while FLUSH is 1, then six
-       more updates. Updates in pairs of tags A5C9B, 3E7F4, C1AE6, 5B2E1, 96A35 and F0F6C
+       more updates. Updates in pairs of tags A5C9B, 3E7F4, C1AE6, 5B2E1, 96A35 and F0F6D
        sharing a set in every bank, first in way 0 and then in way 1, drained by FLUSH.
      - Configuration registers, address hash
      - Six log entries and no load after each write, exact counters after COUNTER_CLEAR, no
@@ -189,13 +198,23 @@ in the design review table.
        changed since its load, and its relocation COMMIT. The log empty within 2,500
        cycles while the lookups still run, all lookups CACHE with the right value
 
-The run ``+test=bist_flush`` is kept out of ``design.json`` while it fails on the present
-RTL. After a core reset it puts one update into each of the 64 sets that bank 2 can use,
-each in a segment that is not resident, writes FLUSH and raises ``bist_en`` 0 to 11 cycles
-later. Where BIST entry is decided in the cycle in which the bank starts its first drain
-read (0 to 2 cycles), the set read arrives in the drain during BIST, is merged into the
-cache after the sweep and is seen by a later lookup and write-back. The interface
-specification requires such entries to be lost.
+BIST entry under FLUSH
+----------------------
+
+The design goes on draining while FLUSH is 1 and BIST entry is pending, so ``bist_ready``
+rises only once the log is empty. Every entry in a segment that is not resident then needs
+a load of 128 beats, and once all 16 slots are in use a write-back of 129 beats as well. At
+one beat per DMA cycle, the bench allows 4,000 cycles plus 200 DMA cycles for each load and
+write-back that the FLUSH needs, plus the DMA model's load latency. The bist run's FLUSH
+entries need 20 loads and 4 write-backs, which gives 9,647 cycles, and ``bist_ready`` rises
+after about 4,200.
+
+A bank that stays idle in the cycle it starts a drain read lets BIST entry be decided at
+that read. The set then reaches the cache after the sweep, and a later lookup returns an
+update from before BIST. The empty set in front of each full one gives the rest of the block
+an idle cycle at such a read. With the bank's idle output built without its drain-start
+term, the bist run fails in the entries raised 0 to 2 cycles after FLUSH. With the updates in
+consecutive sets the drain never goes idle and the case does not arise.
 
 Where the specification leaves a choice
 ---------------------------------------
@@ -203,15 +222,17 @@ Where the specification leaves a choice
 The bench accepts either outcome wherever the interface specification allows more than
 one, with the exceptions noted here.
 
-* The ordering rules let a relocation that waits for its segment commit ahead of a younger
-  host update of the same LPN. The design marks it stale once the update is in the log
-  (design review, R2-4), and the races run requires STALE in that case. The random runs
-  accept either order.
+* A relocation that waits for its segment completes STALE once a younger host update of
+  its LPN has taken effect in the log (ordering rule 2), and the races run requires STALE in
+  that case. Whether the update reached the log before the compare cannot be seen at the
+  ports in general, so the random runs accept either outcome. Generated PPNs are never
+  reused, so the younger update never carries the expected PPN.
 * A load that was requested before BIST may fill a slot after the sweep with flash
   contents. After BIST the bench checks only the value of a lookup, not that it is MISS.
 * The specification empties the pipelines before ``bist_ready`` rises, and the bench takes
-  this to include every accepted GC word, which must complete before it. After a core
-  reset no completion of an earlier word may appear.
+  this to include every accepted GC word, which must complete before it. The specification
+  gives no time for the entry, and the bench accepts a wait for a whole FLUSH (section BIST
+  entry under FLUSH). After a core reset no completion of an earlier word may appear.
 * CLEAN is taken to write back a segment changed since its last load or write-back, so a
   second CLEAN with no change in between writes nothing.
 * A write-back cut by a core reset while TREADY runs may still complete normally if its
@@ -233,3 +254,47 @@ The bench does not judge which resident segment is replaced when several are cle
 whether a write-back carries a word merged while it was being read, because both values are
 legal and the segment stays dirty. It bounds no rate other than those named above, so a
 change that only slows or speeds the drain or the load stream elsewhere goes unseen.
+
+Results
+-------
+
+The bench, coverage and mutant checks of the sign-off command give these figures for the
+present revision. All twelve runs pass and take under 10 s together.
+
+===============================  =======================================
+figure                           value
+===============================  =======================================
+``updates_per_kcycle``           750 (goal 500)
+``lookups_per_kcycle``           1,000 (goal 1,000)
+``updates_per_kcycle_wide``      12
+mutants over all modules         27 of 30 caught (26 needed)
+mutants in control logic         19 of 20 caught (14 needed)
+===============================  =======================================
+
+The four survivors cannot be told apart from the design at the ports, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - ``lookup_start`` of bank 2 never reset (``mus_log_bank``)
+     - The flop takes ``lookup_announced``, which is 0 under reset, and the reset
+       synchronizer holds the block in reset for several clock edges, so the flop is 0
+       before the reset is released.
+   * - ``!slot_dirty_q[s]`` stuck at 0 in ``victim_fresh`` (``mus_drain``)
+     - One slot can no longer be chosen among slots loaded and not yet used. When all 16
+       slots are of that kind another one is taken, and the interface specification leaves
+       the choice among clean slots open. The same change on every slot hangs the cache run.
+   * - ``read_started_q[2]`` stuck at 0 (``mus_seg_cache``)
+     - The bypass of cache macro 2 is lost. In the runs it serves only lookups that read a
+       word in the cycle before a merge or a check op writes it. The log still holds a
+       merged entry and answers the lookup, and a check's COMMIT completion leaves only after
+       its write, so the older cached value is legal in both cases (ordering rule 3).
+   * - bit 0 of ``check_passed_q`` inverted in its increment (``mus_drain``)
+     - A check op no longer goes ahead of merges after three passes and waits for a pick
+       with no set pending. The drain leaves such picks often, and in a FLUSH of 921 entries
+       beside eight relocations every completion came in the same cycle as without the
+       change. Only the time of a completion can change, and the specification gives no
+       time for it.

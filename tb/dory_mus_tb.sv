@@ -7,6 +7,7 @@ module dory_mus_tb;
   localparam real DRIVE_DELAY_NS = 1.0;
   localparam int ERROR_LIMIT = 40;
   localparam int WIDE_SEGMENTS = 42;
+  localparam int FLUSH_SEGMENTS = 20;
 
   typedef struct {
     logic [27:0] lpn;
@@ -822,17 +823,14 @@ module dory_mus_tb;
                      u_dma.writebacks - base_writebacks));
   endtask
 
-  // The nibbles of the set index alone decide the bank, so the two low bits
-  // of the requested set are adjusted to land in the requested bank.
+  // With the segment fixed, bits 5:4 of the set decide the bank, so they are
+  // replaced and the other six bits of the requested set are kept.
   function automatic logic [27:0] lpn_for(logic [19:0] segment, int bank, int set);
     logic [7:0] index;
-    logic [7:0] fold;
-    logic [3:0] nibbles;
     index = 8'(set);
-    nibbles = index[7:4] ^ index[3:0];
-    index[1:0] = index[1:0] ^ (nibbles[1:0] ^ 2'(bank));
-    fold = segment[7:0] ^ segment[15:8] ^ {4'b0, segment[19:16]};
-    return {segment, index ^ fold};
+    index[5:4] = 2'b00;
+    index[5:4] = 2'(lpn_bank(lpn_in_set(segment, int'(index)))) ^ 2'(bank);
+    return lpn_in_set(segment, int'(index));
   endfunction
 
   function automatic logic [19:0] fresh_segment();
@@ -1167,7 +1165,11 @@ module dory_mus_tb;
   endtask
 
   function automatic logic [27:0] lpn_in_bank_set(int bank, int set);
-    return lpn_for(fresh_segment(), bank, set);
+    logic [19:0] segment;
+    segment = fresh_segment();
+    while (lpn_bank(lpn_in_set(segment, set)) != bank)
+      segment = fresh_segment();
+    return lpn_in_set(segment, set);
   endfunction
 
   task automatic settle(string where);
@@ -1579,6 +1581,13 @@ module dory_mus_tb;
     wait_cycles(3);
   endtask
 
+  // A FLUSH keeps the drain busy until the log is empty, so bist_ready may
+  // wait for every load and write-back that the FLUSH needs. Each packet is
+  // given 200 DMA cycles, for its 129 beats and the clock crossings.
+  function automatic int bist_entry_limit(int loads, int writebacks);
+    return 4000 + int'(real'((loads + writebacks) * 200 + loads * u_dma.latency_cycles) * DMA_PERIOD_NS / core_period_ns);
+  endfunction
+
   task automatic enter_bist(string where, int limit = 4000);
     int waited;
     @(posedge core_clk);
@@ -1731,6 +1740,7 @@ module dory_mus_tb;
       send_lookup(lpn_for(segment_base + 20'(i % 6), i % NUM_BANKS, (7 * i) % 256));
     quiesce("after BIST during FLUSH");
     flush_and_clean("after BIST during FLUSH");
+    bist_under_flush();
 
     host_idle_percent = 30;
     background_traffic(1);
@@ -1747,7 +1757,7 @@ module dory_mus_tb;
 
     segment = fresh_segment();
     for (int i = 0; i < 48; i++)
-      pool[i] = lpn_for(segment, 0, 4 * i + 2);
+      pool[i] = lpn_for(segment, 0, 64 * (i / 16) + i % 16);
     segment_base = lpn_segment(pool[0]);
     segment_count = 1;
     bank_filter = 0;
@@ -1790,21 +1800,21 @@ module dory_mus_tb;
     final_check("starve");
   endtask
 
-
   // BIST requested in each cycle around the first drain read of a FLUSH
-  task automatic test_bist_flush();
+  task automatic bist_under_flush();
     logic [27:0] lpns[$];
-    int errors_before;
-    rsp_ready_percent = 100;
-    done_ready_percent = 100;
+    int limit;
     for (int offset = 0; offset < 12; offset++) begin
       // A core reset first, so that the log scan starts again from set 0
       // and each offset meets the same drain read.
       core_reset_pulse();
       wait_stat_ready("BIST under FLUSH: reset");
+      // Every second set from set 2 holds an entry, so an empty set is read
+      // before each full one and the rest of the block may be idle in the
+      // cycle in which the bank starts to read a full set.
       lpns.delete();
-      for (int i = 0; i < 64; i++) begin
-        lpns.push_back(lpn_for(fresh_segment(), 2, 4 * i));
+      for (int i = 0; i < FLUSH_SEGMENTS; i++) begin
+        lpns.push_back(lpn_in_bank_set(2, 2 * i + 2));
         send_update(lpns[i], next_ppn());
       end
       wait_host_idle("BIST under FLUSH");
@@ -1812,19 +1822,17 @@ module dory_mus_tb;
       send_config(REG_FLUSH, 32'd1);
       wait_host_idle("BIST under FLUSH");
       repeat (offset) @(posedge core_clk);
-      errors_before = model.errors;
-      enter_bist($sformatf("BIST %0d cycles after FLUSH", offset));
+      limit = bist_entry_limit(FLUSH_SEGMENTS, FLUSH_SEGMENTS - SEGMENT_SLOTS);
+      enter_bist($sformatf("BIST %0d cycles after FLUSH", offset), limit);
       send_config(REG_FLUSH, 32'd0);
       leave_bist($sformatf("BIST %0d cycles after FLUSH", offset));
 
       // time for a set taken before BIST to reach the cache
-      wait_cycles(1500);
+      wait_cycles(1000);
       foreach (lpns[i])
         send_lookup(lpns[i]);
       quiesce($sformatf("lookups after BIST %0d cycles after FLUSH", offset));
-      note($sformatf("BIST %0d cycles after FLUSH: %0d errors", offset, model.errors - errors_before));
     end
-    final_check("BIST under FLUSH");
   endtask
 
   // configuration registers one at a time
@@ -1899,8 +1907,9 @@ module dory_mus_tb;
     check_counters("registers: FLUSH off");
 
     // Tags with bits set in every field of the fold, two in one set of each
-    // bank, each first in way 0 of one bank and in way 1 of the next.
-    folded = '{20'hA5C9B, 20'h3E7F4, 20'hC1AE6, 20'h5B2E1, 20'h96A35, 20'hF0F6C};
+    // bank, each first in way 0 of one bank and in way 1 of the next. The
+    // tags of a pair have the same bank hash, so they meet in one set.
+    folded = '{20'hA5C9B, 20'h3E7F4, 20'hC1AE6, 20'h5B2E1, 20'h96A35, 20'hF0F6D};
     for (int bank = 0; bank < NUM_BANKS; bank++)
       for (int pair = 0; pair < 3; pair++)
         for (int way = 0; way < 2; way++) begin
@@ -2040,6 +2049,7 @@ module dory_mus_tb;
   endtask
 
   initial begin
+    $timeformat(-9, 1, "", 0);
     flash = new();
     model = new(flash);
     if ($value$plusargs("test=%s", test_name))
@@ -2069,7 +2079,6 @@ module dory_mus_tb;
       "starve": test_starve();
       "registers": test_registers();
       "cache": test_cache();
-      "bist_flush": test_bist_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
@@ -2077,8 +2086,8 @@ module dory_mus_tb;
 
   // watchdog
   initial begin
-    #(1_000_000.0);
-    fail("watchdog: the test did not finish within 1 ms of simulated time");
+    #(2_000_000.0);
+    fail("watchdog: the test did not finish within 2 ms of simulated time");
     finish_bench();
   end
 

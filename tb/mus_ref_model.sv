@@ -42,9 +42,9 @@ package mus_ref_model_pkg;
   endfunction
 
   function automatic int lpn_bank(logic [27:0] lpn);
-    logic [3:0] nibbles;
-    nibbles = lpn[3:0] ^ lpn[7:4] ^ lpn[11:8] ^ lpn[15:12] ^ lpn[19:16] ^ lpn[23:20] ^ lpn[27:24];
-    return int'(nibbles) % NUM_BANKS;
+    logic [3:0] hash;
+    hash = lpn[7:4] ^ lpn[11:8] ^ lpn[19:16] ^ lpn[27:24];
+    return int'(hash) % NUM_BANKS;
   endfunction
 
   function automatic string status_name(logic [1:0] status);
