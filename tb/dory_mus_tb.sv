@@ -1276,18 +1276,19 @@ module dory_mus_tb;
       fail("case a: the LPN does not end at the relocated PPN");
 
     // case d and DR-3: a relocation waiting for its segment meets a younger
-    // host update of the same LPN, then of the other LPN in the same word
-    for (int variant = 0; variant < 2; variant++) begin
+    // host update of the same LPN, then of the other LPN in the same word,
+    // then of the same LPN rewriting the expected PPN
+    for (int variant = 0; variant < 3; variant++) begin
       logic [27:0] other;
       target = lpn_in_bank_set(0, 212 + 4 * variant);
-      other = variant != 0 ? (target ^ 28'd1) : target;
+      other = variant == 1 ? (target ^ 28'd1) : target;
       old_ppn = flash.read(int'(target));
       new_ppn = next_ppn();
       u_dma.latency_cycles = 200;
       send_relocation(target, old_ppn, new_ppn);
       wait_relocation_accepted(new_ppn, "case d");
       wait_cycles(3);
-      host_ppn = next_ppn();
+      host_ppn = variant == 2 ? old_ppn : next_ppn();
       send_update(other, host_ppn);
       send_config(REG_FLUSH, 32'd1);
       quiesce("case d");
@@ -1300,6 +1301,12 @@ module dory_mus_tb;
         expect_status(new_ppn, STATUS_STALE, "case d");
         send_lookup(target, int'(RESULT_CACHE));
         quiesce("case d lookup");
+      end else if (variant == 2) begin
+        expect_status(new_ppn, STATUS_STALE, "younger update rewriting the expected PPN");
+        if (flash.read(int'(target)) != old_ppn && model.likely_current(target) != old_ppn)
+          fail("younger update rewriting the expected PPN: the LPN does not end at that PPN");
+        send_lookup(target, int'(RESULT_CACHE));
+        quiesce("younger update rewriting the expected PPN");
       end else begin
         expect_status(new_ppn, STATUS_COMMIT, "DR-3 on the other LPN of the word");
         send_lookup(target, int'(RESULT_CACHE));
@@ -1308,8 +1315,135 @@ module dory_mus_tb;
       end
     end
 
+    check_meets_broadcast();
+    drain_read_behind_clear();
     u_dma.latency_cycles = 0;
     final_check("races");
+  endtask
+
+  // A check op in the cache meets the broadcast of a younger host update of
+  // its LPN, swept over the cycles around its compare. Either outcome is legal.
+  task automatic check_meets_broadcast();
+    logic [19:0] segment;
+    logic [27:0] targets[$];
+    logic [31:0] new_ppn;
+    string outcomes;
+
+    segment = fresh_segment();
+    u_dma.latency_cycles = 0;
+    send_update(lpn_in_set(segment, 1), next_ppn());
+    flush_log("check and broadcast: resident segment");
+    outcomes = "";
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [27:0] target;
+      target = {segment, 8'(16 + 13 * offset)};
+      targets.push_back(target);
+      new_ppn = next_ppn();
+      send_relocation(target, model.likely_current(target), new_ppn);
+      wait_relocation_accepted(new_ppn, "check and broadcast");
+      wait_cycles(offset);
+      send_update(target, next_ppn());
+      wait_relocation_done(new_ppn, "check and broadcast", 2000);
+      wait_host_idle("check and broadcast");
+      outcomes = {outcomes, relocation_by_ppn[new_ppn].status == STATUS_COMMIT ? " C" : " S"};
+      send_lookup(target, int'(RESULT_LOG));
+      quiesce("check and broadcast");
+    end
+    note($sformatf("check and broadcast: outcomes for update offsets 0 to 15:%s", outcomes));
+    flush_log("check and broadcast");
+    foreach (targets[i])
+      send_lookup(targets[i], int'(RESULT_CACHE));
+    quiesce("check and broadcast: final lookups");
+  endtask
+
+  // two lookups in every three cycles, so that writes to the bank wait for
+  // their age while drain reads still start
+  bit lookup_pattern = 0;
+  logic [27:0] pattern_lpns[$];
+
+  initial begin
+    int phase;
+    int next;
+    phase = 0;
+    next = 0;
+    forever begin
+      @(posedge core_clk);
+      phase = phase == 2 ? 0 : phase + 1;
+      if (lookup_pattern && phase != 0 && lookup_queue.size() == 0) begin
+        send_lookup(pattern_lpns[next]);
+        next = next == 3 ? 0 : next + 1;
+      end
+    end
+  end
+
+  // Set 0 of bank 2 holds X = A and Y. FLUSH reads it and the bench updates
+  // X to B, so the set is read while its segments load. A host update to a
+  // third LPN of the set then waits for the drain. Close to the end of the
+  // second load a relocation moves X from B back to A. Its age must let it
+  // write ahead of the compare-and-clear, which the lookups hold back, and a
+  // drain read of the waiting set must not overtake that clear.
+  task automatic drain_read_behind_clear();
+    logic [27:0] x;
+    logic [27:0] y;
+    logic [27:0] z;
+    logic [31:0] a_ppn;
+    logic [31:0] b_ppn;
+    int loads;
+    int beats;
+    int waited;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      string where;
+      where = $sformatf("drain read behind a clear, attempt %0d", attempt);
+      quiesce(where);
+      u_dma.latency_cycles = 0;
+      core_reset_pulse();
+      wait_stat_ready(where);
+      x = lpn_in_bank_set(2, 0);
+      y = lpn_in_bank_set(2, 0);
+      z = lpn_in_bank_set(2, 0);
+      pattern_lpns.delete();
+      for (int i = 0; i < 4; i++)
+        pattern_lpns.push_back(lpn_in_bank_set(2, 90 + 8 * i));
+      a_ppn = next_ppn();
+      send_update(x, a_ppn);
+      send_update(y, next_ppn());
+      wait_host_idle(where);
+      wait_cycles(20);
+
+      u_dma.latency_cycles = 200;
+      loads = u_dma.loads_delivered;
+      lookup_pattern = 1;
+      send_config(REG_FLUSH, 32'd1);
+      b_ppn = next_ppn();
+      send_update(x, b_ppn);
+      send_update(z, next_ppn());
+
+      // the relocation 2 to 32 beats before the end of the second load
+      beats = 126 - 6 * attempt;
+      waited = 0;
+      while (!(u_dma.loads_delivered > loads && u_dma.load_beats >= beats) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000)
+        fail($sformatf("%s: the second load did not reach beat %0d", where, beats));
+      send_relocation(x, b_ppn, a_ppn);
+      wait_relocation_done(a_ppn, where, 4000);
+      lookup_pattern = 0;
+      quiesce(where);
+      wait_cycles(50);
+      wait_log_empty(where, 6000);
+      send_config(REG_FLUSH, 32'd0);
+      quiesce(where);
+      expect_status(a_ppn, STATUS_COMMIT, where);
+      send_lookup(x, int'(RESULT_CACHE));
+      send_lookup(y, int'(RESULT_CACHE));
+      send_lookup(z, int'(RESULT_CACHE));
+      quiesce(where);
+      if (model.likely_current(x) != a_ppn)
+        fail($sformatf("%s: X does not end at the relocated PPN", where));
+    end
   endtask
 
   // core reset alone
@@ -1475,9 +1609,12 @@ module dory_mus_tb;
   endtask
 
   // DMA reset alone
-  task automatic dma_reset_pulse(string where);
+  task automatic dma_reset_pulse(string where, real delay_ns = -1.0);
     longint lookups_before;
-    #(0.4 + random.below(60) / 10.0);
+    if (delay_ns < 0.0)
+      #(0.4 + random.below(60) / 10.0);
+    else
+      #(delay_ns);
     lookups_before = lookups_accepted;
     dma_rst_n = 0;
     repeat (20) @(posedge dma_clk);
@@ -1558,9 +1695,78 @@ module dory_mus_tb;
     wait_dma_idle("DMA reset", 100);
     lookup_auto = 1;
     dma_reset_pulse("DMA reset while idle");
+    writeback_resent();
     background_traffic(1);
     wait_cycles(2000);
     final_check("DMA reset");
+  endtask
+
+  // Every slot is dirty when CLEAN starts, and a load needs a slot. A DMA
+  // reset follows the TLAST of the first write-back by a delay swept over a
+  // core cycle, so that its acknowledgement may be lost and the packet sent
+  // again. The packet sent again must carry its own segment's data.
+  task automatic writeback_resent();
+    logic [19:0] segments[16];
+    int resent;
+    int waited;
+
+    background_traffic(0);
+    quiesce("DMA reset: write-back sent again");
+    u_dma.latency_cycles = 0;
+    send_config(REG_DRAIN_WATERMARK, 32'd256);
+    for (int i = 0; i < 16; i++) begin
+      segments[i] = fresh_segment();
+      send_update(lpn_in_set(segments[i], 5), next_ppn());
+    end
+    flush_log("DMA reset: sixteen segments");
+    wait_dma_idle("DMA reset: sixteen segments", 100);
+
+    resent = 0;
+    for (int round = 0; round < 6; round++) begin
+      string where;
+      logic [19:0] first;
+      int writebacks_before;
+      int logged;
+      int copies;
+      where = $sformatf("DMA reset %0.1f ns after a write-back's TLAST", 1.0 + 1.5 * round);
+      for (int i = 0; i < 16; i++)
+        send_update(lpn_in_set(segments[i], 6 + round), next_ppn());
+      flush_log(where);
+      writebacks_before = u_dma.writebacks;
+      logged = u_dma.writeback_log.size();
+      send_config(REG_CLEAN, 32'd0);
+      send_update(lpn_in_set(fresh_segment(), 3), next_ppn());
+      send_config(REG_FLUSH, 32'd1);
+      lookup_auto = 1;
+      waited = 0;
+      while (u_dma.writebacks == writebacks_before && waited < 4000) begin
+        @(posedge dma_clk);
+        #(0.5);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail($sformatf("%s: CLEAN wrote nothing back", where));
+        break;
+      end
+      first = u_dma.last_writeback_segment;
+      dma_reset_pulse(where, 0.5 + 1.5 * round);
+      wait_host_idle(where);
+      wait_log_empty(where);
+      send_config(REG_FLUSH, 32'd0);
+      lookup_auto = 0;
+      quiesce(where);
+      wait_dma_idle(where, 100);
+      copies = 0;
+      for (int i = logged; i < u_dma.writeback_log.size(); i++)
+        copies += u_dma.writeback_log[i] == longint'(first);
+      if (copies > 1) begin
+        resent++;
+        note($sformatf("%s: segment %h sent again", where, first));
+      end
+    end
+    note($sformatf("DMA reset: %0d of 6 write-backs sent again after their TLAST", resent));
+    if (resent == 0)
+      fail("DMA reset: no write-back was sent again after its TLAST, so the case did not arise");
   endtask
 
   // BIST
@@ -1797,7 +2003,50 @@ module dory_mus_tb;
     wait_log_empty("starve", 30000);
     send_config(REG_FLUSH, 32'd0);
     note($sformatf("starve: %0d lookups accepted in %0d cycles", lookups_accepted, cycle));
+    aged_start(pool);
     final_check("starve");
+  endtask
+
+  // One update to bank 0 waits behind lookups, which pause after a number of
+  // cycles swept over the point where its wait reaches 32. Once it is in the
+  // log, lookups to the bank must be accepted again.
+  task automatic aged_start(logic [27:0] pool[48]);
+    logic [31:0] ppn;
+    int held;
+    int longest;
+    int entries;
+
+    wait_cycles(20);
+    for (int run = 16; run < 48; run++) begin
+      string where;
+      where = $sformatf("starve: lookups paused %0d cycles after the update", run);
+      entries = int'(stat_log_entries);
+      lookup_auto = 1;
+      wait_cycles(4);
+      ppn = next_ppn();
+      send_update(pool[run], ppn);
+      wait_host_accepted(ppn, where);
+      wait_cycles(run);
+      lookup_auto = 0;
+      wait_cycles(6);
+      lookup_auto = 1;
+      held = 0;
+      longest = 0;
+      for (int i = 0; i < 200; i++) begin
+        @(posedge core_clk);
+        held = lkp_req_valid && !lkp_req_ready ? held + 1 : 0;
+        if (held > longest)
+          longest = held;
+      end
+      if (int'(stat_log_entries) != entries + 1)
+        fail($sformatf("%s: stat_log_entries %0d, expected %0d", where, stat_log_entries, entries + 1));
+      if (longest > 40) begin
+        fail($sformatf("%s: a lookup to the bank held for %0d cycles after the update was in the log", where, longest));
+        break;
+      end
+    end
+    lookup_auto = 0;
+    quiesce("starve: aged start");
   endtask
 
   // BIST requested in each cycle around the first drain read of a FLUSH

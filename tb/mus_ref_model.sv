@@ -426,6 +426,11 @@ package mus_ref_model_pkg;
           stale_legal = 1;
         listing = {listing, $sformatf(" %h", candidates[i])};
       end
+      // A relocation compared in the cache completes STALE once a younger host
+      // update of its LPN is in the log, even one that rewrites the expected PPN.
+      for (int i = 0; i < h.hosts.size(); i++)
+        if (h.hosts[i].order > r.order && h.hosts[i].cycle <= r.done_cycle)
+          stale_legal = 1;
       if (r.status == STATUS_COMMIT && !commit_legal) begin
         why = $sformatf("gc_done: relocation %0d lpn %h expected %h new %h reported COMMIT, but the mapping could only be{%s }",
                         r.id, r.lpn, r.expected, r.new_ppn, listing);
