@@ -18,7 +18,7 @@ SYNTH_DIR := build/synth
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
 
-.PHONY: synth floorplan place cts route fill gds eco check-floorplan check-tree check-placed eqcheck early trial-banks clean FORCE
+.PHONY: synth floorplan place cts route fill gds picture eco check-floorplan check-tree check-placed eqcheck early trial-banks clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
@@ -166,6 +166,12 @@ $(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/merge_gds.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/merge_gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
+
+# picture of the routed layout for the run records
+picture: $(GDS_DIR)/$(TOP).png
+
+$(GDS_DIR)/$(TOP).png: $(GDS_DIR)/$(TOP).gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 > $(GDS_DIR)/picture.log 2>&1 || { tail -20 $(GDS_DIR)/picture.log; exit 1; }
 
 # stages of the next step
 eco:

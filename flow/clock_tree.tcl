@@ -286,6 +286,14 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
   if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend groups [list [$inst findITerm CLK] [$output getNet]] }
 }
+
+# The DMA tree is delayed at its root to the latency of the core tree. In scan mode both clocks come from the tester
+# and scan_en is timed against both, so with trees 1.9 ns apart no arrival of scan_en meets hold at the core flops
+# and the DMA flops at once.
+set dma_input [lindex [lmap iterm [$dma_root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
+if {[llength [$dma_root getITerms]] != 1} { error "the DMA tree has no single root cell" }
+set dma_output [lindex [lmap iterm [[$dma_input getInst] getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+lappend groups [list $dma_input [$dma_output getNet]]
 set_propagated_clock [all_clocks]
 set pad_master [$db findMaster $pad_buffer]
 set pads 0
@@ -398,6 +406,7 @@ foreach net $taps {
   lassign [centre [driver $net]] x y
   puts $report [format "tap %-22s at %7.1f %7.1f  %5d sinks  latest %.3f ns" [$net getName] $x $y [llength [sinks $net]] [latest $net]]
 }
+puts $report [format "dma tree latest %.3f ns" [latest [$dma_output getNet]]]
 set fanouts {}
 set spare_leaves 0
 set spare_widest 0

@@ -28,7 +28,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   puts $rounds [format "round %d: worst setup slack %.3f ns" $round $slack]
   if {$slack >= 0} break
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
   repair_timing -setup
   detailed_placement
   global_route -end_incremental

@@ -14,6 +14,9 @@ read_guides $::env(IN).guide
 # repair on extracted wires
 # Global routes price some long nets, such as the BIST data that reaches every macro, at up to three times what
 # extraction finds, so hold repair at global route leaves misses into the macros' BIST pins; they are mended here.
+# The extraction is at the rules' nominal corner, while sign-off takes about 11% more at the slow corner, so setup is
+# repaired to a margin and slew and load to a share of their limits. Long nets are cut as well, because sign-off reads
+# the slew at the far end of a long wire up to twice as slow as the router's own timer does.
 set reports $::env(REPORTS)
 set rounds [open $reports/route_repair.txt w]
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -21,14 +24,22 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts $rounds [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns" $round $setup $hold]
-  if {$setup >= $setup_margin && $hold >= 0} break
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts $rounds [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over slew or load limits" \
+    $round $setup $hold $limits]
+  if {$setup >= $setup_margin && $hold >= 0 && $limits == 0} break
   global_route -start_incremental
-  if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/route_repair_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+}
+if {$round > $routed_repair_rounds} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts $rounds [format "after the last round: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over slew or load limits" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 close $rounds
 check_antennas -report_file $reports/antenna_repair.txt

@@ -52,6 +52,8 @@ set top_strap_width 3.6
 set top_strap_pitch 60.0
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+set row_strap_width 1.6
+set row_strap_rows 32
 
 # placement
 set port_buffer sg13g2_buf_4
@@ -85,6 +87,8 @@ set route_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_repair_rounds 6
-set routed_repair_rounds 3
-set setup_margin 0.05
+set routed_repair_rounds 4
+set setup_margin 0.5
+set limit_margin 20
+set max_wire_length 1500
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
