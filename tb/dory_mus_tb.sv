@@ -1702,11 +1702,13 @@ module dory_mus_tb;
   endtask
 
   // Every slot is dirty when CLEAN starts, and a load needs a slot. A DMA
-  // reset follows the TLAST of the first write-back by a delay swept over a
-  // core cycle, so that its acknowledgement may be lost and the packet sent
-  // again. The packet sent again must carry its own segment's data.
+  // reset falls between the TLAST of the first write-back and the next core
+  // clock edge, which would take the acknowledgement into the core, so the
+  // acknowledgement is lost and the packet is sent again. The packet sent
+  // again must carry its own segment's data.
   task automatic writeback_resent();
     logic [19:0] segments[16];
+    real next_edge;
     int resent;
     int waited;
 
@@ -1728,7 +1730,7 @@ module dory_mus_tb;
       int writebacks_before;
       int logged;
       int copies;
-      where = $sformatf("DMA reset %0.1f ns after a write-back's TLAST", 1.0 + 1.5 * round);
+      where = $sformatf("DMA reset %0d/7 of the way from a write-back's TLAST to the next core edge", round + 1);
       for (int i = 0; i < 16; i++)
         send_update(lpn_in_set(segments[i], 6 + round), next_ppn());
       flush_log(where);
@@ -1749,7 +1751,9 @@ module dory_mus_tb;
         break;
       end
       first = u_dma.last_writeback_segment;
-      dma_reset_pulse(where, 0.5 + 1.5 * round);
+      next_edge = core_period_ns * ($floor(($realtime - core_period_ns / 2.0) / core_period_ns) + 1.0)
+                + core_period_ns / 2.0;
+      dma_reset_pulse(where, (next_edge - $realtime) * (round + 1) / 7.0);
       wait_host_idle(where);
       wait_log_empty(where);
       send_config(REG_FLUSH, 32'd0);
