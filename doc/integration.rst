@@ -16,7 +16,9 @@ specification, section Clocks and resets. The block divides neither clock and ga
 at its boundary. Inside the block the insertion delay from each clock pin to every register
 and macro is at most 3.0 ns at the slow corner, the figure that the FTL processor and the
 flash channel blocks are built to. The port budgets count from the mean clock arrival at
-the port registers, so the chip balances its side of each interface against that mean.
+the port registers, so the chip balances its side of each interface against that mean. The
+design specification, section Clock tree, gives the insertion delays and the mean arrival of
+the present layout.
 
 Resets and start-up
 -------------------
@@ -113,13 +115,13 @@ The cache is empty after BIST, and segments are loaded again as the drain needs 
 Scan
 ----
 
-In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In test, ``scan_mode`` is 1 and
-both clocks run at 25 MHz. There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 are on ``core_clk`` and hold about 1,290 flops each, an estimate until the
-chains are stitched, and chain 7 is on ``dma_clk``. While ``scan_mode`` is 1 the reset
-synchronizers pass the reset pins straight to the flops, so ``core_rst_n`` and ``dma_rst_n``
-are held high during shift and act as direct resets in capture. ``scan_en`` also enables
-every clock gate.
+In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In test, ``scan_mode`` is 1
+and both clocks run at 25 MHz. There are eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and hold about 1,925 flops each, and chain
+7 is on ``dma_clk`` and holds 706, as stitched for the RTL of commit 050de23. While
+``scan_mode`` is 1 the reset synchronizers pass the reset pins straight to the flops, so
+``core_rst_n`` and ``dma_rst_n`` are held high during shift and act as direct resets in
+capture. ``scan_en`` also enables every clock gate.
 
 Pins
 ----
@@ -141,12 +143,14 @@ section Floorplan, gives the pin counts, and the abstract gives each pin's posit
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS, and the macros' array supply connects
-to VDD inside. The supply pins are the block's vertical TopMetal1 straps. The chip connects
-to them with its own TopMetal2 straps, which may cross the block anywhere, and TopMetal2 is
-the only layer the chip may use over the block. Signals inside use Metal1 to Metal5. The
-static drop inside the block is at most 3% of the supply on each rail, measured from its
-TopMetal1 pins, and the chip's own grid drop adds to it.
+The block has one supply, VDD, and one ground, VSS, and the macros' array supply connects to
+VDD inside. The supply pins are the block's vertical TopMetal1 straps. The chip connects to
+them with its own TopMetal2 straps, which may cross the block anywhere, and TopMetal2 is the
+only layer the chip may use over the block. Signals inside use Metal1 to Metal5. The design
+specification, section Power grid, gives the width and pitch of the straps. The static drop
+inside the block is at most 3% of the supply on each rail, measured from its TopMetal1 pins,
+and the chip's own grid drop adds to it. The block's own drop has not yet been computed for
+the layout.
 
 Views
 -----

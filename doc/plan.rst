@@ -10,7 +10,9 @@ structures. What is seen at the ports and registers is specified in the interfac
 specification, which this document implements.
 
 The block is one flat level, ``dory_mus``, in IHP SG13G2. It contains 12 single-port SRAM
-macros and about 31,000 standard cells before scan, with ``NUM_BANKS`` = 4. The core logic
+macros and about 55,000 standard cells before scan, about 14,200 of them flops, with
+``NUM_BANKS`` = 4. The sizes were planned for 31,000 cells, and the section Floorplan gives
+both the derivation and the sizes as built. The core logic
 runs on ``core_clk`` at 117.6 MHz. The DMA side of the segment streams runs on ``dma_clk`` at
 100 MHz, which is asynchronous to the core clock.
 
@@ -42,12 +44,14 @@ Units
        BIST compare and the two ways ``u_way0`` and ``u_way1``
    * - ``u_drain``
      - ``mus_drain``
-     - Drain scheduler, relocation check queue (8), segment tags and slot states (16) and
-       slot replacement
+     - Set buffer and check queue (2) of each bank, source pick, miss register, an operation
+       register per cache macro, segment tags and slot states (16), slot replacement, and the
+       load and write-back request registers
    * - ``u_seg_cache``
      - ``mus_seg_cache``
-     - Four 512x64 macros (``g_macro[m].u_sram``), each with its own A/R/C pipeline, client
-       arbitration and BIST compare
+     - Four 512x64 macros (``g_macro[m].u_sram``), each with its own client arbitration, read
+       register, bypass register and BIST compare, and one compare stage for check ops shared
+       by the four
    * - ``u_seg_engine``
      - ``mus_seg_engine``
      - Load and write-back sequencing, the two asynchronous FIFOs, the DMA-side stream
@@ -185,8 +189,9 @@ Operations
    * - Host update (writes)
      - Takes the head of the host queue. C overwrites the entry when the LPN is present
        (coalescing), else writes a free way. When the set is full C writes nothing, the update
-       stays at the head and the bank drains that set first. The head is popped only when C
-       has written it, and only one host update is in the pipeline at a time.
+       stays at the head and the bank drains that set first. The update is not started again
+       until a compare-and-clear of that set has passed C. The head is popped only when C has
+       written it, and only one host update is in the pipeline at a time.
    * - Relocation (writes)
      - Takes the head of the GC queue. It starts only when no host update to its LPN with an
        older sequence number (16-bit modulo compare) is in the host queue, the head in flight
@@ -198,16 +203,19 @@ Operations
      - Reads a set chosen by the bank: a full set that a host update waits for, else the set
        under a scan pointer, which moves on after each read. It runs while the bank holds more
        entries than DRAIN_WATERMARK, while FLUSH is 1 and entries remain, or while a host
-       update waits for a full set, and only when ``dr_ready`` is high and no drain read of the
-       bank is in flight. In C it presents both ways' valid bits, tags and PPNs on ``dr_*``,
-       bypass applied. A set with no valid way produces no ``dr_valid``.
+       update waits for a full set. It starts only when ``dr_ready`` is high, no drain read of
+       the bank is in flight, the compare-and-clear register is empty and no compare-and-clear
+       is in R or C. In C it presents both ways' valid bits, tags and PPNs on ``dr_*``, bypass
+       applied. A set with no valid way produces no ``dr_valid``.
    * - Compare-and-clear (writes)
      - Comes from the drain through a one-entry register (``clr_valid``, ``clr_ready``). In C,
        each way in ``clr_way_mask`` is cleared only if it is valid with the same tag and PPN as
        were drained, so an entry that a host update has changed meanwhile stays in the log.
    * - Sweep (writes)
      - After reset and on ``sweep_start``, writes all-zero words to the 256 sets of both ways,
-       one set a cycle. The queues accept nothing until ``sweep_done`` rises.
+       one set a cycle. No operation starts in the ``sweep_start`` cycle, because a drain read
+       started then would return entries from before the sweep. The queues accept nothing
+       until ``sweep_done`` rises.
 
 A relocation that completes in the log writes its COMMIT or STALE completion into the
 bank's two-entry completion buffer and returns its own check credit. A relocation pushed to
@@ -218,6 +226,20 @@ Two outputs leave the pipeline registered. The host write broadcast (``hw_valid`
 ``hw_lpn``) is valid in the cycle after a C stage that wrote a host update, and the check
 push (``chk_push_*``) is valid in the cycle after the C stage of a relocation whose LPN was
 absent.
+
+A drain read waits for the last compare-and-clear because a second read could otherwise
+overtake the clear of the first. The second read takes an entry that a host update has
+changed since the first, a later write that restores the drained PPN lands ahead of the
+clear, and the clear then removes that mapping while the second merge leaves the older PPN
+in the cache. In the block the restoring write is a relocation that moves the LPN back to
+the drained PPN. The message model found this sequence (``make model-messages_order``), and
+the pipeline model reproduces it (``make model-pipeline_lookup``).
+
+The bank's ``idle`` output, which the BIST entry waits for, is high only while no sweep runs
+and the queues, the compare-and-clear register, the completion buffer, the lookup slot and
+all three stages are empty. It is also low in a cycle in which the bank starts a drain read.
+The macros are held from the cycle after every unit is idle, and a read started in that
+cycle would hand the drain entries from before BIST, which it would merge after the sweep.
 
 Arbiter
 ~~~~~~~
@@ -234,7 +256,9 @@ the first that is ready in this order:
 
 An operation that has waited 32 cycles raises ``lk_block`` (registered), and the lookup
 unit then announces no new lookup to this bank until that operation has started. Lookups
-already announced keep their slots. This keeps a firmware loop that polls one bank from
+already announced keep their slots. The wait count of an operation clears in the cycle it
+starts, so an operation that starts in the cycle its wait reaches 32 leaves no flag set
+(``make model-pipeline_order``). This keeps a firmware loop that polls one bank from
 starving its updates. The choice between a host update and a relocation sits in one block
 (``gc_wins``), and the GC queue's occupancy ``gq_count`` is kept beside it for the change
 described in the section Relocation priority.
@@ -271,7 +295,7 @@ the request is accepted, and T = *t* + 2.
        bank, the search results are registered, and the bank starts no writing operation
        (it would write in t+4)
    * - t+3
-     - The cache macro starts no writing operation (it would write in t+5)
+     - The cache macro starts no check op (it would write in t+5)
    * - t+4
      - Bank A
    * - t+5
@@ -303,32 +327,91 @@ Drain, check queue and segment cache
 Drain
 ~~~~~
 
-The drain unit holds a one-set input buffer for each bank (``dr_ready`` is high while it is
-empty). For each valid entry of a set it rebuilds the LPN and finds the entry's segment
-among the slots. When the segment is resident it issues a merge, which writes the PPN into
-half ``lpn[0]`` of word ``lpn[7:1]``. When it is not, it requests the load and waits. Once
-both entries of the set have merged, it sends one compare-and-clear to the bank with the
-merged tags and PPNs. Sets are taken in arrival order within a bank, and the banks are
-served round robin. The drain writes the cache before it clears the log, so an entry is
-never absent from both.
+The drain unit holds a one-set buffer and a two-entry check queue for each bank, and one
+operation register for each cache macro. ``dr_ready`` is high while the bank's set buffer is
+empty, except in the tag-clear cycle. Each cycle the drain picks one source, a bank's set or
+the head of a bank's check queue, round robin over the banks. Sets go first, because a host
+update may wait for one, but a check that has been passed over three times goes next.
+
+For a picked set, the tags of both ways are compared with the 16 segment tags in the pick
+cycle. Each way whose segment is VALID goes as a merge to the operation register of its
+macro (``lpn[2:1]``), if that register is free or hands its operation to the cache in the
+same cycle. When both ways need one macro, the second waits for a later pick. A merge writes
+the PPN into half ``lpn[0]`` of word ``lpn[7:1]``. A way whose segment is not VALID goes to
+the miss register, one way at a time. The miss register decides it in the next cycle, and
+no source is picked in that cycle, so no tag changes in between. When the segment is absent
+and a victim is found, the victim is replaced and the load is requested. The way then
+waits, as it does when its segment is LOADING or EVICTING, until the next load or
+write-back completes, and is picked again.
+
+Once every valid way of a set has merged, the drain sends one compare-and-clear to the bank
+with the merged tags and PPNs, as early as the cycle after the last merge.
+One compare-and-clear is outstanding at a time, and the banks are served round robin. The set
+buffer is freed when the bank takes the compare-and-clear. The drain writes the cache before
+it clears the log, so an entry is never absent from both.
+
+The drain and the cache are connected by these signals. All of them come from the drain
+except ``op_ready`` and ``chk_match``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``op_valid[m]``
+     - 1
+     - The operation register of macro *m* holds a merge or a check op
+   * - ``op_ready[m]``
+     - 1
+     - The cache takes the operation of macro *m* in this cycle, which is its A cycle
+   * - ``op_address[m]``
+     - 9
+     - Slot and row of the word, ``{slot, lpn[7:3]}``
+   * - ``op_half[m]``
+     - 1
+     - Half of the word, ``lpn[0]``
+   * - ``op_check[m]``
+     - 1
+     - 1 for a check op, 0 for a merge
+   * - ``op_new[m]``
+     - 32
+     - PPN that a merge writes
+   * - ``check_new``, ``check_expected``
+     - 32 each
+     - New and expected PPN of the check op that is in its C cycle
+   * - ``chk_cancel``
+     - 1
+     - The check op in its C cycle must not write
+   * - ``chk_match``
+     - 1
+     - In the check op's C cycle, high when the half equals ``check_expected`` and
+       ``chk_cancel`` is low, which is when the new PPN is written
 
 Check queue
 ~~~~~~~~~~~
 
-Relocations whose LPN was absent from the log wait in the check queue (8 entries) and are
-taken in order, one check op in flight at a time. When the head's segment is resident, a
-check op compares the expected PPN with half ``lpn[0]`` of the word and writes the new PPN
-if they are equal, and the result goes out as COMMIT or STALE. When it is not resident,
-the load is requested as for a drain.
+Relocations whose LPN was absent from the log wait in their bank's check queue and are
+taken in order, with at most one check op of each bank between its pick and its result.
+Check ops of different banks can be in flight together. A check op is picked like a set,
+with the tag compare in the pick cycle, and goes to the operation register of its macro.
+In its C cycle the drain drives ``check_new``, ``check_expected`` and ``chk_cancel`` from the
+head entry of that bank's queue, the cache answers on ``chk_match`` in the same cycle, and
+the result goes out as COMMIT or STALE. When the segment is not resident, the load is
+requested as for a drain.
 
 A host update to the same LPN that is written into the log after a relocation was pushed
 makes that relocation stale. The drain sees such writes on the host write broadcast and
-marks every matching entry, which then completes as STALE without a cache operation. For
-the check op in flight, ``chk_cancel`` is high in its C cycle if a matching broadcast came in
+marks every matching entry, which then completes as STALE without a cache operation. For a
+check op in flight, ``chk_cancel`` is high in its C cycle if a matching broadcast came in
 any cycle from its push up to the cycle before that C, and the op then writes nothing and
-reports STALE. The mark does not compare PPNs. It differs from a serial order only when the
-later host update wrote exactly the PPN that the relocation expects, which a flash
-translation layer does not do, because GC has just moved the data away from that PPN.
+reports STALE. The mark does not compare PPNs, so the relocation completes STALE even when
+the host update wrote exactly the PPN that it expects, as the interface specification,
+section Ordering rules, item 2, states (``make model-messages_order``). A check op whose C
+comes in the cycle of the broadcast or earlier is ordered ahead of the host update. It may
+commit, and the log keeps the update's mapping, which the drain merges later
+(``make model-pipeline_order``).
 
 The check credit of an entry returns to its bank (``chk_credit_return``) when its
 completion has been accepted by the status unit.
@@ -350,16 +433,28 @@ EVICTING  dirty victim whose write-back is under way, visible to lookups, and no
 
 A merge or a committing check op marks its slot dirty. A load ends with ``ld_done`` and
 leaves the slot VALID and clean. A victim is chosen round robin among INVALID slots, else
-clean VALID slots, else dirty VALID slots, and never among slots with operations in flight,
-LOADING or EVICTING slots. An INVALID or clean victim leaves view at once and becomes
-LOADING. A dirty victim becomes EVICTING and its write-back is requested. It becomes INVALID
-only on ``wb_done``, which the segment engine gives once the DMA side has seen the
-write-back's TLAST beat accepted at the port, and only then can a load be requested into it.
+among clean VALID slots that have taken an operation since their load, else among dirty
+VALID slots, one eviction at a time. A slot just loaded is taken only when no dirty slot is
+held, because the sources that asked for it would otherwise lose it and load it again. A
+slot is never a victim while an operation on it is in flight, while it is LOADING or
+EVICTING, or between its write-back request and its ``wb_done``, whatever its state. Without
+the last rule a slot written back by CLEAN could be reloaded with another segment, and a DMA
+reset that lost the acknowledgement would send the write-back again with the new segment's
+data (``make model-messages_reset``).
+
+An INVALID or clean victim leaves view at once and becomes LOADING. A dirty victim becomes
+EVICTING and its write-back is requested. It becomes INVALID only on ``wb_done``, which the
+segment engine gives once the DMA side has seen the write-back's TLAST beat accepted at the
+port, and only then can a load be requested into it.
 
 Load data is never written into a slot sooner than 8 cycles after the slot stopped being
 visible, which covers a lookup that matched the old tag in *t* + 1 and reads the macro in
-*t* + 5. This is checked by an assertion. An entry whose segment is LOADING or EVICTING waits
-until the slot is VALID or INVALID again, so a segment is held in one slot at most.
+*t* + 5. The drain starts no load request within eight cycles of any slot leaving view, and
+an assertion checks the rule at the request port. With load data let in one cycle after
+the slot leaves view the pipeline model finds a lookup that returns foreign data, and with
+two or three cycles it finds none, so the rule keeps a margin (``make model-pipeline_lookup``).
+An entry whose segment is LOADING or EVICTING waits until the slot is VALID or INVALID
+again, so a segment is held in one slot at most.
 
 CLEAN writes back every dirty VALID slot once. The slot stays VALID and is marked clean
 when its write-back request is accepted, and any later write marks it dirty again. The tag
@@ -368,11 +463,15 @@ clear after BIST makes every slot INVALID.
 Segment cache
 ~~~~~~~~~~~~~
 
-Each of the four cache macros has its own A/R/C pipeline like a bank's. Its read data is
-registered at the end of R right at the macro, C compares and writes, a bypass register
-covers the word written in the previous cycle, and nothing starts in a cycle reserved for a
-write. An operation on a word never starts while another operation on the same word is
-between A and C, unless the bypass covers it.
+Each of the four cache macros has its own port arbitration, read register and bypass
+register. Its read data is registered at the end of R right at the macro. The bypass register
+takes every write of the previous cycle with a mask of the halves written, and a read whose R
+cycle meets a write to the same word takes those halves from the bypass in C. Merges and load
+data are written in their A cycle. A check op reads in A and compares and writes in C. The
+four macros share one compare stage, so at most one check op starts a cycle, an aged one
+first, else the one of the lowest macro. A macro starts nothing in a lookup's read cycle or
+in the C cycle of its own check op, so a write to a word between a check op's A and C falls
+in its R cycle, where the bypass covers it.
 
 .. list-table::
    :header-rows: 1
@@ -382,17 +481,21 @@ between A and C, unless the bypass covers it.
      - Rule
    * - Lookup read
      - Announced by ``cl_valid`` in T and read in T+3 exactly, with ``cl_res_data`` valid in
-       T+5. No writing operation may start in T+1.
-   * - Drain op
-     - Read, modify and write of one half-word. A merge writes ``op_new`` into the half. A
-       check op writes ``op_new`` only if the half equals ``op_expected`` and ``chk_cancel`` is
-       low in its C cycle. The result (``res_valid``, ``res_id``, ``res_match``) comes in the
-       cycle after C, and ``res_match`` is 1 for a merge.
+       T+5, bypass applied. No check op may start on that macro in T+1.
+   * - Merge
+     - Writes one half with the bit mask in the cycle the cache takes it. It needs no read
+       and no reservation, and the other half of the word is left as it is.
+   * - Check op
+     - Reads in A. In C it writes ``check_new`` into the half only if the half equals
+       ``check_expected`` and ``chk_cancel`` is low, and ``chk_match`` gives the outcome in
+       that cycle. C is reserved whether or not it writes.
    * - Segment-engine read
      - Write-back data, read only. Data is valid two cycles after the grant, in grant order.
    * - Segment-engine write
-     - Load data, write only.
+     - Load data, whole words, write only.
 
+At each macro a client that has waited 32 cycles goes first, and otherwise the operation
+register comes before the segment-engine read, which comes before the segment-engine write.
 A client that has waited 32 cycles raises ``cl_block`` of its macro (registered) until it has
 started, and lookups to that macro are then held. The BIST compare works as in the banks,
 with fail bits [3:0] for macros 0 to 3.
@@ -426,14 +529,16 @@ numbered as there.
      - One dispatch register releases words in sequence order, and a bank's host queue is a
        FIFO with one host update in the pipeline at a time. The head is popped only after C
        wrote it, and the bypass register gives C the word written in the cycle before. A
-       compare-and-clear clears only an entry that still holds the drained PPN.
+       compare-and-clear clears only an entry that still holds the drained PPN, and the
+       bank's next drain read waits until it has passed C.
    * - 2
      - A relocation after every older host update to its LPN, then compare
      - In-order dispatch puts every older word into its queue first. A relocation starts only
        when its bank's host queue holds no older host update to its LPN. It then compares
        in the log, or, when the LPN is absent, in the cache through the check queue. A host
-       write after the push marks it stale, and ``chk_cancel`` stops the one check op in
-       flight. A check op on a cache word is exclusive against merges to that word.
+       write after the push marks it stale, and ``chk_cancel`` stops the bank's check op in
+       flight. A merge to the same word writes only its own half, and a merge written in a
+       check op's R cycle reaches its C through the bypass.
    * - 3
      - A lookup sees every host update accepted in an earlier cycle and every COMMIT
        whose completion has left
@@ -452,15 +557,19 @@ numbered as there.
        that buffer has room. The status unit merges all completion sources.
    * - 6
      - ``seg_wb_`` order, and a write-back before a later load of the same segment
-     - The segment engine sends requests in acceptance order, and the drain requests a load
-       into a dirty victim's slot only after that write-back's acknowledgement.
+     - The segment engine sends requests in acceptance order. The drain requests a load
+       into a dirty victim's slot only after that write-back's acknowledgement, and chooses
+       no slot as a victim while its write-back is unacknowledged.
 
-Two Murphi models check these rules at the smallest size at which requests collide. One
-models the messages between the units, and a message that a state does not expect is an
-error. The other models the bank pipeline and the cache word discipline cycle by cycle, with
-the stalls and bypasses given above and no others. Both check ownership, data, order and
-deadlock. Their sizes, run times and counterexamples, and what their writer had to decide,
-are recorded with the models, and each counterexample is also a testbench test.
+Two Murphi models check these rules at the smallest size at which requests collide, and
+``make model`` runs them outside CI. The message model follows the messages between the
+units, and a message that a state does not expect is an error. The pipeline model follows
+one bank and one cache macro cycle by cycle, with the stalls and bypasses given above and no
+others. Both check ownership, data, order and deadlock. The runs are ``model-messages_order``,
+``model-messages_lookup``, ``model-messages_reset``, ``model-pipeline_order``,
+``model-pipeline_lookup`` and ``model-pipeline_commit``, and every rule of this document that
+a run decided names that run. Their sizes, run times and counterexamples are recorded with
+the models, and the testbench has a directed test for each counterexample.
 
 Clocks, resets and modes
 ------------------------
@@ -508,9 +617,17 @@ assertion reaches the DMA side only through a synchronizer, never directly, so
 closes an open write-back with a TLAST beat that has ``tuser[1]`` = 1, and beats after the cut
 carry no meaning. It discards the rest of a load in progress and every load requested before
 the reset and not yet returned. It knows how many by a count, kept in the DMA domain through
-the core reset, of load requests accepted at the port less load TLAST beats received. Both
-FIFOs are cleared on both sides through synchronized reset requests, and the segment ports
-accept nothing new from the core until both sides are out of reset.
+the core reset, of load requests accepted at the port less load TLAST beats received. A load
+header that waits in the port register when the core reset comes keeps TVALID and is
+counted when it is accepted, so its data is discarded too (``make model-messages_reset``).
+
+Both FIFOs are cleared on both sides through synchronized reset requests. A reset of one
+domain never moves a FIFO pointer that the other side reads, because the write pointers have
+no asynchronous reset and are cleared only while the reader is stopped. The entries stay
+until the other side has taken the reset request, and write-back acknowledgements still in
+flight are dropped then. The segment ports accept nothing new from the core until both sides
+are out of reset. The core ports stay closed until the DMA side has taken the core reset,
+which holds because the log sweep lasts far longer than the crossing.
 
 DMA reset alone
 ~~~~~~~~~~~~~~~
@@ -573,25 +690,42 @@ scan. Utilization is counted on the placed netlist with its scan flops and macro
 the clock tree and repair. At 52% the core is (0.811 + 1.346) / 0.52 = 4.148 mm2, and a
 rectangle of 1.5:1 is 2,494 um wide and 1,663 um high.
 
+As built, the cells far exceed that estimate. Synthesis of the RTL of run place-07 (commit
+d5d8d8b) gave 52,435 cells with 14,255 flops, and the drain change of commit d7061f1 brought
+it to 55,226 cells with 14,177 flops, against about 9,000 flops in the estimate. Most of the
+flops are storage, and each array of them also needs its read multiplexers. In synthesis of
+commit 050de23 the GC queues hold 3,456 flops, the host queues 1,216, the completion buffers
+488, the words of the two asynchronous FIFOs 1,104, and the drain's set buffers and check
+queues about 1,180. Scan replaces every flop.
+
+The floorplan counts the cells with their scan flops and without the buffers of synthesis.
+In place-07 they take 1.241 mm2, so at 52% the core is (1.241 + 1.346) / 0.52 = 4.975 mm2,
+and the floorplan makes it 2,732.16 um wide and 1,821.96 um high. The RTL of commit 050de23,
+on which run cts-03 is built, takes 1.261 mm2 and a core of 2,742.72 x 1,829.52 um. The macros, channels and pin edges
+keep their planned sizes, so the extra area goes to the three strips, which come out 27%
+wider than planned (section Columns). Placement of place-07, with its repair buffers, fills
+54% of the core.
+
 Columns
 ~~~~~~~
 
 Data flows from west to east, and the core is divided into five columns.
 
-=================  ==========  =====================================================================
-column             width       contents
-=================  ==========  =====================================================================
-west strip         470 um      ingress, configuration, the bank queues
-bank column        804.5 um    four bank pairs, each with its channel
-spine              280 um      lookup unit at the north end, drain unit in the middle, status and BIST at the south end
-cache column       804.5 um    two cache pairs, each with its channel
-east strip         135 um      DMA side of the segment engine
-=================  ==========  =====================================================================
+=================  ==========  ===============  =====================================================================
+column             width       place-07         contents
+=================  ==========  ===============  =====================================================================
+west strip         470 um      596.7 um         ingress, configuration, the bank queues
+bank column        804.5 um    804.5 um         four bank pairs, each with its channel
+spine              280 um      355.2 um         lookup unit at the north end, drain unit in the middle, status and BIST at the south end
+cache column       804.5 um    804.5 um         two cache pairs, each with its channel
+east strip         135 um      171.3 um         DMA side of the segment engine
+=================  ==========  ===============  =====================================================================
 
 The widths add up to the core width. A macro column is the macro width with a halo of
-10 um on each side. The west strip holds the queue and skid flops (5,296 after scan at
-63.5 um2) with their read multiplexers, about 391,000 um2 in 470 x 1,663 um, so it starts
-near 50% density.
+10 um on each side. The floorplan keeps the macro columns and scales the three strips by one
+factor so that they fill the rest of the core width, 1.269 in place-07. The west strip holds
+the queue and skid flops (5,296 after scan at 63.5 um2) with their read multiplexers, about
+391,000 um2 in 470 x 1,663 um, so it starts near 50% density.
 
 Each bank is a face-to-face pair. Way 0 is placed mirrored (MX) with its pins up, and way 1
 above it unmirrored with its pins down, across a channel of 120 um (110 to 130 um allowed).
@@ -606,6 +740,10 @@ east mouth.
 The cache column holds two pairs of 512x64 macros in the same arrangement, with 100 um
 channels (about 78,400 um2 each). A cache pair is 2 x 191.34 + 100 = 482.7 um high, and the
 column of two pairs is 985 um high, placed at mid-height beside the drain unit.
+
+Macro positions snap to the 3.78 um rows. In place-07 the bank channels are therefore
+119.36 um high and the gaps between bank pairs 21.08 um, so the bank column is 1,490.9 um
+high, and the cache channels are 99.72 um high.
 
 The macros block Metal1 to Metal4, so no signal crosses a macro column vertically, and
 only Metal5 crosses it horizontally. Signals run in the channels and the gaps between
@@ -622,6 +760,13 @@ Every macro keeps a halo of 10 um. No channel mouth is filled above 60% density,
 least 30% of the area around each bank arbiter is left free for the relocation-priority
 change. The read outputs of the cache macros are registered within a few tens of microns of
 their pins, because their read path leaves little time (section Timing budgets).
+
+As built, the density limits are placement blockages that serve global placement alone,
+because the legalizer treats a partial blockage as a full one. After legalization the
+fullest channel mouth is 47.0% full and the fullest arbiter area 47.6% (run record
+channel_density.rst). A step before global placement puts every read register of the log
+and cache macros on a free site in the three rows beside its pin, and the farthest one lies
+38 um from its pin in place-05.
 
 Pins
 ~~~~
@@ -658,15 +803,34 @@ the top.
 The static drop is at most 3% of the supply on each rail, 36 mV at the typical 1.2 V,
 measured from the TopMetal1 pins. The block is one level, so the whole 3% is its own.
 
+The grid as built has these layers, with one change to how they are joined. The rows carry
+Metal1 rails 0.44 um wide, which are fed straight from the TopMetal1 straps by stacked vias.
+The TopMetal1 straps are 3.6 um wide, with one VDD and one VSS strap in every 60 um, 30 um
+apart. The Metal5 straps over the rows are 1.6 um wide and lie in the middle of a row. Each
+net has one every 32 rows (120.96 um), so a VDD or a VSS strap comes every 60.48 um, and they
+are joined to TopMetal1 alone, not to the rails. Over each macro and its halo the row straps give way to the macro's own Metal5
+straps, 2.0 um wide, with a VDD and a VSS strap in every 20 um, which join the macro's Metal4
+stripes to TopMetal1.
+
+In the first grid (run grid-01) the grid generator left the rails beside each Metal5 strap
+unjoined, because a strap of the other net over or beside a rail leaves no room for the
+rail's via stack to TopMetal1. Joining the rails to Metal5 directly lays vias along the
+whole length of every strap, which closes Metal2 to Metal4 to vertical routes there. A strap
+in the middle of a row lets the stacks pass 0.7 um beside it (run grid-02). With a strap of
+each net every 16 rows the straps took so many Metal5 tracks that the global route crowded
+211 gcell edges against 85 without straps, and at 32 rows the crowding is as without straps
+(runs route-04 and route-06). The static drop has not been computed, so
+whether the grid meets the 3% limit is open.
+
 Clock tree
 ----------
 
-The core tree reaches about 9,000 flops and 12 macros, whose ``A_CLK`` and ``A_BIST_CLK`` share
-one net. ``core_clk`` enters on the south edge below the spine, near the middle of the die.
-A trunk runs north along the spine, with branches west and east along the channels and the
-gaps between pairs, and no trunk crosses a macro column. The farthest sinks, at the north
-corners of the west strip, lie about 3.1 mm of route from the pin. The DMA tree is local to
-the east strip.
+The core tree reaches every flop of the core domain (about 9,000 planned, 13,471 as built)
+and 12 macros, whose ``A_CLK`` and ``A_BIST_CLK`` share one net. ``core_clk`` enters on the
+south edge below the spine, near the middle of the die. A trunk runs north along the spine,
+with branches west and east along the channels and the gaps between pairs, and no trunk
+crosses a macro column. The farthest sinks, at the north corners of the west strip, lie about
+3.1 mm of route from the pin. The DMA tree is local to the east strip.
 
 Insertion delay is at most 3.0 ns in each domain at the slow corner, from the clock port to
 every sink, macros included, so that it matches the FTL processor and the flash channel
@@ -674,6 +838,49 @@ blocks. The macro clock pins and their read registers are balanced on the same b
 that the read paths lose no time to skew. Leaves near the configuration registers and the
 bank arbiters are built with 7 sinks or fewer, so that the relocation-priority change can
 add a flop to each within the kit's fanout limit of 8.
+
+The tree as built follows this outline. A chain of ``sg13g2_buf_16`` repeaters, at most 800 um
+apart, runs from the ``core_clk`` pin north along the middle of the spine to a hub at
+mid-height. Each branch level hangs on the hub's wire through a buffer of its own, so that
+no level waits for another. The branch levels are the channels of a column's pairs and the
+bands below and above the column, six on the west side and four on the east side, and each
+branch runs from the spine through its column to the strip beyond. A region is one of the
+five columns at one branch level. Each region has a tap for its registers and another for
+its clock gates, because the registers behind a gate come one gate and one subtree later. A
+macro's clock pin and its read registers fall in the same region and hang on the same tap.
+
+The tree builder then adds the subtrees below every tap and every clock gate, with at most 8
+sinks a leaf, and a net still wider than 8 is cut in halves, each with a buffer. Every
+register tap and every clock gate then gets ``sg13g2_buf_2`` buffers ahead of it until its
+latest sink is within 0.06 ns of the latest sink of the tree. Every leaf that clocks a
+configuration register or one of the arbiter registers that the relocation-priority change
+touches (``gq_count``, the wait counts, ``lk_block`` and the R-stage flags of the host update
+and the relocation) keeps at most 7 sinks. Registers of the DMA domain that placement drew
+west of the east strip are moved into it, so that the DMA tree stays in the strip. The DMA
+tree is padded at its root like a clock gate, to the latency of the core tree. In scan mode
+``scan_en`` is timed against both clocks, and with the DMA tree at 0.58 ns against 2.4 ns for
+the core no arrival of ``scan_en`` met hold in both domains (run route-03). Setup and hold are
+then repaired at the slow and fast corners with the tree propagated, hold with a margin of
+0.1 ns.
+
+The figures below are for run cts-03, on the RTL of commit 050de23, from ``make check-tree``
+and the report of the tree stage. They are at the slow corner, with wires estimated from the
+placement.
+
+=====================================  ======================================================
+figure                                 as built
+=====================================  ======================================================
+``core_clk`` sinks                     13,507, the 12 macro clock pins among them
+``core_clk`` insertion delay           2.124 to 2.496 ns
+``core_clk`` port registers            mean arrival 2.410 ns, the farthest 0.096 ns from it
+taps                                   37, latest sinks 2.366 to 2.496 ns before repair
+buffers                                68 trunk and branch, 20 of split nets, 800 balancing
+leaves                                 1,944, of which 1,132 have 8 sinks
+leaves of the change's registers       41, the widest with 7 sinks
+DMA registers moved into the strip     64
+``dma_clk`` sinks                      706
+``dma_clk`` insertion delay            2.427 to 2.437 ns
+=====================================  ======================================================
 
 Timing budgets
 --------------
@@ -766,6 +973,11 @@ banks are excluded because updates sustain one per cycle per eight banks, which 
 1,000 cycles at three banks, and because the busiest bank would need more than one slot a
 cycle. With another bank count the update goal becomes 125 per 1,000 cycles per bank.
 
+The trial (``make trial-banks``, run record bank_count.rst) gave 45,353, 52,294, 60,015 and
+67,384 cells at 3, 4, 5 and 6 banks, each bank adding about 6,900 logic cells and 2,330
+flops. Four banks give the count nearest 31,000, so ``NUM_BANKS`` is 4, although every count
+lies far above the estimate (section Floorplan).
+
 The hash takes a 4-bit value modulo ``NUM_BANKS``, so with three, five or six banks the
 shares are uneven. Each update takes two slots of its bank's port (A and the reserved C),
 each drained entry 1.5 slots (a drain read and a compare-and-clear that reads and writes,
@@ -788,9 +1000,19 @@ At four banks each bank takes a quarter of the traffic. Lookups use 1/4 = 0.25 s
 cycle. Updates arrive at 0.5 / 4 = 0.125 a cycle and take two slots each, 0.25 slots. Each
 update creates one entry at most, so entries arrive at 0.125 a cycle or less and cost
 1.5 slots each, 0.19 slots. The port carries 0.69 slots a cycle in all and is free 31% of
-the time. The check queue runs one check op at a time, about one every four cycles, which
-covers relocations that miss the log up to 0.25 a cycle. The workload run measures the
-update and lookup rates at a spread of 16 segments.
+the time.
+
+Relocations that miss the log are compared in the cache. Each bank has one check op in
+flight and two check credits, and the four banks share the cache's compare stage, which
+starts one check op a cycle. In the workload run a check takes 8.9 cycles on average from
+its push to the return of its credit (commit d7061f1), and the credit is taken in the
+relocation's C cycle, one cycle before the push. Each bank can therefore pass about
+2 / 10 = 0.2 relocations a cycle through the cache, more than its whole share of 0.125
+updates a cycle.
+
+The workload run measures the update and lookup rates at a spread of 16 segments. With the
+RTL of commit aea693c it gives 750 updates and 1,000 lookups per 1,000 cycles at its fixed
+seed, against a goal of 500 updates (run record workload_rate.rst).
 
 Widest spread
 ~~~~~~~~~~~~~
@@ -820,8 +1042,11 @@ A drained entry then misses with a probability of (*S* - 16) / *S*. At 42 segmen
 log full, 19% of host updates coalesce (2,048 pending of 10,752 LPNs) and each new entry
 costs 0.62 replacements. A host update then costs about 0.5 replacements, and the link
 limits the rate to about 13 updates per 1,000 cycles. With this drain, one update every two
-cycles holds only while the spread stays within the 16 segments that the cache holds. The wide run measures the actual figure, and reaching the
-bound needs a drain that groups entries by segment.
+cycles holds only while the spread stays within the 16 segments that the cache holds.
+
+The wide run gives 11 to 20 updates per 1,000 cycles (run record workload_rate.rst), as this
+estimate expects, and sign-off lists the wide rate as open. Reaching the bound needs a drain
+that groups entries by segment.
 
 Relocation priority
 -------------------
