@@ -81,7 +81,9 @@ module dory_mus #(
   logic quiesce;
   logic bist_mode;
   logic mem_hold;
-  logic sweep_start;
+  logic bist_mode_next;
+  logic mem_hold_next;
+  logic sweep_start_next;
   logic tag_clear;
   logic bist_cmd_men;
   logic bist_cmd_wen;
@@ -365,9 +367,9 @@ module dory_mus #(
       .entries          (bank_entries[b]),
       .idle             (bank_idle[b]),
       .sweep_done       (sweep_done[b]),
-      .sweep_start      (sweep_start),
-      .bist_mode        (bist_mode),
-      .mem_hold         (mem_hold),
+      .sweep_start_next (sweep_start_next),
+      .bist_mode_next   (bist_mode_next),
+      .mem_hold_next    (mem_hold_next),
       .bist_cmd_men     (bist_cmd_men),
       .bist_cmd_wen     (bist_cmd_wen),
       .bist_cmd_ren     (bist_cmd_ren),
@@ -470,8 +472,8 @@ module dory_mus #(
     .se_wr_word      (se_wr_word),
     .se_wr_data      (se_wr_data),
     .idle            (cache_idle),
-    .bist_mode       (bist_mode),
-    .mem_hold        (mem_hold),
+    .bist_mode_next  (bist_mode_next),
+    .mem_hold_next   (mem_hold_next),
     .bist_cmd_men    (bist_cmd_men),
     .bist_cmd_wen    (bist_cmd_wen),
     .bist_cmd_ren    (bist_cmd_ren),
@@ -586,13 +588,15 @@ module dory_mus #(
     .all_idle     (all_idle),
     .bist_mode    (bist_mode),
     .mem_hold     (mem_hold),
+    .bist_mode_next(bist_mode_next),
+    .mem_hold_next(mem_hold_next),
+    .sweep_start_next(sweep_start_next),
     .bist_cmd_men (bist_cmd_men),
     .bist_cmd_wen (bist_cmd_wen),
     .bist_cmd_ren (bist_cmd_ren),
     .bist_cmd_addr(bist_cmd_addr),
     .bist_cmd_din (bist_cmd_din),
     .bist_cmd_bm  (bist_cmd_bm),
-    .sweep_start  (sweep_start),
     .tag_clear    (tag_clear)
   );
 

@@ -17,13 +17,15 @@ module mus_bist #(
   input  logic                     all_idle,
   output logic                     bist_mode,
   output logic                     mem_hold,
+  output logic                     bist_mode_next,
+  output logic                     mem_hold_next,
+  output logic                     sweep_start_next,
   output logic                     bist_cmd_men,
   output logic                     bist_cmd_wen,
   output logic                     bist_cmd_ren,
   output logic [8:0]               bist_cmd_addr,
   output logic [63:0]              bist_cmd_din,
   output logic [63:0]              bist_cmd_bm,
-  output logic                     sweep_start,
   output logic                     tag_clear
 );
 
@@ -79,6 +81,14 @@ module mus_bist #(
     endcase
   end
 
+  // next-state copies
+  // The banks and the cache register these beside their macros, so that their arbiters and the macros'
+  // BIST enables start from local flops equal to bist_mode and mem_hold, and a sweep starts
+  // there one cycle after sweep_start_next.
+  assign bist_mode_next = state_next == TEST;
+  assign mem_hold_next = state_next == ENTER || state_next == LEAVE;
+  assign sweep_start_next = state_next == SWEEP;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FUNCTIONAL;
@@ -87,16 +97,14 @@ module mus_bist #(
       bist_mode <= 1'b0;
       bist_ready <= 1'b0;
       mem_hold <= 1'b0;
-      sweep_start <= 1'b0;
       tag_clear <= 1'b0;
     end else begin
       state <= state_next;
       bist_requested <= bist_en;
       quiesce <= state_next != FUNCTIONAL;
-      bist_mode <= state_next == TEST;
-      bist_ready <= state_next == TEST;
-      mem_hold <= state_next == ENTER || state_next == LEAVE;
-      sweep_start <= state_next == SWEEP;
+      bist_mode <= bist_mode_next;
+      bist_ready <= bist_mode_next;
+      mem_hold <= mem_hold_next;
       tag_clear <= state_next == SWEEP;
     end
   end

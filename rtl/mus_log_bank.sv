@@ -50,9 +50,9 @@ module mus_log_bank (
   output logic [9:0]       entries,
   output logic             idle,
   output logic             sweep_done,
-  input  logic             sweep_start,
-  input  logic             bist_mode,
-  input  logic             mem_hold,
+  input  logic             sweep_start_next,
+  input  logic             bist_mode_next,
+  input  logic             mem_hold_next,
   input  logic             bist_cmd_men,
   input  logic             bist_cmd_wen,
   input  logic             bist_cmd_ren,
@@ -61,6 +61,25 @@ module mus_log_bank (
   input  logic [63:0]      bist_cmd_bm,
   output logic [1:0]       bist_fail
 );
+
+  // mode copies
+  // Registered here from the sequencer's next state, so the arbiter and the macros' BIST enable
+  // start from flops in the bank channel, not from the spine.
+  logic sweep_start;
+  logic bist_mode;
+  logic mem_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_start <= 1'b0;
+      bist_mode <= 1'b0;
+      mem_hold <= 1'b0;
+    end else begin
+      sweep_start <= sweep_start_next;
+      bist_mode <= bist_mode_next;
+      mem_hold <= mem_hold_next;
+    end
+  end
 
   import mus_pkg::*;
 

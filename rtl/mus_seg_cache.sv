@@ -29,8 +29,8 @@ module mus_seg_cache (
   input  logic [6:0] se_wr_word,
   input  logic [63:0] se_wr_data,
   output logic idle,
-  input  logic bist_mode,
-  input  logic mem_hold,
+  input  logic bist_mode_next,
+  input  logic mem_hold_next,
   input  logic bist_cmd_men,
   input  logic bist_cmd_wen,
   input  logic bist_cmd_ren,
@@ -39,6 +39,22 @@ module mus_seg_cache (
   input  logic [63:0] bist_cmd_bm,
   output logic [3:0] bist_fail
 );
+
+  // mode copies
+  // Registered here from the sequencer's next state, so the arbiters and the macros' BIST enable
+  // start from flops beside the macros, not from the spine.
+  logic bist_mode;
+  logic mem_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mode <= 1'b0;
+      mem_hold <= 1'b0;
+    end else begin
+      bist_mode <= bist_mode_next;
+      mem_hold <= mem_hold_next;
+    end
+  end
 
   import mus_pkg::*;
 
