@@ -137,11 +137,15 @@ in the design review table.
        behind a full set and a slow load. A relocation behind an older held update, alone
        and behind seven relocations of the same bank. A held update followed by a matching
        relocation. A relocation waiting for its segment while a younger update of the same
-       LPN, then of the other LPN of the same cache word, enters the log under FLUSH.
-     - DR-1, DR-2, DR-3, R2-1 (case a), R2-4 (case d)
+       LPN, then of the other LPN of the same cache word, then of the same LPN with the
+       expected PPN, enters the log under FLUSH. A check op in the cache against the
+       broadcast of a younger update, and a drain read of a set whose compare-and-clear
+       waits behind lookups (section Protocol model counterexamples).
+     - DR-1, DR-2, DR-3, R2-1 (case a), R2-4 (case d), model counterexamples 1, 2 and 4
      - LOG results with the held values, DR-2 STALE, case a COMMIT ending at the new PPN,
        case d STALE ending at the update's PPN, the DR-3 relocation COMMIT with both LPNs
-       of the word kept
+       of the word kept, STALE ending at the expected PPN, the relocation of the drained
+       LPN COMMIT ending at its new PPN
    * - ``+test=core_reset``
      - Core reset alone in light traffic during a write-back at beats 0, 1, 64 and 127 with
        TREADY held low and running, during a load at beats 0, 1, 64 and 127, and between a
@@ -152,11 +156,12 @@ in the design review table.
        within 2 cycles of ``stat_ready`` and answer MISS, the later load brings its own data
    * - ``+test=dma_reset``
      - DMA reset alone after 120 of 128 write-back data beats, during a load and while idle,
-       with host, GC and lookup traffic running
-     - R2-2
+       with host, GC and lookup traffic running. Six DMA resets just after the TLAST of the
+       first write-back of a CLEAN of 16 dirty slots, while a load needs a slot.
+     - R2-2, model counterexample 3
      - Lookups accepted during the reset, ``stat_dma_up`` low during and high after it, the
        cut write-back sent again before any load, the cut load requested again, no mapping
-       lost
+       lost, at least one complete write-back sent again, with its own segment's data
    * - ``+test=bist``
      - ``bist_en`` raised in traffic, writes and reads on both halves of the address space,
        a masked write, wrong expected data in each half, a second entry, then traffic.
@@ -174,10 +179,12 @@ in the design review table.
        (section below), all scoreboard rules afterwards
    * - ``+test=starve``
      - Lookups to bank 0 every cycle while 48 updates, 8 relocations and a FLUSH of bank 0
-       are pending
-     - DR-11
+       are pending. Then 32 single updates, each with the lookups paused 16 to 47 cycles
+       after it.
+     - DR-11, model counterexample 5
      - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
-       empty after FLUSH
+       empty after FLUSH, each single update in the log and no lookup held longer than 40
+       cycles in the 200 cycles after the pause
    * - ``+test=registers``
      - Six updates held below the watermark while DRAIN_WATERMARK (257),
        GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
@@ -216,6 +223,56 @@ an idle cycle at such a read. With the bank's idle output built without its drai
 term, the bist run fails in the entries raised 0 to 2 cycles after FLUSH. With the updates in
 consecutive sets the drain never goes idle and the case does not arise.
 
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the protocol models (model README, section Counterexamples) has a
+directed test, numbered here as there. The bench cannot force an internal event to a cycle,
+so each test aims its words and sweeps an offset so that the event falls in the critical
+cycle in some of the tries.
+
+1. Younger update rewriting the expected PPN (races run). A relocation waits in the check
+   queue for a load of 200 DMA cycles, and a host update then writes the relocation's
+   expected PPN again. The relocation must complete STALE and the LPN end at that PPN.
+2. Drain read overtaking a compare-and-clear (races run, six tries). After a core reset,
+   which points the log scan at set 0, set 0 of bank 2 holds X at PPN A and Y, both in
+   segments that are not resident. Lookups to bank 2 run in two of every three cycles, so
+   writes to the bank start only once aged while drain reads still start. FLUSH reads the
+   set, X is updated to B, and a host update to a third LPN of the set waits for the full
+   set. A relocation of X from B back to A is sent 2 to 32 load beats before the end of the
+   second load, so that it ages ahead of the compare-and-clear. The relocation must commit
+   and X must end at A. With the drain read allowed while the clear register is full, four
+   of the six tries fail with X at B.
+3. Write-back outstanding at a victim choice (dma_reset run, six rounds). All 16 slots are
+   dirty, CLEAN starts, and an update to a new segment needs a slot under FLUSH. The DMA
+   reset falls between the TLAST of the first write-back and the next core clock edge,
+   which would carry the acknowledgement into the core, at one to six sevenths of that
+   interval. The write-back is then sent again, which the bench sees as a second complete
+   write-back of the segment, and the DMA model checks that it carries only values of its
+   own LPNs. Five of six rounds send it again, and the run fails if none does. The block
+   reads a resent write-back before it sends any later load request, so the data of the
+   segment loaded into a wrongly chosen slot cannot reach the resent packet. The test
+   therefore checks the port contract of the case but would not expose a wrong victim
+   choice by itself.
+4. Check op against a younger broadcast (races run). For offsets of 0 to 15 cycles after a
+   relocation of a resident LPN, a host update of the same LPN is sent. In the present
+   revision the outcomes change from STALE to COMMIT between offsets 2 and 3, and a probe
+   of the internal signals in a copy of the bench showed that the broadcast of offset 3
+   arrives in the cycle of the compare. The bench accepts either outcome in every try and
+   does not require the change to occur, so a change of the pipeline depths can move the
+   case to another offset or out of the sweep unseen. Every LPN must end at the update's
+   PPN.
+5. Operation starting in the cycle its wait reaches 32 (starve run). One update to bank 0
+   waits behind lookups every cycle, which pause for 6 cycles after 16 to 47 cycles, so
+   that in one try the update starts in the cycle its wait reaches 32. After each update
+   no lookup may be held longer than 40 cycles. With an aged flag that stays set when the
+   operation starts in that cycle, the try with a pause after 28 cycles holds the lookups
+   for good and the run fails.
+
+The faulty versions named in items 2 and 5 were built from copies of the RTL outside the
+repository. Items 1 and 4 are decisions of the specification and have no faulty version,
+and the wrong victim choice of item 3 was not built.
+
 Where the specification leaves a choice
 ---------------------------------------
 
@@ -225,8 +282,9 @@ one, with the exceptions noted here.
 * A relocation that waits for its segment completes STALE once a younger host update of
   its LPN has taken effect in the log (ordering rule 2), and the races run requires STALE in
   that case. Whether the update reached the log before the compare cannot be seen at the
-  ports in general, so the random runs accept either outcome. Generated PPNs are never
-  reused, so the younger update never carries the expected PPN.
+  ports in general, so the random runs accept either outcome. The bench accepts STALE for
+  any relocation that a younger host update of its LPN precedes, including one that
+  rewrites the expected PPN, which only the races run sends.
 * A load that was requested before BIST may fill a slot after the sweep with flash
   contents. After BIST the bench checks only the value of a lookup, not that it is MISS.
 * The specification empties the pipelines before ``bist_ready`` rises, and the bench takes
