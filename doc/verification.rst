@@ -317,7 +317,7 @@ Results
 -------
 
 The bench, coverage and mutant checks of the sign-off command give these figures for the
-present revision. All twelve runs pass and take under 10 s together.
+present revision. All twelve runs pass and take about 10 s together.
 
 ===============================  =======================================
 figure                           value
