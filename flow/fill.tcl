@@ -15,10 +15,12 @@ write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_verilog $::env(OUT).v
 
-# timing at both corners on the extracted wires
+# timing at both corners on the extracted wires, which reach the timer through SPEF
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
 set reports $::env(REPORTS)
 report_worst_slack -max -digits 3 > $reports/final_summary.txt
 report_tns -max -digits 3 >> $reports/final_summary.txt

@@ -12,8 +12,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 read_guides $::env(IN).guide
 
 # repair on extracted wires
-# Global routes price some long nets, such as the BIST data that reaches every macro, at up to three times what
-# extraction finds, so hold repair at global route leaves misses into the macros' BIST pins; they are mended here.
+# The detailed routes part from the global ones, so the first extraction finds setup up to 1.8 ns short, tens of pins
+# over slew or load limits and hold under its margin, which the rounds here mend.
 # The extraction is at the rules' nominal corner, while sign-off takes about 11% more at the slow corner, so setup is
 # repaired to a margin and slew and load to a share of their limits. Long nets are cut as well, because sign-off reads
 # the slew at the far end of a long wire up to twice as slow as the router's own timer does.
@@ -21,7 +21,9 @@ set reports $::env(REPORTS)
 set rounds [open $reports/route_repair.txt w]
 lassign [split $signal_layers -] bottom_layer top_layer
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUT).spef
+  read_spef $::env(OUT).spef
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -37,7 +39,9 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   detailed_route -output_drc $reports/route_repair_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
 }
 if {$round > $routed_repair_rounds} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUT).spef
+  read_spef $::env(OUT).spef
   puts $rounds [format "after the last round: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over slew or load limits" \
     [sta::worst_slack -max] [sta::worst_slack -min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
