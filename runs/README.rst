@@ -17,8 +17,16 @@ record                     runs
 ``channel_density.rst``    place-00
 ``setup_repair.rst``       place-01 to place-04
 ``read_registers.rst``     place-05, place-06
+``clock_tree.rst``         cts-01 to cts-03
+``grid_row_straps.rst``    grid-01 again, route-03 to route-06
+``route_first.rst``        route-01 to route-07, and the first full sign-off (route-06)
 =========================  ============================================================
 
-place-07 is the reference for the next step: a build of the committed RTL from a clean
-checkout, whose placed netlist eqcheck proves equal to the RTL and whose constraints pass the
-early sign-off run.
+place-07 is the reference for placement: a build of the committed RTL from a clean checkout,
+whose placed netlist eqcheck proves equal to the RTL and whose constraints pass the early
+sign-off run. route-06 is the reference for the routed layout. From the clock tree on, the hold
+column holds the worst hold slack after repair, and rows that name a sign-off run carry its
+figures, otherwise the flow's own. The overflow column of routing runs counts the gcell edges over
+capacity at the end of global routing, and the DRC column the router's violations, which the
+kit's deck confirmed as none on route-06. ``signoff_route06.txt`` holds the verdict lines of that
+sign-off run.

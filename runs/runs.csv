@@ -8,3 +8,13 @@ place-04,2026-12-21,2726fea,place,+1.030,0.000,-0.480,,,2689049,setup repair aft
 place-05,2026-12-21,2726fea,place,+1.073,0.000,-0.488,0,,2690315,RTL of badfce5 with the drain in progress; trial global route
 place-06,2026-12-21,2726fea without read-register step,place,+1.010,0.000,,,,2690074,read registers left to the placer
 place-07,2026-12-21,d5d8d8b,place,+1.095,0.000,-0.500,,,2689729,clean checkout of the committed RTL; eqcheck equivalent; early sign-off partial with sdc constrained exceptions passed; check-floorplan passed
+cts-01,2026-12-21,3248a29,cts,+1.236,0.000,+0.100,,,,taps padded as wholes; core tree 1.78 to 2.43 ns; port registers 0.477 ns from their mean
+cts-02,2026-12-21,cc480ef,cts,+1.278,0.000,+0.100,,,,every clock gate padded on its own; core tree 2.10 to 2.44 ns; port registers 0.076 ns from their mean
+cts-03,2026-12-21,a68cb80,cts,+0.859,0.000,+0.100,,,2807825,RTL of 050de23; DMA tree padded to the core latency; core tree 2.12 to 2.50 ns; DMA 2.43 to 2.44 ns
+route-01,2026-12-21,3248a29 + global route with layer adjustments,groute,-0.620,-12.991,+0.095,2397,,,capacity cut 0.3 to 0.1 on Metal2 to Metal5; one round of repair
+route-02,2026-12-21,43e2693,fill,+0.050,0.000,+0.110,62,0,2836320,no adjustments and repair rounds at global route; figures from the flow's nominal extraction
+route-03,2026-12-21,96ad439,fill,-0.551,-30.780,-0.973,85,0,2922257,sign-off slack and electrical; hold missed in scan mode from scan_en; 29 pins over slew and 11 over load
+route-04,2026-12-21,96ad439 + Metal5 straps every 16 rows and DMA tree at core latency,fill,+0.111,0.000,+0.080,211,0,2931607,RTL of 050de23; sign-off slack passed; 16 pins over slew up to 3.76 ns
+route-05,2026-12-21,route-04 + nets over 800 um cut in repair,route,+0.334,0.000,+0.134,384,156,2955049,flow figures; detailed routing did not close; 335 nets over antenna ratios
+route-06,2026-12-21,a68cb80,gds,-0.409,-21.540,+0.051,88,0,2919960,RTL of 050de23; full sign-off: 26 checks passed; setup and 3 slew pins missed; DRC and LVS clean
+route-07,2026-12-21,a68cb80,droute,,,,363,25367,,RTL of 3d74f02; detailed routing stopped after 16 minutes with violations left
