@@ -222,7 +222,7 @@ trial-banks: $(SYNTH_DIR)/$(TOP).v
 	@cat build/trial_banks.csv
 
 # scan shift through every chain of the placed netlist, and a netlist with two scan inputs swapped that must fail
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state signoff
 SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
 scan-shift: $(PLACE_DIR)/$(TOP).def
 	SIMULATE=$(SIM_RUN) tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) build/scan_shift/placed
@@ -244,6 +244,12 @@ four-state:
 	else \
 	  echo "four-state: tests/cases/four_state_unreset_count.sh was not caught, see build/four_state/unreset_count.log" >&2; exit 1; \
 	fi
+
+# the whole sign-off: every check of the sign-off command on the routed layout, then the project's own checks
+signoff: $(GDS_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_full
+	$(MAKE) check-placed check-floorplan check-tree four-state
+	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log

@@ -18,3 +18,4 @@ route-04,2026-12-21,96ad439 + Metal5 straps every 16 rows and DMA tree at core l
 route-05,2026-12-21,route-04 + nets over 800 um cut in repair,route,+0.334,0.000,+0.134,384,156,2955049,flow figures; detailed routing did not close; 335 nets over antenna ratios
 route-06,2026-12-21,a68cb80,gds,-0.409,-21.540,+0.051,88,0,2919960,RTL of 050de23; full sign-off: 26 checks passed; setup and 3 slew pins missed; DRC and LVS clean
 route-07,2026-12-21,a68cb80,droute,,,,363,25367,,RTL of 3d74f02; detailed routing stopped after 16 minutes with violations left
+route-08,2026-12-21,ab250e1,droute,,,,,8494,,RTL of ab250e1 with the flow of a68cb80; global route reported 8535 overflow before its incremental rounds; detailed routing stopped after 49 minutes at pass 27 with violations left
