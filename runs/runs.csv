@@ -19,3 +19,4 @@ route-05,2026-12-21,route-04 + nets over 800 um cut in repair,route,+0.334,0.000
 route-06,2026-12-21,a68cb80,gds,-0.409,-21.540,+0.051,88,0,2919960,RTL of 050de23; full sign-off: 26 checks passed; setup and 3 slew pins missed; DRC and LVS clean
 route-07,2026-12-21,a68cb80,droute,,,,363,25367,,RTL of 3d74f02; detailed routing stopped after 16 minutes with violations left
 route-08,2026-12-21,ab250e1,droute,,,,,8494,,RTL of ab250e1 with the flow of a68cb80; global route reported 8535 overflow before its incremental rounds; detailed routing stopped after 49 minutes at pass 27 with violations left
+place-08,2026-12-21,818700b,place,+0.629,0.000,-0.452,,,,clean checkout of the committed RTL in CI; core 2741.76 x 1829.52 um at 51.9%; dma_clk +2.235 ns; eqcheck equivalent; check-placed and check-floorplan passed
