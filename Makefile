@@ -18,7 +18,7 @@ SYNTH_DIR := build/synth
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
 
-.PHONY: synth floorplan place cts route fill gds picture eco check-floorplan check-tree check-placed eqcheck early trial-banks clean FORCE
+.PHONY: synth floorplan place cts route fill gds picture eco check-floorplan check-tree check-placed equivalence early trial-banks clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
@@ -204,8 +204,8 @@ check-placed: $(PLACE_DIR)/$(TOP).def
 	@tail -1 build/check_placed_scan.log
 
 # equivalence of the placed netlist, scan in functional mode, with the RTL
-eqcheck: $(PLACE_DIR)/$(TOP).def
-	$(EQUIV_RUN) build/eqcheck $(PLACE_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.txt
+equivalence: $(PLACE_DIR)/$(TOP).def
+	$(EQUIV_RUN) build/equivalence $(PLACE_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(SYNTH_DIR)/files.txt
 
 # constraints and their coverage on the placed layout
 early: $(PLACE_DIR)/$(TOP).def
@@ -252,4 +252,4 @@ signoff: $(GDS_DIR)/$(TOP).gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) build/eqcheck build/signoff_early build/trials build/trial_banks.csv build/check_*.log
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) build/equivalence build/signoff_early build/trials build/trial_banks.csv build/check_*.log

@@ -23,7 +23,7 @@ record                     runs
 =========================  ============================================================
 
 place-07 is the reference for placement: a build of the committed RTL from a clean checkout,
-whose placed netlist eqcheck proves equal to the RTL and whose constraints pass the early
+whose placed netlist the equivalence check proves equal to the RTL and whose constraints pass the early
 sign-off run. route-06 is the reference for the routed layout. From the clock tree on, the hold
 column holds the worst hold slack after repair, and rows that name a sign-off run carry its
 figures, otherwise the flow's own. The overflow column of routing runs counts the gcell edges over

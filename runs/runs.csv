@@ -7,7 +7,7 @@ place-03,2026-12-21,9880d09 + keep-outs,place,-0.536,-1.965,-0.479,,,,keep-outs 
 place-04,2026-12-21,2726fea,place,+1.030,0.000,-0.480,,,2689049,setup repair after legalization
 place-05,2026-12-21,2726fea,place,+1.073,0.000,-0.488,0,,2690315,RTL of badfce5 with the drain in progress; trial global route
 place-06,2026-12-21,2726fea without read-register step,place,+1.010,0.000,,,,2690074,read registers left to the placer
-place-07,2026-12-21,d5d8d8b,place,+1.095,0.000,-0.500,,,2689729,clean checkout of the committed RTL; eqcheck equivalent; early sign-off partial with sdc constrained exceptions passed; check-floorplan passed
+place-07,2026-12-21,d5d8d8b,place,+1.095,0.000,-0.500,,,2689729,clean checkout of the committed RTL; equivalence check passed; early sign-off partial with sdc constrained exceptions passed; check-floorplan passed
 cts-01,2026-12-21,3248a29,cts,+1.236,0.000,+0.100,,,,taps padded as wholes; core tree 1.78 to 2.43 ns; port registers 0.477 ns from their mean
 cts-02,2026-12-21,cc480ef,cts,+1.278,0.000,+0.100,,,,every clock gate padded on its own; core tree 2.10 to 2.44 ns; port registers 0.076 ns from their mean
 cts-03,2026-12-21,a68cb80,cts,+0.859,0.000,+0.100,,,2807825,RTL of 050de23; DMA tree padded to the core latency; core tree 2.12 to 2.50 ns; DMA 2.43 to 2.44 ns
@@ -19,4 +19,4 @@ route-05,2026-12-21,route-04 + nets over 800 um cut in repair,route,+0.334,0.000
 route-06,2026-12-21,a68cb80,gds,-0.409,-21.540,+0.051,88,0,2919960,RTL of 050de23; full sign-off: 26 checks passed; setup and 3 slew pins missed; DRC and LVS clean
 route-07,2026-12-21,a68cb80,droute,,,,363,25367,,RTL of 3d74f02; detailed routing stopped after 16 minutes with violations left
 route-08,2026-12-21,ab250e1,droute,,,,,8494,,RTL of ab250e1 with the flow of a68cb80; global route reported 8535 overflow before its incremental rounds; detailed routing stopped after 49 minutes at pass 27 with violations left
-place-08,2026-12-21,818700b,place,+0.629,0.000,-0.452,,,,clean checkout of the committed RTL in CI; core 2741.76 x 1829.52 um at 51.9%; dma_clk +2.235 ns; eqcheck equivalent; check-placed and check-floorplan passed
+place-08,2026-12-21,818700b,place,+0.629,0.000,-0.452,,,,clean checkout of the committed RTL in CI; core 2741.76 x 1829.52 um at 51.9%; dma_clk +2.235 ns; equivalence check passed; check-placed and check-floorplan passed

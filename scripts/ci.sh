@@ -30,7 +30,7 @@ step "function sign-off" signoff run signoff/dory_mus.toml --only lock,design,be
 step "flow to placement" make place THREADS="$threads"
 step "placed layout checks" make check-placed THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
-step "equivalence of the placed netlist" make eqcheck THREADS="$threads"
+step "equivalence of the placed netlist" make equivalence THREADS="$threads"
 step "scan shift through every chain" make scan-shift THREADS="$threads"
 step "four-state simulation" make four-state THREADS="$threads"
 step "early sign-off" signoff run signoff/dory_mus.toml --early build/place/dory_mus.def -j "$threads" --out build/ci/early
