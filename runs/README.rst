@@ -22,7 +22,9 @@ record                     runs
 ``route_first.rst``        route-01 to route-07, and the first full sign-off (route-06)
 =========================  ============================================================
 
-place-07 is the reference for placement: a build of the committed RTL from a clean checkout,
+route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with
+8,494 violations left, on a machine shared with other runs, and place-08 the placement of that
+RTL from a clean checkout in CI. place-07 was the reference for placement before it: a build of the committed RTL from a clean checkout,
 whose placed netlist the equivalence check proves equal to the RTL and whose constraints pass the early
 sign-off run. route-06 is the reference for the routed layout. From the clock tree on, the hold
 column holds the worst hold slack after repair, and rows that name a sign-off run carry its
