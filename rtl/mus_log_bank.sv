@@ -239,8 +239,11 @@ module mus_log_bank (
   logic [1:0][63:0] macro_dout;
   logic bist_read;
   logic bist_check;
+  logic bist_compare;
   logic [63:0] bist_expect;
+  logic [63:0] bist_compare_expect;
   logic expect_clock;
+  logic compare_clock;
   logic broadcast_clock;
 
   // sweep
@@ -806,18 +809,21 @@ module mus_log_bank (
   );
 
   // bist compare
-  // The macro output is compared in the cycle after the read, one cycle before the read register
-  // would hold it, because the fail pulse is due two cycles after the command.
+  // The read register holds the macro output one cycle after the read, and the compare takes it from there, so
+  // that no path runs from the macros' data pins through a 64-bit compare. The expected word follows the read
+  // by the same cycle, and the fail pulse comes three cycles after the command.
   assign bist_read = bist_cmd_men && bist_cmd_ren && !bist_cmd_addr[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_check <= 1'b0;
+      bist_compare <= 1'b0;
       bist_fail <= 2'd0;
     end else begin
       bist_check <= bist_read;
-      bist_fail[0] <= bist_check && macro_dout[0] != bist_expect;
-      bist_fail[1] <= bist_check && macro_dout[1] != bist_expect;
+      bist_compare <= bist_check;
+      bist_fail[0] <= bist_compare && read_word[0] != bist_compare_expect;
+      bist_fail[1] <= bist_compare && read_word[1] != bist_compare_expect;
     end
   end
 
@@ -830,6 +836,17 @@ module mus_log_bank (
 
   always_ff @(posedge expect_clock) begin
     bist_expect <= bist_cmd_din;
+  end
+
+  mus_clock_gate u_compare_gate (
+    .clk        (clk),
+    .enable     (bist_check),
+    .test_enable(scan_en),
+    .gated_clk  (compare_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
+    bist_compare_expect <= bist_expect;
   end
 
   // idle

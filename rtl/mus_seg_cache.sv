@@ -414,25 +414,25 @@ module mus_seg_cache (
   assign idle = lookup_valid_q == '0 && !check_read_valid_q && !check_compare_valid_q && engine_read_valid_q == '0;
 
   // bist compare, two cycles after the read
+  // The fail pulse is registered here, beside the read registers, so that the 64-bit compare and the wire to the
+  // sequencer's sticky flags fall in different cycles; the pulse comes three cycles after the read.
   logic [2:1] bist_check_q;
   logic [2:1][63:0] bist_expected_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_check_q <= '0;
+      bist_fail <= '0;
     end else begin
       bist_check_q <= {bist_check_q[1], bist_mode && bist_cmd_men && bist_cmd_ren};
+      for (int m = 0; m < MACROS; m++) begin
+        bist_fail[m] <= bist_check_q[2] && read_data_q[m] != bist_expected_q[2];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     bist_expected_q <= {bist_expected_q[1], bist_cmd_din};
-  end
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      bist_fail[m] = bist_check_q[2] && read_data_q[m] != bist_expected_q[2];
-    end
   end
 
   // reserved slots
