@@ -127,25 +127,25 @@ ROUTE_DIR := build/route
 
 route: $(ROUTE_DIR)/12_repair.odb
 
-$(ROUTE_DIR)/10_groute.sha: FORCE $(CTS_DIR)/9_repair.odb flow/global_route.tcl $(SETTINGS) $(SDC_FUNC)
+$(ROUTE_DIR)/10_groute.sha: FORCE $(CTS_DIR)/9_repair.odb flow/global_route.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
 $(ROUTE_DIR)/10_groute.odb: $(ROUTE_DIR)/10_groute.sha $(CTS_DIR)/9_repair.odb
 	@mkdir -p $(@D)/reports
 	$(call stage,global_route)
 
-$(ROUTE_DIR)/11_droute.sha: FORCE $(ROUTE_DIR)/10_groute.odb flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC)
+$(ROUTE_DIR)/11_droute.sha: FORCE $(ROUTE_DIR)/10_groute.odb flow/detail_route.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
 $(ROUTE_DIR)/11_droute.odb: $(ROUTE_DIR)/11_droute.sha $(ROUTE_DIR)/10_groute.odb
 	$(call stage,detail_route)
 
-$(ROUTE_DIR)/12_repair.sha: FORCE $(ROUTE_DIR)/11_droute.odb flow/route_repair.tcl $(SETTINGS) $(SDC_FUNC)
+$(ROUTE_DIR)/12_repair.sha: FORCE $(ROUTE_DIR)/11_droute.odb flow/route_repair.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
 $(ROUTE_DIR)/12_repair.odb: $(ROUTE_DIR)/12_repair.sha $(ROUTE_DIR)/11_droute.odb
 	$(call stage,route_repair)
 
 fill: $(ROUTE_DIR)/$(TOP).def
 
-$(ROUTE_DIR)/13_fill.sha: FORCE $(ROUTE_DIR)/12_repair.odb flow/fill.tcl $(SETTINGS) $(SDC_FUNC)
+$(ROUTE_DIR)/13_fill.sha: FORCE $(ROUTE_DIR)/12_repair.odb flow/fill.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
 $(ROUTE_DIR)/13_fill.odb: $(ROUTE_DIR)/13_fill.sha $(ROUTE_DIR)/12_repair.odb
 	$(call stage,fill)

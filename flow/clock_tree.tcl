@@ -196,7 +196,9 @@ foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
   if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend gated [[$output getNet] getName] }
 }
-clock_tree_synthesis -sink_clustering_size $leaf_fanout \
+# Clusters are held to a span and the sinks to a slew: without either, some leaves of route-09 reached sinks 500 to
+# 700 um apart, and sign-off found 23 clock pins over 150 ps at the typical corner.
+clock_tree_synthesis -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -max_slew $leaf_slew \
   -clk_nets [concat [lmap net $taps { $net getName }] $gated [list [$dma_root getName]]]
 
 # nets that the tree builder left wider than the fanout limit, such as the hub and taps of clock gates alone, are
@@ -362,6 +364,7 @@ proc protected {iterm} {
   return 0
 }
 set relieved 0
+set unrelieved 0
 dict for {net loads} $leaves {
   if {[llength $loads] <= $spare_leaf_fanout || ![llength [lmap iterm $loads { if {![protected $iterm]} continue; set iterm }]]} continue
   lassign [centre [driver $net]] x y
@@ -382,9 +385,11 @@ dict for {net loads} $leaves {
     if {[llength $other_loads] >= $limit} continue
     lassign [centre [driver $other]] ox oy
     set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+    if {$distance > $relieve_reach} continue
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
   }
-  if {$best eq ""} { error "no leaf has room for a sink of [$net getName]" }
+  # a leaf with no room within reach keeps its sink, and the tree check reports the leaf
+  if {$best eq ""} { incr unrelieved; continue }
   set other [lindex $best 0]
   $surplus disconnect
   $surplus connect $other
@@ -399,7 +404,7 @@ estimate_parasitics -placement
 set reports $::env(REPORTS)
 set report [open $reports/clock_tree.txt w]
 puts $report "dma registers moved into the east strip: $moved"
-puts $report "trunk and branch buffers: $trunk_buffers, buffers of nets cut in parts: $splits, taps: [llength $taps], balancing buffers: $pads, leaves relieved for spare room: $relieved"
+puts $report "trunk and branch buffers: $trunk_buffers, buffers of nets cut in parts: $splits, taps: [llength $taps], balancing buffers: $pads, leaves relieved for spare room: $relieved, left with no leaf in reach: $unrelieved"
 puts $report [format "branch levels west %s, east %s" [lmap level $west_levels { format %.1f $level }] [lmap level $east_levels { format %.1f $level }]]
 foreach net $taps {
   set driver [[driver $net] getInst]

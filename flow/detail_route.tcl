@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+source flow/kit_rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 read_guides $::env(IN).guide
 

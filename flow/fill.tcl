@@ -18,9 +18,11 @@ write_verilog $::env(OUT).v
 # timing at both corners on the extracted wires, which reach the timer through SPEF
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $platform/setRC.tcl
+source flow/kit_rc.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT).spef
-read_spef $::env(OUT).spef
+read_corner_spef $::env(OUT).spef
 set reports $::env(REPORTS)
 report_worst_slack -max -digits 3 > $reports/final_summary.txt
 report_tns -max -digits 3 >> $reports/final_summary.txt

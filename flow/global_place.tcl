@@ -15,6 +15,22 @@ set dbu [$block getDbUnitsPerMicron]
 buffer_ports
 insert_buffer -net scan_mode -buffer_cell $port_buffer -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# Setup repair removes buffers that it finds useless, port buffers too: on route-09 it took the one of seg_wb_tready in
+# placement, and sign-off's electrical check failed on the bare port. Every port buffer is therefore kept from the
+# repairs; they buffer and size behind it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers kept from repair: $port_buffers"
+
 # keep-outs over every macro and its halo, which have no rows, so that global placement leaves no cell there
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -23,7 +23,7 @@ set spine 280
 set east_strip 135
 set log_channel 120
 set log_channel_range {110 130}
-set cache_channel 100
+set cache_channel 160
 set pair_gap 20
 set pairs_in_log_column 4
 set utilization_allowance 3
@@ -77,6 +77,9 @@ set trunk_segment 800
 set pad_buffer sg13g2_buf_2
 set balance_tolerance 0.06
 set leaf_fanout 8
+set leaf_diameter 100
+set leaf_slew 0.15
+set relieve_reach 150
 set spare_leaf_fanout 7
 set spare_leaf_registers {u_config.* g_bank*.u_bank.gq_count* g_bank*.u_bank.age_* g_bank*.u_bank.lk_block* g_bank*.u_bank.read_host* g_bank*.u_bank.read_relocate*}
 set hold_margin 0.1
@@ -89,6 +92,7 @@ set antenna_margin 10
 set route_repair_rounds 6
 set routed_repair_rounds 4
 set setup_margin 0.5
+set wire_cap_scale {slow 1.12 fast 0.88}
 set limit_margin 20
-set max_wire_length 1500
+set max_wire_length 1000
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
