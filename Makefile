@@ -125,7 +125,7 @@ check-tree: $(CTS_DIR)/9_repair.odb
 # routing: global routes with repair, detailed routes, repair on extracted wires, fill
 ROUTE_DIR := build/route
 
-route: $(ROUTE_DIR)/12_repair.odb
+route: $(ROUTE_DIR)/13_skew.odb
 
 $(ROUTE_DIR)/10_groute.sha: FORCE $(CTS_DIR)/9_repair.odb flow/global_route.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
@@ -145,14 +145,20 @@ $(ROUTE_DIR)/12_repair.odb: $(ROUTE_DIR)/12_repair.sha $(ROUTE_DIR)/11_droute.od
 
 fill: $(ROUTE_DIR)/$(TOP).def
 
-$(ROUTE_DIR)/13_fill.sha: FORCE $(ROUTE_DIR)/12_repair.odb flow/fill.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
+$(ROUTE_DIR)/13_skew.sha: FORCE $(ROUTE_DIR)/12_repair.odb flow/skew_eco.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(ROUTE_DIR)/13_fill.odb: $(ROUTE_DIR)/13_fill.sha $(ROUTE_DIR)/12_repair.odb
+
+$(ROUTE_DIR)/13_skew.odb: $(ROUTE_DIR)/13_skew.sha $(ROUTE_DIR)/12_repair.odb
+	$(call stage,skew_eco)
+
+$(ROUTE_DIR)/14_fill.sha: FORCE $(ROUTE_DIR)/13_skew.odb flow/fill.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$(digest)
+$(ROUTE_DIR)/14_fill.odb: $(ROUTE_DIR)/14_fill.sha $(ROUTE_DIR)/13_skew.odb
 	$(call stage,fill)
 
-$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/13_fill.odb
-	cp $(ROUTE_DIR)/13_fill.def $@
-	cp $(ROUTE_DIR)/13_fill.v $(ROUTE_DIR)/$(TOP).v
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/14_fill.odb
+	cp $(ROUTE_DIR)/14_fill.def $@
+	cp $(ROUTE_DIR)/14_fill.v $(ROUTE_DIR)/$(TOP).v
 
 # layout of the cells and macros merged into the routed design
 GDS_DIR := build/gds

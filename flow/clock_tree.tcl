@@ -388,8 +388,33 @@ dict for {net loads} $leaves {
     if {$distance > $relieve_reach} continue
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
   }
-  # a leaf with no room within reach keeps its sink, and the tree check reports the leaf
-  if {$best eq ""} { incr unrelieved; continue }
+  # with no leaf of room within reach, the sink gets a leaf of its own: a copy of the leaf's driver, fed from the same
+  # net and placed at the sink
+  if {$best eq ""} {
+    set leaf_driver [[driver $net] getInst]
+    set feed ""
+    foreach iterm [$leaf_driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
+    }
+    if {$feed eq ""} { error "leaf driver [$leaf_driver getName] has no input net" }
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] "clock_relief_$unrelieved"]
+    set other [odb::dbNet_create $block "clock_relief_net_$unrelieved"]
+    $other setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $feed }
+      if {[$iterm isOutputSignal]} { $iterm connect $other }
+    }
+    $copy setLocation [expr {round($sx * $dbu)}] [expr {round($sy * $dbu)}]
+    $copy setPlacementStatus PLACED
+    $surplus disconnect
+    $surplus connect $other
+    dict set leaves $net [lsearch -all -inline -not -exact $loads $surplus]
+    dict set leaves $other [list $surplus]
+    dict set origins $other [dict get $origins $net]
+    incr unrelieved
+    incr relieved
+    continue
+  }
   set other [lindex $best 0]
   $surplus disconnect
   $surplus connect $other
@@ -404,7 +429,7 @@ estimate_parasitics -placement
 set reports $::env(REPORTS)
 set report [open $reports/clock_tree.txt w]
 puts $report "dma registers moved into the east strip: $moved"
-puts $report "trunk and branch buffers: $trunk_buffers, buffers of nets cut in parts: $splits, taps: [llength $taps], balancing buffers: $pads, leaves relieved for spare room: $relieved, left with no leaf in reach: $unrelieved"
+puts $report "trunk and branch buffers: $trunk_buffers, buffers of nets cut in parts: $splits, taps: [llength $taps], balancing buffers: $pads, leaves relieved for spare room: $relieved, of them onto leaves of their own: $unrelieved"
 puts $report [format "branch levels west %s, east %s" [lmap level $west_levels { format %.1f $level }] [lmap level $east_levels { format %.1f $level }]]
 foreach net $taps {
   set driver [[driver $net] getInst]

@@ -21,7 +21,7 @@ insert_buffer -net scan_mode -buffer_cell $port_buffer -buffer_name scan_mode_bu
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue

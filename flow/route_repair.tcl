@@ -52,3 +52,4 @@ check_antennas -report_file $reports/antenna_repair.txt
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
+write_guides $::env(OUT).guide

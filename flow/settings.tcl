@@ -93,6 +93,11 @@ set route_repair_rounds 6
 set routed_repair_rounds 4
 set setup_margin 0.5
 set wire_cap_scale {slow 1.12 fast 0.88}
+set skew_buffer sg13g2_buf_2
+set skew_reach 0.2
+set skew_rounds 3
+set skew_delay 0.15
+set skew_keep 0.05
 set limit_margin 20
 set max_wire_length 1000
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
