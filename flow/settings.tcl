@@ -93,10 +93,9 @@ set route_repair_rounds 6
 set routed_repair_rounds 4
 set setup_margin 0.5
 set wire_cap_scale {slow 1.12 fast 0.88}
-set skew_buffer sg13g2_buf_2
-set skew_reach 0.2
+# buffers for useful skew, each with the clock latency that it adds at the slow corner with a few registers behind it
+set skew_buffers {sg13g2_buf_2 0.15 sg13g2_buf_1 0.08}
 set skew_rounds 3
-set skew_delay 0.15
 set skew_keep 0.05
 set limit_margin 20
 set max_wire_length 1000

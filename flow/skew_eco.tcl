@@ -16,10 +16,11 @@ read_corner_spef $::env(IN).spef
 # useful skew on the routed layout
 # After the repair on extracted wires, the last setup misses of route-10 (-0.152 ns, 62 endpoints, all in the drain)
 # ended on registers whose clock arrived up to 0.36 ns before that of the registers that start their paths, and most
-# of them start paths with slack to spare. In each round, every register that misses setup by at most skew_reach, and
-# whose own paths keep skew_keep after skew_delay more clock latency, gets its clock through one more buffer, shared by
-# such registers of one leaf. Hold is repaired, the changed nets are routed and the wires extracted again before the
-# next round looks. Registers left out are written to the stage's report with their figures.
+# of them start paths with slack to spare. In each round, every register that misses setup gets its clock through one
+# more buffer, the first of skew_buffers after whose delay its own paths keep skew_keep, shared by such registers of one
+# leaf; a register that still misses takes another buffer in the next round. Hold is repaired, the changed nets
+# are routed and the wires extracted again before the next round looks. Registers left out are written to the stage's
+# report with their figures.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
@@ -49,28 +50,34 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
       continue
     }
     set out [slack_of [find_timing_paths -from $clock_pin -path_delay max -corner slow -group_path_count 1]]
-    if {$need > $skew_reach || $out - $skew_delay < $skew_keep} {
+    # the buffer that delays most while the register's own paths keep their share
+    set cell ""
+    foreach {candidate delay} $skew_buffers {
+      if {$out - $delay >= $skew_keep} { set cell $candidate; break }
+    }
+    if {$cell eq ""} {
       puts $log [format "round %d: %s misses by %.3f ns, and the paths it starts have %.3f ns: left" $round $name $need $out]
       continue
     }
     set iterm [[odb::dbBlock_findInst $block $name] findITerm CLK]
-    dict lappend chosen [[$iterm getNet] getName] [list $iterm $name $need]
+    dict lappend chosen [list [[$iterm getNet] getName] $cell] [list $iterm $name $need]
   }
   if {![dict size $chosen]} {
     global_route -end_incremental
     break
   }
-  dict for {leaf members} $chosen {
+  dict for {key members} $chosen {
+    lassign $key leaf cell
     set pins [lmap member $members { get_pins [lindex $member 1]/CLK }]
     set xs [lmap member $members { expr {[[[[lindex $member 0] getInst] getBBox] xMin] / double($dbu)} }]
     set ys [lmap member $members { expr {[[[[lindex $member 0] getInst] getBBox] yMin] / double($dbu)} }]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    insert_buffer -buffer_cell $skew_buffer -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
       -buffer_name skew_${round}_$inserted -net_name skew_net_${round}_$inserted
     incr inserted
-    puts $log [format "round %d: %d registers of %s clocked later, the worst missing by %.3f ns" $round [llength $members] \
-      $leaf [tcl::mathfunc::max {*}[lmap member $members { lindex $member 2 }]]]
+    puts $log [format "round %d: %d registers of %s clocked later through %s, the worst missing by %.3f ns" $round \
+      [llength $members] $leaf $cell [tcl::mathfunc::max {*}[lmap member $members { lindex $member 2 }]]]
   }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
