@@ -34,7 +34,7 @@ foreach {layer ohms} $kit_cuts {
   if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
 }
 
-# extracted wires at each corner
+# extracted wires at each corner, and the constraints read after them
 # Extraction is at the rules' nominal corner. Sign-off takes the wires' capacitance 12% higher at the slow corner and
 # 12% lower at the fast one, and the timer reads a SPEF's capacitance in the unit of its header, so each corner gets a
 # copy of the SPEF whose unit carries its factor. Resistance is the same at every corner.
@@ -51,4 +51,10 @@ proc read_corner_spef {spef} {
     close $file
     read_spef -corner $corner $copy
   }
+  # The port budgets count from the mean clock arrival at the registers, which the constraints take when they are
+  # read. Read before the wires, they took a register whose routed clock came 0.45 ns after the mean on route-11, and
+  # the flow's setup figure was 0.05 ns worse than with the constraints read after them, as sign-off reads them.
+  # A stage that leaves scan_en free for hold repair frees it again.
+  read_sdc $::env(SDC)
+  if {[info exists ::scan_en_free] && $::scan_en_free} { unset_case_analysis [get_ports scan_en] }
 }

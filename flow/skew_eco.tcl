@@ -7,6 +7,7 @@ read_db $::env(IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+set scan_en_free 1
 source $platform/setRC.tcl
 source flow/kit_rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
