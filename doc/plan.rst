@@ -268,9 +268,14 @@ BIST compare
 
 While ``bist_mode`` is 1, both ways take the BIST commands through ``A_BIST_EN`` and their
 BIST pins. While ``bist_mode`` or ``mem_hold`` is 1, no functional operation starts and
-``A_MEN`` is 0. A BIST read in cycle k (``men``, ``ren`` and address bit 8 clear) is compared
-at the end of k+1 with the ``bist_din`` of cycle k, and a mismatch pulses the way's fail bit
-in k+2.
+``A_MEN`` is 0. A BIST read in cycle k (``men``, ``ren`` and address bit 8 clear) reaches the
+read register at the end of k+1, is compared in k+2 with the ``bist_din`` of cycle k, which
+the bank holds for two cycles, and a mismatch pulses the way's fail bit in k+3. The cache
+macros compare their read registers in the same cycle and register their fail pulses beside
+the macros, so every fail bit rises in the sequencer in k+4. Until commit ``01eadfa`` the
+banks compared the macros' data pins directly, one cycle earlier, and the cache's compare ran
+straight into the sequencer's sticky flags: sign-off of route-09 found -0.724 ns on that path,
+and the flow's worst path of route-09a ran from a way's data pins through the compare.
 
 Lookup pipeline
 ---------------
@@ -737,13 +742,19 @@ the address pins. A pair is 2 x 118.78 + 120 = 357.6 um high. The pairs are stac
 bank queues reach their channel from its west mouth, and the lookup and drain units from its
 east mouth.
 
-The cache column holds two pairs of 512x64 macros in the same arrangement, with 100 um
-channels (about 78,400 um2 each). A cache pair is 2 x 191.34 + 100 = 482.7 um high, and the
-column of two pairs is 985 um high, placed at mid-height beside the drain unit.
+The cache column holds two pairs of 512x64 macros in the same arrangement. The plan gave
+them 100 um channels (about 78,400 um2 each), a pair 2 x 191.34 + 100 = 482.7 um high and
+a column of two pairs 985 um high, placed at mid-height beside the drain unit. As built the
+cache channels are 160 um high, so a pair is 542.7 um and the column 1,105 um high. About
+400 nets cross each cache channel's west mouth, where 100 um carry 474 horizontal tracks on
+Metal3 and Metal5: the RTL of commit ``ab250e1`` left 8,494 violations after 49 minutes of
+detailed routing in 100 um channels (route-08), while both 140 um (route-09a) and 160 um
+(route-09) routed with none, and 160 um left the flow 0.1 ns more setup slack. The column
+still fits the core's height with room to spare.
 
 Macro positions snap to the 3.78 um rows. In place-07 the bank channels are therefore
 119.36 um high and the gaps between bank pairs 21.08 um, so the bank column is 1,490.9 um
-high, and the cache channels are 99.72 um high.
+high, and the cache channels were 99.72 um high (159.7 um from route-09 on).
 
 The macros block Metal1 to Metal4, so no signal crosses a macro column vertically, and
 only Metal5 crosses it horizontally. Signals run in the channels and the gaps between
@@ -850,12 +861,17 @@ its clock gates, because the registers behind a gate come one gate and one subtr
 macro's clock pin and its read registers fall in the same region and hang on the same tap.
 
 The tree builder then adds the subtrees below every tap and every clock gate, with at most 8
-sinks a leaf, and a net still wider than 8 is cut in halves, each with a buffer. Every
+sinks a leaf, each leaf at most 100 um across and aimed at 0.15 ns of slew at its sinks at
+the slow corner, and a net still wider than 8 is cut in halves, each with a buffer. Without
+the span and slew limits (route-09) some leaves reached sinks 737 um apart, and 23 clock pins
+were over 150 ps at the typical corner. Every
 register tap and every clock gate then gets ``sg13g2_buf_2`` buffers ahead of it until its
 latest sink is within 0.06 ns of the latest sink of the tree. Every leaf that clocks a
 configuration register or one of the arbiter registers that the relocation-priority change
 touches (``gq_count``, the wait counts, ``lk_block`` and the R-stage flags of the host update
-and the relocation) keeps at most 7 sinks. Registers of the DMA domain that placement drew
+and the relocation) keeps at most 7 sinks: its farthest other sink moves to the nearest leaf
+of the same tap with room within 150 um, or else to a leaf of its own, a copy of the leaf's
+driver fed from the same net. Registers of the DMA domain that placement drew
 west of the east strip are moved into it, so that the DMA tree stays in the strip. The DMA
 tree is padded at its root like a clock gate, to the latency of the core tree. In scan mode
 ``scan_en`` is timed against both clocks, and with the DMA tree at 0.58 ns against 2.4 ns for
@@ -881,6 +897,32 @@ DMA registers moved into the strip     64
 ``dma_clk`` sinks                      706
 ``dma_clk`` insertion delay            2.427 to 2.437 ns
 =====================================  ======================================================
+
+Routing and closure
+-------------------
+
+Signals and clocks route on Metal2 to Metal5, with pin access on Metal1; nothing but the
+grid lies on TopMetal1, and TopMetal2 stays empty. Global routing repairs slew, load and
+setup on its routes in up to six rounds, each routing incrementally what the repair
+touched, then hold with a margin of 0.1 ns, and puts antenna diodes where bridges will not
+do. Nets longer than 1,000 um are cut. Detailed routing follows, and the repair on extracted
+wires takes up to four rounds of slew and load (with 20% in hand), setup (to a margin of
+0.5 ns) and hold, each routed and extracted again.
+
+The flow reads the extracted wires as sign-off does. Extraction is at the rules' nominal
+corner, and each corner reads a copy of the SPEF whose capacitance unit carries sign-off's
+factor, 1.12 at the slow corner and 0.88 at the fast one. Every via has the technology LEF's
+resistance (20 ohm a cut on Via1 to Via4), which the platform's RC file had cut to a tenth.
+The constraints are read again after the wires, so that the port budgets count from the
+routed tree's mean arrival. On the layout of route-09 the flow had read -0.026 ns of setup
+where sign-off read -0.724 ns; with the vias and the factor it read -0.759 ns.
+
+The last stage before fill gives registers that still miss setup a later clock (useful
+skew). In each of up to three rounds, every such register whose own paths keep 0.05 ns
+after the added latency gets its clock through one more buffer (``sg13g2_buf_2``, about
+0.15 ns, or ``sg13g2_buf_1``, about 0.08 ns, whichever its paths can give), shared by such
+registers of one leaf; hold is repaired, and the changes are routed and extracted again.
+The registers left out are listed in the stage's report with their figures.
 
 Timing budgets
 --------------

@@ -20,3 +20,7 @@ route-06,2026-12-21,a68cb80,gds,-0.409,-21.540,+0.051,88,0,2919960,RTL of 050de2
 route-07,2026-12-21,a68cb80,droute,,,,363,25367,,RTL of 3d74f02; detailed routing stopped after 16 minutes with violations left
 route-08,2026-12-21,ab250e1,droute,,,,,8494,,RTL of ab250e1 with the flow of a68cb80; global route reported 8535 overflow before its incremental rounds; detailed routing stopped after 49 minutes at pass 27 with violations left
 place-08,2026-12-21,818700b,place,+0.629,0.000,-0.452,,,,clean checkout of the committed RTL in CI; core 2741.76 x 1829.52 um at 51.9%; dma_clk +2.235 ns; equivalence check passed; check-placed and check-floorplan passed
+route-09a,2026-12-21,ec6d21c + cache channels of 140 um and nets cut at 1000 um,repair,-0.141,,+0.121,24,0,,RTL of ab250e1; flow figures with the platform's via resistance; worst path from a log way's data pins through the bank's BIST compare
+route-09,2026-12-21,ec6d21c + cache channels of 160 um and nets cut at 1000 um,gds,-0.724,-93.020,+0.045,40,0,1585942,RTL of ab250e1; full sign-off in a separate checkout: 25 checks passed; setup missed at 346 endpoints (the cache's BIST compare into the sequencer); 3 pins over slew; one port without buffer; 23 clock pins over 150 ps at typical; the flow had read -0.026 ns
+route-10,2026-12-21,676571c,gds,-0.066,-1.581,+0.059,8,0,1658247,RTL of 01eadfa; via resistance and corner factors as sign-off's; full sign-off: 27 checks passed; setup missed at 65 endpoints (drain slot and miss registers); the flow read -0.152 ns
+route-11,2026-12-21,c30f5ce and de42c9c,skew,-0.108,,+0.076,26,0,,RTL of 01eadfa; clock sinks relieved onto own leaves; flow figures: -0.249 ns after routed repair; the skew stage of c30f5ce (reach 0.2 ns) left -0.257 ns, that of de42c9c -0.108 ns with 92 buffers (constraints read after the wires)
