@@ -19,8 +19,9 @@ read_corner_spef $::env(IN).spef
 # ended on registers whose clock arrived up to 0.36 ns before that of the registers that start their paths, and most
 # of them start paths with slack to spare. In each round, every register that misses setup gets its clock through one
 # more buffer, the first of skew_buffers after whose delay its own paths keep skew_keep, shared by such registers of one
-# leaf; a register that still misses takes another buffer in the next round. Hold is repaired, the changed nets
-# are routed and the wires extracted again before the next round looks. Registers left out are written to the stage's
+# leaf; a register that still misses takes another buffer in the next round. Setup is then repaired on the new
+# clock arrivals, since the paths around a moved clock can now be sized, and hold after it; the changed nets are
+# routed and the wires extracted again before the next round looks. Registers left out are written to the stage's
 # report with their figures.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,6 +81,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     puts $log [format "round %d: %d registers of %s clocked later through %s, the worst missing by %.3f ns" $round \
       [llength $members] $leaf $cell [tcl::mathfunc::max {*}[lmap member $members { lindex $member 2 }]]]
   }
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_connect
