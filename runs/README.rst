@@ -20,15 +20,22 @@ record                     runs
 ``clock_tree.rst``         cts-01 to cts-03
 ``grid_row_straps.rst``    grid-01 again, route-03 to route-06
 ``route_first.rst``        route-01 to route-07, and the first full sign-off (route-06)
+``route_close.rst``        route-09a to route-13: wider cache channels, the flow's reading
+                           of extracted wires, the useful-skew stage, and the sign-offs of
+                           route-09, route-10 and route-13 (the recorded run)
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with
 8,494 violations left, on a machine shared with other runs, and place-08 the placement of that
 RTL from a clean checkout in CI. place-07 was the reference for placement before it: a build of the committed RTL from a clean checkout,
 whose placed netlist the equivalence check proves equal to the RTL and whose constraints pass the early
-sign-off run. route-06 is the reference for the routed layout. From the clock tree on, the hold
+sign-off run. route-13 is the reference for the routed layout: a build of the frozen RTL
+(commit ``01eadfa``) on which the whole sign-off passed, recorded in ``signoff.csv``. From the clock tree on, the hold
 column holds the worst hold slack after repair, and rows that name a sign-off run carry its
 figures, otherwise the flow's own. The overflow column of routing runs counts the gcell edges over
 capacity at the end of global routing, and the DRC column the router's violations, which the
-kit's deck confirmed as none on route-06. ``signoff_route06.txt`` holds the verdict lines of that
-sign-off run.
+kit's deck confirmed as none on route-06, route-09, route-10 and route-13.
+``signoff_route06.txt``, ``signoff_route09.txt`` and ``signoff_route13.txt`` hold the verdict
+lines of those sign-off runs, and ``route_final.png`` is the picture of route-13. For
+route-09a to route-13 the overflow column counts the gcell edges that the first global route
+left without free tracks.
