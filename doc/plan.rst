@@ -754,7 +754,7 @@ still fits the core's height with room to spare.
 
 Macro positions snap to the 3.78 um rows. In place-07 the bank channels are therefore
 119.36 um high and the gaps between bank pairs 21.08 um, so the bank column is 1,490.9 um
-high, and the cache channels were 99.72 um high (159.7 um from route-09 on).
+high, and the cache channels were 99.72 um high (160.2 um in route-13).
 
 The macros block Metal1 to Metal4, so no signal crosses a macro column vertically, and
 only Metal5 crosses it horizontally. Signals run in the channels and the gaps between
@@ -1099,3 +1099,33 @@ arbiter and adds the register at the reserved address 0x01. The relocation gate 
 older host updates stays, so ordering rule 2 holds under either priority. The change adds at
 most 150 cells and moves at most 400, and its flops join existing clock leaves and scan
 chains. Macros, pins, grid and clock tree stay as they are.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``01eadfa``, whose last change registers the BIST compares beside
+the macros (section BIST compare). Any later change to the RTL is an ECO on the routed
+layout of this RTL, such as the relocation-priority change above. The outline below is the
+one that the floorplan makes from this RTL (run route-13, the same in route-10 to
+route-12), and it joins the limits from here on.
+
+=============================================  ============================================
+figure                                         as built
+=============================================  ============================================
+die                                            2,773.44 x 1,859.76 um (5.158 mm2)
+core                                           2,753.28 x 1,837.08 um (5.058 mm2), 10.08 um
+                                               from the die's sides and 11.34 um from its
+                                               top and bottom
+synthesis                                      55,652 cells, 14,542 of them registers
+cell area at the start of placement            1,281,707 um2, with scan flops and without
+                                               the buffers of synthesis (DR-8)
+macros                                         12, 1,345,854 um2
+utilization at the start of placement          51.9%, cells with scan flops and macros
+utilization after placement, tree, routing     54%, 57%, 59% (with repair, tree and hold
+                                               buffers; fill cells not counted)
+columns, west to east (DR-7)                   west strip 607.8 um, bank column 804.5 um,
+                                               spine 361.9 um, cache column 804.5 um, east
+                                               strip 174.6 um (strips scaled by 1.293)
+channels                                       bank channels 119.36 um, cache channels
+                                               160.2 um
+=============================================  ============================================
