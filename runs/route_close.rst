@@ -111,10 +111,29 @@ area                               core 2,753.28 x 1,837.08 um, 91,818 placed ce
                                    1.663 mm2 with the macros' 1.346 mm2, 59.5% of the core
 =================================  ============================================================
 
-Congestion: the first global route leaves 26 gcell edges over capacity (GRT-9012 puts the
-fullest at 135% near x = 634, y = 778 um), all vertical edges between x = 900 and 1,400 um at
-the height of bank channel 1 (y = 600 to 800 um), where the bank queues' nets enter the channel
-and the spine's nets leave it. None lies in the cache channels. Detailed routing took 110 s and
+Congestion: the first global route leaves 26 gcell edges over capacity, all vertical edges
+between x = 800 and 1,400 um at the height of bank channel 1 (y = 600 to 800 um), toward the
+channel's east mouth, where the spine's nets enter it. None lies in the cache channels. The
+map counts these edges in squares of 200 um (the congestion report of the global routing
+stage of route-13; x to the east, y to the north, in um):
+
+::
+
+   y\x    0  200  400  600  800 1000 1200 1400 1600 1800 2000 2200 2400 2600
+   1800    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+   1600    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+   1400    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+   1200    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+   1000    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+    800    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+    600    .    .    .    .    2    8   16    .    .    .    .    .    .    .
+    400    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+    200    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+      0    .    .    .    .    .    .    .    .    .    .    .    .    .    .
+
+At the end of the global routing stage, after its repair rounds, the layout tool's summary puts
+the fullest place at 135% of its tracks near x = 634, y = 778 um, the west mouth of the same
+channel, where the bank queues' nets enter it (``tools/logs/route_13.txt``). Detailed routing took 110 s and
 left no violation; each repair round routed clean too.
 
 The worst path at sign-off is a port path: ``lkp_req_valid``, budgeted at 3.4 ns after the
