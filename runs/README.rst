@@ -30,12 +30,15 @@ route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49
 RTL from a clean checkout in CI. place-07 was the reference for placement before it: a build of the committed RTL from a clean checkout,
 whose placed netlist the equivalence check proves equal to the RTL and whose constraints pass the early
 sign-off run. route-13 is the reference for the routed layout: a build of the frozen RTL
-(commit ``01eadfa``) on which the whole sign-off passed, recorded in ``signoff.csv``. From the clock tree on, the hold
+(commit ``01eadfa``) on which the whole sign-off passed, recorded in ``signoff.csv``; route-13b is
+``make signoff`` from an empty build folder, which gave the same layout and figures and passed
+again, with the comparison against the locked limits among its checks. From the clock tree on, the hold
 column holds the worst hold slack after repair, and rows that name a sign-off run carry its
 figures, otherwise the flow's own. The overflow column of routing runs counts the gcell edges over
 capacity at the end of global routing, and the DRC column the router's violations, which the
 kit's deck confirmed as none on route-06, route-09, route-10 and route-13.
-``signoff_route06.txt``, ``signoff_route09.txt`` and ``signoff_route13.txt`` hold the verdict
-lines of those sign-off runs, and ``route_final.png`` is the picture of route-13. For
+``signoff_route06.txt``, ``signoff_route09.txt``, ``signoff_route13.txt`` and
+``signoff_route13b.txt`` hold the verdict lines of those sign-off runs (the last with the
+project's own checks that ``make signoff`` runs after it), and ``route_final.png`` is the picture of route-13. For
 route-09a to route-13 the overflow column counts the gcell edges that the first global route
 left without free tracks.
