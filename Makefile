@@ -18,7 +18,7 @@ SYNTH_DIR := build/synth
 FLOORPLAN_DIR := build/floorplan
 PLACE_DIR := build/place
 
-.PHONY: synth floorplan place cts route fill gds picture eco check-floorplan check-tree check-placed equivalence early trial-banks clean FORCE
+.PHONY: synth floorplan place cts route fill gds picture check-floorplan check-tree check-placed equivalence early trial-banks clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
@@ -179,10 +179,8 @@ picture: $(GDS_DIR)/$(TOP).png
 $(GDS_DIR)/$(TOP).png: $(GDS_DIR)/$(TOP).gds flow/picture.py
 	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 > $(GDS_DIR)/picture.log 2>&1 || { tail -20 $(GDS_DIR)/picture.log; exit 1; }
 
-# stages of the next step
-eco:
-	@echo "make $@: this stage is not in the flow yet; the flow ends at make gds" >&2
-	@exit 1
+# ECO on the routed layout of the frozen RTL, and the hand-off views
+-include eco/patch.mk eco/eco.mk flow/views.mk
 
 # floorplan and scan targets on the placed design, and one case that must fail
 check-floorplan: $(PLACE_DIR)/$(TOP).def

@@ -91,3 +91,8 @@ min = 500
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 1.5:1, 52% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 5158000
