@@ -234,6 +234,19 @@ addr     name                   bits   reset    description
 
 Writes to other addresses have no effect.
 
+In the ECO revision GC_PRIORITY_THRESHOLD takes effect. Its row then reads as below, and
+the other rows stay as above.
+
+=======  =====================  =====  =======  ================================================
+addr     name                   bits   reset    description
+=======  =====================  =====  =======  ================================================
+0x01     GC_PRIORITY_THRESHOLD  [2:0]  6        a relocation wins its bank's port over a host
+                                                update while the bank's GC queue holds at least
+                                                this many entries (section Relocation priority)
+=======  =====================  =====  =======  ================================================
+
+Bits [31:3] of the written value are ignored. The register returns to 6 on a core reset.
+
 Mapping behaviour
 -----------------
 
@@ -287,6 +300,61 @@ Ordering rules
 6. Load requests and write-backs leave on ``seg_wb_`` in the order in which the block
    decides them. A write-back of a segment always leaves before a later load request of
    that segment.
+
+Relocation priority
+~~~~~~~~~~~~~~~~~~~
+
+Each bank starts at most one host update or relocation a cycle. A contest is a cycle in
+which both the host update at the head of the bank's host queue and the relocation at the
+head of its GC queue could start. The relocation could start only when no host update to
+its LPN accepted before it is in the bank's host queue. The host update could start only
+when it does not wait for a full set. In the base revision the host update wins every
+contest.
+
+ECO revision
+^^^^^^^^^^^^
+
+In the ECO revision the relocation wins a contest while the bank's GC queue holds at least
+GC_PRIORITY_THRESHOLD entries, and the host update wins it otherwise. A relocation is held
+in its bank's GC queue from the cycle after it is dispatched to the bank until the cycle
+after its compare in the log, so the relocation at the head counts itself. The GC queue
+holds 8 entries (``GC_QUEUE_DEPTH``).
+
+==========  ==================================================================================
+threshold   relocation wins a contest
+==========  ==================================================================================
+0 or 1      always, because a relocation at the head already makes the count 1
+2 to 6      while the queue holds that many relocations or more
+7           only while the queue holds 7 or 8 relocations, that is, when it is full or one
+            short of full
+==========  ==================================================================================
+
+No value gives the base revision's order in every case. Threshold 7 comes closest.
+
+The 32-cycle rule stays above the threshold. An operation that has waited 32 cycles starts
+ahead of every operation that has not, so a host update that has waited 32 cycles starts
+before a relocation that the threshold would prefer, and the reverse. When both a host
+update and a relocation have waited 32 cycles, the threshold decides between them as in a
+contest. Because a bank has at most one relocation and one host update between start and
+compare, the loser of a contest can start in one of the next few cycles, and neither queue
+is starved at any threshold.
+
+A configuration word that writes GC_PRIORITY_THRESHOLD changes no queued word. Host
+updates and relocations that are already queued keep their places and their sequence
+numbers, and only the choice at their later contests can change. Every contest that
+involves a word accepted after the configuration word uses the new value. Contests between
+words accepted before it use the old value until the write reaches the banks and the new
+value after that.
+
+The ordering rules hold unchanged at every threshold. A relocation still waits until no
+host update to its LPN accepted before it is in the host queue (design review, row R2-1),
+and while it waits it takes part in no contest, so it never passes an older host update to
+its LPN. The threshold changes only the order that ordering rule 2 leaves free, which can
+be seen at the ports when a relocation and a younger host update to the same LPN meet in a
+contest. For example, X maps to P0 in the log, and relocation (X, expected P0, new P1) is
+accepted before a host update of X to P2. If the relocation wins the contest it completes
+COMMIT, and otherwise the update takes effect first and the relocation completes STALE. X
+ends at P2 in both cases.
 
 Drain and cache
 ~~~~~~~~~~~~~~~

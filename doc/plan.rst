@@ -1100,6 +1100,30 @@ older host updates stays, so ordering rule 2 holds under either priority. The ch
 most 150 cells and moves at most 400, and its flops join existing clock leaves and scan
 chains. Macros, pins, grid and clock tree stay as they are.
 
+ECO revision
+~~~~~~~~~~~~
+
+The configuration unit holds GC_PRIORITY_THRESHOLD in a 3-bit register (``gc_threshold``,
+reset value 6), written by a configuration word to address 0x01 and wired to every bank as
+``cfg_gc_threshold``. Each bank adds one flag register, ``gc_priority``, which is loaded in
+every cycle with ``gc_count_next >= cfg_gc_threshold``. In cycle k the flag therefore
+compares the GC queue's count of cycle k (``gq_count``) with the threshold held in cycle
+k-1. The arbiter then takes
+
+``gc_wins = eligible_relocate && (!eligible_host || gc_priority)``
+
+so the path from the arbiter to the macros' address pins gains one AND-OR term and no adder
+or comparator. The compare runs one cycle ahead, from the count's next value, and ends in a
+register.
+
+A configuration word leaves the dispatch register in cycle c, the threshold register loads
+it at the end of c and the flags use it from c+2. The first word dispatched after the
+configuration word leaves the dispatch register in c+1 at the earliest and enters its queue
+in c+2, so every contest with a later word sees the new value.
+
+The change adds 7 flops (three in ``u_config`` and one in each bank), which join the clock
+leaves and scan chains of their units.
+
 RTL freeze
 ----------
 
