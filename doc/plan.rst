@@ -44,9 +44,9 @@ Units
        BIST compare and the two ways ``u_way0`` and ``u_way1``
    * - ``u_drain``
      - ``mus_drain``
-     - Set buffer and check queue (2) of each bank, source pick, miss register, an operation
-       register per cache macro, segment tags and slot states (16), slot replacement, and the
-       load and write-back request registers
+     - Set buffer and check queue (2) of each bank with their tag-equality vectors, classifier,
+       source pick, miss register, an operation register per cache macro, segment tags and
+       slot states (16), slot replacement, and the load and write-back request registers
    * - ``u_seg_cache``
      - ``mus_seg_cache``
      - Four 512x64 macros (``g_macro[m].u_sram``), each with its own client arbitration, read
@@ -206,7 +206,9 @@ Operations
        update waits for a full set. It starts only when ``dr_ready`` is high, no drain read of
        the bank is in flight, the compare-and-clear register is empty and no compare-and-clear
        is in R or C. In C it presents both ways' valid bits, tags and PPNs on ``dr_*``, bypass
-       applied. A set with no valid way produces no ``dr_valid``.
+       applied, and ``dr_wait`` when the read was started for a waiting host update. A set
+       with no valid way produces no ``dr_valid``. The bank also gives the drain ``dr_pass``
+       (section Drain).
    * - Compare-and-clear (writes)
      - Comes from the drain through a one-entry register (``clr_valid``, ``clr_ready``). In C,
        each way in ``clr_way_mask`` is cleared only if it is valid with the same tag and PPN as
@@ -332,28 +334,113 @@ Drain, check queue and segment cache
 Drain
 ~~~~~
 
-The drain unit holds a one-set buffer and a two-entry check queue for each bank, and one
-operation register for each cache macro. ``dr_ready`` is high while the bank's set buffer is
-empty, except in the tag-clear cycle. Each cycle the drain picks one source, a bank's set or
-the head of a bank's check queue, round robin over the banks. Sets go first, because a host
-update may wait for one, but a check that has been passed over three times goes next.
+The drain unit holds a one-set buffer and a two-entry check queue for each bank, one
+operation register for each cache macro, a miss register, and the segment tags and slot
+states. It moves every log entry whose segment is VALID into the cache and passes over the
+others, so that a load never holds up entries of resident segments. A way whose segment is
+absent asks for a load and stays in the log for a later pass of the bank's scan. Only a set
+that a host update waits for is held until one of its ways has merged.
 
-For a picked set, the tags of both ways are compared with the 16 segment tags in the pick
-cycle. Each way whose segment is VALID goes as a merge to the operation register of its
-macro (``lpn[2:1]``), if that register is free or hands its operation to the cache in the
-same cycle. When both ways need one macro, the second waits for a later pick. A merge writes
-the PPN into half ``lpn[0]`` of word ``lpn[7:1]``. A way whose segment is not VALID goes to
-the miss register, one way at a time. The miss register decides it in the next cycle, and
-no source is picked in that cycle, so no tag changes in between. When the segment is absent
-and a victim is found, the victim is replaced and the load is requested. The way then
-waits, as it does when its segment is LOADING or EVICTING, until the next load or
-write-back completes, and is picked again.
+Every way of a set buffer and every check entry keeps a 16-bit vector of tag equality with
+the 16 slot tags (``set_equal_q``, ``check_equal_q``). The vector is computed once, in the
+classify stage, and is kept exact afterwards: when a slot takes a new tag, bit *s* of every
+vector is rewritten in the same cycle from one compare of the entry's tag with the new tag.
+Slot tags change only at a replacement, so the pick cycle needs no tag compare. An entry
+is said to hit a slot in a state when its vector and that state have a common slot, and to
+be absent when its vector has no common slot with the slots that are not INVALID.
 
-Once every valid way of a set has merged, the drain sends one compare-and-clear to the bank
-with the merged tags and PPNs, as early as the cycle after the last merge.
-One compare-and-clear is outstanding at a time, and the banks are served round robin. The set
-buffer is freed when the bank takes the compare-and-clear. The drain writes the cache before
-it clears the log, so an entry is never absent from both.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - Contents
+   * - set buffer, per bank
+     - ``set_valid_q``, set index, ``set_wait_q`` (the read was for a waiting host update),
+       and per way: valid, tag, PPN, equality vector, and the flags known (classified),
+       issued, merged, skipped, parked and claimed (in the miss register)
+   * - check entry, two per bank
+     - valid, LPN, expected and new PPN, equality vector, and the flags known, younger
+       (the other entry of the bank is older), stale, resolved, commit, parked and claimed
+   * - operation register, per macro
+     - valid, check, bank, way or check entry, slot, row and half
+   * - miss register
+     - valid, source (bank, check or set, way or entry), tag and equality vector
+   * - check stages R and C
+     - valid, bank, entry and slot of the one check op in each stage
+
+Drain pipeline
+~~~~~~~~~~~~~~
+
+A set leaves the bank's C stage in cycle *c* and follows these stages. A check entry pushed
+in cycle *c* follows the same stages from K on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - *c*
+     - ``dr_valid``, set, ways and ``dr_wait`` are written into the set buffer at the end of
+       the cycle.
+   * - K, *c* + 1 or later
+     - The classifier takes one source a cycle, round robin over the four set buffers and
+       the four check queues, and compares its tags (both ways of a set, or one check entry)
+       with the 16 slot tags. The vectors and the known flags are written at the end of K.
+       No source is classified while the miss register is full.
+   * - P, K + 1 or later
+     - A way or check entry is ready when it is known, hits a VALID slot, is not issued and
+       its macro's operation register is empty (``op_valid_q`` low). The pick grants one
+       source, as described below, and writes the operation registers of its ready ways at
+       the end of P, with the slot taken from the vector. In the same cycle a known way that
+       hits a LOADING or EVICTING slot is marked skipped, and one absent entry is chosen
+       for the miss register. No pick is made while the miss register is full.
+   * - A, P + 1 or later
+     - The cache takes the operation (``op_ready``), and a merge writes its half in this
+       cycle. A set completes in the first cycle in which each of its valid ways is merged,
+       merging in that cycle or skipped, and no way is in the miss register. With a merged
+       way it loads the clear register at the end of that cycle, when the register is free,
+       and with none it frees the set buffer at once.
+   * - A + 1
+     - The bank takes the compare-and-clear (``clr_ready``) with the merged ways alone in
+       ``clr_way_mask``, and the set buffer is freed at the end of the cycle.
+
+The operation register is refilled only after it has emptied, so ``op_ready`` does not
+enter the pick and an operation register serves a macro at most every second cycle. The
+pick grants one source a cycle, round robin over the banks. Sets go first, because a host
+update may wait for one, but a check that has been passed over three times goes next. When
+both ways of a set need one macro, the second waits for a later pick. A merge writes the PPN
+into half ``lpn[0]`` of word ``lpn[7:1]``, in macro ``lpn[2:1]``. The drain writes the cache
+before it clears the log, so an entry is never absent from both. One compare-and-clear is
+outstanding at a time, and the banks are served round robin.
+
+A set read for a waiting host update (``set_wait_q``) skips no way until another way of the
+set has merged. Its absent ways go through the miss register and are then parked, and its
+ways that hit a LOADING or EVICTING slot wait for the slot to become VALID.
+
+Misses and loads
+~~~~~~~~~~~~~~~~
+
+An entry is a miss candidate when it is known, absent, not parked and not claimed. The miss
+register takes one candidate in a cycle in which it is empty, check entries first, then the
+ways of waiting sets, then other ways, the lowest bank first. It decides in the next cycle
+(M), in which nothing is picked or classified, so no other tag changes meanwhile.
+
+In M the entry is absent when its copied vector has no common slot with the slots that are
+not INVALID. When it is absent and a victim is found, the victim is replaced. A victim that
+is INVALID or clean becomes LOADING and takes the miss tag, and bit *s* of every vector is
+rewritten. A dirty victim becomes EVICTING and keeps its tag. A way of a set that is not
+waiting is then marked skipped, whatever the outcome. A check entry or a way of a waiting
+set is parked when it found no victim while a load or write-back is outstanding, or when its
+victim was dirty. Parked flags clear on every ``ld_done`` and ``wb_done``, and the entry is
+then a candidate again. A candidate that found no victim with nothing outstanding is tried
+again, because only an operation in flight held it up.
+
+Load requests are started from the slot states as before, one at a time, so every
+replacement leads to a load request as soon as the link takes it. Loads are therefore
+requested ahead for every absent entry in the buffers and the check queues, as far as the
+free slots and the request FIFOs allow.
 
 The drain and the cache are connected by these signals. All of them come from the drain
 except ``op_ready`` and ``chk_match``.
@@ -394,32 +481,45 @@ except ``op_ready`` and ``chk_match``.
      - In the check op's C cycle, high when the half equals ``check_expected`` and
        ``chk_cancel`` is low, which is when the new PPN is written
 
+Two signals from each bank serve the drain alone. ``dr_wait`` comes with ``dr_valid`` and
+is high when the read was started for a waiting host update. ``dr_pass`` is a registered
+pulse when the bank's scan pointer wraps from set 255 to set 0, and it is held high while
+the bank needs no drain (entries at or below DRAIN_WATERMARK, FLUSH low and no waiting
+host update), because such a bank holds nothing that the drain would take.
+
 Check queue
 ~~~~~~~~~~~
 
-Relocations whose LPN was absent from the log wait in their bank's check queue and are
-taken in order, with at most one check op of each bank between its pick and its result.
-Check ops of different banks can be in flight together. A check op is picked like a set,
-with the tag compare in the pick cycle, and goes to the operation register of its macro.
-In its C cycle the drain drives ``check_new``, ``check_expected`` and ``chk_cancel`` from the
-head entry of that bank's queue, the cache answers on ``chk_match`` in the same cycle, and
-the result goes out as COMMIT or STALE. When the segment is not resident, the load is
-requested as for a drain.
+Relocations whose LPN was absent from the log wait in their bank's check queue. The queue
+is a pool of two entries, and an entry is pushed into the free one, entry 0 first, with its
+younger flag set when the other entry is valid. Entries are served in any order: an entry
+whose segment is VALID is picked while the other waits for a load. An entry is not picked
+while the older entry of its bank holds the same LPN, so relocations of one LPN compare in
+acceptance order. At most one check op of each bank is between its pick and its result,
+and check ops of different banks can be in flight together.
+
+A check op is picked like a set and goes to the operation register of its macro. In its C
+cycle the drain drives ``check_new``, ``check_expected`` and ``chk_cancel`` from the entry
+named in the C stage, the cache answers on ``chk_match`` in the same cycle, and the result
+goes out as COMMIT or STALE. When the segment is absent, the entry asks for a load through
+the miss register.
 
 A host update to the same LPN that is written into the log after a relocation was pushed
 makes that relocation stale. The drain sees such writes on the host write broadcast and
-marks every matching entry, which then completes as STALE without a cache operation. For a
-check op in flight, ``chk_cancel`` is high in its C cycle if a matching broadcast came in
-any cycle from its push up to the cycle before that C, and the op then writes nothing and
-reports STALE. The mark does not compare PPNs, so the relocation completes STALE even when
-the host update wrote exactly the PPN that it expects, as the interface specification,
-section Ordering rules, item 2, states (``make model-messages_order``). A check op whose C
-comes in the cycle of the broadcast or earlier is ordered ahead of the host update. It may
-commit, and the log keeps the update's mapping, which the drain merges later
-(``make model-pipeline_order``).
+marks every matching entry of the bank, which then completes as STALE without a cache
+operation. For a check op in flight, ``chk_cancel`` is high in its C cycle if a matching
+broadcast came in any cycle from its push up to the cycle before that C, and the op then
+writes nothing and reports STALE. The mark does not compare PPNs, so the relocation
+completes STALE even when the host update wrote exactly the PPN that it expects, as the
+interface specification, section Ordering rules, item 2, states (``make model-messages_order``).
+A check op whose C comes in the cycle of the broadcast or earlier is ordered ahead of the
+host update. It may commit, and the log keeps the update's mapping, which the drain merges
+later (``make model-pipeline_order``).
 
-The check credit of an entry returns to its bank (``chk_credit_return``) when its
-completion has been accepted by the status unit.
+An entry completes when it is resolved, when its result is in C, or when it is stale and
+not in flight. One completion register is shared by the banks, round robin, and an older
+entry of a bank goes first. The check credit of an entry returns to its bank
+(``chk_credit_return``) when its completion has been accepted by the status unit.
 
 Slot states
 ~~~~~~~~~~~
@@ -437,15 +537,29 @@ EVICTING  dirty victim whose write-back is under way, visible to lookups, and no
 ========  ======================================================================================
 
 A merge or a committing check op marks its slot dirty. A load ends with ``ld_done`` and
-leaves the slot VALID and clean. A victim is chosen round robin among INVALID slots, else
-among clean VALID slots that have taken an operation since their load, else among dirty
-VALID slots, one eviction at a time. A slot just loaded is taken only when no dirty slot is
-held, because the sources that asked for it would otherwise lose it and load it again. A
-slot is never a victim while an operation on it is in flight, while it is LOADING or
-EVICTING, or between its write-back request and its ``wb_done``, whatever its state. Without
-the last rule a slot written back by CLEAN could be reloaded with another segment, and a DMA
-reset that lost the acknowledgement would send the write-back again with the new segment's
-data (``make model-messages_reset``).
+leaves the slot VALID and clean. A slot is swept once every bank has given two ``dr_pass``
+pulses since its ``ld_done``, which guarantees one full pass of every bank's scan, so the
+log holds no entry of its segment that the drain could have merged. The count is kept per
+slot and bank in two bits and cleared by ``ld_done``.
+
+A victim is chosen round robin in the first tier that has one:
+
+1. INVALID slots
+2. swept clean slots
+3. swept dirty slots, while no slot is EVICTING
+4. clean slots that have taken an operation since their load
+5. dirty slots, while no slot is EVICTING (none at all if any dirty slot is held but none can go)
+6. clean slots just loaded, which have taken no operation
+
+A way of a set that is not waiting takes a victim from tiers 1 to 3 alone, so a skipped
+entry never evicts a segment whose log entries have not been passed over. Check entries and
+waiting sets take every tier, because a relocation or a host update is held until they
+compare. A slot just loaded is taken only when no dirty slot is held, because the sources
+that asked for it would otherwise lose it and load it again. A slot is never a victim while
+an operation on it is in flight, while it is LOADING or EVICTING, or between its write-back
+request and its ``wb_done``, whatever its state. Without the last rule a slot written back by
+CLEAN could be reloaded with another segment, and a DMA reset that lost the acknowledgement
+would send the write-back again with the new segment's data (``make model-messages_reset``).
 
 An INVALID or clean victim leaves view at once and becomes LOADING. A dirty victim becomes
 EVICTING and its write-back is requested. It becomes INVALID only on ``wb_done``, which the
@@ -458,12 +572,12 @@ visible, which covers a lookup that matched the old tag in *t* + 1 and reads the
 an assertion checks the rule at the request port. With load data let in one cycle after
 the slot leaves view the pipeline model finds a lookup that returns foreign data, and with
 two or three cycles it finds none, so the rule keeps a margin (``make model-pipeline_lookup``).
-An entry whose segment is LOADING or EVICTING waits until the slot is VALID or INVALID
-again, so a segment is held in one slot at most.
+An entry that hits a LOADING or EVICTING slot is skipped or waits, so a segment is held in
+one slot at most.
 
 CLEAN writes back every dirty VALID slot once. The slot stays VALID and is marked clean
 when its write-back request is accepted, and any later write marks it dirty again. The tag
-clear after BIST makes every slot INVALID.
+clear after BIST makes every slot INVALID and empties the miss register.
 
 Segment cache
 ~~~~~~~~~~~~~
@@ -1065,30 +1179,65 @@ and a load request of one) and 128 beats in on ``seg_ld_``. The two streams run 
 the outbound stream sets the pace: 130 beats at 100 MHz take 1.30 us, which is 153 core
 cycles. The link carries at most 6.5 replacements per 1,000 core cycles. This assumes that
 the DMA takes write-back beats while it returns load data. A DMA that serializes them needs
-258 beats, or 304 core cycles, for each replacement.
+258 beats, or 304 core cycles, for each replacement. A clean replacement needs the 128 load
+beats alone, so loads never exceed about 6.6 per 1,000 cycles.
+
+Host updates
+^^^^^^^^^^^^
 
 With LPNs spread uniformly over *S* segments, 16 of them resident, the log decides how many
 entries one residency can serve. It holds at most 2,048 entries (4 banks x 512), which is
 2,048 / *S* for each segment, so a new entry costs at least (*S* - 16) / 2,048
 replacements. One update every two cycles then needs 0.5 x (*S* - 16) / 2,048 to stay at
-or below 1 / 153, which gives *S* <= 16 + 2 x 2,048 / 153 = 42.8.
+or below 1 / 153, which gives *S* <= 16 + 2 x 2,048 / 153 = 42.8. The link and the log bound
+the spread at 42 segments for host updates.
 
-The link and the log bound the spread at 42 segments. The wide workload run, which reports
-``FIGURE updates_per_kcycle_wide``, spreads LPNs uniformly over 42 segments, with loads and
-write-backs running and the other settings of the workload run.
+The bound holds only if a residency drains what the log holds of its segment, which the
+drain does by passing over absent entries and preferring swept victims. Its scan must be
+fast enough. At 500 updates and 1,000 lookups per 1,000 cycles each bank's port carries
+0.25 slots a cycle of lookups and 0.25 of updates, and 0.5 is left for the drain. A drain
+read takes one slot and a compare-and-clear two, and each read waits for the previous clear
+to pass C. A set with a merge takes about 10 cycles from read to read (A, R and C of the
+read, classify, pick, merge, the clear register, and A, R and C of the clear), a set whose
+ways are all skipped about 7, and an empty set 3. With a full log (two entries a set) and
+16 of 42 segments resident, a set has a way to merge with a probability of
+1 - (26/42)^2 = 0.62, so a read takes 0.62 x 10 + 0.38 x 7 = 8.9 cycles and
+1 + 0.62 x 2 = 2.2 slots, 0.25 slots a cycle. The latency, not the port, sets the pace, and
+a pass of 256 sets takes about 2,300 cycles.
 
-The bound assumes that one residency drains every entry of its segment in the log. The
-drain of this revision takes sets in scan order and waits for each missing segment, so it
-does not group entries by segment, and the check queue also waits for each missing segment.
-A drained entry then misses with a probability of (*S* - 16) / *S*. At 42 segments, with the
-log full, 19% of host updates coalesce (2,048 pending of 10,752 LPNs) and each new entry
-costs 0.62 replacements. A host update then costs about 0.5 replacements, and the link
-limits the rate to about 13 updates per 1,000 cycles. With this drain, one update every two
-cycles holds only while the spread stays within the 16 segments that the cache holds.
+In one pass a bank with a full log drains the 512 x 16 / 42 = 195 entries of its resident
+segments, 0.34 entries a cycle for the four banks. The 15 replacements that the link
+carries in 2,300 cycles add the entries of their segments that lie ahead of the scan, about
+half of 2,048 / 42 = 49 each, or 0.16 entries a cycle. The drain thus removes about 0.5
+entries a cycle against the 0.4 new entries a cycle of one host update every two cycles
+with 19% coalescing (2,048 pending of 10,752 LPNs), so the scan does not lower the bound.
 
-The wide run gives 11 to 20 updates per 1,000 cycles (run record workload_rate.rst), as this
-estimate expects, and sign-off lists the wide rate as open. Reaching the bound needs a drain
-that groups entries by segment.
+Relocations
+^^^^^^^^^^^
+
+A relocation whose LPN is absent from the log compares in the cache and needs its segment.
+With relocations spread like the updates, at least 81% are absent from the log and 26 of
+42 segments are not resident, so half of all relocations need a load before they compare.
+At most eight of them wait at once (two check credits in each of four banks). A bank whose
+two entries both wait stops taking relocations once its GC queue is full, and the in-order
+dispatch then stops every stream. A load serves the waiting entries of its segment,
+1 + 7 / 26 = 1.27 on average when eight wait on random segments. At 6.6 loads per 1,000
+cycles the block then completes at most 6.6 x 1.27 / 0.5 = 17 relocations per 1,000 cycles,
+and with host updates in equal number about 34 words.
+
+The wide run, which reports ``FIGURE updates_per_kcycle_wide``, spreads both host updates
+and relocations uniformly over 42 segments, with loads and write-backs running and the
+other settings of the workload run, so half of its words are relocations. Its rate is
+bounded by the relocations at about 34 per 1,000 cycles, whatever the drain does with the
+log. For relocations at half the words to allow 500, either
+0.25 x 0.81 x (*S* - 16) / *S* <= 0.0066 x 1.27, which gives *S* <= 16.7, so only the
+cached segments, or about 19 waiting entries served by each load, which needs about 480
+waiting check entries at 42 segments. The goal stays 500 updates at 42 segments until a run
+meets it, and this derivation expects the wide run to stay below 34.
+
+At the wide run's rate the log takes about 15 host updates per 1,000 cycles, so it stays
+below DRAIN_WATERMARK in the run's window, and the wide figure measures the check queue and
+the link, not the scan.
 
 Relocation priority
 -------------------
