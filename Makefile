@@ -249,6 +249,20 @@ four-state:
 	  echo "four-state: tests/cases/four_state_unreset_count.sh was not caught, see build/four_state/unreset_count.log" >&2; exit 1; \
 	fi
 
+# update and lookup rates of the workload and wide runs over many seeds (outside CI), and goals above reach that must be caught
+SEEDS ?= 64
+SEED_DIR ?= build/seed_rates
+.PHONY: seed-rates
+seed-rates:
+	@mkdir -p $(SEED_DIR)
+	@SIMULATE=$(SIM_RUN) SIM_THREADS=1 CASE=tests/cases/seed_goal_above_reach.tcl tclsh scripts/seed_rates.tcl $(SEED_DIR)/case 1 > $(SEED_DIR)/case.log 2>&1; \
+	if grep -q '^MISS seed 1 workload: .*lookups_per_kcycle [0-9]* below goal 1001' $(SEED_DIR)/case.log; then \
+	  echo "seed-rates: tests/cases/seed_goal_above_reach.tcl caught: $$(grep -m1 '^MISS seed 1 workload' $(SEED_DIR)/case.log)"; \
+	else \
+	  echo "seed-rates: tests/cases/seed_goal_above_reach.tcl was not caught, see $(SEED_DIR)/case.log" >&2; exit 1; \
+	fi
+	SIMULATE=$(SIM_RUN) SIM_THREADS=1 tclsh scripts/seed_rates.tcl $(SEED_DIR)/runs $(SEEDS)
+
 # the whole sign-off: every check of the sign-off command on the routed layout, then the project's own checks
 signoff: $(GDS_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_full
