@@ -40,17 +40,16 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+lassign $core_box x0 y0 x1 y1
+if {abs($core_width - ($x1 - $x0)) > 0.001 || abs($core_height - ($y1 - $y0)) > 0.001 || abs($core_x - $x0) > 0.001 || abs($core_y - $y0) > 0.001} {
+  error [format "core came out at %.2f %.2f, %.2f x %.2f um, not %s" $core_x $core_y $core_width $core_height $core_box]
+}
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -133,8 +132,11 @@ for {set bank $log_pairs} {$bank < $banks} {incr bank} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 set report [open $::env(REPORTS)/floorplan.txt w]
-puts $report [format "core %.2f x %.2f um, cells with scan %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set die [$block getDieArea]
+puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um at %.2f %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  $core_width $core_height $core_x $core_y]
+puts $report [format "cells with scan %.0f um2, macros %.0f um2, utilization %.1f%% at the start of placement, %.0f%% planned" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 puts $report [format "log column x %.2f, cache column x %.2f, strips scaled by %.3f" $log_x $cache_x $strip_scale]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue

@@ -14,9 +14,10 @@ set site CoreSite
 set threads [expr {min(8, [info exists ::env(THREADS)] ? $::env(THREADS) : 8)}]
 
 # floorplan
+# outline of the frozen RTL (route-13), which later RTL keeps; both boxes on the 0.48 x 3.78 um site grid
+set die_box {0 0 2773.44 1859.76}
+set core_box {10.08 11.34 2763.36 1848.42}
 set utilization 0.52
-set aspect_ratio 1.5
-set core_margin 10
 set halo 10
 set west_strip 470
 set spine 280

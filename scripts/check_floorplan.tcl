@@ -31,9 +31,23 @@ proc plain {name} {
 }
 
 # outline and utilization
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
+set wrong {}
+foreach {name box want} [list die $die $die_box core $core $core_box] {
+  set have [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+  foreach value $have goal $want {
+    if {abs($value - $goal) > 0.001} { lappend wrong "$name [format {%.2f %.2f %.2f %.2f} {*}$have], not $want"; break }
+  }
+}
+verdict outline [expr {$wrong eq {}}] [expr {$wrong eq {} ? [format "die %.2f x %.2f um, core %.2f x %.2f um, as fixed" \
+  [microns [$die dx]] [microns [$die dy]] $core_width $core_height] : [join $wrong {; }]}]
+
+# The core is fixed, so the figure measures the netlist. The placed design may sit from half a point under the planned
+# start to 3 points over it, the port, scan enable and repair buffers that placement adds (route-13: 51.9% at the start,
+# 54.3% placed). Under that band logic has gone missing against the frozen RTL; over it the core is fuller than planned.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -49,9 +63,7 @@ foreach inst [$block getInsts] {
 }
 set used [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict utilization [expr {$used >= 100 * $utilization - 0.5 && $used <= 100 * $utilization + $utilization_allowance}] \
-  [format "%.1f%% of the core, planned %.0f%% plus at most %.0f points of port, scan enable and repair buffers" $used [expr {100 * $utilization}] $utilization_allowance]
-set ratio [expr {$core_width / $core_height}]
-verdict aspect [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
+  [format "%.1f%% of the core, planned %.0f%% at the start plus at most %.0f points of port, scan enable and repair buffers" $used [expr {100 * $utilization}] $utilization_allowance]
 
 # macros: columns, pairs face to face, bank 0 at the south
 set log {}
@@ -160,7 +172,6 @@ verdict mouths [expr {$worst_mouth <= $mouth_density}] [format "fullest channel 
 verdict arbiters [expr {$worst_arbiter <= $arbiter_density}] [format "fullest arbiter area %.1f%%, at most %d%% so that 30%% stays free" $worst_arbiter $arbiter_density]
 
 # pins by edge, layer and bit order
-set die [$block getDieArea]
 set handle [open $pin_order]
 set listed {}
 foreach line [split [read $handle] \n] {
