@@ -341,10 +341,11 @@ is starved at any threshold.
 
 A configuration word that writes GC_PRIORITY_THRESHOLD changes no queued word. Host
 updates and relocations that are already queued keep their places and their sequence
-numbers, and only the choice at their later contests can change. Every contest that
-involves a word accepted after the configuration word uses the new value. Contests between
-words accepted before it use the old value until the write reaches the banks and the new
-value after that.
+numbers, and only the choice at their later contests can change. A configuration word
+accepted in cycle *t* sets the threshold for every contest from cycle *t* + 4 on, and the
+old value holds before that. A word accepted before it that still waits in the ingress for
+room in a full bank queue delays the write by as many cycles as it waits. Every contest
+that involves a word accepted after the configuration word therefore uses the new value.
 
 The ordering rules hold unchanged at every threshold. A relocation still waits until no
 host update to its LPN accepted before it is in the host queue (design review, row R2-1),
