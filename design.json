@@ -67,8 +67,8 @@
       "+test=dma_reset",
       "+test=bist",
       "+test=starve",
-      "+test=registers",
-      "+test=cache"
+      "+test=registers,cache",
+      "+test=skip_coalesce,check_reorder,victim_merge,evicted_check,load_core_reset,load_dma_reset,log_full"
     ]
   },
   "spec": "doc/interface.rst",

@@ -216,6 +216,7 @@ module dory_mus_tb;
   int max_open_lookups = 0;
   int epochs_started = 0;
   bit bist_ready_seen = 0;
+  int results_seen[4] = '{0, 0, 0, 0};
 
   // transfers seen at the last edge, for the drivers
   bit host_taken = 0;
@@ -502,6 +503,7 @@ module dory_mus_tb;
         lookup.response_cycle = cycle;
         lookup.result = lkp_rsp_result;
         lookup.ppn = lkp_rsp_ppn;
+        results_seen[lkp_rsp_result]++;
         last_latency = int'(cycle - lookup.cycle);
         if (last_latency > max_latency)
           max_latency = last_latency;
@@ -1109,6 +1111,8 @@ module dory_mus_tb;
     int lookups_per_kcycle;
     int waited;
     int window;
+    int log_results_before;
+    int cache_results_before;
 
     segment_base = fresh_segment();
     next_fresh_segment = next_fresh_segment + 20'd64;
@@ -1135,6 +1139,8 @@ module dory_mus_tb;
     window = 3000;
     updates_before = host_words + gc_words;
     lookups_before = lookups_accepted;
+    log_results_before = results_seen[RESULT_LOG];
+    cache_results_before = results_seen[RESULT_CACHE];
     window_start = cycle;
     wait_cycles(window);
     updates_per_kcycle = int'((host_words + gc_words - updates_before) * 1000 / (cycle - window_start));
@@ -1143,6 +1149,12 @@ module dory_mus_tb;
       $display("FIGURE updates_per_kcycle_wide %0d", updates_per_kcycle);
       note($sformatf("wide: %0d segments, %0d loads and %0d write-backs so far, lookups %0d per 1000 cycles",
                      WIDE_SEGMENTS, u_dma.loads_delivered, u_dma.writebacks, lookups_per_kcycle));
+      note($sformatf("wide: %0d LOG and %0d CACHE results in the window", results_seen[RESULT_LOG] - log_results_before,
+                     results_seen[RESULT_CACHE] - cache_results_before));
+      // Every lookup is judged by the scoreboard, which says little if none of
+      // them found the log or the cache.
+      if (results_seen[RESULT_LOG] == log_results_before || results_seen[RESULT_CACHE] == cache_results_before)
+        fail("wide: no lookup in the window was answered from the log or from the cache");
     end else begin
       $display("FIGURE updates_per_kcycle %0d", updates_per_kcycle);
       $display("FIGURE lookups_per_kcycle %0d", lookups_per_kcycle);
@@ -2301,6 +2313,555 @@ module dory_mus_tb;
     final_check("cache");
   endtask
 
+  // drain and check queue: shared steps
+  task automatic make_resident(ref logic [19:0] segments[$], input int count, string where);
+    segments.delete();
+    for (int i = 0; i < count; i++) begin
+      segments.push_back(fresh_segment());
+      send_update(lpn_in_set(segments[i], 1), next_ppn());
+    end
+    flush_log(where);
+    wait_dma_idle(where, 100);
+  endtask
+
+  function automatic int segment_index(logic [19:0] segments[$], logic [19:0] segment);
+    foreach (segments[i])
+      if (segments[i] == segment)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_load_request(logic [19:0] segment, int from, string where, int limit = 4000);
+    int waited;
+    bit seen;
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      for (int i = from; i < u_dma.load_request_log.size(); i++)
+        if (u_dma.load_request_log[i] == longint'(segment))
+          seen = 1;
+    end
+    if (!seen)
+      fail($sformatf("%s: no load request for segment %h within %0d cycles", where, segment, limit));
+  endtask
+
+  // A skipped way stays in the log while the other way of its set leaves it,
+  // and host updates coalesce into the skipped way at several points of its
+  // segment's load, the last ones after the load, before the scan returns.
+  task automatic test_skip_coalesce();
+    logic [19:0] resident[$];
+    int beats[6] = '{0, 64, 120, 127, 128, 128};
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(resident, 1, "skip: resident segment");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      string where;
+      logic [27:0] merged_lpn;
+      logic [27:0] skipped_lpn;
+      logic [31:0] last_ppn;
+      logic [31:0] relocated_ppn;
+      int bank;
+      int requests;
+      int delivered;
+      int waited;
+
+      where = $sformatf("skipped way, update at load beat %0d, attempt %0d", beats[attempt], attempt);
+      bank = attempt % NUM_BANKS;
+      merged_lpn = lpn_for(resident[0], bank, 20 + 36 * attempt);
+      skipped_lpn = lpn_in_bank_set(bank, int'(lpn_set(merged_lpn)));
+      send_update(merged_lpn, next_ppn());
+      send_update(skipped_lpn, next_ppn());
+      wait_host_idle(where);
+      wait_cycles(20);
+      if (stat_log_entries != 2)
+        fail($sformatf("%s: stat_log_entries %0d before FLUSH, expected 2", where, stat_log_entries));
+
+      // the resident way leaves the log before the other way's load arrives
+      u_dma.latency_cycles = 400;
+      requests = u_dma.load_request_log.size();
+      delivered = u_dma.loads_delivered;
+      send_config(REG_FLUSH, 32'd1);
+      wait_load_request(lpn_segment(skipped_lpn), requests, where);
+      waited = 0;
+      while (stat_log_entries != 1 && u_dma.loads_delivered == delivered && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_dma.loads_delivered != delivered || stat_log_entries != 1)
+        fail($sformatf("%s: stat_log_entries %0d when the load of segment %h arrived, expected the resident way gone",
+                       where, stat_log_entries, lpn_segment(skipped_lpn)));
+      else begin
+        send_lookup(merged_lpn, int'(RESULT_CACHE));
+        send_lookup(skipped_lpn, int'(RESULT_LOG));
+      end
+
+      // host updates to the skipped way
+      waited = 0;
+      while (beats[attempt] > 0 && waited < 4000
+             && !(beats[attempt] < WORDS_PER_SEGMENT ? u_dma.load_beats >= beats[attempt] : u_dma.loads_delivered > delivered)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (attempt == 5)
+        wait_cycles(4);
+      last_ppn = next_ppn();
+      send_update(skipped_lpn, last_ppn);
+      if (attempt % 2 == 1) begin
+        last_ppn = next_ppn();
+        send_update(skipped_lpn, last_ppn);
+        relocated_ppn = next_ppn();
+        send_relocation(skipped_lpn, last_ppn, relocated_ppn);
+      end
+      send_lookup(skipped_lpn);
+      wait_host_idle(where);
+      wait_log_empty(where, 6000);
+      send_config(REG_FLUSH, 32'd0);
+      quiesce(where);
+      if (attempt % 2 == 1)
+        expect_status(relocated_ppn, STATUS_COMMIT, where);
+      send_lookup(skipped_lpn, int'(RESULT_CACHE));
+      send_lookup(merged_lpn, int'(RESULT_CACHE));
+      quiesce(where);
+      u_dma.latency_cycles = 0;
+    end
+    final_check("skip");
+  endtask
+
+  // A relocation of a resident segment completes while an older one of the
+  // same bank waits for its load, and two relocations of one absent LPN
+  // compare in acceptance order.
+  task automatic test_check_reorder();
+    logic [19:0] resident[$];
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(resident, 1, "check queue: resident segment");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      string where;
+      logic [27:0] waiting_lpn;
+      logic [27:0] served_lpn;
+      logic [31:0] waiting_ppn;
+      logic [31:0] served_ppn;
+      int requests;
+      int delivered;
+
+      where = $sformatf("check queue, bank %0d", bank);
+      waiting_lpn = lpn_in_bank_set(bank, 40 + 8 * bank);
+      served_lpn = lpn_for(resident[0], bank, 100 + 8 * bank);
+      u_dma.latency_cycles = 300;
+      requests = u_dma.load_request_log.size();
+      delivered = u_dma.loads_delivered;
+      waiting_ppn = next_ppn();
+      send_relocation(waiting_lpn, flash.read(int'(waiting_lpn)), waiting_ppn);
+      wait_load_request(lpn_segment(waiting_lpn), requests, where);
+      served_ppn = next_ppn();
+      send_relocation(served_lpn, model.likely_current(served_lpn), served_ppn);
+      wait_relocation_done(served_ppn, where, 2000);
+      if (u_dma.loads_delivered != delivered)
+        fail($sformatf("%s: the relocation of resident lpn %h completed only after the load of segment %h",
+                       where, served_lpn, lpn_segment(waiting_lpn)));
+      else if (relocation_by_ppn[waiting_ppn].done)
+        fail($sformatf("%s: the relocation of lpn %h completed before its segment was loaded", where, waiting_lpn));
+      wait_relocation_done(waiting_ppn, where, 4000);
+      quiesce(where);
+      expect_status(served_ppn, STATUS_COMMIT, where);
+      expect_status(waiting_ppn, STATUS_COMMIT, where);
+      send_lookup(served_lpn, int'(RESULT_CACHE));
+      send_lookup(waiting_lpn, int'(RESULT_CACHE));
+      quiesce(where);
+    end
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      string where;
+      logic [27:0] target;
+      logic [31:0] first_ppn;
+      logic [31:0] second_ppn;
+
+      where = $sformatf("two relocations of one absent LPN, bank %0d", bank);
+      target = lpn_in_bank_set(bank, 140 + 8 * bank);
+      first_ppn = next_ppn();
+      second_ppn = next_ppn();
+      send_relocation(target, flash.read(int'(target)), first_ppn);
+      send_relocation(target, first_ppn, second_ppn);
+      wait_relocation_done(second_ppn, where, 4000);
+      wait_relocation_done(first_ppn, where, 4000);
+      quiesce(where);
+      expect_status(first_ppn, STATUS_COMMIT, where);
+      expect_status(second_ppn, STATUS_COMMIT, where);
+      send_lookup(target, int'(RESULT_CACHE));
+      quiesce(where);
+      if (model.likely_current(target) != second_ppn)
+        fail($sformatf("%s: lpn %h does not end at the second relocation's PPN", where, target));
+    end
+    u_dma.latency_cycles = 0;
+    final_check("check queue");
+  endtask
+
+  // Every slot is swept and all but one are dirty. One set holds a way of the
+  // clean slot's segment and a way of an absent segment, so the miss is
+  // decided while the merge into the clean slot is in flight. That slot must
+  // not be the victim: a dirty slot is written back before the load.
+  task automatic test_victim_merge();
+    logic [19:0] segments[$];
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(segments, SEGMENT_SLOTS, "victim: sixteen segments");
+    if (popcount16(stat_seg_valid) != SEGMENT_SLOTS)
+      fail($sformatf("victim: stat_seg_valid %h after sixteen loads", stat_seg_valid));
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      string where;
+      logic [19:0] kept;
+      logic [19:0] victim;
+      logic [27:0] merged_lpn;
+      logic [27:0] absent_lpn;
+      int bank;
+      int writebacks_before;
+      int requests;
+
+      kept = segments[(5 * attempt + 3) % SEGMENT_SLOTS];
+      where = $sformatf("victim with a merge in flight, attempt %0d", attempt);
+      send_config(REG_CLEAN, 32'd0);
+      wait_host_idle(where);
+      wait_dma_idle(where, 100);
+      foreach (segments[i])
+        if (segments[i] != kept)
+          send_update(lpn_in_set(segments[i], 2 + attempt), next_ppn());
+      flush_log(where);
+      wait_dma_idle(where, 100);
+      wait_cycles(600);
+
+      bank = attempt % NUM_BANKS;
+      merged_lpn = lpn_for(kept, bank, 150 + 8 * attempt);
+      absent_lpn = lpn_in_bank_set(bank, int'(lpn_set(merged_lpn)));
+      // the later attempts hold the merge in its operation register with
+      // lookups on its cache macro
+      if (attempt >= 2)
+        for (int i = 0; i < 48; i++)
+          send_lookup({kept, 5'(i), merged_lpn[2:1], 1'(i)});
+      writebacks_before = u_dma.writebacks;
+      requests = u_dma.load_request_log.size();
+      send_update(merged_lpn, next_ppn());
+      send_update(absent_lpn, next_ppn());
+      send_config(REG_FLUSH, 32'd1);
+      wait_load_request(lpn_segment(absent_lpn), requests, where);
+      if (u_dma.writebacks == writebacks_before) begin
+        fail($sformatf("%s: segment %h requested with no write-back before it, so a clean slot was replaced",
+                       where, lpn_segment(absent_lpn)));
+        victim = kept;
+      end else begin
+        victim = 20'(u_dma.writeback_log[writebacks_before]);
+        if (victim == kept)
+          fail($sformatf("%s: segment %h written back as the victim while its merge was in flight", where, kept));
+      end
+      wait_host_idle(where);
+      wait_log_empty(where, 6000);
+      send_config(REG_FLUSH, 32'd0);
+      quiesce(where);
+      send_lookup(merged_lpn, int'(RESULT_CACHE));
+      send_lookup(lpn_in_set(kept, 200), int'(RESULT_CACHE));
+      send_lookup(absent_lpn, int'(RESULT_CACHE));
+      quiesce(where);
+      if (segment_index(segments, victim) >= 0)
+        segments[segment_index(segments, victim)] = lpn_segment(absent_lpn);
+    end
+    final_check("victim");
+  endtask
+
+  // A relocation of the victim's segment arrives while the victim's
+  // write-back is held by TREADY. It may not compare before the write-back
+  // ends, and must then load the segment again. In the second round a host
+  // update of the same LPN follows it.
+  task automatic test_evicted_check();
+    logic [19:0] segments[$];
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(segments, SEGMENT_SLOTS, "evicted: sixteen segments");
+    for (int round = 0; round < 2; round++) begin
+      string where;
+      logic [19:0] victim;
+      logic [27:0] target;
+      logic [27:0] absent_lpn;
+      logic [31:0] new_ppn;
+      int waited;
+
+      where = $sformatf("relocation on an evicted segment, round %0d", round);
+      foreach (segments[i])
+        send_update(lpn_in_set(segments[i], 1), next_ppn());
+      flush_log(where);
+      wait_dma_idle(where, 100);
+      wait_cycles(600);
+
+      u_dma.stall_at_beat = 3;
+      absent_lpn = lpn_in_bank_set(round, 30 + round);
+      send_update(absent_lpn, next_ppn());
+      send_config(REG_FLUSH, 32'd1);
+      waited = 0;
+      while (!u_dma.stalled && waited < 6000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!u_dma.stalled) begin
+        fail($sformatf("%s: no write-back reached beat 3", where));
+        u_dma.release_stall();
+        continue;
+      end
+      victim = u_dma.packet_segment;
+      target = lpn_in_set(victim, 1);
+      new_ppn = next_ppn();
+      send_relocation(target, model.likely_current(target), new_ppn);
+      send_lookup(target, int'(RESULT_CACHE));
+      wait_relocation_accepted(new_ppn, where);
+      wait_cycles(20);
+      if (round == 1)
+        send_update(target, next_ppn());
+      wait_cycles(100);
+      if (relocation_by_ppn[new_ppn].done && round == 0)
+        fail($sformatf("%s: the relocation of lpn %h completed while its segment's write-back was held", where, target));
+      u_dma.release_stall();
+      wait_relocation_done(new_ppn, where, 6000);
+      wait_host_idle(where);
+      wait_log_empty(where, 6000);
+      send_config(REG_FLUSH, 32'd0);
+      quiesce(where);
+      expect_status(new_ppn, round == 0 ? STATUS_COMMIT : STATUS_STALE, where);
+      send_lookup(target);
+      send_lookup(absent_lpn, int'(RESULT_CACHE));
+      quiesce(where);
+      segments.push_back(lpn_segment(absent_lpn));
+    end
+    final_check("evicted");
+  endtask
+
+  // Entries on absent segments in the low sets of every bank, so that FLUSH
+  // requests their loads ahead. With every slot free, three must be
+  // requested before the first arrives.
+  task automatic start_loads_ahead(bit dirty_cache, ref logic [27:0] lpns[$], input string where);
+    logic [19:0] resident[$];
+    int delivered;
+    int waited;
+
+    lpns.delete();
+    if (dirty_cache)
+      make_resident(resident, SEGMENT_SLOTS, {where, ": sixteen dirty segments"});
+    u_dma.latency_cycles = 150;
+    for (int i = 0; i < 8; i++) begin
+      lpns.push_back(lpn_in_bank_set(i % NUM_BANKS, 2 + 2 * (i / NUM_BANKS)));
+      send_update(lpns[i], next_ppn());
+    end
+    wait_host_idle(where);
+    wait_cycles(20);
+    delivered = u_dma.loads_delivered;
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle(where);
+    waited = 0;
+    while (u_dma.jobs.size() < 3 && u_dma.loads_delivered == delivered && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!dirty_cache && u_dma.jobs.size() < 3)
+      fail($sformatf("%s: %0d loads outstanding when the first arrived, expected at least 3 requested ahead",
+                     where, u_dma.jobs.size()));
+    note($sformatf("%s: %0d loads outstanding", where, u_dma.jobs.size()));
+
+    // to the middle of a load with more owed behind it
+    waited = 0;
+    while (!(u_dma.jobs.size() >= (dirty_cache ? 1 : 2) && u_dma.load_beats == 64) && waited < 20000) begin
+      @(posedge dma_clk);
+      #(DRIVE_DELAY_NS + 0.5);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("%s: no load reached beat 64 with another owed", where));
+  endtask
+
+  task automatic test_load_core_reset();
+    logic [27:0] lpns[$];
+    logic [19:0] segment;
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      string where;
+      where = $sformatf("core reset in a load, %s cache", round == 0 ? "empty" : "dirty");
+      start_loads_ahead(round == 1, lpns, where);
+      note($sformatf("%s: reset with %0d loads owed", where, u_dma.jobs.size()));
+      core_reset_pulse();
+      first_access_after_reset(lpn_segment(lpns[0]), where);
+      foreach (lpns[i])
+        send_lookup(lpns[i], int'(RESULT_MISS));
+      quiesce(where);
+      wait_dma_idle(where, 100);
+      if (u_dma.jobs.size() != 0)
+        fail($sformatf("%s: %0d owed loads were not taken", where, u_dma.jobs.size()));
+      u_dma.latency_cycles = 0;
+      segment = fresh_segment();
+      for (int i = 0; i < 4; i++)
+        send_update(lpn_in_set(segment, 40 + 3 * i), next_ppn());
+      flush_log(where);
+      for (int i = 0; i < 8; i++)
+        send_lookup(lpn_in_set(segment, 40 + i), int'(RESULT_CACHE));
+      quiesce(where);
+    end
+    final_check("load core reset");
+  endtask
+
+  task automatic test_load_dma_reset();
+    logic [27:0] lpns[$];
+    int waited;
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      string where;
+      where = $sformatf("DMA reset in a load, %s cache", round == 0 ? "empty" : "dirty");
+      start_loads_ahead(round == 1, lpns, where);
+      note($sformatf("%s: reset with %0d loads owed", where, u_dma.jobs.size()));
+      lookup_auto = 1;
+      segment_base = lpn_segment(lpns[0]);
+      segment_count = 1;
+      dma_reset_pulse(where);
+      lookup_auto = 0;
+      waited = 0;
+      while ((u_dma.resend_loads.size() != 0 || u_dma.resend_writeback) && waited < 10000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      if (u_dma.resend_loads.size() != 0 || u_dma.resend_writeback)
+        fail($sformatf("%s: %0d cut loads not requested again", where, u_dma.resend_loads.size()));
+      wait_log_empty(where, 20000);
+      send_config(REG_FLUSH, 32'd0);
+      quiesce(where);
+      foreach (lpns[i])
+        send_lookup(lpns[i], int'(RESULT_CACHE));
+      quiesce(where);
+      u_dma.latency_cycles = 0;
+    end
+    final_check("load DMA reset");
+  endtask
+
+  // The log is filled with two entries in every set, all on segments that
+  // are not resident, and traffic then goes on. Each window of 1,000 cycles
+  // in which loads complete must also take host updates.
+  task automatic test_log_full();
+    logic [19:0] pool[$];
+    logic [27:0] filled[$];
+    int largest;
+    int loads_before;
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    for (int i = 0; i < 64; i++)
+      pool.push_back(fresh_segment());
+    for (int set = 0; set < 256; set++) begin
+      int taken[NUM_BANKS];
+      taken = '{0, 0, 0, 0};
+      foreach (pool[i]) begin
+        logic [27:0] lpn;
+        lpn = lpn_in_set(pool[(set + i) % pool.size()], set);
+        if (taken[lpn_bank(lpn)] < 2) begin
+          taken[lpn_bank(lpn)]++;
+          filled.push_back(lpn);
+        end
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int way = taken[bank]; way < 2; way++)
+          filled.push_back(lpn_in_bank_set(bank, set));
+    end
+    send_config(REG_DRAIN_WATERMARK, 32'd511);
+    foreach (filled[i])
+      send_update(filled[i], next_ppn());
+    largest = 0;
+    loads_before = u_dma.loads_delivered;
+    for (int quiet = 0; quiet < 50; quiet = host_idle() ? quiet + 1 : 0) begin
+      @(posedge core_clk);
+      if (int'(stat_log_entries) > largest)
+        largest = int'(stat_log_entries);
+    end
+    if (largest != 2048)
+      fail($sformatf("log full: at most %0d entries after %0d updates to distinct sets, expected 2048", largest, filled.size()));
+    note($sformatf("log full: %0d entries at most, %0d loads done while filling", largest, u_dma.loads_delivered - loads_before));
+
+    // traffic on the same segments, new LPNs and coalescing
+    segment_base = pool[0];
+    segment_count = pool.size();
+    coalesce_percent = 40;
+    host_idle_percent = 0;
+    gc_idle_percent = 80;
+    gc_fresh_percent = 50;
+    lookup_fresh_percent = 30;
+    lookup_idle_percent = 30;
+    background_traffic(1);
+    for (int window = 0; window < 12; window++) begin
+      longint updates_before;
+      updates_before = host_updates;
+      loads_before = u_dma.loads_delivered;
+      wait_cycles(1000);
+      if (u_dma.loads_delivered - loads_before >= 2 && host_updates == updates_before)
+        fail($sformatf("log full: %0d loads completed in window %0d and no host update was taken",
+                       u_dma.loads_delivered - loads_before, window));
+      note($sformatf("log full: window %0d, %0d updates, %0d loads, %0d entries", window,
+                     host_updates - updates_before, u_dma.loads_delivered - loads_before, stat_log_entries));
+    end
+    background_traffic(0);
+    final_check("log full");
+  endtask
+
+  // the bench's default settings, before each test of a list
+  task automatic restore_defaults();
+    background_traffic(0);
+    host_idle_percent = 0;
+    gc_idle_percent = 0;
+    lookup_idle_percent = 0;
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    malformed_permille = 0;
+    config_permille = 0;
+    coalesce_percent = 30;
+    gc_fresh_percent = 15;
+    gc_wrong_percent = 20;
+    lookup_fresh_percent = 20;
+    bank_filter = -1;
+    segment_count = 16;
+    cold_percent = 0;
+    cold_count = 0;
+    lookup_pattern = 0;
+    u_dma.ready_percent = 100;
+    u_dma.valid_percent = 100;
+    u_dma.latency_cycles = 0;
+    u_dma.latency_random = 0;
+    u_dma.full_rate_loads = 0;
+    u_dma.release_stall();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "smoke": test_smoke();
+      "random": test_random();
+      "workload": test_workload(0);
+      "wide": test_workload(1);
+      "races": test_races();
+      "core_reset": test_core_reset();
+      "dma_reset": test_dma_reset();
+      "bist": test_bist();
+      "starve": test_starve();
+      "registers": test_registers();
+      "cache": test_cache();
+      "skip_coalesce": test_skip_coalesce();
+      "check_reorder": test_check_reorder();
+      "victim_merge": test_victim_merge();
+      "evicted_check": test_evicted_check();
+      "load_core_reset": test_load_core_reset();
+      "load_dma_reset": test_load_dma_reset();
+      "log_full": test_log_full();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     $timeformat(-9, 1, "", 0);
     flash = new();
@@ -2320,20 +2881,27 @@ module dory_mus_tb;
     core_rst_n = 1;
     wait_stat_ready("power-up", 4000);
 
-    case (test_name)
-      "smoke": test_smoke();
-      "random": test_random();
-      "workload": test_workload(0);
-      "wide": test_workload(1);
-      "races": test_races();
-      "core_reset": test_core_reset();
-      "dma_reset": test_dma_reset();
-      "bist": test_bist();
-      "starve": test_starve();
-      "registers": test_registers();
-      "cache": test_cache();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A list of tests runs in one simulation, with a core reset and the
+    // bench's default settings before each test after the first.
+    begin
+      string tests[$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (tests[i]) begin
+        if (i > 0) begin
+          restore_defaults();
+          core_reset_pulse();
+          wait_stat_ready({"reset before ", tests[i]});
+        end
+        note($sformatf("test %s", tests[i]));
+        run_test(tests[i]);
+      end
+    end
     finish_bench();
   end
 
