@@ -140,6 +140,8 @@ module dory_mus #(
   logic [NUM_BANKS-1:0][1:0] dr_way_valid;
   logic [NUM_BANKS-1:0][1:0][19:0] dr_tag;
   logic [NUM_BANKS-1:0][1:0][31:0] dr_ppn;
+  logic [NUM_BANKS-1:0] dr_wait;
+  logic [NUM_BANKS-1:0] dr_pass;
   logic [NUM_BANKS-1:0] clr_valid;
   logic [NUM_BANKS-1:0] clr_ready;
   logic [7:0] clr_set;
@@ -345,6 +347,8 @@ module dory_mus #(
       .dr_way_valid     (dr_way_valid[b]),
       .dr_tag           (dr_tag[b]),
       .dr_ppn           (dr_ppn[b]),
+      .dr_wait          (dr_wait[b]),
+      .dr_pass          (dr_pass[b]),
       .clr_valid        (clr_valid[b]),
       .clr_ready        (clr_ready[b]),
       .clr_set          (clr_set),
@@ -392,6 +396,8 @@ module dory_mus #(
     .dr_way_valid     (dr_way_valid),
     .dr_tag           (dr_tag),
     .dr_ppn           (dr_ppn),
+    .dr_wait          (dr_wait),
+    .dr_pass          (dr_pass),
     .clr_valid        (clr_valid),
     .clr_ready        (clr_ready),
     .clr_set          (clr_set),

@@ -7,6 +7,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   input  logic [NUM_BANKS-1:0][1:0] dr_way_valid,
   input  logic [NUM_BANKS-1:0][1:0][19:0] dr_tag,
   input  logic [NUM_BANKS-1:0][1:0][31:0] dr_ppn,
+  input  logic [NUM_BANKS-1:0] dr_wait,
+  input  logic [NUM_BANKS-1:0] dr_pass,
   output logic [NUM_BANKS-1:0] clr_valid,
   input  logic [NUM_BANKS-1:0] clr_ready,
   output logic [7:0] clr_set,
@@ -93,32 +95,47 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   // set buffers
   logic [NUM_BANKS-1:0] set_valid_q;
   logic [NUM_BANKS-1:0][SET_W-1:0] set_index_q;
+  logic [NUM_BANKS-1:0] set_wait_q;
+  logic [NUM_BANKS-1:0] set_known_q;
   logic [NUM_BANKS-1:0][1:0] set_way_valid_q;
   logic [NUM_BANKS-1:0][1:0][TAG_W-1:0] set_tag_q;
   logic [NUM_BANKS-1:0][1:0][PPN_W-1:0] set_ppn_q;
+  logic [NUM_BANKS-1:0][1:0][NUM_SLOTS-1:0] set_equal_q;
   logic [NUM_BANKS-1:0][1:0] set_issued_q;
   logic [NUM_BANKS-1:0][1:0] set_merged_q;
+  logic [NUM_BANKS-1:0][1:0] set_skipped_q;
+  logic [NUM_BANKS-1:0][1:0] set_parked_q;
   logic [NUM_BANKS-1:0][1:0] set_claimed_q;
-  logic [NUM_BANKS-1:0][1:0] set_waiting_q;
+  logic [NUM_BANKS-1:0][1:0] set_hit_q;
+  logic [NUM_BANKS-1:0][1:0][SLOT_W-1:0] set_slot_q;
 
-  // check queue, two entries a bank
+  // check queue, a pool of two entries a bank
   logic [NUM_BANKS-1:0][1:0] check_valid_q;
   logic [NUM_BANKS-1:0][1:0][LPN_W-1:0] check_lpn_q;
   logic [NUM_BANKS-1:0][1:0][PPN_W-1:0] check_expected_q;
   logic [NUM_BANKS-1:0][1:0][PPN_W-1:0] check_new_q;
+  logic [NUM_BANKS-1:0][1:0][NUM_SLOTS-1:0] check_equal_q;
+  logic [NUM_BANKS-1:0][1:0] check_known_q;
+  logic [NUM_BANKS-1:0][1:0] check_younger_q;
+  logic [NUM_BANKS-1:0][1:0] check_after_q;
   logic [NUM_BANKS-1:0][1:0] check_stale_q;
   logic [NUM_BANKS-1:0][1:0] check_resolved_q;
   logic [NUM_BANKS-1:0][1:0] check_commit_q;
-  logic [NUM_BANKS-1:0] check_head_q;
-  logic [NUM_BANKS-1:0] check_tail_q;
-  logic [NUM_BANKS-1:0] check_claimed_q;
-  logic [NUM_BANKS-1:0] check_waiting_q;
+  logic [NUM_BANKS-1:0][1:0] check_parked_q;
+  logic [NUM_BANKS-1:0][1:0] check_claimed_q;
+  logic [NUM_BANKS-1:0] check_flight_q;
+  logic [NUM_BANKS-1:0] check_flight_entry_q;
+  logic [NUM_BANKS-1:0][1:0] check_hit_q;
+  logic [NUM_BANKS-1:0][1:0][SLOT_W-1:0] check_slot_q;
+
+  logic settle_q;
 
   // miss register
   logic miss_valid_q;
   logic miss_check_q;
+  logic miss_any_tier_q;
   logic [BANK_W-1:0] miss_bank_q;
-  logic miss_way_q;
+  logic miss_index_q;
   logic [TAG_W-1:0] miss_tag_q;
   logic [NUM_SLOTS-1:0] miss_equal_q;
 
@@ -132,10 +149,15 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [MACROS-1:0] op_half_q;
   logic read_valid_q;
   logic [BANK_W-1:0] read_bank_q;
+  logic read_entry_q;
   logic [SLOT_W-1:0] read_slot_q;
   logic compare_valid_q;
   logic [BANK_W-1:0] compare_bank_q;
+  logic compare_entry_q;
   logic [SLOT_W-1:0] compare_slot_q;
+  logic [PPN_W-1:0] compare_new_q;
+  logic [PPN_W-1:0] compare_expected_q;
+  logic compare_cancel_q;
   logic [MACROS-1:0] merge_write;
   logic [MACROS-1:0] check_start;
 
@@ -150,16 +172,19 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_SLOTS-1:0] slot_writeback_q;
   logic [NUM_SLOTS-1:0] slot_load_sent_q;
   logic [NUM_SLOTS-1:0] slot_fresh_q;
+  logic [NUM_SLOTS-1:0][NUM_BANKS-1:0][1:0] slot_passes_q;
   logic [SLOT_W-1:0] victim_pointer_q;
   logic [2:0] quiet_count_q;
+  logic hidden_q;
 
-  // completion, clear and credit registers
+  // completion, clear and pointer registers
   logic [NUM_BANKS-1:0] clr_valid_q;
   logic [3:0] clr_pointer_q;
   logic done_valid_q;
   logic [BANK_W-1:0] done_bank_q;
   logic [3:0] done_pointer_q;
   logic [3:0] pick_pointer_q;
+  logic [3:0] classify_pointer_q;
   logic [1:0] check_passed_q;
 
   logic ld_valid_q;
@@ -171,32 +196,84 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_SLOTS-1:0] slot_is_valid;
   logic [NUM_SLOTS-1:0] slot_is_loading;
   logic [NUM_SLOTS-1:0] slot_is_evicting;
+  logic [NUM_SLOTS-1:0] slot_present;
+  logic [NUM_SLOTS-1:0] slot_moving;
   logic [NUM_SLOTS-1:0] slot_busy;
+  logic [NUM_SLOTS-1:0] slot_swept;
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       slot_is_valid[s] = slot_state_q[s] == SLOT_VALID;
       slot_is_loading[s] = slot_state_q[s] == SLOT_LOADING;
       slot_is_evicting[s] = slot_state_q[s] == SLOT_EVICTING;
+      slot_present[s] = slot_state_q[s] != SLOT_INVALID;
+      slot_moving[s] = slot_is_loading[s] || slot_is_evicting[s];
       slot_busy[s] = (read_valid_q && read_slot_q == 4'(s)) || (compare_valid_q && compare_slot_q == 4'(s));
       for (int m = 0; m < MACROS; m++) begin
         slot_busy[s] = slot_busy[s] || (op_valid_q[m] && op_slot_q[m] == 4'(s));
       end
+      slot_swept[s] = 1'b1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        slot_swept[s] = slot_swept[s] && slot_passes_q[s][b] == 2'd2;
+      end
     end
   end
 
-  // pick among free macros
-  logic [NUM_BANKS-1:0][1:0] merge_open;
-  logic [NUM_BANKS-1:0][1:0][1:0] merge_macro;
-  logic [NUM_BANKS-1:0][1:0] merge_ready;
+  // entry status from the equality vectors
+  logic [NUM_BANKS-1:0][1:0] way_open;
+  logic [NUM_BANKS-1:0][1:0] way_hit;
+  logic [NUM_BANKS-1:0][1:0] way_moving;
+  logic [NUM_BANKS-1:0][1:0] way_absent;
+  logic [NUM_BANKS-1:0][1:0] way_may_skip;
+  logic [NUM_BANKS-1:0][1:0][SLOT_W-1:0] way_slot;
+  logic [NUM_BANKS-1:0][1:0][SET_W-1:0] way_low;
+  logic [NUM_BANKS-1:0][1:0] way_ready;
+  logic [NUM_BANKS-1:0][1:0] way_skip;
+  logic [NUM_BANKS-1:0][1:0] way_candidate;
+  logic [NUM_BANKS-1:0][1:0] entry_open;
+  logic [NUM_BANKS-1:0][1:0] entry_hit;
+  logic [NUM_BANKS-1:0][1:0] entry_absent;
+  logic [NUM_BANKS-1:0][1:0][SLOT_W-1:0] entry_slot;
+  logic [NUM_BANKS-1:0][1:0] entry_ready;
+  logic [NUM_BANKS-1:0][1:0] entry_candidate;
+  logic [NUM_BANKS-1:0] entry_choice;
   logic [NUM_BANKS-1:0] merge_request;
   logic [NUM_BANKS-1:0] check_request;
-  logic [NUM_BANKS-1:0] check_head_valid;
-  logic [NUM_BANKS-1:0] check_head_stale;
-  logic [NUM_BANKS-1:0] check_head_resolved;
-  logic [NUM_BANKS-1:0] check_head_commit;
-  logic [NUM_BANKS-1:0][LPN_W-1:0] check_head_lpn;
-  logic [MACROS-1:0] op_free;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < 2; w++) begin
+        way_open[b][w] = set_valid_q[b] && set_known_q[b] && set_way_valid_q[b][w]
+                      && !set_issued_q[b][w] && !set_skipped_q[b][w] && !set_claimed_q[b][w];
+        way_hit[b][w] = (set_equal_q[b][w] & slot_is_valid) != '0;
+        way_moving[b][w] = (set_equal_q[b][w] & slot_moving) != '0;
+        way_absent[b][w] = (set_equal_q[b][w] & slot_present) == '0;
+        way_may_skip[b][w] = !set_wait_q[b] || set_merged_q[b][!w];
+        way_slot[b][w] = set_slot_q[b][w];
+        way_low[b][w] = set_index_q[b] ^ tag_fold(set_tag_q[b][w]);
+        way_ready[b][w] = way_open[b][w] && set_hit_q[b][w] && !op_valid_q[way_low[b][w][2:1]];
+        way_skip[b][w] = way_open[b][w] && way_moving[b][w] && way_may_skip[b][w];
+        way_candidate[b][w] = way_open[b][w] && way_absent[b][w] && !set_parked_q[b][w];
+      end
+      merge_request[b] = way_ready[b] != 2'b00;
+      for (int e = 0; e < 2; e++) begin
+        entry_open[b][e] = check_valid_q[b][e] && check_known_q[b][e] && !check_stale_q[b][e]
+                        && !check_resolved_q[b][e] && !check_claimed_q[b][e];
+        entry_hit[b][e] = (check_equal_q[b][e] & slot_is_valid) != '0;
+        entry_absent[b][e] = (check_equal_q[b][e] & slot_present) == '0;
+        entry_slot[b][e] = check_slot_q[b][e];
+        entry_ready[b][e] = entry_open[b][e] && check_hit_q[b][e] && !check_after_q[b][e] && !check_flight_q[b]
+                         && !op_valid_q[check_lpn_q[b][e][2:1]];
+        entry_candidate[b][e] = entry_open[b][e] && entry_absent[b][e] && !check_parked_q[b][e]
+                             && !(check_flight_q[b] && check_flight_entry_q[b] == 1'(e));
+      end
+      // the older of two ready entries first
+      entry_choice[b] = entry_ready[b][1] && (!entry_ready[b][0] || check_younger_q[b][0]);
+      check_request[b] = entry_ready[b] != 2'b00;
+    end
+  end
+
+  // pick
   logic [15:0] merge_picks;
   logic [15:0] check_picks;
   logic [15:0] pick_requests;
@@ -204,27 +281,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [15:0] pick_grant;
   logic pick;
 
-  assign op_free = ~op_valid_q | op_ready;
-
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      merge_open[b] = set_way_valid_q[b] & ~set_issued_q[b] & ~set_claimed_q[b] & ~set_waiting_q[b];
-      for (int w = 0; w < 2; w++) begin
-        merge_macro[b][w] = set_index_q[b][2:1] ^ tag_fold(set_tag_q[b][w])[2:1];
-        merge_ready[b][w] = merge_open[b][w] && op_free[merge_macro[b][w]];
-      end
-      merge_request[b] = set_valid_q[b] && merge_ready[b] != 2'b00;
-      check_head_valid[b] = check_valid_q[b][check_head_q[b]];
-      check_head_stale[b] = check_stale_q[b][check_head_q[b]];
-      check_head_resolved[b] = check_resolved_q[b][check_head_q[b]];
-      check_head_commit[b] = check_commit_q[b][check_head_q[b]];
-      check_head_lpn[b] = check_lpn_q[b][check_head_q[b]];
-      check_request[b] = check_head_valid[b] && !check_head_stale[b] && !check_head_resolved[b]
-                      && !check_claimed_q[b] && !check_waiting_q[b] && op_free[check_head_lpn[b][2:1]];
-    end
     merge_picks = '0;
     check_picks = '0;
-    if (!miss_valid_q) begin
+    if (!miss_valid_q && !settle_q) begin
       merge_picks[NUM_BANKS-1:0] = merge_request;
       check_picks[SOURCES-1:NUM_BANKS] = check_request;
     end
@@ -240,83 +300,152 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic pick_check;
   logic [BANK_W-1:0] pick_bank;
   logic pick_stay;
-  logic [1:0] lane_valid;
-  logic [1:0][TAG_W-1:0] lane_tag;
+  logic [1:0] lane_issue;
+  logic [1:0] lane_way;
+  logic [1:0][SLOT_W-1:0] lane_slot;
   logic [1:0][SET_W-1:0] lane_low;
 
   always_comb begin
     pick_check = 1'b0;
     pick_bank = '0;
     pick_stay = 1'b0;
-    lane_valid = 2'b00;
-    lane_tag = '0;
+    lane_issue = 2'b00;
+    lane_way = 2'b10;
+    lane_slot = '0;
     lane_low = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (pick_grant[b]) begin
         pick_bank = BANK_W'(b);
-        lane_valid[0] = merge_ready[b][0];
-        lane_valid[1] = merge_ready[b][1] && !(merge_ready[b][0] && merge_macro[b][0] == merge_macro[b][1]);
-        pick_stay = merge_open[b][1] && !lane_valid[1];
-        for (int w = 0; w < 2; w++) begin
-          lane_tag[w] = set_tag_q[b][w];
-          lane_low[w] = set_index_q[b] ^ tag_fold(set_tag_q[b][w]);
-        end
+        lane_issue[0] = way_ready[b][0];
+        lane_issue[1] = way_ready[b][1] && !(way_ready[b][0] && way_low[b][0][2:1] == way_low[b][1][2:1]);
+        pick_stay = way_ready[b][1] && !lane_issue[1];
+        lane_slot = way_slot[b];
+        lane_low = way_low[b];
       end
       if (pick_grant[NUM_BANKS + b]) begin
         pick_check = 1'b1;
         pick_bank = BANK_W'(b);
-        lane_valid[0] = 1'b1;
-        lane_tag[0] = check_head_lpn[b][LPN_W-1:SET_W];
-        lane_low[0] = check_head_lpn[b][SET_W-1:0];
+        lane_issue[0] = 1'b1;
+        lane_way[0] = entry_choice[b];
+        lane_slot[0] = entry_slot[b][entry_choice[b]];
+        lane_low[0] = check_lpn_q[b][entry_choice[b]][SET_W-1:0];
       end
     end
   end
 
-  // slot lookup
-  // A lane that finds no ready slot goes to the miss register with its tag compares. No pick is made while
-  // it decides in the next cycle, so no tag changes in between. Of two missing lanes the second waits.
-  logic [1:0][NUM_SLOTS-1:0] lane_equal;
-  logic [1:0][NUM_SLOTS-1:0] lane_match;
-  logic [1:0] lane_hit;
-  logic [1:0][SLOT_W-1:0] lane_slot;
-  logic [1:0][1:0] lane_macro;
-  logic [1:0] lane_issue;
-  logic [1:0] lane_miss;
+  // classifier
+  // One source a cycle has its tags compared with the slot tags. Nothing is classified while the miss
+  // register decides, because a replacement then rewrites a slot tag.
+  logic [NUM_BANKS-1:0] set_unknown;
+  logic [NUM_BANKS-1:0] check_unknown;
+  logic [NUM_BANKS-1:0] check_unknown_entry;
+  logic [15:0] classify_requests;
+  logic [15:0] classify_grant;
+  logic classify;
+  logic [1:0][TAG_W-1:0] classify_tag;
+  logic [1:0][NUM_SLOTS-1:0] classify_equal;
+
+  always_comb begin
+    classify_requests = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      set_unknown[b] = set_valid_q[b] && !set_known_q[b];
+      check_unknown_entry[b] = !(check_valid_q[b][0] && !check_known_q[b][0]);
+      check_unknown[b] = (check_valid_q[b] & ~check_known_q[b]) != 2'b00;
+      classify_requests[b] = set_unknown[b] && !miss_valid_q;
+      classify_requests[NUM_BANKS + b] = check_unknown[b] && !miss_valid_q;
+    end
+  end
+
+  assign classify_grant = rotate_first(classify_requests, classify_pointer_q);
+  assign classify = classify_requests != '0;
+
+  always_comb begin
+    classify_tag = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (classify_grant[b]) begin
+        classify_tag = set_tag_q[b];
+      end
+      if (classify_grant[NUM_BANKS + b]) begin
+        classify_tag[0] = check_lpn_q[b][check_unknown_entry[b]][LPN_W-1:SET_W];
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        classify_equal[l][s] = slot_tag_q[s] == classify_tag[l];
+      end
+    end
+  end
+
+  // miss choice, check entries first, then ways of waiting sets, then other ways
+  logic [15:0] check_candidates;
+  logic [15:0] wait_candidates;
+  logic [15:0] way_candidates;
+  logic [15:0] miss_choice;
+  logic miss_take;
+  logic miss_take_check;
+  logic [BANK_W-1:0] miss_take_bank;
+  logic miss_take_index;
+  logic miss_take_any_tier;
+  logic [TAG_W-1:0] miss_take_tag;
+  logic [NUM_SLOTS-1:0] miss_take_equal;
+
+  always_comb begin
+    check_candidates = '0;
+    wait_candidates = '0;
+    way_candidates = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        check_candidates[2*b + i] = entry_candidate[b][i];
+        wait_candidates[2*b + i] = way_candidate[b][i] && !way_may_skip[b][i];
+        way_candidates[2*b + i] = way_candidate[b][i] && way_may_skip[b][i];
+      end
+    end
+    miss_take_check = check_candidates != '0;
+    miss_take_any_tier = miss_take_check || wait_candidates != '0;
+    if (miss_take_check) begin
+      miss_choice = lowest_first(check_candidates);
+    end else if (wait_candidates != '0) begin
+      miss_choice = lowest_first(wait_candidates);
+    end else begin
+      miss_choice = lowest_first(way_candidates);
+    end
+    miss_take = !miss_valid_q && !tag_clear && (check_candidates | wait_candidates | way_candidates) != '0;
+    miss_take_bank = BANK_W'(onehot_index(miss_choice) >> 1);
+    miss_take_index = onehot_index(miss_choice)[0];
+    miss_take_tag = '0;
+    miss_take_equal = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (miss_choice[2*b + i]) begin
+          if (miss_take_check) begin
+            miss_take_tag = miss_take_tag | check_lpn_q[b][i][LPN_W-1:SET_W];
+            miss_take_equal = miss_take_equal | check_equal_q[b][i];
+          end else begin
+            miss_take_tag = miss_take_tag | set_tag_q[b][i];
+            miss_take_equal = miss_take_equal | set_equal_q[b][i];
+          end
+        end
+      end
+    end
+  end
+
+  // miss decision
   logic [NUM_SLOTS-1:0] tag_match;
-  logic hit_ready;
   logic absent;
   logic replace;
   logic park;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        lane_equal[l][s] = slot_tag_q[s] == lane_tag[l];
-        lane_match[l][s] = slot_state_q[s] != SLOT_INVALID && lane_equal[l][s];
-      end
-      lane_hit[l] = (lane_match[l] & slot_is_valid) != '0;
-      lane_slot[l] = onehot_index(lane_match[l]);
-      lane_macro[l] = lane_low[l][2:1];
-      lane_issue[l] = pick && lane_valid[l] && lane_hit[l];
-    end
-    lane_miss[0] = pick && lane_valid[0] && !lane_hit[0];
-    lane_miss[1] = pick && lane_valid[1] && !lane_hit[1] && !lane_miss[0];
-  end
-
-  always_comb begin
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      tag_match[s] = slot_state_q[s] != SLOT_INVALID && miss_equal_q[s];
-    end
-  end
-
-  assign hit_ready = (tag_match & slot_is_valid) != '0;
+  assign tag_match = miss_equal_q & slot_present;
   assign absent = tag_match == '0;
 
   // victim choice
   // A slot whose load has completed but has had no operation yet is taken only when no dirty slot could
-  // follow, because the sources that asked for it would otherwise lose it and load it again.
+  // follow, because the sources that asked for it would otherwise lose it and load it again. A skipped
+  // way of a set takes only a free or swept slot, so it never evicts entries that the scan has not passed.
   logic any_evicting;
   logic [15:0] victim_free;
+  logic [15:0] victim_swept_clean;
+  logic [15:0] victim_swept_dirty;
   logic [15:0] victim_clean;
   logic [15:0] victim_dirty;
   logic [15:0] victim_fresh;
@@ -336,10 +465,19 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       victim_fresh[s] = slot_is_valid[s] && !slot_dirty_q[s] && slot_fresh_q[s] && !slot_busy[s] && !slot_writeback_q[s];
       dirty_held[s] = slot_is_valid[s] && slot_dirty_q[s] && !slot_writeback_q[s];
       victim_dirty[s] = dirty_held[s] && !slot_busy[s] && !any_evicting;
+      victim_swept_clean[s] = victim_clean[s] && slot_swept[s];
+      victim_swept_dirty[s] = victim_dirty[s] && !slot_fresh_q[s] && slot_swept[s];
     end
     victim_tier_dirty = 1'b0;
     if (victim_free != '0) begin
       victim_tier = victim_free;
+    end else if (victim_swept_clean != '0) begin
+      victim_tier = victim_swept_clean;
+    end else if (victim_swept_dirty != '0) begin
+      victim_tier = victim_swept_dirty;
+      victim_tier_dirty = 1'b1;
+    end else if (!miss_any_tier_q) begin
+      victim_tier = '0;
     end else if (victim_clean != '0) begin
       victim_tier = victim_clean;
     end else if (dirty_held != '0) begin
@@ -355,7 +493,25 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign replace = miss_valid_q && absent && victim_found;
   // A source with no victim waits for the next load or write-back to finish, unless only busy slots held it up.
   assign event_pending = slot_is_loading != '0 || slot_is_evicting != '0 || slot_writeback_q != '0;
-  assign park = miss_valid_q && !hit_ready && (!absent || replace || event_pending);
+  assign park = miss_valid_q && absent && (victim_found ? victim_tier_dirty : event_pending);
+
+  // tag of a replaced slot and the vector bit that follows it
+  logic retag;
+  logic [SLOT_W-1:0] retag_slot;
+  logic [NUM_BANKS-1:0][1:0] set_retag_equal;
+  logic [NUM_BANKS-1:0][1:0] check_retag_equal;
+
+  assign retag = replace && !victim_tier_dirty;
+  assign retag_slot = onehot_index(victim);
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        set_retag_equal[b][i] = set_tag_q[b][i] == miss_tag_q;
+        check_retag_equal[b][i] = check_lpn_q[b][i][LPN_W-1:SET_W] == miss_tag_q;
+      end
+    end
+  end
 
   // load and write-back requests
   logic [15:0] load_candidates;
@@ -378,7 +534,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign writeback_pick = lowest_first(writeback_candidates);
   // one start a cycle, so that both registers share the tag multiplexer
   assign writeback_start = !wb_valid_q && writeback_candidates != '0;
-  assign load_start = !ld_valid_q && load_candidates != '0 && quiet_count_q == 3'd7 && !writeback_start;
+  assign load_start = !ld_valid_q && load_candidates != '0 && quiet_count_q == 3'd7 && !hidden_q && !writeback_start;
   assign ld_accept = ld_valid_q && ld_req_ready;
   assign wb_accept = wb_valid_q && wb_req_ready;
 
@@ -412,7 +568,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       end
 
       for (int l = 0; l < 2; l++) begin
-        if (lane_issue[l] && lane_slot[l] == 4'(s)) begin
+        if (pick && lane_issue[l] && lane_slot[l] == 4'(s)) begin
           slot_fresh_next[s] = 1'b0;
         end
       end
@@ -471,8 +627,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       slot_writeback_q <= '0;
       slot_load_sent_q <= '0;
       slot_fresh_q <= '0;
+      slot_passes_q <= '0;
       victim_pointer_q <= '0;
       quiet_count_q <= '0;
+      hidden_q <= 1'b0;
     end else begin
       slot_state_q <= slot_state_next;
       slot_dirty_q <= slot_dirty_next;
@@ -480,10 +638,21 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       slot_writeback_q <= slot_writeback_next;
       slot_load_sent_q <= slot_load_sent_next;
       slot_fresh_q <= slot_fresh_next;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (ld_done_valid && ld_done_slot == 4'(s)) begin
+            slot_passes_q[s][b] <= 2'd0;
+          end else if (dr_pass[b] && slot_passes_q[s][b] != 2'd2) begin
+            slot_passes_q[s][b] <= slot_passes_q[s][b] + 2'd1;
+          end
+        end
+      end
       if (replace) begin
         victim_pointer_q <= onehot_index(victim) + 4'd1;
       end
-      if (slot_hidden != '0) begin
+      // The count restarts a cycle after a slot leaves view, and no load starts in that cycle.
+      hidden_q <= slot_hidden != '0;
+      if (hidden_q) begin
         quiet_count_q <= '0;
       end else if (quiet_count_q != 3'd7) begin
         quiet_count_q <= quiet_count_q + 3'd1;
@@ -493,7 +662,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (replace && victim[s] && !victim_tier_dirty) begin
+      if (retag && victim[s]) begin
         slot_tag_q[s] <= miss_tag_q;
       end
     end
@@ -546,16 +715,52 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign wb_req_valid = wb_valid_q;
   assign wb_req_slot = wb_slot_q;
 
-  // miss register and pick pointer
+  // hit flags and slot numbers for the pick
+  // They are registered from the vectors, so the pick makes no choice in the cycle after a replacement or tag
+  // clear, when a slot that was VALID may have left that state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= 1'b0;
+    end else begin
+      settle_q <= replace || tag_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (classify && classify_grant[b]) begin
+          set_hit_q[b][i] <= (classify_equal[i] & slot_is_valid) != '0;
+          set_slot_q[b][i] <= onehot_index(classify_equal[i] & slot_is_valid);
+        end else begin
+          set_hit_q[b][i] <= way_hit[b][i];
+          set_slot_q[b][i] <= onehot_index(set_equal_q[b][i] & slot_is_valid);
+        end
+        if (classify && classify_grant[NUM_BANKS + b] && check_unknown_entry[b] == 1'(i)) begin
+          check_hit_q[b][i] <= (classify_equal[0] & slot_is_valid) != '0;
+          check_slot_q[b][i] <= onehot_index(classify_equal[0] & slot_is_valid);
+        end else begin
+          check_hit_q[b][i] <= entry_hit[b][i];
+          check_slot_q[b][i] <= onehot_index(check_equal_q[b][i] & slot_is_valid);
+        end
+      end
+    end
+  end
+
+  // miss register, pick and classify pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_valid_q <= 1'b0;
       pick_pointer_q <= '0;
+      classify_pointer_q <= '0;
       check_passed_q <= '0;
     end else begin
-      miss_valid_q <= lane_miss != 2'b00;
+      miss_valid_q <= miss_take;
       if (pick) begin
         pick_pointer_q <= onehot_index(pick_grant) + {3'd0, !pick_stay};
+      end
+      if (classify) begin
+        classify_pointer_q <= onehot_index(classify_grant) + 4'd1;
       end
       if (pick && !merges_first) begin
         check_passed_q <= '0;
@@ -566,16 +771,18 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   end
 
   always_ff @(posedge clk) begin
-    if (pick) begin
-      miss_check_q <= pick_check;
-      miss_bank_q <= pick_bank;
-      miss_way_q <= lane_miss[1];
-      miss_tag_q <= lane_tag[lane_miss[1]];
-      miss_equal_q <= lane_equal[lane_miss[1]];
+    if (miss_take) begin
+      miss_check_q <= miss_take_check;
+      miss_any_tier_q <= miss_take_any_tier;
+      miss_bank_q <= miss_take_bank;
+      miss_index_q <= miss_take_index;
+      miss_tag_q <= miss_take_tag;
+      miss_equal_q <= miss_take_equal;
     end
   end
 
   // operation registers and check stages R and C
+  // A register is refilled only after it has emptied, which keeps op_ready out of the pick.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid_q <= '0;
@@ -583,7 +790,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       compare_valid_q <= 1'b0;
     end else begin
       for (int m = 0; m < MACROS; m++) begin
-        if ((lane_issue[0] && lane_macro[0] == 2'(m)) || (lane_issue[1] && lane_macro[1] == 2'(m))) begin
+        if (pick && ((lane_issue[0] && lane_low[0][2:1] == 2'(m)) || (lane_issue[1] && lane_low[1][2:1] == 2'(m)))) begin
           op_valid_q[m] <= 1'b1;
         end else if (op_ready[m]) begin
           op_valid_q[m] <= 1'b0;
@@ -596,30 +803,32 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (lane_issue[0] && lane_macro[0] == 2'(m)) begin
-        op_check_q[m] <= pick_check;
-        op_bank_q[m] <= pick_bank;
-        op_way_q[m] <= 1'b0;
-        op_slot_q[m] <= lane_slot[0];
-        op_row_q[m] <= lane_low[0][SET_W-1:3];
-        op_half_q[m] <= lane_low[0][0];
-      end else if (lane_issue[1] && lane_macro[1] == 2'(m)) begin
-        op_check_q[m] <= 1'b0;
-        op_bank_q[m] <= pick_bank;
-        op_way_q[m] <= 1'b1;
-        op_slot_q[m] <= lane_slot[1];
-        op_row_q[m] <= lane_low[1][SET_W-1:3];
-        op_half_q[m] <= lane_low[1][0];
+      for (int l = 0; l < 2; l++) begin
+        if (pick && lane_issue[l] && lane_low[l][2:1] == 2'(m)) begin
+          op_check_q[m] <= pick_check;
+          op_bank_q[m] <= pick_bank;
+          op_way_q[m] <= lane_way[l];
+          op_slot_q[m] <= lane_slot[l];
+          op_row_q[m] <= lane_low[l][SET_W-1:3];
+          op_half_q[m] <= lane_low[l][0];
+        end
       end
     end
     for (int m = 0; m < MACROS; m++) begin
       if (check_start[m]) begin
         read_bank_q <= op_bank_q[m];
+        read_entry_q <= op_way_q[m];
         read_slot_q <= op_slot_q[m];
       end
     end
     compare_bank_q <= read_bank_q;
+    compare_entry_q <= read_entry_q;
     compare_slot_q <= read_slot_q;
+    // C takes its data from registers loaded in R, and a broadcast in R still cancels it
+    compare_new_q <= check_new_q[read_bank_q][read_entry_q];
+    compare_expected_q <= check_expected_q[read_bank_q][read_entry_q];
+    compare_cancel_q <= check_stale_q[read_bank_q][read_entry_q]
+                     || (hw_valid[read_bank_q] && hw_lpn[read_bank_q] == check_lpn_q[read_bank_q][read_entry_q]);
   end
 
   always_comb begin
@@ -635,29 +844,28 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   // operation data
   // A merge takes op_new in its A cycle and a check op takes its data in its C cycle, both straight from the
   // set buffer or check entry, which is held until its clear or completion.
-  logic [NUM_BANKS-1:0][PPN_W-1:0] check_head_new;
-
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      check_head_new[b] = check_new_q[b][check_head_q[b]];
-    end
     for (int m = 0; m < MACROS; m++) begin
       op_new[m] = set_ppn_q[op_bank_q[m]][op_way_q[m]];
     end
   end
 
-  assign check_new = check_head_new[compare_bank_q];
-  assign check_expected = check_expected_q[compare_bank_q][check_head_q[compare_bank_q]];
-  assign chk_cancel = check_head_stale[compare_bank_q];
+  assign check_new = compare_new_q;
+  assign check_expected = compare_expected_q;
+  assign chk_cancel = compare_cancel_q;
 
   // set buffers, merges and clears
   logic [NUM_BANKS-1:0][1:0] merge_accept;
+  logic [NUM_BANKS-1:0][1:0] way_done;
   logic [NUM_BANKS-1:0] set_complete;
+  logic [NUM_BANKS-1:0] set_merges;
   logic [15:0] clr_grant;
   logic clr_start;
   logic wait_clear;
+  logic miss_set;
 
   assign wait_clear = ld_done_valid || wb_done_valid;
+  assign miss_set = miss_valid_q && !miss_check_q;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -667,39 +875,58 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
           merge_accept[b][op_way_q[m]] = 1'b1;
         end
       end
-      set_complete[b] = set_valid_q[b] && (set_merged_q[b] | merge_accept[b]) == set_way_valid_q[b];
+      for (int w = 0; w < 2; w++) begin
+        way_done[b][w] = !set_way_valid_q[b][w] || set_merged_q[b][w] || merge_accept[b][w] || set_skipped_q[b][w];
+      end
+      set_complete[b] = set_valid_q[b] && set_known_q[b] && way_done[b] == 2'b11 && set_claimed_q[b] == 2'b00;
+      set_merges[b] = (set_merged_q[b] | merge_accept[b]) != 2'b00;
     end
   end
 
-  assign clr_grant = rotate_first(16'(set_complete), clr_pointer_q);
-  assign clr_start = clr_valid_q == '0 && set_complete != '0;
+  assign clr_grant = rotate_first(16'(set_complete & set_merges & ~clr_valid_q), clr_pointer_q);
+  assign clr_start = clr_valid_q == '0 && (set_complete & set_merges) != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_valid_q <= '0;
+      set_known_q <= '0;
       set_issued_q <= '0;
       set_merged_q <= '0;
+      set_skipped_q <= '0;
+      set_parked_q <= '0;
       set_claimed_q <= '0;
-      set_waiting_q <= '0;
       clr_valid_q <= '0;
       clr_pointer_q <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
+        if (classify && classify_grant[b]) begin
+          set_known_q[b] <= 1'b1;
+        end
         if (pick && pick_grant[b]) begin
           set_issued_q[b] <= set_issued_q[b] | lane_issue;
-          set_claimed_q[b] <= set_claimed_q[b] | lane_miss;
         end
-        if (miss_valid_q && !miss_check_q && miss_bank_q == BANK_W'(b)) begin
-          set_claimed_q[b][miss_way_q] <= 1'b0;
-          if (park && !wait_clear) begin
-            set_waiting_q[b][miss_way_q] <= 1'b1;
+        set_skipped_q[b] <= set_skipped_q[b] | way_skip[b];
+        for (int w = 0; w < 2; w++) begin
+          if (miss_take && !miss_take_check && miss_take_bank == BANK_W'(b) && miss_take_index == 1'(w)) begin
+            set_claimed_q[b][w] <= 1'b1;
+          end
+          if (miss_set && miss_bank_q == BANK_W'(b) && miss_index_q == 1'(w)) begin
+            set_claimed_q[b][w] <= 1'b0;
+            if (!miss_any_tier_q) begin
+              set_skipped_q[b][w] <= 1'b1;
+            end else if (park && !wait_clear) begin
+              set_parked_q[b][w] <= 1'b1;
+            end
           end
         end
         if (wait_clear) begin
-          set_waiting_q[b] <= 2'b00;
+          set_parked_q[b] <= 2'b00;
         end
         // A merge is written in the cycle the cache takes it, so its clear may start in that cycle.
         set_merged_q[b] <= set_merged_q[b] | merge_accept[b];
+        if (set_complete[b] && !set_merges[b]) begin
+          set_valid_q[b] <= 1'b0;
+        end
         if (clr_valid_q[b] && clr_ready[b]) begin
           clr_valid_q[b] <= 1'b0;
           set_valid_q[b] <= 1'b0;
@@ -709,10 +936,12 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         end
         if (dr_valid[b]) begin
           set_valid_q[b] <= 1'b1;
+          set_known_q[b] <= 1'b0;
           set_issued_q[b] <= 2'b00;
           set_merged_q[b] <= 2'b00;
+          set_skipped_q[b] <= 2'b00;
+          set_parked_q[b] <= 2'b00;
           set_claimed_q[b] <= 2'b00;
-          set_waiting_q[b] <= 2'b00;
         end
       end
       if (clr_start) begin
@@ -725,9 +954,17 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (dr_valid[b]) begin
         set_index_q[b] <= dr_set[b];
+        set_wait_q[b] <= dr_wait[b];
         set_way_valid_q[b] <= dr_way_valid[b];
         set_tag_q[b] <= dr_tag[b];
         set_ppn_q[b] <= dr_ppn[b];
+      end
+      for (int w = 0; w < 2; w++) begin
+        if (classify && classify_grant[b]) begin
+          set_equal_q[b][w] <= classify_equal[w];
+        end else if (retag) begin
+          set_equal_q[b][w][retag_slot] <= set_retag_equal[b][w];
+        end
       end
     end
   end
@@ -745,7 +982,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (clr_valid_q[b]) begin
         clr_set = set_index_q[b];
-        clr_way_mask = set_way_valid_q[b];
+        clr_way_mask = set_merged_q[b];
         clr_tag = set_tag_q[b];
         clr_ppn = set_ppn_q[b];
       end
@@ -754,15 +991,31 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   // check queue and completions
   logic [NUM_BANKS-1:0] check_result;
+  logic [NUM_BANKS-1:0][1:0] entry_complete;
+  logic [NUM_BANKS-1:0] complete_entry;
   logic [NUM_BANKS-1:0] check_complete;
+  logic [NUM_BANKS-1:0][1:0] entry_leave;
+  logic [NUM_BANKS-1:0] push_entry;
   logic [15:0] done_grant;
   logic done_start;
   logic done_accept;
+  logic miss_check;
+
+  assign miss_check = miss_valid_q && miss_check_q;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       check_result[b] = compare_valid_q && compare_bank_q == BANK_W'(b);
-      check_complete[b] = check_head_valid[b] && (check_head_resolved[b] || check_result[b] || (check_head_stale[b] && !check_claimed_q[b]));
+      for (int e = 0; e < 2; e++) begin
+        entry_complete[b][e] = check_valid_q[b][e]
+                            && (check_resolved_q[b][e]
+                                || (check_result[b] && compare_entry_q == 1'(e))
+                                || (check_stale_q[b][e] && !check_claimed_q[b][e]
+                                    && !(check_flight_q[b] && check_flight_entry_q[b] == 1'(e))));
+      end
+      complete_entry[b] = entry_complete[b][1] && (!entry_complete[b][0] || check_younger_q[b][0]);
+      check_complete[b] = entry_complete[b] != 2'b00;
+      push_entry[b] = check_valid_q[b][0];
     end
   end
 
@@ -770,16 +1023,27 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign done_accept = done_valid_q && done_ready;
   assign done_start = (!done_valid_q || done_ready) && check_complete != '0;
 
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < 2; e++) begin
+        entry_leave[b][e] = done_start && done_grant[b] && complete_entry[b] == 1'(e);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid_q <= '0;
+      check_known_q <= '0;
+      check_younger_q <= '0;
+      check_after_q <= '0;
       check_stale_q <= '0;
       check_resolved_q <= '0;
       check_commit_q <= '0;
-      check_head_q <= '0;
-      check_tail_q <= '0;
+      check_parked_q <= '0;
       check_claimed_q <= '0;
-      check_waiting_q <= '0;
+      check_flight_q <= '0;
+      check_flight_entry_q <= '0;
       done_valid_q <= 1'b0;
       done_pointer_q <= '0;
     end else begin
@@ -788,33 +1052,46 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
           if (check_valid_q[b][e] && hw_valid[b] && hw_lpn[b] == check_lpn_q[b][e]) begin
             check_stale_q[b][e] <= 1'b1;
           end
-        end
-        if (pick && pick_grant[NUM_BANKS + b]) begin
-          check_claimed_q[b] <= 1'b1;
-        end
-        if (miss_valid_q && miss_check_q && miss_bank_q == BANK_W'(b)) begin
-          check_claimed_q[b] <= 1'b0;
-          if (park && !wait_clear) begin
-            check_waiting_q[b] <= 1'b1;
+          if (classify && classify_grant[NUM_BANKS + b] && check_unknown_entry[b] == 1'(e)) begin
+            check_known_q[b][e] <= 1'b1;
+          end
+          if (miss_take && miss_take_check && miss_take_bank == BANK_W'(b) && miss_take_index == 1'(e)) begin
+            check_claimed_q[b][e] <= 1'b1;
+          end
+          if (miss_check && miss_bank_q == BANK_W'(b) && miss_index_q == 1'(e)) begin
+            check_claimed_q[b][e] <= 1'b0;
+            if (park && !wait_clear) begin
+              check_parked_q[b][e] <= 1'b1;
+            end
+          end
+          if (wait_clear) begin
+            check_parked_q[b][e] <= 1'b0;
+          end
+          if (entry_leave[b][e]) begin
+            check_valid_q[b][e] <= 1'b0;
+            check_younger_q[b][!e] <= 1'b0;
+            check_after_q[b][!e] <= 1'b0;
           end
         end
-        if (wait_clear) begin
-          check_waiting_q[b] <= 1'b0;
+        if (pick && pick_grant[NUM_BANKS + b]) begin
+          check_flight_q[b] <= 1'b1;
+          check_flight_entry_q[b] <= entry_choice[b];
         end
         if (check_result[b]) begin
-          check_claimed_q[b] <= 1'b0;
-          check_resolved_q[b][check_head_q[b]] <= 1'b1;
-          check_commit_q[b][check_head_q[b]] <= chk_match;
-        end
-        if (done_start && done_grant[b]) begin
-          check_valid_q[b][check_head_q[b]] <= 1'b0;
-          check_head_q[b] <= !check_head_q[b];
+          check_flight_q[b] <= 1'b0;
+          check_resolved_q[b][compare_entry_q] <= 1'b1;
+          check_commit_q[b][compare_entry_q] <= chk_match;
         end
         if (chk_push_valid[b]) begin
-          check_valid_q[b][check_tail_q[b]] <= 1'b1;
-          check_stale_q[b][check_tail_q[b]] <= 1'b0;
-          check_resolved_q[b][check_tail_q[b]] <= 1'b0;
-          check_tail_q[b] <= !check_tail_q[b];
+          check_valid_q[b][push_entry[b]] <= 1'b1;
+          check_known_q[b][push_entry[b]] <= 1'b0;
+          check_stale_q[b][push_entry[b]] <= 1'b0;
+          check_resolved_q[b][push_entry[b]] <= 1'b0;
+          check_parked_q[b][push_entry[b]] <= 1'b0;
+          check_claimed_q[b][push_entry[b]] <= 1'b0;
+          check_younger_q[b][push_entry[b]] <= check_valid_q[b][!push_entry[b]] && !entry_leave[b][!push_entry[b]];
+          check_after_q[b][push_entry[b]] <= check_valid_q[b][!push_entry[b]] && !entry_leave[b][!push_entry[b]]
+                                          && check_lpn_q[b][!push_entry[b]] == chk_lpn[b];
         end
       end
       if (done_start) begin
@@ -829,18 +1106,25 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (chk_push_valid[b]) begin
-        check_lpn_q[b][check_tail_q[b]] <= chk_lpn[b];
-        check_expected_q[b][check_tail_q[b]] <= chk_expected[b];
-        check_new_q[b][check_tail_q[b]] <= chk_new[b];
+        check_lpn_q[b][push_entry[b]] <= chk_lpn[b];
+        check_expected_q[b][push_entry[b]] <= chk_expected[b];
+        check_new_q[b][push_entry[b]] <= chk_new[b];
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (classify && classify_grant[NUM_BANKS + b] && check_unknown_entry[b] == 1'(e)) begin
+          check_equal_q[b][e] <= classify_equal[0];
+        end else if (retag) begin
+          check_equal_q[b][e][retag_slot] <= check_retag_equal[b][e];
+        end
       end
       if (done_start && done_grant[b]) begin
         done_bank_q <= BANK_W'(b);
-        done_lpn <= check_head_lpn[b];
-        done_ppn <= check_head_new[b];
-        if (check_head_resolved[b]) begin
-          done_status <= check_head_commit[b] ? DONE_COMMIT : DONE_STALE;
+        done_lpn <= check_lpn_q[b][complete_entry[b]];
+        done_ppn <= check_new_q[b][complete_entry[b]];
+        if (check_resolved_q[b][complete_entry[b]]) begin
+          done_status <= check_commit_q[b][complete_entry[b]] ? DONE_COMMIT : DONE_STALE;
         end else begin
-          done_status <= check_result[b] && chk_match ? DONE_COMMIT : DONE_STALE;
+          done_status <= check_result[b] && compare_entry_q == complete_entry[b] && chk_match ? DONE_COMMIT : DONE_STALE;
         end
       end
     end
@@ -865,17 +1149,17 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       assert ((dr_valid & set_valid_q) == '0)
         else $error("drain set arrived at a full set buffer");
       for (int b = 0; b < NUM_BANKS; b++) begin
-        assert (!(chk_push_valid[b] && check_valid_q[b][check_tail_q[b]]))
+        assert (!(chk_push_valid[b] && check_valid_q[b] == 2'b11))
           else $error("check push from bank %0d without a free entry", b);
       end
       assert (!chk_match || compare_valid_q)
         else $error("check result without a check op in stage C");
       for (int l = 0; l < 2; l++) begin
-        assert (!(pick && lane_valid[l]) || (lane_match[l] & (lane_match[l] - 16'd1)) == '0)
-          else $error("segment held in two slots");
+        assert (!(pick && lane_issue[l]) || (slot_is_valid[lane_slot[l]] && !op_valid_q[lane_low[l][2:1]]))
+          else $error("operation issued to a slot that is not valid or to a full operation register");
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
-        automatic int checks = int'(miss_valid_q && miss_check_q && miss_bank_q == BANK_W'(b));
+        automatic int checks = 0;
         for (int m = 0; m < MACROS; m++) begin
           checks += int'(op_valid_q[m] && op_check_q[m] && op_bank_q[m] == BANK_W'(b));
           assert (!(dr_valid[b] && op_valid_q[m] && !op_check_q[m] && op_bank_q[m] == BANK_W'(b)))
@@ -885,6 +1169,27 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         checks += int'(compare_valid_q && compare_bank_q == BANK_W'(b));
         assert (checks <= 1)
           else $error("two check ops of bank %0d in flight", b);
+        assert (!(set_complete[b] && !set_merges[b] && set_wait_q[b]))
+          else $error("set of bank %0d that a host update waits for freed without a clear", b);
+        assert (!(clr_valid_q[b] && clr_ready[b]) || (set_merged_q[b] & ~set_way_valid_q[b]) == 2'b00)
+          else $error("clear of bank %0d names a way that was not drained", b);
+        for (int i = 0; i < 2; i++) begin
+          for (int s = 0; s < NUM_SLOTS; s++) begin
+            if (slot_present[s] && set_valid_q[b] && set_known_q[b] && set_way_valid_q[b][i]) begin
+              assert (set_equal_q[b][i][s] == (set_tag_q[b][i] == slot_tag_q[s]))
+                else $error("tag vector of bank %0d way %0d out of date at slot %0d", b, i, s);
+            end
+            if (slot_present[s] && check_valid_q[b][i] && check_known_q[b][i]) begin
+              assert (check_equal_q[b][i][s] == (check_lpn_q[b][i][LPN_W-1:SET_W] == slot_tag_q[s]))
+                else $error("tag vector of check entry %0d of bank %0d out of date at slot %0d", i, b, s);
+            end
+          end
+          assert (!(set_valid_q[b] && set_known_q[b] && set_way_valid_q[b][i])
+                  || ((set_equal_q[b][i] & slot_present) & ((set_equal_q[b][i] & slot_present) - 16'd1)) == '0)
+            else $error("segment held in two slots");
+          assert (!(check_valid_q[b][i] && check_after_q[b][i] && check_flight_q[b] && check_flight_entry_q[b] == 1'(i)))
+            else $error("check entry of bank %0d passed the older entry of its lpn", b);
+        end
       end
     end
   end

@@ -28,6 +28,8 @@ module mus_log_bank (
   output logic [1:0]       dr_way_valid,
   output logic [1:0][19:0] dr_tag,
   output logic [1:0][31:0] dr_ppn,
+  output logic             dr_wait,
+  output logic             dr_pass,
   input  logic             clr_valid,
   output logic             clr_ready,
   input  logic [7:0]       clr_set,
@@ -203,6 +205,8 @@ module mus_log_bank (
   logic compare_relocate;
   logic compare_clear;
   logic compare_drain;
+  logic read_wait;
+  logic compare_wait;
   logic [7:0] compare_set;
   logic [19:0] compare_tag;
   logic [31:0] compare_expected;
@@ -643,6 +647,8 @@ module mus_log_bank (
       compare_relocate <= 1'b0;
       compare_clear <= 1'b0;
       compare_drain <= 1'b0;
+      read_wait <= 1'b0;
+      compare_wait <= 1'b0;
       bypass_hit <= 1'b0;
     end else begin
       read_lookup <= lookup_start;
@@ -655,6 +661,8 @@ module mus_log_bank (
       compare_relocate <= read_relocate;
       compare_clear <= read_clear;
       compare_drain <= read_drain;
+      read_wait <= wait_drain;
+      compare_wait <= read_wait;
       bypass_hit <= compare_writes && compare_set == read_set;
     end
   end
@@ -745,6 +753,22 @@ module mus_log_bank (
   assign dr_way_valid = view_valid;
   assign dr_tag = view_tag;
   assign dr_ppn = view_ppn;
+  assign dr_wait = compare_wait;
+
+  // scan pass
+  // Held high while the bank has nothing to drain, so the drain does not wait on a bank that
+  // will not scan. The wrap is seen one cycle late, to keep the arbiter's start out of it.
+  logic scan_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_last <= 1'b0;
+      dr_pass <= 1'b0;
+    end else begin
+      scan_last <= scan_set == 8'hFF;
+      dr_pass <= (scan_last && scan_set == 8'd0) || !(scan_needed || host_wait);
+    end
+  end
 
   // host write broadcast
   always_ff @(posedge clk or negedge rst_n) begin
