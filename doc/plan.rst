@@ -390,12 +390,16 @@ in cycle *c* follows the same stages from K on.
        with the 16 slot tags. The vectors and the known flags are written at the end of K.
        No source is classified while the miss register is full.
    * - P, K + 1 or later
-     - A way or check entry is ready when it is known, hits a VALID slot, is not issued and
-       its macro's operation register is empty (``op_valid_q`` low). The pick grants one
-       source, as described below, and writes the operation registers of its ready ways at
-       the end of P, with the slot taken from the vector. In the same cycle a known way that
-       hits a LOADING or EVICTING slot is marked skipped, and one absent entry is chosen
-       for the miss register. No pick is made while the miss register is full.
+     - A way or check entry is ready when it is known, its hit flag is set, it is not issued
+       and its macro's operation register is empty (``op_valid_q`` low). The hit flag and the
+       slot number (``set_hit_q``, ``set_slot_q``, ``check_hit_q``, ``check_slot_q``) are
+       registered every cycle from the vector and the VALID slots, or in K from the
+       classifier's compare. The pick grants one source, as described below, and writes the
+       operation registers of its ready ways at the end of P. In the same cycle a known way
+       that hits a LOADING or EVICTING slot is marked skipped, and one absent entry is chosen
+       for the miss register. No pick is made while the miss register is full, nor in the
+       cycle after a replacement or tag clear, in which a registered hit flag may still name
+       a slot that has left VALID.
    * - A, P + 1 or later
      - The cache takes the operation (``op_ready``), and a merge writes its half in this
        cycle. A set completes in the first cycle in which each of its valid ways is merged,
@@ -499,8 +503,9 @@ acceptance order. At most one check op of each bank is between its pick and its 
 and check ops of different banks can be in flight together.
 
 A check op is picked like a set and goes to the operation register of its macro. In its C
-cycle the drain drives ``check_new``, ``check_expected`` and ``chk_cancel`` from the entry
-named in the C stage, the cache answers on ``chk_match`` in the same cycle, and the result
+cycle the drain drives ``check_new``, ``check_expected`` and ``chk_cancel`` from registers
+loaded in R from the entry, and the cancel register also takes a matching broadcast of the
+R cycle. The cache answers on ``chk_match`` in the same cycle, and the result
 goes out as COMMIT or STALE. When the segment is absent, the entry asks for a load through
 the miss register.
 
@@ -545,7 +550,7 @@ slot and bank in two bits and cleared by ``ld_done``.
 A victim is chosen round robin in the first tier that has one:
 
 1. INVALID slots
-2. swept clean slots
+2. swept clean slots that have taken an operation since their load
 3. swept dirty slots, while no slot is EVICTING
 4. clean slots that have taken an operation since their load
 5. dirty slots, while no slot is EVICTING (none at all if any dirty slot is held but none can go)
@@ -569,7 +574,9 @@ port, and only then can a load be requested into it.
 Load data is never written into a slot sooner than 8 cycles after the slot stopped being
 visible, which covers a lookup that matched the old tag in *t* + 1 and reads the macro in
 *t* + 5. The drain starts no load request within eight cycles of any slot leaving view, and
-an assertion checks the rule at the request port. With load data let in one cycle after
+an assertion checks the rule at the request port. The count restarts from a register one
+cycle after a slot leaves view, and no load starts in that cycle, which keeps the victim
+choice out of the count. With load data let in one cycle after
 the slot leaves view the pipeline model finds a lookup that returns foreign data, and with
 two or three cycles it finds none, so the rule keeps a margin (``make model-pipeline_lookup``).
 An entry that hits a LOADING or EVICTING slot is skipped or waits, so a segment is held in
@@ -1229,7 +1236,11 @@ The wide run, which reports ``FIGURE updates_per_kcycle_wide``, spreads both hos
 and relocations uniformly over 42 segments, with loads and write-backs running and the
 other settings of the workload run, so half of its words are relocations. Its rate is
 bounded by the relocations at about 34 per 1,000 cycles, whatever the drain does with the
-log. For relocations at half the words to allow 500, either
+log. In the run the log holds few entries, so nearly every relocation misses it and 62% of
+them need a load, and a bank whose two entries wait stops the dispatch for every bank, so
+on average only 3.5 entries wait and a load serves about 1.4. The bound then falls to
+6.6 x 1.4 / 0.62 x 2 = 30 words per 1,000 cycles. The drain of commit ``cc06132`` gives 8 to
+29 over seeds 1 to 6 (mean 19.5), with the link busy (run record drain_wide.rst). For relocations at half the words to allow 500, either
 0.25 x 0.81 x (*S* - 16) / *S* <= 0.0066 x 1.27, which gives *S* <= 16.7, so only the
 cached segments, or about 19 waiting entries served by each load, which needs about 480
 waiting check entries at 42 segments. The goal stays 500 updates at 42 segments until a run
@@ -1278,7 +1289,13 @@ RTL freeze
 
 The RTL is frozen at commit ``01eadfa``, whose last change registers the BIST compares beside
 the macros (section BIST compare). Any later change to the RTL is an ECO on the routed
-layout of this RTL, such as the relocation-priority change above. The outline below is the
+layout of this RTL, such as the relocation-priority change above.
+
+The drain of commit ``cc06132`` changes the RTL after the freeze for two reasons. The wide
+run of the frozen RTL gave 12 updates per 1,000 cycles, and the sign-off report of route-13
+showed its setup margin of +0.040 ns resting on 93 useful-skew buffers, with about 150
+endpoints within 0.2 ns in the drain's one-cycle slot lookup. The change adds about 5,850
+cells in synthesis (61,502 against 55,652), and its layout has not been run. The outline below is the
 one that the floorplan makes from this RTL (run route-13, the same in route-10 to
 route-12), and it joins the limits from here on.
 

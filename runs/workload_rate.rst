@@ -37,10 +37,16 @@ filled sets drained first (not kept)      360                  1,000
 operation register per macro (d7061f1)    544                  1,000
 bank hash apart from the set (8bd9f1b)    765                  1,000
 drain read after the clear (aea693c)      750                  1,000
+drain that passes over absent entries     691                  1,000
+(cc06132)
 ========================================  ===================  ===================
 
 All figures are from ``+test=workload`` with its fixed seed at 8.5 ns. Over 96 seeds the
 operation-register change gave a mean of 526 and a minimum of 482, so the goal was then
 met with little margin; the seed spread after the hash change was not measured. The wide
-run (42 segments) stays at 11 to 20 updates per 1,000 cycles, because the drain waits for
-each segment load in turn; that limit is listed in ``signoff/pending``.
+run (42 segments) gave 8 to 24 updates per 1,000 cycles over seeds 1 to 6 with that drain.
+
+The drain of commit ``cc06132`` passes over absent entries, and an operation register is
+refilled only after it has emptied, so ``op_ready`` stays out of the pick. The workload run
+gives 691, 735 and 710 at its own seed and seeds 2 and 3, with lookups at 1,000, and the wide
+run 8 to 29 (run record drain_wide.rst), where relocations and the link set the limit.
