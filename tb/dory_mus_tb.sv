@@ -2431,8 +2431,8 @@ module dory_mus_tb;
   endtask
 
   // A relocation of a resident segment completes while an older one of the
-  // same bank waits for its load, and two relocations of one absent LPN
-  // compare in acceptance order.
+  // same bank waits for its load, and relocations of one absent LPN compare
+  // in acceptance order.
   task automatic test_check_reorder();
     logic [19:0] resident[$];
 
@@ -2474,27 +2474,41 @@ module dory_mus_tb;
       quiesce(where);
     end
 
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+    // three relocations of one absent LPN, the last pushed while the second
+    // waits, which lookups on the LPN's cache macro prolong
+    for (int attempt = 0; attempt < 8; attempt++) begin
       string where;
       logic [27:0] target;
-      logic [31:0] first_ppn;
-      logic [31:0] second_ppn;
+      logic [31:0] ppns[3];
+      int bank;
+      int delivered;
+      int waited;
 
-      where = $sformatf("two relocations of one absent LPN, bank %0d", bank);
-      target = lpn_in_bank_set(bank, 140 + 8 * bank);
-      first_ppn = next_ppn();
-      second_ppn = next_ppn();
-      send_relocation(target, flash.read(int'(target)), first_ppn);
-      send_relocation(target, first_ppn, second_ppn);
-      wait_relocation_done(second_ppn, where, 4000);
-      wait_relocation_done(first_ppn, where, 4000);
+      bank = attempt % NUM_BANKS;
+      where = $sformatf("three relocations of one absent LPN, bank %0d, %0d lookups", bank, 8 * attempt);
+      target = lpn_in_bank_set(bank, 140 + 8 * attempt);
+      u_dma.latency_cycles = 200;
+      delivered = u_dma.loads_delivered;
+      for (int i = 0; i < 3; i++) begin
+        ppns[i] = next_ppn();
+        send_relocation(target, i == 0 ? flash.read(int'(target)) : ppns[i - 1], ppns[i]);
+      end
+      waited = 0;
+      while (u_dma.loads_delivered == delivered && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      for (int i = 0; i < 8 * attempt; i++)
+        send_lookup({resident[0], 5'(i), target[2:1], 1'(i)});
+      for (int i = 0; i < 3; i++)
+        wait_relocation_done(ppns[i], where, 4000);
       quiesce(where);
-      expect_status(first_ppn, STATUS_COMMIT, where);
-      expect_status(second_ppn, STATUS_COMMIT, where);
+      for (int i = 0; i < 3; i++)
+        expect_status(ppns[i], STATUS_COMMIT, where);
       send_lookup(target, int'(RESULT_CACHE));
       quiesce(where);
-      if (model.likely_current(target) != second_ppn)
-        fail($sformatf("%s: lpn %h does not end at the second relocation's PPN", where, target));
+      if (model.likely_current(target) != ppns[2])
+        fail($sformatf("%s: lpn %h does not end at the last relocation's PPN", where, target));
     end
     u_dma.latency_cycles = 0;
     final_check("check queue");
@@ -2745,8 +2759,10 @@ module dory_mus_tb;
   endtask
 
   // The log is filled with two entries in every set, all on segments that
-  // are not resident, and traffic then goes on. Each window of 1,000 cycles
-  // in which loads complete must also take host updates.
+  // are not resident, and traffic then goes on. A waiting host update may
+  // stand behind 16 loads requested ahead and then need a replacement of its
+  // own, about 2,600 cycles at the link rate, so every window of
+  // 3,000 cycles must take a host update.
   task automatic test_log_full();
     logic [19:0] pool[$];
     logic [27:0] filled[$];
@@ -2796,19 +2812,86 @@ module dory_mus_tb;
     lookup_fresh_percent = 30;
     lookup_idle_percent = 30;
     background_traffic(1);
-    for (int window = 0; window < 12; window++) begin
+    for (int window = 0; window < 4; window++) begin
       longint updates_before;
       updates_before = host_updates;
       loads_before = u_dma.loads_delivered;
-      wait_cycles(1000);
-      if (u_dma.loads_delivered - loads_before >= 2 && host_updates == updates_before)
-        fail($sformatf("log full: %0d loads completed in window %0d and no host update was taken",
-                       u_dma.loads_delivered - loads_before, window));
+      wait_cycles(3000);
+      if (host_updates == updates_before)
+        fail($sformatf("log full: no host update taken in window %0d, in which %0d loads completed",
+                       window, u_dma.loads_delivered - loads_before));
       note($sformatf("log full: window %0d, %0d updates, %0d loads, %0d entries", window,
                      host_updates - updates_before, u_dma.loads_delivered - loads_before, stat_log_entries));
     end
     background_traffic(0);
     final_check("log full");
+  endtask
+
+  // Bank 3 holds nothing while FLUSH drains entries of 20 absent segments in
+  // the other banks, with every slot holding another swept segment. FLUSH
+  // must still empty the log.
+  task automatic test_flush_bank_empty();
+    logic [19:0] segments[$];
+    logic [27:0] lpns[$];
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(segments, SEGMENT_SLOTS, "flush with an empty bank: sixteen segments");
+    wait_cycles(600);
+    for (int i = 0; i < 20; i++) begin
+      lpns.push_back(lpn_in_bank_set(i % 3, 10 + 8 * i));
+      send_update(lpns[i], next_ppn());
+    end
+    wait_host_idle("flush with an empty bank");
+    wait_cycles(20);
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle("flush with an empty bank");
+    wait_log_empty("flush with an empty bank", 30000);
+    send_config(REG_FLUSH, 32'd0);
+    quiesce("flush with an empty bank");
+    foreach (lpns[i])
+      send_lookup(lpns[i]);
+    quiesce("flush with an empty bank");
+    final_check("flush with an empty bank");
+  endtask
+
+  // Both check credits of bank 1 wait for loads and a third relocation of the
+  // bank waits for a credit, while lookups to the bank run every cycle. A
+  // lookup may be held for an aged operation, but not for the whole load.
+  task automatic test_lookup_hold();
+    logic [19:0] resident[$];
+    logic [27:0] polled[$];
+    int held;
+    int longest;
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(resident, 1, "lookups beside waiting relocations: resident segment");
+    for (int set = 0; set < 256 && polled.size() < 16; set += 16)
+      polled.push_back(lpn_for(resident[0], 1, set));
+    u_dma.latency_cycles = 400;
+    for (int i = 0; i < 3; i++) begin
+      logic [27:0] lpn;
+      lpn = lpn_in_bank_set(1, 60 + 8 * i);
+      send_relocation(lpn, flash.read(int'(lpn)), next_ppn());
+    end
+    wait_cycles(40);
+    for (int i = 0; i < 600; i++)
+      send_lookup(polled[i % polled.size()], int'(RESULT_CACHE));
+    held = 0;
+    longest = 0;
+    while (lookup_queue.size() != 0) begin
+      @(posedge core_clk);
+      held = lkp_req_valid && !lkp_req_ready ? held + 1 : 0;
+      if (held > longest)
+        longest = held;
+    end
+    note($sformatf("lookups beside waiting relocations: longest hold %0d cycles", longest));
+    if (longest > 40)
+      fail($sformatf("lookups beside waiting relocations: a lookup held for %0d cycles", longest));
+    quiesce("lookups beside waiting relocations");
+    u_dma.latency_cycles = 0;
+    final_check("lookups beside waiting relocations");
   endtask
 
   // the bench's default settings, before each test of a list
@@ -2858,6 +2941,8 @@ module dory_mus_tb;
       "load_core_reset": test_load_core_reset();
       "load_dma_reset": test_load_dma_reset();
       "log_full": test_log_full();
+      "flush_bank_empty": test_flush_bank_empty();
+      "lookup_hold": test_lookup_hold();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
