@@ -13,12 +13,34 @@ Clocks
 ``core_clk`` and ``dma_clk`` come from outside and are asynchronous to each other. Their
 frequencies, and which ports belong to which clock, are given in the interface
 specification, section Clocks and resets. The block divides neither clock and gates neither
-at its boundary. Inside the block the insertion delay from each clock pin to every register
-and macro is at most 3.0 ns at the slow corner, the figure that the FTL processor and the
-flash channel blocks are built to. The port budgets count from the mean clock arrival at
-the port registers, so the chip balances its side of each interface against that mean. The
-design specification, section Clock tree, gives the insertion delays and the mean arrival of
-the present layout.
+at its boundary.
+
+The port budgets count from the mean clock arrival at the port registers, so the chip
+balances its side of each interface against that mean. These are the insertion delays to
+match, measured by sign-off on the routed layout of run route-13 (slow corner) and of run
+route-13b, which rebuilt the same layout, at every corner:
+
+==========  ========  ========  ========
+clock       slow      typical   fast
+==========  ========  ========  ========
+core_clk    2.85 ns   1.82 ns   1.25 ns
+dma_clk     2.63 ns   1.65 ns   1.13 ns
+==========  ========  ========  ========
+
+The FTL processor and the flash channel blocks are built to 3.0 ns at the slow corner. The
+timing models give the earliest and the latest sink of each tree as their minimum and
+maximum clock tree paths (figures at a clock slew of 0, from the views of route-13):
+
+==========  ===============  ===============  ===============
+clock       slow             typical          fast
+==========  ===============  ===============  ===============
+core_clk    2.39 to 3.11 ns  1.51 to 2.06 ns  1.03 to 1.46 ns
+dma_clk     2.57 to 2.59 ns  1.61 to 1.63 ns  1.10 to 1.13 ns
+==========  ===============  ===============  ===============
+
+Note that the latest core sink (``g_bank[1].u_bank.g_gc_entry[6].destination[22]``) is
+clocked 0.11 ns after the 3.0 ns that the design specification, section Clock tree, sets for
+every sink. The earliest core sink is a macro clock pin (``g_bank[0].u_bank.u_way0.u_macro``).
 
 Resets and start-up
 -------------------
@@ -40,6 +62,9 @@ At power-up:
 
 ``stat_dma_up`` shows that the DMA side is out of reset. The block takes updates and lookups
 before that, but a drain that needs a segment waits for it.
+
+In the timing models each reset pin has a setup arc to its clock, bound to one core period,
+and no hold arc, because its release is synchronized inside the block.
 
 A core reset empties the log, the queues and the segment cache. Mappings that are still in
 the log or in dirty segments are lost, so before a planned core reset the firmware sets
@@ -117,11 +142,27 @@ Scan
 
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In test, ``scan_mode`` is 1
 and both clocks run at 25 MHz. There are eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and hold about 1,925 flops each, and chain
-7 is on ``dma_clk`` and holds 706, as stitched for the RTL of commit 050de23. While
-``scan_mode`` is 1 the reset synchronizers pass the reset pins straight to the flops, so
-``core_rst_n`` and ``dma_rst_n`` are held high during shift and act as direct resets in
-capture. ``scan_en`` also enables every clock gate.
+``scan_out[i]``. In route-13 chains 0 to 6 are on ``core_clk`` and hold 1,976 or 1,977 flops
+each, and chain 7 is on ``dma_clk`` and holds 706. While ``scan_mode`` is 1 the reset
+synchronizers pass the reset pins straight to the flops, so ``core_rst_n`` and ``dma_rst_n``
+are held high during shift and act as direct resets in capture. ``scan_en`` also enables
+every clock gate.
+
+``scan_en`` reaches the flops of both domains, and the scan constraints time it against both
+clocks, so the chip must deliver it within the hold window of each. The DMA tree is padded
+to the latency of the core tree so that one arrival can meet both. The worst hold slack in
+scan mode is +0.057 ns at the fast corner (route-13 sign-off).
+
+Relocation priority (ECO revision)
+----------------------------------
+
+The ECO revision adds the configuration field GC_PRIORITY_THRESHOLD at address 0x01, bits
+[2:0], with a reset value of 6. A relocation wins its bank's slot over a host update while
+that bank's GC queue holds at least GC_PRIORITY_THRESHOLD entries. In the base revision
+writes to 0x01 have no effect and host updates always win. The interface specification,
+section Configuration registers, gives the write format and the rest of the behaviour. The
+ports, pins, clock tree and power grid are the same in both revisions, so the chip needs no
+change other than the views.
 
 Pins
 ----
@@ -144,40 +185,113 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS, and the macros' array supply connects to
-VDD inside. The supply pins are the block's vertical TopMetal1 straps. The chip connects to
-them with its own TopMetal2 straps, which may cross the block anywhere, and TopMetal2 is the
-only layer the chip may use over the block. Signals inside use Metal1 to Metal5. The design
-specification, section Power grid, gives the width and pitch of the straps. The static drop
-inside the block is at most 3% of the supply on each rail, measured from its TopMetal1 pins,
-and the chip's own grid drop adds to it. The block's own drop has not yet been computed for
-the layout.
+VDD inside. Signals inside use Metal1 to Metal5. The supply pins are the block's own vertical
+TopMetal1 straps, 3.6 um wide and running the full height of the die. There are 46 of each
+net, 60 um apart. The VSS straps start at x = 23.28 um and the VDD straps at x = 53.28 um
+from the block's west edge, so the last ones lie at 2,723.28 and 2,753.28 um.
+
+TopMetal2 is left to the chip. The chip straps the block with horizontal TopMetal2 straps of
+each net, which may cross the block at any height and must be joined by TopVia2 to every
+TopMetal1 strap of the same net that they cross. Every one of the 46 straps of each net must
+be reached.
+
+The static drop inside the block, measured by sign-off on route-13, is 0.072% of the supply
+on each rail (0.87 mV at 1.2 V). That figure took every TopMetal1 pin shape as an ideal
+feed, that is, each strap held at the supply over its whole height. The drop along the
+TopMetal1 straps between the chip's TopMetal2 straps, and the chip's own grid drop, add to it
+and must fit in the share of the 3% limit that the chip leaves to the block. Their size can
+be estimated from the power of route-13 (81.6 mW in the workload test at the typical
+corner), which is 68 mA on each rail, or 1.48 mA a strap. A TopMetal1 strap has 0.021 ohm a
+square, so 5.8 mohm/um. With the current spread evenly along a strap fed at both ends, the
+drop midway is 2.0 mV (0.17%) when the chip straps the block only at its top and bottom
+edges, and under 0.1 mV with chip straps at most 200 um apart.
 
 Views
 -----
 
-The flow is planned to hand over these views for the base design, and a second set for the
-revision with the relocation-priority change.
+``make views`` builds the hand-off views of both revisions: ``make views-base`` from the
+routed layout in ``build/route`` into ``build/views/base``, and ``make views-eco`` from the
+ECO layout in ``build/eco`` into ``build/views/eco``. ``VIEWS_BASE`` and ``VIEWS_ECO`` point
+them at another routed layout. Every view but the GDS is written from the routed DEF, in
+sessions of the router that read the kit's cell and macro views. The abstract and the timing
+models of the base are also committed in ``views/base``, and sign-off compares them with the
+ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 39 39
 
-   * - View
-     - Content
-   * - GDS
-     - The routed layout, merged with the kit's standard cells and the two SRAM macros
-   * - LEF
-     - The abstract, with the outline, the signal pins on Metal2 and Metal3, the supply pins
-       on TopMetal1 and obstructions on Metal1 to Metal5
-   * - Liberty
-     - A timing model of the block at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C) corners, written from the functional constraints
-   * - Netlist
-     - The final Verilog netlist, with scan chains and clock tree
-   * - SPEF
-     - Extracted parasitics, with maximum RC at the slow corner, minimum at the fast corner
-       and nominal at the typical one
-   * - SDC
-     - The constraints of the two modes, func and scan
+   * - File
+     - How it is made
+     - What it is checked against
+   * - ``dory_mus.gds``
+     - A copy of the merged layout of the gds stage
+     - Sign-off's DRC and LVS of that layout
+   * - ``dory_mus.lef``
+     - ``write_abstract_lef`` on the routed layout
+     - The pin order: every port exactly once, on its side and layer and in order. The
+       supply pins on TopMetal1 alone, and obstructions on Metal1 to Metal5 and TopMetal1
+       and on no other layer (``scripts/check_abstract.tcl``). A copy with one pin moved to
+       another side must fail.
+   * - ``dory_mus_slow.lib``, ``_typ``, ``_fast``
+     - ``write_timing_model`` in a session of its own for each corner, with only that
+       corner's cell and macro Liberty loaded and that corner's SPEF read, from
+       ``dory_mus.func.sdc`` without its ``set_driving_cell`` line
+     - The committed copies, by sign-off. The clock tree paths were compared once with the
+       latencies that the timer reports on route-13
+   * - ``dory_mus.v``
+     - ``write_verilog`` without supply pins and without fill cells, for simulation with
+       the kit's cell models
+     - The routed netlist: the same 91,830 instances and cell counts (compared once on
+       route-13)
+   * - ``dory_mus.pg.v``
+     - As ``dory_mus.v``, with VDD and VSS on every cell, for LVS and power analysis
+     - The same instances as ``dory_mus.v`` (compared once on route-13)
+   * - ``dory_mus.slow.spef``, ``typ``, ``fast``
+     - Extraction of the routed layout with the rules of the routed stages: the kit's
+       extraction rules, the technology LEF's via resistance, nominal wires at the
+       typical corner, and the capacitance unit scaled by 1.12 at the slow corner and by
+       0.88 at the fast one
+     - The routed stage's own timing. Read with the constraints, they give the fill
+       stage's worst slacks on the same layout (setup +0.005 ns at the slow corner, hold
+       +0.128 ns at the fast corner, route-13b)
+   * - ``dory_mus.func.sdc``, ``scan``
+     - Every constraint command of the mode's constraints as the timer ran it, written out
+       with its figures and objects resolved and below the comments that precede it in the
+       source. The port delays name the register nearest the mean clock arrival as their
+       reference pin, and no file of another tool is sourced
+     - The source constraints: read alone in a fresh session, each gives the same worst
+       setup and hold slack at every corner. A copy without the late cell derate must give
+       other slacks
+   * - ``pin_order.cfg``
+     - A copy of the team's pin order
+     - The abstract, as above
+
+The timing models carry no on-chip derate, so the chip applies its own 5% derate to the
+block's arcs as to any cell, as the block's sign-off does inside it. The models leave out the
+block's exceptions between internal registers, which touch no port. Scan mode has no timing
+model, and its constraints are in ``dory_mus.scan.sdc``.
+
+The stand-alone constraints were compared with the source in a session that loads all three
+corners, so their reference registers are those nearest the mean at every corner. Sign-off
+loads one corner a session and reads its own extraction. On route-13 it gave +0.040 ns of
+setup where the router's timer gives +0.005 ns on the same constraints.
+
+The views of route-13 passed these checks:
+
+==============================  ===============================================================
+check                           result
+==============================  ===============================================================
+abstract                        736 signal pins, each once, on its side and layer and in order.
+                                VDD and VSS have 138 shapes each, all on TopMetal1. Obstructions
+                                lie on Metal1 to Metal5 and TopMetal1. The moved pin was caught.
+func constraints read alone     Setup +0.0054, +1.7610 and +2.6286 ns and hold +0.2966, +0.2189
+                                and +0.1277 ns at the slow, typical and fast corners, as from
+                                the source.
+scan constraints read alone     Setup +19.7337, +23.7706 and +26.0396 ns and hold +0.2149,
+                                +0.1161 and +0.0577 ns, as from the source.
+copies without the late derate  Caught in both modes (func setup +0.3619 ns at the slow corner).
+committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
+==============================  ===============================================================
 
 The team's pin order file and the repository's README travel with the views.
