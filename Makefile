@@ -182,6 +182,9 @@ $(GDS_DIR)/$(TOP).png: $(GDS_DIR)/$(TOP).gds flow/picture.py
 # ECO on the routed layout of the frozen RTL, and the hand-off views
 -include eco/patch.mk eco/eco.mk flow/views.mk
 
+# setup margin around the skew stage and the room at the bank arbiters, for the ECO
+include flow/margins.mk
+
 # floorplan and scan targets on the placed design, and one case that must fail
 check-floorplan: $(PLACE_DIR)/$(TOP).def
 	DEF=$(PLACE_DIR)/$(TOP).def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
