@@ -59,7 +59,7 @@
    input  logic             lk_valid,
    input  logic [27:0]      lk_lpn,
    output logic             lk_block,
-@@ -124,6 +125,7 @@
+@@ -126,6 +127,7 @@
    logic [1:0] check_credits;
    logic check_pending;
    logic gc_pop;
@@ -67,7 +67,7 @@
  
    // completion buffer
    logic [1:0] done_full;
-@@ -359,6 +361,17 @@
+@@ -363,6 +365,17 @@
      end
    end
  
@@ -85,7 +85,7 @@
    for (genvar entry = 0; entry < 8; entry++) begin : g_gc_entry
      logic key_clock;
      logic ppn_clock;
-@@ -611,7 +624,7 @@
+@@ -615,7 +628,7 @@
    assign eligible_drain = request_drain && port_free && (!any_aged || age_drain[5]);
  
    // host against relocation
@@ -104,7 +104,7 @@
    logic flush;
    logic clean;
    logic counter_clear;
-@@ -270,6 +271,7 @@
+@@ -272,6 +273,7 @@
      .cfg_addr     (cfg_addr),
      .cfg_data     (cfg_data),
      .watermark    (watermark),
@@ -112,7 +112,7 @@
      .flush        (flush),
      .clean        (clean),
      .counter_clear(counter_clear)
-@@ -330,6 +332,7 @@
+@@ -332,6 +334,7 @@
        .gq_count         (),
        .cfg_watermark    (watermark),
        .cfg_flush        (flush),
