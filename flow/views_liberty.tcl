@@ -5,7 +5,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 
 # one corner in the session
-# With several corners loaded the fast model took the slow clock-to-output, which hides hold misses at the chip.
+# With several corners loaded the fast model gets the slow clock-to-output, which hides hold misses at the chip.
 set corner $::env(CORNER)
 set libs [dict create \
   slow $slow_libs \

@@ -22,10 +22,9 @@ foreach corner {slow typ fast} {
 set ::clock_tree_built 1
 
 # constraints as the timer reads them
-# With WRITE set, every constraint command of the mode's SDC is written out once it has run, its objects by name or
-# by the query that found them, below the comments that precede it in the source. Figures
-# and reference pins are then fixed, and no file of the sign-off tools is sourced. Without WRITE the written file is
-# read back alone.
+# With WRITE set, each constraint command of the mode's SDC is written out after it has run, its objects given by the
+# query that found them or else by name, below the comments that precede it in the source. Figures and reference pins
+# come out fixed, and nothing is sourced. Without WRITE the written file is read back alone.
 set sdc $::env(SDC)
 if {[info exists ::env(WRITE)]} {
   set file [open $sdc]
