@@ -40,7 +40,8 @@ dma_clk     2.57 to 2.59 ns  1.61 to 1.63 ns  1.10 to 1.13 ns
 
 Note that the latest core sink (``g_bank[1].u_bank.g_gc_entry[6].destination[22]``) is
 clocked 0.11 ns after the 3.0 ns that the design specification, section Clock tree, sets for
-every sink. The earliest core sink is a macro clock pin (``g_bank[0].u_bank.u_way0.u_macro``).
+every sink. Sign-off of route-13b reads 3.21 ns for the same register in scan mode, on its
+own extraction. The earliest core sink is a macro clock pin (``g_bank[0].u_bank.u_way0.u_macro``).
 
 Resets and start-up
 -------------------
