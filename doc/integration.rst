@@ -213,7 +213,8 @@ Views
 ``make views`` builds the hand-off views of both revisions: ``make views-base`` from the
 routed layout in ``build/route`` into ``build/views/base``, and ``make views-eco`` from the
 ECO layout in ``build/eco`` into ``build/views/eco``. ``VIEWS_BASE`` and ``VIEWS_ECO`` point
-them at another routed layout. Every view but the GDS is written from the routed DEF, in
+them at another folder, and ``VIEWS_BASE_DEF``, ``VIEWS_ECO_DEF`` and ``VIEWS_ECO_GDS`` at
+other files. Every view but the GDS is written from the routed DEF, in
 sessions of the router that read the kit's cell and macro views. The abstract and the timing
 models of the base are also committed in ``views/base``, and sign-off compares them with the
 ones just built.

@@ -2,6 +2,9 @@
 VIEWS_DIR := build/views
 VIEWS_BASE ?= $(ROUTE_DIR)
 VIEWS_ECO ?= build/eco
+VIEWS_BASE_DEF ?= $(VIEWS_BASE)/$(TOP).def
+VIEWS_ECO_DEF ?= $(VIEWS_ECO)/$(TOP).def
+VIEWS_ECO_GDS ?= $(VIEWS_ECO)/$(TOP).gds
 
 .PHONY: views views-base views-eco views-revision
 
@@ -9,11 +12,11 @@ views: views-base views-eco
 
 # the base takes the merged layout of the gds stage unless its folder holds one
 views-base:
-	$(MAKE) views-revision REVISION=base REVISION_DIR=$(VIEWS_BASE) \
+	$(MAKE) views-revision REVISION=base REVISION_DEF=$(VIEWS_BASE_DEF) \
 	  REVISION_GDS=$(firstword $(wildcard $(VIEWS_BASE)/$(TOP).gds) $(GDS_DIR)/$(TOP).gds)
 
 views-eco:
-	$(MAKE) views-revision REVISION=eco REVISION_DIR=$(VIEWS_ECO) REVISION_GDS=$(VIEWS_ECO)/$(TOP).gds
+	$(MAKE) views-revision REVISION=eco REVISION_DEF=$(VIEWS_ECO_DEF) REVISION_GDS=$(VIEWS_ECO_GDS)
 
 # sign-off compares the committed views of the base with these
 signoff: views-base
@@ -21,7 +24,6 @@ signoff: views-base
 ifdef REVISION
 VIEW := $(VIEWS_DIR)/$(REVISION)
 VIEW_WORK := $(VIEW)/work
-REVISION_DEF := $(REVISION_DIR)/$(TOP).def
 CORNERS := slow typ fast
 MODES := func scan
 view_session = env DEF=$(REVISION_DEF) OUT=$(VIEW) $(1) $(PNR_RUN) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
