@@ -173,11 +173,13 @@ $(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
 
-# picture of the routed layout for the run records
+# picture of the routed layout for the run records: registers by unit, macros, channels and TopMetal1 straps
 picture: $(GDS_DIR)/$(TOP).png
 
-$(GDS_DIR)/$(TOP).png: $(GDS_DIR)/$(TOP).gds flow/picture.py
-	klayout -zz -r flow/picture.py -rd gds=$< -rd png=$@ -rd width=900 > $(GDS_DIR)/picture.log 2>&1 || { tail -20 $(GDS_DIR)/picture.log; exit 1; }
+$(GDS_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/picture.py -rd design=$< -rd lyt=$(PLATFORM)/sg13g2.lyt -rd lefs="$(LAYOUT_LEFS)" -rd png=$@ -rd width=900 \
+	  > $(GDS_DIR)/picture.log 2>&1 || { tail -20 $(GDS_DIR)/picture.log; exit 1; }
 
 # ECO on the routed layout of the frozen RTL, and the hand-off views
 -include eco/patch.mk eco/eco.mk flow/views.mk
