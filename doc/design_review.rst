@@ -5,8 +5,10 @@ Before any design work the plan was reviewed by reviewers who had no part in it.
 worked concrete cases through it step by step and reported only faults that they could
 show with a failing case. The plan was then fixed. Rows DR-1 to DR-16 are the findings on
 the plan, and rows R2-1 to R2-5 are cases found in the same way on the micro-architecture,
-whose fixes the design specification contains. Tests named ``+test=`` are runs of the
-testbench, and ``make model`` runs the Murphi models of the ordering protocol.
+whose fixes the design specification contains. Rows ECO-1 to ECO-5 are cases found in the
+same way on the relocation priority of the ECO revision, worked through the interface and
+design specifications alone. Tests named ``+test=`` are runs of the testbench, and
+``make model`` runs the Murphi models of the ordering protocol.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,63 @@ testbench, and ``make model`` runs the Murphi models of the ordering protocol.
        DMA-side receiver and its TLAST tracking stay under the DMA reset alone and discard
        the beats that belong to the reset core.
      - ``+test=core_reset``, sign-off crossings check
+   * - ECO-1
+     - medium
+     - Bank 0 at threshold 6 with its GC queue held at 6 or more and a lookup announced to
+       it in every fourth cycle, so that writes can start only in odd cycles. Relocations
+       win every contest, and host update H1 starts only when its wait reaches 32 cycles.
+       The interface said that the loser of a contest starts in one of the next few cycles.
+     - The interface states the real bound. The loser can lose every later contest while
+       the count stays on the winner's side, starts when its wait reaches 32 cycles after
+       the lookups already announced, and a full host queue then holds both streams in the
+       ingress. The case's rate of one host start in 36 cycles assumes a relocation start
+       every four cycles. A bank starts a relocation at most every fifth cycle, which the
+       interface now states, so in that lookup pattern the update starts earlier. The rate
+       is not given, because the 32-cycle bound is the only guarantee.
+     - ``+test=races,priority`` (host behind relocations: single updates at threshold 0
+       under a full GC queue and lookups every cycle, each in the log within 80 cycles of
+       its acceptance, and an update that has waited 32 cycles ahead of a relocation that
+       has not)
+   * - ECO-2
+     - medium
+     - H0 and R1 are accepted in one cycle, H2 in the next and a write of threshold 1 after
+       them. The write leaves the ingress in t+3, so the contest between R1 and H2 in t+4
+       uses the old value, while the interface said that the new value holds from t+4.
+     - The interface states that words leave the ingress in acceptance order, one a cycle
+       and at least two cycles after acceptance, and that a write holds from the second
+       cycle after it leaves (t+4 only with no older word in the ingress). In the case as
+       given, R1 is also held by H0 through t+4, because the check for an older host update
+       is registered, so H2 wins at either threshold. The test uses H0 on another LPN,
+       which makes t+4 a contest.
+     - ``+test=races,priority`` (threshold write behind a backlog: STALE, and COMMIT with
+       the threshold written first)
+   * - ECO-3
+     - medium
+     - At threshold 0 with ``gc_done_ready`` low, bank 0's completion buffer is full when R
+       and a younger update of its LPN reach their heads. The interface called this a
+       contest that R wins, but R cannot start, so the update goes first and R is stale.
+     - The interface lists the completion-buffer entry, the check credit, the four cycles
+       after the previous relocation and the cycle in the queue among the conditions of a
+       contest, with the sizes (two entries, two credits, two completions in the output) and
+       how they fill at the ports.
+     - ``+test=races,priority`` (completion path full: four completions held, then STALE)
+   * - ECO-4
+     - low
+     - At threshold 2, R1 starts in k with R2 behind it, and a younger update H of R2's LPN
+       reaches its head in k+3. Whether R1 still counts in k+3 decided between COMMIT and
+       STALE for R2.
+     - The count at a contest is the relocations that wait in the queue, the head included.
+       R2 cannot start before k+5, when R1 no longer counts, so H starts first and R2 is
+       stale. The design specification states when ``gq_count`` takes and drops a
+       relocation.
+     - ``+test=races,priority`` (count after start: the head COMMIT, the second STALE)
+   * - ECO-5
+     - low
+     - The leaves that clock configuration registers keep one free sink each. If the
+       watermark and FLUSH flops sit on two leaves, two free sinks are left for the three
+       new threshold flops.
+     - None in the RTL, whose register has three bits. The design specification states that
+       the three flops need three free sinks near ``u_config``, and the physical ECO must
+       find the third on a leaf within reach without a new leaf driver.
+     - Not checked on the routed layout here. The physical ECO's report of the leaves it
+       uses

@@ -304,21 +304,44 @@ Ordering rules
 Relocation priority
 ~~~~~~~~~~~~~~~~~~~
 
+Words leave the ingress in acceptance order, one a cycle and no sooner than two cycles after
+their acceptance. A host update or relocation also waits there while its bank queue is
+full, and every later word waits behind it. A word that leaves the ingress in cycle *c* is
+in its bank queue from cycle *c* + 1.
+
 Each bank starts at most one host update or relocation a cycle. A contest is a cycle in
 which both the host update at the head of the bank's host queue and the relocation at the
-head of its GC queue could start. The relocation could start only when no host update to
-its LPN accepted before it is in the bank's host queue. The host update could start only
-when it does not wait for a full set. In the base revision the host update wins every
-contest.
+head of its GC queue could start. Both need the bank's port free for a write, which an
+announced lookup, the compare stage of an earlier write and a compare-and-clear of the
+drain take first. In addition, the host update could start only when
+
+* it does not wait for a full set, and
+* no other host update of the bank has started in the two cycles before,
+
+and the relocation could start only when
+
+* it was in the GC queue in the cycle before,
+* no host update to its LPN accepted before it is in the bank's host queue, in this cycle
+  or the one before,
+* its bank has a free entry in its two-entry completion buffer and one of its two check
+  credits free, and
+* no other relocation of the bank has started in the four cycles before.
+
+A relocation that compares in the log holds its completion-buffer entry until the
+completion moves on to the completion output, which holds two completions, the first of
+them on ``gc_done_*``. While ``gc_done_ready`` is low, the bank's buffer is therefore full
+once four of its completions wait, when no other source has one waiting in the output. A
+relocation whose LPN is not pending in the log holds a check credit until its completion
+enters the completion output. In the base revision the host update wins every contest.
 
 ECO revision
 ^^^^^^^^^^^^
 
 In the ECO revision the relocation wins a contest while the bank's GC queue holds at least
-GC_PRIORITY_THRESHOLD entries, and the host update wins it otherwise. A relocation is held
-in its bank's GC queue from the cycle after it is dispatched to the bank until the cycle
-after its compare in the log, so the relocation at the head counts itself. The GC queue
-holds 8 entries (``GC_QUEUE_DEPTH``).
+GC_PRIORITY_THRESHOLD relocations, and the host update wins it otherwise. The count at a
+contest is the number of relocations in the bank's GC queue that have not started, the one
+at the head included. A relocation counts from the first cycle in which it is in the queue.
+The GC queue holds 8 relocations (``GC_QUEUE_DEPTH``).
 
 ==========  ==================================================================================
 threshold   relocation wins a contest
@@ -332,20 +355,24 @@ threshold   relocation wins a contest
 No value gives the base revision's order in every case. Threshold 7 comes closest.
 
 The 32-cycle rule stays above the threshold. An operation that has waited 32 cycles starts
-ahead of every operation that has not, so a host update that has waited 32 cycles starts
-before a relocation that the threshold would prefer, and the reverse. When both a host
-update and a relocation have waited 32 cycles, the threshold decides between them as in a
-contest. Because a bank has at most one relocation and one host update between start and
-compare, the loser of a contest can start in one of the next few cycles, and neither queue
-is starved at any threshold.
+ahead of every operation that has not, once the lookups already announced to its bank have
+taken their slots. A host update that has waited 32 cycles therefore starts before a
+relocation that the threshold would prefer, and the reverse. When both a host update and a
+relocation have waited 32 cycles, the threshold decides between them as in a contest. The
+loser of a contest can lose every later contest while the count stays on the winner's side
+of the threshold and lookups take the other free cycles, and it then starts when its wait
+reaches 32 cycles. That is the only bound on its wait. While host updates for a bank wait
+in this way, its host queue can fill, and the next host update for that bank then holds
+every later word of both streams in the ingress.
 
 A configuration word that writes GC_PRIORITY_THRESHOLD changes no queued word. Host
 updates and relocations that are already queued keep their places and their sequence
 numbers, and only the choice at their later contests can change. A configuration word
-accepted in cycle *t* sets the threshold for every contest from cycle *t* + 4 on, and the
-old value holds before that. A word accepted before it that still waits in the ingress for
-room in a full bank queue delays the write by as many cycles as it waits. Every contest
-that involves a word accepted after the configuration word therefore uses the new value.
+that leaves the ingress in cycle *c* sets the threshold for every contest from cycle *c* + 2
+on, and the old value holds before that. Every contest that involves a word accepted after
+the configuration word therefore uses the new value. A configuration word accepted in cycle
+*t* leaves the ingress in cycle *t* + 2 when no older word is still there, and the new value
+then holds from cycle *t* + 4.
 
 The ordering rules hold unchanged at every threshold. A relocation still waits until no
 host update to its LPN accepted before it is in the host queue (design review, row R2-1),

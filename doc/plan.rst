@@ -1276,13 +1276,24 @@ so the path from the arbiter to the macros' address pins gains one AND-OR term a
 or comparator. The compare runs one cycle ahead, from the count's next value, and ends in a
 register.
 
+``gq_count`` takes a relocation in the cycle after its push and drops it two cycles after
+its C stage, because ``gc_pop`` follows C by a cycle and the count follows ``gc_pop``. A
+relocation started in cycle k blocks the next one through k+4 (``read_relocate``,
+``compare_relocate``, ``gc_pop``, then ``gc_head_changed``), so no contest falls in a cycle in
+which a started relocation is still counted. The flag in a contest therefore counts exactly
+the relocations that wait in the queue, the head included, as the interface specification
+states.
+
 A configuration word leaves the dispatch register in cycle c, the threshold register loads
 it at the end of c and the flags use it from c+2. The first word dispatched after the
 configuration word leaves the dispatch register in c+1 at the earliest and enters its queue
 in c+2, so every contest with a later word sees the new value.
 
 The change adds 7 flops (three in ``u_config`` and one in each bank), which join the clock
-leaves and scan chains of their units.
+leaves and scan chains of their units. Each bank flag needs one free sink on a leaf near its
+arbiter. The three threshold flops need three free sinks on the leaves near ``u_config``,
+and the reserve of one free sink per leaf gives that only when at least three such leaves
+are within reach.
 
 RTL freeze
 ----------
