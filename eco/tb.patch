@@ -1,14 +1,15 @@
 --- a/tb/dory_mus_tb.sv
 +++ b/tb/dory_mus_tb.sv
-@@ -8,6 +8,7 @@
+@@ -8,6 +8,8 @@
    localparam int ERROR_LIMIT = 40;
    localparam int WIDE_SEGMENTS = 42;
    localparam int FLUSH_SEGMENTS = 20;
 +  localparam int THRESHOLD_LATENCY = 4;
++  localparam int HOST_WAIT_LIMIT = 80;
  
    typedef struct {
      logic [27:0] lpn;
-@@ -1235,57 +1236,7 @@
+@@ -1235,57 +1237,7 @@
        fail("DR-1: the host stream was not held back, so the case did not arise");
      settle("DR-1");
  
@@ -67,7 +68,7 @@
  
      // case d and DR-3: a relocation waiting for its segment meets a younger
      // host update of the same LPN, then of the other LPN in the same word,
-@@ -1333,6 +1284,258 @@
+@@ -1333,6 +1285,404 @@
      final_check("races");
    endtask
  
@@ -203,6 +204,144 @@
 +    wait_host_idle("threshold write");
 +  endtask
 +
++  // ECO-1: single host updates to bank 1 at threshold 0 while relocations
++  // keep its GC queue full and lookups run at one a cycle over all banks.
++  // Each update must reach the log within the 32-cycle rule's bound.
++  task automatic host_behind_relocations();
++    logic [27:0] lpns[$];
++    logic [27:0] fresh[$];
++    int waited;
++    int longest;
++
++    set_threshold(0);
++    contest_entries(8, lpns);
++    for (int i = 0; i < 6; i++) begin
++      fresh.push_back(lpn_in_bank_set(1, contest_set));
++      contest_set++;
++    end
++
++    segment_base = fresh_segment();
++    segment_count = 8;
++    bank_filter = -1;
++    lookup_fresh_percent = 100;
++    lookup_idle_percent = 0;
++    lookup_auto = 1;
++    for (int i = 0; i < 64; i++)
++      send_relocation(lpns[i % 8], 32'h0BAD_0000 + 32'(i), next_ppn());
++    wait_cycles(60);
++
++    longest = 0;
++    foreach (fresh[i]) begin
++      logic [31:0] ppn;
++      int entries;
++      entries = int'(stat_log_entries);
++      ppn = next_ppn();
++      send_update(fresh[i], ppn);
++      wait_host_accepted(ppn, "host behind relocations");
++      waited = 0;
++      while (int'(stat_log_entries) == entries && waited < HOST_WAIT_LIMIT) begin
++        @(posedge core_clk);
++        waited++;
++      end
++      if (int'(stat_log_entries) == entries)
++        fail($sformatf("host behind relocations: update %0d not in the log %0d cycles after its acceptance", i, HOST_WAIT_LIMIT));
++      if (waited > longest)
++        longest = waited;
++      if (gc_queue.size() == 0)
++        fail("host behind relocations: the relocations ran out before the updates");
++    end
++    note($sformatf("host behind relocations: the longest update reached the log %0d cycles after its acceptance, %0d relocations still to send",
++                   longest, gc_queue.size()));
++    gc_queue.delete();
++    quiesce("host behind relocations");
++  endtask
++
++  // ECO-2: host update H0 of another lpn and relocation R1 accepted in one
++  // cycle, the younger update H2 of R1's lpn in the next and a threshold write
++  // of 1 after it. The write leaves the ingress behind the three words and
++  // decides only from the second cycle after that, so H2 wins the contest that
++  // follows H0 and R1 is stale. With the threshold written first, R1 wins the
++  // same contest and commits.
++  task automatic threshold_behind_backlog(bit written_first, string where);
++    logic [27:0] lpns[$];
++    logic [31:0] first_ppn;
++    logic [31:0] new_ppn;
++
++    set_threshold(written_first ? 1 : 6);
++    contest_entries(2, lpns);
++    first_ppn = next_ppn();
++    new_ppn = next_ppn();
++    send_update(lpns[1], first_ppn);
++    send_relocation(lpns[0], model.likely_current(lpns[0]), new_ppn);
++    send_update(lpns[0], next_ppn());
++    if (!written_first)
++      send_config(REG_GC_PRIORITY_THRESHOLD, 32'd1);
++    quiesce(where);
++    if (host_accept_cycle[first_ppn] != relocation_by_ppn[new_ppn].cycle)
++      fail($sformatf("%s: the first update and the relocation were accepted in cycles %0d and %0d, not in one", where,
++                     host_accept_cycle[first_ppn], relocation_by_ppn[new_ppn].cycle));
++    expect_status(new_ppn, written_first ? STATUS_COMMIT : STATUS_STALE, where);
++    note_status(new_ppn, where);
++    send_lookup(lpns[0], int'(RESULT_LOG));
++    quiesce(where);
++  endtask
++
++  // ECO-3: at threshold 0 the relocation has no completion entry while four
++  // completions of its bank are held, so the younger update starts first and
++  // the relocation is stale, with no lookups in the way.
++  task automatic completion_path_full();
++    logic [27:0] lpns[$];
++    logic [31:0] new_ppn;
++    logic [31:0] host_ppn;
++
++    set_threshold(0);
++    contest_entries(5, lpns);
++    done_ready_percent = 0;
++    for (int i = 1; i < 5; i++)
++      send_relocation(lpns[i], model.likely_current(lpns[i]), next_ppn());
++    wait_cycles(40);
++    new_ppn = next_ppn();
++    send_relocation(lpns[0], model.likely_current(lpns[0]), new_ppn);
++    wait_relocation_accepted(new_ppn, "completion path full");
++    host_ppn = next_ppn();
++    send_update(lpns[0], host_ppn);
++    wait_host_accepted(host_ppn, "completion path full");
++    wait_cycles(30);
++    done_ready_percent = 100;
++    quiesce("completion path full");
++    expect_status(new_ppn, STATUS_STALE, "completion path full");
++    note_status(new_ppn, "completion path full");
++  endtask
++
++  // ECO-4: at threshold 2 the head relocation R1 wins with R2 behind it, the
++  // update starts next, and R2 has no contest of its own until R1 has left the
++  // count, so it follows the update and is stale.
++  task automatic count_after_start();
++    logic [27:0] lpns[$];
++    logic [31:0] first_ppn;
++    logic [31:0] second_ppn;
++    logic [31:0] host_ppn;
++
++    set_threshold(2);
++    contest_entries(2, lpns);
++    hold_bank_with_lookups();
++    wait_cycles(10);
++    first_ppn = next_ppn();
++    second_ppn = next_ppn();
++    send_relocation(lpns[1], model.likely_current(lpns[1]), first_ppn);
++    send_relocation(lpns[0], model.likely_current(lpns[0]), second_ppn);
++    wait_relocation_accepted(second_ppn, "count after start");
++    host_ppn = next_ppn();
++    send_update(lpns[0], host_ppn);
++    wait_host_accepted(host_ppn, "count after start");
++    wait_cycles(THRESHOLD_LATENCY);
++    lookup_auto = 0;
++    quiesce("count after start");
++    expect_status(first_ppn, STATUS_COMMIT, "count after start, head relocation");
++    expect_status(second_ppn, STATUS_STALE, "count after start, second relocation");
++    note_status(second_ppn, "count after start, second relocation");
++  endtask
++
 +  task automatic test_priority();
 +    rsp_ready_percent = 100;
 +    done_ready_percent = 100;
@@ -246,6 +385,14 @@
 +    core_reset_pulse();
 +    wait_stat_ready("priority: core reset");
 +    contest(5, 0, "reset value after a core reset, 5 queued");
++
++    // cases of the ECO review
++    threshold_behind_backlog(0, "threshold write behind a backlog in the ingress");
++    threshold_behind_backlog(1, "threshold written ahead of the same words");
++    completion_path_full();
++    count_after_start();
++    host_behind_relocations();
++    bank_filter = -1;
 +
 +    // ordering with relocations winning every contest
 +    set_threshold(0);
@@ -326,7 +473,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -2928,6 +3131,7 @@
+@@ -2928,6 +3278,7 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
