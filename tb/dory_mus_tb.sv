@@ -2474,8 +2474,10 @@ module dory_mus_tb;
       quiesce(where);
     end
 
-    // three relocations of one absent LPN, the last pushed while the second
-    // waits, which lookups on the LPN's cache macro prolong
+    // Three relocations of one absent LPN, the last pushed while the second
+    // waits, which lookups on the LPN's cache macro prolong. From the fifth try
+    // merges of the other banks under FLUSH also fill that macro's operation
+    // register, so the second may still be unpicked when the third is pushed.
     for (int attempt = 0; attempt < 8; attempt++) begin
       string where;
       logic [27:0] target;
@@ -2483,10 +2485,21 @@ module dory_mus_tb;
       int bank;
       int delivered;
       int waited;
+      int sent;
 
       bank = attempt % NUM_BANKS;
-      where = $sformatf("three relocations of one absent LPN, bank %0d, %0d lookups", bank, 8 * attempt);
+      where = $sformatf("three relocations of one absent LPN, bank %0d, %0d lookups%s", bank, 8 * attempt,
+                        attempt >= 4 ? ", merges on its macro" : "");
       target = lpn_in_bank_set(bank, 140 + 8 * attempt);
+      sent = 0;
+      for (int low = 0; attempt >= 4 && low < 256 && sent < 24; low++) begin
+        logic [27:0] lpn;
+        lpn = {resident[0], 8'(low)};
+        if (lpn[2:1] == target[2:1] && lpn_bank(lpn) != bank && lpn[0] == attempt[0]) begin
+          send_update(lpn, next_ppn());
+          sent++;
+        end
+      end
       u_dma.latency_cycles = 200;
       delivered = u_dma.loads_delivered;
       for (int i = 0; i < 3; i++) begin
@@ -2498,10 +2511,16 @@ module dory_mus_tb;
         @(posedge core_clk);
         waited++;
       end
+      if (attempt >= 4)
+        send_config(REG_FLUSH, 32'd1);
       for (int i = 0; i < 8 * attempt; i++)
         send_lookup({resident[0], 5'(i), target[2:1], 1'(i)});
       for (int i = 0; i < 3; i++)
         wait_relocation_done(ppns[i], where, 4000);
+      if (attempt >= 4) begin
+        wait_log_empty(where, 4000);
+        send_config(REG_FLUSH, 32'd0);
+      end
       quiesce(where);
       for (int i = 0; i < 3; i++)
         expect_status(ppns[i], STATUS_COMMIT, where);
