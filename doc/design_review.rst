@@ -5,7 +5,10 @@ Before any design work the plan was reviewed by reviewers who had no part in it.
 worked concrete cases through it step by step and reported only faults that they could
 show with a failing case. The plan was then fixed. Rows DR-1 to DR-16 are the findings on
 the plan, and rows R2-1 to R2-5 are cases found in the same way on the micro-architecture,
-whose fixes the design specification contains. Rows ECO-1 to ECO-5 are cases found in the
+whose fixes the design specification contains. Rows R3-1 to R3-7 are the findings of a review
+of the drain that passes over absent entries, made on the design specification of commit
+``2c70e32``. Each was then checked against the RTL of commit ``cc06132``, and where a fix was
+already built, only the specification's text changed. Rows ECO-1 to ECO-5 are cases found in the
 same way on the relocation priority of the ECO revision, worked through the interface and
 design specifications alone. Tests named ``+test=`` are runs of the testbench, and
 ``make model`` runs the Murphi models of the ordering protocol.
@@ -245,3 +248,70 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
        find the third on a leaf within reach without a new leaf driver.
      - Not checked on the routed layout here. The physical ECO's report of the leaves it
        uses
+   * - R3-1
+     - high
+     - FLUSH is 1 and bank 3 holds no entries, while banks 0 to 2 hold entries of 17 or more
+       absent segments and every slot holds another swept segment. If bank 3 gave
+       ``dr_pass`` only at a wrap, no slot would be swept again after the first 16 loads, and
+       the skipped ways would find no victim, so the flush would never end.
+     - The RTL already held ``dr_pass`` high whenever the bank runs no scan and no host update
+       waits, and a bank that FLUSH has emptied runs no scan. The specification said "FLUSH
+       low" and now gives the rule as built.
+     - ``+test=flush_bank_empty``, which fails when the hold is dropped under FLUSH
+   * - R3-2
+     - medium
+     - A host update into a full set whose two ways are both absent waits for a load. At a
+       full log and 42 segments such waits need about 150 loads per 1,000 cycles against the
+       link's 6.5, so the bound of 42 segments for 500 updates did not hold.
+     - The derivation counts the waiting sets: new entries x P(set full) x P(both ways absent)
+       must stay within 6.5 loads per 1,000 cycles at the fill where the drain keeps up. It
+       gives 500 updates up to 21 segments and about 74 host updates at 42 segments.
+     - The derivation alone. ``+test=wide`` measures the 42-segment mix, which relocations
+       bound lower still.
+   * - R3-3
+     - medium
+     - Skipped ways take 16 slots and queue 16 loads. A host update then waits for a full set
+       whose ways both need loads, and its load queues behind 15 others for about 2,400
+       cycles, in which the full host queue stops dispatch.
+     - A way of a set that is not waiting takes a victim only while fewer than three slots are
+       LOADING and no check entry or waiting set is parked, so a demand load waits behind
+       three loads at most. Three keep the load stream busy across the DMA's latency.
+     - ``+test=log_full``, which took no host update in three of four 3,000-cycle windows on
+       ``cc06132``, and ``+test=load_core_reset`` and ``+test=load_dma_reset``, which need three
+       loads requested ahead
+   * - R3-4
+     - medium
+     - Two relocations of one absent LPN leave the check queue in order, and a third is pushed
+       while the second still holds its younger flag. Each entry then waits for the other.
+     - The RTL already cleared both flags of the remaining entry when the other leaves. The
+       specification now says so.
+     - ``+test=check_reorder`` (three relocations of one absent LPN), which deadlocks when the
+       clears are removed
+   * - R3-5
+     - medium
+     - A waiting set's way finds no victim in M while the only outstanding load ends with
+       ``ld_done`` in the same cycle. If the park won, nothing would wake the way again.
+     - The RTL already let the done pulse win. The specification now says so, and an
+       assertion fails when an entry is parked with no load or write-back outstanding.
+     - The assertion, in every run. No bench run reaches this cycle: a copy of the RTL in
+       which the park wins passes all 12 runs.
+   * - R3-6
+     - medium
+     - A dirty slot becomes INVALID after its write-back and keeps its tag, and the segment is
+       then loaded into another slot. An encoder of the whole vector names the INVALID slot,
+       and the merge is lost.
+     - The RTL and the specification as built already encode the slot from the vector ANDed
+       with the VALID slots. The specification now says why.
+     - ``+test=core_reset`` and ``+test=bist``, in which slots keep their tags across the reset
+       or tag clear and which fail without the AND, and the assertion that an operation issues
+       only to a VALID slot
+   * - R3-7
+     - low
+     - Both check credits of bank 1 wait for loads. If the relocation at the head of the GC
+       queue counted its wait from reaching the head, it would raise ``lk_block`` for the
+       length of a load and hold every lookup.
+     - The RTL already counted only cycles in which the operation's request stands, which for
+       a relocation needs a free credit and completion slot and for a host update a set that
+       is not full. The specification now says so.
+     - ``+test=lookup_hold``, whose longest hold is 5 cycles, against 611 with the count run
+       from the head of the queue

@@ -256,8 +256,14 @@ the first that is ready in this order:
 5. relocation
 6. drain read
 
-An operation that has waited 32 cycles raises ``lk_block`` (registered), and the lookup
-unit then announces no new lookup to this bank until that operation has started. Lookups
+The wait count of an operation runs only in cycles in which its request stands, that is,
+in which it could start but for the arbiter's order or a reserved cycle. A host update
+that waits for a full set has no request, and a relocation has one only while the gate of
+ordering rule 2 is open and a completion-buffer slot and a check credit are free, so
+neither counts while it waits for the drain or for a load. A drain read requests only
+while ``dr_ready`` is high. An operation that has waited 32 cycles raises ``lk_block``
+(registered), and the lookup unit then announces no new lookup to this bank until that
+operation has started. Lookups
 already announced keep their slots. The wait count of an operation clears in the cycle it
 starts, so an operation that starts in the cycle its wait reaches 32 leaves no flag set
 (``make model-pipeline_order``). This keeps a firmware loop that polls one bank from
@@ -345,9 +351,12 @@ Every way of a set buffer and every check entry keeps a 16-bit vector of tag equ
 the 16 slot tags (``set_equal_q``, ``check_equal_q``). The vector is computed once, in the
 classify stage, and is kept exact afterwards: when a slot takes a new tag, bit *s* of every
 vector is rewritten in the same cycle from one compare of the entry's tag with the new tag.
-Slot tags change only at a replacement, so the pick cycle needs no tag compare. An entry
-is said to hit a slot in a state when its vector and that state have a common slot, and to
-be absent when its vector has no common slot with the slots that are not INVALID.
+Slot tags change only at a replacement, so the pick cycle needs no tag compare. An INVALID
+slot keeps its last tag, so a vector can have a bit set on it beside the bit of the slot
+that now holds the segment. Every use of a vector is therefore taken with the slot states:
+an entry is said to hit a slot in a state when its vector and that state have a common
+slot, and to be absent when its vector has no common slot with the slots that are not
+INVALID. The slot number of a hit is encoded from the vector ANDed with the VALID slots.
 
 .. list-table::
    :header-rows: 1
@@ -438,13 +447,21 @@ rewritten. A dirty victim becomes EVICTING and keeps its tag. A way of a set tha
 waiting is then marked skipped, whatever the outcome. A check entry or a way of a waiting
 set is parked when it found no victim while a load or write-back is outstanding, or when its
 victim was dirty. Parked flags clear on every ``ld_done`` and ``wb_done``, and the entry is
-then a candidate again. A candidate that found no victim with nothing outstanding is tried
-again, because only an operation in flight held it up.
+then a candidate again. A done pulse in the M cycle wins over the park, so an entry whose
+only outstanding transfer ends in M is tried again rather than parked with nothing left to
+wake it. A candidate that found no victim with nothing outstanding is tried again, because
+only an operation in flight held it up. An assertion checks that no entry is parked while
+no load or write-back is outstanding.
 
-Load requests are started from the slot states as before, one at a time, so every
-replacement leads to a load request as soon as the link takes it. Loads are therefore
-requested ahead for every absent entry in the buffers and the check queues, as far as the
-free slots and the request FIFOs allow.
+Load requests are started from the slot states, one at a time, so every replacement leads
+to a load request as soon as the link takes it. The segment engine serves the requests in
+acceptance order, so a load that a relocation or a host update needs queues behind every
+load requested before it. A way of a set that is not waiting therefore takes a victim only
+while fewer than three slots are LOADING and no check entry or way of a waiting set is
+parked. In M it is otherwise given no victim and is skipped. A demand load then waits
+behind three loads at most, about 450 cycles, where it could wait behind 15 (about 2,400
+cycles) with loads requested for every skipped way. Three outstanding loads keep the load
+stream busy when the DMA answers within about one load's transfer time (151 cycles).
 
 The drain and the cache are connected by these signals. All of them come from the drain
 except ``op_ready`` and ``chk_match``.
@@ -487,19 +504,24 @@ except ``op_ready`` and ``chk_match``.
 
 Two signals from each bank serve the drain alone. ``dr_wait`` comes with ``dr_valid`` and
 is high when the read was started for a waiting host update. ``dr_pass`` is a registered
-pulse when the bank's scan pointer wraps from set 255 to set 0, and it is held high while
-the bank needs no drain (entries at or below DRAIN_WATERMARK, FLUSH low and no waiting
-host update), because such a bank holds nothing that the drain would take.
+pulse when the bank's scan pointer wraps from set 255 to set 0, and it is held high in
+every cycle in which the bank runs no scan and no host update waits, because such a bank
+holds nothing that the drain would take. The bank scans while it holds more entries than
+DRAIN_WATERMARK, or while FLUSH is 1 and entries remain, so a bank that FLUSH has emptied
+holds ``dr_pass`` high too. Otherwise a flush with one bank empty would leave no slot
+swept, and the skipped ways of the other banks would find no victim.
 
 Check queue
 ~~~~~~~~~~~
 
 Relocations whose LPN was absent from the log wait in their bank's check queue. The queue
 is a pool of two entries, and an entry is pushed into the free one, entry 0 first, with its
-younger flag set when the other entry is valid. Entries are served in any order: an entry
-whose segment is VALID is picked while the other waits for a load. An entry is not picked
-while the older entry of its bank holds the same LPN, so relocations of one LPN compare in
-acceptance order. At most one check op of each bank is between its pick and its result,
+younger flag set when the other entry is valid, and its after flag set when the other entry
+also holds the same LPN. Both flags of the remaining entry clear when the other entry
+leaves, also in the cycle of a push, so two entries never both wait for each other. Entries
+are served in any order: an entry whose segment is VALID is picked while the other waits
+for a load. An entry whose after flag is set is not picked, so relocations of one LPN
+compare in acceptance order. At most one check op of each bank is between its pick and its result,
 and check ops of different banks can be in flight together.
 
 A check op is picked like a set and goes to the operation register of its macro. In its C
@@ -1192,32 +1214,56 @@ beats alone, so loads never exceed about 6.6 per 1,000 cycles.
 Host updates
 ^^^^^^^^^^^^
 
-With LPNs spread uniformly over *S* segments, 16 of them resident, the log decides how many
-entries one residency can serve. It holds at most 2,048 entries (4 banks x 512), which is
-2,048 / *S* for each segment, so a new entry costs at least (*S* - 16) / 2,048
-replacements. One update every two cycles then needs 0.5 x (*S* - 16) / 2,048 to stay at
-or below 1 / 153, which gives *S* <= 16 + 2 x 2,048 / 153 = 42.8. The link and the log bound
-the spread at 42 segments for host updates.
+With LPNs spread uniformly over *S* segments, 16 of them resident, a host update to an LPN
+that is not pending finds its set full with probability *f*\ :sup:`2`, where *f* is the
+share of ways that hold entries. The update then waits at the head of its host queue and the
+bank reads that set for it. When both ways are on absent segments, which happens with
+probability ((*S* - 16) / *S*)\ :sup:`2` or more because entries of resident segments are
+drained first, the set is held in the bank's one set buffer until a load lets one way
+merge, and the bank's scan stops meanwhile. Every such wait costs a load of its own, so the
+rate of new entries *n* must satisfy
 
-The bound holds only if a residency drains what the log holds of its segment, which the
-drain does by passing over absent entries and preferring swept victims. Its scan must be
-fast enough. At 500 updates and 1,000 lookups per 1,000 cycles each bank's port carries
-0.25 slots a cycle of lookups and 0.25 of updates, and 0.5 is left for the drain. A drain
-read takes one slot and a compare-and-clear two, and each read waits for the previous clear
-to pass C. A set with a merge takes about 10 cycles from read to read (A, R and C of the
-read, classify, pick, merge, the clear register, and A, R and C of the clear), a set whose
-ways are all skipped about 7, and an empty set 3. With a full log (two entries a set) and
-16 of 42 segments resident, a set has a way to merge with a probability of
-1 - (26/42)^2 = 0.62, so a read takes 0.62 x 10 + 0.38 x 7 = 8.9 cycles and
-1 + 0.62 x 2 = 2.2 slots, 0.25 slots a cycle. The latency, not the port, sets the pace, and
-a pass of 256 sets takes about 2,300 cycles.
+*n* x *f*\ :sup:`2` x ((*S* - 16) / *S*)\ :sup:`2` <= 6.5 / 1,000
 
-In one pass a bank with a full log drains the 512 x 16 / 42 = 195 entries of its resident
-segments, 0.34 entries a cycle for the four banks. The 15 replacements that the link
-carries in 2,300 cycles add the entries of their segments that lie ahead of the scan, about
-half of 2,048 / 42 = 49 each, or 0.16 entries a cycle. The drain thus removes about 0.5
-entries a cycle against the 0.4 new entries a cycle of one host update every two cycles
-with 19% coalescing (2,048 pending of 10,752 LPNs), so the scan does not lower the bound.
+at the fill *f* at which the drain keeps up. A bank scans only above DRAIN_WATERMARK (256
+of 512 entries), so *f* is at least 0.5. Updates coalesce with probability 8 *f* / *S* (the
+log's 2,048 *f* entries over 256 *S* LPNs), and *n* = *U* x (1 - 8 *f* / *S*) at *U*
+updates a cycle.
+
+The scan's rate at fill *f* follows from the time a set takes from read to read: about 10
+cycles when it has a way to merge (A, R and C of the read, classify, pick, merge, the clear
+register, and A, R and C of the clear), about 7 when its ways are all skipped and 3 when it
+is empty. With *r* = 16 / *S*, a set holds a way to merge with probability
+1 - (1 - *f* *r*)\ :sup:`2` and is empty with probability (1 - *f*)\ :sup:`2`, and it
+drains 2 *f* *r* entries on average, so the four banks drain 8 *f* *r* entries per mean set
+time. Loads add the entries of their segments that lie ahead of the scan, which this bound
+leaves out.
+
+===========  ==========  ============  ===================  ==============================
+segments     fill *f*    new entries   drained per cycle    waits that need a load,
+                         per cycle                          per 1,000 cycles
+===========  ==========  ============  ===================  ==============================
+16           0.50        0.375         0.49                 0
+20           0.50        0.400         0.40                 4.0
+21           0.53        0.400         0.40                 6.3
+22           0.56        0.398         0.40                 9.3
+26           0.69        0.394         0.39                 27.7
+42           --          0.405         0.34 at *f* = 1      --
+===========  ==========  ============  ===================  ==============================
+
+The table is for *U* = 0.5. At 500 updates per 1,000 cycles the waits stay within the link
+up to 21 segments, which is the widest spread for the goal. At 42 segments the scan alone
+drains at most 0.34 entries a cycle even with a full log, and the waits alone exhaust the
+link at *U* = 0.074, with the log at the watermark (*f* = 0.5, *n* = 0.068 and
+0.068 x 0.25 x (26/42)\ :sup:`2` = 0.0065). Host updates at 42 segments are therefore bounded
+at about 74 per 1,000 cycles. The bound of 42 segments that an earlier form of this section
+gave counted only the log's size against the link and left the waiting sets out.
+
+A slot loaded for the scan is swept only once every bank has wrapped twice since its load,
+which takes about 1.8 passes on average, so the scan replaces at most about 16 / 1.8 = 9
+slots a pass. At 21 segments the log holds about 2,048 x 0.53 / 21 = 52 entries of each
+segment, and half of them lie ahead of the scan when a load ends, so these replacements are
+not what limits the rate.
 
 Relocations
 ^^^^^^^^^^^
@@ -1243,8 +1289,10 @@ on average only 3.5 entries wait and a load serves about 1.4. The bound then fal
 29 over seeds 1 to 6 (mean 19.5), with the link busy (run record drain_wide.rst). For relocations at half the words to allow 500, either
 0.25 x 0.81 x (*S* - 16) / *S* <= 0.0066 x 1.27, which gives *S* <= 16.7, so only the
 cached segments, or about 19 waiting entries served by each load, which needs about 480
-waiting check entries at 42 segments. The goal stays 500 updates at 42 segments until a run
-meets it, and this derivation expects the wide run to stay below 34.
+waiting check entries at 42 segments. The goal of 500 updates per 1,000 cycles therefore
+holds up to 21 segments for host updates (section Host updates) and only at the 16 cached
+segments for the wide run's mix. The wide run stays at 42 segments as a measure of the
+link, and this derivation expects it to stay below 34.
 
 At the wide run's rate the log takes about 15 host updates per 1,000 cycles, so it stays
 below DRAIN_WATERMARK in the run's window, and the wide figure measures the check queue and

@@ -458,6 +458,14 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   assign any_evicting = slot_is_evicting != '0;
 
+  logic parked_any;
+  logic load_ahead;
+
+  // loads ahead for skipped ways stop at three outstanding, or while a check entry or waiting set is parked,
+  // so a load that a relocation or host update needs queues behind three at most
+  assign parked_any = check_parked_q != '0 || set_parked_q != '0;
+  assign load_ahead = $countones(slot_is_loading) < 3 && !parked_any;
+
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       victim_free[s] = slot_state_q[s] == SLOT_INVALID;
@@ -469,7 +477,9 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       victim_swept_dirty[s] = victim_dirty[s] && !slot_fresh_q[s] && slot_swept[s];
     end
     victim_tier_dirty = 1'b0;
-    if (victim_free != '0) begin
+    if (!miss_any_tier_q && !load_ahead) begin
+      victim_tier = '0;
+    end else if (victim_free != '0) begin
       victim_tier = victim_free;
     end else if (victim_swept_clean != '0) begin
       victim_tier = victim_swept_clean;
@@ -1152,6 +1162,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         assert (!(chk_push_valid[b] && check_valid_q[b] == 2'b11))
           else $error("check push from bank %0d without a free entry", b);
       end
+      assert (!parked_any || event_pending)
+        else $error("entry parked with no load or write-back outstanding");
       assert (!chk_match || compare_valid_q)
         else $error("check result without a check op in stage C");
       for (int l = 0; l < 2; l++) begin
