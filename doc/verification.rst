@@ -31,7 +31,11 @@ monitor saw ``valid`` and ``ready`` high, because a registered ``ready`` can fal
 same edge, and the driver then presents the next word. Directed words are sent back to
 back, and generated traffic gets random valid gaps. ``lkp_rsp_ready``, ``gc_done_ready``
 and the DMA model's TREADY and TVALID are randomized per test. A test is chosen with
-``+test=NAME`` and its random stream with ``+seed=N``. The last line of a run is
+``+test=NAME`` and its random stream with ``+seed=N``. Several tests named with commas
+(``+test=registers,cache``) run one after another in one simulation, and each test after the
+first starts from a core reset with the bench's default settings. The sign-off command takes
+at most twelve bench runs, so the registers and cache tests share a run, and so do the drain
+tests. The last line of a run is
 ``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 2 ms of simulated time.
 
 Directed tests aim words with the address hash of the interface specification. For a
@@ -185,7 +189,7 @@ in the design review table.
      - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
        empty after FLUSH, each single update in the log and no lookup held longer than 40
        cycles in the 200 cycles after the pause
-   * - ``+test=registers``
+   * - ``+test=registers`` (run with ``cache``)
      - Six updates held below the watermark while DRAIN_WATERMARK (257),
        GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
        at a time with bit 0 set. The same writes with bit 0 clear while FLUSH is 1, then six
@@ -195,7 +199,7 @@ in the design review table.
      - Six log entries and no load after each write, exact counters after COUNTER_CLEAR, no
        write-back from CLEAN, the log empty within 3,000 cycles under FLUSH, CACHE results
        with the drained values, all scoreboard rules
-   * - ``+test=cache``
+   * - ``+test=cache`` (run after ``registers``)
      - Sixteen relocations, each loading its segment and going stale on a younger update
        before the data arrives, then a relocation on a seventeenth segment. Lookups every
        cycle to the words of cache macro 2 in one resident segment and bank, while 16 updates
@@ -204,6 +208,104 @@ in the design review table.
      - The seventeenth segment loaded with no write-back, because no resident segment has
        changed since its load, and its relocation COMMIT. The log empty within 2,500
        cycles while the lookups still run, all lookups CACHE with the right value
+   * - ``+test=skip_coalesce``, ``check_reorder``, ``victim_merge``, ``evicted_check``,
+       ``load_core_reset``, ``load_dma_reset``, ``log_full``, ``flush_bank_empty``,
+       ``lookup_hold`` (one run)
+     - The drain that passes over absent entries and the check queue served out of order
+       (section Drain and check queue tests)
+     - Design specification, sections Drain and Check queue
+     - As given in that section, all scoreboard rules
+
+Drain and check queue tests
+---------------------------
+
+These tests follow the design specification's drain, which merges the entries of resident
+segments while loads are outstanding, leaves the other entries in the log (skipped) and
+requests their loads ahead, and its check queue, which serves a relocation of a resident
+segment while an older one waits for its load. Each test ends with the final check of the
+scoreboard rules, FLUSH, CLEAN and the flash image.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Test
+     - Case
+     - Pass criterion
+   * - ``skip_coalesce``
+     - Six tries, each with one set that holds a way of a resident segment and a way of an
+       absent one, drained by FLUSH with a load latency of 400 DMA cycles. Host updates of
+       the skipped way are sent at load beats 0, 64, 120 and 127, at the end of the load and
+       4 cycles after it. In every second try two updates are followed by a relocation of
+       the same LPN that compares in the log.
+     - The resident way leaves the log before the load arrives (``stat_log_entries`` 1,
+       lookup CACHE) while the skipped way answers LOG. The relocation COMMIT, and both ways
+       CACHE with their newest values after the FLUSH.
+   * - ``check_reorder``
+     - In each bank a relocation on an absent segment waits for its load (300 DMA cycles)
+       and a relocation on a resident segment follows it. Then eight tries of three
+       relocations of one absent LPN, as in item 6 of the section Protocol model
+       counterexamples.
+     - The second relocation completes before the load arrives and the first only after
+       it, both COMMIT. The three relocations of one LPN COMMIT, and the LPN ends at the
+       PPN of the third.
+   * - ``victim_merge``
+     - All 16 slots swept (600 idle cycles after the last change), 15 of them dirty and
+       one clean. One set holds a way of the clean slot's segment and a way of an absent
+       segment, so the miss is decided while the merge into the clean slot is in flight.
+       Four tries, the last two with 48 lookups on the merge's cache macro, which hold the
+       merge in its operation register.
+     - A write-back of another segment leaves before the load request of the absent
+       segment, and the clean slot's segment stays resident (CACHE).
+   * - ``evicted_check``
+     - All 16 slots dirty and swept. A miss evicts one, whose write-back is held at beat 3
+       by TREADY, and a relocation of an LPN of the victim is sent during the hold. In the
+       second round a host update of that LPN follows the relocation.
+     - A lookup of the LPN during the hold answers CACHE. In the first round the
+       relocation does not complete while the write-back is held and then COMMIT, in the
+       second it completes STALE.
+   * - ``load_core_reset``
+     - Eight updates on absent segments in sets 2 and 4 of every bank, drained by FLUSH with
+       a load latency of 150 DMA cycles. A core reset falls at beat 64 of a load with
+       another owed. Once with an empty cache and once with 16 dirty slots.
+     - With an empty cache, three loads outstanding before the first arrives. The held
+       lookups accepted within 2 cycles of ``stat_ready``, MISS for the eight LPNs, every
+       owed load taken, and a later load CACHE with its own data.
+   * - ``load_dma_reset``
+     - As ``load_core_reset``, with a DMA reset and lookups running.
+     - Three loads ahead as above. The cut load and every owed load requested again, in
+       order, before any other load, the log empty under FLUSH, CACHE for the eight LPNs.
+   * - ``log_full``
+     - DRAIN_WATERMARK 511 and two updates in every set of every bank (2,048 entries) on 64
+       segments, none of them resident. Then 12,000 cycles of host updates (40% coalescing),
+       relocations and lookups on the same segments.
+     - ``stat_log_entries`` reaches 2,048. Every window of 3,000 cycles accepts a host
+       update. A waiting update may stand behind 16 replacements requested ahead and then
+       need one of its own, 17 x 153 = 2,600 cycles at the link rate of the design
+       specification (section Widest spread).
+   * - ``flush_bank_empty``
+     - All 16 slots hold other swept segments. FLUSH drains 20 entries, each on its own
+       absent segment, in banks 0 to 2, while bank 3 holds nothing.
+     - The log empty within 30,000 cycles. The 20 replacements, each a write-back and a
+       load, take about 6,100.
+   * - ``lookup_hold``
+     - Two relocations of bank 1 wait for loads of 400 DMA cycles with both check credits,
+       and a third waits for a credit, while 600 lookups of a resident segment in bank 1
+       run back to back.
+     - No lookup held longer than 40 cycles, the bound of the starve run, and every lookup
+       CACHE.
+   * - ``wide`` (added check)
+     - The wide run of the test plan.
+     - At least one LOG and one CACHE result in the window of 3,000 cycles, so that the
+       scoreboard judges lookups of pending and of resident mappings throughout.
+
+The bench cannot see the drain's pick, miss or victim decisions, so each case is set up
+from the ports so that the decision can go only one way under the specification. The case of
+``victim_merge`` rests on the drain pipeline of the design specification, in which the miss
+of the absent way is decided in the cycle after the pick that issues the merge, so a
+change of that timing can move the case out of reach unseen. The return of the scan to a
+skipped way is not seen at the ports either, so the last tries of ``skip_coalesce`` only
+make it likely that an update lands near it.
 
 BIST entry under FLUSH
 ----------------------
@@ -269,9 +371,20 @@ cycle in some of the tries.
    operation starts in that cycle, the try with a pause after 28 cycles holds the lookups
    for good and the run fails.
 
+6. Younger flag left set in the check queue (``make model-messages_checks``, drain run,
+   test ``check_reorder``). Relocations R1, R2 and R3 of one absent LPN are sent back to
+   back, each expecting the new PPN of the one before. R1 and R2 fill the bank's two check
+   entries, and R3 is pushed into R1's entry once R1 has completed. If R2 kept its younger
+   flag, R2 and R3 would each wait for the other. Eight tries hold R2 back after the load
+   with 0 to 56 lookups on the LPN's cache macro, and in the last four also with merges of
+   24 entries of the other banks on that macro under FLUSH, so that its operation register
+   is full when R1 leaves. All three relocations must COMMIT within 4,000 cycles and the
+   LPN must end at R3's PPN. The bench cannot see whether R2 was still unpicked when R3
+   was pushed.
+
 The faulty versions named in items 2 and 5 were built from copies of the RTL outside the
 repository. Items 1 and 4 are decisions of the specification and have no faulty version,
-and the wrong victim choice of item 3 was not built.
+and the wrong victim choice of item 3 and the flag of item 6 were not built.
 
 Where the specification leaves a choice
 ---------------------------------------
@@ -305,19 +418,143 @@ The scan port is held at 0 and is covered by the scan shift simulation, not by t
 testbench. The relocation priority threshold has no effect in this revision, so the second
 DR-2 case only loads the GC queue to the threshold. The bench assumes ``NUM_BANKS`` = 4 when
 it aims words at a bank, and the update goal of 500 holds only for that count. The wide run
-reports its figure without a goal, because the design specification expects the rate to
-fall at that spread with the present drain.
+reports its figure without a goal in the bench, because the design specification expects
+its rate to stay below 34 words per 1,000 cycles (section Widest spread). The seed runs hold
+it to the goal of 500, so every wide seed is listed there as a miss until a run meets it.
 
 The bench does not judge which resident segment is replaced when several are clean, nor
 whether a write-back carries a word merged while it was being read, because both values are
 legal and the segment stays dirty. It bounds no rate other than those named above, so a
 change that only slows or speeds the drain or the load stream elsewhere goes unseen.
 
+Two cases of the new drain are not aimed at by any test: a parked entry whose park falls in
+the cycle of the last outstanding ``ld_done`` or ``wb_done``, and a merge steered to an
+INVALID slot that still holds the segment's tag while the segment is loaded into another
+slot. Both need internal cycles or several INVALID slots with old tags, which the ports do
+not set up. The seed runs cover the workload and wide tests only, and the drain tests were
+run at their fixed seed. No gate-level simulation was run with the new tests.
+
+Seed runs
+---------
+
+``make seed-rates`` runs the workload and wide tests at seeds 1 to ``SEEDS`` (64 when not
+given), two runs at a time, and prints the minimum, mean and maximum of each figure over the
+seeds, with a copy in ``rates.csv`` of its work folder. A run that fails, prints no figure or
+gives a figure below its goal is listed as a miss, and the target then fails. The goals are
+500 updates and 1,000 lookups per 1,000 cycles, and 500 updates at the wide spread, which the
+design specification keeps until a run meets it (section Widest spread). Before the seeds
+the target runs one seed with the lookup goal raised to 1,001
+(``tests/cases/seed_goal_above_reach.tcl``), and it fails unless that seed is listed as a miss.
+
+The table gives minimum, mean and maximum over 64 seeds. The frozen RTL ran with the bench
+of commit ``aabda0e``, the new drain with that of ``fd54ce0``, whose changes to the workload
+and wide tests print notes and add a check but change no figure.
+
+===========================  ========================  ========================
+figure                       frozen RTL, ``01eadfa``   new drain, ``cc06132``
+===========================  ========================  ========================
+``updates_per_kcycle``       702, 745.5, 784           676, 720.8, 763
+``lookups_per_kcycle``       997, 999.6, 1,000         998, 999.7, 1,000
+``updates_per_kcycle_wide``  6, 17.7, 28               6, 20.3, 38
+workload seeds missed        23                        18
+wide seeds missed            64                        64
+===========================  ========================  ========================
+
+Every workload miss is the lookup goal, missed by one to three lookups (frozen RTL: 19 seeds
+at 999, 3 at 998 and 1 at 997; new drain: 14 at 999 and 4 at 998). The fixed seed of the
+bench gives 1,000 on both, so the bench run alone does not show it. The wide rate stays
+below the 34 that the design specification expects at this spread, and far below the goal.
+
 Results
 -------
 
-The bench, coverage and mutant checks of the sign-off command give these figures for the
-present revision. All twelve runs pass and take about 10 s together.
+Drain test results
+~~~~~~~~~~~~~~~~~~
+
+Each test was run alone in the four-state simulator on the frozen RTL and on the new drain,
+and in the drain run of the bench list on the new drain, both in the four-state simulator and
+in the sign-off command's bench check.
+
+====================  ==========================================  ==========================================
+test                  frozen RTL, ``01eadfa``                     new drain, ``cc06132``
+====================  ==========================================  ==========================================
+``skip_coalesce``     fails: in all six tries the resident way    passes
+                      stays in the log until the load arrives
+``check_reorder``     fails: in all four banks the relocation     passes
+                      of the resident segment completes only
+                      after the other one's load
+``victim_merge``      passes                                      passes
+``evicted_check``     passes                                      passes
+``load_core_reset``   passes                                      passes
+``load_dma_reset``    passes                                      passes
+``log_full``          passes, also in the drain run               passes alone, fails in the drain run
+``flush_bank_empty``  passes                                      passes
+``lookup_hold``       passes (longest hold 5 cycles)              passes (longest hold 5 cycles)
+====================  ==========================================  ==========================================
+
+The rules that ``victim_merge``, ``evicted_check`` and the two reset tests check held in the
+frozen design as well, so these tests pass there. None of the four was seen to fail on a
+faulty design.
+
+In the drain run ``log_full`` follows eight tests, and the LPNs that they touched join its
+traffic through coalescing updates, relocations and lookups, which spreads its new entries
+over many more absent segments than its own 64. On the new drain the block then takes no
+host update after the first 6,000 cycles of traffic, while loads go on at the link rate:
+
+.. code-block:: text
+
+   NOTE 1033034.8 ns: log full: window 0, 14 updates, 20 loads, 2047 entries
+   NOTE 1058534.8 ns: log full: window 1, 7 updates, 20 loads, 2047 entries
+   ERROR 1084034.8 ns: log full: no host update taken in window 2, in which 19 loads completed
+   ERROR 1109534.8 ns: log full: no host update taken in window 3, in which 20 loads completed
+   ERROR 1364543.2 ns: log full before FLUSH: not quiet after 30000 cycles: 1 host, 1 GC, 0 lookups queued, 0 lookups and 9 relocations open
+   ERROR 1534551.8 ns: log full: host words not accepted after 20000 cycles (host_ready 0)
+   ERROR 2000000.0 ns: watchdog: the test did not finish within 2 ms of simulated time
+
+The log stays at 2,047 entries with FLUSH set and nine relocations never complete, although
+loads go on arriving, so no load lets an entry leave the log. The frozen RTL takes 15 to 23
+host updates in each window of the same run. The lines above come from the four-state
+simulator, and the sign-off command's bench check stops in the same way.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+On the new drain (RTL of commit ``cc06132``, bench and list of commit ``5c28cbc``) the
+function sign-off (``--only design,bench,coverage,mutants``) fails. The design check
+passes, 11 of the 12 bench runs pass, and the drain run fails in ``log_full`` as described
+above. Coverage and mutants then cannot judge, because they need every run to pass with no
+mutant. To measure them, the same check was run on a copy of the project whose drain run
+leaves out ``log_full``. That copy is not committed, and its figures do not stand for the
+bench list in ``design.json``.
+
+======================================  ==========================  ==========================
+figure                                  new drain, ``cc06132``      frozen RTL, ``01eadfa``
+======================================  ==========================  ==========================
+``updates_per_kcycle`` (fixed seed)     691 (goal 500)              750
+``lookups_per_kcycle`` (fixed seed)     1,000 (goal 1,000)          1,000
+``updates_per_kcycle_wide``             28                          12
+bench runs passing                      11 of 12                    12 of 12
+lines, branches covered                 99.5%, 99.1% (without       99.3%, 98.5%
+                                        ``log_full``)
+mutants over all modules                25 of 30 (26 needed,        27 of 30
+                                        without ``log_full``)
+mutants in control logic                19 of 20 (14 needed,        19 of 20
+                                        without ``log_full``)
+simulation time of all runs             12.2 s                      about 10 s
+======================================  ==========================  ==========================
+
+The frozen RTL's figures come from the sign-off of run route-13, with the bench before the
+drain tests. On the new drain the mutant check fails by one mutant. Four survivors are those
+of the frozen RTL (below), in the same places. Two are new, both in the drain, and no test
+catches them yet:
+
+* bit 1 of the claimed flags loaded with a new set inverted (``set_claimed_q``), so that way
+  1 of every new set starts as if it were in the miss register
+* the load condition of the miss register's copied equality vector inverted
+  (``miss_take`` in the logic of ``miss_equal_q``)
+
+Neither was caught by ``log_full`` run alone either. The four survivors of the frozen RTL
+are listed with their reasons below, for the frozen RTL's sign-off run.
 
 ===============================  =======================================
 figure                           value
