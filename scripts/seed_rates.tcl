@@ -10,8 +10,8 @@ if {![string is integer -strict $seed_count] || $seed_count < 1} {
   exit 2
 }
 
-# goals of the interface and design specifications
-set goals [dict create updates_per_kcycle 500 lookups_per_kcycle 1000 updates_per_kcycle_wide 500]
+# goals of the design specification; the wide run measures the link at 42 segments and has none
+set goals [dict create updates_per_kcycle 500 lookups_per_kcycle 1000]
 set figures [dict create workload {updates_per_kcycle lookups_per_kcycle} wide {updates_per_kcycle_wide}]
 # two runs at once, because each simulator run keeps two threads busy
 set jobs 2
@@ -124,7 +124,7 @@ for {set seed 1} {$seed <= $seed_count} {incr seed} {
       }
       dict lappend values $figure $value
       lappend found "$figure $value"
-      if {$value < [dict get $goals $figure]} {
+      if {[dict exists $goals $figure] && $value < [dict get $goals $figure]} {
         lappend problems "$figure $value below goal [dict get $goals $figure]"
       }
     }
@@ -144,12 +144,13 @@ puts [format "%-26s %5s %8s %8s %8s %6s" figure runs minimum mean maximum goal]
 dict for {test names} $figures {
   foreach figure $names {
     set list [expr {[dict exists $values $figure] ? [dict get $values $figure] : {}}]
+    set goal [expr {[dict exists $goals $figure] ? [dict get $goals $figure] : "-"}]
     if {$list eq {}} {
-      set row [list $figure 0 - - - [dict get $goals $figure]]
+      set row [list $figure 0 - - - $goal]
     } else {
       set sorted [lsort -integer $list]
       set mean [format %.1f [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]]
-      set row [list $figure [llength $list] [lindex $sorted 0] $mean [lindex $sorted end] [dict get $goals $figure]]
+      set row [list $figure [llength $list] [lindex $sorted 0] $mean [lindex $sorted end] $goal]
     }
     puts $handle [join $row ,]
     puts [format "%-26s %5s %8s %8s %8s %6s" {*}$row]
