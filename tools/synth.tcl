@@ -34,7 +34,11 @@ read_rtl -top dory_mus {*}$options $files
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# an ECO synthesis follows the operators that the base's synthesis recorded, so that its netlist stays close to the base's
+set follow {}
+if {[info exists ::env(SYNTH_FOLLOW)]} { set follow [list -like $::env(SYNTH_FOLLOW)] }
+synthesize -stages $out_dir/stages {*}$follow
+if {[info exists ::env(SYNTH_RECORD)]} { report_choices > $::env(SYNTH_RECORD) }
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
