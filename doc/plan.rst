@@ -366,15 +366,20 @@ INVALID. The slot number of a hit is encoded from the vector ANDed with the VALI
      - Contents
    * - set buffer, per bank
      - ``set_valid_q``, set index, ``set_wait_q`` (the read was for a waiting host update),
-       and per way: valid, tag, PPN, equality vector, and the flags known (classified),
-       issued, merged, skipped, parked and claimed (in the miss register)
+       and per way: valid, tag, PPN, equality vector, macro, hit flag and slot, and the flags
+       known (classified), issued, merged, skipped, parked and claimed (in the miss register)
    * - check entry, two per bank
      - valid, LPN, expected and new PPN, equality vector, and the flags known, younger
        (the other entry of the bank is older), stale, resolved, commit, parked and claimed
    * - operation register, per macro
      - valid, check, bank, way or check entry, slot, row and half
+   * - classifier
+     - valid, source (one of eight) and check entry of the source held between S and K
    * - miss register
      - valid, source (bank, check or set, way or entry), tag and equality vector
+   * - victim
+     - the round-robin choice of tiers 1 to 3 and of tiers 4 to 6, each with its dirty flag,
+       and the limit on loads requested ahead, registered every cycle for M
    * - check stages R and C
      - valid, bank, entry and slot of the one check op in each stage
 
@@ -382,7 +387,7 @@ Drain pipeline
 ~~~~~~~~~~~~~~
 
 A set leaves the bank's C stage in cycle *c* and follows these stages. A check entry pushed
-in cycle *c* follows the same stages from K on.
+in cycle *c* follows the same stages from S on.
 
 .. list-table::
    :header-rows: 1
@@ -393,29 +398,42 @@ in cycle *c* follows the same stages from K on.
    * - *c*
      - ``dr_valid``, set, ways and ``dr_wait`` are written into the set buffer at the end of
        the cycle.
-   * - K, *c* + 1 or later
-     - The classifier takes one source a cycle, round robin over the four set buffers and
-       the four check queues, and compares its tags (both ways of a set, or one check entry)
-       with the 16 slot tags. The vectors and the known flags are written at the end of K.
-       No source is classified while the miss register is full.
-   * - P, K + 1 or later
+   * - S, *c* + 1 or later
+     - The select stage takes one source that is not known, round robin over the four set
+       buffers and the four check queues, and registers it (``classify_valid_q``,
+       ``classify_source_q``, and ``classify_entry_q`` for a check entry). It takes a new
+       source when it is empty or its source is compared in that cycle, and never the source
+       that it holds.
+   * - K, S + 1 or later
+     - The compare stage compares the registered source's tags (both ways of a set, or one
+       check entry, read from the buffer in this cycle) with the 16 slot tags. The vectors,
+       the known flags and, for a set, the macro of each way (``set_macro_q``) are written at
+       the end of K, and the source's hit flags are cleared. K holds its source while the
+       miss register is full, because a replacement in M rewrites a slot tag. A check entry
+       that leaves and is pushed again before K is compared with its new LPN, and a push in
+       the K cycle itself clears the known flag that K sets.
+   * - K + 1
+     - The hit flag and the slot number (``set_hit_q``, ``set_slot_q``, ``check_hit_q``,
+       ``check_slot_q``) are registered from the new vector and the VALID slots, as in every
+       cycle.
+   * - P, K + 2 or later
      - A way or check entry is ready when it is known, its hit flag is set, it is not issued
-       and its macro's operation register is empty (``op_valid_q`` low). The hit flag and the
-       slot number (``set_hit_q``, ``set_slot_q``, ``check_hit_q``, ``check_slot_q``) are
-       registered every cycle from the vector and the VALID slots, or in K from the
-       classifier's compare. The pick grants one source, as described below, and writes the
-       operation registers of its ready ways at the end of P. In the same cycle a known way
-       that hits a LOADING or EVICTING slot is marked skipped, and one absent entry is chosen
-       for the miss register. No pick is made while the miss register is full, nor in the
-       cycle after a replacement or tag clear, in which a registered hit flag may still name
-       a slot that has left VALID.
+       and its macro's operation register is empty (``op_valid_q`` low). The pick grants one
+       source, as described below, and writes the operation registers of its ready ways at
+       the end of P. In the same cycle a known way that hits a LOADING or EVICTING slot is
+       marked skipped, and one absent entry is chosen for the miss register. No pick is made
+       while the miss register is full, nor in the cycle after a replacement or tag clear, in
+       which a registered hit flag may still name a slot that has left VALID.
    * - A, P + 1 or later
      - The cache takes the operation (``op_ready``), and a merge writes its half in this
-       cycle. A set completes in the first cycle in which each of its valid ways is merged,
-       merging in that cycle or skipped, and no way is in the miss register. With a merged
-       way it loads the clear register at the end of that cycle, when the register is free,
-       and with none it frees the set buffer at once.
-   * - A + 1
+       cycle and sets the way's merged flag.
+   * - A + 1 or later
+     - The set completes in the first cycle in which each of its valid ways is merged or
+       skipped and no way is in the miss register. With a merged way it loads the clear
+       register at the end of that cycle, when the register is free, and with none it frees
+       the set buffer at once. Completion reads the merged flags alone, so ``op_ready`` does
+       not reach the clear register.
+   * - clear + 1
      - The bank takes the compare-and-clear (``clr_ready``) with the merged ways alone in
        ``clr_way_mask``, and the set buffer is freed at the end of the cycle.
 
@@ -438,7 +456,18 @@ Misses and loads
 An entry is a miss candidate when it is known, absent, not parked and not claimed. The miss
 register takes one candidate in a cycle in which it is empty, check entries first, then the
 ways of waiting sets, then other ways, the lowest bank first. It decides in the next cycle
-(M), in which nothing is picked or classified, so no other tag changes meanwhile.
+(M), in which nothing is picked or compared, so no other tag changes meanwhile.
+
+The victim is chosen in two steps. In every cycle, and so in the cycle in which the miss
+register is loaded, the round-robin choice within the first of tiers 1 to 3 that has a slot
+and the one within the first of tiers 4 to 6 are registered (``swept_victim_q``,
+``other_victim_q``, each with its dirty flag), together with the limit on loads requested
+ahead. M takes the first of the two that holds a slot and that the miss entry may use, and
+drops it when a pick or a write-back request of the cycle before has taken it, in which case
+no victim is found. Nothing else can change a registered victim's eligibility in that cycle:
+an INVALID slot becomes LOADING only in M, a merge or a committing check op works on a slot
+that was busy already, and a load or write-back that ends only adds slots, which the next
+miss sees.
 
 In M the entry is absent when its copied vector has no common slot with the slots that are
 not INVALID. When it is absent and a victim is found, the victim is replaced. A victim that

@@ -107,6 +107,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_BANKS-1:0][1:0] set_parked_q;
   logic [NUM_BANKS-1:0][1:0] set_claimed_q;
   logic [NUM_BANKS-1:0][1:0] set_hit_q;
+  logic [NUM_BANKS-1:0][1:0][1:0] set_macro_q;
   logic [NUM_BANKS-1:0][1:0][SLOT_W-1:0] set_slot_q;
 
   // check queue, a pool of two entries a bank
@@ -251,7 +252,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         way_may_skip[b][w] = !set_wait_q[b] || set_merged_q[b][!w];
         way_slot[b][w] = set_slot_q[b][w];
         way_low[b][w] = set_index_q[b] ^ tag_fold(set_tag_q[b][w]);
-        way_ready[b][w] = way_open[b][w] && set_hit_q[b][w] && !op_valid_q[way_low[b][w][2:1]];
+        way_ready[b][w] = way_open[b][w] && set_hit_q[b][w] && !op_valid_q[set_macro_q[b][w]];
         way_skip[b][w] = way_open[b][w] && way_moving[b][w] && way_may_skip[b][w];
         way_candidate[b][w] = way_open[b][w] && way_absent[b][w] && !set_parked_q[b][w];
       end
@@ -317,7 +318,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       if (pick_grant[b]) begin
         pick_bank = BANK_W'(b);
         lane_issue[0] = way_ready[b][0];
-        lane_issue[1] = way_ready[b][1] && !(way_ready[b][0] && way_low[b][0][2:1] == way_low[b][1][2:1]);
+        lane_issue[1] = way_ready[b][1] && !(way_ready[b][0] && set_macro_q[b][0] == set_macro_q[b][1]);
         pick_stay = way_ready[b][1] && !lane_issue[1];
         lane_slot = way_slot[b];
         lane_low = way_low[b];
@@ -333,40 +334,76 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     end
   end
 
-  // classifier
-  // One source a cycle has its tags compared with the slot tags. Nothing is classified while the miss
-  // register decides, because a replacement then rewrites a slot tag.
+  // classifier, select stage
+  // The select stage registers one source a cycle, and the compare stage compares its tags with the slot
+  // tags in the next cycle. The compare stage holds while the miss register decides, because a replacement
+  // then rewrites a slot tag.
   logic [NUM_BANKS-1:0] set_unknown;
   logic [NUM_BANKS-1:0] check_unknown;
   logic [NUM_BANKS-1:0] check_unknown_entry;
-  logic [15:0] classify_requests;
-  logic [15:0] classify_grant;
+  logic [15:0] select_requests;
+  logic [15:0] select_grant;
+  logic select;
+  logic select_entry;
+  logic classify_valid_q;
+  logic [SOURCES-1:0] classify_source_q;
+  logic classify_entry_q;
   logic classify;
-  logic [1:0][TAG_W-1:0] classify_tag;
-  logic [1:0][NUM_SLOTS-1:0] classify_equal;
+
+  assign classify = classify_valid_q && !miss_valid_q;
 
   always_comb begin
-    classify_requests = '0;
+    select_requests = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       set_unknown[b] = set_valid_q[b] && !set_known_q[b];
       check_unknown_entry[b] = !(check_valid_q[b][0] && !check_known_q[b][0]);
       check_unknown[b] = (check_valid_q[b] & ~check_known_q[b]) != 2'b00;
-      classify_requests[b] = set_unknown[b] && !miss_valid_q;
-      classify_requests[NUM_BANKS + b] = check_unknown[b] && !miss_valid_q;
+      select_requests[b] = set_unknown[b] && !(classify_valid_q && classify_source_q[b]);
+      select_requests[NUM_BANKS + b] = check_unknown[b] && !(classify_valid_q && classify_source_q[NUM_BANKS + b]);
     end
   end
 
-  assign classify_grant = rotate_first(classify_requests, classify_pointer_q);
-  assign classify = classify_requests != '0;
+  assign select_grant = rotate_first(select_requests, classify_pointer_q);
+
+  always_comb begin
+    select_entry = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (select_grant[NUM_BANKS + b]) begin
+        select_entry = check_unknown_entry[b];
+      end
+    end
+  end
+  assign select = select_requests != '0 && (!classify_valid_q || classify);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      classify_valid_q <= 1'b0;
+    end else if (select) begin
+      classify_valid_q <= 1'b1;
+    end else if (classify) begin
+      classify_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      classify_source_q <= select_grant[SOURCES-1:0];
+      classify_entry_q <= select_entry;
+    end
+  end
+
+  // classifier, compare stage
+  logic [1:0][TAG_W-1:0] classify_tag;
+  logic [1:0][NUM_SLOTS-1:0] classify_equal;
 
   always_comb begin
     classify_tag = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (classify_grant[b]) begin
+      if (classify_source_q[b]) begin
         classify_tag = set_tag_q[b];
       end
-      if (classify_grant[NUM_BANKS + b]) begin
-        classify_tag[0] = check_lpn_q[b][check_unknown_entry[b]][LPN_W-1:SET_W];
+      if (classify_source_q[NUM_BANKS + b]) begin
+        classify_tag[0] = check_lpn_q[b][classify_entry_q][LPN_W-1:SET_W];
       end
     end
     for (int l = 0; l < 2; l++) begin
@@ -439,10 +476,14 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign absent = tag_match == '0;
 
   // victim choice
+  // The round-robin choice of the swept tiers and of the others is registered in the cycle the miss register
+  // is loaded. M takes the first that had a slot and drops it if a pick or write-back request of that cycle
+  // has taken it.
   // A slot whose load has completed but has had no operation yet is taken only when no dirty slot could
   // follow, because the sources that asked for it would otherwise lose it and load it again. A skipped
   // way of a set takes only a free or swept slot, so it never evicts entries that the scan has not passed.
   logic any_evicting;
+  logic parked_any;
   logic [15:0] victim_free;
   logic [15:0] victim_swept_clean;
   logic [15:0] victim_swept_dirty;
@@ -450,6 +491,15 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [15:0] victim_dirty;
   logic [15:0] victim_fresh;
   logic [15:0] dirty_held;
+  logic [15:0] swept_tier;
+  logic swept_tier_dirty;
+  logic [15:0] other_tier;
+  logic other_tier_dirty;
+  logic [15:0] swept_victim_q;
+  logic swept_dirty_q;
+  logic [15:0] other_victim_q;
+  logic other_dirty_q;
+  logic load_ahead_q;
   logic [15:0] victim_tier;
   logic victim_tier_dirty;
   logic [15:0] victim;
@@ -457,14 +507,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic event_pending;
 
   assign any_evicting = slot_is_evicting != '0;
-
-  logic parked_any;
-  logic load_ahead;
-
-  // loads ahead for skipped ways stop at three outstanding, or while a check entry or waiting set is parked,
-  // so a load that a relocation or host update needs queues behind three at most
   assign parked_any = check_parked_q != '0 || set_parked_q != '0;
-  assign load_ahead = $countones(slot_is_loading) < 3 && !parked_any;
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
@@ -476,30 +519,48 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       victim_swept_clean[s] = victim_clean[s] && slot_swept[s];
       victim_swept_dirty[s] = victim_dirty[s] && !slot_fresh_q[s] && slot_swept[s];
     end
-    victim_tier_dirty = 1'b0;
-    if (!miss_any_tier_q && !load_ahead) begin
-      victim_tier = '0;
-    end else if (victim_free != '0) begin
-      victim_tier = victim_free;
+    swept_tier_dirty = 1'b0;
+    if (victim_free != '0) begin
+      swept_tier = victim_free;
     end else if (victim_swept_clean != '0) begin
-      victim_tier = victim_swept_clean;
-    end else if (victim_swept_dirty != '0) begin
-      victim_tier = victim_swept_dirty;
-      victim_tier_dirty = 1'b1;
-    end else if (!miss_any_tier_q) begin
-      victim_tier = '0;
-    end else if (victim_clean != '0) begin
-      victim_tier = victim_clean;
-    end else if (dirty_held != '0) begin
-      victim_tier = victim_dirty;
-      victim_tier_dirty = 1'b1;
+      swept_tier = victim_swept_clean;
     end else begin
-      victim_tier = victim_fresh;
+      swept_tier = victim_swept_dirty;
+      swept_tier_dirty = 1'b1;
+    end
+    other_tier_dirty = 1'b0;
+    if (victim_clean != '0) begin
+      other_tier = victim_clean;
+    end else if (dirty_held != '0) begin
+      other_tier = victim_dirty;
+      other_tier_dirty = 1'b1;
+    end else begin
+      other_tier = victim_fresh;
     end
   end
 
-  assign victim = rotate_first(victim_tier, victim_pointer_q);
-  assign victim_found = victim_tier != '0;
+  // loads ahead for skipped ways stop at three outstanding, or while a check entry or waiting set is parked,
+  // so a load that a relocation or host update needs queues behind three at most
+  always_ff @(posedge clk) begin
+    swept_victim_q <= rotate_first(swept_tier, victim_pointer_q);
+    swept_dirty_q <= swept_tier_dirty;
+    other_victim_q <= rotate_first(other_tier, victim_pointer_q);
+    other_dirty_q <= other_tier_dirty;
+    load_ahead_q <= $countones(slot_is_loading) < 3 && !parked_any;
+  end
+
+  always_comb begin
+    victim_tier_dirty = swept_dirty_q;
+    if (swept_victim_q != '0) begin
+      victim_tier = miss_any_tier_q || load_ahead_q ? swept_victim_q : '0;
+    end else begin
+      victim_tier = miss_any_tier_q ? other_victim_q : '0;
+      victim_tier_dirty = other_dirty_q;
+    end
+  end
+
+  assign victim = victim_tier & ~slot_busy & ~slot_writeback_q;
+  assign victim_found = victim != '0;
   assign replace = miss_valid_q && absent && victim_found;
   // A source with no victim waits for the next load or write-back to finish, unless only busy slots held it up.
   assign event_pending = slot_is_loading != '0 || slot_is_evicting != '0 || slot_writeback_q != '0;
@@ -727,7 +788,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
 
   // hit flags and slot numbers for the pick
   // They are registered from the vectors, so the pick makes no choice in the cycle after a replacement or tag
-  // clear, when a slot that was VALID may have left that state.
+  // clear, when a slot that was VALID may have left that state. A source's flag is cleared in its compare
+  // stage, because the vector that it was registered from is the one written at the end of that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_q <= 1'b0;
@@ -739,20 +801,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int i = 0; i < 2; i++) begin
-        if (classify && classify_grant[b]) begin
-          set_hit_q[b][i] <= (classify_equal[i] & slot_is_valid) != '0;
-          set_slot_q[b][i] <= onehot_index(classify_equal[i] & slot_is_valid);
-        end else begin
-          set_hit_q[b][i] <= way_hit[b][i];
-          set_slot_q[b][i] <= onehot_index(set_equal_q[b][i] & slot_is_valid);
-        end
-        if (classify && classify_grant[NUM_BANKS + b] && check_unknown_entry[b] == 1'(i)) begin
-          check_hit_q[b][i] <= (classify_equal[0] & slot_is_valid) != '0;
-          check_slot_q[b][i] <= onehot_index(classify_equal[0] & slot_is_valid);
-        end else begin
-          check_hit_q[b][i] <= entry_hit[b][i];
-          check_slot_q[b][i] <= onehot_index(check_equal_q[b][i] & slot_is_valid);
-        end
+        set_hit_q[b][i] <= way_hit[b][i] && !(classify && classify_source_q[b]);
+        set_slot_q[b][i] <= onehot_index(set_equal_q[b][i] & slot_is_valid);
+        check_hit_q[b][i] <= entry_hit[b][i] && !(classify && classify_source_q[NUM_BANKS + b] && classify_entry_q == 1'(i));
+        check_slot_q[b][i] <= onehot_index(check_equal_q[b][i] & slot_is_valid);
       end
     end
   end
@@ -769,8 +821,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       if (pick) begin
         pick_pointer_q <= onehot_index(pick_grant) + {3'd0, !pick_stay};
       end
-      if (classify) begin
-        classify_pointer_q <= onehot_index(classify_grant) + 4'd1;
+      if (select) begin
+        classify_pointer_q <= onehot_index(select_grant) + 4'd1;
       end
       if (pick && !merges_first) begin
         check_passed_q <= '0;
@@ -886,10 +938,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         end
       end
       for (int w = 0; w < 2; w++) begin
-        way_done[b][w] = !set_way_valid_q[b][w] || set_merged_q[b][w] || merge_accept[b][w] || set_skipped_q[b][w];
+        way_done[b][w] = !set_way_valid_q[b][w] || set_merged_q[b][w] || set_skipped_q[b][w];
       end
       set_complete[b] = set_valid_q[b] && set_known_q[b] && way_done[b] == 2'b11 && set_claimed_q[b] == 2'b00;
-      set_merges[b] = (set_merged_q[b] | merge_accept[b]) != 2'b00;
+      set_merges[b] = set_merged_q[b] != 2'b00;
     end
   end
 
@@ -909,7 +961,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       clr_pointer_q <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (classify && classify_grant[b]) begin
+        if (classify && classify_source_q[b]) begin
           set_known_q[b] <= 1'b1;
         end
         if (pick && pick_grant[b]) begin
@@ -932,7 +984,6 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (wait_clear) begin
           set_parked_q[b] <= 2'b00;
         end
-        // A merge is written in the cycle the cache takes it, so its clear may start in that cycle.
         set_merged_q[b] <= set_merged_q[b] | merge_accept[b];
         if (set_complete[b] && !set_merges[b]) begin
           set_valid_q[b] <= 1'b0;
@@ -970,7 +1021,11 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         set_ppn_q[b] <= dr_ppn[b];
       end
       for (int w = 0; w < 2; w++) begin
-        if (classify && classify_grant[b]) begin
+        // the macro of each way is kept from the compare stage, to keep the fold out of the pick
+        if (classify && classify_source_q[b]) begin
+          set_macro_q[b][w] <= way_low[b][w][2:1];
+        end
+        if (classify && classify_source_q[b]) begin
           set_equal_q[b][w] <= classify_equal[w];
         end else if (retag) begin
           set_equal_q[b][w][retag_slot] <= set_retag_equal[b][w];
@@ -1062,7 +1117,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
           if (check_valid_q[b][e] && hw_valid[b] && hw_lpn[b] == check_lpn_q[b][e]) begin
             check_stale_q[b][e] <= 1'b1;
           end
-          if (classify && classify_grant[NUM_BANKS + b] && check_unknown_entry[b] == 1'(e)) begin
+          if (classify && classify_source_q[NUM_BANKS + b] && classify_entry_q == 1'(e)) begin
             check_known_q[b][e] <= 1'b1;
           end
           if (miss_take && miss_take_check && miss_take_bank == BANK_W'(b) && miss_take_index == 1'(e)) begin
@@ -1121,7 +1176,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         check_new_q[b][push_entry[b]] <= chk_new[b];
       end
       for (int e = 0; e < 2; e++) begin
-        if (classify && classify_grant[NUM_BANKS + b] && check_unknown_entry[b] == 1'(e)) begin
+        if (classify && classify_source_q[NUM_BANKS + b] && classify_entry_q == 1'(e)) begin
           check_equal_q[b][e] <= classify_equal[0];
         end else if (retag) begin
           check_equal_q[b][e][retag_slot] <= check_retag_equal[b][e];
