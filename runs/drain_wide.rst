@@ -74,3 +74,200 @@ would raise the bound by about a fifth, while the cells already stand at 61,502 
 the limit of 62,000. The layout, equivalence, coverage and mutants were not run on this RTL.
 The swept-victim rule and the skip of waiting sets are exercised by FLUSH in the runs, but
 no run measures the scan at a full log.
+
+Host words past a held relocation
+---------------------------------
+
+In the wide run the dispatch register mostly holds a relocation whose bank has a full GC
+queue, and the in-order dispatch then stops the host stream too. A probe of
+``+test=wide_long`` at seed 1 on ``d721b7b`` found the register held on a relocation in 87%
+of the cycles from 8,000 to 67,000. The interface specification, section Ordering rules,
+item 2, leaves free the order of a host update accepted after a relocation. Host words may
+therefore go ahead of a held relocation, so that only relocations wait for the check queue
+and the link.
+
+Rules
+~~~~~
+
+The ingress has one dispatch register for each stream, and these rules order them.
+
+1. Host words leave the host skid buffer in acceptance order. GC words leave the GC skid
+   buffer in acceptance order.
+2. A GC word leaves its skid buffer only when the host skid head is younger or the buffer is
+   empty, and the host dispatch register is empty, leaving in that cycle or holds a younger
+   word. Every older host update is then in its host queue at least one cycle before the
+   relocation can enter its GC queue, as with one register, and the bank's gate against
+   older host updates to the LPN is unchanged.
+3. A host update or malformed host word leaves in acceptance order with the GC stream,
+   except while the GC dispatch register holds a relocation whose GC queue is full. It may
+   then pass that relocation and the GC words behind it, as long as it is less than 16,384
+   sequence numbers younger than the held relocation. The limit keeps the 16-bit modulo
+   compares of the ingress and of the bank's gate exact.
+4. A configuration word leaves only when it is older than the GC skid head and the GC
+   dispatch register is empty or leaving. Rule 2 keeps every younger relocation behind it,
+   so it keeps its place in acceptance order with both streams, as the interface
+   specification, section Configuration registers, requires.
+5. The ingress search for lookups covers the two host skid entries and the host dispatch
+   register as before. A host update is in no other place before its host queue, which the
+   bank searches.
+
+The assertions ``relocation_behind_hosts`` and ``config_in_order`` in ``mus_ingress`` check
+rules 2 and 4 in every simulation.
+
+In the design specification, section Ordering rules, rows 1 and 2 of the table would
+change. Row 1 would say that the host dispatch register releases host words in sequence
+order. Row 2 would say that a relocation leaves the ingress only after every older host
+update has entered its host queue, and that host words may pass a relocation held for a
+full GC queue. Rows 3 to 6 stay as they are. The Units table would list a dispatch register
+for each stream, and the section Widest spread would no longer say that the in-order
+dispatch stops every stream.
+
+Change
+~~~~~~
+
+Commit ``7958d78`` of a separate worktree, on ``d721b7b``, is kept as a patch outside the
+repository. ``mus_ingress`` has a host and a GC dispatch register, and the banks take their
+push fields apart (``hq_lpn``, ``hq_ppn``, ``hq_seq`` and ``gq_lpn``, ``gq_expected``,
+``gq_new``, ``gq_seq``). The worktree commit ``b987261`` below it adds
+``+test=wide_long`` to the testbench, the wide run with a window of ``+window`` cycles that
+notes the rate of every 3,000 cycles. That test is not in the repository.
+
+Results
+~~~~~~~
+
+The bench runs are the 12 of the design's list, and the wide and workload runs are at seeds
+1 to 16. The long figures are from ``+test=wide_long`` with ``+window=180000``, and its word
+counts are per 1,000 cycles of the window over all 16 seeds.
+
+===============================================  ======================  ======================
+figure                                           ``d721b7b``             ``7958d78``
+===============================================  ======================  ======================
+bench runs passed                                11 of 12                10 of 12
+wide, minimum, mean, maximum                     8, 21.2, 38             10, 42.5, 95
+wide over 180,000 cycles                         19, 19.3, 20            21, 23.1, 24
+host and GC words, cycles 0 to 3,000             10.7 and 10.7           32.9 and 9.9
+host and GC words, cycles 30,000 to 180,000      9.9 and 9.9             13.3 and 9.0
+workload updates, minimum, mean, maximum         691, 722.1, 740         603, 649.4, 682
+workload lookups, seeds below 1,000              4 (999)                 10 (998 or 999)
+cells in synthesis                               61,502                  61,854
+worst path in the estimate                       +0.013 ns               +0.035 ns
+===============================================  ======================  ======================
+
+Both trees fail the drain run in the full-log test, with no host update taken in windows 1
+to 3 and FLUSH not emptying the log. ``7958d78`` also fails the workload run at its own seed
+with 998 lookups per 1,000 cycles (631 updates).
+
+Limit
+~~~~~
+
+Host words now flow until a host update finds its set full with both ways on absent
+segments. It waits at the head of its host queue for a load, the queue fills behind it, and
+the host dispatch register then stops the host stream in order. The probe at seed 1 shows
+the host register held in 97% of the cycles from 8,000 to 67,000, against 23% for the GC
+register.
+
+.. code-block:: text
+
+   cycle 40000 checks 7.88 words 21+15 loads 6 log 995 gc_held 347 host_held 965 host_wait 972 0 1000 371
+   cycle 41000 checks 5.63 words 1+0 loads 6 log 995 gc_held 1000 host_held 999 host_wait 1000 0 719 417
+   cycle 42000 checks 3.95 words 0+2 loads 6 log 995 gc_held 236 host_held 1000 host_wait 1000 0 0 0
+
+The figure of the 3,000-cycle window is therefore a transient. The log grows from about 450
+entries at the start of the window to 1,024 (DRAIN_WATERMARK in each bank) within about
+40,000 cycles, sets fill, and the rate settles at 21 to 24. The design specification, section Widest spread, bounds host
+updates at 42 segments at about 74 per 1,000 cycles with the log at the watermark, and here
+relocations take a share of the same 6 loads per 1,000 cycles. In a probe of the workload run at its
+own seed the log stands at the watermark through the whole window, where on ``d721b7b`` it
+reaches it only near the end, so host updates wait for full sets more often and fewer words
+are accepted.
+
+Not checked
+~~~~~~~~~~~
+
+The Murphi models were neither extended with the second dispatch register nor run. The pass
+limit was never reached (the largest lead was 228 sequence numbers in three long runs), so
+its compare is not exercised. The ECO revision was not applied on top of this change. The
+loss of lookups in the workload run was not traced. Layout, equivalence, coverage, mutants
+and the four-state simulation were not run.
+
+More check entries a bank
+-------------------------
+
+The design specification, section Widest spread, bounds the wide run by the loads and by the
+waiting check entries that each load serves, 1 + (*W* - 1) / 26 for *W* entries waiting on
+random absent segments. A bank whose two entries both wait stops taking relocations. The
+probe at seed 1 on ``d721b7b`` found 6.2 entries waiting on average, so a load serves about
+1.20. Four entries and four check credits in each bank let up to 16 wait, and at 11 waiting
+a load would serve 1.38, about 15% more.
+
+Change
+~~~~~~
+
+Commit ``8652f96`` of the same worktree, on ``b987261``, is kept as a patch outside the
+repository. ``mus_pkg`` sets ``CHECK_ENTRIES`` (4), which sizes the drain's check queue and
+the bank's check credits. The younger and after flags become an age matrix
+(``check_older_q``) and a same-LPN matrix (``check_after_q``) of each bank. The pick takes
+the oldest ready entry, the completion the oldest complete entry, and a push the lowest free
+entry.
+
+A load chosen for the segment that most waiting entries need was not built. Loads are
+already requested ahead for every absent entry as far as the free slots allow, so the number
+of loads equals the number of distinct absent segments, and the choice changes only their
+order. It would also need a tag compare for every pair of 16 entries, 120 compares of 20 bits.
+
+Results
+~~~~~~~
+
+Same runs as above, and the probe covers cycles 8,000 to 67,000 of the long run. The
+three-entry figures are from the same RTL with ``CHECK_ENTRIES`` at 3.
+
+===============================================  ================  ================  ================
+figure                                           ``d721b7b``       ``8652f96``       3 entries
+===============================================  ================  ================  ================
+bench runs passed                                11 of 12          11 of 12          10 of 12
+wide, minimum, mean, maximum                     8, 21.2, 38       11, 21.4, 44      5, 20.1, 33
+wide over 180,000 cycles                         19, 19.3, 20      21, 21.8, 23      20, 21.1, 22
+check entries waiting, probe at seed 1           6.2               11.0              not measured
+loads per 1,000 cycles, probe at seed 1          5.9               6.0               not measured
+workload updates, minimum, mean, maximum         691, 722.1, 740   692, 727.9, 770   712, 744.7, 768
+workload lookups, seeds below 1,000              4 (999)           4 (998 or 999)    8 (998 or 999)
+cells in synthesis                               61,502            69,072            65,119
+registers                                        15,140            16,231            15,695
+worst path in the estimate                       +0.013 ns         +0.015 ns         +0.018 ns
+===============================================  ================  ================  ================
+
+All three fail the drain run in the full-log test as above. At three entries the workload
+run also fails at its own seed with 999 lookups.
+
+Limit
+~~~~~
+
+The rate over 180,000 cycles rises by 13%, close to the derivation, and the link stays at
+6 loads per 1,000 cycles. The cell ceiling of 62,000 leaves 498 cells, and each added entry
+costs about 950 cells (7,570 for eight), so no count above two fits. The derivation needs
+about 480 waiting entries for 500 words per 1,000 cycles.
+
+With the host pass of ``7958d78`` added, the wide run stops at seeds 7, 9 and 11 (0 per
+1,000 cycles, 38 relocations open, FLUSH does not empty the log). The probe at seed 7 shows
+16 check entries waiting and no slot in view, while loads still complete:
+
+.. code-block:: text
+
+   cycle 40000 checks 16.00 words 0+0 loads 6 log 313 seg 0000 gc_held 1000 host_held 1000
+   cycle 41000 checks 16.00 words 0+0 loads 7 log 313 seg 0000 gc_held 1000 host_held 1000
+
+Sixteen check entries and a waiting set can need more absent segments than the cache has
+slots, and slots that have just loaded are then taken again before they are used. The
+mechanism was not traced further. It was not seen with four entries alone, but nothing in
+the RTL bounds the waiting sources to the 16 slots.
+
+Not checked
+~~~~~~~~~~~
+
+The Murphi models of the check queue were not run with more entries. Layout, equivalence,
+coverage, mutants and the four-state simulation were not run.
+
+Both patches also apply to ``22a5ea6``, whose drain takes host updates in every window of the
+full-log test. There both pass the drain run, the wide figures of ``8652f96`` are the same,
+and those of ``7958d78`` are 16 to 95 (mean 45.8). The workload results and failures match the
+tables above.
