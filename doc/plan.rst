@@ -349,9 +349,11 @@ that a host update waits for is held until one of its ways has merged.
 
 Every way of a set buffer and every check entry keeps a 16-bit vector of tag equality with
 the 16 slot tags (``set_equal_q``, ``check_equal_q``). The vector is computed once, in the
-classify stage, and is kept exact afterwards: when a slot takes a new tag, bit *s* of every
-vector is rewritten in the same cycle from one compare of the entry's tag with the new tag.
-Slot tags change only at a replacement, so the pick cycle needs no tag compare. An INVALID
+compare stage, and is kept exact afterwards. When slot *s* takes a new tag in M, bit *s* is
+cleared in every vector, which is exact for every entry whose segment was present, and every
+source with an absent way or entry is marked not known and is compared again, which finds
+the entries of the new tag. Slot tags change only at a replacement, so the pick cycle needs
+no tag compare. An INVALID
 slot keeps its last tag, so a vector can have a bit set on it beside the bit of the slot
 that now holds the segment. Every use of a vector is therefore taken with the slot states:
 an entry is said to hit a slot in a state when its vector and that state have a common
@@ -471,8 +473,8 @@ miss sees.
 
 In M the entry is absent when its copied vector has no common slot with the slots that are
 not INVALID. When it is absent and a victim is found, the victim is replaced. A victim that
-is INVALID or clean becomes LOADING and takes the miss tag, and bit *s* of every vector is
-rewritten. A dirty victim becomes EVICTING and keeps its tag. A way of a set that is not
+is INVALID or clean becomes LOADING and takes the miss tag, bit *s* is cleared in every
+vector, and the sources with an absent way or entry are compared again. A dirty victim becomes EVICTING and keeps its tag. A way of a set that is not
 waiting is then marked skipped, whatever the outcome. A check entry or a way of a waiting
 set is parked when it found no victim while a load or write-back is outstanding, or when its
 victim was dirty. Parked flags clear on every ``ld_done`` and ``wb_done``, and the entry is
@@ -593,10 +595,13 @@ EVICTING  dirty victim whose write-back is under way, visible to lookups, and no
 ========  ======================================================================================
 
 A merge or a committing check op marks its slot dirty. A load ends with ``ld_done`` and
-leaves the slot VALID and clean. A slot is swept once every bank has given two ``dr_pass``
-pulses since its ``ld_done``, which guarantees one full pass of every bank's scan, so the
-log holds no entry of its segment that the drain could have merged. The count is kept per
-slot and bank in two bits and cleared by ``ld_done``.
+leaves the slot VALID and clean. A round ends in the cycle in which every bank has given
+``dr_pass`` since the round began, the pulses of that cycle included. A slot is swept once
+three rounds have ended since its ``ld_done``. The last two of them give every bank two
+pulses after the load, which guarantees one full pass of every bank's scan, so the log holds
+no entry of the slot's segment that the drain could have merged. Each slot keeps its count
+of round ends in two bits, cleared by ``ld_done``, and four flops hold the banks that have
+passed in the current round.
 
 A victim is chosen round robin in the first tier that has one:
 
@@ -1288,9 +1293,8 @@ link at *U* = 0.074, with the log at the watermark (*f* = 0.5, *n* = 0.068 and
 at about 74 per 1,000 cycles. The bound of 42 segments that an earlier form of this section
 gave counted only the log's size against the link and left the waiting sets out.
 
-A slot loaded for the scan is swept only once every bank has wrapped twice since its load,
-which takes about 1.8 passes on average, so the scan replaces at most about 16 / 1.8 = 9
-slots a pass. At 21 segments the log holds about 2,048 x 0.53 / 21 = 52 entries of each
+A slot loaded for the scan is swept only after three rounds, which take about 2.5 passes of
+the slowest bank, so the scan replaces at most about 16 / 2.5 = 6 slots a pass. At 21 segments the log holds about 2,048 x 0.53 / 21 = 52 entries of each
 segment, and half of them lie ahead of the scan when a load ends, so these replacements are
 not what limits the rate.
 

@@ -173,7 +173,9 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [NUM_SLOTS-1:0] slot_writeback_q;
   logic [NUM_SLOTS-1:0] slot_load_sent_q;
   logic [NUM_SLOTS-1:0] slot_fresh_q;
-  logic [NUM_SLOTS-1:0][NUM_BANKS-1:0][1:0] slot_passes_q;
+  logic [NUM_SLOTS-1:0][1:0] slot_rounds_q;
+  logic [NUM_BANKS-1:0] round_passed_q;
+  logic round_end;
   logic [SLOT_W-1:0] victim_pointer_q;
   logic [2:0] quiet_count_q;
   logic hidden_q;
@@ -192,6 +194,10 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   logic [SLOT_W-1:0] ld_slot_q;
   logic wb_valid_q;
   logic [SLOT_W-1:0] wb_slot_q;
+
+  // A round ends when every bank has given dr_pass since it began. Three round ends after a load give every
+  // bank two pulses after it, which is one full pass of its scan.
+  assign round_end = (round_passed_q | dr_pass) == '1;
 
   // slot decode
   logic [NUM_SLOTS-1:0] slot_is_valid;
@@ -213,9 +219,17 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       for (int m = 0; m < MACROS; m++) begin
         slot_busy[s] = slot_busy[s] || (op_valid_q[m] && op_slot_q[m] == 4'(s));
       end
-      slot_swept[s] = 1'b1;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        slot_swept[s] = slot_swept[s] && slot_passes_q[s][b] == 2'd2;
+      slot_swept[s] = slot_rounds_q[s] == 2'd3;
+    end
+  end
+
+  // host writes to the LPN of a check entry
+  logic [NUM_BANKS-1:0][1:0] check_written;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < 2; e++) begin
+        check_written[b][e] = check_valid_q[b][e] && hw_valid[b] && hw_lpn[b] == check_lpn_q[b][e];
       end
     end
   end
@@ -248,7 +262,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
                       && !set_issued_q[b][w] && !set_skipped_q[b][w] && !set_claimed_q[b][w];
         way_hit[b][w] = (set_equal_q[b][w] & slot_is_valid) != '0;
         way_moving[b][w] = (set_equal_q[b][w] & slot_moving) != '0;
-        way_absent[b][w] = (set_equal_q[b][w] & slot_present) == '0;
+        way_absent[b][w] = !way_hit[b][w] && !way_moving[b][w];
         way_may_skip[b][w] = !set_wait_q[b] || set_merged_q[b][!w];
         way_slot[b][w] = set_slot_q[b][w];
         way_low[b][w] = set_index_q[b] ^ tag_fold(set_tag_q[b][w]);
@@ -566,20 +580,22 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
   assign event_pending = slot_is_loading != '0 || slot_is_evicting != '0 || slot_writeback_q != '0;
   assign park = miss_valid_q && absent && (victim_found ? victim_tier_dirty : event_pending);
 
-  // tag of a replaced slot and the vector bit that follows it
+  // new tag of a replaced slot
+  // Its bit is cleared in every vector, which is exact for every entry that was present before, and every
+  // entry with an absent way is classified again, which finds the entries of the new tag.
   logic retag;
   logic [SLOT_W-1:0] retag_slot;
-  logic [NUM_BANKS-1:0][1:0] set_retag_equal;
-  logic [NUM_BANKS-1:0][1:0] check_retag_equal;
+  logic [NUM_BANKS-1:0] set_reclassify;
+  logic [NUM_BANKS-1:0][1:0] check_reclassify;
 
   assign retag = replace && !victim_tier_dirty;
   assign retag_slot = onehot_index(victim);
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int i = 0; i < 2; i++) begin
-        set_retag_equal[b][i] = set_tag_q[b][i] == miss_tag_q;
-        check_retag_equal[b][i] = check_lpn_q[b][i][LPN_W-1:SET_W] == miss_tag_q;
+      set_reclassify[b] = retag && (way_absent[b] & set_way_valid_q[b]) != 2'b00;
+      for (int e = 0; e < 2; e++) begin
+        check_reclassify[b][e] = retag && entry_absent[b][e];
       end
     end
   end
@@ -698,7 +714,8 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       slot_writeback_q <= '0;
       slot_load_sent_q <= '0;
       slot_fresh_q <= '0;
-      slot_passes_q <= '0;
+      slot_rounds_q <= '0;
+      round_passed_q <= '0;
       victim_pointer_q <= '0;
       quiet_count_q <= '0;
       hidden_q <= 1'b0;
@@ -709,13 +726,12 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
       slot_writeback_q <= slot_writeback_next;
       slot_load_sent_q <= slot_load_sent_next;
       slot_fresh_q <= slot_fresh_next;
+      round_passed_q <= round_end ? '0 : round_passed_q | dr_pass;
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          if (ld_done_valid && ld_done_slot == 4'(s)) begin
-            slot_passes_q[s][b] <= 2'd0;
-          end else if (dr_pass[b] && slot_passes_q[s][b] != 2'd2) begin
-            slot_passes_q[s][b] <= slot_passes_q[s][b] + 2'd1;
-          end
+        if (ld_done_valid && ld_done_slot == 4'(s)) begin
+          slot_rounds_q[s] <= 2'd0;
+        end else if (round_end && slot_rounds_q[s] != 2'd3) begin
+          slot_rounds_q[s] <= slot_rounds_q[s] + 2'd1;
         end
       end
       if (replace) begin
@@ -889,8 +905,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     // C takes its data from registers loaded in R, and a broadcast in R still cancels it
     compare_new_q <= check_new_q[read_bank_q][read_entry_q];
     compare_expected_q <= check_expected_q[read_bank_q][read_entry_q];
-    compare_cancel_q <= check_stale_q[read_bank_q][read_entry_q]
-                     || (hw_valid[read_bank_q] && hw_lpn[read_bank_q] == check_lpn_q[read_bank_q][read_entry_q]);
+    compare_cancel_q <= check_stale_q[read_bank_q][read_entry_q] || check_written[read_bank_q][read_entry_q];
   end
 
   always_comb begin
@@ -964,6 +979,9 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (classify && classify_source_q[b]) begin
           set_known_q[b] <= 1'b1;
         end
+        if (set_reclassify[b]) begin
+          set_known_q[b] <= 1'b0;
+        end
         if (pick && pick_grant[b]) begin
           set_issued_q[b] <= set_issued_q[b] | lane_issue;
         end
@@ -1028,7 +1046,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (classify && classify_source_q[b]) begin
           set_equal_q[b][w] <= classify_equal[w];
         end else if (retag) begin
-          set_equal_q[b][w][retag_slot] <= set_retag_equal[b][w];
+          set_equal_q[b][w][retag_slot] <= 1'b0;
         end
       end
     end
@@ -1114,11 +1132,14 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int e = 0; e < 2; e++) begin
-          if (check_valid_q[b][e] && hw_valid[b] && hw_lpn[b] == check_lpn_q[b][e]) begin
+          if (check_written[b][e]) begin
             check_stale_q[b][e] <= 1'b1;
           end
           if (classify && classify_source_q[NUM_BANKS + b] && classify_entry_q == 1'(e)) begin
             check_known_q[b][e] <= 1'b1;
+          end
+          if (check_reclassify[b][e]) begin
+            check_known_q[b][e] <= 1'b0;
           end
           if (miss_take && miss_take_check && miss_take_bank == BANK_W'(b) && miss_take_index == 1'(e)) begin
             check_claimed_q[b][e] <= 1'b1;
@@ -1179,7 +1200,7 @@ module mus_drain #(parameter int NUM_BANKS = 4) (
         if (classify && classify_source_q[NUM_BANKS + b] && classify_entry_q == 1'(e)) begin
           check_equal_q[b][e] <= classify_equal[0];
         end else if (retag) begin
-          check_equal_q[b][e][retag_slot] <= check_retag_equal[b][e];
+          check_equal_q[b][e][retag_slot] <= 1'b0;
         end
       end
       if (done_start && done_grant[b]) begin
