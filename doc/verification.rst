@@ -593,3 +593,156 @@ The four survivors cannot be told apart from the design at the ports, for the re
        beside eight relocations every completion came in the same cycle as without the
        change. Only the time of a completion can change, and the specification gives no
        time for it.
+
+ECO revision
+------------
+
+The ECO revision is tested with this testbench as patched for it. ``make eco-src`` applies
+the RTL and testbench patches to a copy of the sources, and the ECO revision's sign-off
+configuration runs the patched bench on the patched RTL. The reference model is unchanged,
+because the ECO changes no legal outcome. A relocation and a younger host update of its LPN
+may take effect in either order in both revisions (ordering rule 2), and the threshold only
+decides which order occurs. The patch adds the priority test, which runs after the races
+test in one simulation (``+test=races,priority``), so the bench keeps twelve runs. It also
+moves the DR-2 cases and case a of the races test into a task that the priority test runs
+again at threshold 0.
+
+Priority test
+~~~~~~~~~~~~~
+
+Each contest uses fresh sets of bank 1. The LPN of the relocation and those of the
+relocations queued behind it are first written into the log. Lookups to bank 1 in every
+cycle then hold the bank's writes while the relocation is sent with the PPN that the log
+holds, followed by the other relocations of the bank and a host update of the relocation's
+LPN. The lookups stop 4 cycles after the last word is accepted, before either head has
+waited 32 cycles, so the first free write cycle is a contest. The relocation must complete
+COMMIT if it wins and STALE if the update goes first, and a lookup of the LPN must then
+return the update's PPN. The contests run in this order, and every one gave the expected
+outcome in the run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 12
+
+   * - Case
+     - Threshold
+     - Queued
+     - Outcome
+   * - Reset value, after the power-up reset
+     - 6
+     - 5, 6, 8
+     - STALE, COMMIT, COMMIT
+   * - Threshold 0, then 0 written as ``32'hFFFF_FFF8``
+     - 0
+     - 1, 4, then 1
+     - COMMIT
+   * - Threshold 6
+     - 6
+     - 5, 6
+     - STALE, COMMIT
+   * - Threshold 7
+     - 7
+     - 6, 7, 8
+     - STALE, COMMIT, COMMIT
+   * - Write between the queued relocations and the update
+     - 7 to 0, 0 to 7
+     - 6
+     - COMMIT, STALE
+   * - Write after the update, 4 cycles before the lookups stop
+     - 0 to 7, 7 to 0
+     - 6
+     - STALE, COMMIT
+   * - The update has waited 32 cycles and the relocation fewer, because four completions
+       held on ``gc_done_*`` kept it from starting, and the lookups do not stop
+     - 0
+     - 1
+     - STALE
+   * - The relocation has waited 32 cycles, the update was sent 12 cycles later
+     - 7
+     - 1
+     - COMMIT
+   * - After a core reset with threshold 0 written before it
+     - 6
+     - 5
+     - STALE
+   * - ECO-2: update of another LPN and the relocation in one cycle, the update of the
+       relocation's LPN next, then a write of 1, with no lookups
+     - 6 to 1
+     - 1
+     - STALE
+   * - ECO-2 with threshold 1 written first
+     - 1
+     - 1
+     - COMMIT
+   * - ECO-3: four completions of bank 1 held, then the relocation and the update
+     - 0
+     - 1
+     - STALE
+   * - ECO-4: two relocations, the head wins and the second follows the update
+     - 2
+     - 2
+     - COMMIT, STALE
+
+The test then sends 64 relocations with a wrong expected PPN to eight LPNs of bank 1 at
+threshold 0, with lookups at one a cycle over all banks, and six single host updates to
+bank 1 among them (ECO-1). Each update must be in the log, by ``stat_log_entries``, within
+80 cycles of its acceptance, which covers the ingress behind queued relocations, the
+32-cycle wait and the pipeline. The longest took 25 cycles in the run below, so this case
+did not bring an update to its 32-cycle wait. Last, DR-2 (both variants) and case a run at
+threshold 0 and must give STALE, STALE and COMMIT, followed by the final check.
+
+The priority test was also run in the four-state simulator on two faulty copies of the
+RTL, built outside the repository. On the base RTL it fails in the 11 contests that expect
+COMMIT. With a relocation that the threshold prefers allowed past an update that has waited
+32 cycles, it fails in the case of that update.
+
+Results
+~~~~~~~
+
+The figures below come from ``signoff run signoff/dory_mus_eco.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the patched copy of commit ``1f4338f``. All
+twelve runs pass, and the mutant check fails by one mutant.
+
+===============================  =======================================
+figure                           value
+===============================  =======================================
+``updates_per_kcycle``           741 (goal 500)
+``lookups_per_kcycle``           1,000 (goal 1,000)
+``updates_per_kcycle_wide``      28
+lines and branches               99.4%, 98.9% (goal 90%)
+mutants over all modules         25 of 30 caught (26 needed)
+mutants in control logic         19 of 20 caught (14 needed)
+===============================  =======================================
+
+The draw holds no mutant in the logic that the ECO adds, and its survivors are those of the
+base. The same command on ``signoff/dory_mus.toml`` at the same commit drew the same mutants
+and left the same six: ``lookup_start`` never reset in bank 2, ``victim_fresh`` and
+``read_started_q[2]`` from the table above, and in the drain ``set_claimed_q`` (bit 1 of the
+value after ``dr_valid``), ``miss_take`` inverted in the logic of ``miss_equal_q`` and, in
+control logic, bit 0 of ``check_passed_q`` in its increment. They need tests of the drain.
+
+The workload run at 64 seeds (``+test=workload +seed=1`` to ``+seed=64``, in the four-state
+simulator on the same commit) shows that the lookup goal holds at seed 1 by chance in both
+revisions. Every miss is of one or two lookups (999 or 998). In the one miss that was traced,
+a relocation that had waited 32 cycles behind host updates held the lookups.
+
+==========================  ============  ============
+figure                      base          ECO revision
+==========================  ============  ============
+updates per 1,000 cycles    676 to 763    698 to 772
+mean                        721           734
+seeds under 1,000 lookups   18 of 64      7 of 64
+fewest lookups              998           998
+==========================  ============  ============
+
+Not covered
+~~~~~~~~~~~
+
+A contest in which both the host update and the relocation have waited 32 cycles has no
+directed case. Thresholds 1 to 5 are reached only through the random configuration writes of
+the random runs, without a check of the winner. ECO-2 checks that a threshold write does not
+decide a contest before the second cycle after it leaves the ingress. That it decides from
+then on is checked only through the lookups, which stop 4 cycles after the write and free
+the port a few cycles later, so a write that took effect a few cycles late would pass. A write held back in the ingress by a full bank queue is not tested. The
+workload and wide runs use the reset value only. Gate-level simulation, equivalence and
+timing of the patched RTL belong to the layout of the ECO and were not run here.
