@@ -1,4 +1,4 @@
-# patched copy of the frozen sources for the ECO revision
+# patched copy of the base sources for the ECO revision
 ECO_SRC := build/eco/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
