@@ -256,15 +256,27 @@ the first that is ready in this order:
 5. relocation
 6. drain read
 
-The wait count of an operation runs only in cycles in which its request stands, that is,
-in which it could start but for the arbiter's order or a reserved cycle. A host update
-that waits for a full set has no request, and a relocation has one only while the gate of
-ordering rule 2 is open and a completion-buffer slot and a check credit are free, so
-neither counts while it waits for the drain or for a load. A drain read requests only
-while ``dr_ready`` is high. An operation that has waited 32 cycles raises ``lk_block``
-(registered), and the lookup unit then announces no new lookup to this bank until that
-operation has started. Lookups
-already announced keep their slots. The wait count of an operation clears in the cycle it
+The wait count of an operation runs only in cycles in which its request stands. A host
+update that waits for a full set has no request, and a relocation has one only while the
+gate of ordering rule 2 is open and a completion-buffer slot and a check credit are free, so
+neither counts while it waits for the drain or for a load. A drain read requests only while
+``dr_ready`` is high. Of those cycles the count takes only the ones in which the port is
+newly claimed, by the start of another operation or by a lookup announced in that cycle
+(``port_claimed``). A cycle that an earlier claim still holds, the A cycle of a lookup
+announced two cycles before or the reserved C cycle of a write started two cycles before,
+does not count, because its claim was counted when it was made. Such a cycle lies two
+cycles after the counted cycle that made its claim, and a counted cycle makes one such claim
+at most, so an operation reaches 32 within 64 cycles. A firmware loop that polls one
+bank announces a lookup in every cycle, and every cycle counts as before.
+
+An operation that has waited 32 cycles raises ``lk_block`` (registered), and the lookup unit
+then announces no new lookup to this bank until that operation has started. Lookups already
+announced keep their slots, and a lookup held in the skid head holds those behind it, so
+every aged start costs the lookup port one to four cycles whenever the head is for that
+bank. With every cycle counted, relocations that lost the host update's contests while a
+burst of lookups took the other free cycles reached 32 about once in each workload window,
+and 11 of the first 24 seeds measured 998 or 999 lookups per 1,000 cycles (commit
+``c32c13f``, run record workload_rate.rst). The wait count of an operation clears in the cycle it
 starts, so an operation that starts in the cycle its wait reaches 32 leaves no flag set
 (``make model-pipeline_order``). This keeps a firmware loop that polls one bank from
 starving its updates. The choice between a host update and a relocation sits in one block

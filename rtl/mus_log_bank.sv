@@ -586,10 +586,16 @@ module mus_log_bank (
                        && !clear_full && !read_clear && !compare_clear;
 
   // aging
-  assign age_clear_next = (start_clear || !request_clear) ? 6'd0 : age_clear + {5'd0, !age_clear[5]};
-  assign age_host_next = (start_host || !request_host) ? 6'd0 : age_host + {5'd0, !age_host[5]};
-  assign age_relocate_next = (start_relocate || !request_relocate) ? 6'd0 : age_relocate + {5'd0, !age_relocate[5]};
-  assign age_drain_next = (start_drain || !request_drain) ? 6'd0 : age_drain + {5'd0, !age_drain[5]};
+  // A waiting operation counts the cycles in which the port was newly claimed, by another start or by a lookup
+  // announced in that cycle, and not the cycles that an earlier claim still holds (a lookup's A or a reserved C).
+  logic port_claimed;
+
+  assign port_claimed = start_clear || start_host || start_relocate || start_drain || lk_valid;
+  assign age_clear_next = (start_clear || !request_clear) ? 6'd0 : age_clear + {5'd0, port_claimed && !age_clear[5]};
+  assign age_host_next = (start_host || !request_host) ? 6'd0 : age_host + {5'd0, port_claimed && !age_host[5]};
+  assign age_relocate_next = (start_relocate || !request_relocate) ? 6'd0
+                           : age_relocate + {5'd0, port_claimed && !age_relocate[5]};
+  assign age_drain_next = (start_drain || !request_drain) ? 6'd0 : age_drain + {5'd0, port_claimed && !age_drain[5]};
   assign any_aged = age_clear[5] || age_host[5] || age_relocate[5] || age_drain[5];
 
   always_ff @(posedge clk or negedge rst_n) begin
