@@ -418,9 +418,9 @@ The scan port is held at 0 and is covered by the scan shift simulation, not by t
 testbench. The relocation priority threshold has no effect in this revision, so the second
 DR-2 case only loads the GC queue to the threshold. The bench assumes ``NUM_BANKS`` = 4 when
 it aims words at a bank, and the update goal of 500 holds only for that count. The wide run
-reports its figure without a goal in the bench, because the design specification expects
-its rate to stay below 34 words per 1,000 cycles (section Widest spread). The seed runs hold
-it to the goal of 500, so every wide seed is listed there as a miss until a run meets it.
+reports its figure without a goal, in the bench and in the seed runs, because the design
+specification holds 500 updates only up to 21 segments and expects the 42-segment mix to
+stay below 34 words per 1,000 cycles (section Widest spread).
 
 The bench does not judge which resident segment is replaced when several are clean, nor
 whether a write-back carries a word merged while it was being read, because both values are
@@ -441,29 +441,30 @@ Seed runs
 given), two runs at a time, and prints the minimum, mean and maximum of each figure over the
 seeds, with a copy in ``rates.csv`` of its work folder. A run that fails, prints no figure or
 gives a figure below its goal is listed as a miss, and the target then fails. The goals are
-500 updates and 1,000 lookups per 1,000 cycles, and 500 updates at the wide spread, which the
-design specification keeps until a run meets it (section Widest spread). Before the seeds
-the target runs one seed with the lookup goal raised to 1,001
-(``tests/cases/seed_goal_above_reach.tcl``), and it fails unless that seed is listed as a miss.
+500 updates and 1,000 lookups per 1,000 cycles. The wide figure is reported without a goal
+(section Not covered). Before the seeds the target runs one seed with the lookup goal raised
+to 1,001 (``tests/cases/seed_goal_above_reach.tcl``), and it fails unless that seed is listed
+as a miss.
 
 The table gives minimum, mean and maximum over 64 seeds. The frozen RTL ran with the bench
-of commit ``aabda0e``, the new drain with that of ``fd54ce0``, whose changes to the workload
-and wide tests print notes and add a check but change no figure.
+of commit ``aabda0e``, the drain of ``cc06132`` with that of ``fd54ce0`` and the drain of
+``1f4338f`` with that of ``22a5ea6``. The later benches print notes and add checks but change
+no figure of these two tests.
 
-===========================  ========================  ========================
-figure                       frozen RTL, ``01eadfa``   new drain, ``cc06132``
-===========================  ========================  ========================
-``updates_per_kcycle``       702, 745.5, 784           676, 720.8, 763
-``lookups_per_kcycle``       997, 999.6, 1,000         998, 999.7, 1,000
-``updates_per_kcycle_wide``  6, 17.7, 28               6, 20.3, 38
-workload seeds missed        23                        18
-wide seeds missed            64                        64
-===========================  ========================  ========================
+===========================  ======================  ======================  ======================
+figure                       ``01eadfa`` (frozen)    ``cc06132``             ``1f4338f``
+===========================  ======================  ======================  ======================
+``updates_per_kcycle``       702, 745.5, 784         676, 720.8, 763         676, 720.8, 763
+``lookups_per_kcycle``       997, 999.6, 1,000       998, 999.7, 1,000       998, 999.7, 1,000
+``updates_per_kcycle_wide``  6, 17.7, 28             6, 20.3, 38             6, 20.3, 38
+workload seeds missed        23                      18                      18
+===========================  ======================  ======================  ======================
 
 Every workload miss is the lookup goal, missed by one to three lookups (frozen RTL: 19 seeds
-at 999, 3 at 998 and 1 at 997; new drain: 14 at 999 and 4 at 998). The fixed seed of the
-bench gives 1,000 on both, so the bench run alone does not show it. The wide rate stays
-below the 34 that the design specification expects at this spread, and far below the goal.
+at 999, 3 at 998 and 1 at 997; both new drains: 14 at 999 and 4 at 998). The fixed seed of
+the bench gives 1,000 on every revision, so the bench run alone does not show it. The wide
+rate stays below the 34 that the design specification expects at this spread. The first two
+runs still held the wide figure to 500 and listed all 64 wide seeds as misses as well.
 
 Results
 -------
@@ -471,26 +472,29 @@ Results
 Drain test results
 ~~~~~~~~~~~~~~~~~~
 
-Each test was run alone in the four-state simulator on the frozen RTL and on the new drain,
-and in the drain run of the bench list on the new drain, both in the four-state simulator and
-in the sign-off command's bench check.
+Each test was run alone in the four-state simulator on the frozen RTL and on the drain of
+commit ``cc06132``, and in the drain run of the bench list on all three revisions, in the
+four-state simulator and in the sign-off command's bench check.
 
-====================  ==========================================  ==========================================
-test                  frozen RTL, ``01eadfa``                     new drain, ``cc06132``
-====================  ==========================================  ==========================================
-``skip_coalesce``     fails: in all six tries the resident way    passes
-                      stays in the log until the load arrives
-``check_reorder``     fails: in all four banks the relocation     passes
-                      of the resident segment completes only
-                      after the other one's load
-``victim_merge``      passes                                      passes
-``evicted_check``     passes                                      passes
-``load_core_reset``   passes                                      passes
-``load_dma_reset``    passes                                      passes
-``log_full``          passes, also in the drain run               passes alone, fails in the drain run
-``flush_bank_empty``  passes                                      passes
-``lookup_hold``       passes (longest hold 5 cycles)              passes (longest hold 5 cycles)
-====================  ==========================================  ==========================================
+====================  ======================================  ==================  ==================
+test                  ``01eadfa`` (frozen)                    ``cc06132``         ``1f4338f``
+====================  ======================================  ==================  ==================
+``skip_coalesce``     fails: in all six tries the resident    passes              passes
+                      way stays in the log until the load
+                      arrives
+``check_reorder``     fails: in all four banks the            passes              passes
+                      relocation of the resident segment
+                      completes only after the other load
+``victim_merge``      passes                                  passes              passes
+``evicted_check``     passes                                  passes              passes
+``load_core_reset``   passes                                  passes              passes
+``load_dma_reset``    passes                                  passes              passes
+``log_full``          passes                                  passes alone,       passes
+                                                              fails in the
+                                                              drain run
+``flush_bank_empty``  passes                                  passes              passes
+``lookup_hold``       passes (longest hold 5 cycles)          passes (5 cycles)   passes (5 cycles)
+====================  ======================================  ==================  ==================
 
 The rules that ``victim_merge``, ``evicted_check`` and the two reset tests check held in the
 frozen design as well, so these tests pass there. None of the four was seen to fail on a
@@ -498,8 +502,9 @@ faulty design.
 
 In the drain run ``log_full`` follows eight tests, and the LPNs that they touched join its
 traffic through coalescing updates, relocations and lookups, which spreads its new entries
-over many more absent segments than its own 64. On the new drain the block then takes no
-host update after the first 6,000 cycles of traffic, while loads go on at the link rate:
+over many more absent segments than its own 64. On the drain of ``cc06132`` the block then
+took no host update after the first 6,000 cycles of traffic, while loads went on at the link
+rate:
 
 .. code-block:: text
 
@@ -511,62 +516,57 @@ host update after the first 6,000 cycles of traffic, while loads go on at the li
    ERROR 1534551.8 ns: log full: host words not accepted after 20000 cycles (host_ready 0)
    ERROR 2000000.0 ns: watchdog: the test did not finish within 2 ms of simulated time
 
-The log stays at 2,047 entries with FLUSH set and nine relocations never complete, although
-loads go on arriving, so no load lets an entry leave the log. The frozen RTL takes 15 to 23
-host updates in each window of the same run. The lines above come from the four-state
-simulator, and the sign-off command's bench check stops in the same way.
+The log stayed at 2,047 entries with FLUSH set and nine relocations never completed,
+although loads went on arriving. The frozen RTL takes 15 to 23 host updates in each window
+of the same run, and the drain of ``1f4338f``, which requests loads ahead for skipped ways
+only while fewer than three slots are LOADING, takes 17 to 43.
 
 Sign-off checks
 ~~~~~~~~~~~~~~~
 
-On the new drain (RTL of commit ``cc06132``, bench and list of commit ``5c28cbc``) the
-function sign-off (``--only design,bench,coverage,mutants``) fails. The design check
-passes, 11 of the 12 bench runs pass, and the drain run fails in ``log_full`` as described
-above. Coverage and mutants then cannot judge, because they need every run to pass with no
-mutant. To measure them, the same check was run on a copy of the project whose drain run
-leaves out ``log_full``. That copy is not committed, and its figures do not stand for the
-bench list in ``design.json``.
+The function sign-off (``--only design,bench,coverage,mutants``) was run on the committed
+state of each new drain, in a copy of the repository so that files edited meanwhile in the
+working tree did not enter it.
 
-======================================  ==========================  ==========================
-figure                                  new drain, ``cc06132``      frozen RTL, ``01eadfa``
-======================================  ==========================  ==========================
-``updates_per_kcycle`` (fixed seed)     691 (goal 500)              750
-``lookups_per_kcycle`` (fixed seed)     1,000 (goal 1,000)          1,000
-``updates_per_kcycle_wide``             28                          12
-bench runs passing                      11 of 12                    12 of 12
-lines, branches covered                 99.5%, 99.1% (without       99.3%, 98.5%
-                                        ``log_full``)
-mutants over all modules                25 of 30 (26 needed,        27 of 30
-                                        without ``log_full``)
-mutants in control logic                19 of 20 (14 needed,        19 of 20
-                                        without ``log_full``)
-simulation time of all runs             12.2 s                      about 10 s
-======================================  ==========================  ==========================
+======================================  ======================  ======================  ======================
+figure                                  ``01eadfa`` (frozen)    ``cc06132``             ``1f4338f``
+======================================  ======================  ======================  ======================
+bench of commit                         before the drain tests  ``5c28cbc``             ``22a5ea6``
+``updates_per_kcycle`` (fixed seed)     750                     691                     691
+``lookups_per_kcycle`` (fixed seed)     1,000                   1,000                   1,000
+``updates_per_kcycle_wide``             12                      28                      28
+bench runs passing                      12 of 12                11 of 12                12 of 12
+lines, branches covered                 99.3%, 98.5%            not judged              99.4%, 98.9%
+mutants over all modules                27 of 30                not judged              25 of 30
+mutants in control logic                19 of 20                not judged              19 of 20
+simulation time of all runs             about 10 s              12.2 s                  12.1 s
+verdict                                 pass                    fail (bench)            fail (mutants)
+======================================  ======================  ======================  ======================
 
-The frozen RTL's figures come from the sign-off of run route-13, with the bench before the
-drain tests. On the new drain the mutant check fails by one mutant. Four survivors are those
-of the frozen RTL (below), in the same places. Two are new, both in the drain, and no test
-catches them yet:
+The frozen RTL's figures come from the sign-off of run route-13. On ``cc06132`` coverage and
+mutants could not judge, because they need every run to pass with no mutant. A copy of the
+project whose drain run left out ``log_full`` gave 99.5% and 99.1% there, and the same
+mutant counts and survivors as ``1f4338f``. That copy is not committed.
+
+On ``1f4338f`` the mutant check misses its bar of 26 by one. Four survivors are those of the
+frozen RTL, in the same places, and their reasons are given below. Two are new, both in the
+drain:
 
 * bit 1 of the claimed flags loaded with a new set inverted (``set_claimed_q``), so that way
   1 of every new set starts as if it were in the miss register
 * the load condition of the miss register's copied equality vector inverted
   (``miss_take`` in the logic of ``miss_equal_q``)
 
-Neither was caught by ``log_full`` run alone either. The four survivors of the frozen RTL
-are listed with their reasons below, for the frozen RTL's sign-off run.
+Both were run on 13 tests with the mutant build of the sign-off command, and on the random,
+workload, wide and ``log_full`` tests at seeds 1 to 8. They change only when things happen.
+Under the first, 7 tests end 1 to 19 cycles later, ``log_full`` 4,352 cycles earlier and the
+random run 1,341 earlier. Under the second only the random run moves, by 680 cycles. Every
+value and outcome stays legal. The workload run at seed 6 gives 999 lookups under the first
+mutant where the design gives 1,000, but the design itself gives 998 or 999 at 18 of 64
+seeds (section Seed runs), so the lookup count is no test for it. The specification gives no
+time for a miss decision, and no better test was found for either.
 
-===============================  =======================================
-figure                           value
-===============================  =======================================
-``updates_per_kcycle``           750 (goal 500)
-``lookups_per_kcycle``           1,000 (goal 1,000)
-``updates_per_kcycle_wide``      12
-mutants over all modules         27 of 30 caught (26 needed)
-mutants in control logic         19 of 20 caught (14 needed)
-===============================  =======================================
-
-The four survivors cannot be told apart from the design at the ports, for the reasons below.
+The four survivors of the frozen RTL cannot be told apart from the design at the ports, for the reasons below.
 
 .. list-table::
    :header-rows: 1
