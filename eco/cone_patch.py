@@ -1,0 +1,826 @@
+#!/usr/bin/env python3
+import argparse
+import subprocess
+import random
+import re
+from collections import defaultdict
+
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+                pins[macro][pin] = ["INPUT", "SIGNAL"]
+            elif words[0] == "DIRECTION" and pin:
+                pins[macro][pin][0] = words[1]
+            elif words[0] == "USE" and pin:
+                pins[macro][pin][1] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return pins
+
+
+def read_functions(path):
+    """Output functions of the combinational cells, as Python expressions on their pin names."""
+    functions = {}
+    cell = None
+    pin = None
+    for line in open(path):
+        found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            cell = found.group(1)
+            continue
+        found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+        if found and cell and pin:
+            text = found.group(1)
+            if "IQ" in text:
+                continue
+            FORMULAS.setdefault(cell, {})[pin] = text
+            text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            text = re.sub(r"\b1\b", "MASK", text)
+            functions.setdefault(cell, {})[pin] = compile(text, cell, "eval")
+    return functions
+
+
+FORMULAS = {}
+
+
+def smt_formula(text, pins):
+    """A Liberty function as an SMT-LIB term over the terms of its input pins."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()&|]|[01]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def atom():
+        token = take()
+        if token == "!":
+            return "(not %s)" % atom()
+        if token == "(":
+            inner = either()
+            take()
+            return inner
+        if token == "1":
+            return "true"
+        if token == "0":
+            return "false"
+        return pins[token]
+
+    def both():
+        terms = [atom()]
+        while peek() in ("*", "&") or (peek() not in (None, ")", "+", "|", "^")):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(atom())
+        return terms[0] if len(terms) == 1 else "(and %s)" % " ".join(terms)
+
+    def exclusive():
+        terms = [both()]
+        while peek() == "^":
+            take()
+            terms.append(both())
+        result = terms[0]
+        for term in terms[1:]:
+            result = "(xor %s %s)" % (result, term)
+        return result
+
+    def either():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else "(or %s)" % " ".join(terms)
+
+    return either()
+
+
+def bits(expr):
+    expr = expr.strip()
+    if expr.startswith("{"):
+        expr = expr[1:-1]
+    names = []
+    for part in expr.split(","):
+        part = part.strip()
+        if part:
+            names.append(part[1:].strip() if part.startswith("\\") else part)
+    return names
+
+
+class Netlist:
+    def __init__(self, path, lef):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        self.lef = lef
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.aliases = {}
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            words = statement.split(None, 1)
+            head = words[0]
+            if head in ("input", "output"):
+                rest = words[1].strip()
+                width = None
+                found = re.match(r"\[(\d+):(\d+)\]\s*(.*)", rest, re.S)
+                if found:
+                    width = (int(found.group(1)), int(found.group(2)))
+                    rest = found.group(3)
+                for name in [item.strip().lstrip("\\").strip() for item in rest.split(",")]:
+                    if width:
+                        high, low = width
+                        names = ["%s[%d]" % (name, index) for index in range(min(high, low), max(high, low) + 1)]
+                    else:
+                        names = [name]
+                    (self.inputs if head == "input" else self.outputs).extend(names)
+            elif head == "assign":
+                left, right = words[1].split("=")
+                self.aliases[bits(left)[0]] = bits(right)[0]
+            elif head in ("module", "endmodule", "wire"):
+                continue
+            elif head in lef:
+                found = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+                if not found:
+                    raise SystemExit("cannot read: %s" % statement[:200])
+                master, name, body = found.groups()
+                pins = {}
+                for pin, expr in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
+                    nets = bits(expr)
+                    if expr.strip().startswith("{"):
+                        for index, net in enumerate(reversed(nets)):
+                            pins["%s[%d]" % (pin, index)] = net
+                    elif nets:
+                        pins[pin] = nets[0]
+                self.cells[name.lstrip("\\")] = (master, pins)
+            else:
+                raise SystemExit("unknown statement in %s: %s" % (path, statement[:200]))
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                direction, use = lef[master].get(pin, ("INPUT", "SIGNAL"))
+                if use in ("POWER", "GROUND"):
+                    continue
+                if direction == "OUTPUT":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in self.inputs:
+            self.driver[port] = ("", port)
+        for alias, net in self.aliases.items():
+            self.driver[alias] = ("=", net)
+            self.loads[net].append(("=", alias))
+
+    def inputs_of(self, name):
+        master, pins = self.cells[name]
+        return {pin: net for pin, net in pins.items()
+                if self.lef[master].get(pin, ("INPUT", "SIGNAL"))[0] != "OUTPUT"
+                and self.lef[master].get(pin, ("INPUT", "SIGNAL"))[1] not in ("POWER", "GROUND")}
+
+    def output_of(self, name):
+        master, pins = self.cells[name]
+        outputs = [net for pin, net in pins.items() if self.lef[master].get(pin, ("", ""))[0] == "OUTPUT"]
+        return outputs[0] if outputs else None
+
+
+def kind(master):
+    short = master.replace("sg13g2_", "")
+    if master.startswith("RM_"):
+        return "macro"
+    if short.startswith(("df", "sdf", "dlh", "dll")):
+        return "register"
+    if short.startswith(("lgcp", "slgcp")):
+        return "clock_gate"
+    if short.startswith(("buf_", "dlygate")):
+        return "buffer"
+    if short.startswith("inv_"):
+        return "inverter"
+    if short.startswith("tie"):
+        return "tie"
+    if short.startswith(("fill", "decap", "antenna")):
+        return "filler"
+    return "gate"
+
+
+def register_key(name):
+    return name.split("$", 1)[0]
+
+
+BLOCK = 256
+
+
+def variable(key):
+    """Random values of a port or register, in blocks of different bias, so that wide conditions come true too."""
+    draw = random.Random(repr(key))
+    value = 0
+    for block in range(PATTERNS // BLOCK):
+        depth = draw.choice((1, 1, 2, 2, 3, 4))
+        word = draw.getrandbits(BLOCK)
+        for _ in range(depth - 1):
+            word = word & draw.getrandbits(BLOCK) if draw.random() < 0.5 else word | draw.getrandbits(BLOCK)
+        value |= word << (block * BLOCK)
+    return value
+
+
+class Simulation:
+    """Bit-parallel values of every net, from random values on ports, registers and macro outputs."""
+
+    def __init__(self, netlist, functions, forced=None):
+        self.netlist = netlist
+        self.functions = functions
+        self.forced = forced or {}
+        self.values = {}
+        self.order = []
+        for net in list(netlist.driver) + list(netlist.loads):
+            self.value(net)
+
+    def source(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return variable(("undriven", net))
+        cell, pin = driver
+        if cell == "":
+            return variable(("port", pin))
+        master = self.netlist.cells[cell][0]
+        sort = kind(master)
+        if sort == "register":
+            key = ("register", register_key(cell), pin)
+            return self.forced.get(key, variable(key))
+        if sort == "macro":
+            return variable(("macro", cell, pin))
+        if sort == "clock_gate":
+            return variable(("clock_gate", cell, pin))
+        return None
+
+    def evaluate(self, cell, pin, inputs):
+        master = self.netlist.cells[cell][0]
+        scope = dict(inputs)
+        scope["MASK"] = MASK
+        return eval(self.functions[master][pin], {}, scope) & MASK
+
+    def value(self, net, override=None):
+        values = self.values
+        if net in values:
+            return values[net]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(top)
+            if driver is not None and driver[0] == "=":
+                if driver[1] in values:
+                    values[top] = values[driver[1]]
+                    self.order.append(top)
+                    stack.pop()
+                else:
+                    stack.append(driver[1])
+                continue
+            start = self.source(top)
+            if start is not None:
+                values[top] = start
+                self.order.append(top)
+                stack.pop()
+                continue
+            cell, pin = driver
+            inputs = self.netlist.inputs_of(cell)
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values[top] = self.evaluate(cell, pin, {p: values[n] for p, n in inputs.items()})
+            self.order.append(top)
+            stack.pop()
+        return values[net]
+
+
+def sinks(netlist, skipped_ports):
+    """Register, clock gate and macro inputs and output ports, keyed alike in every netlist."""
+    found = {}
+    for name, (master, pins) in netlist.cells.items():
+        sort = kind(master)
+        if sort not in ("register", "macro", "clock_gate"):
+            continue
+        for pin, net in netlist.inputs_of(name).items():
+            if pin in ("SCD", "SCE") and sort == "register":
+                continue
+            found[(register_key(name) if sort == "register" else name, pin)] = (name, pin, net)
+    for port in netlist.outputs:
+        if not any(port.startswith(prefix) for prefix in skipped_ports):
+            found[("", port)] = ("", port, port)
+    return found
+
+
+class Solver:
+    """Exact equivalence of two nets by z3, with shared variables for ports, registers and macro outputs."""
+
+    def __init__(self, log_path):
+        self.process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True, bufsize=1)
+        self.variables = {}
+        self.names = {}
+        self.queries = 0
+        self.log = open(log_path, "w")
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+
+    def variable(self, key, forced):
+        if key in forced:
+            return "true" if forced[key] else "false"
+        if key not in self.variables:
+            name = "v%d" % len(self.variables)
+            self.variables[key] = name
+            self.send("(declare-const %s Bool)" % name)
+        return self.variables[key]
+
+    def term(self, netlist, tag, net, forced=None, overrides=None):
+        """The term of a net, defining its fan-in cone under this tag on first use."""
+        forced = forced or {}
+        overrides = overrides or {}
+        names = self.names.setdefault(tag, {})
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in names:
+                stack.pop()
+                continue
+            if top in overrides:
+                names[top] = overrides[top]
+                stack.pop()
+                continue
+            driver = netlist.driver.get(top)
+            expression = None
+            if driver is None:
+                expression = self.variable(("undriven", top), forced)
+            elif driver[0] == "":
+                expression = self.variable(("port", driver[1]), forced)
+            elif driver[0] == "=":
+                if driver[1] not in names:
+                    stack.append(driver[1])
+                    continue
+                expression = names[driver[1]]
+            else:
+                cell, pin = driver
+                master = netlist.cells[cell][0]
+                sort = kind(master)
+                if sort == "register":
+                    expression = self.variable(("register", register_key(cell), pin), forced)
+                elif sort in ("macro", "clock_gate"):
+                    expression = self.variable((sort, cell, pin), forced)
+                else:
+                    inputs = netlist.inputs_of(cell)
+                    missing = [n for n in inputs.values() if n not in names]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    expression = smt_formula(FORMULAS[master][pin], {p: names[n] for p, n in inputs.items()})
+            name = "%s_%d" % (tag, len(names))
+            self.send("(define-fun %s () Bool %s)" % (name, expression))
+            names[top] = name
+            stack.pop()
+        return names[net]
+
+    def equal(self, first, second, inverted=False):
+        self.queries += 1
+        right = "(not %s)" % second if inverted else second
+        self.send("(push)\n(assert (not (= %s %s)))\n(check-sat)\n(pop)" % (first, right))
+        answer = self.process.stdout.readline().strip()
+        while answer in ("success", ""):
+            answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            raise SystemExit("z3: %s" % answer)
+        self.log.write("%s %s %s\n" % (first, right, answer))
+        return answer == "unsat"
+
+
+def fan_in(netlist, nets):
+    cone = set()
+    frontier = list(nets)
+    while frontier:
+        net = frontier.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "":
+            continue
+        if driver[0] == "=":
+            frontier.append(driver[1])
+            continue
+        if kind(netlist.cells[driver[0]][0]) in ("gate", "inverter", "buffer", "tie"):
+            frontier.extend(netlist.inputs_of(driver[0]).values())
+    return cone
+
+
+def fan_out(netlist, nets):
+    cone = set()
+    frontier = list(nets)
+    while frontier:
+        net = frontier.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        for cell, pin in netlist.loads.get(net, []):
+            if cell == "=":
+                frontier.append(pin)
+            elif kind(netlist.cells[cell][0]) in ("gate", "inverter", "buffer"):
+                frontier.append(netlist.output_of(cell))
+    return cone
+
+
+def made_here(netlist, simulation, net):
+    """A net whose driver makes its value, rather than a buffer passing it on."""
+    driver = netlist.driver.get(net)
+    if driver is None or driver[0] == "=":
+        return False
+    if driver[0] == "":
+        return True
+    sort = kind(netlist.cells[driver[0]][0])
+    if sort in ("buffer", "filler"):
+        return False
+    if sort == "inverter":
+        inner = netlist.inputs_of(driver[0])["A"]
+        inner_driver = netlist.driver.get(inner)
+        if inner_driver and inner_driver[0] not in ("", "=") and kind(netlist.cells[inner_driver[0]][0]) == "inverter":
+            return False
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base", help="synthesized netlist of the routed base")
+    parser.add_argument("new", help="synthesized netlist of the changed RTL")
+    parser.add_argument("routed", help="netlist of the routed base")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--inserted", nargs="*", default=[], help="ports that layout rewires, by prefix")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+    lef = read_lef_pins(arguments.lef)
+    functions = read_functions(arguments.liberty)
+    base = Netlist(arguments.base, lef)
+    new = Netlist(arguments.new, lef)
+    routed = Netlist(arguments.routed, lef)
+    base_sim = Simulation(base, functions)
+    new_sim = Simulation(new, functions)
+    routed_sim = Simulation(routed, functions)
+    base_sinks = sinks(base, arguments.inserted)
+    new_sinks = sinks(new, arguments.inserted)
+    routed_sinks = sinks(routed, arguments.inserted)
+    report = open(arguments.report, "w")
+    solver = Solver(arguments.report + ".smt")
+
+    # the routed netlist must compute what the base computes
+    for key, (name, pin, net) in base_sinks.items():
+        if key not in routed_sinks:
+            raise SystemExit("%s/%s of the base is not in the routed netlist" % key)
+        if "CLK" not in pin and routed_sim.value(routed_sinks[key][2]) != base_sim.value(net):
+            raise SystemExit("%s/%s differs between the base and the routed netlist" % key)
+
+    # new registers, and the nets that they reach
+    new_registers = sorted({new_sinks[key][0] for key in new_sinks if key not in base_sinks})
+    new_keys = {register_key(name) for name in new_registers}
+    outputs = {name: [pin for pin in new.cells[name][1] if lef[new.cells[name][0]][pin][0] == "OUTPUT"]
+               for name in new_registers}
+    reached = fan_out(new, [new.cells[name][1][pin] for name in new_registers for pin in outputs[name]])
+
+    # changed sinks: a differing value shows it, and a proof settles those that the new registers reach
+    changed = []
+    for key in sorted(new_sinks):
+        if key not in base_sinks:
+            changed.append(key)
+            continue
+        if "CLK" in key[1]:
+            continue
+        new_net = new_sinks[key][2]
+        base_net = base_sinks[key][2]
+        if new_sim.value(new_net) != base_sim.value(base_net):
+            changed.append(key)
+        elif new_net in reached and not solver.equal(solver.term(new, "n", new_net), solver.term(base, "b", base_net)):
+            changed.append(key)
+    old_changed = [key for key in changed if key in base_sinks]
+    report.write("changed sinks: %d (%d of them of new registers)\n" % (len(changed), len(changed) - len(old_changed)))
+    for key in changed:
+        report.write("  %s/%s%s\n" % (key[0], key[1], "  (new)" if key not in base_sinks else ""))
+
+    # values of the new registers under which the new netlist acts as the base
+    register_outputs = [("register", register_key(name), pin) for name in new_registers for pin in outputs[name]]
+
+    def acts_as_base(forced):
+        tag = "q%d" % len(solver.names)
+        return all(solver.equal(solver.term(new, tag, new_sinks[key][2], forced), solver.term(base, "b", base_sinks[key][2]))
+                   for key in old_changed)
+
+    neutral = None
+    for level in (False, True):
+        if acts_as_base({key: level for key in register_outputs}):
+            neutral = {key: level for key in register_outputs}
+            break
+    if neutral is None:
+        neutral = {key: False for key in register_outputs}
+        for key in register_outputs:
+            trial = dict(neutral)
+            trial[key] = True
+            if acts_as_base(trial):
+                neutral = trial
+                break
+    quiet_sim = Simulation(new, functions, {key: MASK if level else 0 for key, level in neutral.items()})
+    report.write("new registers held at %s\n" % ", ".join("%s/%s=%d" % (key[1], key[2], level)
+                                                            for key, level in neutral.items()))
+
+    # candidates: a new net that reaches changed sinks, and a base net that it equals while the new registers rest
+    base_cone = fan_in(base, [base_sinks[key][2] for key in old_changed])
+    base_by_value = defaultdict(list)
+    for net in base_cone:
+        if made_here(base, base_sim, net) and base.driver[net][0] != "":
+            base_by_value[base_sim.values[net]].append(net)
+    new_cone = fan_in(new, [new_sinks[key][2] for key in old_changed]) & reached
+
+    def cost(net, seen):
+        if net in seen or net not in reached:
+            return 0
+        seen.add(net)
+        driver = new.driver.get(net)
+        if driver is None or driver[0] in ("", "=") or kind(new.cells[driver[0]][0]) not in ("gate", "inverter", "buffer"):
+            return 0
+        return (kind(new.cells[driver[0]][0]) != "buffer") + sum(cost(n, seen) for n in new.inputs_of(driver[0]).values())
+
+    # a base net is a candidate only if it reaches the changed sinks that the new net reaches
+    changed_by_net = defaultdict(set)
+    for key in old_changed:
+        changed_by_net[new_sinks[key][2]].add(key)
+        changed_by_net[base_sinks[key][2]].add(key)
+    base_reach = {}
+
+    def reaches(netlist, net, cache):
+        if net not in cache:
+            cache[net] = {key for n in fan_out(netlist, [net]) for key in changed_by_net.get(n, ())}
+        return cache[net]
+
+    new_reach = {}
+    candidates = []
+    for net in new_cone:
+        if not made_here(new, new_sim, net):
+            continue
+        quiet = quiet_sim.value(net)
+        wanted = reaches(new, net, new_reach)
+        for polarity, value in ((False, quiet), (True, ~quiet & MASK)):
+            olds = [(len(reaches(base, old, base_reach) & wanted), old) for old in base_by_value.get(value, [])]
+            for shared, old in sorted(olds, reverse=True)[:4]:
+                if shared:
+                    candidates.append((cost(net, set()), -shared, polarity, old, net))
+    candidates = [(size, polarity, old, net) for size, shared, polarity, old, net in sorted(candidates)]
+    report.write("candidate replacements: %d\n" % len(candidates))
+
+    base_sink_nets = defaultdict(list)
+    for key, (name, pin, net) in base_sinks.items():
+        base_sink_nets[net].append(key)
+    wrong = set(old_changed)
+    replacements = {}
+    tried = 0
+    for size, inverted, old, fresh in candidates:
+        if not wrong:
+            break
+        if old in replacements:
+            continue
+        quiet_tag = "q%d" % len(solver.names)
+        if not solver.equal(solver.term(base, "b", old), solver.term(new, quiet_tag, fresh, neutral), inverted):
+            continue
+        tried += 1
+        trial = dict(replacements)
+        trial[old] = (fresh, inverted)
+        tag = "t%d" % tried
+        overrides = {}
+        for net, (source, flip) in trial.items():
+            term = solver.term(new, "n", source)
+            overrides[net] = "(not %s)" % term if flip else term
+        touched = [key for net in fan_out(base, [old]) for key in base_sink_nets.get(net, [])]
+        mended = broken = 0
+        for key in touched:
+            good = solver.equal(solver.term(base, tag, base_sinks[key][2], None, overrides),
+                                solver.term(new, "n", new_sinks[key][2]))
+            if key in wrong and good:
+                mended += 1
+            elif key not in wrong and not good:
+                broken += 1
+        if mended and not broken:
+            replacements = trial
+            for key in touched:
+                if key in wrong and solver.equal(solver.term(base, tag, base_sinks[key][2], None, overrides),
+                                                 solver.term(new, "n", new_sinks[key][2])):
+                    wrong.discard(key)
+            report.write("  replace %s by %s%s (%d new gates at most): %d sinks mended\n" % (
+                old, "the complement of " if inverted else "", fresh, size, mended))
+    report.write("base nets replaced: %d after %d trials, old sinks left to rewire: %d\n" % (
+        len(replacements), tried, len(wrong)))
+
+    # the routed nets that carry each replaced base net
+    routed_cone = fan_in(routed, [routed_sinks[key][2] for key in old_changed])
+    routed_by_value = defaultdict(list)
+    for net in routed_cone:
+        if made_here(routed, routed_sim, net):
+            routed_by_value[routed_sim.values[net]].append(net)
+    replaced = []
+    for old, (fresh, inverted) in replacements.items():
+        value = base_sim.values[old]
+        for flip, wanted in ((False, value), (True, ~value & MASK)):
+            for net in routed_by_value.get(wanted, []):
+                if routed.driver[net][0] == "":
+                    continue
+                if solver.equal(solver.term(routed, "r", net), solver.term(base, "b", old), flip):
+                    replaced.append((net, fresh, inverted != flip))
+    affected = fan_out(routed, [net for net, fresh, inverted in replaced])
+
+    # routed nets that may feed the copies
+    sources_by_value = defaultdict(list)
+    for net in routed_sim.order:
+        if net in affected or not made_here(routed, routed_sim, net):
+            continue
+        cell = routed.driver[net][0]
+        if cell and (cell.startswith(("clkbuf", "clock", "scan_")) or kind(routed.cells[cell][0]) == "tie"):
+            continue
+        sources_by_value[routed_sim.values[net]].append(net)
+
+    copies = {}
+    copy_cells = []
+    new_nets = []
+
+    def realize(net, inverted=False):
+        value = new_sim.value(net)
+        if inverted:
+            value = ~value & MASK
+        term = solver.term(new, "n", net)
+        proven = [candidate for candidate in sources_by_value.get(value, [])[:12]
+                  if solver.equal(solver.term(routed, "r", candidate), term, inverted)]
+        if proven:
+            # the buffered copies of a proven net too, so that a new load can take the copy nearest to it
+            copies_of = []
+            frontier = list(proven)
+            while frontier:
+                top = frontier.pop()
+                copies_of.append(top)
+                for cell, pin in routed.loads.get(top, []):
+                    if cell not in ("", "=") and kind(routed.cells[cell][0]) == "buffer" and not cell.startswith(("clkbuf", "clock")):
+                        frontier.append(routed.output_of(cell))
+            return ("old", copies_of)
+        driver = new.driver.get(net)
+        if inverted:
+            key = ("inverter", net)
+            if key not in copies:
+                output = "eco_net_%d" % len(copies)
+                copies[key] = output
+                new_nets.append(output)
+                copy_cells.append(("eco_cell_%d" % (len(copies) - 1), "sg13g2_inv_1",
+                                   {"A": realize(net), "Y": ("new", output)}))
+            return ("new", copies[key])
+        if driver is None or driver[0] in ("", "="):
+            raise SystemExit("no routed net carries %s" % net)
+        cell, pin = driver
+        sort = kind(new.cells[cell][0])
+        if sort == "register" and register_key(cell) in new_keys:
+            return ("new", "eco_net_" + re.sub(r"\W", "_", register_key(cell)) + "_" + pin)
+        if sort == "buffer":
+            return realize(new.inputs_of(cell)["A"])
+        if sort not in ("gate", "inverter", "tie"):
+            raise SystemExit("%s comes from %s, which has no routed counterpart" % (net, cell))
+        key = ("cell", cell)
+        if key not in copies:
+            output = "eco_net_%d" % len(copies)
+            copies[key] = output
+            new_nets.append(output)
+            connections = {pin: ("new", output)}
+            copy_cells.append(("eco_cell_%d" % (len(copies) - 1), new.cells[cell][0], connections))
+            for input_pin, input_net in new.inputs_of(cell).items():
+                connections[input_pin] = realize(input_net)
+        return ("new", copies[key])
+
+    rewires = {}
+    for net, fresh, inverted in replaced:
+        reference = realize(fresh, inverted)
+        for cell, pin in routed.loads.get(net, []):
+            if cell in ("", "="):
+                raise SystemExit("%s reaches a port directly" % net)
+            rewires[(cell, pin)] = reference
+    for key in sorted(wrong):
+        name, pin, net = routed_sinks[key]
+        rewires[(name, pin)] = realize(new_sinks[key][2])
+
+    register_cells = []
+    for name in new_registers:
+        master, pins = new.cells[name]
+        connections = {}
+        for pin, net in new.inputs_of(name).items():
+            if pin != "CLK":
+                connections[pin] = realize(net)
+        for pin, net in pins.items():
+            if lef[master][pin][0] == "OUTPUT" and new.loads.get(net):
+                output = "eco_net_" + re.sub(r"\W", "_", register_key(name)) + "_" + pin
+                new_nets.append(output)
+                connections[pin] = ("new", output)
+        register_cells.append((name, master, connections))
+
+    # proof that every sink that the patch reaches takes the new netlist's function
+    def reference_net(reference):
+        return reference[1] if reference[0] == "new" else reference[1][0]
+
+    patched = Netlist.__new__(Netlist)
+    patched.lef = lef
+    patched.inputs = routed.inputs
+    patched.outputs = routed.outputs
+    patched.aliases = routed.aliases
+    patched.cells = dict(routed.cells)
+    for (cell, pin), reference in rewires.items():
+        master, pins = patched.cells[cell]
+        pins = dict(pins)
+        pins[pin] = reference_net(reference)
+        patched.cells[cell] = (master, pins)
+    for name, master, connections in copy_cells + register_cells:
+        patched.cells[name] = (master, {pin: reference_net(reference) for pin, reference in connections.items()})
+    patched.driver = dict(routed.driver)
+    patched.loads = routed.loads
+    for name, master, connections in copy_cells + register_cells:
+        for pin, reference in connections.items():
+            if lef[master][pin][0] == "OUTPUT":
+                patched.driver[reference[1]] = (name, pin)
+    checked = 0
+    touched = fan_out(routed, [net for net, fresh, inverted in replaced]) | {routed_sinks[key][2] for key in wrong}
+    for key, (name, pin, net) in new_sinks.items():
+        if "CLK" in pin:
+            continue
+        if key in routed_sinks:
+            cell, routed_pin, routed_net = routed_sinks[key]
+            if routed_net not in touched and (cell, routed_pin) not in rewires:
+                continue
+            target = patched.cells[cell][1][routed_pin] if cell else routed_net
+        else:
+            target = reference_net(dict((c[0], c[2]) for c in register_cells)[name][pin])
+        checked += 1
+        if not solver.equal(solver.term(patched, "f", target), solver.term(new, "n", net)):
+            raise SystemExit("the patch leaves %s/%s unlike the new netlist" % key)
+
+    def brace(text):
+        return "{" + text + "}"
+
+    def reference_text(reference):
+        if reference[0] == "new":
+            return "new " + brace(reference[1])
+        return "old " + brace(" ".join(brace(net) for net in reference[1]))
+
+    def cell_text(name, master, connections):
+        return "  {%s %s {%s}}\n" % (brace(name), master, " ".join(
+            "%s {%s}" % (pin, reference_text(reference)) for pin, reference in sorted(connections.items())))
+
+    with open(arguments.patch, "w") as out:
+        out.write("set patch_nets {\n%s}\n" % "".join("  %s\n" % brace(net) for net in new_nets))
+        out.write("set patch_registers {\n%s}\n" % "".join(cell_text(*cell) for cell in register_cells))
+        out.write("set patch_cells {\n%s}\n" % "".join(cell_text(*cell) for cell in copy_cells))
+        out.write("set patch_rewires {\n%s}\n" % "".join(
+            "  {%s %s {%s}}\n" % (brace(cell), pin, reference_text(reference))
+            for (cell, pin), reference in sorted(rewires.items())))
+
+    report.write("routed nets replaced: %d\n" % len(replaced))
+    for net, fresh, inverted in replaced:
+        report.write("  %s by %s%s\n" % (net, "the complement of " if inverted else "", fresh))
+    report.write("new registers: %d\n" % len(register_cells))
+    for name, master, connections in register_cells:
+        report.write("  %s %s\n" % (name, master))
+    report.write("copied cells: %d\n" % len(copy_cells))
+    for name, master, connections in copy_cells:
+        report.write("  %s %s\n" % (name, master))
+    report.write("rewired pins: %d\n" % len(rewires))
+    report.write("sinks proved equal to the new netlist: %d, in %d proofs\n" % (checked, solver.queries))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,364 @@
+source flow/settings.tcl
+set_thread_count $threads
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $::env(IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+source flow/kit_rc.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+source $::env(PATCH)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+set log [open $reports/insert_patch.txt w]
+
+# the routed base without its fill, with the router following every edit from here
+remove_fillers
+global_route -start_incremental
+set touched [dict create]
+proc join_pin {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+# names of the netlist in the database, where brackets of a flat name are escaped
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+proc find_net {name} {
+  global block
+  foreach candidate [list [db_name $name] $name] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  error "no net $name in the database"
+}
+proc find_inst {name} {
+  global block
+  foreach candidate [list [db_name $name] $name] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  error "no instance $name in the database"
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# new nets, cells and registers
+foreach name $patch_nets {
+  odb::dbNet_create $block $name
+}
+set created {}
+set new_cells [dict create]
+foreach entry $patch_cells {
+  lassign $entry name master connections
+  lappend created [odb::dbInst_create $block [$db findMaster $master] $name] $connections
+}
+foreach entry $patch_registers {
+  lassign $entry name master connections
+  set twin [$db findMaster [dict get $scan_twins $master]]
+  lappend created [odb::dbInst_create $block $twin [db_name $name]] $connections
+}
+puts $log "created [expr {[llength $created] / 2}] cells: [llength $patch_cells] logic, [llength $patch_registers] scan flops"
+
+foreach {inst connections} $created {
+  dict set new_cells [$inst getName] 1
+}
+
+# a place for each new cell: the centre of what it drives and what drives it, found from the rewired pins outward
+set anchors [dict create]
+foreach entry $patch_rewires {
+  lassign $entry name pin reference
+  if {[lindex $reference 0] eq "new"} {
+    dict lappend anchors [lindex $reference 1] [center [find_inst $name]]
+  }
+}
+set places [dict create]
+foreach {inst connections} $created {
+  foreach {pin reference} $connections {
+    if {[[[$inst findITerm $pin] getMTerm] getIoType] eq "OUTPUT" && [dict exists $anchors [lindex $reference 1]]} {
+      dict set places $inst [mean [dict get $anchors [lindex $reference 1]]]
+    }
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set output_place [dict create]
+  dict for {inst place} $places {
+    foreach {pin reference} [dict get $created $inst] {
+      if {[[[$inst findITerm $pin] getMTerm] getIoType] eq "OUTPUT"} { dict set output_place [lindex $reference 1] $place }
+    }
+  }
+  foreach {inst connections} $created {
+    if {[dict exists $places $inst]} continue
+    set points {}
+    foreach {pin reference} $connections {
+      lassign $reference sort target
+      if {$sort eq "new"} {
+        if {[dict exists $output_place $target]} { lappend points [dict get $output_place $target] }
+        foreach {other other_connections} $created {
+          if {[dict exists $places $other]} {
+            foreach {other_pin other_reference} $other_connections {
+              if {$other_reference eq $reference} { lappend points [dict get $places $other] }
+            }
+          }
+        }
+      } elseif {$round >= 10} {
+        set driver [[find_net [lindex $target 0]] getFirstOutput]
+        if {$driver ne "NULL"} { lappend points [center [$driver getInst]] }
+      }
+    }
+    if {[llength $points]} { dict set places $inst [mean $points] }
+  }
+}
+foreach {inst connections} $created {
+  if {![dict exists $places $inst]} { error "no place found for [$inst getName]" }
+  lassign [dict get $places $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# of the routed nets that carry a value, the one with a pin nearest to the cell
+proc nearest_net {names place} {
+  set best ""
+  set best_distance 1e18
+  foreach name $names {
+    set net [find_net $name]
+    foreach iterm [$net getITerms] {
+      set gap [distance [center [$iterm getInst]] $place]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set gap [distance [list [$box xMin] [$box yMin]] $place]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  return $best
+}
+proc reference_net {reference place} {
+  lassign $reference sort target
+  if {$sort eq "new"} { return [find_net $target] }
+  return [nearest_net $target $place]
+}
+
+# connections of the new cells
+foreach {inst connections} $created {
+  foreach {pin reference} $connections {
+    join_pin [$inst findITerm $pin] [reference_net $reference [center $inst]]
+  }
+}
+
+# rewired pins, and the nets that they leave
+set left {}
+foreach entry $patch_rewires {
+  lassign $entry name pin reference
+  set inst [find_inst $name]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} { lappend left [$old getName] }
+  join_pin $iterm [reference_net $reference [center $inst]]
+}
+puts $log "rewired [llength $patch_rewires] pins"
+
+# dead logic: cells of the base whose outputs now drive nothing
+set removed 0
+while {[llength $left]} {
+  set net [$block findNet [lindex $left 0]]
+  set left [lrange $left 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+  }
+  if {$loads || $driver eq ""} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && ![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend left [$input getName]
+      dict set touched [$input getName] 1
+    }
+  }
+  puts $log "removed [$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts $log "removed $removed cells that drove nothing"
+
+# the clock port behind a net through buffers and inverters alone, with the number of inversions
+proc clock_source {net} {
+  set inversions 0
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inversions] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set master [[$driver getInst] getMaster]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} { return "" }
+    if {[string match sg13g2_inv_* [$master getName]]} { incr inversions }
+    set net [$input getNet]
+  }
+}
+
+# clock: each new flop joins the nearest leaf of its domain that has room for one more sink
+set leaves {}
+foreach net [$block getNets] {
+  set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {![llength $sinks] || [llength $sinks] >= $leaf_fanout} continue
+  if {[lsearch -exact [lmap iterm $sinks { [$iterm getMTerm] getName }] CLK] < 0} continue
+  lassign [clock_source $net] port inversions
+  if {$port eq "" || $inversions % 2} continue
+  lappend leaves $net $port
+}
+set new_flops [lmap {inst connections} $created { if {![[$inst getMaster] isSequential]} continue; set inst }]
+foreach flop $new_flops {
+  set best ""
+  set best_distance 1e18
+  foreach {net port} $leaves {
+    if {$port ne $core_clock_port} continue
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $sinks] >= $leaf_fanout} continue
+    foreach iterm $sinks {
+      set gap [distance [center [$iterm getInst]] [center $flop]]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} { error "no clock leaf has room for [$flop getName]" }
+  join_pin [$flop findITerm CLK] $best
+  puts $log [format "clock of %s from leaf %s, %d sinks now, nearest sink %.1f um away" [$flop getName] [$best getName] \
+    [expr {[llength [$best getITerms]] - 1}] [expr {$best_distance / double($dbu)}]]
+}
+
+# scan: each new flop follows the nearest flop of a chain
+proc next_scan_pin {flop} {
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+  }
+  return ""
+}
+set scan_flops [lmap inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [dict exists $new_cells [$inst getName]]} continue
+  set inst
+}]
+foreach flop $new_flops {
+  set best ""
+  set best_distance 1e18
+  foreach other $scan_flops {
+    if {[[$other findITerm CLK] getNet] eq "NULL"} continue
+    lassign [clock_source [[$other findITerm CLK] getNet]] port
+    set gap [distance [center $other] [center $flop]]
+    if {$gap < $best_distance && $port eq $core_clock_port && [next_scan_pin $other] ne ""} {
+      set best $other
+      set best_distance $gap
+    }
+  }
+  set next [next_scan_pin $best]
+  join_pin [$flop findITerm SCD] [[$best findITerm Q] getNet]
+  join_pin $next [[$flop findITerm Q] getNet]
+  lappend scan_flops $flop
+  puts $log [format "scan chain: %s after %s and before %s" [$flop getName] [$best getName] [[$next getInst] getName]]
+
+  # the enable of a nearby scan flop, since repair has put inverters into the scan_en tree and a net's name
+  # no longer tells its polarity
+  set enable ""
+  set best_distance 1e18
+  foreach other $scan_flops {
+    set net [[$other findITerm SCE] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $scan_fanout} continue
+    set gap [distance [center $other] [center $flop]]
+    if {$gap < $best_distance} {
+      set enable $net
+      set best_distance $gap
+    }
+  }
+  if {$enable eq ""} { error "no scan_en net has room for [$flop getName]" }
+  join_pin [$flop findITerm SCE] $enable
+  puts $log [format "scan enable of %s from %s" [$flop getName] [$enable getName]]
+}
+
+# place the new cells with every cell of the base held where it is
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+foreach {inst connections} $created {
+  lassign [center $inst] x y
+  puts $log [format "placed %s (%s) at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# route what the edits touched: new wires for every net whose pins changed
+set rerouted 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts $log "nets rerouted: [dict size $touched] touched, $rerouted of them had wires"
+close $log
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/patch_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file $reports/antenna_patch.txt
+
+set file [open $::env(OUT).cells w]
+foreach {inst connections} $created {
+  puts $file [$inst getName]
+}
+close $file
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v

@@ -1,0 +1,73 @@
+source flow/settings.tcl
+set_thread_count $threads
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $::env(IN).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set scan_en_free 1
+source $platform/setRC.tcl
+source flow/kit_rc.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+set patch_cells [dict create]
+foreach name [split [string trim [read [set file [open $::env(IN).cells]]]] \n] {
+  dict set patch_cells $name 1
+}
+close $file
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cells [$inst getName]]} { dict set base_cells [$inst getName] 1 }
+}
+
+# repair on extracted wires, in rounds, with the cells of the base held in place
+# Setup is repaired to zero here, not to the routing stages' margin, because the base meets sign-off with the flow
+# reading up to 0.04 ns below it, and a margin would send the repair over paths that the patch never touched.
+set log [open $reports/repair_patch.txt w]
+lassign [split $signal_layers -] bottom_layer top_layer
+for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUT).spef
+  read_corner_spef $::env(OUT).spef
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts $log [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d pins over slew, load or fanout limits" \
+    $round $setup $hold $limits]
+  if {$setup >= 0 && $hold >= 0 && $limits == 0} break
+
+  global_route -start_incremental
+  repair_design -max_wire_length $max_wire_length
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $reports/repair_patch_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+}
+if {$round > $routed_repair_rounds} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUT).spef
+  read_corner_spef $::env(OUT).spef
+  puts $log [format "after the last round: worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+check_antennas -report_file $reports/antenna_repair_patch.txt
+close $log
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
