@@ -155,6 +155,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
   set heads [bank_insts $bank {gq_count* gc_read_pointer* gc_head_changed* gc_head_free* g_gc_entry*.lpn* \
     host_valid* host_read_pointer* g_host_entry*.lpn*}]
   set starts [bank_insts $bank {read_host* read_relocate*}]
+  if {$heads eq {} || [llength $starts] != 2} { error "bank $bank: [llength $heads] queue head registers and [llength $starts] read registers found" }
 
   # the arbiter: the logic whose outputs start_host and start_relocate are registered as read_host and read_relocate
   set arbiter [dict create]
@@ -260,7 +261,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
   foreach {label to} [list "to A_ADDR" $to_addresses "to other endpoints" $to_others] {
     foreach {kind check corner} {max setup slow min hold slow min hold fast} {
       lassign [worst $kind $corner $from $through $to] slack path
-      set shown [expr {$slack eq "" ? "--" : [format %+.3f $slack]}]
+      if {$slack eq ""} { set shown -- } else { set shown [format %+.3f $slack] }
       puts $report [format "  %-22s %-6s %-6s %9s  %s" $label $check $corner $shown $path]
     }
   }

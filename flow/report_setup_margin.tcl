@@ -51,6 +51,8 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   dict lappend units [unit $end] $slack
 }
 
+if {![dict size $counts]} { error "no timed endpoint in $::env(ODB)" }
+
 set report [open $::env(OUT) w]
 puts $report "database $::env(ODB), wires $wires"
 puts $report "func mode, slow corner, $skew_buffers skew buffers in the database"
