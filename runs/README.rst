@@ -23,6 +23,9 @@ record                     runs
 ``route_close.rst``        route-09a to route-13: wider cache channels, the flow's reading
                            of extracted wires, the useful-skew stage, and the sign-offs of
                            route-09, route-10 and route-13 (the recorded run)
+``eco_margins.rst``        route-14 and route-15: the frozen outline as fixed figures, the
+                           RTL after freeze on it, and the setup margin and the room at the
+                           bank arbiters for the ECO
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with

@@ -27,3 +27,5 @@ route-11,2026-12-21,c30f5ce and de42c9c,skew,-0.108,,+0.076,26,0,,RTL of 01eadfa
 route-12,2026-12-21,44c7842,gds,-0.039,-0.104,,26,0,,RTL of 01eadfa; constraints read after the wires; flow -0.246 ns after routed repair and -0.124 ns after the skew stage; sign-off stopped after 11 checks (all passed but setup at 4 endpoints)
 route-13,2026-12-21,0c640f9,gds,+0.040,0.000,+0.057,26,0,1663386,RTL of 01eadfa; skew stage with setup repair; full sign-off recorded (runs/signoff.csv): SIGNOFF PASS with 29 checks; flow +0.005 ns
 route-13b,2026-12-21,5234d76,gds,+0.040,0.000,+0.057,26,0,1663386,make signoff from an empty build folder on a replaced machine: the same layout as route-13 (813940 vias; every figure that sign-off records equal to runs/signoff.csv); SIGNOFF PASS with 30 checks including the comparison with the locked limits; the own checks after it passed
+route-14,2026-12-21,1d13197,gds,+0.005,0.000,+0.128,26,0,1663386,RTL of 01eadfa on the die and core fixed in the settings; DEF and netlist and SPEF equal route-13's apart from their dates; check-floorplan (54.3% placed) and check-placed and check-tree passed; flow figures
+route-15,2026-12-21,37094bd,droute,,,,1205,51776,,RTL of 37094bd (the drain of cc06132) on the fixed outline; 53.6% at the start and 56.0% placed so check-floorplan failed on utilization; detailed routing stopped after 6 passes with violations left and extraction refused the layout
