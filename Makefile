@@ -28,7 +28,8 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run-time copies of the macros' Liberty, whose A_DOUT limit of "6.4e-14" is in farads where the file's unit is pF
+# run-time copies of the layout platform's macro Liberty, whose A_DOUT limit of "6.4e-14" in a file counted in pF
+# becomes the 0.064 pF that the kit's own Liberty gives
 $(KIT_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@

@@ -24,7 +24,8 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # macro read outputs
-# the kit's Liberty gives A_DOUT a limit of 6.4e-14 in a file counted in pF, a figure in farads, so its tables' own 64 fF stand here
+# The layout platform's copy of the macros' Liberty, which sign-off reads, gives A_DOUT a limit of 6.4e-14 in a file
+# counted in pF, where the kit's own Liberty gives 0.064 pF, so the kit's 64 fF is restated here.
 set_max_capacitance 0.064 [get_pins {*.u_macro/A_DOUT[*]}]
 
 # on-chip variation
