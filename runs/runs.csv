@@ -23,7 +23,7 @@ place-08,2026-12-21,818700b,place,+0.629,0.000,-0.452,,,,clean checkout of the c
 route-09a,2026-12-21,ec6d21c + cache channels of 140 um and nets cut at 1000 um,repair,-0.141,,+0.121,24,0,,RTL of ab250e1; flow figures with the platform's via resistance; worst path from a log way's data pins through the bank's BIST compare
 route-09,2026-12-21,ec6d21c + cache channels of 160 um and nets cut at 1000 um,gds,-0.724,-93.020,+0.045,40,0,1585942,RTL of ab250e1; full sign-off in a separate checkout: 25 checks passed; setup missed at 346 endpoints (the cache's BIST compare into the sequencer); 3 pins over slew; one port without buffer; 23 clock pins over 150 ps at typical; the flow had read -0.026 ns
 route-10,2026-12-21,676571c,gds,-0.066,-1.581,+0.059,8,0,1658247,RTL of 01eadfa; via resistance and corner factors as sign-off's; full sign-off: 27 checks passed; setup missed at 65 endpoints (drain slot and miss registers); the flow read -0.152 ns
-route-11,2026-12-21,c30f5ce and de42c9c,skew,-0.108,,+0.076,26,0,,RTL of 01eadfa; clock sinks relieved onto own leaves; flow figures: -0.249 ns after routed repair; the skew stage of c30f5ce (reach 0.2 ns) left -0.257 ns, that of de42c9c -0.108 ns with 92 buffers (constraints read after the wires)
+route-11,2026-12-21,c30f5ce and de42c9c,skew,-0.108,,+0.076,26,0,,"RTL of 01eadfa; clock sinks relieved onto own leaves; flow figures: -0.249 ns after routed repair; the skew stage of c30f5ce (reach 0.2 ns) left -0.257 ns, that of de42c9c -0.108 ns with 92 buffers (constraints read after the wires)"
 route-12,2026-12-21,44c7842,gds,-0.039,-0.104,,26,0,,RTL of 01eadfa; constraints read after the wires; flow -0.246 ns after routed repair and -0.124 ns after the skew stage; sign-off stopped after 11 checks (all passed but setup at 4 endpoints)
 route-13,2026-12-21,0c640f9,gds,+0.040,0.000,+0.057,26,0,1663386,RTL of 01eadfa; skew stage with setup repair; full sign-off recorded (runs/signoff.csv): SIGNOFF PASS with 29 checks; flow +0.005 ns
 route-13b,2026-12-21,5234d76,gds,+0.040,0.000,+0.057,26,0,1663386,make signoff from an empty build folder on a replaced machine: the same layout as route-13 (813940 vias; every figure that sign-off records equal to runs/signoff.csv); SIGNOFF PASS with 30 checks including the comparison with the locked limits; the own checks after it passed
