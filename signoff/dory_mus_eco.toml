@@ -33,7 +33,7 @@ sdc = ["constraints/dory_mus.scan.sdc"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/A_DOUT[*]"]
-reason = "the kit's Liberty gives A_DOUT a capacitance limit of 6.4e-14 in a file counted in pF, a figure meant in farads, so the constraints hold these pins to the 64 fF at the top of their own tables"
+reason = "the layout platform's copy of the macros' Liberty, which the flow and sign-off read, gives A_DOUT a capacitance limit of 6.4e-14 in a file counted in pF, where the kit's own Liberty gives 0.064 pF, so the constraints hold these pins to that 64 fF, the top of their own tables"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
