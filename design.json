@@ -68,7 +68,7 @@
       "+test=bist",
       "+test=starve",
       "+test=registers,cache",
-      "+test=flush_bank_empty,lookup_hold,skip_coalesce,check_reorder,victim_merge,evicted_check,load_core_reset,load_dma_reset,log_full"
+      "+test=flush_bank_empty,lookup_hold,skip_coalesce,check_reorder,victim_merge,evicted_check,load_core_reset,load_dma_reset,starve_banks,log_full"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2913,6 +2913,55 @@ module dory_mus_tb;
     final_check("lookups beside waiting relocations");
   endtask
 
+  // The starve case in banks 1 to 3: lookups to the bank every cycle while
+  // its updates, relocations and a FLUSH of the bank must get through by age.
+  task automatic test_starve_banks();
+    for (int bank = 1; bank < NUM_BANKS; bank++) begin
+      string where;
+      logic [19:0] segment;
+      logic [27:0] pool[16];
+      logic [31:0] relocated[4];
+      int waited;
+
+      where = $sformatf("polled bank %0d", bank);
+      segment = fresh_segment();
+      for (int i = 0; i < 16; i++)
+        pool[i] = lpn_for(segment, bank, i);
+      segment_base = segment;
+      segment_count = 1;
+      bank_filter = bank;
+      lookup_fresh_percent = 100;
+      lookup_idle_percent = 0;
+      lookup_auto = 1;
+      wait_cycles(50);
+
+      foreach (pool[i])
+        send_update(pool[i], next_ppn());
+      waited = 0;
+      while (stat_log_entries < 16 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (stat_log_entries < 16)
+        fail($sformatf("%s: %0d of 16 updates in the log after %0d cycles", where, stat_log_entries, waited));
+      for (int i = 0; i < 4; i++) begin
+        relocated[i] = next_ppn();
+        send_relocation(pool[4 * i], model.likely_current(pool[4 * i]), relocated[i]);
+      end
+      for (int i = 0; i < 4; i++)
+        wait_relocation_done(relocated[i], where, 3000);
+      send_config(REG_FLUSH, 32'd1);
+      wait_host_idle(where);
+      wait_log_empty(where, 6000);
+      send_config(REG_FLUSH, 32'd0);
+      lookup_auto = 0;
+      quiesce(where);
+      note($sformatf("%s: updates, relocations and FLUSH done", where));
+    end
+    bank_filter = -1;
+    final_check("polled banks");
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -2962,6 +3011,7 @@ module dory_mus_tb;
       "log_full": test_log_full();
       "flush_bank_empty": test_flush_bank_empty();
       "lookup_hold": test_lookup_hold();
+      "starve_banks": test_starve_banks();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
