@@ -286,7 +286,7 @@ class Simulation:
         scope["MASK"] = MASK
         return eval(self.functions[master][pin], {}, scope) & MASK
 
-    def value(self, net, override=None):
+    def value(self, net):
         values = self.values
         if net in values:
             return values[net]
@@ -458,7 +458,7 @@ def fan_out(netlist, nets):
     return cone
 
 
-def made_here(netlist, simulation, net):
+def made_here(netlist, net):
     """A net whose driver makes its value, rather than a buffer passing it on."""
     driver = netlist.driver.get(net)
     if driver is None or driver[0] == "=":
@@ -501,21 +501,21 @@ def main():
     report = open(arguments.report, "w")
     solver = Solver(arguments.report + ".smt")
 
-    # the routed netlist must compute what the base computes
+    # routed base against its netlist
     for key, (name, pin, net) in base_sinks.items():
         if key not in routed_sinks:
             raise SystemExit("%s/%s of the base is not in the routed netlist" % key)
         if "CLK" not in pin and routed_sim.value(routed_sinks[key][2]) != base_sim.value(net):
             raise SystemExit("%s/%s differs between the base and the routed netlist" % key)
 
-    # new registers, and the nets that they reach
+    # new registers and their reach
     new_registers = sorted({new_sinks[key][0] for key in new_sinks if key not in base_sinks})
     new_keys = {register_key(name) for name in new_registers}
     outputs = {name: [pin for pin in new.cells[name][1] if lef[new.cells[name][0]][pin][0] == "OUTPUT"]
                for name in new_registers}
     reached = fan_out(new, [new.cells[name][1][pin] for name in new_registers for pin in outputs[name]])
 
-    # changed sinks: a differing value shows it, and a proof settles those that the new registers reach
+    # changed sinks, by value or by proof
     changed = []
     for key in sorted(new_sinks):
         if key not in base_sinks:
@@ -534,7 +534,7 @@ def main():
     for key in changed:
         report.write("  %s/%s%s\n" % (key[0], key[1], "  (new)" if key not in base_sinks else ""))
 
-    # values of the new registers under which the new netlist acts as the base
+    # new registers at rest
     register_outputs = [("register", register_key(name), pin) for name in new_registers for pin in outputs[name]]
 
     def acts_as_base(forced):
@@ -559,11 +559,11 @@ def main():
     report.write("new registers held at %s\n" % ", ".join("%s/%s=%d" % (key[1], key[2], level)
                                                             for key, level in neutral.items()))
 
-    # candidates: a new net that reaches changed sinks, and a base net that it equals while the new registers rest
+    # replacement candidates
     base_cone = fan_in(base, [base_sinks[key][2] for key in old_changed])
     base_by_value = defaultdict(list)
     for net in base_cone:
-        if made_here(base, base_sim, net) and base.driver[net][0] != "":
+        if made_here(base, net) and base.driver[net][0] != "":
             base_by_value[base_sim.values[net]].append(net)
     new_cone = fan_in(new, [new_sinks[key][2] for key in old_changed]) & reached
 
@@ -591,7 +591,7 @@ def main():
     new_reach = {}
     candidates = []
     for net in new_cone:
-        if not made_here(new, new_sim, net):
+        if not made_here(new, net):
             continue
         quiet = quiet_sim.value(net)
         wanted = reaches(new, net, new_reach)
@@ -645,11 +645,11 @@ def main():
     report.write("base nets replaced: %d after %d trials, old sinks left to rewire: %d\n" % (
         len(replacements), tried, len(wrong)))
 
-    # the routed nets that carry each replaced base net
+    # routed copies of replaced nets
     routed_cone = fan_in(routed, [routed_sinks[key][2] for key in old_changed])
     routed_by_value = defaultdict(list)
     for net in routed_cone:
-        if made_here(routed, routed_sim, net):
+        if made_here(routed, net):
             routed_by_value[routed_sim.values[net]].append(net)
     replaced = []
     for old, (fresh, inverted) in replacements.items():
@@ -662,10 +662,10 @@ def main():
                     replaced.append((net, fresh, inverted != flip))
     affected = fan_out(routed, [net for net, fresh, inverted in replaced])
 
-    # routed nets that may feed the copies
+    # sources for copied cells
     sources_by_value = defaultdict(list)
     for net in routed_sim.order:
-        if net in affected or not made_here(routed, routed_sim, net):
+        if net in affected or not made_here(routed, net):
             continue
         cell = routed.driver[net][0]
         if cell and (cell.startswith(("clkbuf", "clock", "scan_")) or kind(routed.cells[cell][0]) == "tie"):
@@ -750,7 +750,7 @@ def main():
                 connections[pin] = ("new", output)
         register_cells.append((name, master, connections))
 
-    # proof that every sink that the patch reaches takes the new netlist's function
+    # proof of the patched sinks
     def reference_net(reference):
         return reference[1] if reference[0] == "new" else reference[1][0]
 

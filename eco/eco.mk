@@ -31,7 +31,7 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) > $(@D)/files.txt
 	SYNTH_FOLLOW=$(ECO_DIR)/base_synth/record.txt $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(@D)/files.txt > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-# the changed cones as edits of the routed base
+# patch of the routed base
 $(ECO_DIR)/patch.sha: FORCE $(ECO_DIR)/synth/$(TOP).v $(ECO_BASE_SYNTH)/$(TOP).v $(ECO_BASE_DIR)/14_fill.v eco/cone_patch.py
 	$(digest)
 
@@ -40,7 +40,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha
 	  --liberty $(SLOW_CELL_LIB) --lef $(CELL_LEF) --inserted scan_out --patch $@ --report $(ECO_DIR)/patch.txt
 	@grep -v '^    ' $(ECO_DIR)/patch.txt | grep -v '^  .*(new)$$'
 
-# edits, placement beside the changed logic, clock leaves, scan chains and the first route; then repair and fill
+# layout stages
 eco_stage = env IN=$(1) OUT=$(basename $@) PATCH=$(ECO_DIR)/patch.tcl SDC=$(SDC_FUNC) REPORTS=$(@D)/reports \
 	$(PNR_RUN) $(2) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 

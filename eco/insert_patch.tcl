@@ -18,7 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS)
 set log [open $reports/insert_patch.txt w]
 
-# the routed base without its fill, with the router following every edit from here
+# fill off, edits followed by the router
 remove_fillers
 global_route -start_incremental
 set touched [dict create]
@@ -89,7 +89,7 @@ foreach {inst connections} $created {
   dict set new_cells [$inst getName] 1
 }
 
-# a place for each new cell: the centre of what it drives and what drives it, found from the rewired pins outward
+# first places of the new cells
 set anchors [dict create]
 foreach entry $patch_rewires {
   lassign $entry name pin reference
@@ -141,7 +141,7 @@ foreach {inst connections} $created {
   $inst setPlacementStatus PLACED
 }
 
-# of the routed nets that carry a value, the one with a pin nearest to the cell
+# nearest net of a value
 proc nearest_net {names place} {
   set best ""
   set best_distance 1e18
@@ -178,7 +178,7 @@ foreach {inst connections} $created {
   }
 }
 
-# rewired pins, and the nets that they leave
+# rewired pins
 set left {}
 foreach entry $patch_rewires {
   lassign $entry name pin reference
@@ -190,7 +190,7 @@ foreach entry $patch_rewires {
 }
 puts $log "rewired [llength $patch_rewires] pins"
 
-# dead logic: cells of the base whose outputs now drive nothing
+# dead logic
 set removed 0
 while {[llength $left]} {
   set net [$block findNet [lindex $left 0]]
@@ -219,7 +219,7 @@ while {[llength $left]} {
 }
 puts $log "removed $removed cells that drove nothing"
 
-# the clock port behind a net through buffers and inverters alone, with the number of inversions
+# clock port and inversions of a net
 proc clock_source {net} {
   set inversions 0
   while 1 {
@@ -236,7 +236,7 @@ proc clock_source {net} {
   }
 }
 
-# clock: each new flop joins the nearest leaf of its domain that has room for one more sink
+# clock leaves with room
 set leaves {}
 foreach net [$block getNets] {
   set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
@@ -268,7 +268,7 @@ foreach flop $new_flops {
     [expr {[llength [$best getITerms]] - 1}] [expr {$best_distance / double($dbu)}]]
 }
 
-# scan: each new flop follows the nearest flop of a chain
+# scan chains and enable
 proc next_scan_pin {flop} {
   foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
@@ -315,7 +315,7 @@ foreach flop $new_flops {
   puts $log [format "scan enable of %s from %s" [$flop getName] [$enable getName]]
 }
 
-# place the new cells with every cell of the base held where it is
+# placement with the base locked
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $new_cells [$inst getName]]} continue
@@ -336,7 +336,7 @@ foreach {inst connections} $created {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# route what the edits touched: new wires for every net whose pins changed
+# incremental route of touched nets
 set rerouted 0
 dict for {name flag} $touched {
   set net [$block findNet $name]

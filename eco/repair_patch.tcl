@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [$inst getName]]} { dict set base_cells [$inst getName] 1 }
 }
 
-# repair on extracted wires, in rounds, with the cells of the base held in place
+# repair rounds with the base locked
 # Setup is repaired to zero here, not to the routing stages' margin, because the base meets sign-off with the flow
 # reading up to 0.04 ns below it, and a margin would send the repair over paths that the patch never touched.
 set log [open $reports/repair_patch.txt w]
