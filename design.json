@@ -66,9 +66,9 @@
       "+test=core_reset",
       "+test=dma_reset",
       "+test=bist",
-      "+test=starve",
-      "+test=registers,cache",
-      "+test=flush_bank_empty,lookup_hold,skip_coalesce,check_reorder,victim_merge,evicted_check,load_core_reset,load_dma_reset,starve_banks,log_full"
+      "+test=starve,starve_banks",
+      "+test=registers,cache,replace_waiting",
+      "+test=flush_bank_empty,lookup_hold,skip_coalesce,check_reorder,victim_merge,evicted_check,load_core_reset,load_dma_reset,log_full"
     ]
   },
   "spec": "doc/interface.rst",

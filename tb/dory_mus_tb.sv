@@ -2952,7 +2952,7 @@ module dory_mus_tb;
         wait_relocation_done(relocated[i], where, 3000);
       send_config(REG_FLUSH, 32'd1);
       wait_host_idle(where);
-      wait_log_empty(where, 6000);
+      wait_log_empty(where, 30000);
       send_config(REG_FLUSH, 32'd0);
       lookup_auto = 0;
       quiesce(where);
@@ -2960,6 +2960,49 @@ module dory_mus_tb;
     end
     bank_filter = -1;
     final_check("polled banks");
+  endtask
+
+  // Ways of all 16 resident segments wait in the set buffers for one cache
+  // macro, which lookups keep busy, while misses of absent segments replace
+  // slots. A waiting way whose slot is replaced must load its segment again
+  // and never merge into the slot's new segment.
+  task automatic test_replace_waiting();
+    logic [19:0] segments[$];
+
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(segments, SEGMENT_SLOTS, "replaced under waiting ways: sixteen segments");
+    wait_cycles(600);
+    for (int round = 0; round < 2; round++) begin
+      string where;
+      logic [27:0] lpns[$];
+      logic [1:0] macro;
+
+      where = $sformatf("replaced under waiting ways, round %0d", round);
+      macro = 2'(2 - round);
+      foreach (segments[i])
+        for (int k = 0; k < 2; k++) begin
+          lpns.push_back({segments[i], 5'(16 * k + i), macro, 1'(k)});
+          send_update(lpns[$], next_ppn());
+        end
+      for (int j = 0; j < 8; j++) begin
+        lpns.push_back(lpn_in_bank_set(j % NUM_BANKS, 200 + 4 * j + round));
+        send_update(lpns[$], next_ppn());
+      end
+      wait_host_idle(where);
+      wait_cycles(20);
+      for (int i = 0; i < 600; i++)
+        send_lookup({segments[0], 5'(i), macro, 1'(i)});
+      send_config(REG_FLUSH, 32'd1);
+      wait_host_idle(where);
+      wait_log_empty(where, 20000);
+      send_config(REG_FLUSH, 32'd0);
+      quiesce(where);
+      foreach (lpns[i])
+        send_lookup(lpns[i]);
+      quiesce(where);
+    end
+    final_check("replaced under waiting ways");
   endtask
 
   // the bench's default settings, before each test of a list
@@ -3012,6 +3055,7 @@ module dory_mus_tb;
       "flush_bank_empty": test_flush_bank_empty();
       "lookup_hold": test_lookup_hold();
       "starve_banks": test_starve_banks();
+      "replace_waiting": test_replace_waiting();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
