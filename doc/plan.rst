@@ -10,7 +10,7 @@ structures. What is seen at the ports and registers is specified in the interfac
 specification, which this document implements.
 
 The block is one flat level, ``dory_mus``, in IHP SG13G2. It contains 12 single-port SRAM
-macros and about 55,000 standard cells before scan, about 14,200 of them flops, with
+macros and about 60,000 standard cells before scan, about 15,100 of them flops, with
 ``NUM_BANKS`` = 4. The sizes were planned for 31,000 cells, and the section Floorplan gives
 both the derivation and the sizes as built. The core logic
 runs on ``core_clk`` at 117.6 MHz. The DMA side of the segment streams runs on ``dma_clk`` at
@@ -274,10 +274,10 @@ then announces no new lookup to this bank until that operation has started. Look
 announced keep their slots, and a lookup held in the skid head holds those behind it, so
 every aged start costs the lookup port one to four cycles whenever the head is for that
 bank. With every cycle counted, relocations that lost the host update's contests while a
-burst of lookups took the other free cycles reached 32 about once in each workload window,
-and 11 of the first 24 seeds measured 998 or 999 lookups per 1,000 cycles (commit
-``c32c13f``, run record workload_rate.rst). The wait count of an operation clears in the cycle it
-starts, so an operation that starts in the cycle its wait reaches 32 leaves no flag set
+burst of lookups took the other free cycles reached 32 in nearly half of the workload
+windows, and 28 of 64 seeds measured 998 or 999 lookups per 1,000 cycles (commit
+``c32c13f``, run record Workload update rate). The wait count of an operation clears in the
+cycle it starts, so an operation that starts in the cycle its wait reaches 32 leaves no flag set
 (``make model-pipeline_order``). This keeps a firmware loop that polls one bank from
 starving its updates. The choice between a host update and a relocation sits in one block
 (``gc_wins``), and the GC queue's occupancy ``gq_count`` is kept beside it for the change
@@ -1330,8 +1330,10 @@ bounded by the relocations at about 34 per 1,000 cycles, whatever the drain does
 log. In the run the log holds few entries, so nearly every relocation misses it and 62% of
 them need a load, and a bank whose two entries wait stops the dispatch for every bank, so
 on average only 3.5 entries wait and a load serves about 1.4. The bound then falls to
-6.6 x 1.4 / 0.62 x 2 = 30 words per 1,000 cycles. The drain of commit ``cc06132`` gives 8 to
-29 over seeds 1 to 6 (mean 19.5), with the link busy (run record drain_wide.rst). For relocations at half the words to allow 500, either
+6.6 x 1.4 / 0.62 x 2 = 30 words per 1,000 cycles. Over seeds 1 to 64 the drain of commit
+``d7dc0f1`` gives 6 to 33 (mean 19.1), and that of ``cc06132`` 6 to 38 (mean 20.3), with the
+link busy (run record Drain for the widest spread). For relocations at half the words to
+allow 500, either
 0.25 x 0.81 x (*S* - 16) / *S* <= 0.0066 x 1.27, which gives *S* <= 16.7, so only the
 cached segments, or about 19 waiting entries served by each load, which needs about 480
 waiting check entries at 42 segments. The goal of 500 updates per 1,000 cycles therefore
@@ -1395,11 +1397,16 @@ The RTL is frozen at commit ``01eadfa``, whose last change registers the BIST co
 the macros (section BIST compare). Any later change to the RTL is an ECO on the routed
 layout of this RTL, such as the relocation-priority change above.
 
-The drain of commit ``cc06132`` changes the RTL after the freeze for two reasons. The wide
-run of the frozen RTL gave 12 updates per 1,000 cycles, and the sign-off report of route-13
-showed its setup margin of +0.040 ns resting on 93 useful-skew buffers, with about 150
-endpoints within 0.2 ns in the drain's one-cycle slot lookup. The change adds about 5,850
-cells in synthesis (61,502 against 55,652), and its layout has not been run. The outline below is the
+The drain of commits ``cc06132`` to ``d7dc0f1`` changes the RTL after the freeze for two
+reasons. The wide run of the frozen RTL (``+test=wide`` on ``01eadfa``) gave 12 updates per
+1,000 cycles against the 500 that this section then derived for 42 segments, and the
+recorded sign-off of route-13 showed its setup margin of +0.040 ns resting on 93 useful-skew
+buffers, with about 150 endpoints within 0.2 ns in the drain's one-cycle slot lookup. The
+bank's wait count changed with it (``d7dc0f1``), because the new drain's workload runs
+measured 998 or 999 lookups per 1,000 cycles at 18 to 28 of 64 seeds (run record Workload
+update rate). As built at ``d7dc0f1`` the change adds 4,318 cells in synthesis (59,970
+against 55,652), no drain path is the worst in the synthesis estimate, and its layout has
+not been run. The outline below is the
 one that the floorplan makes from this RTL (run route-13, the same in route-10 to
 route-12), and it joins the limits from here on.
 

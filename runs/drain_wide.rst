@@ -271,3 +271,74 @@ Both patches also apply to ``22a5ea6``, whose drain takes host updates in every 
 full-log test. There both pass the drain run, the wide figures of ``8652f96`` are the same,
 and those of ``7958d78`` are 16 to 95 (mean 45.8). The workload results and failures match the
 tables above.
+
+Review fixes, timing and size
+-----------------------------
+
+A review of the design specification of ``2c70e32`` (design review, rows R3-1 to R3-7) found
+seven faults. Five were already fixed in ``cc06132`` and needed only the specification's
+text. Two needed RTL. Loads requested ahead for skipped ways could queue 15 loads in front of
+the load that a waiting host update needed, and the full-log test, added after ``cc06132``,
+took no host update in three of its four 3,000-cycle windows. Commit ``1f4338f`` lets a
+skipped way take a victim only while fewer than three slots are LOADING and nothing is
+parked, and the derivation of the widest spread now counts the waiting sets (500 updates per
+1,000 cycles up to 21 segments, about 74 host updates at 42).
+
+Commit ``2cdd9d4`` pipelines the drain. The classifier registers its source in one cycle and
+compares in the next, the hit flags come from the vectors a cycle after that, each way keeps
+its macro, the victim of each tier group is registered before M, and a set completes from
+its registered merged flags. Commit ``c32c13f`` removes the sixteen 20-bit compares of the
+retag, clearing the replaced slot's bit in every vector and comparing the absent sources
+again, counts sweeping in rounds of all banks (2 bits a slot in place of 8), and reuses the
+stale compare of a check entry for its cancel.
+
+=============================  ===========================  ===================  ====================
+synthesis                      cells (registers)            worst slack          drain endpoints
+                                                            (estimate)           among the 20 worst
+=============================  ===========================  ===================  ====================
+``cc06132``                    61,502 (15,140)              +0.013 ns, drain     10
+                                                            classify
+``2cdd9d4``                    61,707 (15,201)              +0.055 ns, drain     0
+                                                            pick
+``c32c13f``                    59,627 (15,109)              +0.060 ns, drain     0
+                                                            pick
+``d7dc0f1``                    59,970 (15,109)              +0.017 ns, cache     3
+                                                            to segment engine
+=============================  ===========================  ===================  ====================
+
+Each row is ``THREADS=2 KIT_DIR=/work/main/build/kit`` synthesis with ``tools/synth.tcl`` and
+the ``func`` constraints on a copy of the commit's RTL, with ``report_checks
+-group_path_count 20`` added for the last column. That report uses ideal clocks and fan-out
+wires before repair, and its worst endpoints are the status counters behind ``gc_done_ready``
+(-1.81 ns). On ``d7dc0f1`` the drain's endpoints in it are three bits of ``swept_victim_q``
+(ranks 12, 13 and 19, -0.93 to -1.14 ns), and in the estimate the drain's worst path is
+``u_seg_cache.bypass_half_q`` to ``u_drain.done_status`` at +0.066 ns:
+
+.. code-block:: text
+
+   Path from u_seg_cache.check_compare_macro_q[0] to u_seg_engine.ld_word[4]     slack 0.017
+   Path from u_seg_cache.check_compare_macro_q[0] to g_macro[0] A_MEN            slack 0.033
+   Path from u_seg_cache.check_compare_macro_q[0] to u_seg_cache.bypass_half_q[4] slack 0.052
+   Path from u_seg_cache.bypass_half_q[4] to u_drain.done_status[0]               slack 0.066
+
+Synthesis spends spare time on area and draws the cells anew on any change of the text, so
+the worst slack moved by 0.04 ns between commits whose drain was the same (``c32c13f`` and
+``d7dc0f1`` differ only in the bank's wait count). Synthesized alone at 8.5 ns, the drain
+has 18,554 cells at ``cc06132``, 18,883 at ``2cdd9d4`` and 17,592 at ``c32c13f``.
+
+=================================  ======================  ======================
+wide run, seeds 1 to 64            ``cc06132``             ``d7dc0f1``
+=================================  ======================  ======================
+minimum, mean, maximum             6, 20.3, 38             6, 19.1, 33
+=================================  ======================  ======================
+
+The wide figures are from ``make seed-rates`` with the committed testbench (for
+``cc06132``, its RTL in a copy of the tree). The wide run stays bounded by relocations and
+the link, as before.
+
+Not checked here: the layout, gate-level simulation and equivalence of the new RTL. The
+function sign-off of ``d7dc0f1`` (``--only design,bench,coverage,mutants``) passed design,
+bench and coverage (99.5% lines, 99.1% branches) and failed mutants at 83.3% of all (25 of
+30, below 85), with control at 85%. Three survivors are in the drain (``victim_fresh``, the
+miss register's load enable and one bit of the vector clear) and two in the bank's new wait
+count, and each needs a sharper test.

@@ -50,3 +50,43 @@ The drain of commit ``cc06132`` passes over absent entries, and an operation reg
 refilled only after it has emptied, so ``op_ready`` stays out of the pick. The workload run
 gives 691, 735 and 710 at its own seed and seeds 2 and 3, with lookups at 1,000, and the wide
 run 8 to 29 (run record drain_wide.rst), where relocations and the link set the limit.
+
+Lookups over 64 seeds
+---------------------
+
+The lookup figure counts the lookups accepted in a 3,000-cycle window, so a single cycle with
+``lkp_req_ready`` low gives 999. Over seeds 1 to 64 (``make seed-rates``, the committed
+testbench with the RTL of each commit) the drain of ``cc06132`` measured 998 or 999 at 18
+seeds, and the pipelined drain of ``c32c13f`` at 28. A probe of the workload run (a copy of
+the bench outside the repository, seeds 1 to 24 on ``c32c13f``) found every held lookup behind
+``lk_block`` and none behind ``cl_block``, and every ``lk_block`` raised by a relocation whose
+wait had reached 32:
+
+.. code-block:: text
+
+   PROBE 5182 lk_block bank 2 clear 0 host 0 reloc 32 drain 0
+   seed 19 FIGURE lookups_per_kcycle 998 1 lk 0 cl 4 held
+
+A relocation starts only in a cycle that the host update leaves free, and during a burst of
+lookups to its bank nearly every such cycle was the A cycle of a lookup or the reserved C
+cycle of an earlier write. The wait count took those cycles as well, reached 32 in nearly half
+of the windows, and the lookups that ``lk_block`` then held lost one to four cycles of the
+port. Commit ``d7dc0f1`` counts a cycle only when the port is newly claimed in it, by another
+start or by a lookup announced in it (design specification, section Arbiter). A firmware loop
+that polls one bank announces a lookup every cycle, so DR-11's case still ages in 32 cycles,
+and ``+test=starve`` passes.
+
+=============  =============================  ===========================  =====================
+commit         updates (min, mean, max)       lookups (min, mean, max)     seeds below 1,000
+=============  =============================  ===========================  =====================
+``cc06132``    676, 720.8, 763                998, 999.7, 1,000            18
+``c32c13f``    653, 696.0, 738                998, 999.5, 1,000            28
+``d7dc0f1``    666, 697.6, 736                1,000, 1,000.0, 1,000        0
+=============  =============================  ===========================  =====================
+
+``make seed-rates SEED_DIR=/var/cache/dory-mus/drain2/seeds`` on ``d7dc0f1`` passed 128 runs
+with no miss. The updates fell by about 3% from ``cc06132``, because the pipelined classifier
+and the completion from registered merged flags add three cycles to each drained set. The
+ECO revision's patches still apply to ``d7dc0f1``, and its ``+test=races,priority`` passed on
+the patched copy. The 32-cycle bound is now counted in claimed cycles, which is at most 64
+clock cycles. The interface specification's text on the 32-cycle rule was not changed.
