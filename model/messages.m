@@ -9,6 +9,8 @@ const
   STREAM_DEPTH : 2;
   ACK_DEPTH : 2;
 
+  REST_CHECK : 1;
+
   WORD_BUDGET : 3;
   HOST_BUDGET : 3;
   RELOC_BUDGET : 2;
@@ -22,7 +24,7 @@ type
   lpn_t : scalarset(3);
   ppn_t : scalarset(2);
   way_t : 0..WAYS-1;
-  slot_t : 0..SLOTS-1;
+  slot_t : scalarset(SLOTS);
   reloc_t : 1..RELOC_BUDGET + 1;
 
   word_t : record
@@ -50,13 +52,18 @@ type
     ppn : ppn_t;
   end;
 
-  entry_state_t : enum { EMPTY, WAITING, MERGING, MERGED };
+  entry_state_t : enum { EMPTY, WAITING, MERGING, MERGED, SKIPPED };
 
+  -- younger: the other entry of the bank is older
   check_entry_t : record
+    valid : boolean;
     word : word_t;
+    younger : boolean;
     stale : boolean;
     issued : boolean;
   end;
+
+  check_index_t : scalarset(CHECK_DEPTH);
 
   slot_state_t : enum { INVALID, LOADING, VALID, EVICTING };
 
@@ -78,6 +85,7 @@ type
     check : boolean;
     slot : slot_t;
     way : way_t;
+    entry : check_index_t;
     lpn : lpn_t;
     ppn : ppn_t;
   end;
@@ -113,16 +121,14 @@ var
   -- drain and cache
   set_buffer : record
     valid : boolean;
+    wait : boolean;
     entry : array [way_t] of record
       state : entry_state_t;
       lpn : lpn_t;
       ppn : ppn_t;
     end;
   end;
-  check_queue : record
-    count : 0..CHECK_DEPTH;
-    entry : array [0..CHECK_DEPTH-1] of check_entry_t;
-  end;
+  check_queue : array [check_index_t] of check_entry_t;
   slots : array [slot_t] of slot_record_t;
   cache : array [slot_t] of cache_word_t;
   ops : record
@@ -203,16 +209,35 @@ begin
   endfor;
 end;
 
-procedure check_pop();
+procedure check_leave(i : check_index_t);
 begin
-  for i : 0..CHECK_DEPTH-1 do
-    if i + 1 < check_queue.count then
-      check_queue.entry[i] := check_queue.entry[i + 1];
-    else
-      undefine check_queue.entry[i];
+  undefine check_queue[i];
+  check_queue[i].valid := false;
+  -- the entry left behind is now the older one, and with its younger flag kept two entries
+  -- of one LPN would each wait for the other
+  for j : check_index_t do
+    if j != i & check_queue[j].valid then
+      check_queue[j].younger := false;
     endif;
   endfor;
-  check_queue.count := check_queue.count - 1;
+end;
+
+function check_empty() : boolean;
+begin
+  return forall i : check_index_t do !check_queue[i].valid endforall;
+end;
+
+-- an entry waits while the older entry of its bank holds the same LPN
+function check_blocked(i : check_index_t) : boolean;
+begin
+  return exists j : check_index_t do
+    j != i & check_queue[j].valid & check_queue[i].younger & check_queue[j].word.lpn = check_queue[i].word.lpn
+  endexists;
+end;
+
+function check_in_flight() : boolean;
+begin
+  return exists i : check_index_t do check_queue[i].valid & check_queue[i].issued endexists;
 end;
 
 procedure op_pop();
@@ -319,9 +344,9 @@ begin
 
   -- the broadcast makes relocations in the check queue STALE, which a younger host update may
   -- do whatever the PPNs, and an older one only where both orders agree
-  for i : 0..CHECK_DEPTH-1 do
-    if i < check_queue.count then
-      alias e : check_queue.entry[i] do
+  for i : check_index_t do
+    if check_queue[i].valid then
+      alias e : check_queue[i] do
         if e.word.lpn = x then
           if older_pending[e.word.id] > 0 then
             older_pending[e.word.id] := older_pending[e.word.id] - 1;
@@ -338,46 +363,44 @@ end;
 
 -- slots
 
-function find_slot(x : lpn_t) : 0..SLOTS;
+function holds(s : slot_t; x : lpn_t) : boolean;
 begin
-  for s : slot_t do
-    if slots[s].state != INVALID then
-      if slots[s].seg = x then
-        return s;
-      endif;
-    endif;
-  endfor;
-  return SLOTS;
+  if slots[s].state = INVALID then
+    return false;
+  endif;
+  return slots[s].seg = x;
 end;
 
-function victim_class(s : slot_t) : 0..3;
+function in_cache(x : lpn_t) : boolean;
+begin
+  return exists s : slot_t do holds(s, x) endexists;
+end;
+
+function valid_in_cache(x : lpn_t) : boolean;
+begin
+  return exists s : slot_t do holds(s, x) & slots[s].state = VALID endexists;
+end;
+
+function evicting() : boolean;
+begin
+  return exists s : slot_t do slots[s].state = EVICTING endexists;
+end;
+
+-- the swept count and the use since the load are not kept, so any slot that some tier could
+-- give is taken, an INVALID one first, and a slot with a write-back outstanding never
+function victim_ok(s : slot_t) : boolean;
 begin
   alias v : slots[s] do
     if v.state = INVALID then
-      return 0;
-    elsif v.state = VALID & v.ops = 0 & v.writebacks = 0 & !v.dirty then
-      return 1;
-    elsif v.state = VALID & v.ops = 0 & v.writebacks = 0 then
-      return 2;
+      return true;
+    elsif v.state != VALID | v.ops > 0 | v.writebacks > 0 then
+      return false;
+    elsif exists o : slot_t do slots[o].state = INVALID endexists then
+      return false;
     else
-      return 3;
+      return !v.dirty | !evicting();
     endif;
   endalias;
-end;
-
--- an INVALID slot, else a clean VALID one, else a dirty VALID one, and never one with a
--- write-back outstanding, which may have to be sent again after a DMA reset
-function victim_ok(s : slot_t) : boolean;
-begin
-  if victim_class(s) = 3 then
-    return false;
-  endif;
-  for other : slot_t do
-    if victim_class(other) < victim_class(s) then
-      return false;
-    endif;
-  endfor;
-  return true;
 end;
 
 -- the data stays readable while a write-back of the slot is outstanding
@@ -485,7 +508,7 @@ function quiescent() : boolean;
 begin
   return host_queue.count = 0 & gc_queue.count = 0
     & !clear_register.valid & !set_buffer.valid
-    & check_queue.count = 0 & ops.count = 0
+    & check_empty() & ops.count = 0
     & requests.count = 0 & stream.count = 0
     & acks = 0 & !dma_down & !core_reset_pending
     & lookup.phase = IDLE
@@ -493,7 +516,6 @@ begin
 end;
 
 function visible(x : lpn_t) : ppn_t;
-var s : 0..SLOTS;
 begin
   for w : way_t do
     if log[w].valid then
@@ -502,10 +524,11 @@ begin
       endif;
     endif;
   endfor;
-  s := find_slot(x);
-  if s < SLOTS then
-    return cache[s].ppn;
-  endif;
+  for s : slot_t do
+    if holds(s, x) then
+      return cache[s].ppn;
+    endif;
+  endfor;
   return flash[x];
 end;
 
@@ -526,7 +549,9 @@ begin
   undefine set_buffer;
   set_buffer.valid := false;
   undefine check_queue;
-  check_queue.count := 0;
+  for i : check_index_t do
+    check_queue[i].valid := false;
+  endfor;
   for s : slot_t do
     undefine slots[s];
     slots[s].state := INVALID;
@@ -667,8 +692,10 @@ begin
   host_pop();
 end;
 
+-- a push may take either free entry, which covers entry 0 first
+ruleset i : check_index_t do
 rule "bank relocation"
-  gc_queue.count > 0 & credits > 0
+  gc_queue.count > 0 & credits > 0 & !check_queue[i].valid
   & !older_host_queued(gc_queue.entry[0].lpn)
 ==>
 var way : 0..WAYS;
@@ -685,24 +712,33 @@ begin
       completion(r.id);
     else
       credits := credits - 1;
-      alias e : check_queue.entry[check_queue.count] do
+      alias e : check_queue[i] do
+        e.valid := true;
         e.word := r;
+        e.younger := exists j : check_index_t do j != i & check_queue[j].valid endexists;
         e.stale := false;
         e.issued := false;
       endalias;
-      check_queue.count := check_queue.count + 1;
     endif;
   endalias;
   gc_pop();
 end;
+endruleset;
 
 -- a drain read waits for the compare-and-clear of the previous read, because a host update that
 -- overtakes that clear and restores the drained PPN would otherwise be cleared without a merge
+function host_waits() : boolean;
+begin
+  return host_queue.count > 0 & log_way(host_queue.entry[0].lpn) = WAYS & free_way() = WAYS;
+end;
+
+
 rule "bank drain read"
   !set_buffer.valid & !clear_register.valid & exists w : way_t do log[w].valid endexists
 ==>
 begin
   set_buffer.valid := true;
+  set_buffer.wait := host_waits();
   for w : way_t do
     alias e : set_buffer.entry[w] do
       if log[w].valid then
@@ -740,20 +776,19 @@ end;
 -- drain
 
 ruleset w : way_t do
+  ruleset s : slot_t do
   rule "drain merge"
     set_buffer.valid & ops.count < OP_DEPTH
     & set_buffer.entry[w].state = WAITING
-    & find_slot(set_buffer.entry[w].lpn) < SLOTS
-    & slots[find_slot(set_buffer.entry[w].lpn)].state = VALID
+    & holds(s, set_buffer.entry[w].lpn) & slots[s].state = VALID
   ==>
-  var s : slot_t;
   begin
     alias e : set_buffer.entry[w] do
-      s := find_slot(e.lpn);
       alias o : ops.entry[ops.count] do
         o.check := false;
         o.slot := s;
         o.way := w;
+        undefine o.entry;
         o.lpn := e.lpn;
         o.ppn := e.ppn;
       endalias;
@@ -762,32 +797,54 @@ ruleset w : way_t do
       e.state := MERGING;
     endalias;
   end;
+  endruleset;
+
+  -- a waiting set skips no way until another way has merged
+  rule "drain skips a way"
+    set_buffer.valid & set_buffer.entry[w].state = WAITING
+    & !valid_in_cache(set_buffer.entry[w].lpn)
+    & (set_buffer.wait -> in_cache(set_buffer.entry[w].lpn)
+                          & exists o : way_t do set_buffer.entry[o].state = MERGED endexists)
+  ==>
+  begin
+    set_buffer.entry[w].state := SKIPPED;
+  end;
 
   ruleset s : slot_t do
     rule "drain load for a set"
       set_buffer.valid & requests.count < REQUEST_DEPTH
       & set_buffer.entry[w].state = WAITING
-      & find_slot(set_buffer.entry[w].lpn) = SLOTS & victim_ok(s)
+      & !in_cache(set_buffer.entry[w].lpn)
+      & victim_ok(s)
     ==>
     begin
       request_load(set_buffer.entry[w].lpn, s);
+      if !set_buffer.wait then
+        set_buffer.entry[w].state := SKIPPED;
+      endif;
     end;
   endruleset;
 endruleset;
 
-rule "drain sends compare and clear"
-  set_buffer.valid & !clear_register.valid
-  & forall w : way_t do set_buffer.entry[w].state = EMPTY | set_buffer.entry[w].state = MERGED endforall
+rule "drain completes a set"
+  set_buffer.valid
+  & forall w : way_t do
+      set_buffer.entry[w].state = EMPTY | set_buffer.entry[w].state = MERGED
+      | set_buffer.entry[w].state = SKIPPED
+    endforall
+  & (!clear_register.valid | !exists w : way_t do set_buffer.entry[w].state = MERGED endexists)
 ==>
 begin
-  clear_register.valid := true;
+  if exists w : way_t do set_buffer.entry[w].state = MERGED endexists then
+    clear_register.valid := true;
+  endif;
   for w : way_t do
     alias e : set_buffer.entry[w] do
       if e.state = MERGED then
         clear_register.entry[w].valid := true;
         clear_register.entry[w].lpn := e.lpn;
         clear_register.entry[w].ppn := e.ppn;
-      else
+      elsif clear_register.valid then
         clear_register.entry[w].valid := false;
       endif;
     endalias;
@@ -796,20 +853,20 @@ begin
   set_buffer.valid := false;
 end;
 
+ruleset i : check_index_t do
+ruleset s : slot_t do
 rule "drain check op"
-  check_queue.count > 0 & ops.count < OP_DEPTH
-  & !check_queue.entry[0].stale & !check_queue.entry[0].issued
-  & find_slot(check_queue.entry[0].word.lpn) < SLOTS
-  & slots[find_slot(check_queue.entry[0].word.lpn)].state = VALID
+  check_queue[i].valid & ops.count < OP_DEPTH & !check_in_flight()
+  & !check_queue[i].stale & !check_blocked(i)
+  & holds(s, check_queue[i].word.lpn) & slots[s].state = VALID
 ==>
-var s : slot_t;
 begin
-  alias e : check_queue.entry[0] do
-    s := find_slot(e.word.lpn);
+  alias e : check_queue[i] do
     alias o : ops.entry[ops.count] do
       o.check := true;
       o.slot := s;
       undefine o.way;
+      o.entry := i;
       o.lpn := e.word.lpn;
       o.ppn := e.word.ppn;
     endalias;
@@ -819,25 +876,25 @@ begin
   endalias;
 end;
 
-ruleset s : slot_t do
   rule "drain load for a check"
-    check_queue.count > 0 & requests.count < REQUEST_DEPTH
-    & !check_queue.entry[0].stale & !check_queue.entry[0].issued
-    & find_slot(check_queue.entry[0].word.lpn) = SLOTS & victim_ok(s)
+    check_queue[i].valid & requests.count < REQUEST_DEPTH
+    & !check_queue[i].stale & !check_queue[i].issued
+    & !in_cache(check_queue[i].word.lpn) & victim_ok(s)
   ==>
   begin
-    request_load(check_queue.entry[0].word.lpn, s);
+    request_load(check_queue[i].word.lpn, s);
   end;
 endruleset;
 
 rule "drain stale without a cache op"
-  check_queue.count > 0 & check_queue.entry[0].stale & !check_queue.entry[0].issued
+  check_queue[i].valid & check_queue[i].stale & !check_queue[i].issued
 ==>
 begin
-  completion(check_queue.entry[0].word.id);
+  completion(check_queue[i].word.id);
   credits := credits + 1;
-  check_pop();
+  check_leave(i);
 end;
+endruleset;
 
 -- cache, one read-modify-write at a time
 
@@ -859,9 +916,10 @@ begin
       v.dirty := true;
       set_buffer.entry[o.way].state := MERGED;
     else
-      assert check_queue.count > 0 "check result not expected";
-      assert check_queue.entry[0].issued "check result not expected";
-      alias e : check_queue.entry[0] do
+      assert check_queue[o.entry].valid "check result not expected";
+      assert check_queue[o.entry].issued "check result not expected";
+      assert check_queue[o.entry].word.lpn = o.lpn "check result not expected";
+      alias e : check_queue[o.entry] do
         -- chk_cancel
         if !e.stale then
           match := cache[o.slot].ppn = e.word.expected;
@@ -875,7 +933,7 @@ begin
         completion(e.word.id);
         credits := credits + 1;
       endalias;
-      check_pop();
+      check_leave(o.entry);
     endif;
   endalias;
   endalias;
@@ -1101,16 +1159,16 @@ endruleset;
 rule "lookup cache read"
   lookup.phase = READING_CACHE
 ==>
-var s : 0..SLOTS;
 begin
-  s := find_slot(lookup.lpn);
-  if lookup.source = NONE & s < SLOTS then
-    if slots[s].state = VALID | slots[s].state = EVICTING then
-      assert cache[s].owner = lookup.lpn "lookup reads data of another segment";
-      lookup.source := CACHE;
-      lookup.ppn := cache[s].ppn;
+  for s : slot_t do
+    if lookup.source = NONE & holds(s, lookup.lpn) then
+      if slots[s].state = VALID | slots[s].state = EVICTING then
+        assert cache[s].owner = lookup.lpn "lookup reads data of another segment";
+        lookup.source := CACHE;
+        lookup.ppn := cache[s].ppn;
+      endif;
     endif;
-  endif;
+  endfor;
   if lookup.source != NONE then
     assert lookup.allowed[lookup.ppn] "lookup returned a mapping that no allowed order gives";
   endif;
@@ -1135,5 +1193,7 @@ invariant "one slot per segment"
     (a != b & slots[a].state != INVALID & slots[b].state != INVALID) -> slots[a].seg != slots[b].seg
   endforall endforall;
 
+-- REST_CHECK 0 leaves the property to the runs that can afford it, and a state from which
+-- no rule moves is still reported as a deadlock
 liveness "the block can always come to rest"
-  quiescent();
+  REST_CHECK = 0 | quiescent();

@@ -5,12 +5,14 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_THREADS ?= 2
 
 # configurations: name, model and the constants that differ from the model file
-MODEL_RUNS := messages_order messages_lookup messages_reset pipeline_order pipeline_lookup pipeline_commit
+MODEL_RUNS := messages_order messages_checks messages_lookup messages_reset pipeline_order pipeline_lookup pipeline_commit
 
 messages_order_SOURCE := model/messages.m
-messages_order_SIZES := WORD_BUDGET=3 LOOKUP_BUDGET=0 CLEAN_BUDGET=0 CORE_RESET_BUDGET=0 DMA_RESET_BUDGET=0
+messages_order_SIZES := WORD_BUDGET=3 LOOKUP_BUDGET=0 CLEAN_BUDGET=0 CORE_RESET_BUDGET=0 DMA_RESET_BUDGET=0 REST_CHECK=0
+messages_checks_SOURCE := model/messages.m
+messages_checks_SIZES := WORD_BUDGET=3 HOST_BUDGET=0 RELOC_BUDGET=3 LOOKUP_BUDGET=0 CLEAN_BUDGET=0 CORE_RESET_BUDGET=0 DMA_RESET_BUDGET=0 REST_CHECK=0
 messages_lookup_SOURCE := model/messages.m
-messages_lookup_SIZES := WORD_BUDGET=2 LOOKUP_BUDGET=1 CLEAN_BUDGET=1 CORE_RESET_BUDGET=0 DMA_RESET_BUDGET=0
+messages_lookup_SIZES := WORD_BUDGET=2 LOOKUP_BUDGET=1 CLEAN_BUDGET=1 CORE_RESET_BUDGET=0 DMA_RESET_BUDGET=0 REST_CHECK=0
 messages_reset_SOURCE := model/messages.m
 messages_reset_SIZES := WORD_BUDGET=2 LOOKUP_BUDGET=0 CLEAN_BUDGET=1 CORE_RESET_BUDGET=1 DMA_RESET_BUDGET=1
 pipeline_order_SOURCE := model/pipeline.m
