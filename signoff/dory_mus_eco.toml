@@ -71,6 +71,15 @@ scheme = "qualified"
 from = ["u_seg_engine.u_wb_fifo.fifo_mem", "u_seg_engine.u_ld_fifo.fifo_mem"]
 reason = "FIFO words are read only after the synchronized write pointer has passed them"
 
+# the committed abstract and timing models of the ECO revision, from make views-eco
+[[rebuilt]]
+committed = "views/eco/dory_mus.lef"
+built = "build/views/eco/dory_mus.lef"
+
+[[rebuilt]]
+committed = "views/eco/dory_mus_*.lib"
+built = "build/views/eco/dory_mus_*.lib"
+
 [decks]
 # the die is about 5 mm2 and holds over 60,000 cells, where the kit's extra rules run on one core for over an hour;
 # they are left out as at a release, which the run prints
