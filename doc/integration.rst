@@ -296,4 +296,8 @@ copies without the late derate  Caught in both modes (func setup +0.3619 ns at t
 committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
 ==============================  ===============================================================
 
+The views of the ECO revision, made from the ECO layout on route-13, passed the same checks.
+Read alone, its functional constraints give +0.0035 ns of setup at the slow corner and +0.1277 ns
+of hold at the fast corner, and its clock tree paths equal those of the base within 1 ps.
+
 The team's pin order file and the repository's README travel with the views.
