@@ -337,8 +337,9 @@ The wide figures are from ``make seed-rates`` with the committed testbench (for
 the link, as before.
 
 Not checked here: the layout, gate-level simulation and equivalence of the new RTL. The
-function sign-off of ``d7dc0f1`` (``--only design,bench,coverage,mutants``) passed design,
-bench and coverage (99.5% lines, 99.1% branches) and failed mutants at 83.3% of all (25 of
-30, below 85), with control at 85%. Three survivors are in the drain (``victim_fresh``, the
-miss register's load enable and one bit of the vector clear) and two in the bank's new wait
-count, and each needs a sharper test.
+function sign-off (``--only design,bench,coverage,mutants``) of ``d7dc0f1`` with the
+testbench of ``a40ca64`` passed design, bench and coverage (99.5% lines, 99.1% branches) and
+failed mutants at 83.3% of all (25 of 30, below 85), with control at 90%. Three survivors
+are in the drain (``victim_fresh``, the miss register's load enable and one bit of the vector
+clear) and one in the bank's new wait count (``age_relocate``), and each needs a sharper
+test.
