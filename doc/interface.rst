@@ -361,7 +361,9 @@ relocation that the threshold would prefer, and the reverse. When both a host up
 relocation have waited 32 cycles, the threshold decides between them as in a contest. The
 loser of a contest can lose every later contest while the count stays on the winner's side
 of the threshold and lookups take the other free cycles, and it then starts when its wait
-reaches 32 cycles. That is the only bound on its wait. While host updates for a bank wait
+reaches 32 cycles. A cycle counts toward that wait when another operation or a newly
+announced lookup claims the bank's port, so the wait ends within 64 clock cycles. That is the
+only bound on its wait. While host updates for a bank wait
 in this way, its host queue can fill, and the next host update for that bank then holds
 every later word of both streams in the ingress.
 
