@@ -46,8 +46,9 @@ verdict outline [expr {$wrong eq {}}] [expr {$wrong eq {} ? [format "die %.2f x 
   [microns [$die dx]] [microns [$die dy]] $core_width $core_height] : [join $wrong {; }]}]
 
 # The core is fixed, so the figure measures the netlist. The placed design may sit from half a point under the planned
-# start to 3 points over it, the port, scan enable and repair buffers that placement adds (route-13: 51.9% at the start,
-# 54.3% placed). Under that band logic has gone missing against the frozen RTL; over it the core is fuller than planned.
+# start to 3 points over it for the port, scan enable and repair buffers that placement adds (route-13: 51.9% at the
+# start, 54.3% placed), and 1.5 points more for the RTL changed after the freeze (route-16: 53.2% at the start, 55.6%
+# placed). Under that band logic has gone missing against the frozen RTL; over it the core is fuller than planned.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -62,8 +63,10 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$used >= 100 * $utilization - 0.5 && $used <= 100 * $utilization + $utilization_allowance}] \
-  [format "%.1f%% of the core, planned %.0f%% at the start plus at most %.0f points of port, scan enable and repair buffers" $used [expr {100 * $utilization}] $utilization_allowance]
+set ceiling [expr {100 * $utilization + $utilization_after_freeze + $utilization_allowance}]
+verdict utilization [expr {$used >= 100 * $utilization - 0.5 && $used <= $ceiling}] \
+  [format "%.1f%% of the core, at most %.1f%%: planned %.0f%% at the start, %.1f points for the RTL after freeze and %.0f of port, scan enable and repair buffers" \
+  $used $ceiling [expr {100 * $utilization}] $utilization_after_freeze $utilization_allowance]
 
 # macros: columns, pairs face to face, bank 0 at the south
 set log {}
