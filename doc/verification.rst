@@ -34,9 +34,10 @@ and the DMA model's TREADY and TVALID are randomized per test. A test is chosen 
 ``+test=NAME`` and its random stream with ``+seed=N``. Several tests named with commas
 (``+test=registers,cache``) run one after another in one simulation, and each test after the
 first starts from a core reset with the bench's default settings. The sign-off command takes
-at most twelve bench runs, so the registers and cache tests share a run, and so do the drain
-tests. The last line of a run is
-``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 2 ms of simulated time.
+at most twelve bench runs, so ``registers``, ``cache`` and ``replace_waiting`` share a run,
+``starve`` and ``starve_banks`` another, and the other drain tests a third. The last line of
+a run is ``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 2 ms of
+simulated time.
 
 Directed tests aim words with the address hash of the interface specification. For a
 fixed segment, bits 5:4 of the set decide the bank, so the bench replaces them and keeps the
@@ -181,7 +182,7 @@ in the design review table.
        60 cycles while responses are held, no update from before BIST seen after it,
        ``stat_ready`` after the sweep, ``bist_ready`` within the bound for the FLUSH
        (section below), all scoreboard rules afterwards
-   * - ``+test=starve``
+   * - ``+test=starve`` (run with ``starve_banks``)
      - Lookups to bank 0 every cycle while 48 updates, 8 relocations and a FLUSH of bank 0
        are pending. Then 32 single updates, each with the lookups paused 16 to 47 cycles
        after it.
@@ -189,7 +190,7 @@ in the design review table.
      - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
        empty after FLUSH, each single update in the log and no lookup held longer than 40
        cycles in the 200 cycles after the pause
-   * - ``+test=registers`` (run with ``cache``)
+   * - ``+test=registers`` (run with ``cache`` and ``replace_waiting``)
      - Six updates held below the watermark while DRAIN_WATERMARK (257),
        GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
        at a time with bit 0 set. The same writes with bit 0 clear while FLUSH is 1, then six
@@ -210,7 +211,7 @@ in the design review table.
        cycles while the lookups still run, all lookups CACHE with the right value
    * - ``+test=skip_coalesce``, ``check_reorder``, ``victim_merge``, ``evicted_check``,
        ``load_core_reset``, ``load_dma_reset``, ``log_full``, ``flush_bank_empty``,
-       ``lookup_hold`` (one run)
+       ``lookup_hold`` (one run), ``starve_banks`` and ``replace_waiting`` (in the runs above)
      - The drain that passes over absent entries and the check queue served out of order
        (section Drain and check queue tests)
      - Design specification, sections Drain and Check queue
@@ -294,6 +295,18 @@ scoreboard rules, FLUSH, CLEAN and the flash image.
        run back to back.
      - No lookup held longer than 40 cycles, the bound of the starve run, and every lookup
        CACHE.
+   * - ``starve_banks``
+     - The starve case in banks 1 to 3. With lookups to the bank every cycle, 16 updates
+       of an absent segment, four relocations of them and a FLUSH of the bank.
+     - The updates in the log within 3,000 cycles, the relocations completed within 3,000
+       each, the log empty within 30,000 cycles, the starve run's bound for a FLUSH.
+   * - ``replace_waiting``
+     - All 16 slots resident and swept. Two rounds of two updates in each resident segment,
+       all on one cache macro, and eight updates of absent segments, drained by FLUSH while
+       600 lookups keep that macro busy, so that ways wait in the set buffers while misses
+       replace slots.
+     - The log empty within 20,000 cycles, and every value legal in lookups, completions,
+       write-backs and the final flash image.
    * - ``wide`` (added check)
      - The wide run of the test plan.
      - At least one LOG and one CACHE result in the window of 3,000 cycles, so that the
@@ -427,7 +440,7 @@ whether a write-back carries a word merged while it was being read, because both
 legal and the segment stays dirty. It bounds no rate other than those named above, so a
 change that only slows or speeds the drain or the load stream elsewhere goes unseen.
 
-Two cases of the new drain are not aimed at by any test: a parked entry whose park falls in
+No drain test aims at two cases of the new drain: a parked entry whose park falls in
 the cycle of the last outstanding ``ld_done`` or ``wb_done``, and a merge steered to an
 INVALID slot that still holds the segment's tag while the segment is loaded into another
 slot. Both need internal cycles or several INVALID slots with old tags, which the ports do
@@ -447,24 +460,47 @@ to 1,001 (``tests/cases/seed_goal_above_reach.tcl``), and it fails unless that s
 as a miss.
 
 The table gives minimum, mean and maximum over 64 seeds. The frozen RTL ran with the bench
-of commit ``aabda0e``, the drain of ``cc06132`` with that of ``fd54ce0`` and the drain of
-``1f4338f`` with that of ``22a5ea6``. The later benches print notes and add checks but change
-no figure of these two tests.
+of commit ``aabda0e``, the drain of ``cc06132`` with that of ``fd54ce0``, that of ``1f4338f``
+with ``22a5ea6`` and that of ``d7dc0f1`` with ``8483b3a``. The later benches print notes and
+add checks but change no figure of these two tests.
 
-===========================  ======================  ======================  ======================
-figure                       ``01eadfa`` (frozen)    ``cc06132``             ``1f4338f``
-===========================  ======================  ======================  ======================
-``updates_per_kcycle``       702, 745.5, 784         676, 720.8, 763         676, 720.8, 763
-``lookups_per_kcycle``       997, 999.6, 1,000       998, 999.7, 1,000       998, 999.7, 1,000
-``updates_per_kcycle_wide``  6, 17.7, 28             6, 20.3, 38             6, 20.3, 38
-workload seeds missed        23                      18                      18
-===========================  ======================  ======================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - ``01eadfa`` (frozen)
+     - ``cc06132``
+     - ``1f4338f``
+     - ``d7dc0f1``
+   * - ``updates_per_kcycle``
+     - 702, 745.5, 784
+     - 676, 720.8, 763
+     - 676, 720.8, 763
+     - 666, 697.6, 736
+   * - ``lookups_per_kcycle``
+     - 997, 999.6, 1,000
+     - 998, 999.7, 1,000
+     - 998, 999.7, 1,000
+     - 1,000, 1,000, 1,000
+   * - ``updates_per_kcycle_wide``
+     - 6, 17.7, 28
+     - 6, 20.3, 38
+     - 6, 20.3, 38
+     - 6, 19.1, 33
+   * - workload seeds missed
+     - 23
+     - 18
+     - 18
+     - 0
 
 Every workload miss is the lookup goal, missed by one to three lookups (frozen RTL: 19 seeds
-at 999, 3 at 998 and 1 at 997; both new drains: 14 at 999 and 4 at 998). The fixed seed of
-the bench gives 1,000 on every revision, so the bench run alone does not show it. The wide
-rate stays below the 34 that the design specification expects at this spread. The first two
-runs still held the wide figure to 500 and listed all 64 wide seeds as misses as well.
+at 999, 3 at 998 and 1 at 997; ``cc06132`` and ``1f4338f``: 14 at 999 and 4 at 998). The
+fixed seed of the bench gives 1,000 on every revision, so the bench run alone did not show
+it. ``d7dc0f1`` meets the lookup goal at all 64 seeds. The wide rate stays
+below the 34 that the design specification expects at this spread. The runs of ``01eadfa``
+and ``cc06132`` still held the wide figure to 500 and listed all 64 wide seeds as misses as
+well.
 
 Results
 -------
@@ -473,28 +509,50 @@ Drain test results
 ~~~~~~~~~~~~~~~~~~
 
 Each test was run alone in the four-state simulator on the frozen RTL and on the drain of
-commit ``cc06132``, and in the drain run of the bench list on all three revisions, in the
-four-state simulator and in the sign-off command's bench check.
+commit ``cc06132``, and in its run of the bench list on every new drain, in the four-state
+simulator and in the sign-off command's bench check.
 
-====================  ======================================  ==================  ==================
-test                  ``01eadfa`` (frozen)                    ``cc06132``         ``1f4338f``
-====================  ======================================  ==================  ==================
-``skip_coalesce``     fails: in all six tries the resident    passes              passes
-                      way stays in the log until the load
-                      arrives
-``check_reorder``     fails: in all four banks the            passes              passes
-                      relocation of the resident segment
-                      completes only after the other load
-``victim_merge``      passes                                  passes              passes
-``evicted_check``     passes                                  passes              passes
-``load_core_reset``   passes                                  passes              passes
-``load_dma_reset``    passes                                  passes              passes
-``log_full``          passes                                  passes alone,       passes
-                                                              fails in the
-                                                              drain run
-``flush_bank_empty``  passes                                  passes              passes
-``lookup_hold``       passes (longest hold 5 cycles)          passes (5 cycles)   passes (5 cycles)
-====================  ======================================  ==================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 16 16 16
+
+   * - Test
+     - ``01eadfa`` (frozen)
+     - ``cc06132``
+     - ``1f4338f``
+     - ``d7dc0f1``
+   * - ``skip_coalesce``
+     - fails: in all six tries the resident way stays in the log until the load arrives
+     - passes
+     - passes
+     - passes
+   * - ``check_reorder``
+     - fails: in all four banks the relocation of the resident segment completes only after
+       the other load
+     - passes
+     - passes
+     - passes
+   * - ``victim_merge``, ``evicted_check``, ``load_core_reset``, ``load_dma_reset``,
+       ``flush_bank_empty``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``lookup_hold``
+     - passes, longest hold 5 cycles
+     - passes, 5 cycles
+     - passes, 5 cycles
+     - passes, 5 cycles
+   * - ``log_full``
+     - passes
+     - passes alone, fails in the drain run
+     - passes
+     - passes
+   * - ``starve_banks``, ``replace_waiting``
+     - pass
+     - not run
+     - not run
+     - pass
 
 The rules that ``victim_merge``, ``evicted_check`` and the two reset tests check held in the
 frozen design as well, so these tests pass there. None of the four was seen to fail on a
@@ -526,45 +584,97 @@ Sign-off checks
 
 The function sign-off (``--only design,bench,coverage,mutants``) was run on the committed
 state of each new drain, in a copy of the repository so that files edited meanwhile in the
-working tree did not enter it.
+working tree did not enter it. The last column is the present bench list on the present RTL.
 
-======================================  ======================  ======================  ======================
-figure                                  ``01eadfa`` (frozen)    ``cc06132``             ``1f4338f``
-======================================  ======================  ======================  ======================
-bench of commit                         before the drain tests  ``5c28cbc``             ``22a5ea6``
-``updates_per_kcycle`` (fixed seed)     750                     691                     691
-``lookups_per_kcycle`` (fixed seed)     1,000                   1,000                   1,000
-``updates_per_kcycle_wide``             12                      28                      28
-bench runs passing                      12 of 12                11 of 12                12 of 12
-lines, branches covered                 99.3%, 98.5%            not judged              99.4%, 98.9%
-mutants over all modules                27 of 30                not judged              25 of 30
-mutants in control logic                19 of 20                not judged              19 of 20
-simulation time of all runs             about 10 s              12.2 s                  12.1 s
-verdict                                 pass                    fail (bench)            fail (mutants)
-======================================  ======================  ======================  ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``01eadfa`` (frozen)
+     - ``cc06132``
+     - ``1f4338f``
+     - ``d7dc0f1``
+   * - bench of commit
+     - before the drain tests
+     - ``5c28cbc``
+     - ``22a5ea6``
+     - ``a40ca64``
+   * - ``updates_per_kcycle``, ``lookups_per_kcycle``, ``updates_per_kcycle_wide`` (fixed
+       seed)
+     - 750, 1,000, 12
+     - 691, 1,000, 28
+     - 691, 1,000, 28
+     - 717, 1,000, 14
+   * - bench runs passing
+     - 12 of 12
+     - 11 of 12
+     - 12 of 12
+     - 12 of 12
+   * - lines, branches covered
+     - 99.3%, 98.5%
+     - not judged
+     - 99.4%, 98.9%
+     - 99.5%, 99.1%
+   * - mutants over all modules (26 of 30 needed)
+     - 27
+     - not judged
+     - 25
+     - 25
+   * - mutants in control logic (14 of 20 needed)
+     - 19
+     - not judged
+     - 19
+     - 18
+   * - simulation time of all runs
+     - about 10 s
+     - 12.2 s
+     - 12.1 s
+     - 18.2 s
+   * - verdict
+     - pass
+     - fail (bench)
+     - fail (mutants)
+     - fail (mutants)
 
 The frozen RTL's figures come from the sign-off of run route-13. On ``cc06132`` coverage and
 mutants could not judge, because they need every run to pass with no mutant. A copy of the
 project whose drain run left out ``log_full`` gave 99.5% and 99.1% there, and the same
 mutant counts and survivors as ``1f4338f``. That copy is not committed.
 
-On ``1f4338f`` the mutant check misses its bar of 26 by one. Four survivors are those of the
-frozen RTL, in the same places, and their reasons are given below. Two are new, both in the
-drain:
+On ``d7dc0f1`` the mutant check misses its bar of 26 by one. Its survivors are:
 
-* bit 1 of the claimed flags loaded with a new set inverted (``set_claimed_q``), so that way
-  1 of every new set starts as if it were in the miss register
-* the load condition of the miss register's copied equality vector inverted
-  (``miss_take`` in the logic of ``miss_equal_q``)
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Both were run on 13 tests with the mutant build of the sign-off command, and on the random,
-workload, wide and ``log_full`` tests at seeds 1 to 8. They change only when things happen.
-Under the first, 7 tests end 1 to 19 cycles later, ``log_full`` 4,352 cycles earlier and the
-random run 1,341 earlier. Under the second only the random run moves, by 680 cycles. Every
-value and outcome stays legal. The workload run at seed 6 gives 999 lookups under the first
-mutant where the design gives 1,000, but the design itself gives 998 or 999 at 18 of 64
-seeds (section Seed runs), so the lookup count is no test for it. The specification gives no
-time for a miss decision, and no better test was found for either.
+   * - Mutant
+     - Status
+   * - ``lookup_start`` of bank 2 never reset, ``!slot_dirty_q[s]`` stuck at 0 in
+       ``victim_fresh``, ``read_started_q[2]`` stuck at 0, bit 0 of ``check_passed_q``
+       inverted in its increment
+     - Survivors of the frozen RTL in the same places, with the reasons given below.
+   * - the load condition of the miss register's copied equality vector inverted
+       (``miss_take`` in the logic of ``miss_equal_q``)
+     - Survives since ``cc06132``. Run with the mutant build of the sign-off command of
+       ``1f4338f`` on 13 tests and on the random, workload, wide and ``log_full`` tests at
+       seeds 1 to 8, it moved only the random run, by 680 cycles, with every value and
+       outcome legal.
+   * - bit 5 of a ``not`` inverted in the logic of the set buffers' equality vectors
+       (``set_equal_q``)
+     - First drawn on ``d7dc0f1``. ``replace_waiting`` was written for it, but neither that
+       test nor ``skip_coalesce``, ``victim_merge``, ``evicted_check``, ``log_full``,
+       ``starve_banks`` and the wide run ended a single cycle apart under it.
+   * - bit 1 of bank 2's relocation age inverted in its increment (control)
+     - First drawn on ``d7dc0f1``. ``starve_banks`` polls bank 2 with relocations pending,
+       and the run ends in the same cycle under the mutant.
+
+On ``1f4338f`` a mutant that set bit 1 of the claimed flags of a new set (``set_claimed_q``)
+also survived, and it changed only when things happened. ``starve_banks`` was written for a
+survivor of ``d7dc0f1``'s first run, bit 3 of bank 1's drain-read age stuck at 0, and
+catches it. The specification gives no time for a miss decision or a relocation's start
+below its 32-cycle age, so a mutant that only moves them cannot be told from the design at
+the ports.
 
 The four survivors of the frozen RTL cannot be told apart from the design at the ports, for the reasons below.
 
