@@ -3005,6 +3005,88 @@ module dory_mus_tb;
     final_check("replaced under waiting ways");
   endtask
 
+  // After a core reset the sixteen segments are loaded one at a time, so
+  // that they fill the slots in order, and all but one are made dirty. A
+  // waiting set holds a way of the clean segment, which waits for its cache
+  // macro behind check ops that lookups hold, and an absent way whose miss
+  // takes the clean slot. The waiting way must then load its segment again
+  // and never merge into the slot's new segment.
+  task automatic test_victim_waiting();
+    logic [19:0] segments[16];
+    logic [27:0] kept_lpn;
+    logic [27:0] absent_lpn;
+    logic [27:0] waiting_lpn;
+    logic [31:0] waiting_ppn;
+    logic [31:0] relocated[$];
+    logic [1:0] macro;
+    string where;
+
+    where = "waiting set whose miss takes its other way's slot";
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    core_reset_pulse();
+    wait_stat_ready(where);
+    for (int k = 0; k < 16; k++) begin
+      segments[k] = fresh_segment();
+      send_update(lpn_in_set(segments[k], 1), next_ppn());
+      flush_log(where);
+      wait_dma_idle(where, 50);
+    end
+    send_config(REG_CLEAN, 32'd0);
+    wait_host_idle(where);
+    wait_dma_idle(where, 100);
+    for (int k = 0; k < 16; k++)
+      if (k != 5)
+        send_update(lpn_in_set(segments[k], 2), next_ppn());
+    flush_log(where);
+    wait_dma_idle(where, 100);
+    wait_cycles(600);
+
+    kept_lpn = lpn_for(segments[5], 0, 60);
+    macro = kept_lpn[2:1];
+    absent_lpn = lpn_in_bank_set(0, int'(lpn_set(kept_lpn)));
+    waiting_lpn = lpn_in_bank_set(0, int'(lpn_set(kept_lpn)));
+    send_update(kept_lpn, next_ppn());
+    send_update(absent_lpn, next_ppn());
+    wait_host_idle(where);
+    wait_cycles(20);
+
+    // check ops of banks 1 to 3 on the same macro, held there by lookups
+    for (int i = 0; i < 300; i++)
+      send_lookup({segments[0], 5'(i), macro, 1'(i)});
+    for (int bank = 1; bank < NUM_BANKS; bank++) begin
+      int sent;
+      sent = 0;
+      for (int low = 0; low < 256 && sent < 2; low++) begin
+        logic [27:0] lpn;
+        lpn = {segments[7 + bank], 8'(low)};
+        if (lpn[2:1] == macro && lpn_bank(lpn) == bank) begin
+          relocated.push_back(next_ppn());
+          send_relocation(lpn, model.likely_current(lpn), relocated[$]);
+          sent++;
+        end
+      end
+    end
+    wait_cycles(12);
+    waiting_ppn = next_ppn();
+    send_update(waiting_lpn, waiting_ppn);
+    wait_host_accepted(waiting_ppn, where, 8000);
+    foreach (relocated[i])
+      wait_relocation_done(relocated[i], where, 8000);
+    send_config(REG_FLUSH, 32'd1);
+    wait_host_idle(where);
+    wait_log_empty(where, 20000);
+    send_config(REG_FLUSH, 32'd0);
+    quiesce(where);
+    send_lookup(kept_lpn);
+    send_lookup(absent_lpn);
+    send_lookup(waiting_lpn);
+    send_lookup({lpn_segment(absent_lpn), kept_lpn[7:0]});
+    send_lookup({lpn_segment(waiting_lpn), kept_lpn[7:0]});
+    quiesce(where);
+    final_check("waiting set whose miss takes its other way's slot");
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -3056,6 +3138,7 @@ module dory_mus_tb;
       "lookup_hold": test_lookup_hold();
       "starve_banks": test_starve_banks();
       "replace_waiting": test_replace_waiting();
+      "victim_waiting": test_victim_waiting();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
