@@ -201,6 +201,19 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter -max_slew $leaf_slew \
   -clk_nets [concat [lmap net $taps { $net getName }] $gated [list [$dma_root getName]]]
 
+# weak leaf drivers
+# The tree builder sizes a leaf's driver by its own estimate at the slow corner. On route-16 a leaf that it drove with
+# sg13g2_buf_1 reached 149.8 ps at three clock pins at the typical corner, against the limit of 150 ps, so such drivers
+# take the next drive up before the tree is balanced.
+lassign $leaf_driver_upsize weak_driver strong_driver
+set strong_master [$db findMaster $strong_driver]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $weak_driver || ![string match clkbuf_* [$inst getName]]} continue
+  $inst swapMaster $strong_master
+  incr upsized
+}
+
 # nets that the tree builder left wider than the fanout limit, such as the hub and taps of clock gates alone, are
 # cut in halves across their longer side until each part fits, and each part gets a buffer at its centre
 set splits 0
@@ -430,6 +443,7 @@ set reports $::env(REPORTS)
 set report [open $reports/clock_tree.txt w]
 puts $report "dma registers moved into the east strip: $moved"
 puts $report "trunk and branch buffers: $trunk_buffers, buffers of nets cut in parts: $splits, taps: [llength $taps], balancing buffers: $pads, leaves relieved for spare room: $relieved, of them onto leaves of their own: $unrelieved"
+puts $report "leaf drivers taken from $weak_driver to $strong_driver: $upsized"
 puts $report [format "branch levels west %s, east %s" [lmap level $west_levels { format %.1f $level }] [lmap level $east_levels { format %.1f $level }]]
 foreach net $taps {
   set driver [[driver $net] getInst]

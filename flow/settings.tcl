@@ -83,6 +83,7 @@ set balance_tolerance 0.06
 set leaf_fanout 8
 set leaf_diameter 100
 set leaf_slew 0.15
+set leaf_driver_upsize {sg13g2_buf_1 sg13g2_buf_2}
 set relieve_reach 150
 set spare_leaf_fanout 7
 set spare_leaf_registers {u_config.* g_bank*.u_bank.gq_count* g_bank*.u_bank.age_* g_bank*.u_bank.lk_block* g_bank*.u_bank.read_host* g_bank*.u_bank.read_relocate*}
