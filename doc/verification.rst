@@ -34,7 +34,8 @@ and the DMA model's TREADY and TVALID are randomized per test. A test is chosen 
 ``+test=NAME`` and its random stream with ``+seed=N``. Several tests named with commas
 (``+test=registers,cache``) run one after another in one simulation, and each test after the
 first starts from a core reset with the bench's default settings. The sign-off command takes
-at most twelve bench runs, so ``registers``, ``cache`` and ``replace_waiting`` share a run,
+at most twelve bench runs, so ``registers``, ``cache``, ``replace_waiting`` and
+``victim_waiting`` share a run,
 ``starve`` and ``starve_banks`` another, and the other drain tests a third. The last line of
 a run is ``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 2 ms of
 simulated time.
@@ -190,7 +191,7 @@ in the design review table.
      - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
        empty after FLUSH, each single update in the log and no lookup held longer than 40
        cycles in the 200 cycles after the pause
-   * - ``+test=registers`` (run with ``cache`` and ``replace_waiting``)
+   * - ``+test=registers`` (run with ``cache``, ``replace_waiting`` and ``victim_waiting``)
      - Six updates held below the watermark while DRAIN_WATERMARK (257),
        GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
        at a time with bit 0 set. The same writes with bit 0 clear while FLUSH is 1, then six
@@ -211,7 +212,8 @@ in the design review table.
        cycles while the lookups still run, all lookups CACHE with the right value
    * - ``+test=skip_coalesce``, ``check_reorder``, ``victim_merge``, ``evicted_check``,
        ``load_core_reset``, ``load_dma_reset``, ``log_full``, ``flush_bank_empty``,
-       ``lookup_hold`` (one run), ``starve_banks`` and ``replace_waiting`` (in the runs above)
+       ``lookup_hold`` (one run), ``starve_banks``, ``replace_waiting`` and
+       ``victim_waiting`` (in the runs above)
      - The drain that passes over absent entries and the check queue served out of order
        (section Drain and check queue tests)
      - Design specification, sections Drain and Check queue
@@ -307,6 +309,16 @@ scoreboard rules, FLUSH, CLEAN and the flash image.
        replace slots.
      - The log empty within 20,000 cycles, and every value legal in lookups, completions,
        write-backs and the final flash image.
+   * - ``victim_waiting``
+     - After a core reset the 16 segments are loaded one at a time, so that they fill the
+       slots in order, and all but the sixth are made dirty and swept. A host update then
+       waits for a full set of bank 0 that holds a way of the sixth segment and a way of an
+       absent one, while six check ops of banks 1 to 3 on the same cache macro are held
+       there by 300 lookups. The absent way's miss takes the only swept clean slot, which
+       belongs to the other way, still waiting for its macro.
+     - The waiting update accepted and the relocations completed within 8,000 cycles, the
+       log empty within 20,000 under FLUSH, and every value legal, also for the LPNs of
+       the two absent segments at the offset of the waiting way.
    * - ``wide`` (added check)
      - The wide run of the test plan.
      - At least one LOG and one CACHE result in the window of 3,000 cycles, so that the
@@ -548,7 +560,7 @@ simulator and in the sign-off command's bench check.
      - passes alone, fails in the drain run
      - passes
      - passes
-   * - ``starve_banks``, ``replace_waiting``
+   * - ``starve_banks``, ``replace_waiting``, ``victim_waiting``
      - pass
      - not run
      - not run
@@ -599,7 +611,7 @@ working tree did not enter it. The last column is the present bench list on the 
      - before the drain tests
      - ``5c28cbc``
      - ``22a5ea6``
-     - ``a40ca64``
+     - ``ae49500``
    * - ``updates_per_kcycle``, ``lookups_per_kcycle``, ``updates_per_kcycle_wide`` (fixed
        seed)
      - 750, 1,000, 12
@@ -615,7 +627,7 @@ working tree did not enter it. The last column is the present bench list on the 
      - 99.3%, 98.5%
      - not judged
      - 99.4%, 98.9%
-     - 99.5%, 99.1%
+     - 99.7%, 99.5%
    * - mutants over all modules (26 of 30 needed)
      - 27
      - not judged
@@ -630,7 +642,7 @@ working tree did not enter it. The last column is the present bench list on the 
      - about 10 s
      - 12.2 s
      - 12.1 s
-     - 18.2 s
+     - 16.8 s
    * - verdict
      - pass
      - fail (bench)
@@ -662,9 +674,10 @@ On ``d7dc0f1`` the mutant check misses its bar of 26 by one. Its survivors are:
        outcome legal.
    * - bit 5 of a ``not`` inverted in the logic of the set buffers' equality vectors
        (``set_equal_q``)
-     - First drawn on ``d7dc0f1``. ``replace_waiting`` was written for it, but neither that
-       test nor ``skip_coalesce``, ``victim_merge``, ``evicted_check``, ``log_full``,
-       ``starve_banks`` and the wide run ended a single cycle apart under it.
+     - First drawn on ``d7dc0f1``. ``replace_waiting`` and ``victim_waiting`` were written
+       for it, but neither they nor ``skip_coalesce``, ``victim_merge``, ``evicted_check``,
+       ``log_full``, ``starve_banks`` and the wide run ended a single cycle apart under it,
+       so none of them reached the case in which it differs from the design.
    * - bit 1 of bank 2's relocation age inverted in its increment (control)
      - First drawn on ``d7dc0f1``. ``starve_banks`` polls bank 2 with relocations pending,
        and the run ends in the same cycle under the mutant.
@@ -676,7 +689,8 @@ catches it. The specification gives no time for a miss decision or a relocation'
 below its 32-cycle age, so a mutant that only moves them cannot be told from the design at
 the ports.
 
-The four survivors of the frozen RTL cannot be told apart from the design at the ports, for the reasons below.
+The four survivors of the frozen RTL cannot be told apart from the design at the ports, for
+the reasons below.
 
 .. list-table::
    :header-rows: 1
