@@ -86,10 +86,33 @@ them for hold. The new flops joined seven clock leaves that had 7 sinks each and
 the fanout limit of 8. The scan shift simulation of the ECO netlist passed on all eight chains
 (``scripts/scan_shift.tcl``, 18 passed), with the core chains from 1,976 to 1,980 flops.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/dory_mus_eco.toml -j 4`` then ran on the same database for 34 minutes and
+ended in ``SIGNOFF FAIL`` with 22 checks passed. Every layout and timing check passed, among
+them frozen, equiv, rtl, slack, electrical, corners, crossings, antenna, grid, placement,
+routing (no violation), DRC and LVS. The failures all come from one bench run on the patched
+RTL of that revision:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 836 s
+         fail run/test=workload: BENCH FAIL (1 errors), after: ERROR 58977.2 ns:
+         workload: 999 lookups per 1000 cycles, goal 1000
+   SIGNOFF FAIL dory_mus_eco (not signed off): 22 passed; failed: bench, coverage, mutants,
+   gatesim, power, ir, goals, record
+
+Coverage, mutants, gate-level simulation, power and IR stop on the same workload run, and the
+goals check misses the two bench figures for the same reason. The goals on added and moved
+cells passed. The miss lies in the RTL of ``01eadfa`` with the patch, not in the layout, and
+commit ``d7dc0f1`` changes the bank aging for this rate in the base RTL that follows. The record
+check wants a row for ``dory_mus_eco`` in ``runs/signoff.csv``, which only a passing run gives.
+
 Not checked
 -----------
 
 ``check-floorplan`` and ``check-tree`` read placed or clock-tree DEFs and were not run on the
-routed ECO database. The full sign-off of this database was started after the partial run, and
-its result is not in this record. The final base will be a new routed database in
-``build/route``, and the ECO has not been run on it.
+routed ECO database. Power and IR have no figure for the ECO, since their workload run fails.
+The final base will be a new routed database in ``build/route``, and the ECO has not been run
+on it.
