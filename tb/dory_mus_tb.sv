@@ -620,6 +620,28 @@ module dory_mus_tb;
     if (core_rst_n === 1'b0)
       reset_acted = 1;
 
+  // slots that took a load and slots that left view, in order, from stat_seg_valid
+  logic [15:0] seg_valid_seen = '0;
+  logic [19:0] slot_segment[SEGMENT_SLOTS];
+  int slots_filled[$];
+  int slots_left[$];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      seg_valid_seen = '0;
+    else if (reset_acted && !$isunknown(stat_seg_valid)) begin
+      for (int slot = 0; slot < SEGMENT_SLOTS; slot++) begin
+        if (stat_seg_valid[slot] && !seg_valid_seen[slot]) begin
+          slot_segment[slot] = u_dma.last_done_segment;
+          slots_filled.push_back(slot);
+        end
+        if (!stat_seg_valid[slot] && seg_valid_seen[slot])
+          slots_left.push_back(slot);
+      end
+      seg_valid_seen = stat_seg_valid;
+    end
+  end
+
   task automatic finish_bench();
     if (finished)
       return;
@@ -3087,6 +3109,80 @@ module dory_mus_tb;
     final_check("waiting set whose miss takes its other way's slot");
   endtask
 
+  task automatic wait_load_requested(int requests, string where, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (u_dma.load_requests == requests && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_dma.load_requests == requests)
+      fail($sformatf("%s: no load request within %0d cycles", where, limit));
+  endtask
+
+  task automatic wait_slot_filled(int filled, string where, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (slots_filled.size() <= filled && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (slots_filled.size() <= filled)
+      fail($sformatf("%s: no slot became resident within %0d cycles", where, limit));
+  endtask
+
+  // A relocation on an absent segment loads it, and a host update of its LPN
+  // sent during the load makes it stale, so the slot takes no operation.
+  task automatic load_untouched(logic [27:0] lpn, string where);
+    logic [31:0] ppn;
+    int requests;
+    ppn = next_ppn();
+    requests = u_dma.load_requests;
+    send_relocation(lpn, flash.read(int'(lpn)), ppn);
+    wait_load_requested(requests, where);
+    send_update(lpn, next_ppn());
+    wait_relocation_done(ppn, where, 2000);
+    expect_status(ppn, STATUS_STALE, where);
+  endtask
+
+  // Every slot is loaded and untouched, so each miss takes one of them, and
+  // the design specification takes them round robin after the last victim.
+  task automatic test_victim_order();
+    string where;
+    int previous;
+
+    where = "victims among untouched slots";
+    u_dma.latency_cycles = 100;
+    previous = -1;
+    for (int round = 0; round < 2 * SEGMENT_SLOTS; round++) begin
+      int filled;
+      int left;
+      int slot;
+
+      filled = slots_filled.size();
+      left = slots_left.size();
+      load_untouched(lpn_in_set(fresh_segment(), 11 * round + 3), where);
+      wait_slot_filled(filled, where);
+      if (slots_filled.size() <= filled)
+        break;
+      slot = slots_filled[filled];
+      if (round >= SEGMENT_SLOTS) begin
+        if (slots_left.size() != left + 1)
+          fail($sformatf("%s: %0d slots left view for one load, expected 1", where, slots_left.size() - left));
+        else if (slots_left[left] != slot)
+          fail($sformatf("%s: slot %0d left view and slot %0d took the load", where, slots_left[left], slot));
+      end
+      if (previous >= 0 && slot != (previous + 1) % SEGMENT_SLOTS)
+        fail($sformatf("%s: round %0d replaced slot %0d after slot %0d, expected slot %0d with every slot untouched",
+                       where, round, slot, previous, (previous + 1) % SEGMENT_SLOTS));
+      previous = slot;
+    end
+    if (stat_seg_valid != 16'hFFFF)
+      fail($sformatf("%s: stat_seg_valid %h, expected every slot resident", where, stat_seg_valid));
+    u_dma.latency_cycles = 0;
+    final_check(where);
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -3139,6 +3235,7 @@ module dory_mus_tb;
       "starve_banks": test_starve_banks();
       "replace_waiting": test_replace_waiting();
       "victim_waiting": test_victim_waiting();
+      "victim_order": test_victim_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -72,6 +72,7 @@ module mus_dma_model
   realtime last_beat_time = 0;
   logic [19:0] last_writeback_segment = '0;
   logic [19:0] last_load_segment = '0;
+  logic [19:0] last_done_segment = '0;
   longint writeback_log[$];
   longint load_request_log[$];
 
@@ -265,6 +266,7 @@ module mus_dma_model
         last_beat_time = $realtime;
         load_beats++;
         if (load_beats == WORDS_PER_SEGMENT) begin
+          last_done_segment = jobs[0].segment;
           void'(jobs.pop_front());
           load_beats = 0;
           loads_delivered++;
