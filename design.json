@@ -57,11 +57,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,done_at_decision",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=wide",
+      "+test=wide,spread42,spread21",
       "+test=races",
       "+test=core_reset",
       "+test=dma_reset",

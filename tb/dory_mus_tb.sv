@@ -3183,6 +3183,213 @@ module dory_mus_tb;
     final_check(where);
   endtask
 
+  // A host update waits for a full set of bank 0 whose ways are both absent,
+  // while the scans of all banks have loads requested ahead. Its own load
+  // queues behind three of them, so the update must be written within 1,200
+  // cycles. A relocation of its LPN that expects its PPN shows when.
+  task automatic test_wait_behind_loads();
+    logic [19:0] resident[$];
+    logic [27:0] lpns[$];
+    logic [27:0] waiting_lpn;
+    logic [31:0] waiting_ppn;
+    logic [31:0] relocated;
+    string where;
+    int waited;
+    int outstanding;
+    longint wait_time;
+
+    where = "host update behind loads requested ahead";
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    make_resident(resident, SEGMENT_SLOTS, where);
+    send_config(REG_CLEAN, 32'd0);
+    wait_host_idle(where);
+    wait_dma_idle(where, 100);
+    wait_cycles(600);
+
+    // two entries in even sets of every bank on each of 24 absent segments
+    u_dma.latency_cycles = 150;
+    for (int i = 0; i < 24; i++) begin
+      logic [19:0] segment;
+      segment = fresh_segment();
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int k = 0; k < 2; k++) begin
+          lpns.push_back(lpn_for(segment, bank, 2 * ((29 * i + 7 * bank + 61 * k) % 128)));
+          send_update(lpns[$], next_ppn());
+        end
+    end
+    wait_host_idle(where);
+    wait_cycles(20);
+    send_config(REG_DRAIN_WATERMARK, 32'd4);
+    wait_host_idle(where);
+    waited = 0;
+    while (u_dma.jobs.size() < 3 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    outstanding = u_dma.jobs.size();
+    if (outstanding < 3)
+      fail($sformatf("%s: %0d loads outstanding after %0d cycles, expected 3 requested ahead", where, outstanding, waited));
+
+    // a full set in an odd set of bank 0, then the update that waits for it
+    lpns.push_back(lpn_in_bank_set(0, 77));
+    send_update(lpns[$], next_ppn());
+    lpns.push_back(lpn_in_bank_set(0, 77));
+    send_update(lpns[$], next_ppn());
+    waiting_lpn = lpn_in_bank_set(0, 77);
+    waiting_ppn = next_ppn();
+    relocated = next_ppn();
+    send_update(waiting_lpn, waiting_ppn);
+    wait_host_accepted(waiting_ppn, where);
+    send_relocation(waiting_lpn, waiting_ppn, relocated);
+    wait_relocation_done(relocated, where, 6000);
+    expect_status(relocated, STATUS_COMMIT, where);
+    if (relocation_by_ppn.exists(relocated) && relocation_by_ppn[relocated].done) begin
+      wait_time = relocation_by_ppn[relocated].done_cycle - host_accept_cycle[waiting_ppn];
+      note($sformatf("%s: %0d loads outstanding, update written within %0d cycles", where, outstanding, wait_time));
+      if (wait_time > 1200)
+        fail($sformatf("%s: the relocation behind the waiting update completed %0d cycles after the update, limit 1200",
+                       where, wait_time));
+    end
+    send_config(REG_DRAIN_WATERMARK, 32'd256);
+    quiesce(where);
+    u_dma.latency_cycles = 0;
+    lpns.push_back(waiting_lpn);
+    foreach (lpns[i])
+      if (i % 8 == 0)
+        send_lookup(lpns[i]);
+    quiesce(where);
+    final_check(where);
+  endtask
+
+  // Host updates alone, uniform over a number of segments, with lookups as in
+  // the workload run, from an empty log.
+  task automatic test_spread(int segments);
+    longint updates_before;
+    longint window_start;
+    int loads_before;
+    int updates_per_kcycle;
+
+    segment_base = fresh_segment();
+    next_fresh_segment = next_fresh_segment + 20'd64;
+    segment_count = segments;
+    coalesce_percent = 0;
+    lookup_fresh_percent = 100;
+    host_auto = 1;
+    lookup_auto = 1;
+    wait_cycles(10000);
+    updates_before = host_updates;
+    loads_before = u_dma.loads_delivered;
+    window_start = cycle;
+    wait_cycles(10000);
+    updates_per_kcycle = int'((host_updates - updates_before) * 1000 / (cycle - window_start));
+    $display("FIGURE updates_per_kcycle_spread%0d %0d", segments, updates_per_kcycle);
+    $display("FIGURE loads_spread%0d %0d", segments, u_dma.loads_delivered - loads_before);
+    note($sformatf("spread over %0d segments: %0d log entries, %0d write-backs in all", segments, stat_log_entries,
+                   u_dma.writebacks));
+    final_check($sformatf("spread over %0d segments", segments), 100);
+  endtask
+
+  // A host update of bank 0 waits for a full set with one way absent and the
+  // other on the segment of the only outstanding load. No slot can be a
+  // victim, because fourteen are untouched and the one dirty slot has a check
+  // op held in its operation register by lookups. The update is sent one
+  // cycle later in each round, so that the load ends in the cycle of the
+  // absent way's miss decision in some round. A way parked there would have
+  // nothing left to wake it.
+  task automatic test_done_at_decision();
+    string where;
+
+    where = "load ending in the miss decision";
+    rsp_ready_percent = 100;
+    done_ready_percent = 100;
+    for (int round = 0; round < 24; round++) begin
+      logic [19:0] dirty_segment;
+      logic [27:0] held_lpn;
+      logic [27:0] absent_lpn;
+      logic [27:0] loading_lpn;
+      logic [27:0] waiting_lpn;
+      logic [31:0] held_ppn;
+      logic [31:0] loading_ppn;
+      logic [31:0] waiting_ppn;
+      logic [31:0] relocated;
+      logic [1:0] macro;
+      longint released;
+      int requests;
+      int waited;
+
+      if (round > 0) begin
+        core_reset_pulse();
+        wait_stat_ready(where);
+      end
+      u_dma.latency_cycles = 0;
+      dirty_segment = fresh_segment();
+      send_update(lpn_in_set(dirty_segment, 1), next_ppn());
+      flush_log(where);
+      for (int i = 0; i < 14; i++)
+        load_untouched(lpn_in_set(fresh_segment(), 9 * i + 4), where);
+      wait_dma_idle(where, 20);
+      if (popcount16(stat_seg_valid) != 15)
+        fail($sformatf("%s: stat_seg_valid %h, expected 15 resident segments", where, stat_seg_valid));
+
+      absent_lpn = lpn_in_bank_set(0, 200 + round);
+      loading_lpn = lpn_in_bank_set(0, 200 + round);
+      waiting_lpn = lpn_in_bank_set(0, 200 + round);
+      send_update(absent_lpn, next_ppn());
+      wait_host_idle(where);
+
+      // the dirty slot held busy
+      held_lpn = lpn_in_set(dirty_segment, 2);
+      macro = held_lpn[2:1];
+      for (int i = 0; i < 600; i++)
+        send_lookup({dirty_segment, 5'(i), macro, 1'(i)});
+      wait_cycles(20);
+      held_ppn = next_ppn();
+      send_relocation(held_lpn, model.likely_current(held_lpn), held_ppn);
+      wait_cycles(30);
+
+      // the only outstanding load, into the last free slot
+      u_dma.latency_cycles = 20;
+      loading_ppn = next_ppn();
+      requests = u_dma.load_requests;
+      send_relocation(loading_lpn, flash.read(int'(loading_lpn)), loading_ppn);
+      wait_load_requested(requests, where);
+      send_update(loading_lpn, next_ppn());
+      waited = 0;
+      while (u_dma.load_beats < 100 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(12 + round);
+      waiting_ppn = next_ppn();
+      relocated = next_ppn();
+      send_update(waiting_lpn, waiting_ppn);
+      wait_host_accepted(waiting_ppn, where);
+      send_relocation(waiting_lpn, waiting_ppn, relocated);
+
+      waited = 0;
+      while ((lookup_queue.size() != 0 || lkp_req_valid) && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      released = cycle;
+      wait_relocation_done(relocated, where, 4000);
+      if (relocation_by_ppn.exists(relocated) && relocation_by_ppn[relocated].done) begin
+        note($sformatf("%s: round %0d, update written %0d cycles after the lookups ended", where, round,
+                       relocation_by_ppn[relocated].done_cycle - released));
+        if (relocation_by_ppn[relocated].done_cycle - released > 2000)
+          fail($sformatf("%s: round %0d, the waiting update was written %0d cycles after the lookups ended, limit 2000",
+                         where, round, relocation_by_ppn[relocated].done_cycle - released));
+      end
+      quiesce(where);
+      expect_status(held_ppn, STATUS_COMMIT, where);
+      expect_status(loading_ppn, STATUS_STALE, where);
+      expect_status(relocated, STATUS_COMMIT, where);
+    end
+    u_dma.latency_cycles = 0;
+    final_check(where);
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -3236,6 +3443,10 @@ module dory_mus_tb;
       "replace_waiting": test_replace_waiting();
       "victim_waiting": test_victim_waiting();
       "victim_order": test_victim_order();
+      "wait_behind_loads": test_wait_behind_loads();
+      "spread21": test_spread(21);
+      "done_at_decision": test_done_at_decision();
+      "spread42": test_spread(42);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
