@@ -10,9 +10,10 @@ if {![string is integer -strict $seed_count] || $seed_count < 1} {
   exit 2
 }
 
-# goals of the design specification; the wide run measures the link at 42 segments and has none
-set goals [dict create updates_per_kcycle 500 lookups_per_kcycle 1000]
-set figures [dict create workload {updates_per_kcycle lookups_per_kcycle} wide {updates_per_kcycle_wide}]
+# goals of the design specification; the wide run and the host updates over 42 segments measure the link and have none
+set goals [dict create updates_per_kcycle 500 lookups_per_kcycle 1000 updates_per_kcycle_spread21 500]
+set figures [dict create workload {updates_per_kcycle lookups_per_kcycle} wide {updates_per_kcycle_wide} \
+  spread21 {updates_per_kcycle_spread21 loads_spread21} spread42 {updates_per_kcycle_spread42 loads_spread42}]
 # two runs at once, because each simulator run keeps two threads busy
 set jobs 2
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
@@ -140,7 +141,7 @@ for {set seed 1} {$seed <= $seed_count} {incr seed} {
 # minimum, mean and maximum over the seeds
 set handle [open $work/rates.csv w]
 puts $handle "figure,runs,minimum,mean,maximum,goal"
-puts [format "%-26s %5s %8s %8s %8s %6s" figure runs minimum mean maximum goal]
+puts [format "%-28s %5s %8s %8s %8s %6s" figure runs minimum mean maximum goal]
 dict for {test names} $figures {
   foreach figure $names {
     set list [expr {[dict exists $values $figure] ? [dict get $values $figure] : {}}]
@@ -153,7 +154,7 @@ dict for {test names} $figures {
       set row [list $figure [llength $list] [lindex $sorted 0] $mean [lindex $sorted end] $goal]
     }
     puts $handle [join $row ,]
-    puts [format "%-26s %5s %8s %8s %8s %6s" {*}$row]
+    puts [format "%-28s %5s %8s %8s %8s %6s" {*}$row]
   }
 }
 close $handle
