@@ -21,7 +21,9 @@ PLACE_DIR := build/place
 .PHONY: synth floorplan place cts route fill gds picture check-floorplan check-tree check-placed equivalence early trial-banks clean FORCE
 .DELETE_ON_ERROR:
 
-# a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise
+# a stage is redone when the digest of its inputs changes; the digest file keeps its date otherwise,
+# and the input layout is an order-only prerequisite, so that a stage rewritten with the same content
+# starts nothing downstream
 define digest
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new 2>&1
@@ -37,7 +39,7 @@ $(KIT_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: FORCE $(DESIGN) $(RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS)
+$(SYNTH_DIR)/inputs.sha: FORCE $(RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS)
 	$(digest)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
@@ -46,48 +48,48 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_DIR)/files.txt > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # layout stages: floorplan, pins, scan flops, power grid, first placement, scan chains, placement
-stage = env IN=$(basename $(word 2,$^)) OUT=$(basename $@) SDC=$(SDC_FUNC) NETLIST=$(SYNTH_DIR)/$(TOP).v REPORTS=$(@D)/reports \
+stage = env IN=$(basename $(firstword $|)) OUT=$(basename $@) SDC=$(SDC_FUNC) NETLIST=$(SYNTH_DIR)/$(TOP).v REPORTS=$(@D)/reports \
 	$(PNR_RUN) flow/$(1).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
 floorplan: $(FLOORPLAN_DIR)/4_grid.odb
 
 $(FLOORPLAN_DIR)/1_floorplan.sha: FORCE $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(SDC_FUNC) $(KIT_LIBS)
 	$(digest)
-$(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/1_floorplan.sha $(SYNTH_DIR)/$(TOP).v
+$(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/1_floorplan.sha | $(SYNTH_DIR)/$(TOP).v
 	@mkdir -p $(@D)/reports
 	$(call stage,floorplan)
 
 $(FLOORPLAN_DIR)/2_pins.sha: FORCE $(FLOORPLAN_DIR)/1_floorplan.odb flow/pins.tcl flow/pin_order.cfg $(SETTINGS)
 	$(digest)
-$(FLOORPLAN_DIR)/2_pins.odb: $(FLOORPLAN_DIR)/2_pins.sha $(FLOORPLAN_DIR)/1_floorplan.odb
+$(FLOORPLAN_DIR)/2_pins.odb: $(FLOORPLAN_DIR)/2_pins.sha | $(FLOORPLAN_DIR)/1_floorplan.odb
 	$(call stage,pins)
 
 $(FLOORPLAN_DIR)/3_scan.sha: FORCE $(FLOORPLAN_DIR)/2_pins.odb flow/scan_swap.tcl $(SETTINGS)
 	$(digest)
-$(FLOORPLAN_DIR)/3_scan.odb: $(FLOORPLAN_DIR)/3_scan.sha $(FLOORPLAN_DIR)/2_pins.odb
+$(FLOORPLAN_DIR)/3_scan.odb: $(FLOORPLAN_DIR)/3_scan.sha | $(FLOORPLAN_DIR)/2_pins.odb
 	$(call stage,scan_swap)
 
 $(FLOORPLAN_DIR)/4_grid.sha: FORCE $(FLOORPLAN_DIR)/3_scan.odb flow/grid.tcl $(SETTINGS)
 	$(digest)
-$(FLOORPLAN_DIR)/4_grid.odb: $(FLOORPLAN_DIR)/4_grid.sha $(FLOORPLAN_DIR)/3_scan.odb
+$(FLOORPLAN_DIR)/4_grid.odb: $(FLOORPLAN_DIR)/4_grid.sha | $(FLOORPLAN_DIR)/3_scan.odb
 	$(call stage,grid)
 
 place: $(PLACE_DIR)/$(TOP).def
 
 $(PLACE_DIR)/5_global.sha: FORCE $(FLOORPLAN_DIR)/4_grid.odb flow/global_place.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(PLACE_DIR)/5_global.odb: $(PLACE_DIR)/5_global.sha $(FLOORPLAN_DIR)/4_grid.odb
+$(PLACE_DIR)/5_global.odb: $(PLACE_DIR)/5_global.sha | $(FLOORPLAN_DIR)/4_grid.odb
 	@mkdir -p $(@D)/reports
 	$(call stage,global_place)
 
 $(PLACE_DIR)/6_stitch.sha: FORCE $(PLACE_DIR)/5_global.odb flow/scan_stitch.tcl $(SETTINGS)
 	$(digest)
-$(PLACE_DIR)/6_stitch.odb: $(PLACE_DIR)/6_stitch.sha $(PLACE_DIR)/5_global.odb
+$(PLACE_DIR)/6_stitch.odb: $(PLACE_DIR)/6_stitch.sha | $(PLACE_DIR)/5_global.odb
 	$(call stage,scan_stitch)
 
 $(PLACE_DIR)/7_place.sha: FORCE $(PLACE_DIR)/6_stitch.odb flow/place.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(PLACE_DIR)/7_place.odb: $(PLACE_DIR)/7_place.sha $(PLACE_DIR)/6_stitch.odb
+$(PLACE_DIR)/7_place.odb: $(PLACE_DIR)/7_place.sha | $(PLACE_DIR)/6_stitch.odb
 	$(call stage,place)
 
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/7_place.odb
@@ -101,13 +103,13 @@ cts: $(CTS_DIR)/9_repair.odb
 
 $(CTS_DIR)/8_tree.sha: FORCE $(PLACE_DIR)/7_place.odb flow/clock_tree.tcl $(SETTINGS) $(SDC_FUNC) $(KIT_LIBS)
 	$(digest)
-$(CTS_DIR)/8_tree.odb: $(CTS_DIR)/8_tree.sha $(PLACE_DIR)/7_place.odb
+$(CTS_DIR)/8_tree.odb: $(CTS_DIR)/8_tree.sha | $(PLACE_DIR)/7_place.odb
 	@mkdir -p $(@D)/reports
 	$(call stage,clock_tree)
 
 $(CTS_DIR)/9_repair.sha: FORCE $(CTS_DIR)/8_tree.odb flow/cts_repair.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(CTS_DIR)/9_repair.odb: $(CTS_DIR)/9_repair.sha $(CTS_DIR)/8_tree.odb
+$(CTS_DIR)/9_repair.odb: $(CTS_DIR)/9_repair.sha | $(CTS_DIR)/8_tree.odb
 	$(call stage,cts_repair)
 
 # insertion delay, port register skew, spare leaves and utilization after the tree, and one case that must fail
@@ -130,18 +132,18 @@ route: $(ROUTE_DIR)/13_skew.odb
 
 $(ROUTE_DIR)/10_groute.sha: FORCE $(CTS_DIR)/9_repair.odb flow/global_route.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(ROUTE_DIR)/10_groute.odb: $(ROUTE_DIR)/10_groute.sha $(CTS_DIR)/9_repair.odb
+$(ROUTE_DIR)/10_groute.odb: $(ROUTE_DIR)/10_groute.sha | $(CTS_DIR)/9_repair.odb
 	@mkdir -p $(@D)/reports
 	$(call stage,global_route)
 
 $(ROUTE_DIR)/11_droute.sha: FORCE $(ROUTE_DIR)/10_groute.odb flow/detail_route.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(ROUTE_DIR)/11_droute.odb: $(ROUTE_DIR)/11_droute.sha $(ROUTE_DIR)/10_groute.odb
+$(ROUTE_DIR)/11_droute.odb: $(ROUTE_DIR)/11_droute.sha | $(ROUTE_DIR)/10_groute.odb
 	$(call stage,detail_route)
 
 $(ROUTE_DIR)/12_repair.sha: FORCE $(ROUTE_DIR)/11_droute.odb flow/route_repair.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(ROUTE_DIR)/12_repair.odb: $(ROUTE_DIR)/12_repair.sha $(ROUTE_DIR)/11_droute.odb
+$(ROUTE_DIR)/12_repair.odb: $(ROUTE_DIR)/12_repair.sha | $(ROUTE_DIR)/11_droute.odb
 	$(call stage,route_repair)
 
 fill: $(ROUTE_DIR)/$(TOP).def
@@ -149,12 +151,12 @@ fill: $(ROUTE_DIR)/$(TOP).def
 $(ROUTE_DIR)/13_skew.sha: FORCE $(ROUTE_DIR)/12_repair.odb flow/skew_eco.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
 
-$(ROUTE_DIR)/13_skew.odb: $(ROUTE_DIR)/13_skew.sha $(ROUTE_DIR)/12_repair.odb
+$(ROUTE_DIR)/13_skew.odb: $(ROUTE_DIR)/13_skew.sha | $(ROUTE_DIR)/12_repair.odb
 	$(call stage,skew_eco)
 
 $(ROUTE_DIR)/14_fill.sha: FORCE $(ROUTE_DIR)/13_skew.odb flow/fill.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 	$(digest)
-$(ROUTE_DIR)/14_fill.odb: $(ROUTE_DIR)/14_fill.sha $(ROUTE_DIR)/13_skew.odb
+$(ROUTE_DIR)/14_fill.odb: $(ROUTE_DIR)/14_fill.sha | $(ROUTE_DIR)/13_skew.odb
 	$(call stage,fill)
 
 $(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/14_fill.odb
