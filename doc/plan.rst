@@ -893,12 +893,27 @@ commit 050de23 the GC queues hold 3,456 flops, the host queues 1,216, the comple
 queues about 1,180. Scan replaces every flop.
 
 The floorplan counts the cells with their scan flops and without the buffers of synthesis.
-In place-07 they take 1.241 mm2, so at 52% the core is (1.241 + 1.346) / 0.52 = 4.975 mm2,
-and the floorplan makes it 2,732.16 um wide and 1,821.96 um high. The RTL of commit 050de23,
-on which run cts-03 is built, takes 1.261 mm2 and a core of 2,742.72 x 1,829.52 um. The macros, channels and pin edges
-keep their planned sizes, so the extra area goes to the three strips, which come out 27%
-wider than planned (section Columns). Placement of place-07, with its repair buffers, fills
-54% of the core.
+The frozen RTL (commit ``01eadfa``) takes 1.282 mm2, so at 52% the core is
+(1.282 + 1.346) / 0.52 = 5.054 mm2, which at 1.5:1 on the rows of 3.78 um comes out
+2,753.28 um wide and 1,837.08 um high (5.058 mm2, 51.9% at the start). This outline is
+fixed from the freeze on, with a die of 2,773.44 x 1,859.76 um, and later RTL keeps it
+(section RTL freeze). The macros, channels and pin edges keep their planned sizes, so the
+extra area goes to the three strips, which come out 29% wider than planned (section
+Columns). Placement of the frozen RTL, with its port, scan enable and repair buffers, fills
+54.3% of the core (route-14).
+
+The RTL of commit ``d7dc0f1``, with the drain changed after the freeze, takes 1.347 mm2 at
+the start. In the fixed core 52% leaves 1.284 mm2 for the cells beside the macros, so this netlist starts
+63,000 um2 (1.25 points) over the plan, at 53.2%, and placement brings it to 55.6%
+(route-16). Because the outline may not grow, the placed design is held to 51.5% to 56.5%
+of the core:
+
+- at least the planned 52% less half a point, below which logic is missing against the
+  frozen RTL,
+- at most 3 points over the planned 52% for the buffers that placement adds (2.4 points on
+  both netlists), and 1.5 points more for the RTL after freeze. One point of the core is
+  50,580 um2, so the 1.5 points leave about 12,800 um2 (about 570 cells of 22.5 um2) for
+  later changes.
 
 Columns
 ~~~~~~~
@@ -906,20 +921,32 @@ Columns
 Data flows from west to east, and the core is divided into five columns.
 
 =================  ==========  ===============  =====================================================================
-column             width       place-07         contents
+column             planned     fixed core       contents
 =================  ==========  ===============  =====================================================================
-west strip         470 um      596.7 um         ingress, configuration, the bank queues
+west strip         470 um      607.8 um         ingress, configuration, the bank queues
 bank column        804.5 um    804.5 um         four bank pairs, each with its channel
-spine              280 um      355.2 um         lookup unit at the north end, drain unit in the middle, status and BIST at the south end
+spine              280 um      361.9 um         lookup unit at the north end, drain unit in the middle, status and BIST at the south end
 cache column       804.5 um    804.5 um         two cache pairs, each with its channel
-east strip         135 um      171.3 um         DMA side of the segment engine
+east strip         135 um      174.6 um         DMA side of the segment engine
 =================  ==========  ===============  =====================================================================
 
 The widths add up to the core width. A macro column is the macro width with a halo of
 10 um on each side. The floorplan keeps the macro columns and scales the three strips by one
-factor so that they fill the rest of the core width, 1.269 in place-07. The west strip holds
-the queue and skid flops (5,296 after scan at 63.5 um2) with their read multiplexers, about
-391,000 um2 in 470 x 1,663 um, so it starts near 50% density.
+factor so that they fill the rest of the core width: (2,753.28 - 2 x 804.48) / 885 = 1.293
+on the fixed core. The west strip holds the queue and skid flops (5,296 after scan at
+63.5 um2) with their read multiplexers, about 391,000 um2 in 470 x 1,663 um, so it starts
+near 50% density.
+
+The drain after the freeze keeps this split. It has 2,514 registers against 1,961 in the
+frozen RTL, and placement puts them in the spine (1,206), in the cache column's bands below
+and above the cache pairs (478), in the west strip, where the check queue's LPN and data
+words and the completion registers sit near the banks' pushes and the ``gc_done_*`` pins
+(586), and in the bank channels (244). Placed, the spine is 48% full, the west strip 50%, the cache
+column 31% and the east strip 35% (rows counted without macros and halos), and the fullest
+channel mouth is 44.0%. The first global route leaves 6 gcell edges short of tracks, and
+after its repair rounds 60, of which 58 carry one wire each into a pin edge of bank 0 or
+bank 1 and two lie one track over at bank 0's east mouth. Detailed routing then ends with no
+violation, so no column is widened (route-16).
 
 Each bank is a face-to-face pair. Way 0 is placed mirrored (MX) with its pins up, and way 1
 above it unmirrored with its pins down, across a channel of 120 um (110 to 130 um allowed).
@@ -1405,9 +1432,9 @@ buffers, with about 150 endpoints within 0.2 ns in the drain's one-cycle slot lo
 bank's wait count changed with it (``d7dc0f1``), because the new drain's workload runs
 measured 998 or 999 lookups per 1,000 cycles at 18 to 28 of 64 seeds (run record Workload
 update rate). As built at ``d7dc0f1`` the change adds 4,318 cells in synthesis (59,970
-against 55,652), no drain path is the worst in the synthesis estimate, and its layout has
-not been run. The outline below is the
-one that the floorplan makes from this RTL (run route-13, the same in route-10 to
+against 55,652), and no drain path is the worst in the synthesis estimate. Its layout
+(route-17) keeps the outline below at 53.2% at the start (section Sizes). The outline is the
+one that the floorplan makes from the frozen RTL (run route-13, the same in route-10 to
 route-12), and it joins the limits from here on.
 
 =============================================  ============================================
