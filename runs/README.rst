@@ -26,6 +26,9 @@ record                     runs
 ``eco_margins.rst``        route-14 and route-15: the frozen outline as fixed figures, the
                            RTL after freeze on it, and the setup margin and the room at the
                            bank arbiters for the ECO
+``route_new_drain.rst``    route-16 and route-17: the RTL of d7dc0f1 on the fixed outline,
+                           the utilization band for RTL after freeze, stronger leaf drivers,
+                           and the whole sign-off of route-17
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with

@@ -29,3 +29,5 @@ route-13,2026-12-21,0c640f9,gds,+0.040,0.000,+0.057,26,0,1663386,RTL of 01eadfa;
 route-13b,2026-12-21,5234d76,gds,+0.040,0.000,+0.057,26,0,1663386,make signoff from an empty build folder on a replaced machine: the same layout as route-13 (813940 vias; every figure that sign-off records equal to runs/signoff.csv); SIGNOFF PASS with 30 checks including the comparison with the locked limits; the own checks after it passed
 route-14,2026-12-21,1d13197,gds,+0.005,0.000,+0.128,26,0,1663386,RTL of 01eadfa on the die and core fixed in the settings; DEF and netlist and SPEF equal route-13's apart from their dates; check-floorplan (54.3% placed) and check-placed and check-tree passed; flow figures
 route-15,2026-12-21,37094bd,droute,,,,1205,51776,,RTL of 37094bd (the drain of cc06132) on the fixed outline; 53.6% at the start and 56.0% placed so check-floorplan failed on utilization; detailed routing stopped after 6 passes with violations left and extraction refused the layout
+route-16,2026-12-21,b56271f,gds,+0.524,0.000,+0.115,6,0,1755183,RTL of d7dc0f1 on the fixed outline in a separate worktree; flow figures with no skew buffer; 53.2% at the start and 55.6% placed so check-floorplan failed on the band of 55.0%; 60 gcell edges short at the end of global routing (58 single wires into the pin edges of banks 0 and 1); three clock pins of an sg13g2_buf_1 leaf at 149.8 ps at typical in the flow's extraction
+route-17,2026-12-21,5171d8d,gds,+0.601,0.000,+0.053,3,0,1763217,RTL of d7dc0f1; band of 56.5% and sg13g2_buf_2 for 26 leaf drivers; placement equal to route-16's; full sign-off: SIGNOFF FAIL with 27 checks passed and every layout check among them (clock-pin slew 112.0 ps at typical); mutants (25 of 30) and rebuilt (views of route-13) and record (figures of route-13) failed; flow +0.526 ns with no skew buffer; check-placed and check-floorplan and check-tree and four-state and scan-shift of the routed netlist passed
