@@ -271,6 +271,19 @@ seed-rates:
 	fi
 	SIMULATE=$(SIM_RUN) SIM_THREADS=1 tclsh scripts/seed_rates.tcl $(SEED_DIR)/runs $(SEEDS)
 
+# the kit's whole DRC deck, extra rules and density included, on a shipped layout; it runs for over an hour,
+# so it stays out of make signoff and its result is recorded in the run records
+DRC_GDS ?= $(GDS_DIR)/$(TOP).gds
+DRC_DIR ?= build/drc_full
+DRC_PARTS ?= 4
+.PHONY: drc-full
+drc-full:
+	@test -f $(DRC_GDS) || { echo "drc-full: no layout $(DRC_GDS)" >&2; exit 1; }
+	rm -rf $(DRC_DIR) && mkdir -p $(DRC_DIR)
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(DRC_GDS)) --topcell=$(TOP) \
+	  --run_dir=$(abspath $(DRC_DIR)) --mp=$(DRC_PARTS) > $(DRC_DIR)/run.log 2>&1 || { tail -20 $(DRC_DIR)/run.log; exit 1; }
+	@tail -5 $(DRC_DIR)/run.log
+
 # the whole sign-off: every check of the sign-off command on the routed layout, then the project's own checks
 signoff: $(GDS_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_full
