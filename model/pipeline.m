@@ -45,7 +45,7 @@ type
 
   set_t : array [way_t] of log_entry_t;
 
-  bank_op_t : enum { B_LOOKUP, B_HOST, B_RELOC, B_DRAIN, B_CLEAR };
+  bank_op_t : enum { B_NONE, B_LOOKUP, B_HOST, B_RELOC, B_DRAIN, B_CLEAR };
   aged_t : enum { NO_AGE, AGED_HOST, AGED_RELOC, AGED_DRAIN, AGED_CLEAR };
 
   bank_stage_t : record
@@ -55,15 +55,17 @@ type
     data : set_t;
   end;
 
-  -- known: classified, issued: in the operation register
-  way_state_t : enum { NEW, KNOWN, ISSUED, MERGED, SKIPPED };
+  -- issued: picked into the operation register, and merged implies issued
+  way_state_t : enum { OPEN, ISSUED, MERGED, SKIPPED };
 
+  -- hit is the registered hit flag, written from the vector and the VALID slots of the cycle before
   set_way_t : record
     valid : boolean;
     lpn : lpn_t;
     ppn : ppn_t;
     state : way_state_t;
     equal : equal_t;
+    hit : boolean;
     parked : boolean;
     claimed : boolean;
   end;
@@ -75,6 +77,7 @@ type
     word : word_t;
     known : boolean;
     equal : equal_t;
+    hit : boolean;
     younger : boolean;
     stale : boolean;
     issued : boolean;
@@ -125,6 +128,7 @@ type
     slot : slot_t;
     data : slot_data_t;
     owner_ok : boolean;
+    cancel : boolean;
   end;
 
   lookup_phase_t : 0..7;
@@ -160,8 +164,8 @@ var
   host_blocked : boolean;
   drain_wanted : boolean;
   dr_pass : boolean;
+  wait_drained : boolean;
   aged : aged_t;
-  lk_block : boolean;
   hw : record
     valid : boolean;
     lpn : lpn_t;
@@ -175,7 +179,13 @@ var
   set_buffer : record
     valid : boolean;
     wait : boolean;
+    known : boolean;
     way : array [way_t] of set_way_t;
+  end;
+  classifier : record
+    valid : boolean;
+    check : boolean;
+    entry : entry_t;
   end;
   check_queue : array [entry_t] of check_entry_t;
   operation : record
@@ -184,19 +194,25 @@ var
     index : 0..1;
     slot : slot_t;
   end;
+  -- the victim is the one registered in the cycle the miss was taken
   miss : record
     valid : boolean;
     check : boolean;
     index : 0..1;
     lpn : lpn_t;
     equal : equal_t;
+    any_tier : boolean;
+    victim : 0..SLOTS;
+    victim_dirty : boolean;
   end;
+  settle : boolean;
   drain_clear : record
     valid : boolean;
     entry : set_t;
   end;
   slots : array [slot_t] of slot_record_t;
-  view_gap : 0..REFILL_GAP;
+  hidden : boolean;
+  quiet : 0..REFILL_GAP - 1;
 
   -- cache macro, one word per segment
   data : array [slot_t] of slot_data_t;
@@ -226,8 +242,9 @@ var
     allowed : array [ppn_t] of boolean;
   end;
 
-  -- cycles without a new input since the block was last at rest
+  -- cycles without a new input or progress, and progress is left undefined between cycles
   idle : 0..REST_LIMIT;
+  progress : boolean;
 
   -- budgets
   hosts : 0..HOST_BUDGET;
@@ -378,8 +395,10 @@ begin
     return B_RELOC;
   case AGED_DRAIN:
     return B_DRAIN;
-  else
+  case AGED_CLEAR:
     return B_CLEAR;
+  else
+    return B_NONE;
   endswitch;
 end;
 
@@ -388,16 +407,92 @@ begin
   return k = B_HOST | k = B_RELOC | k = B_CLEAR;
 end;
 
+function log_holds() : boolean;
+begin
+  return exists w : way_t do log[w].valid endexists;
+end;
+
+-- bank requests and arbiter
+
+-- the wait count runs only while the request stands, and drops to zero otherwise
+function request_stands(k : bank_op_t) : boolean;
+begin
+  switch k
+  case B_CLEAR:
+    return clear_register.valid & !in_bank_pipe(B_CLEAR);
+  case B_HOST:
+    return host_queue.count > 0 & !host_blocked & !in_bank_pipe(B_HOST);
+  case B_RELOC:
+    return gc_queue.valid & !in_bank_pipe(B_RELOC) & credits > 0
+      & !(!gc_queue.word.partner & older_host_queued(gc_queue.word.lpn));
+  case B_DRAIN:
+    return (drain_wanted | (host_blocked & !wait_drained)) & log_holds()
+      & !set_buffer.valid & !in_bank_pipe(B_DRAIN)
+      & !clear_register.valid & !in_bank_pipe(B_CLEAR);
+  else
+    return false;
+  endswitch;
+end;
+
+-- a lookup announced in this cycle (phase 2) reads in two cycles, when a write started now
+-- would land, and while an operation is aged nothing else starts
+function bank_start() : bank_op_t;
+var k : bank_op_t;
+begin
+  if lookup.phase = 4 then
+    return B_LOOKUP;
+  endif;
+  if bank_c.valid & writes(bank_c.op) then
+    return B_NONE;
+  endif;
+  if aged != NO_AGE then
+    k := aged_op(aged);
+    if request_stands(k) & (k = B_DRAIN | lookup.phase != 2) then
+      return k;
+    endif;
+    return B_NONE;
+  endif;
+  if lookup.phase != 2 then
+    if request_stands(B_CLEAR) then
+      return B_CLEAR;
+    elsif request_stands(B_HOST) then
+      return B_HOST;
+    elsif request_stands(B_RELOC) then
+      return B_RELOC;
+    endif;
+  endif;
+  if request_stands(B_DRAIN) then
+    return B_DRAIN;
+  endif;
+  return B_NONE;
+end;
+
+-- the count moves only in a cycle in which the port is newly claimed, by a start other than
+-- a lookup's A or by a lookup announced now
+function age_counts(k : bank_op_t) : boolean;
+var start : bank_op_t;
+begin
+  start := bank_start();
+  return request_stands(k) & start != k
+    & ((start != B_NONE & start != B_LOOKUP) | lookup.phase = 2);
+end;
+
 -- slots and tag-equality vectors
 
+function slot_tag_is(s : slot_t; x : lpn_t) : boolean;
+begin
+  if isundefined(slots[s].seg) then
+    return false;
+  endif;
+  return slots[s].seg = x;
+end;
+
+-- an INVALID slot keeps its last tag, so its bit may be set too
 function equal_of(x : lpn_t) : equal_t;
 var e : equal_t;
 begin
   for s : slot_t do
-    e[s] := false;
-    if slots[s].state != INVALID then
-      e[s] := slots[s].seg = x;
-    endif;
+    e[s] := slot_tag_is(s, x);
   endfor;
   return e;
 end;
@@ -417,7 +512,7 @@ begin
   return forall s : slot_t do !e[s] | slots[s].state = INVALID endforall;
 end;
 
-function waits_for_slot(e : equal_t) : boolean;
+function moving(e : equal_t) : boolean;
 begin
   return hit(e, LOADING) < SLOTS | hit(e, EVICTING) < SLOTS;
 end;
@@ -434,16 +529,12 @@ begin
   return SLOTS;
 end;
 
-function op_on(s : slot_t) : boolean;
+-- busy: an operation on the slot is in the operation register or in the check stages R or C
+function busy(s : slot_t) : boolean;
 begin
   return (operation.valid & operation.slot = s)
     | (cache_r.valid & cache_r.op = C_CHECK & cache_r.slot = s)
     | (cache_c.valid & cache_c.op = C_CHECK & cache_c.slot = s);
-end;
-
-function held(s : slot_t) : boolean;
-begin
-  return slots[s].state != VALID | op_on(s);
 end;
 
 function loading() : 0..SLOTS;
@@ -463,63 +554,91 @@ begin
   return exists s : slot_t do slots[s].state = EVICTING endexists;
 end;
 
-function dirty_held() : boolean;
+function transfer_pending() : boolean;
 begin
-  return exists s : slot_t do
-    (slots[s].state = VALID & slots[s].dirty & held(s)) | slots[s].state = EVICTING
-  endexists;
+  return exists s : slot_t do slots[s].state = LOADING | slots[s].state = EVICTING endexists;
 end;
 
--- tier of a slot as a victim, 7 when it cannot be one
-function victim_tier(s : slot_t) : 1..7;
+function parked_any() : boolean;
 begin
-  alias v : slots[s] do
-    if v.state = INVALID then
+  return (exists i : entry_t do check_queue[i].valid & check_queue[i].parked endexists)
+    | (set_buffer.valid
+       & exists w : way_t do set_buffer.way[w].valid & set_buffer.way[w].parked endexists);
+end;
+
+-- victim tiers
+
+function swept(s : slot_t) : boolean;
+begin
+  return slots[s].sweeps = SWEEPS;
+end;
+
+function clean_victim(s : slot_t) : boolean;
+begin
+  return slots[s].state = VALID & !slots[s].dirty & slots[s].used & !busy(s);
+end;
+
+function fresh_victim(s : slot_t) : boolean;
+begin
+  return slots[s].state = VALID & !slots[s].dirty & !slots[s].used & !busy(s);
+end;
+
+function dirty_held(s : slot_t) : boolean;
+begin
+  return slots[s].state = VALID & slots[s].dirty;
+end;
+
+function dirty_victim(s : slot_t) : boolean;
+begin
+  return dirty_held(s) & !busy(s) & !evicting();
+end;
+
+-- tier 1 to 3 in group 0, tier 4 to 6 in group 1, 0 when the slot is in neither
+function victim_tier(s : slot_t; group : 0..1) : 0..6;
+begin
+  if group = 0 then
+    if slots[s].state = INVALID then
       return 1;
-    elsif held(s) then
-      return 7;
-    elsif v.sweeps = SWEEPS & !v.dirty & v.used then
-      return 2;
-    elsif v.sweeps = SWEEPS & !evicting() then
-      return 3;
-    elsif !v.dirty & v.used then
-      return 4;
-    elsif v.dirty & !evicting() & !dirty_held() then
-      return 5;
-    elsif !v.dirty & !v.used & !dirty_held()
-          & !exists o : slot_t do slots[o].state = VALID & slots[o].dirty endexists then
-      return 6;
-    else
-      return 7;
+    elsif !exists o : slot_t do slots[o].state = INVALID endexists then
+      if clean_victim(s) & swept(s) then
+        return 2;
+      elsif !exists o : slot_t do clean_victim(o) & swept(o) endexists
+            & dirty_victim(s) & slots[s].used & swept(s) then
+        return 3;
+      endif;
     endif;
-  endalias;
+  else
+    if clean_victim(s) then
+      return 4;
+    elsif !exists o : slot_t do clean_victim(o) endexists then
+      if exists o : slot_t do dirty_held(o) endexists then
+        if dirty_victim(s) then
+          return 5;
+        endif;
+      elsif fresh_victim(s) then
+        return 6;
+      endif;
+    endif;
+  endif;
+  return 0;
 end;
 
--- round robin in the best tier, taken here as the first or the last slot of that tier
-function victim(limit : 1..6; last : boolean) : 0..SLOTS;
-var best : 1..7;
+-- round robin within the group, taken here as its first or its last slot
+function group_victim(group : 0..1; last : boolean) : 0..SLOTS;
 var found : 0..SLOTS;
 begin
-  best := 7;
+  found := SLOTS;
   for s : slot_t do
-    if victim_tier(s) < best then
-      best := victim_tier(s);
+    if victim_tier(s, group) > 0 & (found = SLOTS | last) then
+      found := s;
     endif;
   endfor;
-  found := SLOTS;
-  if best <= limit then
-    for s : slot_t do
-      if victim_tier(s) = best & (found = SLOTS | last) then
-        found := s;
-      endif;
-    endfor;
-  endif;
   return found;
 end;
 
 procedure leave_view();
 begin
-  view_gap := 0;
+  hidden := true;
 end;
 
 procedure unpark();
@@ -546,6 +665,7 @@ begin
     | (cache_r.valid & cache_r.op = C_CHECK) | (cache_c.valid & cache_c.op = C_CHECK);
 end;
 
+-- the after flag: the other entry is older and holds the same LPN
 function check_blocked(i : entry_t) : boolean;
 begin
   return exists j : entry_t do
@@ -555,18 +675,29 @@ begin
   endexists;
 end;
 
-function check_ready(i : entry_t) : boolean;
+function check_open(i : entry_t) : boolean;
 begin
   alias e : check_queue[i] do
-    return e.valid & e.known & !e.issued & !e.resolved & !e.stale & !check_blocked(i)
-      & hit(e.equal, VALID) < SLOTS;
+    return e.valid & e.known & !e.stale & !e.resolved & !e.claimed;
+  endalias;
+end;
+
+function check_ready(i : entry_t) : boolean;
+begin
+  return check_open(i) & check_queue[i].hit & !check_blocked(i) & !check_busy();
+end;
+
+function check_candidate(i : entry_t) : boolean;
+begin
+  alias e : check_queue[i] do
+    return check_open(i) & !e.issued & !e.parked & absent(e.equal);
   endalias;
 end;
 
 function check_done(i : entry_t) : boolean;
 begin
   alias e : check_queue[i] do
-    return e.valid & (e.resolved | (e.stale & !e.issued));
+    return e.valid & (e.resolved | (e.stale & !e.issued & !e.claimed));
   endalias;
 end;
 
@@ -576,8 +707,6 @@ begin
   credits := credits + 1;
   undefine check_queue[i];
   check_queue[i].valid := false;
-  -- the entry left behind is now the older one, and with its younger flag kept two entries
-  -- of one LPN would each wait for the other
   for j : entry_t do
     if j != i & check_queue[j].valid then
       check_queue[j].younger := false;
@@ -585,30 +714,52 @@ begin
   endfor;
 end;
 
-function check_candidate(i : entry_t) : boolean;
-begin
-  alias e : check_queue[i] do
-    return e.valid & e.known & !e.issued & !e.resolved & !e.parked & !e.claimed & absent(e.equal);
-  endalias;
-end;
+-- set buffer
 
-function way_ready(w : way_t) : boolean;
+function way_open(w : way_t) : boolean;
 begin
   alias e : set_buffer.way[w] do
-    return set_buffer.valid & e.valid & e.state = KNOWN & hit(e.equal, VALID) < SLOTS;
-  endalias;
-end;
-
-function way_candidate(w : way_t) : boolean;
-begin
-  alias e : set_buffer.way[w] do
-    return set_buffer.valid & e.valid & e.state = KNOWN & !e.parked & !e.claimed & absent(e.equal);
+    return set_buffer.valid & set_buffer.known & e.valid & e.state = OPEN & !e.claimed;
   endalias;
 end;
 
 function set_merged() : boolean;
 begin
-  return exists w : way_t do set_buffer.way[w].valid & set_buffer.way[w].state = MERGED endexists;
+  return set_buffer.valid
+    & exists w : way_t do set_buffer.way[w].valid & set_buffer.way[w].state = MERGED endexists;
+end;
+
+-- a waiting set skips no way until another way has merged
+function may_skip() : boolean;
+begin
+  return !set_buffer.wait | set_merged();
+end;
+
+function way_ready(w : way_t) : boolean;
+begin
+  return way_open(w) & set_buffer.way[w].hit;
+end;
+
+function way_candidate(w : way_t) : boolean;
+begin
+  return way_open(w) & !set_buffer.way[w].parked & absent(set_buffer.way[w].equal);
+end;
+
+function set_complete() : boolean;
+begin
+  return set_buffer.valid & set_buffer.known
+    & forall w : way_t do
+        !set_buffer.way[w].valid
+        | ((set_buffer.way[w].state = MERGED | set_buffer.way[w].state = SKIPPED)
+           & !set_buffer.way[w].claimed)
+      endforall;
+end;
+
+function miss_possible() : boolean;
+begin
+  return !miss.valid
+    & ((exists i : entry_t do check_candidate(i) endexists)
+       | (exists w : way_t do way_candidate(w) endexists));
 end;
 
 procedure normalise_set(var s : set_t);
@@ -621,14 +772,17 @@ begin
   endfor;
 end;
 
--- one clock cycle: every register takes its next value at the edge that ends it
+-- one clock cycle: every register takes its next value at the edge that ends it, and every
+-- decision of the drain reads the registers as they were at the start of the cycle
 
 procedure clock(host_in : boolean; gc_in : boolean; in_word : word_t;
                 lookup_in : boolean; lookup_spare : boolean; lookup_lpn : lpn_t;
                 age : aged_t; kick : boolean; evict : boolean; refill : boolean; reload : boolean;
-                load_in : boolean; ack_in : boolean; link_slot : slot_t; alt : 0..3);
+                load_in : boolean; ack_in : boolean; link_slot : slot_t; alt : 0..7);
 var start : bank_op_t;
-var starting : boolean;
+var next_aged : aged_t;
+var wait_read : boolean;
+var next_pass : boolean;
 var cur : set_t;
 var next_set : set_t;
 var wrote : boolean;
@@ -652,26 +806,50 @@ var next_dispatch : record valid : boolean; word : word_t; end;
 var bank_clear_full : boolean;
 var miss_full : boolean;
 var clear_waiting : boolean;
-var result : 0..CHECK_DEPTH;
-var result_commit : boolean;
-var done : 0..CHECK_DEPTH;
-var v : 0..SLOTS;
-var s : 0..SLOTS;
-var limit : 1..6;
-var gone : boolean;
-var picked : boolean;
-var chosen : 0..WAYS;
-var entry : 0..CHECK_DEPTH;
-var free_entry : 0..CHECK_DEPTH;
-var prefer_check : boolean;
-var prefer_last : boolean;
-var set_first : boolean;
-var requested : boolean;
-var was_loaded : boolean;
 var op_busy : boolean;
+var first_valid : boolean;
+var was_hidden : boolean;
+var may_request : boolean;
+var pick_check : boolean;
+var select_check : boolean;
+var prefer_last : boolean;
+var done : 0..CHECK_DEPTH;
+var loaded : 0..SLOTS;
+var request_slot : 0..SLOTS;
+var complete : boolean;
+var complete_merges : boolean;
+var skip : array [way_t] of boolean;
+var way_hit_next : array [way_t] of boolean;
+var check_hit_next : array [entry_t] of boolean;
+var pick_way : 0..WAYS;
+var pick_entry : 0..CHECK_DEPTH;
+var ready0 : boolean;
+var ready1 : boolean;
+var take_check : 0..CHECK_DEPTH;
+var take_way : 0..WAYS;
+var any_tier : boolean;
+var swept_victim : 0..SLOTS;
+var other_victim : 0..SLOTS;
+var ahead : boolean;
+var victim : 0..SLOTS;
+var victim_dirty : boolean;
+var compare : boolean;
+var set_request : boolean;
+var check_request : boolean;
+var select : boolean;
+var choose_check : boolean;
+var gone : boolean;
+var replace : boolean;
+var park : boolean;
+var retag : boolean;
+var recompare_set : boolean;
+var recompare_entry : array [entry_t] of boolean;
+var free_entry : entry_t;
+var woken : boolean;
 begin
-  prefer_check := alt = 1 | alt = 3;
-  prefer_last := alt >= 2;
+  pick_check := alt = 1 | alt = 3 | alt = 5 | alt = 7;
+  select_check := alt = 2 | alt = 3 | alt = 6 | alt = 7;
+  prefer_last := alt >= 4;
   undefine next_hw;
   next_hw.valid := false;
   undefine next_push;
@@ -689,8 +867,149 @@ begin
   bank_clear_full := clear_register.valid;
   miss_full := miss.valid;
   clear_waiting := drain_clear.valid;
-  was_loaded := false;
   op_busy := operation.valid;
+  first_valid := check_queue[0].valid;
+  was_hidden := hidden;
+  hidden := false;
+  may_request := quiet = REFILL_GAP - 1 & !was_hidden;
+  woken := false;
+  loaded := SLOTS;
+  progress := false;
+
+  -- arbiter and wait count
+  start := bank_start();
+  next_aged := aged;
+  if aged != NO_AGE then
+    if start = aged_op(aged) | !request_stands(aged_op(aged)) then
+      next_aged := NO_AGE;
+    endif;
+  elsif age != NO_AGE then
+    assert age_counts(aged_op(age)) "aged operation that could not count";
+    next_aged := age;
+  endif;
+  wait_read := start = B_DRAIN & host_blocked & !wait_drained;
+  next_pass := (start = B_DRAIN & !wait_read) | (!drain_wanted & !host_blocked);
+
+  -- drain decisions
+
+  -- completion, hit flags and skips
+  complete := set_complete() & !clear_waiting;
+  complete_merges := set_merged();
+  for w : way_t do
+    skip[w] := way_open(w) & moving(set_buffer.way[w].equal) & may_skip();
+    way_hit_next[w] := false;
+    if set_buffer.valid & set_buffer.known & set_buffer.way[w].valid then
+      way_hit_next[w] := hit(set_buffer.way[w].equal, VALID) < SLOTS;
+    endif;
+  endfor;
+  for i : entry_t do
+    check_hit_next[i] := false;
+    if check_queue[i].valid & check_queue[i].known then
+      check_hit_next[i] := hit(check_queue[i].equal, VALID) < SLOTS;
+    endif;
+  endfor;
+  request_slot := SLOTS;
+  if may_request then
+    for t : slot_t do
+      if request_slot = SLOTS & slots[t].state = LOADING & slots[t].link = PENDING then
+        request_slot := t;
+      endif;
+    endfor;
+  endif;
+
+  -- pick, none while the miss register is full or in the cycle after a replacement
+  pick_way := WAYS;
+  pick_entry := CHECK_DEPTH;
+  if !miss_full & !settle & !op_busy then
+    for w : way_t do
+      if pick_way = WAYS & way_ready(w) then
+        pick_way := w;
+      endif;
+    endfor;
+    ready0 := check_ready(0);
+    ready1 := check_ready(1);
+    if ready1 & (!ready0 | check_queue[0].younger) then
+      pick_entry := 1;
+    elsif ready0 then
+      pick_entry := 0;
+    endif;
+    if pick_way < WAYS & pick_entry < CHECK_DEPTH then
+      if pick_check then
+        pick_way := WAYS;
+      else
+        pick_entry := CHECK_DEPTH;
+      endif;
+    endif;
+  endif;
+
+  -- miss candidate and the victims registered with it
+  take_check := CHECK_DEPTH;
+  take_way := WAYS;
+  if !miss_full then
+    for i : entry_t do
+      if take_check = CHECK_DEPTH & check_candidate(i) then
+        take_check := i;
+      endif;
+    endfor;
+    if take_check = CHECK_DEPTH then
+      for w : way_t do
+        if take_way = WAYS & way_candidate(w) then
+          take_way := w;
+        endif;
+      endfor;
+    endif;
+  endif;
+  victim := SLOTS;
+  if take_check < CHECK_DEPTH | take_way < WAYS then
+    any_tier := take_check < CHECK_DEPTH | !may_skip();
+    swept_victim := group_victim(0, prefer_last);
+    other_victim := group_victim(1, prefer_last);
+    ahead := loading() < 3 & !parked_any();
+    victim_dirty := false;
+    if swept_victim < SLOTS then
+      if any_tier | ahead then
+        victim := swept_victim;
+        victim_dirty := victim_tier(swept_victim, 0) = 3;
+      endif;
+    elsif any_tier & other_victim < SLOTS then
+      victim := other_victim;
+      victim_dirty := victim_tier(other_victim, 1) = 5;
+    endif;
+  endif;
+
+  -- select (S) and compare (K), K held while the miss register is full
+  compare := classifier.valid & !miss_full;
+  set_request := set_buffer.valid & !set_buffer.known & !(classifier.valid & !classifier.check);
+  check_request := (exists i : entry_t do check_queue[i].valid & !check_queue[i].known endexists)
+    & !(classifier.valid & classifier.check);
+  select := (set_request | check_request) & (!classifier.valid | compare);
+  choose_check := check_request & (!set_request | select_check);
+
+  -- miss decision (M)
+  replace := false;
+  retag := false;
+  if miss_full then
+    gone := absent(miss.equal);
+    victim := miss.victim;
+    if victim < SLOTS then
+      if busy(victim) then
+        victim := SLOTS;
+      endif;
+    endif;
+    replace := gone & victim < SLOTS;
+    if victim < SLOTS then
+      park := gone & miss.victim_dirty;
+    else
+      park := gone & transfer_pending();
+    endif;
+    retag := replace & !miss.victim_dirty;
+    recompare_set := retag & set_buffer.valid & set_buffer.known
+      & exists w : way_t do set_buffer.way[w].valid & absent(set_buffer.way[w].equal) endexists;
+    for i : entry_t do
+      recompare_entry[i] := retag & check_queue[i].valid & check_queue[i].known
+        & absent(check_queue[i].equal);
+    endfor;
+  endif;
 
   -- bank stage C
   if bank_c.valid then
@@ -727,6 +1046,7 @@ begin
           host_effect(h.lpn, h.ppn);
         else
           host_blocked := true;
+          wait_drained := false;
         endif;
       endalias;
       if wrote then
@@ -785,6 +1105,8 @@ begin
       undefine clear_register;
       clear_register.valid := false;
       host_blocked := false;
+      progress := true;
+      undefine wait_drained;
     endswitch;
     if wrote then
       normalise_set(next_set);
@@ -794,77 +1116,21 @@ begin
     endif;
   endif;
 
-  -- bank stage A, one start per cycle
-  starting := false;
-  if lookup.phase = 4 then
+  -- bank stage A
+  if start = B_LOOKUP then
     assert !(bank_c.valid & writes(bank_c.op)) "lookup read collides with a write";
-    starting := true;
-    start := B_LOOKUP;
-  elsif !(bank_c.valid & writes(bank_c.op)) then
-    -- a lookup announced in this cycle reads in two cycles, when a write started now would land
-    if aged != NO_AGE then
-      switch aged
-      case AGED_HOST:
-        if host_queue.count > 0 & !in_bank_pipe(B_HOST) & !host_blocked & lookup.phase != 2 then
-          starting := true;
-          start := B_HOST;
-        endif;
-      case AGED_RELOC:
-        if gc_queue.valid & !in_bank_pipe(B_RELOC) & lookup.phase != 2 & credits > 0
-           & !(!gc_queue.word.partner & older_host_queued(gc_queue.word.lpn)) then
-          starting := true;
-          start := B_RELOC;
-        endif;
-      case AGED_CLEAR:
-        if bank_clear_full & !in_bank_pipe(B_CLEAR) & lookup.phase != 2 then
-          starting := true;
-          start := B_CLEAR;
-        endif;
-      case AGED_DRAIN:
-        if !set_buffer.valid & !in_bank_pipe(B_DRAIN) & !bank_clear_full & !in_bank_pipe(B_CLEAR) then
-          starting := true;
-          start := B_DRAIN;
-        endif;
-      endswitch;
-      if starting then
-        aged := NO_AGE;
-      endif;
-    endif;
-    if !starting & lookup.phase != 2 then
-      if bank_clear_full & !in_bank_pipe(B_CLEAR) then
-        starting := true;
-        start := B_CLEAR;
-      elsif host_queue.count > 0 & !in_bank_pipe(B_HOST) & !host_blocked then
-        starting := true;
-        start := B_HOST;
-      elsif gc_queue.valid & !in_bank_pipe(B_RELOC) & credits > 0
-            & !(!gc_queue.word.partner & older_host_queued(gc_queue.word.lpn)) then
-        starting := true;
-        start := B_RELOC;
-      endif;
-    endif;
-    -- a drain read waits for the compare-and-clear of the previous read
-    if !starting & !set_buffer.valid & !in_bank_pipe(B_DRAIN) & (drain_wanted | host_blocked)
-       & !bank_clear_full & !in_bank_pipe(B_CLEAR)
-       & exists w : way_t do log[w].valid endexists then
-      starting := true;
-      start := B_DRAIN;
-    endif;
   endif;
-  if starting then
+  if start != B_NONE then
     next_bank_r.valid := true;
     next_bank_r.op := start;
     next_bank_r.data := log;
-    if start = B_DRAIN then
-      next_bank_r.wait := host_blocked;
-    else
-      next_bank_r.wait := false;
-    endif;
+    next_bank_r.wait := wait_read;
+  endif;
+  if wait_read then
+    wait_drained := true;
   endif;
 
   -- cache stage C
-  result := CHECK_DEPTH;
-  result_commit := false;
   if cache_c.valid then
     cdata := cache_c.data;
     if !cache_c.spare & cache_bypass.valid then
@@ -877,9 +1143,8 @@ begin
       alias e : check_queue[cache_c.entry] do
         assert e.valid & e.issued "check result not expected";
         assert cdata.owner = e.word.lpn "check op on data of another segment";
-        -- chk_cancel covers broadcasts up to the cycle before this one
         match := false;
-        if !e.stale then
+        if !cache_c.cancel then
           if e.word.partner then
             half := cdata.word.partner;
           else
@@ -903,7 +1168,7 @@ begin
         e.issued := false;
         e.resolved := true;
         e.commit := match;
-        result := cache_c.entry;
+        progress := true;
       endalias;
     case C_LOOKUP:
       assert lookup.phase = 7 "lookup cache data out of step";
@@ -942,86 +1207,21 @@ begin
     endif;
   endif;
 
-  -- miss register decides (M), with nothing picked or classified in this cycle
-  if miss_full then
-    if miss.check | set_buffer.wait then
-      limit := 6;
-    else
-      limit := 3;
-    endif;
-    gone := absent(miss.equal);
-    v := SLOTS;
-    if gone then
-      v := victim(limit, prefer_last);
-    endif;
-
-    -- loads ahead stop at three and while a demand miss is parked
-    if limit = 3 then
-      if (exists i : entry_t do check_queue[i].valid & check_queue[i].parked endexists)
-         | loading() >= 3 then
-        v := SLOTS;
+  -- completions
+  done := CHECK_DEPTH;
+  for i : entry_t do
+    if check_done(i) then
+      if done = CHECK_DEPTH then
+        done := i;
+      elsif check_queue[done].younger then
+        done := i;
       endif;
     endif;
-    requested := false;
-    if v < SLOTS then
-      alias victim_slot : slots[v] do
-        if victim_slot.state = INVALID | !victim_slot.dirty then
-          if victim_slot.state = VALID then
-            leave_view();
-          endif;
-          victim_slot.state := LOADING;
-          victim_slot.seg := miss.lpn;
-          victim_slot.dirty := false;
-          undefine victim_slot.used;
-          undefine victim_slot.sweeps;
-          victim_slot.link := PENDING;
-          if set_buffer.valid then
-            for w : way_t do
-              if set_buffer.way[w].valid & set_buffer.way[w].state != NEW then
-                set_buffer.way[w].equal[v] := set_buffer.way[w].lpn = miss.lpn;
-              endif;
-            endfor;
-          endif;
-          for i : entry_t do
-            if check_queue[i].valid & check_queue[i].known then
-              check_queue[i].equal[v] := check_queue[i].word.lpn = miss.lpn;
-            endif;
-          endfor;
-          requested := true;
-        else
-          victim_slot.state := EVICTING;
-          victim_slot.link := PENDING;
-        endif;
-      endalias;
-    endif;
-    if miss.check then
-      if check_queue[miss.index].valid & check_queue[miss.index].claimed then
-        check_queue[miss.index].claimed := false;
-        check_queue[miss.index].parked := (v = SLOTS & gone
-          & exists o : slot_t do slots[o].state = LOADING | slots[o].state = EVICTING endexists)
-          | (v < SLOTS & !requested);
-      endif;
-    else
-      alias e : set_buffer.way[miss.index] do
-        assert set_buffer.valid & e.valid & e.claimed "miss register names no way";
-        e.claimed := false;
-        if limit = 3 then
-          e.state := SKIPPED;
-        else
-          e.parked := (v = SLOTS & gone
-            & exists o : slot_t do slots[o].state = LOADING | slots[o].state = EVICTING endexists)
-            | (v < SLOTS & !requested);
-        endif;
-      endalias;
-    endif;
-    undefine miss;
-    miss.valid := false;
-  endif;
+  endfor;
 
   -- cache stage A: the lookup slot is reserved, and no check op may start in T + 1
   port_busy := cache_c.valid & cache_c.op = C_CHECK;
   port_taken := false;
-  s := SLOTS;
   if lookup.phase = 5 & lookup.slot_hit then
     assert !port_busy "lookup cache read collides with a write";
     port_taken := true;
@@ -1044,12 +1244,12 @@ begin
           assert data[operation.slot].owner = e.lpn "merge into data of another segment";
           data[operation.slot].word.own := e.ppn;
           slots[operation.slot].dirty := true;
-          slots[operation.slot].used := true;
           next_cache_bypass.valid := true;
           next_cache_bypass.slot := operation.slot;
           next_cache_bypass.data := data[operation.slot];
           e.state := MERGED;
         endalias;
+        progress := true;
         port_taken := true;
         undefine operation;
         operation.valid := false;
@@ -1058,7 +1258,6 @@ begin
           assert e.valid & e.issued "check op without an entry";
           assert slots[operation.slot].state = VALID & slots[operation.slot].seg = e.word.lpn
             "check op on a slot that does not hold its segment";
-          slots[operation.slot].used := true;
         endalias;
         port_taken := true;
         next_cache_r.valid := true;
@@ -1091,115 +1290,176 @@ begin
           next_cache_bypass.valid := true;
           next_cache_bypass.slot := t;
           next_cache_bypass.data := data[t];
-          s := t;
+          loaded := t;
           port_taken := true;
         endif;
       endfor;
     endif;
   endif;
 
-  -- pick (P) and classify (K) while the miss register is empty
-  if !miss_full then
-    picked := false;
-    chosen := WAYS;
-    for w : way_t do
-      if chosen = WAYS & way_ready(w) then
-        chosen := w;
-      endif;
-    endfor;
-    entry := CHECK_DEPTH;
-    for i : entry_t do
-      if check_ready(i) & (entry = CHECK_DEPTH | prefer_last) then
-        entry := i;
-      endif;
-    endfor;
-    if !op_busy then
-      if entry < CHECK_DEPTH & !check_busy() & (chosen = WAYS | prefer_check) then
-        alias e : check_queue[entry] do
-          e.issued := true;
-          operation.valid := true;
-          operation.check := true;
-          operation.index := entry;
-          operation.slot := hit(e.equal, VALID);
-        endalias;
-        picked := true;
-      elsif chosen < WAYS then
-        alias e : set_buffer.way[chosen] do
-          e.state := ISSUED;
-          operation.valid := true;
-          operation.check := false;
-          operation.index := chosen;
-          operation.slot := hit(e.equal, VALID);
-        endalias;
-        picked := true;
-      endif;
-    endif;
-
-    -- a waiting set skips no way until another way has merged
-    if set_buffer.valid & (!set_buffer.wait | set_merged()) then
-      for w : way_t do
-        alias e : set_buffer.way[w] do
-          if e.valid & e.state = KNOWN & !e.claimed & waits_for_slot(e.equal) then
-            e.state := SKIPPED;
+  -- M: replace the victim, clear its bit and compare the absent sources again
+  if miss_full then
+    if replace then
+      progress := true;
+      alias victim_slot : slots[victim] do
+        if miss.victim_dirty then
+          victim_slot.state := EVICTING;
+          victim_slot.link := PENDING;
+        else
+          if victim_slot.state = VALID then
+            leave_view();
           endif;
-        endalias;
+          victim_slot.state := LOADING;
+          victim_slot.seg := miss.lpn;
+          victim_slot.dirty := false;
+          undefine victim_slot.used;
+          undefine victim_slot.sweeps;
+          victim_slot.link := PENDING;
+        endif;
+      endalias;
+    endif;
+    if retag then
+      if set_buffer.valid & set_buffer.known then
+        for w : way_t do
+          if set_buffer.way[w].valid then
+            set_buffer.way[w].equal[victim] := false;
+          endif;
+        endfor;
+      endif;
+      for i : entry_t do
+        if check_queue[i].valid & check_queue[i].known then
+          check_queue[i].equal[victim] := false;
+        endif;
+      endfor;
+      if recompare_set then
+        set_buffer.known := false;
+        for w : way_t do
+          if set_buffer.way[w].valid then
+            undefine set_buffer.way[w].equal;
+          endif;
+        endfor;
+      endif;
+      for i : entry_t do
+        if recompare_entry[i] then
+          check_queue[i].known := false;
+          undefine check_queue[i].equal;
+        endif;
       endfor;
     endif;
-
-    -- one miss candidate: check entries, then ways of waiting sets, then other ways
-    entry := CHECK_DEPTH;
-    for i : entry_t do
-      if entry = CHECK_DEPTH & check_candidate(i) then
-        entry := i;
-      endif;
-    endfor;
-    chosen := WAYS;
-    for w : way_t do
-      if chosen = WAYS & way_candidate(w) then
-        chosen := w;
-      endif;
-    endfor;
-    if entry < CHECK_DEPTH then
-      check_queue[entry].claimed := true;
-      miss.valid := true;
-      miss.check := true;
-      miss.index := entry;
-      miss.lpn := check_queue[entry].word.lpn;
-      miss.equal := check_queue[entry].equal;
-    elsif chosen < WAYS then
-      set_buffer.way[chosen].claimed := true;
-      miss.valid := true;
-      miss.check := false;
-      miss.index := chosen;
-      miss.lpn := set_buffer.way[chosen].lpn;
-      miss.equal := set_buffer.way[chosen].equal;
+    if miss.check then
+      alias e : check_queue[miss.index] do
+        assert e.valid & e.claimed "miss register names no check entry";
+        e.claimed := false;
+        e.parked := park;
+      endalias;
+    else
+      alias e : set_buffer.way[miss.index] do
+        assert set_buffer.valid & e.valid & e.claimed "miss register names no way";
+        e.claimed := false;
+        if !miss.any_tier then
+          e.state := SKIPPED;
+        else
+          e.parked := park;
+        endif;
+      endalias;
     endif;
+    undefine miss;
+    miss.valid := false;
+  endif;
+  settle := replace;
 
-    -- classify one source
-    entry := CHECK_DEPTH;
-    for i : entry_t do
-      if check_queue[i].valid & !check_queue[i].known & (entry = CHECK_DEPTH | prefer_last) then
-        entry := i;
-      endif;
-    endfor;
-    set_first := set_buffer.valid
-      & exists w : way_t do set_buffer.way[w].valid & set_buffer.way[w].state = NEW endexists;
-    if set_first & (entry = CHECK_DEPTH | !prefer_check) then
-      for w : way_t do
-        alias e : set_buffer.way[w] do
-          if e.valid & e.state = NEW then
-            e.state := KNOWN;
-            e.equal := equal_of(e.lpn);
+  -- K
+  if compare then
+    if !classifier.check then
+      if set_buffer.valid then
+        set_buffer.known := true;
+        for w : way_t do
+          if set_buffer.way[w].valid then
+            set_buffer.way[w].equal := equal_of(set_buffer.way[w].lpn);
           endif;
-        endalias;
-      endfor;
-    elsif entry < CHECK_DEPTH then
-      check_queue[entry].known := true;
-      check_queue[entry].equal := equal_of(check_queue[entry].word.lpn);
+        endfor;
+      endif;
+    else
+      alias e : check_queue[classifier.entry] do
+        if e.valid then
+          e.known := true;
+          e.equal := equal_of(e.word.lpn);
+        endif;
+      endalias;
     endif;
   endif;
 
-  -- the bank takes the compare-and-clear loaded in the cycle before (A + 1)
+  -- S
+  if select then
+    classifier.valid := true;
+    classifier.check := choose_check;
+    if choose_check then
+      if check_queue[0].valid & !check_queue[0].known then
+        classifier.entry := 0;
+      else
+        classifier.entry := 1;
+      endif;
+    else
+      undefine classifier.entry;
+    endif;
+  elsif compare then
+    undefine classifier;
+    classifier.valid := false;
+  endif;
+
+  -- P: operation register, issued flags and skips
+  if pick_entry < CHECK_DEPTH then
+    alias e : check_queue[pick_entry] do
+      e.issued := true;
+      operation.valid := true;
+      operation.check := true;
+      operation.index := pick_entry;
+      operation.slot := hit(e.equal, VALID);
+    endalias;
+  elsif pick_way < WAYS then
+    alias e : set_buffer.way[pick_way] do
+      e.state := ISSUED;
+      operation.valid := true;
+      operation.check := false;
+      operation.index := pick_way;
+      operation.slot := hit(e.equal, VALID);
+    endalias;
+  endif;
+  if operation.valid & !op_busy then
+    assert operation.slot < SLOTS "operation issued to a slot that is not valid";
+    slots[operation.slot].used := true;
+  endif;
+  for w : way_t do
+    if skip[w] & set_buffer.way[w].state = OPEN then
+      set_buffer.way[w].state := SKIPPED;
+    endif;
+  endfor;
+
+  -- miss register
+  if take_check < CHECK_DEPTH then
+    check_queue[take_check].claimed := true;
+    miss.valid := true;
+    miss.check := true;
+    miss.index := take_check;
+    miss.lpn := check_queue[take_check].word.lpn;
+    miss.equal := check_queue[take_check].equal;
+  elsif take_way < WAYS then
+    set_buffer.way[take_way].claimed := true;
+    miss.valid := true;
+    miss.check := false;
+    miss.index := take_way;
+    miss.lpn := set_buffer.way[take_way].lpn;
+    miss.equal := set_buffer.way[take_way].equal;
+  endif;
+  if miss.valid & !miss_full then
+    miss.any_tier := any_tier;
+    miss.victim := victim;
+    if victim < SLOTS then
+      miss.victim_dirty := victim_dirty;
+    endif;
+  endif;
+
+  -- set completion and the clear, A + 1 at the earliest
   if clear_waiting & !bank_clear_full then
     clear_register.valid := true;
     clear_register.entry := drain_clear.entry;
@@ -1207,16 +1467,9 @@ begin
     drain_clear.valid := false;
     undefine set_buffer;
     set_buffer.valid := false;
-  endif;
-
-  -- a set completes once every valid way has merged or was skipped
-  if set_buffer.valid & !drain_clear.valid
-     & forall w : way_t do
-         !set_buffer.way[w].valid
-         | ((set_buffer.way[w].state = MERGED | set_buffer.way[w].state = SKIPPED)
-            & !set_buffer.way[w].claimed)
-       endforall then
-    if set_merged() then
+    set_buffer.known := false;
+  elsif complete then
+    if complete_merges then
       drain_clear.valid := true;
       for w : way_t do
         alias e : set_buffer.way[w] do
@@ -1232,41 +1485,35 @@ begin
         endalias;
       endfor;
     else
+      assert !set_buffer.wait "waiting set freed without a clear";
       undefine set_buffer;
       set_buffer.valid := false;
+      set_buffer.known := false;
     endif;
   endif;
 
   -- one completion a cycle, the older entry first
-  done := CHECK_DEPTH;
-  for i : entry_t do
-    if check_done(i) then
-      if done = CHECK_DEPTH then
-        done := i;
-      elsif check_queue[done].younger then
-        done := i;
-      endif;
-    endif;
-  endfor;
   if done < CHECK_DEPTH then
     check_leave(done);
+    progress := true;
   endif;
 
-  -- slot events of this cycle: ld_done, wb_done, load requests and dr_pass
+  -- slot events: ld_done, wb_done, load requests and dr_pass
   if dr_pass then
     for t : slot_t do
       if slots[t].state = VALID & slots[t].sweeps < SWEEPS then
         slots[t].sweeps := slots[t].sweeps + 1;
+        progress := true;
       endif;
     endfor;
   endif;
-  if s < SLOTS then
-    slots[s].state := VALID;
-    slots[s].dirty := false;
-    slots[s].used := false;
-    slots[s].sweeps := 0;
-    slots[s].link := NO_LINK;
-    was_loaded := true;
+  if loaded < SLOTS then
+    slots[loaded].state := VALID;
+    slots[loaded].dirty := false;
+    slots[loaded].used := false;
+    slots[loaded].sweeps := 0;
+    slots[loaded].link := NO_LINK;
+    woken := true;
   endif;
   if ack_in then
     assert slots[link_slot].state = EVICTING & slots[link_slot].link = REQUESTED "wb_done without a write-back";
@@ -1276,26 +1523,33 @@ begin
     undefine slots[link_slot].used;
     undefine slots[link_slot].sweeps;
     slots[link_slot].link := NO_LINK;
-    was_loaded := true;
+    woken := true;
   endif;
   if load_in then
     assert slots[link_slot].state = LOADING & slots[link_slot].link = REQUESTED "load data without a load";
     slots[link_slot].link := ARRIVED;
   endif;
-  if was_loaded then
+  if woken then
     unpark();
   endif;
-  if view_gap < REFILL_GAP then
-    view_gap := view_gap + 1;
-  else
-    requested := false;
-    for t : slot_t do
-      if !requested & slots[t].state = LOADING & slots[t].link = PENDING then
-        slots[t].link := REQUESTED;
-        requested := true;
-      endif;
-    endfor;
+  if request_slot < SLOTS then
+    slots[request_slot].link := REQUESTED;
+    progress := true;
   endif;
+  if was_hidden then
+    quiet := 0;
+  elsif quiet < REFILL_GAP - 1 then
+    quiet := quiet + 1;
+  endif;
+
+  -- the count is saturated where it can no longer hold a load back, to keep the states down:
+  -- a VALID victim or a wb_done restarts it, so only a waiting load or an INVALID slot reads it
+  if !hidden & !exists t : slot_t do
+       slots[t].state = INVALID | (slots[t].state = LOADING & slots[t].link = PENDING)
+     endexists then
+    quiet := REFILL_GAP - 1;
+  endif;
+  assert !parked_any() | transfer_pending() "entry parked with no load or write-back outstanding";
 
   -- host write broadcast and check push, both registered after C
   if hw.valid then
@@ -1310,18 +1564,18 @@ begin
     endfor;
   endif;
   if chk_push.valid then
-    free_entry := CHECK_DEPTH;
-    for i : entry_t do
-      if free_entry = CHECK_DEPTH & !check_queue[i].valid then
-        free_entry := i;
-      endif;
-    endfor;
-    assert free_entry < CHECK_DEPTH "check push without a credit";
+    if first_valid then
+      free_entry := 1;
+    else
+      free_entry := 0;
+    endif;
+    assert !check_queue[free_entry].valid "check push without a free entry";
     alias e : check_queue[free_entry] do
       e.valid := true;
       e.word := chk_push.word;
       e.known := false;
       undefine e.equal;
+      e.hit := false;
       e.younger := exists j : entry_t do j != free_entry & check_queue[j].valid endexists;
       e.stale := false;
       e.issued := false;
@@ -1339,6 +1593,7 @@ begin
     assert !set_buffer.valid "dr_valid while the drain buffer is full";
     set_buffer.valid := true;
     set_buffer.wait := dr.wait;
+    set_buffer.known := false;
     for w : way_t do
       alias e : set_buffer.way[w] do
         undefine e;
@@ -1346,13 +1601,28 @@ begin
         if e.valid then
           e.lpn := dr.data[w].lpn;
           e.ppn := dr.data[w].ppn;
-          e.state := NEW;
+          e.state := OPEN;
+          e.hit := false;
           e.parked := false;
           e.claimed := false;
         endif;
       endalias;
     endfor;
   endif;
+
+  -- hit flags of the next cycle
+  if set_buffer.valid then
+    for w : way_t do
+      if set_buffer.way[w].valid then
+        set_buffer.way[w].hit := set_buffer.known & way_hit_next[w];
+      endif;
+    endfor;
+  endif;
+  for i : entry_t do
+    if check_queue[i].valid then
+      check_queue[i].hit := check_queue[i].known & check_hit_next[i];
+    endif;
+  endfor;
 
   -- the spare slot: load data of another segment at least REFILL_GAP cycles after it left
   if spare = GONE & spare_gap < REFILL_GAP then
@@ -1398,7 +1668,7 @@ begin
     endif;
     lookup.phase := 3;
   elsif lookup.phase = 1 then
-    if !lk_block then
+    if aged = NO_AGE then
       if lookup.spare then
         lookup.slot_hit := spare = RESIDENT_SPARE;
       else
@@ -1487,11 +1757,8 @@ begin
   endif;
   dispatch := next_dispatch;
 
-  -- aging and the registered lookup block
-  lk_block := aged != NO_AGE;
-  if age != NO_AGE & !(starting & start = aged_op(age)) then
-    aged := age;
-  endif;
+  -- wait count, and lk_block is the aged flag itself
+  aged := next_aged;
 
   -- FLUSH holds while entries remain, and dr_pass pulses on every scan read of the one set
   if kick then
@@ -1499,7 +1766,7 @@ begin
   elsif !exists w : way_t do log[w].valid endexists then
     drain_wanted := false;
   endif;
-  dr_pass := (starting & start = B_DRAIN & !host_blocked) | (!drain_wanted & !host_blocked);
+  dr_pass := next_pass;
 
   -- pipeline registers
   hw := next_hw;
@@ -1508,6 +1775,9 @@ begin
   bank_r := next_bank_r;
   bypass := next_bypass;
   cache_c := cache_r;
+  if cache_c.valid & cache_c.op = C_CHECK then
+    cache_c.cancel := check_queue[cache_c.entry].stale;
+  endif;
   cache_r := next_cache_r;
   cache_bypass := next_cache_bypass;
 end;
@@ -1519,6 +1789,7 @@ begin
   return !dispatch.valid & host_queue.count = 0 & !gc_queue.valid
     & !bank_r.valid & !bank_c.valid & !clear_register.valid & !hw.valid & !chk_push.valid
     & !set_buffer.valid & !drain_clear.valid & !operation.valid & !miss.valid
+    & !classifier.valid & !settle
     & (forall i : entry_t do !check_queue[i].valid endforall)
     & !cache_r.valid & !cache_c.valid & lookup.phase = 0 & aged = NO_AGE & !host_blocked
     & !(drain_wanted & exists w : way_t do log[w].valid endexists)
@@ -1615,14 +1886,18 @@ ruleset p : ppn_t do
     host_blocked := false;
     drain_wanted := false;
     dr_pass := true;
+    undefine wait_drained;
     aged := NO_AGE;
-    lk_block := false;
     undefine hw;
     hw.valid := false;
     undefine chk_push;
     chk_push.valid := false;
     undefine set_buffer;
     set_buffer.valid := false;
+    set_buffer.known := false;
+    undefine classifier;
+    classifier.valid := false;
+    settle := false;
     undefine check_queue;
     for i : entry_t do
       check_queue[i].valid := false;
@@ -1633,7 +1908,8 @@ ruleset p : ppn_t do
     miss.valid := false;
     undefine drain_clear;
     drain_clear.valid := false;
-    view_gap := REFILL_GAP;
+    hidden := false;
+    quiet := REFILL_GAP - 1;
     spare := RESIDENT_SPARE;
     undefine spare_gap;
     undefine cache_r;
@@ -1645,6 +1921,7 @@ ruleset p : ppn_t do
     undefine lookup;
     lookup.phase := 0;
     idle := 0;
+    undefine progress;
     hosts := 0;
     relocs := 0;
     lookups := 0;
@@ -1662,11 +1939,12 @@ endruleset;
 procedure step(host_in : boolean; gc_in : boolean; in_word : word_t;
                lookup_in : boolean; lookup_spare : boolean; lookup_lpn : lpn_t;
                age : aged_t; kick : boolean; evict : boolean; refill : boolean; reload : boolean;
-               load_in : boolean; ack_in : boolean; link_slot : slot_t; alt : 0..3);
+               load_in : boolean; ack_in : boolean; link_slot : slot_t; alt : 0..7);
 begin
   clock(host_in, gc_in, in_word, lookup_in, lookup_spare, lookup_lpn, age, kick, evict, refill,
         reload, load_in, ack_in, link_slot, alt);
   idle := 0;
+  undefine progress;
 end;
 
 function check_count() : 0..CHECK_DEPTH;
@@ -1681,12 +1959,28 @@ begin
   return n;
 end;
 
--- without new inputs the block must come to rest within REST_LIMIT cycles, unless the link
--- owes it data, and the free choices are offered only where they can differ
-ruleset alt : 0..3 do
+-- a set and a check entry both ready to pick
+function pick_contest() : boolean;
+begin
+  return !miss.valid & !settle & !operation.valid
+    & (exists w : way_t do way_ready(w) endexists)
+    & (exists i : entry_t do check_ready(i) endexists);
+end;
+
+-- the set and the check queue both wait for the select stage
+function select_contest() : boolean;
+begin
+  return set_buffer.valid & !set_buffer.known & !classifier.valid
+    & exists i : entry_t do check_queue[i].valid & !check_queue[i].known endexists;
+end;
+
+-- without new inputs the block must make progress or come to rest within REST_LIMIT cycles,
+-- unless the link owes it data, and the free choices are offered only where they can differ
+ruleset alt : 0..7 do
   rule "cycle"
-    (alt = 1 | alt = 3 -> set_buffer.valid & check_count() > 0)
-    & (alt >= 2 -> check_count() = CHECK_DEPTH | miss.valid)
+    ((alt = 1 | alt = 3 | alt = 5 | alt = 7) -> pick_contest())
+    & ((alt = 2 | alt = 3 | alt = 6 | alt = 7) -> select_contest())
+    & (alt >= 4 -> miss_possible())
   ==>
   var none : word_t;
   var x : lpn_t;
@@ -1696,12 +1990,13 @@ ruleset alt : 0..3 do
     undefine x;
     undefine s;
     clock(false, false, none, false, false, x, NO_AGE, false, false, false, false, false, false, s, alt);
-    if quiescent() | link_owes() then
+    if quiescent() | link_owes() | progress then
       idle := 0;
     else
-      assert idle < REST_LIMIT "no rest within REST_LIMIT cycles without input";
+      assert idle < REST_LIMIT "no rest or progress within REST_LIMIT cycles without input";
       idle := idle + 1;
     endif;
+    undefine progress;
   end;
 endruleset;
 
@@ -1774,12 +2069,9 @@ begin
 end;
 
 ruleset a : aged_t do
-  rule "an operation has waited 32 cycles"
+  rule "an operation has waited 32 counted cycles"
     ages < AGE_BUDGET & a != NO_AGE & aged = NO_AGE
-    & (a = AGED_HOST -> host_queue.count > 0 & !in_bank_pipe(B_HOST))
-    & (a = AGED_RELOC -> gc_queue.valid & !in_bank_pipe(B_RELOC))
-    & (a = AGED_CLEAR -> clear_register.valid & !in_bank_pipe(B_CLEAR))
-    & (a = AGED_DRAIN -> !set_buffer.valid & !in_bank_pipe(B_DRAIN) & exists w : way_t do log[w].valid endexists)
+    & age_counts(aged_op(a))
   ==>
   var none : word_t;
   var x : lpn_t;
