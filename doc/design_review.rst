@@ -266,8 +266,9 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
      - The derivation counts the waiting sets: new entries x P(set full) x P(both ways absent)
        must stay within 6.5 loads per 1,000 cycles at the fill where the drain keeps up. It
        gives 500 updates up to 21 segments and about 74 host updates at 42 segments.
-     - The derivation alone. ``+test=wide`` measures the 42-segment mix, which relocations
-       bound lower still.
+     - The derivation, ``+test=wide``, which measures the 42-segment mix that relocations
+       bound lower still, and ``+test=spread42`` and ``+test=spread21``, which report host
+       updates alone at both spreads (the seed runs hold the 21-segment figure to 500)
    * - R3-3
      - medium
      - Skipped ways take 16 slots and queue 16 loads. A host update then waits for a full set
@@ -277,8 +278,11 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
        LOADING and no check entry or waiting set is parked, so a demand load waits behind
        three loads at most. Three keep the load stream busy across the DMA's latency.
      - ``+test=log_full``, which took no host update in three of four 3,000-cycle windows on
-       ``cc06132``, and ``+test=load_core_reset`` and ``+test=load_dma_reset``, which need three
-       loads requested ahead
+       ``cc06132``, ``+test=load_core_reset`` and ``+test=load_dma_reset``, which need three
+       loads requested ahead, and ``+test=wait_behind_loads``, in which a waiting host update
+       behind three loads requested ahead must be written within 1,200 cycles (1,275 when run
+       alone on ``d7dc0f1``, a listed miss in the verification plan, section Drain test
+       results)
    * - R3-4
      - medium
      - Two relocations of one absent LPN leave the check queue in order, and a third is pushed
@@ -293,8 +297,9 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
        ``ld_done`` in the same cycle. If the park won, nothing would wake the way again.
      - The RTL already let the done pulse win. The specification now says so, and an
        assertion fails when an entry is parked with no load or write-back outstanding.
-     - The assertion, in every run. No bench run reaches this cycle: a copy of the RTL in
-       which the park wins passes all 12 runs.
+     - The assertion, in every run, and ``+test=done_at_decision``, which steps the waiting
+       update one cycle a round over 24 rounds around the end of the only load. Whether a
+       round meets the decision cycle cannot be seen at the ports.
    * - R3-6
      - medium
      - A dirty slot becomes INVALID after its write-back and keeps its tag, and the segment is
