@@ -285,10 +285,24 @@ drc-full:
 	@tail -5 $(DRC_DIR)/run.log
 
 # the whole sign-off: every check of the sign-off command on the routed layout, then the project's own checks
+# both revisions are built and judged even when the first fails, and the target fails at the end for any miss
+SIGNOFF_FLAGS ?=
 signoff: $(GDS_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_full
-	$(MAKE) check-placed check-floorplan check-tree four-state
-	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v
+	@failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed="$$failed base-signoff"; \
+	$(MAKE) check-placed check-floorplan check-tree four-state || failed="$$failed base-checks"; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || failed="$$failed base-scan-shift"; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco/signoff_full || failed="$$failed eco-signoff"; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "signoff: both revisions passed the sign-off command and the project's own checks"
+
+# the ECO netlist's scan chains and the patched RTL in four states
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/$(TOP).gds
+	SIMULATE=$(SIM_RUN) tclsh scripts/scan_shift.tcl $(ECO_DIR)/$(TOP).v $(ECO_DIR)/scan_shift
+	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl $(ECO_DIR)/four_state $(ECO_SRC)/rtl
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) build/equivalence build/signoff_early build/trials build/trial_banks.csv build/check_*.log
