@@ -3,7 +3,7 @@
 @@ -62,7 +62,7 @@
        "+test=random +seed=2",
        "+test=workload",
-       "+test=wide",
+       "+test=wide,spread42,spread21",
 -      "+test=races",
 +      "+test=races,priority",
        "+test=core_reset",

@@ -1,13 +1,29 @@
---- a/rtl/mus_pkg.sv
-+++ b/rtl/mus_pkg.sv
-@@ -41,6 +41,7 @@
-   localparam logic [7:0] CFG_FLUSH = 8'h03;
-   localparam logic [7:0] CFG_CLEAN = 8'h04;
-   localparam logic [8:0] WATERMARK_RESET = 9'd256;
-+  localparam logic [2:0] GC_THRESHOLD_RESET = 3'd6;
- 
-   // address hash
-   function automatic logic [SET_W-1:0] tag_fold(input logic [TAG_W-1:0] tag);
+--- a/rtl/dory_mus.sv
++++ b/rtl/dory_mus.sv
+@@ -98,6 +98,7 @@
+   logic [7:0] cfg_addr;
+   logic [31:0] cfg_data;
+   logic [8:0] watermark;
++  logic [2:0] gc_threshold;
+   logic flush;
+   logic clean;
+   logic counter_clear;
+@@ -272,6 +273,7 @@
+     .cfg_addr     (cfg_addr),
+     .cfg_data     (cfg_data),
+     .watermark    (watermark),
++    .gc_threshold (gc_threshold),
+     .flush        (flush),
+     .clean        (clean),
+     .counter_clear(counter_clear)
+@@ -332,6 +334,7 @@
+       .gq_count         (),
+       .cfg_watermark    (watermark),
+       .cfg_flush        (flush),
++      .cfg_gc_threshold (gc_threshold),
+       .lk_valid         (lk_valid[b]),
+       .lk_lpn           (lk_lpn),
+       .lk_block         (lk_block[b]),
 --- a/rtl/mus_config.sv
 +++ b/rtl/mus_config.sv
 @@ -5,6 +5,7 @@
@@ -85,7 +101,7 @@
    for (genvar entry = 0; entry < 8; entry++) begin : g_gc_entry
      logic key_clock;
      logic ppn_clock;
-@@ -615,7 +628,7 @@
+@@ -621,7 +634,7 @@
    assign eligible_drain = request_drain && port_free && (!any_aged || age_drain[5]);
  
    // host against relocation
@@ -94,29 +110,13 @@
  
    assign start_clear = eligible_clear;
    assign start_host = eligible_host && !eligible_clear && !gc_wins;
---- a/rtl/dory_mus.sv
-+++ b/rtl/dory_mus.sv
-@@ -98,6 +98,7 @@
-   logic [7:0] cfg_addr;
-   logic [31:0] cfg_data;
-   logic [8:0] watermark;
-+  logic [2:0] gc_threshold;
-   logic flush;
-   logic clean;
-   logic counter_clear;
-@@ -272,6 +273,7 @@
-     .cfg_addr     (cfg_addr),
-     .cfg_data     (cfg_data),
-     .watermark    (watermark),
-+    .gc_threshold (gc_threshold),
-     .flush        (flush),
-     .clean        (clean),
-     .counter_clear(counter_clear)
-@@ -332,6 +334,7 @@
-       .gq_count         (),
-       .cfg_watermark    (watermark),
-       .cfg_flush        (flush),
-+      .cfg_gc_threshold (gc_threshold),
-       .lk_valid         (lk_valid[b]),
-       .lk_lpn           (lk_lpn),
-       .lk_block         (lk_block[b]),
+--- a/rtl/mus_pkg.sv
++++ b/rtl/mus_pkg.sv
+@@ -41,6 +41,7 @@
+   localparam logic [7:0] CFG_FLUSH = 8'h03;
+   localparam logic [7:0] CFG_CLEAN = 8'h04;
+   localparam logic [8:0] WATERMARK_RESET = 9'd256;
++  localparam logic [2:0] GC_THRESHOLD_RESET = 3'd6;
+ 
+   // address hash
+   function automatic logic [SET_W-1:0] tag_fold(input logic [TAG_W-1:0] tag);

@@ -9,7 +9,7 @@
  
    typedef struct {
      logic [27:0] lpn;
-@@ -1235,57 +1237,7 @@
+@@ -1257,57 +1259,7 @@
        fail("DR-1: the host stream was not held back, so the case did not arise");
      settle("DR-1");
  
@@ -68,7 +68,7 @@
  
      // case d and DR-3: a relocation waiting for its segment meets a younger
      // host update of the same LPN, then of the other LPN in the same word,
-@@ -1333,6 +1285,404 @@
+@@ -1355,6 +1307,404 @@
      final_check("races");
    endtask
  
@@ -473,7 +473,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -2947,6 +3297,7 @@
+@@ -3424,6 +3774,7 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
