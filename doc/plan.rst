@@ -1420,22 +1420,24 @@ are within reach.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``01eadfa``, whose last change registers the BIST compares beside
-the macros (section BIST compare). Any later change to the RTL is an ECO on the routed
-layout of this RTL, such as the relocation-priority change above.
+The RTL is frozen at commit ``d7dc0f1``. Any later change to the RTL is an ECO on the routed
+layout of this RTL (run route-17), such as the relocation-priority change above.
 
-The drain of commits ``cc06132`` to ``d7dc0f1`` changes the RTL after the freeze for two
-reasons. The wide run of the frozen RTL (``+test=wide`` on ``01eadfa``) gave 12 updates per
-1,000 cycles against the 500 that this section then derived for 42 segments, and the
-recorded sign-off of route-13 showed its setup margin of +0.040 ns resting on 93 useful-skew
-buffers, with about 150 endpoints within 0.2 ns in the drain's one-cycle slot lookup. The
-bank's wait count changed with it (``d7dc0f1``), because the new drain's workload runs
-measured 998 or 999 lookups per 1,000 cycles at 18 to 28 of 64 seeds (run record Workload
-update rate). As built at ``d7dc0f1`` the change adds 4,318 cells in synthesis (59,970
-against 55,652), and no drain path is the worst in the synthesis estimate. Its layout
-(route-17) keeps the outline below at 53.2% at the start (section Sizes). The outline is the
-one that the floorplan makes from the frozen RTL (run route-13, the same in route-10 to
-route-12), and it joins the limits from here on.
+The first freeze was at commit ``01eadfa``, whose last change registers the BIST compares
+beside the macros (section BIST compare). The drain of commits ``cc06132`` to ``d7dc0f1``
+changed the RTL after that freeze for two reasons. The wide run of the frozen RTL
+(``+test=wide`` on ``01eadfa``) gave 12 updates per 1,000 cycles against the 500 that this
+section then derived for 42 segments, and the recorded sign-off of route-13 showed its setup
+margin of +0.040 ns resting on 93 useful-skew buffers, with about 150 endpoints within 0.2 ns
+in the drain's one-cycle slot lookup. The bank's wait count changed with it (``d7dc0f1``),
+because the new drain's workload runs measured 998 or 999 lookups per 1,000 cycles at 18 to 28
+of 64 seeds (run record Workload update rate). As built at ``d7dc0f1`` the change adds 4,318
+cells in synthesis (59,970 against 55,652), and no drain path is the worst in the synthesis
+estimate. The wide rate stays open (section Widest spread).
+
+The outline is the one that the floorplan made from the first frozen RTL (run route-13), and
+it joined the limits at that freeze. The floorplan takes it as fixed figures, and the RTL of
+``d7dc0f1`` fills it as the table gives (run route-17).
 
 =============================================  ============================================
 figure                                         as built
@@ -1444,13 +1446,13 @@ die                                            2,773.44 x 1,859.76 um (5.158 mm2
 core                                           2,753.28 x 1,837.08 um (5.058 mm2), 10.08 um
                                                from the die's sides and 11.34 um from its
                                                top and bottom
-synthesis                                      55,652 cells, 14,542 of them registers
-cell area at the start of placement            1,281,707 um2, with scan flops and without
+synthesis                                      59,970 cells, 15,109 of them registers
+cell area at the start of placement            1,347,346 um2, with scan flops and without
                                                the buffers of synthesis (DR-8)
 macros                                         12, 1,345,854 um2
-utilization at the start of placement          51.9%, cells with scan flops and macros
-utilization after placement, tree, routing     54%, 57%, 59% (with repair, tree and hold
-                                               buffers; fill cells not counted)
+utilization at the start of placement          53.2%, cells with scan flops and macros
+utilization after placement, tree, routing     55.6%, 58.5%, 61.5% (with repair, tree and
+                                               hold buffers; fill cells not counted)
 columns, west to east (DR-7)                   west strip 607.8 um, bank column 804.5 um,
                                                spine 361.9 um, cache column 804.5 um, east
                                                strip 174.6 um (strips scaled by 1.293)
