@@ -43,7 +43,11 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design -max_wire_length $max_wire_length
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  # Hold is repaired only where it fails, with a margin just under zero: the base meets hold at sign-off, and the
+  # routing stages' margin or a zero margin would pad every end of the base that meets hold narrowly.
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin -0.0001
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
