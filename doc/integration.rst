@@ -17,31 +17,40 @@ at its boundary.
 
 The port budgets count from the mean clock arrival at the port registers, so the chip
 balances its side of each interface against that mean. These are the insertion delays to
-match, measured by sign-off on the routed layout of run route-13 (slow corner) and of run
-route-13b, which rebuilt the same layout, at every corner:
+match, measured by sign-off of the release run route-18 at every corner. Route-18 rebuilt
+the routed layout of route-17 from an empty build folder.
 
 ==========  ========  ========  ========
 clock       slow      typical   fast
 ==========  ========  ========  ========
-core_clk    2.85 ns   1.82 ns   1.25 ns
-dma_clk     2.63 ns   1.65 ns   1.13 ns
+core_clk    2.89 ns   1.84 ns   1.26 ns
+dma_clk     2.70 ns   1.69 ns   1.15 ns
 ==========  ========  ========  ========
+
+In functional mode at the slow corner, every port register is clocked within 0.157 ns of
+that mean on ``core_clk`` (885 registers) and within 0.012 ns on ``dma_clk`` (162
+registers). Scan mode counts every flop of each domain as a port register, and there the
+core spread is 0.219 ns (route-18 sign-off).
 
 The FTL processor and the flash channel blocks are built to 3.0 ns at the slow corner. The
 timing models give the earliest and the latest sink of each tree as their minimum and
-maximum clock tree paths (figures at a clock slew of 0, from the views of route-13):
+maximum clock tree paths (figures at a clock slew of 0, from the views of route-18):
 
 ==========  ===============  ===============  ===============
 clock       slow             typical          fast
 ==========  ===============  ===============  ===============
-core_clk    2.39 to 3.11 ns  1.51 to 2.06 ns  1.03 to 1.46 ns
-dma_clk     2.57 to 2.59 ns  1.61 to 1.63 ns  1.10 to 1.13 ns
+core_clk    2.43 to 3.03 ns  1.54 to 2.00 ns  1.05 to 1.42 ns
+dma_clk     2.58 to 2.60 ns  1.62 to 1.64 ns  1.11 to 1.12 ns
 ==========  ===============  ===============  ===============
 
-Note that the latest core sink (``g_bank[1].u_bank.g_gc_entry[6].destination[22]``) is
-clocked 0.11 ns after the 3.0 ns that the design specification, section Clock tree, sets for
-every sink. Sign-off of route-13b reads 3.21 ns for the same register in scan mode, on its
-own extraction. The earliest core sink is a macro clock pin (``g_bank[0].u_bank.u_way0.u_macro``).
+Note that the latest core sink is clocked 0.03 ns after the 3.0 ns that the design
+specification, section Clock tree, sets for every sink. The limit is met before routing. At
+the clock tree stage of route-18 the core tree spans 2.413 to 2.786 ns over 14,439 sinks (12
+of them macro clock pins) at the slow corner, with wires estimated from the placement, and
+the difference comes from the routed wires. The netlist views of route-18 contain no
+useful-skew buffers. Sign-off of route-18, on its own extraction, reads 3.109 ns at the slow
+corner for ``g_bank[3].u_bank.g_gc_entry[6].destination[11]``, the latest core port register
+in scan mode.
 
 Resets and start-up
 -------------------
@@ -143,16 +152,17 @@ Scan
 
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In test, ``scan_mode`` is 1
 and both clocks run at 25 MHz. There are eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. In route-13 chains 0 to 6 are on ``core_clk`` and hold 1,976 or 1,977 flops
-each, and chain 7 is on ``dma_clk`` and holds 706. While ``scan_mode`` is 1 the reset
-synchronizers pass the reset pins straight to the flops, so ``core_rst_n`` and ``dma_rst_n``
-are held high during shift and act as direct resets in capture. ``scan_en`` also enables
-every clock gate.
+``scan_out[i]``. In route-18 chains 0 to 6 are on ``core_clk`` and hold 2,057 or 2,058 flops
+each, and chain 7 is on ``dma_clk`` and holds 706. In the scan shift test of the route-18
+netlist a marker left every chain after as many cycles as the chain holds flops. While
+``scan_mode`` is 1 the reset synchronizers pass the reset pins straight to the flops, so
+``core_rst_n`` and ``dma_rst_n`` are held high during shift and act as direct resets in
+capture. ``scan_en`` also enables every clock gate.
 
 ``scan_en`` reaches the flops of both domains, and the scan constraints time it against both
 clocks, so the chip must deliver it within the hold window of each. The DMA tree is padded
 to the latency of the core tree so that one arrival can meet both. The worst hold slack in
-scan mode is +0.057 ns at the fast corner (route-13 sign-off).
+scan mode is +0.053 ns at the fast corner (route-18 sign-off).
 
 Relocation priority (ECO revision)
 ----------------------------------
@@ -164,6 +174,15 @@ writes to 0x01 have no effect and host updates always win. The interface specifi
 section Configuration registers, gives the write format and the rest of the behaviour. The
 ports, pins, clock tree and power grid are the same in both revisions, so the chip needs no
 change other than the views.
+
+The ECO adds seven flops, and they join the core scan chains. In run eco-03, the ECO on
+route-18, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and chain 7 still
+holds 706. The scan shift test of the eco-03 netlist passed on all eight chains, so only the
+test patterns change.
+
+Sign-off of eco-03 failed, so the ECO revision is not signed off. Its goals check failed
+because the ECO added 242 cells where at most 150 are allowed. The other 29 checks passed,
+among them DRC, LVS and timing (setup +0.087 ns and hold +0.053 ns).
 
 Pins
 ----
@@ -196,16 +215,16 @@ each net, which may cross the block at any height and must be joined by TopVia2 
 TopMetal1 strap of the same net that they cross. Every one of the 46 straps of each net must
 be reached.
 
-The static drop inside the block, measured by sign-off on route-13, is 0.072% of the supply
-on each rail (0.87 mV at 1.2 V). That figure took every TopMetal1 pin shape as an ideal
-feed, that is, each strap held at the supply over its whole height. The drop along the
-TopMetal1 straps between the chip's TopMetal2 straps, and the chip's own grid drop, add to it
-and must fit in the share of the 3% limit that the chip leaves to the block. Their size can
-be estimated from the power of route-13 (81.6 mW in the workload test at the typical
-corner), which is 68 mA on each rail, or 1.48 mA a strap. A TopMetal1 strap has 0.021 ohm a
-square, so 5.8 mohm/um. With the current spread evenly along a strap fed at both ends, the
-drop midway is 2.0 mV (0.17%) when the chip straps the block only at its top and bottom
-edges, and under 0.1 mV with chip straps at most 200 um apart.
+The static drop inside the block, measured by sign-off on route-18, is 0.073% of the supply
+on VDD (0.88 mV at 1.2 V) and 0.052% on VSS (0.62 mV). Both figures took every TopMetal1 pin
+shape as an ideal feed, that is, each strap held at the supply over its whole height. The
+drop along the TopMetal1 straps between the chip's TopMetal2 straps, and the chip's own grid
+drop, add to it and must fit in the share of the 3% limit that the chip leaves to the block.
+Their size can be estimated from the power of route-18 (84.7 mW in the workload test at the
+typical corner), which is 71 mA on each rail, or 1.54 mA a strap. A TopMetal1 strap has
+0.021 ohm a square, so 5.8 mohm/um. With the current spread evenly along a strap fed at both
+ends, the drop midway is 2.1 mV (0.17%) when the chip straps the block only at its top and
+bottom edges, and under 0.1 mV with chip straps at most 200 um apart.
 
 Views
 -----
@@ -239,24 +258,25 @@ ones just built.
      - ``write_timing_model`` in a session of its own for each corner, with only that
        corner's cell and macro Liberty loaded and that corner's SPEF read, from
        ``dory_mus.func.sdc`` without its ``set_driving_cell`` line
-     - The committed copies, by sign-off. The clock tree paths were compared once with the
-       latencies that the timer reports on route-13
+     - The committed copies, by sign-off. The clock tree paths were compared with the
+       timer's latencies once, on route-13
    * - ``dory_mus.v``
      - ``write_verilog`` without supply pins and without fill cells, for simulation with
        the kit's cell models
-     - The routed netlist: the same 91,830 instances and cell counts (compared once on
-       route-13)
+     - The routed netlist: the same instances and cell counts (compared once, on
+       route-13). The view of route-18 contains 97,467 instances, the 12 macros included
    * - ``dory_mus.pg.v``
      - As ``dory_mus.v``, with VDD and VSS on every cell, for LVS and power analysis
-     - The same instances as ``dory_mus.v`` (compared once on route-13)
+     - The same instances as ``dory_mus.v`` (compared once, on route-13). The view of
+       route-18 contains the same count
    * - ``dory_mus.slow.spef``, ``typ``, ``fast``
      - Extraction of the routed layout with the rules of the routed stages: the kit's
        extraction rules, the technology LEF's via resistance, nominal wires at the
        typical corner, and the capacitance unit scaled by 1.12 at the slow corner and by
        0.88 at the fast one
-     - The routed stage's own timing. Read with the constraints, they give the fill
-       stage's worst slacks on the same layout (setup +0.005 ns at the slow corner, hold
-       +0.128 ns at the fast corner, route-13b)
+     - The routed stage's own timing, compared on route-13b only. Read with the
+       constraints in a session of the router, they give setup +0.526 ns at the slow
+       corner and hold +0.125 ns at the fast corner on route-18
    * - ``dory_mus.func.sdc``, ``scan``
      - Every constraint command of the mode's constraints as the timer ran it, written out
        with its figures and objects resolved and below the comments that precede it in the
@@ -276,10 +296,10 @@ model, and its constraints are in ``dory_mus.scan.sdc``.
 
 The stand-alone constraints were compared with the source in a session that loads all three
 corners, so their reference registers are those nearest the mean at every corner. Sign-off
-loads one corner a session and reads its own extraction. On route-13 it gave +0.040 ns of
-setup where the router's timer gives +0.005 ns on the same constraints.
+loads one corner a session and reads its own extraction. On route-18 it gave +0.601 ns of
+setup at the slow corner where the router's timer gives +0.526 ns on the same constraints.
 
-The views of route-13 passed these checks:
+The views of route-18 passed these checks:
 
 ==============================  ===============================================================
 check                           result
@@ -287,17 +307,18 @@ check                           result
 abstract                        736 signal pins, each once, on its side and layer and in order.
                                 VDD and VSS have 138 shapes each, all on TopMetal1. Obstructions
                                 lie on Metal1 to Metal5 and TopMetal1. The moved pin was caught.
-func constraints read alone     Setup +0.0054, +1.7610 and +2.6286 ns and hold +0.2966, +0.2189
-                                and +0.1277 ns at the slow, typical and fast corners, as from
+func constraints read alone     Setup +0.5256, +2.1668 and +2.8367 ns and hold +0.3492, +0.2216
+                                and +0.1247 ns at the slow, typical and fast corners, as from
                                 the source.
-scan constraints read alone     Setup +19.7337, +23.7706 and +26.0396 ns and hold +0.2149,
-                                +0.1161 and +0.0577 ns, as from the source.
-copies without the late derate  Caught in both modes (func setup +0.3619 ns at the slow corner).
+scan constraints read alone     Setup +17.5271, +22.5224 and +25.2903 ns and hold +0.2551,
+                                +0.1224 and +0.0549 ns, as from the source.
+copies without the late derate  Caught in both modes (func setup +0.9490 ns at the slow corner).
 committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
 ==============================  ===============================================================
 
-The views of the ECO revision, made from the ECO layout on route-13, passed the same checks.
-Read alone, its functional constraints give +0.0035 ns of setup at the slow corner and +0.1277 ns
-of hold at the fast corner, and its clock tree paths equal those of the base within 1 ps.
+The views of the ECO revision, made from the ECO layout of run eco-03 on route-18, passed the
+same checks. Read alone, its functional constraints give +0.0136 ns of setup at the slow
+corner and +0.1247 ns of hold at the fast corner, and its clock tree paths equal those of the
+base within 1 ps.
 
 The team's pin order file and the repository's README travel with the views.
