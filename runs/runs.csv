@@ -31,3 +31,7 @@ route-14,2026-12-21,1d13197,gds,+0.005,0.000,+0.128,26,0,1663386,RTL of 01eadfa 
 route-15,2026-12-21,37094bd,droute,,,,1205,51776,,RTL of 37094bd (the drain of cc06132) on the fixed outline; 53.6% at the start and 56.0% placed so check-floorplan failed on utilization; detailed routing stopped after 6 passes with violations left and extraction refused the layout
 route-16,2026-12-21,b56271f,gds,+0.524,0.000,+0.115,6,0,1755183,RTL of d7dc0f1 on the fixed outline in a separate worktree; flow figures with no skew buffer; 53.2% at the start and 55.6% placed so check-floorplan failed on the band of 55.0%; 60 gcell edges short at the end of global routing (58 single wires into the pin edges of banks 0 and 1); three clock pins of an sg13g2_buf_1 leaf at 149.8 ps at typical in the flow's extraction
 route-17,2026-12-21,5171d8d,gds,+0.601,0.000,+0.053,3,0,1763217,RTL of d7dc0f1; band of 56.5% and sg13g2_buf_2 for 26 leaf drivers; placement equal to route-16's; full sign-off: SIGNOFF FAIL with 27 checks passed and every layout check among them (clock-pin slew 112.0 ps at typical); mutants (25 of 30) and rebuilt (views of route-13) and record (figures of route-13) failed; flow +0.526 ns with no skew buffer; check-placed and check-floorplan and check-tree and four-state and scan-shift of the routed netlist passed
+eco-02,2026-12-21,2528ccf,eco,,,,,0,,relocation-priority ECO on a copy of route-17's build folder (make eco rebuilt the base from scratch first and gave route-17's DEF line for line); whole sign-off stopped by the machine's memory limit after gatesim with every check before it passed except rebuilt (views of eco-01 committed then)
+route-18,2026-12-21,a45c362,signoff,+0.601,0.000,+0.053,3,0,1763217,"release run: make signoff THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder; DEF equal to route-17's; SIGNOFF PASS with 29 checks (lock not applicable in the worktree), recorded in runs/signoff.csv; check-placed, check-floorplan, check-tree, four-state and scan-shift passed"
+eco-03,2026-12-21,a45c362,signoff,+0.087,0.000,+0.053,,0,1765442,"ECO of the release run on route-18: SIGNOFF FAIL with 29 checks passed; goals failed on cells_added 242 (at most 150), of which 126 hold buffers that padded ends already meeting hold at the routing stages' margin of 0.1 ns; 6 moved, 54 resized, 18 removed, 1039 nets rerouted"
+eco-04,2026-12-21,0bd7cd6,signoff,+0.089,0.000,+0.053,,0,1764467,"ECO rerun on route-18's build folder after the hold-repair fix: make eco, make views-eco, signoff with --record: SIGNOFF PASS with 30 checks; 116 cells added, 6 moved, 19 resized, 18 removed, 629 nets rerouted; eco-checks (scan shift of the ECO netlist, four-state of the patched RTL) passed"
