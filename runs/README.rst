@@ -29,6 +29,12 @@ record                     runs
 ``route_new_drain.rst``    route-16 and route-17: the RTL of d7dc0f1 on the fixed outline,
                            the utilization band for RTL after freeze, stronger leaf drivers,
                            and the whole sign-off of route-17
+``drain_wide.rst``         the three attempts at the wide-spread rate
+``eco_first.rst``          eco-01: the relocation-priority ECO on route-13
+``release.rst``            route-18, the release run from an empty build folder, and the
+                           ECO runs eco-02 to eco-04 on the new base
+``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
+                           layouts
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with
