@@ -186,3 +186,27 @@ from route-14's stored SPEF. The synthesis of route-14 read a copy of the RTL at
   some in the spine, add their own surroundings to the free area and to the leaves.
 - The constraints and the sign-off configuration changed after route-14 in comments and a
   reason only, on the wording of the SRAM capacitance limit.
+
+Routed base of the RTL after freeze (route-17)
+----------------------------------------------
+
+``make margins`` on route-17 (RTL ``d7dc0f1``, whose layout route-18 repeats line for line) read
+the same figures before and after the skew stage, because the stage added no buffer: core_clk
++0.526 ns with no endpoint within 0.2 ns, dma_clk +1.708 ns (flow extraction, func mode, slow
+corner). At the bank arbiters, traced as for route-13 (slacks in ns):
+
+==========================================  ===========  ===========  ===========  ===========
+figure                                      bank 0       bank 1       bank 2       bank 3
+==========================================  ===========  ===========  ===========  ===========
+setup from the queue heads to A_ADDR        +1.521       +2.018       +2.363       +1.896
+hold to A_ADDR, fast                        +0.900       +0.950       +0.675       +0.843
+setup to other endpoints                    +1.720       +1.884       +1.647       +0.995
+hold to other endpoints, fast               +0.316       +0.320       +0.248       +0.299
+free within 50 um                           41.6%        35.2%        39.8%        33.7%
+free within 100 um                          43.7%        35.5%        41.9%        36.9%
+clock leaves within 50 um with room         55 of 76     58 of 85     42 of 60     73 of 104
+==========================================  ===========  ===========  ===========  ===========
+
+The ECO on this base (eco-04, run record release.rst) added 116 cells and moved 6, and its
+setup slack fell to +0.089 ns, because its repair mends the patched paths to zero and not to
+the base's margin.
