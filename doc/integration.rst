@@ -175,14 +175,15 @@ section Configuration registers, gives the write format and the rest of the beha
 ports, pins, clock tree and power grid are the same in both revisions, so the chip needs no
 change other than the views.
 
-The ECO adds seven flops, and they join the core scan chains. In run eco-03, the ECO on
-route-18, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and chain 7 still
-holds 706. The scan shift test of the eco-03 netlist passed on all eight chains, so only the
-test patterns change.
+The ECO adds seven flops, and they join the core scan chains. In run eco-04, the ECO on
+route-18 that is shipped, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and
+chain 7 still holds 706. The scan shift test of the eco-04 netlist passed on all eight chains,
+so only the test patterns change.
 
-Sign-off of eco-03 failed, so the ECO revision is not signed off. Its goals check failed
-because the ECO added 242 cells where at most 150 are allowed. The other 29 checks passed,
-among them DRC, LVS and timing (setup +0.087 ns and hold +0.053 ns).
+Sign-off of eco-04 passed (``SIGNOFF PASS``, 30 checks) with 116 cells added and 6 moved,
+setup +0.089 ns and hold +0.053 ns. The first ECO on route-18, eco-03 in the release run, had
+failed only its goal on added cells (242 against 150), because its repair padded ends that
+already met hold, and commit ``0bd7cd6`` fixed that repair.
 
 Pins
 ----
@@ -316,9 +317,9 @@ copies without the late derate  Caught in both modes (func setup +0.9490 ns at t
 committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
 ==============================  ===============================================================
 
-The views of the ECO revision, made from the ECO layout of run eco-03 on route-18, passed the
-same checks. Read alone, its functional constraints give +0.0136 ns of setup at the slow
-corner and +0.1247 ns of hold at the fast corner, and its clock tree paths equal those of the
-base within 1 ps.
+The views of the ECO revision, made from the ECO layout of run eco-04 on route-18, passed the
+same checks. Read alone, its functional constraints give +0.0153 ns of setup at the slow
+corner and +0.1247 ns of hold at the fast corner (the router's reading, which sign-off reads
+as +0.089 ns of setup).
 
 The team's pin order file and the repository's README travel with the views.
