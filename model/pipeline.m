@@ -345,7 +345,7 @@ begin
   endfor;
 end;
 
--- helpers
+-- functions
 
 function way_of(s : set_t; x : lpn_t) : 0..WAYS;
 begin

@@ -657,7 +657,7 @@ module dory_mus_tb;
     $finish;
   endtask
 
-  // helpers for the test programs
+  // common steps of the tests
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
