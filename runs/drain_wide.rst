@@ -306,7 +306,7 @@ synthesis                      cells (registers)            worst slack         
                                                             to segment engine
 =============================  ===========================  ===================  ====================
 
-Each row is ``THREADS=2 KIT_DIR=/work/main/build/kit`` synthesis with ``tools/synth.tcl`` and
+Each row is ``THREADS=2 KIT_DIR=build/kit`` synthesis with ``tools/synth.tcl`` and
 the ``func`` constraints on a copy of the commit's RTL, with ``report_checks
 -group_path_count 20`` added for the last column. That report uses ideal clocks and fan-out
 wires before repair, and its worst endpoints are the status counters behind ``gc_done_ready``
