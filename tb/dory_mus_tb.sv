@@ -3207,8 +3207,11 @@ module dory_mus_tb;
     wait_dma_idle(where, 100);
     wait_cycles(600);
 
-    // two entries in even sets of every bank on each of 24 absent segments
+    // the bound's DMA answers within its latency from the request
     u_dma.latency_cycles = 150;
+    u_dma.latency_from_request = 1;
+
+    // two entries in even sets of every bank on each of 24 absent segments
     for (int i = 0; i < 24; i++) begin
       logic [19:0] segment;
       segment = fresh_segment();
@@ -3254,6 +3257,7 @@ module dory_mus_tb;
     send_config(REG_DRAIN_WATERMARK, 32'd256);
     quiesce(where);
     u_dma.latency_cycles = 0;
+    u_dma.latency_from_request = 0;
     lpns.push_back(waiting_lpn);
     foreach (lpns[i])
       if (i % 8 == 0)

@@ -31,6 +31,7 @@ module mus_dma_model
   int valid_percent = 100;
   int latency_cycles = 0;
   bit latency_random = 0;
+  bit latency_from_request = 0;
   int stall_at_beat = -1;
   bit stalled = 0;
 
@@ -291,6 +292,13 @@ module mus_dma_model
           seg_ld_tlast = load_beats == WORDS_PER_SEGMENT - 1;
         end
       end
+
+      // Loads behind the head count their latency down from the request. The
+      // loop starts at index 1 because the head is counted above.
+      if (latency_from_request)
+        for (int i = 1; i < jobs.size(); i++)
+          if (jobs[i].wait_cycles > 0)
+            jobs[i].wait_cycles--;
     end
   end
 
