@@ -473,7 +473,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -3424,6 +3774,7 @@
+@@ -3428,6 +3778,7 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
