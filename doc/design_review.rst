@@ -280,9 +280,11 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
      - ``+test=log_full``, which took no host update in three of four 3,000-cycle windows on
        ``cc06132``, ``+test=load_core_reset`` and ``+test=load_dma_reset``, which need three
        loads requested ahead, and ``+test=wait_behind_loads``, in which a waiting host update
-       behind three loads requested ahead must be written within 1,200 cycles (1,275 when run
-       alone on ``d7dc0f1``, a listed miss in the verification plan, section Drain test
-       results)
+       behind three loads requested ahead must be written within 1,200 cycles. With a DMA
+       model that counts each load's latency from its request, the DMA of the derivation,
+       it passes at 647 cycles on ``d7dc0f1``. The serial DMA latency of the other tests
+       gives 1,275 in the starve run and 1,226 alone (Dory-MUS verification, section Drain
+       test results).
    * - R3-4
      - medium
      - Two relocations of one absent LPN leave the check queue in order, and a third is pushed

@@ -340,10 +340,11 @@ scoreboard rules, FLUSH, CLEAN and the flash image.
        first, the same one. Each relocation completes STALE.
    * - ``wait_behind_loads``
      - All 16 slots clean and swept, then two entries in every bank on each of 24 absent
-       segments with DRAIN_WATERMARK at 4 and a load latency of 150 DMA cycles. Once three
-       loads are outstanding, two updates fill an odd set of bank 0 with ways on two more
-       absent segments, a third update to that set waits, and a relocation of its LPN that
-       expects its PPN follows its acceptance.
+       segments with DRAIN_WATERMARK at 4 and a load latency of 150 DMA cycles counted from
+       each request (``latency_from_request``). Once three loads are outstanding, two
+       updates fill an odd set of bank 0 with ways on two more absent segments, a third
+       update to that set waits, and a relocation of its LPN that expects its PPN follows
+       its acceptance.
      - The relocation COMMIT within 1,200 cycles of the waiting update's acceptance, which
        shows that the update was written by then: three loads requested ahead, a
        write-back and its own load take about 3 x 151 + 153 + 151 = 757 cycles at the link
@@ -640,23 +641,46 @@ simulator and in the sign-off command's bench check.
      - not run
      - not run
      - not run
-     - fails, 1,275 cycles against 1,200 (run alone)
+     - passes, 647 cycles against 1,200
 
-``wait_behind_loads`` is a miss. The DMA model applies its load latency to each load after
-the one before it has ended, so at 150 DMA cycles a load takes 278 DMA cycles, about 327
-core cycles, where the bound of 1,200 counts 151 cycles for each load at the link rate. In
-the run on ``d7dc0f1`` three loads were outstanding when the update was sent, and its
-relocation completed 1,275 cycles after the update was accepted:
+``wait_behind_loads`` is judged with the DMA that its bound assumes. When
+``latency_from_request`` is set, the DMA model counts each load's latency from its request,
+and the loads queued behind the one being sent count down beside it. A load whose latency
+has run out is then sent in the cycle after the previous load's last beat. The test sets
+``latency_from_request`` for its own loads and clears it before its final checks. Every
+other test keeps the serial latency, which starts only after the previous load's last beat.
+At 150 DMA cycles a serial load takes about 278 DMA cycles (327 core cycles), where the
+bound counts 151.
+
+The runs below were made on ``d7dc0f1`` in the four-state simulator with the bench of
+commit ``004164b``. The serial figures come from a copy of that bench with the setting left
+clear, which is not committed. The earlier record of 1,275 cycles for the test run alone was
+in fact made in the starve run.
+
+===============================================  =========================  ==============  ======
+run                                              DMA load latency           update written  result
+===============================================  =========================  ==============  ======
+``+test=wait_behind_loads``                      from the request           647 cycles      pass
+``+test=wait_behind_loads``                      after the previous load    1,226 cycles    fail
+``+test=starve,starve_banks,wait_behind_loads``  from the request           647 cycles      pass
+``+test=starve,starve_banks,wait_behind_loads``  after the previous load    1,275 cycles    fail
+===============================================  =========================  ==============  ======
 
 .. code-block:: text
 
-   NOTE 443653.2 ns: host update behind loads requested ahead: 3 loads outstanding, update written within 1275 cycles
+   NOTE 436113.8 ns: host update behind loads requested ahead: 3 loads outstanding, update written within 647 cycles
    ERROR 443653.2 ns: host update behind loads requested ahead: the relocation behind the waiting update completed 1275 cycles after the update, limit 1200
 
-The test is kept as written and is run alone (``+test=wait_behind_loads``). It is not in
-the sign-off's bench list, because a failing run there leaves coverage and mutants
-unjudged. A DMA model that overlaps its latency with the previous load's beats is needed
-before the bound can be judged as derived.
+The first line is from the committed bench and the second from the copy with the setting
+clear. The 647 cycles lie within the 757 that the pass criterion derives. The bench built
+with Verilator gave 647 cycles in both runs with the setting as well.
+
+The test now shares the starve run, which grows from 43,169 to 60,393 cycles and stays
+shorter than the drain run (173,186 cycles). All twelve runs of the bench list pass in the
+four-state simulator, and the other eleven give the same logs as with the bench before the
+change. The ECO revision's patched sources pass all twelve runs of the ECO bench list, with
+647 cycles. The function sign-off was not run with either list, so the coverage and mutant
+figures below are those of the bench of ``832243b``.
 
 The rules that ``victim_merge``, ``evicted_check`` and the two reset tests check held in the
 frozen design as well, so these tests pass there. None of the four was seen to fail on a
