@@ -70,6 +70,32 @@ foreach iterm [$dma_root getITerms] {
   incr moved
 }
 
+# clock gates at the middle of their registers
+# Placement leaves a gate beside the logic of its enable. On route-18 the 64 payload registers of a GC entry spread
+# over up to 1.7 mm toward the check queue, the gate stood at one end, and its subtree gave the latest clock arrival
+# of the block (3.109 ns routed, against the cap of 3.0 ns). Each gate goes to the centre of its registers' bounding
+# box, so that its subtree reaches half as far; the enable crosses that distance instead, within a core period.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs eq {}} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+detailed_placement
+
 # branch levels: the band below each column, its channels and the band above it
 proc levels {edge y0 y1} {
   global channels core_y0 core_y1 halo
@@ -313,7 +339,15 @@ set_propagated_clock [all_clocks]
 set pad_master [$db findMaster $pad_buffer]
 set pads 0
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[lmap group $groups { latest [lindex $group 1] }]]
+set target 0
+set target_group ""
+foreach group $groups {
+  set latest [latest [lindex $group 1]]
+  if {$latest > $target} {
+    set target $latest
+    set target_group [[[lindex $group 0] getInst] getName]
+  }
+}
 while 1 {
   estimate_parasitics -placement
   set early 0
@@ -444,6 +478,8 @@ set report [open $reports/clock_tree.txt w]
 puts $report "dma registers moved into the east strip: $moved"
 puts $report "trunk and branch buffers: $trunk_buffers, buffers of nets cut in parts: $splits, taps: [llength $taps], balancing buffers: $pads, leaves relieved for spare room: $relieved, of them onto leaves of their own: $unrelieved"
 puts $report "leaf drivers taken from $weak_driver to $strong_driver: $upsized"
+puts $report "clock gates moved to the middle of their registers: $gates_moved"
+puts $report [format "balance target %.3f ns, set by %s" $target $target_group]
 puts $report [format "branch levels west %s, east %s" [lmap level $west_levels { format %.1f $level }] [lmap level $east_levels { format %.1f $level }]]
 foreach net $taps {
   set driver [[driver $net] getInst]
