@@ -47,3 +47,59 @@ the age counters, ``lk_block``, ``read_host``, ``read_relocate``) keep at most s
 leaf has more than eight. The padding costs about 800 cells of ``sg13g2_buf_2``. Skew between the
 taps has not been measured on extracted wires, where the worst setup path of route-02 shows
 0.21 ns between launch and capture.
+
+Clock gates at their registers (cts-04)
+---------------------------------------
+
+Sign-off of route-18 read the latest core sink at 3.109 ns (scan mode, slow corner), over the
+specification's insertion cap of 3.0 ns, while the tree stage had estimated every sink at or
+below 2.786 ns. The sink was a PPN register of a GC entry
+(``g_bank[3].u_bank.g_gc_entry[6].destination[11]``). Its clock passed nine trunk and branch
+buffers (1.55 ns), four balancing buffers, the entry's clock gate and six levels of the gate's
+own subtree (1.14 ns routed), two of whose wires carried 0.18 and 0.20 pF:
+
+.. code-block:: text
+
+   clock_pad_569/X (sg13g2_buf_2)                          1.958
+   g_bank[3].u_bank.g_gc_entry[6].u_ppn_gate.u_cell/GCLK   2.125
+   clkbuf_0__000888_/X (sg13g2_buf_8)        0.180 pF      2.301
+   clkbuf_1_0_0__000888_/A                                 2.407
+   clkbuf_1_0_0__000888_/X (sg13g2_buf_16)   0.204 pF      2.627
+   clkbuf_leaf_4__000888_/Y (sg13g2_inv_16)                3.262   (with the 5% derate)
+
+The 64 registers behind each such gate follow the GC queue's head multiplexer, which feeds the
+bank in the west and the check queue in the spine, so placement spread them over up to 1.7 mm
+(x from 200 to 1,930 um in bank 1), and the gate stood at the west end beside its enable
+logic. Such a gate's subtree was the latest group of the tree, so it set the balance target,
+and every other tap and gate was padded up to it: the gate of bank 1's entry 0 had no
+balancing buffer, the register taps had 10 to 16 each, 1,185 in all.
+
+The tree stage now moves every clock gate to the centre of its registers' bounding box
+before the regions and taps are formed, and the legalizer takes it to the nearest free site.
+The enable then crosses that distance, inside a core period. The report names the balance
+target and the group that sets it. Route-19 is the flow at ``bd8be31`` with this change,
+built from route-18's placement (the stages before the tree are unchanged):
+
+====================================  ==========================  ==========================
+figure                                route-18 (``a45c362``)      route-19 (``bd8be31``)
+====================================  ==========================  ==========================
+balance target (tree stage)           about 2.79 ns               2.280 ns
+balancing buffers                     1,185                       664
+hold buffers in the routed netlist    12,483                      8,112
+core sinks before routing             2.413 to 2.786 ns           2.018 to 2.323 ns
+latest core sink, sign-off            3.109 ns                    2.672 ns
+mean port-register arrival, sign-off  2.890 ns                    2.429 ns
+port-register spread (scan, slow)     0.219 ns                    0.243 ns
+clock-pin slew (typical)              112.0 ps                    106.1 ps
+setup, func, slow                     +0.601 ns                   +0.678 ns
+hold, scan, fast                      +0.053 ns                   +0.039 ns
+cell area                             1,763,218 um2               1,717,950 um2
+clock power                           25.0 mW                     23.4 mW
+====================================  ==========================  ==========================
+
+The figures before routing are from ``make check-tree``; the others are from the sign-off
+command on each routed layout (route-19 in a whole ``make signoff`` from its worktree, not
+recorded, where the base passed every check except ``rebuilt``, whose committed views were
+route-18's, and ``record``, whose cell area had moved). The latest sink of route-19 is again a
+GC entry's PPN register, now 0.33 ns inside the cap. Hold in scan mode at the fast corner lost
+14 ps; it is the closest margin of the block.
