@@ -1076,6 +1076,12 @@ five columns at one branch level. Each region has a tap for its registers and an
 its clock gates, because the registers behind a gate come one gate and one subtree later. A
 macro's clock pin and its read registers fall in the same region and hang on the same tap.
 
+Before the taps are formed, every clock gate is placed at the centre of its registers' bounding
+box. Placement leaves a gate beside its enable logic, while the 64 PPN registers of a GC entry
+spread over up to 1.7 mm between the bank and the check queue, and a gate at one end of that
+spread gave the latest sink of the block (3.109 ns routed, run route-18). The enable crosses
+the distance instead, inside a core period.
+
 The tree builder then adds the subtrees below every tap and every clock gate, with at most 8
 sinks a leaf, each leaf at most 100 um across and aimed at 0.15 ns of slew at its sinks at
 the slow corner, and a net still wider than 8 is cut in halves, each with a buffer. Without
@@ -1095,23 +1101,25 @@ the core no arrival of ``scan_en`` met hold in both domains (run route-03). Setu
 then repaired at the slow and fast corners with the tree propagated, hold with a margin of
 0.1 ns.
 
-The figures below are for run cts-03, on the RTL of commit 050de23, from ``make check-tree``
-and the report of the tree stage. They are at the slow corner, with wires estimated from the
-placement.
+The figures below are for run route-19, on the RTL of commit ``d7dc0f1`` with the flow of
+``bd8be31``, from ``make check-tree`` and the report of the tree stage. They are at the slow
+corner, with wires estimated from the placement. Sign-off of the routed layout read the latest
+core sink at 2.672 ns and the mean port-register arrival at 2.429 ns.
 
 =====================================  ======================================================
 figure                                 as built
 =====================================  ======================================================
-``core_clk`` sinks                     13,507, the 12 macro clock pins among them
-``core_clk`` insertion delay           2.124 to 2.496 ns
-``core_clk`` port registers            mean arrival 2.410 ns, the farthest 0.096 ns from it
-taps                                   37, latest sinks 2.366 to 2.496 ns before repair
-buffers                                68 trunk and branch, 20 of split nets, 800 balancing
-leaves                                 1,944, of which 1,132 have 8 sinks
-leaves of the change's registers       41, the widest with 7 sinks
-DMA registers moved into the strip     64
+``core_clk`` sinks                     14,439, the 12 macro clock pins among them
+``core_clk`` insertion delay           2.018 to 2.323 ns
+``core_clk`` port registers            mean arrival 2.257 ns, the farthest 0.165 ns from it
+taps                                   39, latest sinks 2.228 to 2.323 ns after balancing
+balance target                         2.280 ns, set by a clock gate of the done slots
+buffers                                72 trunk and branch, 94 of split nets, 664 balancing
+leaves                                 2,935, of which 798 have 8 sinks
+leaves of the change's registers       42, the widest with 7 sinks
+DMA registers moved into the strip     33
 ``dma_clk`` sinks                      706
-``dma_clk`` insertion delay            2.427 to 2.437 ns
+``dma_clk`` insertion delay            2.254 to 2.263 ns
 =====================================  ======================================================
 
 Routing and closure
