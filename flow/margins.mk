@@ -1,5 +1,4 @@
 # setup margin with and without the skew stage, and timing and room at the bank arbiters, on a routed database
-FROZEN_BASE ?= /var/cache/dory-mus/base_route13
 MARGIN_DIR := build/margins
 MARGIN_SCRIPTS := flow/read_routed.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 
@@ -8,8 +7,9 @@ MARGIN_SCRIPTS := flow/read_routed.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 margin = @mkdir -p $(@D); env ODB=$(1).odb SPEF=$(1).spef SDC=$(SDC_FUNC) WORK=$(@D) OUT=$@ NEAR=0.2 REACHES="50 100" \
 	$(PNR_RUN) flow/$(2).tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
+# margins-base compares with an earlier routed build folder, given as FROZEN_BASE=<its route folder>
 .PHONY: margins margins-base margins-run
-margins: margins-base margins-run
+margins: margins-run
 margins-base: $(MARGIN_DIR)/base/setup_after_skew.txt $(MARGIN_DIR)/base/setup_before_skew.txt $(MARGIN_DIR)/base/arbiters.txt
 margins-run: $(MARGIN_DIR)/run/setup_after_skew.txt $(MARGIN_DIR)/run/setup_before_skew.txt $(MARGIN_DIR)/run/arbiters.txt
 

@@ -210,3 +210,30 @@ clock leaves within 50 um with room         55 of 76     58 of 85     42 of 60  
 The ECO on this base (eco-04, run record release.rst) added 116 cells and moved 6, and its
 setup slack fell to +0.089 ns, because its repair mends the patched paths to zero and not to
 the base's margin.
+
+Base with the clock gates at their registers (route-19)
+-------------------------------------------------------
+
+``make margins`` on route-19 (flow ``bd8be31``) read core_clk +0.582 ns before the skew stage and
++0.583 ns after it, which again added no buffer, with no endpoint within 0.2 ns, and dma_clk
++1.733 ns (flow extraction, func mode, slow corner). At the bank arbiters (slacks in ns):
+
+==========================================  ===========  ===========  ===========  ===========
+figure                                      bank 0       bank 1       bank 2       bank 3
+==========================================  ===========  ===========  ===========  ===========
+setup from the queue heads to A_ADDR        +1.486       +1.940       +2.434       +2.211
+hold to A_ADDR, fast                        +0.850       +1.075       +0.666       +0.805
+setup to other endpoints                    +1.839       +1.669       +1.611       +1.229
+hold to other endpoints, fast               +0.317       +0.325       +0.258       +0.330
+free within 50 um                           43.4%        37.3%        42.9%        35.5%
+free within 100 um                          45.2%        37.5%        45.4%        40.0%
+clock leaves within 50 um with room         57 of 78     56 of 85     41 of 60     68 of 100
+==========================================  ===========  ===========  ===========  ===========
+
+The ECO on route-19 (eco-05) added 128 cells and moved 5. Its worst setup path, +0.041 ns at
+sign-off, starts at ``g_bank[3].u_bank.lookup_start``, not at a queue head, and reaches
+``u_way1``'s ``A_ADDR[1]`` through four of the patch's cells (about 0.5 ns) and three weak
+base gates that drive 68 to 70 fF (``remap31606``, ``remap31731``, ``_078530_``, 1.06 to 1.30 ns
+each). The ECO's repair does not touch it because it meets zero, the repair's target, so the
+table above, which traces only from the heads, does not show it. It is the ECO revision's
+narrowest margin.
