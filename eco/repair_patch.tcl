@@ -70,6 +70,44 @@ if {$round > $routed_repair_rounds} {
   puts $log [format "after the last round: worst setup slack %.3f ns, worst hold slack %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+
+# sizing toward the base's margin
+# The patch lengthens paths from the bank's registers through the arbiter to the way macros' address pins. On route-19
+# its worst path kept +0.04 ns after the rounds above, where the base keeps +0.58 ns. Paths under the margin get
+# larger cells only: no buffer is added or removed and no gate is copied, so the added count does not grow.
+set eco_setup_margin 0.2
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  set locked {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $reports/repair_patch_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(OUT).spef
+  read_corner_spef $::env(OUT).spef
+  puts $log [format "sizing to %.2f ns: %d base cells resized, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    $eco_setup_margin $resized [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 check_antennas -report_file $reports/antenna_repair_patch.txt
 close $log
 
