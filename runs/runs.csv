@@ -37,4 +37,4 @@ eco-03,2026-12-21,a45c362,signoff,+0.087,0.000,+0.053,,0,1765442,"ECO of the rel
 eco-04,2026-12-21,0bd7cd6,signoff,+0.089,0.000,+0.053,,0,1764467,"ECO rerun on route-18's build folder after the hold-repair fix: make eco, make views-eco, signoff with --record: SIGNOFF PASS with 30 checks; 116 cells added, 6 moved, 19 resized, 18 removed, 629 nets rerouted; eco-checks (scan shift of the ECO netlist, four-state of the patched RTL) passed"
 route-19,2026-12-21,bd8be31,signoff,+0.678,0.000,+0.039,,0,1717950,"clock gates placed at the centre of their registers before the tree: balance target 2.280 ns (about 2.79 on route-18), 664 balancing buffers (1185), latest core sink 2.672 ns at sign-off (3.109); whole make signoff in a worktree from route-18's placement, not recorded: base passed every check except rebuilt (views of route-18 committed) and record (cell area moved)"
 eco-05,2026-12-21,bd8be31,signoff,+0.041,0.000,+0.022,,0,1719233,"ECO on route-19 in the same make signoff: every check passed except rebuilt and record, as for the base; 128 cells added, 5 moved, 23 resized, 20 removed, 759 nets rerouted; worst setup path from g_bank[3].u_bank.lookup_start through the patch to a way macro's A_ADDR; eco-checks passed"
-eco-06,2026-12-22,(repair_patch.tcl of the next commit on bd8be31),signoff,+0.289,0.000,+0.022,,0,1719313,"ECO on route-19 with sizing of the paths under 0.2 ns after the repair rounds: make eco, make views-eco and the ECO sign-off in the worktree, not recorded: every check passed except rebuilt (eco-05's views committed) and record (cell area and setup moved); 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted"
+eco-06,2026-12-22,b867879,signoff,+0.289,0.000,+0.022,,0,1719313,"ECO on route-19 with sizing of the paths under 0.2 ns after the repair rounds: make eco, make views-eco and the ECO sign-off in the worktree, not recorded: every check passed except rebuilt (eco-05's views committed) and record (cell area and setup moved); 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted"
