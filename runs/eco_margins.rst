@@ -237,3 +237,14 @@ base gates that drive 68 to 70 fF (``remap31606``, ``remap31731``, ``_078530_``,
 each). The ECO's repair does not touch it because it meets zero, the repair's target, so the
 table above, which traces only from the heads, does not show it. It is the ECO revision's
 narrowest margin.
+
+The ECO's repair now ends with a pass that gives larger cells to paths under 0.2 ns and adds,
+removes and copies nothing (``b867879``). On route-19 it resized 10 base cells, and sign-off of
+that ECO revision (eco-06, not recorded, every check passed but ``rebuilt`` and ``record``) read
+setup +0.289 ns, with 128 cells added, 13 moved, 33 resized and 20 removed:
+
+.. code-block:: text
+
+   round 1: worst setup slack -0.892 ns, worst hold slack -0.031 ns, 16 pins over slew, load or fanout limits
+   round 2: worst setup slack 0.014 ns, worst hold slack 0.022 ns, 0 pins over slew, load or fanout limits
+   sizing to 0.20 ns: 10 base cells resized, worst setup slack 0.194 ns, worst hold slack 0.022 ns
