@@ -171,10 +171,15 @@ LAYOUT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLA
 
 gds: $(GDS_DIR)/$(TOP).gds
 
-$(GDS_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def flow/merge_gds.py
+$(GDS_DIR)/$(TOP)_unfilled.gds: $(ROUTE_DIR)/$(TOP).def flow/merge_gds.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/merge_gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
+
+# metal and activ fill to the kit's density rules, in the GDS only
+$(GDS_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP)_unfilled.gds flow/metal_fill.py
+	klayout -zz -r flow/metal_fill.py -rd gds=$< -rd out=$@ -rd threads=$(THREADS) > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	@tail -8 $(GDS_DIR)/fill.log
 
 # picture of the routed layout for the run records: registers by unit, macros, channels and TopMetal1 straps
 picture: $(GDS_DIR)/$(TOP).png

@@ -64,9 +64,13 @@ $(ECO_DIR)/$(TOP).def: $(ECO_LAYOUT)/17_fill.odb
 	cp $(ECO_LAYOUT)/17_fill.def $@
 	cp $(ECO_LAYOUT)/17_fill.v $(ECO_DIR)/$(TOP).v
 
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).def flow/merge_gds.py
+$(ECO_DIR)/$(TOP)_unfilled.gds: $(ECO_DIR)/$(TOP).def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(ECO_DIR)/merge.log 2>&1 || { tail -20 $(ECO_DIR)/merge.log; exit 1; }
+
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP)_unfilled.gds flow/metal_fill.py
+	klayout -zz -r flow/metal_fill.py -rd gds=$< -rd out=$@ -rd threads=$(THREADS) > $(ECO_DIR)/fill.log 2>&1 || { tail -20 $(ECO_DIR)/fill.log; exit 1; }
+	@tail -8 $(ECO_DIR)/fill.log
 
 # the ECO netlist, scan in functional mode, against the patched RTL
 eco-equivalence: $(ECO_DIR)/$(TOP).def
