@@ -94,16 +94,23 @@ def tile_densities(number, tile):
     return receiver.tiles
 
 
-def by_tile(pieces, step, tile):
-    tiles = {}
+def by_cell(pieces, step):
+    cells = {}
     for polygon in pieces.each():
         box = polygon.bbox()
-        column = (box.left - die.left) // step
-        row = (box.bottom - die.bottom) // step
-        key = (column // TILE_CELLS, row // TILE_CELLS)
-        rank = BAYER[row % TILE_CELLS][column % TILE_CELLS]
-        tiles.setdefault(key, []).append((rank, polygon.area() * dbu * dbu, polygon))
-    return tiles
+        key = ((box.left - die.left) // step, (box.bottom - die.bottom) // step)
+        cells.setdefault(key, []).append(polygon)
+    return cells
+
+
+def area(polygons):
+    return sum(polygon.area() for polygon in polygons) * dbu * dbu
+
+
+def macro_share(key, size):
+    tile_box = pya.Box(die.left + key[0] * size, die.bottom + key[1] * size,
+                       die.left + (key[0] + 1) * size, die.bottom + (key[1] + 1) * size)
+    return (macros & pya.Region(tile_box)).area() / tile_box.area()
 
 
 macros = pya.Region()
@@ -126,41 +133,45 @@ for name, (number, cell, gap, width, near, far, target, over_macros) in LAYERS.i
     inside = die_region.sized(-microns(max(EDGE_MARGIN, far)))
     free_near = inside - blocked - drawn.sized(microns(near))
     free_far = inside - blocked - drawn.sized(microns(far))
-    pieces_near = by_tile(fill_pieces(free_near, cell, gap, width), step, tile)
-    pieces_far = by_tile(fill_pieces(free_far, cell, gap, width), step, tile)
+    pieces_near = by_cell(fill_pieces(free_near, cell, gap, width), step)
+    pieces_far = by_cell(fill_pieces(free_far, cell, gap, width), step)
+    tiles = {}
+    for column, row in pieces_near:
+        rank = BAYER[row % TILE_CELLS][column % TILE_CELLS]
+        tiles.setdefault((column // TILE_CELLS, row // TILE_CELLS), []).append((rank, (column, row)))
 
-    macro_share = {}
-    if not over_macros:
-        for box in macros.each():
-            for key in set(pieces_near) | set(pieces_far):
-                tile_box = pya.Box(die.left + key[0] * step * TILE_CELLS, die.bottom + key[1] * step * TILE_CELLS,
-                                   die.left + (key[0] + 1) * step * TILE_CELLS, die.bottom + (key[1] + 1) * step * TILE_CELLS)
-                overlap = tile_box & box.bbox()
-                if not overlap.empty():
-                    macro_share[key] = macro_share.get(key, 0.0) + overlap.area() / tile_box.area()
-
-    fill_layer = layout.layer(number, FILL_DATATYPE)
-    shapes = top.shapes(fill_layer)
+    # far pieces first, then cell by cell the near piece in place of the far one
+    shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
     counts = {"near": 0, "far": 0}
     fill_area = 0.0
     densities = tile_densities(number, tile)
     for key, density in densities.items():
-        density += MACRO_DENSITY * macro_share.get(key, 0.0)
-        if density >= target:
+        if not over_macros:
+            density += MACRO_DENSITY * macro_share(key, step * TILE_CELLS)
+        if density >= target or key not in tiles:
             continue
         wanted = (target - density) * tile_area
-        far_pieces = pieces_far.get(key, [])
-        if sum(area for _, area, _ in far_pieces) >= wanted:
-            chosen, kind = far_pieces, "far"
-        else:
-            chosen, kind = pieces_near.get(key, []), "near"
+        order = [cell_key for _, cell_key in sorted(tiles[key])]
+        chosen = {}
         added = 0.0
-        for _, area, polygon in sorted(chosen, key=lambda piece: piece[0]):
+        for cell_key in order:
             if added >= wanted:
                 break
-            shapes.insert(polygon)
-            added += area
-            counts[kind] += 1
+            if cell_key in pieces_far:
+                chosen[cell_key] = pieces_far[cell_key]
+                added += area(pieces_far[cell_key])
+        for cell_key in order:
+            if added >= wanted:
+                break
+            gain = area(pieces_near[cell_key]) - area(chosen.get(cell_key, []))
+            if gain > 0:
+                added += gain
+                chosen[cell_key] = pieces_near[cell_key]
+        for cell_key, polygons in chosen.items():
+            kind = "far" if polygons is pieces_far.get(cell_key) else "near"
+            for polygon in polygons:
+                shapes.insert(polygon)
+                counts[kind] += 1
         fill_area += added
     drawn_area = sum(densities.values()) * tile_area
     report.append((name, drawn_area / die_area, fill_area / die_area, counts["far"], counts["near"], time.time() - layer_started))
