@@ -1148,6 +1148,69 @@ after the added latency gets its clock through one more buffer (``sg13g2_buf_2``
 registers of one leaf; hold is repaired, and the changes are routed and extracted again.
 The registers left out are listed in the stage's report with their figures.
 
+Density fill
+~~~~~~~~~~~~
+
+The routed database holds filler cells but no metal or Activ fill. Fill is added when the
+GDS is written, on the kit's filler datatype 22, so that the kit's density rules pass on the
+block. The rules and their limits are:
+
+=======================  ===========================================  ==============
+rule                     what is measured                             limit
+=======================  ===========================================  ==============
+M1.j, M2.j to M5.j       Metal1 to Metal5 over the whole block        35% to 60%
+M1Fil.h to M5Fil.h       Metal1 to Metal5 with fill, any 800 um       25% to 75%
+                         square, stepped by 400 um
+AFil.g, AFil.g1          Activ over the whole block                   35% to 55%
+AFil.g2, AFil.g3         Activ, any 800 um square                     25% to 65%
+TM1.c, TM1.d             TopMetal1 over the whole block               25% to 70%
+TM2.c                    TopMetal2 over the whole block               at least 25%
+=======================  ===========================================  ==============
+
+The block puts nothing on TopMetal2, which belongs to the chip, so TM2.c is a rule of the
+chip and stays open on the block. No fill lies within 5 um of the die edge, within 5 um of
+a block pin on the pin's layer, or inside a macro's outline on Metal1 to Metal4, which the
+macros use. Metal5 and TopMetal1 are filled over the macros as well.
+
+Metal fill is cut from a grid of square cells, and each piece of fill is the free part of one
+cell, at least as wide as the kit's minimum. The block is divided into tiles of 8 by 8 cells.
+A tile whose drawn metal is below its target takes pieces until it reaches the target or
+runs out of room, in a dithered order so that the fill spreads over the tile. A macro inside
+a tile is counted at 37%, the lowest density that the macros show on Metal1 to Metal4. A
+tile first takes the pieces that keep 1.0 um from other metal of the layer, and only where
+those fall short does it widen them, cell by cell, to the kit's minimum spacing of 0.42 um
+(MFil.c).
+
+===========  =======  ======  ===========  ===============  =========  ======
+layer        cell     gap     least width  spacing          tile       target
+===========  =======  ======  ===========  ===============  =========  ======
+Metal1 to 5  5 um     0.6 um  1.0 um       1.0 or 0.42 um   44.8 um    45%
+TopMetal1    10 um    3.0 um  5.0 um       4.9 um           104 um     35%
+Activ        5 um     0.6 um  1.0 um       1.1 um           none       none
+===========  =======  ======  ===========  ===============  =========  ======
+
+The cell is the largest fill width that the kit allows (MFil.a2, TM1Fil.a1, AFil.a), and the
+gap is at least the kit's fill spacing (0.42 um on Metal1 to Metal5 and Activ, 3.0 um on
+TopMetal1). The target of 45% is set 10
+points above the global minimum because tiles under dense logic cannot reach it. In a 200 um
+square of dense logic (1,500 to 1,700 um by 1,000 to 1,200 um on route-18), Metal2 is drawn
+at 24% and only 12.6% of the square lies 0.42 um or more from it. TopMetal1 carries only the straps, so every tile takes fill at the 4.9 um spacing of the
+layout platform's fill settings.
+
+Activ fill lies only outside every cell and macro, at 1.1 um (AFil.c) from the outline of
+each cell, which covers the NWell overhang and the cell's Activ, GatPoly and contacts. Filler
+cells count as cells, because the kit's filler cells already carry Activ at their lower edge
+and on the top tap and GatPoly across their middle. No place inside them lies 1.1 um from
+GatPoly and contacts. The room outside the cells, after the 1.1 um spacing and the edge
+margin, is about 252,000 um2 (4.9% of the die), mostly in the macro halos and between the
+rows and the die edge. The fill takes 3.9 points of it, which lifts Activ from 33.3% to
+37.2%.
+
+Note that the fill exists only in the GDS. The sign-off's extraction reads the routed
+database, so the coupling between fill and signal wires is not in its timing. On Metal1 to
+Metal4 most pieces are widened to the kit's minimum spacing, because the tiles under dense
+logic cannot reach their target otherwise (run record of the metal fill).
+
 Timing budgets
 --------------
 
