@@ -1168,9 +1168,10 @@ TM2.c                    TopMetal2 over the whole block               at least 2
 =======================  ===========================================  ==============
 
 The block puts nothing on TopMetal2, which belongs to the chip, so TM2.c is a rule of the
-chip and stays open on the block. No fill lies within 5 um of the die edge, within 5 um of
-a block pin on the pin's layer, or inside a macro's outline on Metal1 to Metal4, which the
-macros use. Metal5 and TopMetal1 are filled over the macros as well.
+chip and stays open on the block. No fill lies within 5 um of the die edge or within 5 um of
+a block pin on the pin's layer. On Metal1 to Metal4, which the macros use, fill keeps 1.0 um
+from each macro's outline, because the macros draw metal up to their edge. Metal5 and
+TopMetal1 are filled over the macros as well.
 
 Metal fill is cut from a grid of square cells, and each piece of fill is the free part of one
 cell, at least as wide as the kit's minimum. The block is divided into tiles of 8 by 8 cells.

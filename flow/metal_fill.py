@@ -129,7 +129,7 @@ for name, (number, cell, gap, width, near, far, target, over_macros) in LAYERS.i
     drawn = pya.Region(shapes_outside_macros(number)) + pya.Region(shapes_outside_macros(number, 2))
     blocked = pya.Region(top.shapes(layout.layer(number, 2))).sized(microns(PIN_MARGIN))
     if not over_macros:
-        blocked += macros
+        blocked += macros.sized(microns(far))
     inside = die_region.sized(-microns(max(EDGE_MARGIN, far)))
     free_near = inside - blocked - drawn.sized(microns(near))
     free_far = inside - blocked - drawn.sized(microns(far))
