@@ -10,17 +10,17 @@ PIN_MARGIN = 5.0
 # macros measure 37% to 48% on Metal1 to Metal4, so a tile counts their area at the lower figure
 MACRO_DENSITY = 0.37
 
-# name: layer, fill cell, gap between cells, smallest width, spacing to non-fill near and far,
-# target density of a tile, inside macros
+# name: layer, fill cell, gap between cells, smallest width, fill spacing, spacing to non-fill
+# near and far, target density of a tile, over macros
 LAYERS = {
-    "Metal1": (8, 5.0, 0.6, 1.0, 0.42, 1.0, 0.45, False),
-    "Metal2": (10, 5.0, 0.6, 1.0, 0.42, 1.0, 0.45, False),
-    "Metal3": (30, 5.0, 0.6, 1.0, 0.42, 1.0, 0.45, False),
-    "Metal4": (50, 5.0, 0.6, 1.0, 0.42, 1.0, 0.45, False),
-    "Metal5": (67, 5.0, 0.6, 1.0, 0.42, 1.0, 0.45, True),
-    "TopMetal1": (126, 10.0, 3.0, 5.0, 4.9, 4.9, 0.35, True),
+    "Metal1": (8, 5.0, 0.6, 1.0, 0.42, 0.42, 1.0, 0.45, False),
+    "Metal2": (10, 5.0, 0.6, 1.0, 0.42, 0.42, 1.0, 0.45, False),
+    "Metal3": (30, 5.0, 0.6, 1.0, 0.42, 0.42, 1.0, 0.45, False),
+    "Metal4": (50, 5.0, 0.6, 1.0, 0.42, 0.42, 1.0, 0.45, False),
+    "Metal5": (67, 5.0, 0.6, 1.0, 0.42, 0.42, 1.0, 0.45, True),
+    "TopMetal1": (126, 10.0, 3.0, 5.0, 3.0, 4.9, 4.9, 0.35, True),
 }
-ACTIV = (1, 5.0, 0.6, 1.0)
+ACTIV = (1, 5.0, 0.6, 1.0, 0.42)
 ACTIV_KEEPOUT = 1.1
 
 # ordered dither, so that a partly filled tile takes cells spread over its area
@@ -63,10 +63,38 @@ def grid(pitch):
     return cells
 
 
-def fill_pieces(free, cell, gap, width):
+def fill_pieces(free, cell, gap, width, space):
     half = microns(width / 2.0)
-    pieces = (free & grid((cell, gap))).sized(-half).sized(half)
-    return pieces & free
+    pieces = (free & grid((cell, gap))).sized(-half).sized(half) & free
+
+    # opening leaves steps that are narrower than the width on the diagonal, and slots between
+    # the keep-outs of neighbouring wires; cut the fill back around each and open it again,
+    # and drop the pieces that still hold one
+    for attempt in range(3):
+        faults = fill_faults(pieces, width, space)
+        if faults.is_empty():
+            return pieces
+        pieces = (pieces - cut_boxes(faults, space)).sized(-half).sized(half) & free
+    pieces -= pieces.interacting(fill_faults(pieces, width, space))
+    faults = fill_faults(pieces, width, space)
+    if not faults.is_empty():
+        raise RuntimeError("metal_fill: %d width or space faults left in the fill" % faults.count())
+    return pieces
+
+
+def cut_boxes(faults, margin):
+    # boxes on the kit's 5 nm grid, so that the cut leaves no off-grid or slanted edge
+    grid_step = microns(0.005)
+    boxes = pya.Region()
+    for polygon in faults.each():
+        box = polygon.bbox().enlarged(microns(margin), microns(margin))
+        boxes.insert(pya.Box(box.left // grid_step * grid_step, box.bottom // grid_step * grid_step,
+                             -(-box.right // grid_step) * grid_step, -(-box.top // grid_step) * grid_step))
+    return boxes
+
+
+def fill_faults(pieces, width, space):
+    return pieces.width_check(microns(width)).polygons(1) + pieces.space_check(microns(space)).polygons(1)
 
 
 class TileDensity(pya.TileOutputReceiver):
@@ -121,7 +149,7 @@ for instance in top.each_inst():
 report = []
 
 # metal
-for name, (number, cell, gap, width, near, far, target, over_macros) in LAYERS.items():
+for name, (number, cell, gap, width, space, near, far, target, over_macros) in LAYERS.items():
     layer_started = time.time()
     step = microns(cell + gap)
     tile = (cell + gap) * TILE_CELLS
@@ -133,10 +161,10 @@ for name, (number, cell, gap, width, near, far, target, over_macros) in LAYERS.i
     inside = die_region.sized(-microns(max(EDGE_MARGIN, far)))
     free_near = inside - blocked - drawn.sized(microns(near))
     free_far = inside - blocked - drawn.sized(microns(far))
-    pieces_near = by_cell(fill_pieces(free_near, cell, gap, width), step)
-    pieces_far = by_cell(fill_pieces(free_far, cell, gap, width), step)
+    pieces_near = by_cell(fill_pieces(free_near, cell, gap, width, space), step)
+    pieces_far = by_cell(fill_pieces(free_far, cell, gap, width, space), step)
     tiles = {}
-    for column, row in pieces_near:
+    for column, row in set(pieces_near) | set(pieces_far):
         rank = BAYER[row % TILE_CELLS][column % TILE_CELLS]
         tiles.setdefault((column // TILE_CELLS, row // TILE_CELLS), []).append((rank, (column, row)))
 
@@ -163,7 +191,7 @@ for name, (number, cell, gap, width, near, far, target, over_macros) in LAYERS.i
         for cell_key in order:
             if added >= wanted:
                 break
-            gain = area(pieces_near[cell_key]) - area(chosen.get(cell_key, []))
+            gain = area(pieces_near.get(cell_key, [])) - area(chosen.get(cell_key, []))
             if gain > 0:
                 added += gain
                 chosen[cell_key] = pieces_near[cell_key]
@@ -182,9 +210,9 @@ cells = pya.Region()
 for instance in top.each_inst():
     if not instance.cell.name.startswith("VIA_"):
         cells.insert(instance.bbox())
-number, cell, gap, width = ACTIV
+number, cell, gap, width, space = ACTIV
 free = die_region.sized(-microns(EDGE_MARGIN)) - cells.sized(microns(ACTIV_KEEPOUT))
-pieces = fill_pieces(free, cell, gap, width)
+pieces = fill_pieces(free, cell, gap, width, space)
 top.shapes(layout.layer(number, FILL_DATATYPE)).insert(pieces)
 report.append(("Activ", 0.0, pieces.area() * dbu * dbu / die_area, pieces.count(), 0, time.time() - layer_started))
 
