@@ -1180,7 +1180,10 @@ runs out of room, in a dithered order so that the fill spreads over the tile. A 
 a tile is counted at 37%, the lowest density that the macros show on Metal1 to Metal4. A
 tile first takes the pieces that keep 1.0 um from other metal of the layer, and only where
 those fall short does it widen them, cell by cell, to the kit's minimum spacing of 0.42 um
-(MFil.c).
+(MFil.c). Opening the free part of a cell to the least width can still leave a step that is
+narrower on the diagonal, or a slot between the keep-outs of neighbouring wires. Each such
+fault is cut back by the fill spacing, on the kit's 5 nm grid, and the piece is opened again.
+A piece that still holds a fault after three rounds is dropped.
 
 ===========  =======  ======  ===========  ===============  =========  ======
 layer        cell     gap     least width  spacing          tile       target
