@@ -12,8 +12,8 @@ on route-17 before the hold-repair fix of ``0bd7cd6``, so not the shipped eco-04
 Result
 ------
 
-Every table of the base came back without a marker except density, which holds 78, all of
-them minimum densities:
+Every table of the base came back without a marker except offgrid (section Open) and
+density, which holds 78, all of them minimum densities:
 
 =====================================  ======  ===============================================
 rule                                   count   what is below the minimum
@@ -25,15 +25,23 @@ M1Fil.h to M5Fil.h                     70      metal with filler in 800 x 800 um
 
 The eco-02 layout gave the same 78 density markers in every table that had finished. The
 block's flow inserts filler cells but no metal or Activ fill, and TopMetal2 is left to the
-chip, so these rules cannot pass on the block as it is built. A marker is fixed, not waived:
-the fix is a fill stage (metal and Activ fill in tiles, keeping out of the cells' and macros'
-outlines) after the routed stages, which changes the GDS of both revisions and needs their
-sign-off again. It was not done in this session. TM2.c belongs to the chip, which owns
-TopMetal2.
+chip, so these rules could not pass on the block as it was built. The GDS merge now adds
+metal and Activ fill, and on the filled GDS of route-18 the density deck leaves only TM2.c,
+which belongs to the chip because the chip owns TopMetal2 (run record of the metal and
+Activ fill).
 
-Not finished
-------------
+Open
+----
 
-The extra rules (``sg13g2_maximal``) had run for about two hours on each layout without
-finishing when this record was written, so their result is not known. The ECO's shipped
-layout (eco-04) was not run through ``make drc-full`` at all.
+The base run ended after 2 h 4 min (7,446 s). The extra rules of ``sg13g2_maximal`` found
+nothing, but the offgrid table, which finished last, holds 12,288 ``metal1_pin_Offgrid``
+markers that the result above leaves out. Every one of them lies inside a macro's outline, on
+the Metal1 pin shapes of the kit's SRAM layout, which the block does not draw. Sign-off's DRC
+passed route-18 with the same macros, so these markers stand open against the kit's macros,
+not against the block's own layout.
+
+The eco-02 run stopped at 22:16 without finishing its extra rules or its offgrid and angle
+tables, and no process of it was left, so those results of the ECO are not known. The ECO's
+shipped layout (eco-04) has not been through ``make drc-full``, with or without fill. Its
+filled GDS has been through the density deck, and its fill layers alone through the rest of
+the deck (run record of the metal and Activ fill).
