@@ -286,7 +286,7 @@ drc-full:
 	@test -f $(DRC_GDS) || { echo "drc-full: no layout $(DRC_GDS)" >&2; exit 1; }
 	rm -rf $(DRC_DIR) && mkdir -p $(DRC_DIR)
 	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(DRC_GDS)) --topcell=$(TOP) \
-	  --run_dir=$(abspath $(DRC_DIR)) --mp=$(DRC_PARTS) > $(DRC_DIR)/run.log 2>&1 || { tail -20 $(DRC_DIR)/run.log; exit 1; }
+	  --run_dir=$(abspath $(DRC_DIR)) --mp=$(DRC_PARTS) --density_thr=$(THREADS) > $(DRC_DIR)/run.log 2>&1 || { tail -20 $(DRC_DIR)/run.log; exit 1; }
 	@tail -5 $(DRC_DIR)/run.log
 
 # the whole sign-off: every check of the sign-off command on the routed layout, then the project's own checks
