@@ -17,7 +17,8 @@ record                     runs
 ``channel_density.rst``    place-00
 ``setup_repair.rst``       place-01 to place-04
 ``read_registers.rst``     place-05, place-06
-``clock_tree.rst``         cts-01 to cts-03
+``clock_tree.rst``         cts-01 to cts-04, the last with route-19: clock gates at the
+                           centre of their registers
 ``grid_row_straps.rst``    grid-01 again, route-03 to route-06
 ``route_first.rst``        route-01 to route-07, and the first full sign-off (route-06)
 ``route_close.rst``        route-09a to route-13: wider cache channels, the flow's reading
@@ -31,10 +32,11 @@ record                     runs
                            and the whole sign-off of route-17
 ``drain_wide.rst``         the three attempts at the wide-spread rate
 ``eco_first.rst``          eco-01: the relocation-priority ECO on route-13
-``release.rst``            route-18, the release run from an empty build folder, and the
-                           ECO runs eco-02 to eco-04 on the new base
+``release.rst``            route-18 and route-20, the release runs from an empty build
+                           folder, and the ECO runs eco-02 to eco-07 on the new base
+``metal_fill.rst``         fill-01 and fill-02: metal and Activ fill in the GDS merge
 ``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
-                           layouts
+                           layouts, and on the kit's macros alone
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with

@@ -1,15 +1,141 @@
-Release run of both revisions
-=============================
+Release runs of both revisions
+==============================
 
-Run route-18 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit ``a45c362`` in a
+Release 1.0 (route-20, eco-07)
+------------------------------
+
+Run route-20 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit ``9deedc1`` in a
+fresh worktree with an empty build folder, on a new machine, started at 02:08 on 2026-12-22.
+It synthesized the RTL of ``d7dc0f1``, laid it out to GDS with metal and Activ fill, laid the
+relocation-priority ECO onto the routed base (run eco-07) and filled its GDS, built the
+hand-off views of both revisions, ran the whole sign-off of the base with ``--record`` and the
+project's own checks, then the whole sign-off of the ECO revision with ``--record`` and its own
+checks. The layout stages of the base took 10 minutes, each fill about 9.5 minutes, the base's
+sign-off 44 minutes and the ECO's 41 minutes; two runs of the kit's whole deck (run
+record of the kit's DRC with extra rules and density) shared the machine for part of that time.
+
+The figures of route-20 that sign-off reports equal those of route-19 (the same flow at
+``bd8be31``, built from route-18's placement, whose sign-off was not recorded), and those of
+eco-07 equal those of eco-06 (the ECO's sizing pass of ``b867879`` on route-19). The abstract
+and the three timing models of each revision that the run built equal the committed ones
+below their first line, and sign-off's ``rebuilt`` check passed on both. The lock comparison
+needs the lock folder beside the checkout, which the worktree does not have; ``signoff lock``
+in the checkout passes.
+
+Base
+~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 195 s
+   PASS  slack        42 of 42 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 1628 s
+   PASS  routing      6 of 6 items passed, 1937 s
+   PASS  lvs          11 of 11 items passed, 2545 s
+   PASS  drc          3 of 3 items passed, 2565 s
+   PASS  mutants      2 of 2 items passed, 2643 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dory_mus: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The project's own checks after it passed: check-placed in both modes (its unmatched-port case
+caught), check-floorplan (55.6% of the core placed, fullest channel mouth 44.0%, fullest
+arbiter area 46.5%, chains of 2,057 and 2,058 flops and 706, its three cases caught),
+check-tree (core insertion 2.018 to 2.323 ns over 14,439 sinks with the 12 macro pins, DMA
+2.254 to 2.263 ns, 42 leaves at the configuration registers and bank arbiters with at most 7
+sinks, its weak-trunk case caught), the four-state simulation (its unreset-count case caught)
+and the scan shift through all eight chains of the routed netlist (its swapped-chain case
+caught).
+
+=======================================  ==============  ==============
+figure                                   route-18        route-20
+=======================================  ==============  ==============
+flow                                     ``a45c362``     ``9deedc1``
+setup slack, func, slow                  +0.601 ns       +0.678 ns
+hold slack, scan, fast                   +0.053 ns       +0.039 ns
+latest core sink (scan, slow)            3.109 ns        2.672 ns
+core mean arrival, slow                  2.890 ns        2.429 ns
+DMA mean arrival, slow                   2.702 ns        2.248 ns
+port registers, farthest (func, scan)    0.157, 0.219    0.154, 0.243
+clock-pin slew at typical                112.0 ps        106.1 ps
+power                                    84.7 mW         83.2 mW
+clock power                              25.0 mW         23.4 mW
+IR drop, VDD                             0.073%          0.070%
+cell area                                1,763,218 um2   1,717,950 um2
+placed cells                             --              92,402
+vias                                     869,397         843,062
+mutants, all and control                 86.7%, 90%      86.7%, 90%
+=======================================  ==============  ==============
+
+ECO revision
+~~~~~~~~~~~~
+
+eco-07 is ``make eco`` in the same run: synthesis of the patched RTL, the changed registers'
+fan-in cones brought into the routed base, the new cells placed beside the arbiters with the
+others locked, the new flops on existing clock leaves and in the scan chains, repair with the
+sizing pass of ``b867879``, incremental routing, fill and GDS. Its sign-off:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 250 s
+   PASS  slack        42 of 42 items passed, 730 s
+   PASS  frozen       6 of 6 items passed, 763 s
+   PASS  routing      6 of 6 items passed, 1813 s
+   PASS  lvs          11 of 11 items passed, 2433 s
+   PASS  drc          3 of 3 items passed, 2455 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dory_mus_eco: 30 passed; not applicable: lock, levels, faults, record
+
+The frozen check found no change to ports, pins, pin order, outline or clock tree. The ECO's
+own checks after it passed: the scan shift through all eight chains of the ECO netlist
+(chains of 2,057 to 2,062 flops on ``core_clk`` and 706 on ``dma_clk``, 15,116 scan flops each
+in exactly one chain) and the four-state simulation of the patched RTL.
+
+==================================  ==============  ==============  ==============
+figure                              eco-04          eco-05          eco-07
+==================================  ==============  ==============  ==============
+base                                route-18        route-19        route-20
+setup slack, slow corner            +0.089 ns       +0.041 ns       +0.289 ns
+hold slack, fast corner             +0.053 ns       +0.022 ns       +0.022 ns
+cells added (at most 150)           116             128             128
+cells moved (at most 400)           6               5               13
+cells resized                       19              23              33
+cells removed                       18              20              20
+nets rerouted                       629             759             807
+power                               85.2 mW         --              83.7 mW
+port registers, scan, slow          --              --              0.447 ns
+mutants, all and control            90%, 90%        --              90%, 90%
+==================================  ==============  ==============  ==============
+
+The sizing pass took the ECO's setup slack from +0.041 ns (eco-05, where the worst path ran
+from ``g_bank[3].u_bank.lookup_start`` through the patch to a way macro's address) to
++0.289 ns, for 10 more resized and 8 more moved cells. The ECO's closest margin is hold at
+the fast corner, +0.022 ns in both modes. In scan mode the configuration flop
+``u_config.gc_threshold[1]`` is clocked at 1.983 ns, 0.447 ns before the mean of the core port
+registers (sign-off's limit 1.2 ns), because the ECO's configuration flops joined an early leaf.
+
+Not checked in route-20 and eco-07
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock comparison was not applicable in the worktree and passes in the checkout. Sign-off
+runs the kit's DRC without its extra rules and density; ``make drc-full`` ran on both shipped
+GDS files apart from it, and its result is in the record of the kit's DRC with extra rules and
+density. The fill's coupling to the signal wires is not in the extraction that sign-off reads.
+
+Earlier release run (route-18)
+------------------------------
+
+Run route-18 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit ``a45c362`` in a
 fresh worktree with an empty build folder. It synthesized the RTL of ``d7dc0f1``, laid it out
 to GDS, built the hand-off views of both revisions, ran the whole sign-off of the base with
 ``--record``, and the project's own checks, then laid the relocation-priority ECO onto the
 routed base (run eco-03), signed it off with ``--record`` and ran its own checks. Run eco-02
 was the same ECO tried first on a copy of route-17's build folder at commit ``2528ccf``.
 
-Base
-----
+Base of route-18
+~~~~~~~~~~~~~~~~
 
 The routed DEF of route-18 equals that of route-17 line for line (dates aside), and every
 figure that sign-off reports is the same except those of the testbench, which gained tests
@@ -52,8 +178,8 @@ vias                                    813,940         869,397
 mutants, all and control                90%, 95%        86.7%, 90%
 ======================================  ==============  ==============
 
-ECO revision
-------------
+ECO revisions eco-02 to eco-04
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 eco-02 laid the relocation-priority patch onto a copy of route-17's build folder at commit
 ``2528ccf``. ``make eco`` first rebuilt the base, because that commit's digests differed, and
@@ -103,8 +229,8 @@ netlist and the four-state simulation of the patched RTL. The ECO's setup slack 
 +0.089 ns because the patch lengthens the arbiter's paths to the way macros, which its repair
 mends to zero and not to the base's margin.
 
-Not checked
------------
+Not checked in route-18
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run from an empty build folder was not repeated at ``0bd7cd6``, so the ECO's pass
 rests on the rerun from route-18's build folder. The kit's DRC with its extra rules and density

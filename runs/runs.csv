@@ -38,3 +38,5 @@ eco-04,2026-12-21,0bd7cd6,signoff,+0.089,0.000,+0.053,,0,1764467,"ECO rerun on r
 route-19,2026-12-21,bd8be31,signoff,+0.678,0.000,+0.039,,0,1717950,"clock gates placed at the centre of their registers before the tree: balance target 2.280 ns (about 2.79 on route-18), 664 balancing buffers (1185), latest core sink 2.672 ns at sign-off (3.109); whole make signoff in a worktree from route-18's placement, not recorded: base passed every check except rebuilt (views of route-18 committed) and record (cell area moved)"
 eco-05,2026-12-21,bd8be31,signoff,+0.041,0.000,+0.022,,0,1719233,"ECO on route-19 in the same make signoff: every check passed except rebuilt and record, as for the base; 128 cells added, 5 moved, 23 resized, 20 removed, 759 nets rerouted; worst setup path from g_bank[3].u_bank.lookup_start through the patch to a way macro's A_ADDR; eco-checks passed"
 eco-06,2026-12-22,b867879,signoff,+0.289,0.000,+0.022,,0,1719313,"ECO on route-19 with sizing of the paths under 0.2 ns after the repair rounds: make eco, make views-eco and the ECO sign-off in the worktree, not recorded: every check passed except rebuilt (eco-05's views committed) and record (cell area and setup moved); 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted"
+route-20,2026-12-22,9deedc1,signoff,+0.678,0.000,+0.039,,0,1717950,"release run: make signoff THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder in a fresh worktree on a new machine; layout of route-19 again; SIGNOFF PASS with 29 checks, recorded; check-placed, check-floorplan (55.6% placed), check-tree (core 2.018 to 2.323 ns), four-state and scan shift passed; latest core sink 2.672 ns, IR 0.070%, 83.2 mW"
+eco-07,2026-12-22,9deedc1,signoff,+0.289,0.000,+0.022,,0,1719313,"ECO of the release run on route-20: SIGNOFF PASS with 30 checks, recorded; 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted; frozen: no change to ports, pins, pin order, outline or clock tree; scan shift of the ECO netlist and four-state of the patched RTL passed; views of both revisions equal the committed ones"

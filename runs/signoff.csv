@@ -7,19 +7,19 @@ dory_mus,bench_updates_per_kcycle,717
 dory_mus,bench_updates_per_kcycle_spread21,70
 dory_mus,bench_updates_per_kcycle_spread42,36
 dory_mus,bench_updates_per_kcycle_wide,14
-dory_mus,cell_area_um2,1.76322e+06
+dory_mus,cell_area_um2,1.71795e+06
 dory_mus,core_area_um2,5.058e+06
 dory_mus,die_area_um2,5.15793e+06
 dory_mus,excepted_endpoints,624
 dory_mus,exceptions,17
-dory_mus,hold_slack_ns,0.053168
+dory_mus,hold_slack_ns,0.039281
 dory_mus,max_delays_ns,48.5
 dory_mus,period_ns,8.5
-dory_mus,power_mw,84.7338
-dory_mus,setup_slack_ns,0.601001
+dory_mus,power_mw,83.2035
+dory_mus,setup_slack_ns,0.678335
 dory_mus,synth_cells,59958
 dory_mus,timed_endpoints,84765
-dory_mus,wire_length_um,8.79525e+06
+dory_mus,wire_length_um,8.7468e+06
 dory_mus_eco,bench_cycles,12888
 dory_mus_eco,bench_loads_spread21,45
 dory_mus_eco,bench_loads_spread42,45
@@ -28,16 +28,16 @@ dory_mus_eco,bench_updates_per_kcycle,713
 dory_mus_eco,bench_updates_per_kcycle_spread21,78
 dory_mus_eco,bench_updates_per_kcycle_spread42,32
 dory_mus_eco,bench_updates_per_kcycle_wide,14
-dory_mus_eco,cell_area_um2,1.76447e+06
+dory_mus_eco,cell_area_um2,1.71931e+06
 dory_mus_eco,core_area_um2,5.058e+06
 dory_mus_eco,die_area_um2,5.15793e+06
 dory_mus_eco,excepted_endpoints,624
 dory_mus_eco,exceptions,17
-dory_mus_eco,hold_slack_ns,0.053301
+dory_mus_eco,hold_slack_ns,0.021725
 dory_mus_eco,max_delays_ns,48.5
 dory_mus_eco,period_ns,8.5
-dory_mus_eco,power_mw,85.2133
-dory_mus_eco,setup_slack_ns,0.088735
+dory_mus_eco,power_mw,83.6862
+dory_mus_eco,setup_slack_ns,0.288642
 dory_mus_eco,synth_cells,59923
 dory_mus_eco,timed_endpoints,84814
-dory_mus_eco,wire_length_um,8.83271e+06
+dory_mus_eco,wire_length_um,8.7838e+06
