@@ -40,6 +40,16 @@ the Metal1 pin shapes of the kit's SRAM layout, which the block does not draw. S
 passed route-18 with the same macros, so these markers stand open against the kit's macros,
 not against the block's own layout.
 
+To see whether the macros carry these markers of their own, the kit's deck (``run_drc.py
+--mp=1 --no_density``, every other table and the extra rules) ran on each of the two macro
+layouts of the kit alone, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (347 s) and
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (502 s), on 2026-12-22. Each run reports one violated
+rule, ``metal1_pin_Offgrid``, with 8 edge markers in the kit's bit-line driver cell
+``RM_IHPSG13_1P_BLDRV``, which each macro places 256 times; the deck reports them once in that
+cell, where the block's run counts them flat. Nothing else was found in either macro. The
+markers therefore come with the kit's macro layouts, which the project neither draws nor may
+copy and change, and they stay open against the kit.
+
 The eco-02 run stopped at 22:16 without finishing its extra rules or its offgrid and angle
 tables, and no process of it was left, so those results of the ECO are not known. The ECO's
 shipped layout (eco-04) has not been through ``make drc-full``, with or without fill. Its
