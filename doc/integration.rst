@@ -17,40 +17,42 @@ at its boundary.
 
 The port budgets count from the mean clock arrival at the port registers, so the chip
 balances its side of each interface against that mean. These are the insertion delays to
-match, measured by sign-off of the release run route-18 at every corner. Route-18 rebuilt
-the routed layout of route-17 from an empty build folder.
+match, measured by sign-off of the release run route-20 at every corner. Route-20 rebuilt
+the base from an empty build folder at the release commit, and its routed layout is that of
+route-19, the first with the clock gates placed at the centre of their registers.
 
 ==========  ========  ========  ========
 clock       slow      typical   fast
 ==========  ========  ========  ========
-core_clk    2.89 ns   1.84 ns   1.26 ns
-dma_clk     2.70 ns   1.69 ns   1.15 ns
+core_clk    2.43 ns   1.55 ns   1.06 ns
+dma_clk     2.25 ns   1.41 ns   0.95 ns
 ==========  ========  ========  ========
 
-In functional mode at the slow corner, every port register is clocked within 0.157 ns of
+In functional mode at the slow corner, every port register is clocked within 0.154 ns of
 that mean on ``core_clk`` (885 registers) and within 0.012 ns on ``dma_clk`` (162
 registers). Scan mode counts every flop of each domain as a port register, and there the
-core spread is 0.219 ns (route-18 sign-off).
+core spread is 0.243 ns (route-20 sign-off).
 
 The FTL processor and the flash channel blocks are built to 3.0 ns at the slow corner. The
 timing models give the earliest and the latest sink of each tree as their minimum and
-maximum clock tree paths (figures at a clock slew of 0, from the views of route-18):
+maximum clock tree paths (rising clock at a slew of 0, from the views of route-20):
 
 ==========  ===============  ===============  ===============
 clock       slow             typical          fast
 ==========  ===============  ===============  ===============
-core_clk    2.43 to 3.03 ns  1.54 to 2.00 ns  1.05 to 1.42 ns
-dma_clk     2.58 to 2.60 ns  1.62 to 1.64 ns  1.11 to 1.12 ns
+core_clk    2.04 to 2.59 ns  1.30 to 1.70 ns  0.89 to 1.20 ns
+dma_clk     2.10 to 2.12 ns  1.32 to 1.34 ns  0.90 to 0.92 ns
 ==========  ===============  ===============  ===============
 
-Note that the latest core sink is clocked 0.03 ns after the 3.0 ns that the design
-specification, section Clock tree, sets for every sink. The limit is met before routing. At
-the clock tree stage of route-18 the core tree spans 2.413 to 2.786 ns over 14,439 sinks (12
-of them macro clock pins) at the slow corner, with wires estimated from the placement, and
-the difference comes from the routed wires. The netlist views of route-18 contain no
-useful-skew buffers. Sign-off of route-18, on its own extraction, reads 3.109 ns at the slow
-corner for ``g_bank[3].u_bank.g_gc_entry[6].destination[11]``, the latest core port register
-in scan mode.
+Every sink is within the 3.0 ns that the design specification, section Clock tree, sets. At
+the clock tree stage of route-20 the core tree spans 2.018 to 2.323 ns over 14,439 sinks (12
+of them macro clock pins) at the slow corner, with wires estimated from the placement.
+Sign-off of route-20, on its own extraction, reads the latest core port register in scan mode,
+``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, at 2.672 ns at the slow corner, 0.33 ns
+inside the cap. The netlist views of route-20 contain no useful-skew buffers. The ECO
+revision's views give the same latest paths and an earlier shortest core path (1.91, 1.22 and
+0.84 ns at the slow, typical and fast corners), because its configuration flops joined leaves
+of the tree that arrive early.
 
 Resets and start-up
 -------------------
@@ -152,8 +154,8 @@ Scan
 
 In functional use ``scan_mode`` and ``scan_en`` are tied to 0. In test, ``scan_mode`` is 1
 and both clocks run at 25 MHz. There are eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. In route-18 chains 0 to 6 are on ``core_clk`` and hold 2,057 or 2,058 flops
-each, and chain 7 is on ``dma_clk`` and holds 706. In the scan shift test of the route-18
+``scan_out[i]``. In route-20 chains 0 to 6 are on ``core_clk`` and hold 2,057 or 2,058 flops
+each, and chain 7 is on ``dma_clk`` and holds 706. In the scan shift test of the route-20
 netlist a marker left every chain after as many cycles as the chain holds flops. While
 ``scan_mode`` is 1 the reset synchronizers pass the reset pins straight to the flops, so
 ``core_rst_n`` and ``dma_rst_n`` are held high during shift and act as direct resets in
@@ -162,7 +164,8 @@ capture. ``scan_en`` also enables every clock gate.
 ``scan_en`` reaches the flops of both domains, and the scan constraints time it against both
 clocks, so the chip must deliver it within the hold window of each. The DMA tree is padded
 to the latency of the core tree so that one arrival can meet both. The worst hold slack in
-scan mode is +0.053 ns at the fast corner (route-18 sign-off).
+scan mode is +0.039 ns at the fast corner (route-20 sign-off), the closest margin of the
+block.
 
 Relocation priority (ECO revision)
 ----------------------------------
@@ -175,15 +178,17 @@ section Configuration registers, gives the write format and the rest of the beha
 ports, pins, clock tree and power grid are the same in both revisions, so the chip needs no
 change other than the views.
 
-The ECO adds seven flops, and they join the core scan chains. In run eco-04, the ECO on
-route-18 that is shipped, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and
-chain 7 still holds 706. The scan shift test of the eco-04 netlist passed on all eight chains,
+The ECO adds seven flops, and they join the core scan chains. In run eco-07, the ECO on
+route-20 that is shipped, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and
+chain 7 still holds 706. The scan shift test of the eco-07 netlist passed on all eight chains,
 so only the test patterns change.
 
-Sign-off of eco-04 passed (``SIGNOFF PASS``, 30 checks) with 116 cells added and 6 moved,
-setup +0.089 ns and hold +0.053 ns. The first ECO on route-18, eco-03 in the release run, had
-failed only its goal on added cells (242 against 150), because its repair padded ends that
-already met hold, and commit ``0bd7cd6`` fixed that repair.
+Sign-off of eco-07 passed (``SIGNOFF PASS``, 30 checks) with 128 cells added, 13 moved, 33
+resized and 20 removed, setup +0.289 ns and hold +0.022 ns (fast corner, both modes). The
+three configuration flops hang on an early leaf of the core tree: in scan mode at the slow
+corner ``u_config.gc_threshold[1]`` is clocked at 1.983 ns, 0.447 ns before the mean of 2.429
+ns (at most 1.2 ns in scan mode), where the base's farthest port register is 0.243 ns from it.
+In functional mode the port registers are those of the base, within 0.155 ns of the mean.
 
 Pins
 ----
@@ -216,15 +221,15 @@ each net, which may cross the block at any height and must be joined by TopVia2 
 TopMetal1 strap of the same net that they cross. Every one of the 46 straps of each net must
 be reached.
 
-The static drop inside the block, measured by sign-off on route-18, is 0.073% of the supply
-on VDD (0.88 mV at 1.2 V) and 0.052% on VSS (0.62 mV). Both figures took every TopMetal1 pin
+The static drop inside the block, measured by sign-off on route-20, is 0.070% of the supply
+on VDD (0.84 mV at 1.2 V) and 0.050% on VSS (0.60 mV). Both figures took every TopMetal1 pin
 shape as an ideal feed, that is, each strap held at the supply over its whole height. The
 drop along the TopMetal1 straps between the chip's TopMetal2 straps, and the chip's own grid
 drop, add to it and must fit in the share of the 3% limit that the chip leaves to the block.
-Their size can be estimated from the power of route-18 (84.7 mW in the workload test at the
-typical corner), which is 71 mA on each rail, or 1.54 mA a strap. A TopMetal1 strap has
+Their size can be estimated from the power of route-20 (83.2 mW in the workload test at the
+typical corner), which is 69 mA on each rail, or 1.51 mA a strap. A TopMetal1 strap has
 0.021 ohm a square, so 5.8 mohm/um. With the current spread evenly along a strap fed at both
-ends, the drop midway is 2.1 mV (0.17%) when the chip straps the block only at its top and
+ends, the drop midway is 2.0 mV (0.17%) when the chip straps the block only at its top and
 bottom edges, and under 0.1 mV with chip straps at most 200 um apart.
 
 Views
@@ -265,19 +270,19 @@ ones just built.
      - ``write_verilog`` without supply pins and without fill cells, for simulation with
        the kit's cell models
      - The routed netlist: the same instances and cell counts (compared once, on
-       route-13). The view of route-18 contains 97,467 instances, the 12 macros included
+       route-13). The view of route-20 contains 92,414 instances, the 12 macros included
    * - ``dory_mus.pg.v``
      - As ``dory_mus.v``, with VDD and VSS on every cell, for LVS and power analysis
      - The same instances as ``dory_mus.v`` (compared once, on route-13). The view of
-       route-18 contains the same count
+       route-20 contains the same count
    * - ``dory_mus.slow.spef``, ``typ``, ``fast``
      - Extraction of the routed layout with the rules of the routed stages: the kit's
        extraction rules, the technology LEF's via resistance, nominal wires at the
        typical corner, and the capacitance unit scaled by 1.12 at the slow corner and by
        0.88 at the fast one
      - The routed stage's own timing, compared on route-13b only. Read with the
-       constraints in a session of the router, they give setup +0.526 ns at the slow
-       corner and hold +0.125 ns at the fast corner on route-18
+       constraints in a session of the router, they give setup +0.583 ns at the slow
+       corner and hold +0.122 ns at the fast corner in functional mode on route-20
    * - ``dory_mus.func.sdc``, ``scan``
      - Every constraint command of the mode's constraints as the timer ran it, written out
        with its figures and objects resolved and below the comments that precede it in the
@@ -297,10 +302,10 @@ model, and its constraints are in ``dory_mus.scan.sdc``.
 
 The stand-alone constraints were compared with the source in a session that loads all three
 corners, so their reference registers are those nearest the mean at every corner. Sign-off
-loads one corner a session and reads its own extraction. On route-18 it gave +0.601 ns of
-setup at the slow corner where the router's timer gives +0.526 ns on the same constraints.
+loads one corner a session and reads its own extraction. On route-20 it gave +0.678 ns of
+setup at the slow corner where the router's timer gives +0.583 ns on the same constraints.
 
-The views of route-18 passed these checks:
+The views of route-20, built in the release run, passed these checks:
 
 ==============================  ===============================================================
 check                           result
@@ -308,18 +313,18 @@ check                           result
 abstract                        736 signal pins, each once, on its side and layer and in order.
                                 VDD and VSS have 138 shapes each, all on TopMetal1. Obstructions
                                 lie on Metal1 to Metal5 and TopMetal1. The moved pin was caught.
-func constraints read alone     Setup +0.5256, +2.1668 and +2.8367 ns and hold +0.3492, +0.2216
-                                and +0.1247 ns at the slow, typical and fast corners, as from
+func constraints read alone     Setup +0.5828, +2.1982 and +2.8572 ns and hold +0.3757, +0.2102
+                                and +0.1216 ns at the slow, typical and fast corners, as from
                                 the source.
-scan constraints read alone     Setup +17.5271, +22.5224 and +25.2903 ns and hold +0.2551,
-                                +0.1224 and +0.0549 ns, as from the source.
-copies without the late derate  Caught in both modes (func setup +0.9490 ns at the slow corner).
+scan constraints read alone     Setup +16.4239, +21.9306 and +25.0289 ns and hold +0.2044,
+                                +0.0964 and +0.0369 ns, as from the source.
+copies without the late derate  Caught in both modes (func setup +0.9916 ns at the slow corner).
 committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
 ==============================  ===============================================================
 
-The views of the ECO revision, made from the ECO layout of run eco-04 on route-18, passed the
-same checks. Read alone, its functional constraints give +0.0153 ns of setup at the slow
-corner and +0.1247 ns of hold at the fast corner (the router's reading, which sign-off reads
-as +0.089 ns of setup).
+The views of the ECO revision, made from the ECO layout of run eco-07 on route-20 in the same
+release run, passed the same checks, and equal the committed ones. Read alone, its functional
+constraints give +0.1944 ns of setup at the slow corner and +0.0225 ns of hold at the fast
+corner (the router's reading; sign-off reads +0.289 ns of setup and +0.022 ns of hold).
 
 The team's pin order file and the repository's README travel with the views.

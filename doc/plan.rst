@@ -1496,7 +1496,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``d7dc0f1``. Any later change to the RTL is an ECO on the routed
-layout of this RTL (run route-17), such as the relocation-priority change above.
+layout of this RTL, such as the relocation-priority change above. The shipped base is run
+route-20, the release run's layout of this RTL with the flow of release 1.0.
 
 The first freeze was at commit ``01eadfa``, whose last change registers the BIST compares
 beside the macros (section BIST compare). The drain of commits ``cc06132`` to ``d7dc0f1``
@@ -1512,7 +1513,7 @@ estimate. The wide rate stays open (section Widest spread).
 
 The outline is the one that the floorplan made from the first frozen RTL (run route-13), and
 it joined the limits at that freeze. The floorplan takes it as fixed figures, and the RTL of
-``d7dc0f1`` fills it as the table gives (run route-17).
+``d7dc0f1`` fills it as the table gives (run route-20).
 
 =============================================  ============================================
 figure                                         as built
@@ -1526,7 +1527,7 @@ cell area at the start of placement            1,347,346 um2, with scan flops an
                                                the buffers of synthesis (DR-8)
 macros                                         12, 1,345,854 um2
 utilization at the start of placement          53.2%, cells with scan flops and macros
-utilization after placement, tree, routing     55.6%, 58.5%, 61.5% (with repair, tree and
+utilization after placement, tree, routing     55.6%, 57.7%, 60.6% (with repair, tree and
                                                hold buffers; fill cells not counted)
 columns, west to east (DR-7)                   west strip 607.8 um, bank column 804.5 um,
                                                spine 361.9 um, cache column 804.5 um, east
