@@ -51,8 +51,8 @@ Sign-off of route-20, on its own extraction, reads the latest core port register
 ``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, at 2.672 ns at the slow corner, 0.33 ns
 inside the cap. The netlist views of route-20 contain no useful-skew buffers. The ECO
 revision's views give the same latest paths and an earlier shortest core path (1.91, 1.22 and
-0.84 ns at the slow, typical and fast corners), because its configuration flops joined leaves
-of the tree that arrive early.
+0.84 ns at the slow, typical and fast corners), because two of its configuration flops joined an
+early clock net of the tree.
 
 Resets and start-up
 -------------------
@@ -185,7 +185,8 @@ so only the test patterns change.
 
 Sign-off of eco-07 passed (``SIGNOFF PASS``, 30 checks) with 128 cells added, 13 moved, 33
 resized and 20 removed, setup +0.289 ns and hold +0.022 ns (fast corner, both modes). The
-three configuration flops hang on an early leaf of the core tree: in scan mode at the slow
+configuration flops ``gc_threshold[1]`` and ``[2]`` hang on the net of a balancing buffer of
+the core tree, which arrives early: in scan mode at the slow
 corner ``u_config.gc_threshold[1]`` is clocked at 1.983 ns, 0.447 ns before the mean of 2.429
 ns (at most 1.2 ns in scan mode), where the base's farthest port register is 0.243 ns from it.
 In functional mode the port registers are those of the base, within 0.155 ns of the mean.

@@ -114,7 +114,9 @@ from ``g_bank[3].u_bank.lookup_start`` through the patch to a way macro's addres
 +0.289 ns, for 10 more resized and 8 more moved cells. The ECO's closest margin is hold at
 the fast corner, +0.022 ns in both modes. In scan mode the configuration flop
 ``u_config.gc_threshold[1]`` is clocked at 1.983 ns, 0.447 ns before the mean of the core port
-registers (sign-off's limit 1.2 ns), because the ECO's configuration flops joined an early leaf.
+registers (sign-off's limit 1.2 ns), because the ECO script joined it and ``gc_threshold[2]`` to the net of a
+balancing buffer, the clock net with a free sink nearest to them, without weighing its clock
+arrival.
 
 Not checked in route-20 and eco-07
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
