@@ -3,14 +3,76 @@ Kit DRC with extra rules and density
 
 Sign-off runs the kit's DRC without its extra rules and without density, as at a release
 (``[decks]`` in ``signoff/dory_mus.toml``). ``make drc-full`` runs the kit's whole deck on a
-shipped layout: every table, the extra rules of ``sg13g2_maximal`` and the density rules,
-in two parts, writing a marker database per table. It ran in the background on the GDS of
-route-17 (the same layout as route-18, the base) from 20:10, and on the GDS of eco-02 (the ECO
-on route-17 before the hold-repair fix of ``0bd7cd6``, so not the shipped eco-04) from about
-20:45.
+shipped layout: every table, the extra rules of ``sg13g2_maximal`` and the density rules, in
+``DRC_PARTS`` parts, writing a marker database per table.
 
-Result
-------
+Shipped layouts of release 1.0
+------------------------------
+
+The shipped layouts are the filled GDS files of the release run: route-20 (the base, SHA-256
+``c56c4fdf...``) and eco-07 (the ECO revision, ``0eaf3900...``). ``make drc-full
+DRC_PARTS=4 THREADS=4`` ran on each in the background, on copies of the two files taken as
+soon as the release run had written them: on route-20 from 02:29, on eco-07 from 04:24. The
+eco-07 run had first started at 02:47 with three parts; it was stopped at 03:19, when the
+machine's memory ran low with the release run's sign-off and both DRC runs together, and
+started again once the release run had ended.
+
+=====================================  ===============  ===============
+table                                  route-20         eco-07
+=====================================  ===============  ===============
+every table but the three below        no marker        no marker
+density                                TM2.c only       TM2.c only
+offgrid                                12,288, all      12,288, all
+                                       inside macros    inside macros
+angle                                  no marker        no marker
+extra rules (``sg13g2_maximal``)       no marker        not finished
+=====================================  ===============  ===============
+
+The density table measured, on route-20 and eco-07 alike to within 0.03 points: Activ 37.09%,
+Metal1 43.98 to 43.99%, Metal2 38.51 to 38.54%, Metal3 39.73 to 39.75%, Metal4 42.43%, Metal5
+42.94 to 42.97%, TopMetal1 35.59% and TopMetal2 0%. The only density marker is TopMetal2's
+global minimum (TM2.c), and TopMetal2 is the chip's layer (integration notes, section Power).
+
+The run on route-20 ended at 07:01 after 16,297 s (4 h 32 min); its extra rules alone took
+16,281 s on about one core, against under two hours on the unfilled GDS of route-17, because
+the fill adds its shapes to every metal layer. Its whole marker database holds 12,288
+``metal1_pin_Offgrid`` markers and the one TM2.c marker, and nothing else:
+
+.. code-block:: text
+
+   KLayout DRC run for maximum ruleSet completed in 16281.19 seconds
+   Violated rules are : {'metal1_pin_Offgrid', 'TM2.c'}
+   Total DRC Run time: 16297.21 seconds (including execution, analysis, and reporting)
+
+On eco-07 every table but the extra rules had ended by 06:12 with the results above. Its extra
+rules were still running when this record was written at 07:10, 2 h 46 min after they
+started, and the session had to land before they could end (on route-20 they took 4 h 31
+min), so the extra rules on the shipped ECO layout are not known. The ECO changes the base
+only around the bank arbiters (128 cells added, 807 nets rerouted, and the fill redrawn around
+them); the ECO's GDS itself has not been through the extra rules.
+
+To see whether the macros carry these markers of their own, the kit's deck (``run_drc.py
+--mp=1 --no_density``, every other table and the extra rules) ran on each of the two macro
+layouts of the kit alone, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (347 s) and
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (502 s), on 2026-12-22. Each run reports one violated
+rule, ``metal1_pin_Offgrid``, with 8 edge markers in the kit's bit-line driver cell
+``RM_IHPSG13_1P_BLDRV``, which each macro places 256 times; the deck reports them once in that
+cell, where the block's run counts them flat. Nothing else was found in either macro. The
+markers therefore come with the kit's macro layouts, which the project neither draws nor may
+copy and change, and they stay open against the kit.
+
+Markers inside the macros were counted by their position: each marker's edge was tested
+against the outlines of the 12 macros that the routed DEF places.
+
+Earlier runs on route-17 and eco-02
+-----------------------------------
+
+The deck ran in the background on the GDS of route-17 (the same layout as route-18, the base
+then) from 20:10 on 2026-12-21, and on the GDS of eco-02 (the ECO on route-17 before the
+hold-repair fix of ``0bd7cd6``) from about 20:45. Neither GDS had fill.
+
+Result on route-17
+~~~~~~~~~~~~~~~~~~
 
 Every table of the base came back without a marker except offgrid (section Open) and
 density, which holds 78, all of them minimum densities:
@@ -30,8 +92,8 @@ metal and Activ fill, and on the filled GDS of route-18 the density deck leaves 
 which belongs to the chip because the chip owns TopMetal2 (run record of the metal and
 Activ fill).
 
-Open
-----
+Open after route-17
+~~~~~~~~~~~~~~~~~~~
 
 The base run ended after 2 h 4 min (7,446 s). The extra rules of ``sg13g2_maximal`` found
 nothing, but the offgrid table, which finished last, holds 12,288 ``metal1_pin_Offgrid``
@@ -40,15 +102,6 @@ the Metal1 pin shapes of the kit's SRAM layout, which the block does not draw. S
 passed route-18 with the same macros, so these markers stand open against the kit's macros,
 not against the block's own layout.
 
-To see whether the macros carry these markers of their own, the kit's deck (``run_drc.py
---mp=1 --no_density``, every other table and the extra rules) ran on each of the two macro
-layouts of the kit alone, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (347 s) and
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` (502 s), on 2026-12-22. Each run reports one violated
-rule, ``metal1_pin_Offgrid``, with 8 edge markers in the kit's bit-line driver cell
-``RM_IHPSG13_1P_BLDRV``, which each macro places 256 times; the deck reports them once in that
-cell, where the block's run counts them flat. Nothing else was found in either macro. The
-markers therefore come with the kit's macro layouts, which the project neither draws nor may
-copy and change, and they stay open against the kit.
 
 The eco-02 run stopped at 22:16 without finishing its extra rules or its offgrid and angle
 tables, and no process of it was left, so those results of the ECO are not known. The ECO's
