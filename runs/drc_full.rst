@@ -25,7 +25,7 @@ density                                TM2.c only       TM2.c only
 offgrid                                12,288, all      12,288, all
                                        inside macros    inside macros
 angle                                  no marker        no marker
-extra rules (``sg13g2_maximal``)       no marker        not finished
+extra rules (``sg13g2_maximal``)       no marker        no marker
 =====================================  ===============  ===============
 
 The density table measured, on route-20 and eco-07 alike to within 0.03 points: Activ 37.09%,
@@ -44,12 +44,20 @@ the fill adds its shapes to every metal layer. Its whole marker database holds 1
    Violated rules are : {'metal1_pin_Offgrid', 'TM2.c'}
    Total DRC Run time: 16297.21 seconds (including execution, analysis, and reporting)
 
-On eco-07 every table but the extra rules had ended by 06:12 with the results above. Its extra
-rules were still running when this record was written at 07:10, 2 h 46 min after they
-started, and the session had to land before they could end (on route-20 they took 4 h 31
-min), so the extra rules on the shipped ECO layout are not known. The ECO changes the base
-only around the bank arbiters (128 cells added, 807 nets rerouted, and the fill redrawn around
-them); the ECO's GDS itself has not been through the extra rules.
+The first eco-07 run had every table but the extra rules done by 06:12 with the results above,
+and its extra rules were still running when the first record was written. ``make drc-full
+DRC_GDS=eco07_filled.gds DRC_DIR=... DRC_PARTS=4 THREADS=4`` was then run again in full, on
+the same copy of the file (SHA-256 ``0eaf39008827aaf2...``, unchanged), from 07:53 to 11:41 on
+2026-12-22. Every table gave the results above again, and the extra rules ended with no
+marker after 13,668 s. The marker database holds 12,288 ``metal1_pin_Offgrid`` markers, all
+inside the 12 macro outlines of eco-07's DEF (counted by position), and the one TM2.c marker:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 13667.76 seconds
+   Violated rules are : {'TM2.c', 'metal1_pin_Offgrid'}
+   Total DRC Run time: 13678.18 seconds (including execution, analysis, and reporting)
 
 To see whether the macros carry these markers of their own, the kit's deck (``run_drc.py
 --mp=1 --no_density``, every other table and the extra rules) ran on each of the two macro
