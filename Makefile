@@ -195,6 +195,9 @@ $(GDS_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.py
 # setup margin around the skew stage and the room at the bank arbiters, for the ECO
 include flow/margins.mk
 
+# timing with the metal fill of the GDS extracted beside the wires
+include flow/fill_timing.mk
+
 # floorplan and scan targets on the placed design, and one case that must fail
 check-floorplan: $(PLACE_DIR)/$(TOP).def
 	DEF=$(PLACE_DIR)/$(TOP).def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl

@@ -1,0 +1,79 @@
+source flow/settings.tcl
+set_thread_count $threads
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+set corner $::env(CORNER)
+switch -- $corner {
+  slow { set libs $slow_libs }
+  fast { set libs $fast_libs }
+  default { error "no Liberty for the corner $corner" }
+}
+foreach lib $libs { read_liberty $lib }
+read_def $::env(DEF)
+
+# one corner a session, as sign-off times them, and the constraints after the wires for the port budgets
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+set report [open $::env(OUT) w]
+puts $report "layout $::env(DEF)"
+puts $report "wires $::env(SPEF)"
+puts $report "mode $::env(MODE) corner $corner"
+
+# worst path of every endpoint
+foreach {side delay} {setup max hold min} {
+  puts $report "section $side"
+  set count 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    puts $report [format "%.4f %s %s" [get_property $path slack] \
+      [plain [get_full_name [get_property $path startpoint]]] [plain [get_full_name [get_property $path endpoint]]]]
+    incr count
+  }
+  if {!$count} { error "no $side endpoint timed" }
+}
+
+# registers on port paths: the ends of paths from the inputs and the starts of paths to the outputs
+proc clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $other is_register_clock]} { lappend found [get_full_name $other] }
+    }
+  }
+  return $found
+}
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+  lappend port_pins [get_property $path startpoint]
+}
+set port_registers {}
+foreach pin [lsort -unique [clock_pins $port_pins]] { dict set port_registers $pin 1 }
+
+# clock arrival at every register and macro clock pin
+# The macros' A_BIST_CLK shares the net of their A_CLK, so only A_CLK is listed.
+puts $report "section clock"
+set macro_pins [get_pins -hierarchical {*/A_CLK}]
+foreach {kind pins} [list register [all_registers -clock_pins] macro $macro_pins] {
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {$kind eq "register" && [string match {*/A_*CLK} $name]} continue
+    set clocks [get_property $pin clocks]
+    if {$clocks eq ""} continue
+    if {$kind eq "register" && [dict exists $port_registers $name]} { set label port_register } else { set label $kind }
+    foreach clock $clocks {
+      puts $report [format "%s %s %.4f %s" $label [get_name $clock] [get_property $pin arrival_max_rise] [plain $name]]
+    }
+  }
+}
+puts $report "section end"
+close $report
