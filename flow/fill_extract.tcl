@@ -3,6 +3,7 @@ set_thread_count $threads
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
 read_def $::env(DEF)
 set block [ord::get_db_block]
 

@@ -40,8 +40,10 @@ $(FILL_TIMING_DIR)/fill.txt: $(FILL_TIMING_GDS) flow/fill_shapes.py
 	@cat $(@D)/fill_shapes.log
 
 # extraction of the routed DEF alone, with the fill as wires of a ground net, and with it as FILL shapes
+# FILL_TIMING_EXTRACT can name another OpenROAD-compatible command, so that its extractor is compared on the same inputs.
+FILL_TIMING_EXTRACT ?= $(PNR_RUN)
 fill_extract = @mkdir -p $(@D); env DEF=$(FILL_TIMING_DEF) FILL=$(1) FILL_NET=$(2) OUT=$(basename $@) \
-	$(PNR_RUN) flow/fill_extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	$(FILL_TIMING_EXTRACT) flow/fill_extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 
 $(FILL_TIMING_DIR)/nofill/wires.spef: $(FILL_TIMING_DEF) flow/fill_extract.tcl flow/kit_rc.tcl $(SETTINGS)
 	$(call fill_extract,,0)
