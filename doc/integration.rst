@@ -233,6 +233,85 @@ typical corner), which is 69 mA on each rail, or 1.51 mA a strap. A TopMetal1 st
 ends, the drop midway is 2.0 mV (0.17%) when the chip straps the block only at its top and
 bottom edges, and under 0.1 mV with chip straps at most 200 um apart.
 
+Metal fill and timing
+---------------------
+
+The metal fill on Metal1 to Metal5 and TopMetal1 is drawn into the GDS only (design
+specification, section Density fill). Sign-off's extraction, the SPEF views and every timing
+figure above are therefore without it. ``make fill-timing`` measures what the fill adds. It
+takes the fill pieces of the shipped GDS, splits them into rectangles, draws them into the
+routed DEF and extracts the layout with the rules of the routed stages, as the SPEF views
+are extracted. Each mode is then timed at the slow and the fast corner, one corner a session,
+against the same extraction without fill. ``make eco-fill-timing`` does the same for the ECO
+revision, and ``FILL_TIMING_DEF``, ``FILL_TIMING_GDS`` and ``FILL_TIMING_DIR`` point it at
+any other layout. The reports and a summary are written to ``build/fill_timing/`` (for the
+ECO, ``build/eco/fill_timing/``).
+
+Neither the router's extractor nor OpenROAD's has a model of floating fill, so the fill is
+extracted in two ways:
+
+=============  ==========================================================================
+fill drawn as  how extraction takes it
+=============  ==========================================================================
+ground net     Every piece is grounded metal, as a supply strap is, beside, above and below
+               the signal wires. A piece between two signal wires screens part of their
+               coupling, which becomes capacitance to ground. This is the bound for setup,
+               and the block is judged by it.
+FILL shapes    The router's extractor adds capacitance to ground for them, but keeps every
+               coupling between signal nets as it is without fill. OpenROAD's extractor
+               ignores them.
+=============  ==========================================================================
+
+The timer counts coupling capacitance as capacitance to ground, so no figure here includes
+crosstalk. Activ fill is left out, because the extraction rules have no layer below Metal1.
+So are the macros' own wires under the fill on Metal5 and TopMetal1, since the macros are
+timed from their Liberty views. TopMetal2 carries no fill.
+
+On route-21, the base layout of this build, the fill adds 7.6% to the extracted wire
+capacitance and 17.2% to that of the clock nets when drawn as a ground net (5.1% and 11.0%
+as FILL shapes). Worst slack, from the router's extraction:
+
+======  ======  ======  =======  ==========  ===========
+mode    corner  check   no fill  ground net  FILL shapes
+======  ======  ======  =======  ==========  ===========
+func    slow    setup   +0.583   +0.245      +0.375
+func    slow    hold    +0.376   +0.357      +0.365
+func    fast    setup   +2.856   +2.820      +2.833
+func    fast    hold    +0.121   +0.120      +0.121
+scan    slow    setup   +16.423  +15.556     +15.888
+scan    slow    hold    +0.205   +0.219      +0.213
+scan    fast    setup   +25.027  +24.761     +24.864
+scan    fast    hold    +0.038   +0.041      +0.040
+======  ======  ======  =======  ==========  ===========
+
+Figures are in ns. The fill costs functional setup 0.338 ns at the slow corner, and the worst
+path moves to ``u_ingress.push_expected[24]``. Single paths lose up to 0.811 ns, the most
+being those from ``g_bank[0].u_bank.gc_read_pointer[1]`` to the address pins of both way
+macros of bank 0 (slack 1.159 to 0.348 ns). Hold changes by at most 0.02 ns at the worst
+endpoint of any mode and corner, because the clock and the data paths slow down together.
+
+Clock arrival with the fill drawn as a ground net, at the slow and the fast corner
+(functional mode; the change from no fill in brackets):
+
+=================================  ================  ================
+sinks                              slow              fast
+=================================  ================  ================
+core port registers, mean (887)    2.605 (+0.085)    1.139 (+0.032)
+dma port registers, mean (164)     2.445 (+0.065)    1.026 (+0.021)
+latest of the 12 macro clock pins  2.448 (+0.076)    1.049 (+0.024)
+latest core sink                   2.991 (+0.178)    1.367 (+0.069)
+=================================  ================  ================
+
+The chip should therefore expect the mean arrivals under Clocks 0.065 to 0.085 ns later at
+the slow corner and 0.02 to 0.03 ns later at the fast corner. The latest sink,
+``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, is 9 ps inside the 3.0 ns cap with the
+fill as a ground net. OpenROAD's extractor on the same inputs gives 2.968 ns for it, and the
+FILL shapes give 2.910 ns. These port registers are the registers at the end of a timed
+path from an input or at the start of one to an output, so they include the reset
+synchronizers. Scan mode counts every flop, and its figures are those of the latest sink.
+The target fails if any worst slack is below zero, any sink is later than the insertion
+limit, or a report is missing, cut off or has a line it cannot read.
+
 Views
 -----
 

@@ -1211,7 +1211,9 @@ rows and the die edge. The fill takes 3.9 points of it, which lifts Activ from 3
 37.2%.
 
 Note that the fill exists only in the GDS. The sign-off's extraction reads the routed
-database, so the coupling between fill and signal wires is not in its timing. On Metal1 to
+database, so the coupling between fill and signal wires is not in its timing. ``make
+fill-timing`` extracts the fill with the routed database and times both, and the integration
+notes, section Metal fill and timing, give what it costs. On Metal1 to
 Metal4 most pieces are widened to the kit's minimum spacing, because the tiles under dense
 logic cannot reach their target otherwise (run record of the metal fill).
 
