@@ -9,6 +9,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # one stage of the layout flow, a script of OpenROAD commands
 PNR_RUN = $(PNR) -exit
 
+# a check script of OpenROAD commands on a layout: THREADS SCRIPT
+CHECK_RUN = $(PNR) -exit -threads
+
 # equivalence of a netlist with the RTL: WORK_DIR NETLIST STAGES_DIR FILE_LIST
 EQUIV_RUN = tools/eqcheck.sh
 
