@@ -114,10 +114,10 @@ $(CTS_DIR)/9_repair.odb: $(CTS_DIR)/9_repair.sha | $(CTS_DIR)/8_tree.odb
 
 # insertion delay, port register skew, spare leaves and utilization after the tree, and one case that must fail
 check-tree: $(CTS_DIR)/9_repair.odb
-	DEF=$(CTS_DIR)/9_repair.def openroad -exit -no_init -threads $(THREADS) scripts/check_tree.tcl
+	DEF=$(CTS_DIR)/9_repair.def $(CHECK_RUN) $(THREADS) scripts/check_tree.tcl
 	@for case in tests/cases/tree_*.tcl; do \
 	  log=build/check_$$(basename $$case .tcl).log; \
-	  DEF=$(CTS_DIR)/9_repair.def CASE=$$case openroad -exit -no_init -threads $(THREADS) scripts/check_tree.tcl > $$log 2>&1; \
+	  DEF=$(CTS_DIR)/9_repair.def CASE=$$case $(CHECK_RUN) $(THREADS) scripts/check_tree.tcl > $$log 2>&1; \
 	  if grep -q '^FAIL ' $$log; then \
 	    echo "check-tree: $$case caught: $$(grep -m1 '^FAIL ' $$log)"; \
 	  else \
@@ -197,10 +197,10 @@ include flow/margins.mk
 
 # floorplan and scan targets on the placed design, and one case that must fail
 check-floorplan: $(PLACE_DIR)/$(TOP).def
-	DEF=$(PLACE_DIR)/$(TOP).def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	DEF=$(PLACE_DIR)/$(TOP).def $(CHECK_RUN) $(THREADS) scripts/check_floorplan.tcl
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  log=build/check_$$(basename $$case .tcl).log; \
-	  DEF=$(PLACE_DIR)/$(TOP).def CASE=$$case openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; \
+	  DEF=$(PLACE_DIR)/$(TOP).def CASE=$$case $(CHECK_RUN) $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; \
 	  if grep -q '^FAIL ' $$log; then \
 	    echo "check-floorplan: $$case caught: $$(grep -m1 '^FAIL ' $$log)"; \
 	  else \
@@ -210,9 +210,9 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 
 # constraints, endpoints, macros and supplies on the placed layout, each mode, and one case that must fail
 check-placed: $(PLACE_DIR)/$(TOP).def
-	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_func.log 2>&1 || { tail -20 build/check_placed_func.log; exit 1; }
-	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_SCAN) openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_scan.log 2>&1 || { tail -20 build/check_placed_scan.log; exit 1; }
-	@if DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) EXTRA_SDC=tests/cases/placed_unmatched.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_case.log 2>&1; then \
+	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) $(CHECK_RUN) $(THREADS) scripts/check_placed.tcl > build/check_placed_func.log 2>&1 || { tail -20 build/check_placed_func.log; exit 1; }
+	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_SCAN) $(CHECK_RUN) $(THREADS) scripts/check_placed.tcl > build/check_placed_scan.log 2>&1 || { tail -20 build/check_placed_scan.log; exit 1; }
+	@if DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) EXTRA_SDC=tests/cases/placed_unmatched.sdc $(CHECK_RUN) $(THREADS) scripts/check_placed.tcl > build/check_placed_case.log 2>&1; then \
 	  echo "check-placed: tests/cases/placed_unmatched.sdc was not caught" >&2; exit 1; \
 	else \
 	  echo "check-placed: tests/cases/placed_unmatched.sdc caught: $$(grep -m1 '^FAIL ' build/check_placed_case.log)"; \

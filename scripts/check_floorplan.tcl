@@ -1,4 +1,4 @@
-# openroad -exit -no_init scripts/check_floorplan.tcl, with DEF set to the placed layout and CASE to an edit of it for a test
+# make check-floorplan: DEF is the placed layout, CASE an edit of it for a test
 source flow/settings.tcl
 
 read_lef $tech_lef

@@ -1,4 +1,4 @@
-# openroad -exit -no_init scripts/check_tree.tcl, with DEF set to the layout after the clock tree and CASE to an edit of it for a test
+# make check-tree: DEF is the layout after the clock tree, CASE an edit of it for a test
 source flow/settings.tcl
 
 read_lef $tech_lef
