@@ -5,7 +5,7 @@
        "+test=workload",
        "+test=wide,spread42,spread21",
 -      "+test=races",
-+      "+test=races,priority",
++      "+test=races,priority,priority_timing",
        "+test=core_reset",
        "+test=dma_reset",
        "+test=bist",

@@ -9,7 +9,32 @@
  
    typedef struct {
      logic [27:0] lpn;
-@@ -1257,57 +1259,7 @@
+@@ -198,6 +200,8 @@
+   mus_lookup open_lookups[$];
+   mus_relocation relocation_by_ppn[logic [31:0]];
+   longint host_accept_cycle[logic [31:0]];
++  longint config_accept_cycle = 0;
++  longint lookup_bank_cycle[4] = '{0, 0, 0, 0};
+   logic [27:0] touched_lpns[$];
+   bit touched_set[int];
+   bit reset_acted = 0;
+@@ -449,6 +453,7 @@
+         end
+         OPCODE_CONFIG: begin
+           model.host_other(cycle);
++          config_accept_cycle = cycle;
+           if (host_data[39:32] == REG_COUNTER_CLEAR) begin
+             count_updates = 0;
+             count_malformed = 0;
+@@ -485,6 +490,7 @@
+       lookup.expect_result = lookup_current.expect_result;
+       lookup.must_equal_flash = final_phase;
+       open_lookups.push_back(lookup);
++      lookup_bank_cycle[lpn_bank(lkp_req_lpn)] = cycle;
+       lookups_accepted++;
+       if (epoch_first_lookup < 0)
+         epoch_first_lookup = cycle;
+@@ -1257,57 +1263,7 @@
        fail("DR-1: the host stream was not held back, so the case did not arise");
      settle("DR-1");
  
@@ -68,7 +93,7 @@
  
      // case d and DR-3: a relocation waiting for its segment meets a younger
      // host update of the same LPN, then of the other LPN in the same word,
-@@ -1355,6 +1307,404 @@
+@@ -1355,6 +1311,676 @@
      final_check("races");
    endtask
  
@@ -77,13 +102,13 @@
 +  // starts while lookups hold the bank.
 +  int contest_set = 0;
 +
-+  task automatic contest_entries(int count, output logic [27:0] lpns[$]);
++  task automatic contest_entries(int count, output logic [27:0] lpns[$], input int bank = 1);
 +    int entries;
 +    int waited;
 +    entries = int'(stat_log_entries);
 +    lpns.delete();
 +    for (int i = 0; i < count; i++) begin
-+      lpns.push_back(lpn_in_bank_set(1, contest_set));
++      lpns.push_back(lpn_in_bank_set(bank, contest_set));
 +      contest_set++;
 +      send_update(lpns[i], next_ppn());
 +    end
@@ -189,6 +214,42 @@
 +
 +    quiesce(where);
 +    expect_status(new_ppn, host_first ? STATUS_STALE : STATUS_COMMIT, where);
++    note_status(new_ppn, where);
++    send_lookup(lpns[0], int'(RESULT_LOG));
++    quiesce(where);
++  endtask
++
++  // Both sides wait 32 cycles. The relocation is accepted one cycle ahead of
++  // the update, so both requests stand from the same cycle and count the same
++  // lookups, which never pause. The threshold then decides as in any contest.
++  // A lookup held past its 8 cycles shows that lk_block rose.
++  task automatic aged_both_contest(int threshold, bit relocation_wins, string where);
++    logic [27:0] lpns[$];
++    logic [31:0] new_ppn;
++    logic [31:0] host_ppn;
++
++    set_threshold(threshold);
++    contest_entries(1, lpns);
++    hold_bank_with_lookups();
++    wait_cycles(10);
++    max_latency = 0;
++
++    new_ppn = next_ppn();
++    host_ppn = next_ppn();
++    send_relocation(lpns[0], model.likely_current(lpns[0]), new_ppn);
++    @(posedge core_clk);
++    send_update(lpns[0], host_ppn);
++    wait_host_accepted(host_ppn, where);
++    wait_cycles(120);
++    lookup_auto = 0;
++
++    quiesce(where);
++    if (host_accept_cycle[host_ppn] != relocation_by_ppn[new_ppn].cycle + 1)
++      fail($sformatf("%s: relocation and update accepted in cycles %0d and %0d, not in consecutive ones, so the case did not arise",
++                     where, relocation_by_ppn[new_ppn].cycle, host_accept_cycle[host_ppn]));
++    if (max_latency <= 8)
++      fail($sformatf("%s: no lookup was held, so no operation waited 32 cycles", where));
++    expect_status(new_ppn, relocation_wins ? STATUS_COMMIT : STATUS_STALE, where);
 +    note_status(new_ppn, where);
 +    send_lookup(lpns[0], int'(RESULT_LOG));
 +    quiesce(where);
@@ -366,6 +427,15 @@
 +    contest(7, 1, "threshold 7, 7 queued");
 +    contest(8, 1, "threshold 7, 8 queued");
 +
++    // thresholds 1 to 5 one below and at the count, where threshold 1 has no
++    // count below it
++    for (int threshold = 1; threshold <= 5; threshold++) begin
++      set_threshold(threshold);
++      if (threshold > 1)
++        contest(threshold - 1, 0, $sformatf("threshold %0d, %0d queued", threshold, threshold - 1));
++      contest(threshold, 1, $sformatf("threshold %0d, %0d queued", threshold, threshold));
++    end
++
 +    // a write between the queued relocations and the update, then after both
 +    set_threshold(7);
 +    contest(6, 1, "threshold 7 to 0 before the update", 0);
@@ -379,6 +449,8 @@
 +    aged_contest(1, "threshold 0, the update waits 32 cycles first");
 +    set_threshold(7);
 +    aged_contest(0, "threshold 7, the relocation waits 32 cycles first");
++    aged_both_contest(7, 0, "threshold 7, both wait 32 cycles");
++    aged_both_contest(1, 1, "threshold 1, both wait 32 cycles");
 +
 +    // the register returns to 6 on a core reset
 +    set_threshold(0);
@@ -400,6 +472,231 @@
 +    u_dma.latency_cycles = 0;
 +    note($sformatf("priority: %0d sets of bank 1 used by the contests", contest_set));
 +    final_check("priority");
++  endtask
++
++  // threshold timing
++  // The lookups to bank 1 stop with the one accepted in cycle t, whose A in
++  // t+4 is the last cycle that they hold the port, so the contest falls in
++  // t+5. The threshold word is accepted in cycle t+offset into an empty
++  // ingress, leaves it two cycles later and decides from t+offset+4, so
++  // offsets up to 1 meet the new value and larger ones the old. The count is
++  // 1, so the relocation wins at thresholds 0 and 1.
++  task automatic threshold_edge_contest(int old_threshold, int new_threshold, int offset, string where);
++    logic [27:0] lpns[$];
++    logic [31:0] new_ppn;
++    logic [31:0] host_ppn;
++    int deciding;
++
++    set_threshold(old_threshold);
++    contest_entries(1, lpns);
++    hold_bank_with_lookups();
++    wait_cycles(10);
++    new_ppn = next_ppn();
++    send_relocation(lpns[0], model.likely_current(lpns[0]), new_ppn);
++    wait_relocation_accepted(new_ppn, where);
++    host_ppn = next_ppn();
++    send_update(lpns[0], host_ppn);
++    wait_host_accepted(host_ppn, where);
++    wait_cycles(4);
++
++    word_around_lookup_stop(offset, 0, 96'(config_word(REG_GC_PRIORITY_THRESHOLD, 32'(new_threshold))));
++
++    quiesce(where);
++    if (config_accept_cycle - lookup_bank_cycle[1] != longint'(offset))
++      fail($sformatf("%s: threshold word accepted %0d cycles after the last lookup, not %0d, so the case did not arise",
++                     where, config_accept_cycle - lookup_bank_cycle[1], offset));
++    deciding = offset <= 1 ? new_threshold : old_threshold;
++    expect_status(new_ppn, deciding <= 1 ? STATUS_COMMIT : STATUS_STALE, where);
++    note_status(new_ppn, where);
++    send_lookup(lpns[0], int'(RESULT_LOG));
++    quiesce(where);
++  endtask
++
++  // The lookups stop and the word is queued so that it is accepted offset
++  // cycles after the last lookup. A word or lookup queued at an edge is
++  // accepted at the next one, and the callers check the cycles.
++  task automatic word_around_lookup_stop(int offset, bit relocation, logic [95:0] word);
++    int stop_step;
++    int send_step;
++    stop_step = offset < 1 ? 1 - offset : 0;
++    send_step = stop_step + offset - 1;
++    for (int step = 0; step <= stop_step || step <= send_step; step++) begin
++      if (step == stop_step)
++        lookup_auto = 0;
++      if (step == send_step) begin
++        if (relocation)
++          gc_queue.push_back(word);
++        else
++          host_queue.push_back(word[63:0]);
++      end
++      @(posedge core_clk);
++    end
++  endtask
++
++  // A second relocation of bank 1 is accepted in cycle t+offset into an empty
++  // ingress and is in the GC queue from t+offset+3, where it joins the count.
++  // At threshold 2 the relocation wins the contest in t+5 only with it, so
++  // offsets up to 2 give COMMIT.
++  task automatic count_edge_contest(int offset, string where);
++    logic [27:0] lpns[$];
++    logic [31:0] new_ppn;
++    logic [31:0] host_ppn;
++    logic [31:0] joining_ppn;
++
++    set_threshold(2);
++    contest_entries(2, lpns);
++    hold_bank_with_lookups();
++    wait_cycles(10);
++    new_ppn = next_ppn();
++    send_relocation(lpns[0], model.likely_current(lpns[0]), new_ppn);
++    wait_relocation_accepted(new_ppn, where);
++    host_ppn = next_ppn();
++    send_update(lpns[0], host_ppn);
++    wait_host_accepted(host_ppn, where);
++    wait_cycles(4);
++    joining_ppn = next_ppn();
++    word_around_lookup_stop(offset, 1, relocation_word(lpns[1], model.likely_current(lpns[1]), joining_ppn));
++
++    quiesce(where);
++    if (relocation_by_ppn[joining_ppn].cycle - lookup_bank_cycle[1] != longint'(offset))
++      fail($sformatf("%s: second relocation accepted %0d cycles after the last lookup, not %0d, so the case did not arise",
++                     where, relocation_by_ppn[joining_ppn].cycle - lookup_bank_cycle[1], offset));
++    expect_status(new_ppn, offset <= 2 ? STATUS_COMMIT : STATUS_STALE, where);
++    note_status(new_ppn, where);
++    send_lookup(lpns[0], int'(RESULT_LOG));
++    quiesce(where);
++  endtask
++
++  function automatic logic [27:0] miss_lpn(int bank);
++    logic [27:0] lpn;
++    do
++      lpn = {segment_base + 20'(random.below(4)), 8'(random.below(256))};
++    while (lpn_bank(lpn) != bank);
++    return lpn;
++  endfunction
++
++  // The threshold word of 1 waits in the ingress behind relocation W of bank
++  // 2, whose GC queue holds eight relocations. Lookups in pairs to banks 1
++  // and 2 hold the writes of both banks, and the last pair to bank 2 is
++  // accepted in cycle t. The head relocation of bank 2 then starts in t+5,
++  // the count drops in t+9, W leaves the ingress in t+9, the threshold word
++  // in t+10, and it decides from t+12. Lookups to bank 1 go on for tail
++  // cycles after t, so its contest falls in t+tail+5 and meets the new value
++  // only for a tail of 7 or more. Two host updates of bank 3 follow the
++  // threshold word, so that the second waits at the port while the ingress
++  // is held.
++  task automatic held_threshold_contest(int tail, string where);
++    logic [27:0] lpns[$];
++    logic [27:0] queued[$];
++    logic [31:0] new_ppn;
++    logic [31:0] host_ppn;
++    logic [31:0] last_ppn;
++    logic [31:0] follower_ppn;
++    logic [31:0] late_ppn;
++    int stage;
++    int release_step;
++    int step;
++    longint held_from;
++
++    set_threshold(7);
++    contest_entries(1, lpns);
++    contest_entries(9, queued, 2);
++    segment_base = fresh_segment();
++    max_latency = 0;
++    new_ppn = next_ppn();
++    host_ppn = next_ppn();
++    follower_ppn = next_ppn();
++    late_ppn = next_ppn();
++
++    // pairs of lookups, and the words between them
++    stage = 0;
++    release_step = -1;
++    step = 0;
++    while (release_step < 0 || step < release_step || step % 4 != 0) begin
++      send_lookup(miss_lpn(step % 4 < 2 ? 1 : 2));
++      case (stage)
++        0: if (step == 8) begin
++          send_relocation(lpns[0], model.likely_current(lpns[0]), new_ppn);
++          stage = 1;
++        end
++        1: if (relocation_by_ppn.exists(new_ppn)) begin
++          send_update(lpns[0], host_ppn);
++          stage = 2;
++        end
++        2: if (host_accept_cycle.exists(host_ppn)) begin
++          foreach (queued[i]) begin
++            last_ppn = next_ppn();
++            send_relocation(queued[i], model.likely_current(queued[i]), last_ppn);
++          end
++          stage = 3;
++        end
++        3: if (relocation_by_ppn.exists(last_ppn)) begin
++          send_config(REG_GC_PRIORITY_THRESHOLD, 32'd1);
++          send_update(lpn_in_bank_set(3, contest_set), follower_ppn);
++          send_update(lpn_in_bank_set(3, contest_set + 1), late_ppn);
++          contest_set += 2;
++          stage = 4;
++        end
++        4: if (host_accept_cycle.exists(follower_ppn)) begin
++          release_step = step + 4;
++          stage = 5;
++        end
++        default: ;
++      endcase
++      step++;
++      @(posedge core_clk);
++      if (step > 400) begin
++        fail($sformatf("%s: the words were not accepted within %0d cycles", where, step));
++        break;
++      end
++    end
++    held_from = config_accept_cycle;
++
++    // lookups to bank 1 alone
++    for (int i = 0; i < tail; i++) begin
++      send_lookup(miss_lpn(1));
++      @(posedge core_clk);
++    end
++
++    quiesce(where);
++    if (lookup_bank_cycle[1] - lookup_bank_cycle[2] != longint'(tail) || max_latency != 8)
++      fail($sformatf("%s: lookups to bank 1 ended %0d cycles after those to bank 2, not %0d, or one was held (%0d cycles), so the case did not arise",
++                     where, lookup_bank_cycle[1] - lookup_bank_cycle[2], tail, max_latency));
++    if (host_accept_cycle[late_ppn] <= lookup_bank_cycle[2] + 5)
++      fail($sformatf("%s: the host word behind the threshold word was accepted in cycle %0d, before bank 2 could move (%0d), so the ingress was not held",
++                     where, host_accept_cycle[late_ppn], lookup_bank_cycle[2] + 5));
++    note($sformatf("%s: threshold word held in the ingress from cycle %0d, bank 2 free from cycle %0d, contest in cycle %0d",
++                   where, held_from, lookup_bank_cycle[2] + 5, lookup_bank_cycle[1] + 5));
++    expect_status(new_ppn, tail >= 7 ? STATUS_COMMIT : STATUS_STALE, where);
++    note_status(new_ppn, where);
++    send_lookup(lpns[0], int'(RESULT_LOG));
++    quiesce(where);
++  endtask
++
++  task automatic test_priority_timing();
++    rsp_ready_percent = 100;
++    done_ready_percent = 100;
++    u_dma.latency_cycles = 0;
++    contest_set = 0;
++
++    // threshold word accepted around the contest
++    threshold_edge_contest(7, 1, 3, "threshold 7 to 1, word 3 cycles after the lookups");
++    threshold_edge_contest(7, 1, 2, "threshold 7 to 1, word 2 cycles after the lookups");
++    threshold_edge_contest(7, 1, 1, "threshold 7 to 1, word 1 cycle after the lookups");
++    threshold_edge_contest(7, 1, 0, "threshold 7 to 1, word with the last lookup");
++    threshold_edge_contest(1, 7, 2, "threshold 1 to 7, word 2 cycles after the lookups");
++    threshold_edge_contest(1, 7, 1, "threshold 1 to 7, word 1 cycle after the lookups");
++
++    // a relocation that joins the count around the contest
++    count_edge_contest(3, "threshold 2, second relocation 3 cycles after the lookups");
++    count_edge_contest(2, "threshold 2, second relocation 2 cycles after the lookups");
++
++    // threshold word held behind a full GC queue of another bank
++    held_threshold_contest(6, "threshold held in the ingress, contest a cycle before it decides");
++    held_threshold_contest(7, "threshold held in the ingress, contest in its first cycle");
++
++    bank_filter = -1;
++    final_check("priority timing");
 +  endtask
 +
 +  // held host updates against a later relocation of the same lpn
@@ -473,11 +770,12 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -3428,6 +3778,7 @@
+@@ -3428,6 +4054,8 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
 +      "priority": test_priority();
++      "priority_timing": test_priority_timing();
        "core_reset": test_core_reset();
        "dma_reset": test_dma_reset();
        "bist": test_bist();
