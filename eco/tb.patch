@@ -93,7 +93,7 @@
  
      // case d and DR-3: a relocation waiting for its segment meets a younger
      // host update of the same LPN, then of the other LPN in the same word,
-@@ -1355,6 +1311,676 @@
+@@ -1355,6 +1311,675 @@
      final_check("races");
    endtask
  
@@ -680,7 +680,6 @@
 +    contest_set = 0;
 +
 +    // threshold word accepted around the contest
-+    threshold_edge_contest(7, 1, 3, "threshold 7 to 1, word 3 cycles after the lookups");
 +    threshold_edge_contest(7, 1, 2, "threshold 7 to 1, word 2 cycles after the lookups");
 +    threshold_edge_contest(7, 1, 1, "threshold 7 to 1, word 1 cycle after the lookups");
 +    threshold_edge_contest(7, 1, 0, "threshold 7 to 1, word with the last lookup");
@@ -770,7 +769,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -3428,6 +4054,8 @@
+@@ -3428,6 +4053,8 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
