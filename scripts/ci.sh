@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# continuous integration: sign-off of sources and bench, the flow to placement, its checks, equivalence and early sign-off
+# continuous integration: sign-off of sources and bench of both revisions, the flow to placement, its checks, equivalence and early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,11 +22,15 @@ step() {
 }
 
 # tools that the flow and the checks need
-for tool in signoff verilator yosys openroad make python3 sha256sum; do
+for tool in signoff verilator yosys openroad make patch python3 sha256sum; do
   command -v "$tool" >/dev/null || { echo "ci: $tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
 step "function sign-off" signoff run signoff/dory_mus.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
+
+# the ECO revision's patched sources and bench; a patch that fails to apply fails the step before any run
+step "ECO function sign-off" bash -c 'make eco-src && signoff run signoff/dory_mus_eco.toml --only design,bench -j "$1" --out build/ci/eco_function' _ "$threads"
+
 step "flow to placement" make place THREADS="$threads"
 step "placed layout checks" make check-placed THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
