@@ -867,10 +867,16 @@ the RTL and testbench patches to a copy of the sources, and the ECO revision's s
 configuration runs the patched bench on the patched RTL. The reference model is unchanged,
 because the ECO changes no legal outcome. A relocation and a younger host update of its LPN
 may take effect in either order in both revisions (ordering rule 2), and the threshold only
-decides which order occurs. The patch adds the priority test, which runs after the races
-test in one simulation (``+test=races,priority``), so the bench keeps twelve runs. It also
-moves the DR-2 cases and case a of the races test into a task that the priority test runs
-again at threshold 0.
+decides which order occurs. Every case below is therefore judged at ``gc_done``, where the
+relocation completes COMMIT when it won its contest and STALE when the update went first.
+The patch adds the tests ``priority`` and ``priority_timing``, which run after the races test
+in one simulation (``+test=races,priority,priority_timing``), so the bench keeps twelve runs.
+It also moves the DR-2 cases and case a of the races test into a task that the priority test
+runs again at threshold 0. CI runs the design and bench checks of the ECO revision's sign-off
+configuration after ``make eco-src``, into ``build/ci/eco_function``. The step took 72 s
+with 4 threads, 70 s of it in the bench check, and fails without a run when a patch does not
+apply, which was seen on a copy of the repository with one context line of the RTL patch
+changed.
 
 Priority test
 ~~~~~~~~~~~~~
@@ -883,7 +889,7 @@ LPN. The lookups stop 4 cycles after the last word is accepted, before either he
 waited 32 cycles, so the first free write cycle is a contest. The relocation must complete
 COMMIT if it wins and STALE if the update goes first, and a lookup of the LPN must then
 return the update's PPN. The contests run in this order, and every one gave the expected
-outcome in the run below.
+outcome in the runs below.
 
 .. list-table::
    :header-rows: 1
@@ -909,6 +915,11 @@ outcome in the run below.
      - 7
      - 6, 7, 8
      - STALE, COMMIT, COMMIT
+   * - Thresholds 1 to 5, one below the threshold and at it (a count below 1 has no
+       contest)
+     - 1 to 5
+     - 1, then 1 and 2 up to 4 and 5
+     - STALE below, COMMIT at the threshold
    * - Write between the queued relocations and the update
      - 7 to 0, 0 to 7
      - 6
@@ -926,6 +937,11 @@ outcome in the run below.
      - 7
      - 1
      - COMMIT
+   * - Both have waited 32 cycles, the relocation accepted one cycle before the update, and
+       the lookups do not stop
+     - 7, 1
+     - 1
+     - STALE, COMMIT
    * - After a core reset with threshold 0 written before it
      - 6
      - 5
@@ -952,42 +968,166 @@ The test then sends 64 relocations with a wrong expected PPN to eight LPNs of ba
 threshold 0, with lookups at one a cycle over all banks, and six single host updates to
 bank 1 among them (ECO-1). Each update must be in the log, by ``stat_log_entries``, within
 80 cycles of its acceptance, which covers the ingress behind queued relocations, the
-32-cycle wait and the pipeline. The longest took 25 cycles in the run below, so this case
+32-cycle wait and the pipeline. The longest took 26 cycles in the runs below, so this case
 did not bring an update to its 32-cycle wait. Last, DR-2 (both variants) and case a run at
 threshold 0 and must give STALE, STALE and COMMIT, followed by the final check.
 
-The priority test was also run in the four-state simulator on two faulty copies of the
-RTL, built outside the repository. On the base RTL it fails in the 11 contests that expect
-COMMIT. With a relocation that the threshold prefers allowed past an update that has waited
-32 cycles, it fails in the case of that update.
+In the case where both have waited 32 cycles, the relocation leaves the ingress in the cycle
+before the update and is in its queue one cycle longer, but it may start only from its second
+cycle there, so both requests stand from the same cycle. Both count the same lookups, reach
+32 together and raise ``lk_block``, and the contest falls after the two lookups already
+announced. If only one side reached 32 it would win at both thresholds, so the pair of
+outcomes shows that the threshold decided. The bench checks that the two words were accepted
+in consecutive cycles and that a lookup was answered later than 8 cycles after its
+acceptance, which is how ``lk_block`` shows at the ports. A copy of the bench that printed the
+bank's wait counts, outside the repository, showed both at 32 in the contest.
+
+Timing test
+~~~~~~~~~~~
+
+The test ``priority_timing`` places each contest in a known cycle, so that the cycle from
+which a threshold decides is checked exactly. Lookups to bank 1 in every cycle hold its
+writes. When the last of them is accepted in cycle t, its A stage in t+4 is the last cycle
+that holds the port (design specification, section Lookup pipeline), and the relocation at
+the head of the GC queue meets the younger update of its LPN in t+5. One relocation is
+queued, so it wins at threshold 0 or 1 and loses at 7.
+
+A threshold word accepted in cycle w into an empty ingress leaves it in w+2 and decides
+every contest from w+4 (interface specification, section Relocation priority). The contest
+in t+5 therefore meets the new value when w is t+1 or earlier and the old value when w is
+t+2. A relocation that joins the count is checked in the same way. Accepted in w, it is in
+the GC queue from w+3, so at threshold 2 the head relocation wins the contest in t+5 only
+when the second one was accepted in t+2 or earlier. The bench stops the lookups and sends
+the word at the chosen offset, and it checks from the acceptance cycles that the offset
+arose.
+
+==============================  ==============  ===============  =======
+case                            offset (w - t)  deciding         outcome
+==============================  ==============  ===============  =======
+threshold 7 to 1                2               7                STALE
+threshold 7 to 1                1               1                COMMIT
+threshold 7 to 1                0               1                COMMIT
+threshold 1 to 7                2               1                COMMIT
+threshold 1 to 7                1               7                STALE
+second relocation, threshold 2  3               count 1          STALE
+second relocation, threshold 2  2               count 2          COMMIT
+==============================  ==============  ===============  =======
+
+A threshold word held in the ingress is tested behind relocation W of bank 2, whose GC queue
+holds eight relocations, so that W waits in the ingress and the threshold word of 1 waits
+behind it. Lookups in pairs, two to bank 1 and two to bank 2, hold the writes of both banks
+while the words are sent, starting from threshold 7. The last pair to bank 2 is accepted in
+cycle t. The head relocation of bank 2 then starts in t+5, the count drops two cycles after
+its C stage, in t+9 (design specification, section ECO revision), W leaves the ingress in
+that cycle and the threshold word in t+10, so the new value decides from t+12. Lookups to
+bank 1 go on for 6 or 7 more cycles, which puts its contest in t+11 (STALE) or t+12
+(COMMIT). Two host updates of bank 3 follow the threshold word. The bench checks that the
+second of them was accepted only after t+5, so that the ingress was held, that the lookups to
+bank 1 ended 6 or 7 cycles after those to bank 2, and that no lookup was held. In the runs
+below the threshold word was accepted 14 cycles before bank 2 could start.
+
+Each case fails with "the case did not arise" when the cycles it relies on did not occur.
+These checks were seen to fail on copies of the bench outside the repository, one change
+each: the update sent three cycles after the relocation, the lookups stopped with the update
+in the case where both wait 32 cycles, the word queued one step late, one idle cycle before
+the last lookups to bank 1, and eight relocations of bank 2 in place of nine.
+
+Faults
+~~~~~~
+
+The twelve runs of the ECO list were made in the four-state simulator on nine faulty copies
+of the patched RTL, built outside the repository, each with one change to the priority logic
+of ``mus_log_bank``. On every copy the run ``races,priority,priority_timing`` failed and the
+other eleven passed. The table gives the checks that failed. The bench before this change
+had no check that failed on the faults in rows 3, 4, 8 and 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 38 28
+
+   * - No.
+     - Change
+     - New checks that failed
+     - Earlier checks that failed
+   * - 1
+     - ``gc_count_next > cfg_gc_threshold`` in place of ``>=``
+     - Thresholds 1 to 5 at the threshold, both waited 32 cycles at threshold 1, threshold
+       7 to 1 at offsets 1 and 0, 1 to 7 at offset 2, the second relocation at offset 2,
+       the held word in its first cycle
+     - Reset value and threshold 6 with 6 queued, threshold 7 with 7 queued, ECO-2 with
+       threshold 1 written first
+   * - 2
+     - ``gc_count_next + 1`` compared, one relocation too many
+     - Thresholds 2 to 5 one below the threshold, the second relocation at offset 3
+     - Reset value with 5 queued (both), threshold 6 with 5 queued, threshold 7 with 6
+       queued, the writes of 7 before and after the update
+   * - 3
+     - ``gq_count`` compared in place of ``gc_count_next``, so the count is a cycle late
+     - The second relocation at offset 2
+     - None
+   * - 4
+     - The flag compares a copy of the threshold delayed by one cycle
+     - Threshold 7 to 1 and 1 to 7 at offset 1, the held word in its first cycle
+     - None
+   * - 5
+     - ``gc_wins`` compares ``gq_count`` with ``cfg_gc_threshold`` directly, so a new
+       threshold decides a cycle early
+     - Threshold 7 to 1 and 1 to 7 at offset 2, the held word a cycle before it decides
+     - ECO-2 with the write behind a backlog
+   * - 6
+     - A relocation that the threshold prefers is eligible beside an update that has waited
+       32 cycles
+     - None
+     - The update waits 32 cycles first
+   * - 7
+     - An update that the threshold prefers is eligible beside a relocation that has
+       waited 32 cycles
+     - None
+     - The relocation waits 32 cycles first
+   * - 8
+     - The relocation wins only while the update has not waited 32 cycles
+     - Both waited 32 cycles at threshold 1
+     - None
+   * - 9
+     - The relocation also wins whenever it has waited 32 cycles
+     - Both waited 32 cycles at threshold 7
+     - None
+
+Every new check failed on one fault at least. A case with the threshold word accepted 3
+cycles after the lookups failed on none of them and was removed, because the case at
+offset 2 already holds any early threshold. On the base RTL the same run fails in all 22
+checks that expect the threshold to let the relocation win.
 
 Results
 ~~~~~~~
 
 The figures below come from ``signoff run signoff/dory_mus_eco.toml --only
-lock,design,bench,coverage,mutants -j 4`` on the patched copy of commit ``1f4338f``. All
-twelve runs pass, and the mutant check fails by one mutant.
+design,bench,coverage,mutants -j 4`` at commit ``348cee8``. All twelve runs pass, and so do
+coverage and mutants. The bench's runs took 17.5 s together in Verilator, the run
+``races,priority,priority_timing`` 1.7 s and 101,831 cycles.
 
 ===============================  =======================================
 figure                           value
 ===============================  =======================================
-``updates_per_kcycle``           741 (goal 500)
+``updates_per_kcycle``           713 (goal 500)
 ``lookups_per_kcycle``           1,000 (goal 1,000)
-``updates_per_kcycle_wide``      28
-lines and branches               99.4%, 98.9% (goal 90%)
-mutants over all modules         25 of 30 caught (26 needed)
-mutants in control logic         19 of 20 caught (14 needed)
+``updates_per_kcycle_wide``      14
+lines and branches               99.7%, 99.5% (goal 90%)
+mutants over all modules         27 of 30 caught (85% needed)
+mutants in control logic         18 of 20 caught (70% needed)
 ===============================  =======================================
 
-The draw holds no mutant in the logic that the ECO adds, and its survivors are those of the
-base. The same command on ``signoff/dory_mus.toml`` at the same commit drew the same mutants
-and left the same six: ``lookup_start`` never reset in bank 2, ``victim_fresh`` and
-``read_started_q[2]`` from the table above, and in the drain ``set_claimed_q`` (bit 1 of the
-value after ``dr_valid``), ``miss_take`` inverted in the logic of ``miss_equal_q`` and, in
-control logic, bit 0 of ``check_passed_q`` in its increment. They need tests of the drain.
+The draw holds no mutant in the logic that the ECO adds. Its five survivors are
+``lookup_start`` never reset in bank 2, ``read_started_q[2]`` stuck at 0 in the cache, in the
+drain ``miss_take`` inverted in the logic of ``miss_equal_q`` and, in control logic, bit 0 of
+``check_passed_q`` in its increment and bit 1 of bank 2's ``age_relocate`` in its increment.
+Every contest of the priority tests is in bank 1, so the last one is not reached by them.
+``signoff run signoff/dory_mus.toml --only design,bench -j 4`` at the same commit passes all
+twelve runs of the base, whose bench this change leaves as it was (14.4 s in Verilator,
+updates 717 and lookups 1,000 per 1,000 cycles).
 
 The workload run at 64 seeds (``+test=workload +seed=1`` to ``+seed=64``, in the four-state
-simulator on the same commit) shows that the lookup goal holds at seed 1 by chance in both
+simulator on commit ``1f4338f``) shows that the lookup goal holds at seed 1 by chance in both
 revisions. Every miss is of one or two lookups (999 or 998). In the one miss that was traced,
 a relocation that had waited 32 cycles behind host updates held the lookups.
 
@@ -1003,11 +1143,21 @@ fewest lookups              998           998
 Not covered
 ~~~~~~~~~~~
 
-A contest in which both the host update and the relocation have waited 32 cycles has no
-directed case. Thresholds 1 to 5 are reached only through the random configuration writes of
-the random runs, without a check of the winner. ECO-2 checks that a threshold write does not
-decide a contest before the second cycle after it leaves the ingress. That it decides from
-then on is checked only through the lookups, which stop 4 cycles after the write and free
-the port a few cycles later, so a write that took effect a few cycles late would pass. A write held back in the ingress by a full bank queue is not tested. The
-workload and wide runs use the reset value only. Gate-level simulation, equivalence and
-timing of the patched RTL belong to the layout of the ECO and were not run here.
+The directed cases now cover a contest in which both sides have waited 32 cycles, thresholds
+1 to 5 one below and at the count, the exact cycle from which a threshold word decides, in an
+empty ingress and behind a full GC queue, and the cycle from which a new relocation counts.
+The following is still not covered.
+
+* The cycle-exact cases use one or two queued relocations and the thresholds 1, 2 and 7.
+  The edge is not swept at other counts or thresholds, nor in banks other than bank 1.
+* A threshold word is held only behind a full GC queue of another bank. Behind a full host
+  queue, or behind a queue of the contest's own bank, it is not tested.
+* Both sides reach 32 cycles only with the update accepted one cycle after the relocation,
+  one relocation queued and thresholds 7 and 1. That both counts stood at 32 was seen in a
+  printing copy of the bench, and the bench itself sees it only through the pair of outcomes
+  and a held lookup.
+* The faults of the table were run in the four-state simulator only, and none of them lies in
+  the configuration register or its decode, which the threshold cases reach only through
+  their outcomes.
+* The workload and wide runs use the reset value only. Gate-level simulation, equivalence and
+  timing of the patched RTL belong to the layout of the ECO and were not run here.
