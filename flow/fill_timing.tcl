@@ -61,19 +61,26 @@ foreach pin [lsort -unique [clock_pins $port_pins]] { dict set port_registers $p
 
 # clock arrival at every register and macro clock pin
 # The macros' A_BIST_CLK shares the net of their A_CLK, so only A_CLK is listed.
-puts $report "section clock"
-set macro_pins [get_pins -hierarchical {*/A_CLK}]
-foreach {kind pins} [list register [all_registers -clock_pins] macro $macro_pins] {
-  foreach pin $pins {
-    set name [get_full_name $pin]
-    if {$kind eq "register" && [string match {*/A_*CLK} $name]} continue
-    set clocks [get_property $pin clocks]
-    if {$clocks eq ""} continue
-    if {$kind eq "register" && [dict exists $port_registers $name]} { set label port_register } else { set label $kind }
-    foreach clock $clocks {
-      puts $report [format "%s %s %.4f %s" $label [get_name $clock] [get_property $pin arrival_max_rise] [plain $name]]
+proc clock_section {report name port_registers} {
+  puts $report "section $name"
+  set macro_pins [get_pins -hierarchical {*/A_CLK}]
+  foreach {kind pins} [list register [all_registers -clock_pins] macro $macro_pins] {
+    foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      if {$kind eq "register" && [string match {*/A_*CLK} $pin_name]} continue
+      set clocks [get_property $pin clocks]
+      if {$clocks eq ""} continue
+      if {$kind eq "register" && [dict exists $port_registers $pin_name]} { set label port_register } else { set label $kind }
+      foreach clock $clocks {
+        puts $report [format "%s %s %.4f %s" $label [get_name $clock] [get_property $pin arrival_max_rise] [plain $pin_name]]
+      }
     }
   }
 }
+clock_section $report clock $port_registers
+
+# The insertion cap is judged on arrivals without the constraints' OCV derates, as sign-off judges it.
+unset_timing_derate
+clock_section $report clock_without_derate $port_registers
 puts $report "section end"
 close $report

@@ -7,6 +7,13 @@ import sys
 SIDES = ("setup", "hold")
 KINDS = ("register", "port_register", "macro")
 
+# clock arrival with the constraints' OCV derates, and without them as the insertion cap is judged
+CLOCK_SECTIONS = {
+    "clock": "with the constraints' late derate",
+    "clock_without_derate": "without derate, the basis of the insertion cap",
+}
+JUDGED = "clock_without_derate"
+
 # the layout without fill, then each way of drawing the fill into the extraction
 VARIANTS = {
     "nofill": "no fill",
@@ -40,15 +47,16 @@ def read_report(path):
             try:
                 if current in SIDES and len(words) == 3:
                     sections[current].append((float(words[0]), words[1], words[2]))
-                elif current == "clock" and len(words) == 4 and words[0] in KINDS:
+                elif current in CLOCK_SECTIONS and len(words) == 4 and words[0] in KINDS:
                     sections[current].append((words[0], words[1], float(words[2]), words[3]))
                 else:
                     raise ValueError
             except ValueError:
                 raise Unreadable("%s:%d: unparsed line: %s" % (path, number, line.rstrip()))
-    if order != ["setup", "hold", "clock", "end"]:
-        raise Unreadable("%s: sections %s, where setup, hold, clock and end are expected" % (path, " ".join(order) or "none"))
-    for name in ("setup", "hold", "clock"):
+    expected = list(SIDES) + list(CLOCK_SECTIONS) + ["end"]
+    if order != expected:
+        raise Unreadable("%s: sections %s, where %s are expected" % (path, " ".join(order) or "none", " ".join(expected)))
+    for name in expected[:-1]:
         if not sections[name]:
             raise Unreadable("%s: section %s is empty" % (path, name))
     return sections
@@ -214,47 +222,61 @@ def main():
                                                                                 start, end))
     lines.append("")
 
-    # clock arrival
-    lines.append("clock arrival with fill (change from no fill): mean and latest at the port registers, latest at the")
+    # clock arrival, the cap judged without derate
+    worst_sink = (0.0, 0.0, "", "", "", "nofill")
+    lines.append("clock arrival (change from no fill): mean and latest at the port registers, latest at the")
     lines.append("macro clock pins and at any register or macro, and the largest change at one sink")
-    lines.append("%-6s %-6s %-8s %-9s %5s %16s %16s %6s %16s %16s %8s" % (
-        "mode", "corner", "fill", "clock", "ports", "port mean", "port latest", "macros", "macro latest", "latest sink",
-        "largest"))
-    for mode in arguments.modes:
-        for corner in arguments.corners:
-            clocks = sorted({row[1] for row in reports[mode, corner, "nofill"]["clock"]})
-            figures = {(variant, clock): clock_figures(reports[mode, corner, variant]["clock"], clock)
-                       for variant in VARIANTS for clock in clocks}
-            for (variant, clock), figure in figures.items():
-                if figure["latest"] > limit:
-                    verdict("insertion", False, "%s %s %s, %s: latest sink %.3f ns over %.1f ns at %s"
-                            % (mode, corner, clock, VARIANTS[variant], figure["latest"], limit, figure["latest pin"]))
-            for variant in fills:
-                for clock in clocks:
-                    before, after = figures["nofill", clock], figures[variant, clock]
-                    if set(before["sinks"]) != set(after["sinks"]):
-                        verdict("sinks", False, "%s %s %s: %s has other clock sinks than no fill"
-                                % (mode, corner, clock, VARIANTS[variant]))
-                        continue
-                    largest = max(after["sinks"][key] - before["sinks"][key] for key in after["sinks"])
+    for section, title in CLOCK_SECTIONS.items():
+        lines.append("")
+        lines.append("clock arrival %s" % title)
+        lines.append("%-6s %-6s %-8s %-9s %5s %16s %16s %6s %16s %16s %8s" % (
+            "mode", "corner", "fill", "clock", "ports", "port mean", "port latest", "macros", "macro latest", "latest sink",
+            "largest"))
+        for mode in arguments.modes:
+            for corner in arguments.corners:
+                clocks = sorted({row[1] for row in reports[mode, corner, "nofill"][section]})
+                figures = {(variant, clock): clock_figures(reports[mode, corner, variant][section], clock)
+                           for variant in VARIANTS for clock in clocks}
+                if section == JUDGED:
+                    for (variant, clock), figure in figures.items():
+                        derated = clock_figures(reports[mode, corner, variant]["clock"], clock)["latest"]
+                        worst_sink = max(worst_sink, (figure["latest"], derated, mode, corner, clock, variant))
+                        if derated <= figure["latest"]:
+                            verdict("derate", False, "%s %s %s, %s: latest sink %.3f ns without derate, not below the "
+                                    "derated %.3f ns" % (mode, corner, clock, VARIANTS[variant], figure["latest"], derated))
+                        if figure["latest"] > limit:
+                            verdict("insertion", False, "%s %s %s, %s: latest sink %.3f ns without derate (%.3f ns derated) "
+                                    "over %.1f ns at %s" % (mode, corner, clock, VARIANTS[variant], figure["latest"], derated,
+                                                            limit, figure["latest pin"]))
+                for variant in VARIANTS:
+                    for clock in clocks:
+                        before, after = figures["nofill", clock], figures[variant, clock]
+                        if set(before["sinks"]) != set(after["sinks"]):
+                            verdict("sinks", False, "%s %s %s: %s has other clock sinks than no fill"
+                                    % (mode, corner, clock, VARIANTS[variant]))
+                            continue
+                        largest = max(after["sinks"][key] - before["sinks"][key] for key in after["sinks"])
 
-                    def pair(name):
-                        return "%6.3f (%+.3f)" % (after[name], after[name] - before[name])
-                    lines.append("%-6s %-6s %-8s %-9s %5d %16s %16s %6d %16s %16s %+8.4f" % (
-                        mode, corner, variant, clock, after["ports"], pair("port mean"), pair("port latest"),
-                        after["macros"], pair("macro latest"), pair("latest"), largest))
-    macro_counts = {sum(1 for row in report["clock"] if row[0] == "macro") for report in reports.values()}
-    if 0 in macro_counts or len(macro_counts) != 1:
-        verdict("sinks", False, "macro clock pins in the reports: %s" % " ".join(str(count) for count in sorted(macro_counts)))
+                        def pair(name):
+                            return "%6.3f (%+.3f)" % (after[name], after[name] - before[name])
+                        lines.append("%-6s %-6s %-8s %-9s %5d %16s %16s %6d %16s %16s %+8.4f" % (
+                            mode, corner, variant, clock, after["ports"], pair("port mean"), pair("port latest"),
+                            after["macros"], pair("macro latest"), pair("latest"), largest))
+    for section in CLOCK_SECTIONS:
+        macro_counts = {sum(1 for row in report[section] if row[0] == "macro") for report in reports.values()}
+        if 0 in macro_counts or len(macro_counts) != 1:
+            verdict("sinks", False, "macro clock pins in the %s reports: %s"
+                    % (section, " ".join(str(count) for count in sorted(macro_counts))))
     lines.append("")
 
     for slack, mode, corner, side, variant in checks:
         if slack < 0:
             verdict("margin", False, "%s %s %s slack %+.3f ns, %s" % (mode, corner, side, slack, VARIANTS[variant]))
     if not failures:
-        verdict("fill_timing", True, "setup and hold slack at least 0 and every clock sink within %.1f ns, in modes %s"
-                " at corners %s, without fill and with each variant" % (limit, " ".join(arguments.modes),
-                                                                       " ".join(arguments.corners)))
+        verdict("fill_timing", True, "setup and hold slack at least 0 and every clock sink within %.1f ns without derate, "
+                "in modes %s at corners %s, without fill and with each variant; latest sink %.3f ns without derate "
+                "(%.3f ns derated) in %s %s %s, %s" % ((limit, " ".join(arguments.modes), " ".join(arguments.corners))
+                                                       + worst_sink[:5] + (VARIANTS[worst_sink[5]],)))
     with open(arguments.out, "w") as text:
         text.write("\n".join(lines) + "\n")
     print("\n".join(lines))

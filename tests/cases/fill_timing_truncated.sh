@@ -11,5 +11,5 @@ for variant in nofill grounded shapes; do
   done
 done
 rm "$out/grounded/func_slow.txt"
-line=$(grep -n '^section clock' "$in/grounded/func_slow.txt" | cut -d: -f1)
+line=$(grep -n -m1 '^section clock$' "$in/grounded/func_slow.txt" | cut -d: -f1)
 head -n $((line + 100)) "$in/grounded/func_slow.txt" > "$out/grounded/func_slow.txt"
