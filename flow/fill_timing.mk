@@ -12,23 +12,24 @@ FILL_TIMING_CHECK = python3 scripts/fill_timing_report.py --modes $(FILL_TIMING_
 
 .PHONY: fill-timing eco-fill-timing
 
-# the report's own check runs on every call, and on a truncated report and a lowered insertion limit that must fail
+# The cases that must fail run on every call, also after a failed check, whose status is returned last.
 fill-timing: $(FILL_TIMING_REPORTS) scripts/fill_timing_report.py
-	$(FILL_TIMING_CHECK) $(FILL_TIMING_DIR) --out $(FILL_TIMING_DIR)/summary.txt
-	@sh tests/cases/fill_timing_truncated.sh $(FILL_TIMING_DIR) $(FILL_TIMING_DIR)/case_truncated
-	@$(FILL_TIMING_CHECK) $(FILL_TIMING_DIR)/case_truncated --out $(FILL_TIMING_DIR)/case_truncated/summary.txt > /dev/null; \
+	@$(FILL_TIMING_CHECK) $(FILL_TIMING_DIR) --out $(FILL_TIMING_DIR)/summary.txt; status=$$?; \
+	sh tests/cases/fill_timing_truncated.sh $(FILL_TIMING_DIR) $(FILL_TIMING_DIR)/case_truncated || exit 1; \
+	$(FILL_TIMING_CHECK) $(FILL_TIMING_DIR)/case_truncated --out $(FILL_TIMING_DIR)/case_truncated/summary.txt > /dev/null; \
 	if grep -q '^FAIL report: .*grounded/func_slow.txt: sections' $(FILL_TIMING_DIR)/case_truncated/summary.txt; then \
 	  echo "fill-timing: tests/cases/fill_timing_truncated.sh caught: $$(grep -m1 '^FAIL' $(FILL_TIMING_DIR)/case_truncated/summary.txt)"; \
 	else \
 	  echo "fill-timing: tests/cases/fill_timing_truncated.sh was not caught, see $(FILL_TIMING_DIR)/case_truncated/summary.txt" >&2; exit 1; \
-	fi
-	@mkdir -p $(FILL_TIMING_DIR)/case_limit
-	@$(FILL_TIMING_CHECK) $(FILL_TIMING_DIR) --limit 2.0 --out $(FILL_TIMING_DIR)/case_limit/summary.txt > /dev/null; \
+	fi; \
+	mkdir -p $(FILL_TIMING_DIR)/case_limit; \
+	$(FILL_TIMING_CHECK) $(FILL_TIMING_DIR) --limit 2.0 --out $(FILL_TIMING_DIR)/case_limit/summary.txt > /dev/null; \
 	if grep -q '^FAIL insertion' $(FILL_TIMING_DIR)/case_limit/summary.txt; then \
 	  echo "fill-timing: an insertion limit of 2.0 ns caught: $$(grep -m1 '^FAIL insertion' $(FILL_TIMING_DIR)/case_limit/summary.txt)"; \
 	else \
 	  echo "fill-timing: an insertion limit of 2.0 ns was not caught, see $(FILL_TIMING_DIR)/case_limit/summary.txt" >&2; exit 1; \
-	fi
+	fi; \
+	exit $$status
 
 # the ECO revision's layout, or any other given as FILL_TIMING_DEF and FILL_TIMING_GDS
 eco-fill-timing:
