@@ -267,50 +267,77 @@ crosstalk. Activ fill is left out, because the extraction rules have no layer be
 So are the macros' own wires under the fill on Metal5 and TopMetal1, since the macros are
 timed from their Liberty views. TopMetal2 carries no fill.
 
-On route-21, the base layout of this build, the fill adds 7.6% to the extracted wire
-capacitance and 17.2% to that of the clock nets when drawn as a ground net (5.1% and 11.0%
-as FILL shapes). Worst slack, from the router's extraction:
+Slacks are timed with the constraints' derates. Clock arrivals are reported twice, with the
+constraints' 5% late derate and with every derate unset. The 3.0 ns insertion limit is
+judged on the arrivals without derate, as sign-off judges it, and the derated arrivals are
+printed beside them. The target fails if any worst slack is below zero, any sink without
+derate is later than the insertion limit, an arrival without derate is not below the derated
+one, or a report is missing, cut off or has a line it cannot read.
 
-======  ======  ======  =======  ==========  ===========
-mode    corner  check   no fill  ground net  FILL shapes
-======  ======  ======  =======  ==========  ===========
-func    slow    setup   +0.583   +0.245      +0.375
-func    slow    hold    +0.376   +0.357      +0.365
-func    fast    setup   +2.856   +2.820      +2.833
-func    fast    hold    +0.121   +0.120      +0.121
-scan    slow    setup   +16.423  +15.556     +15.888
-scan    slow    hold    +0.205   +0.219      +0.213
-scan    fast    setup   +25.027  +24.761     +24.864
-scan    fast    hold    +0.038   +0.041      +0.040
-======  ======  ======  =======  ==========  ===========
+Slack
+~~~~~
 
-Figures are in ns. The fill costs functional setup 0.338 ns at the slow corner, and the worst
-path moves to ``u_ingress.push_expected[24]``. Single paths lose up to 0.811 ns, the most
-being those from ``g_bank[0].u_bank.gc_read_pointer[1]`` to the address pins of both way
-macros of bank 0 (slack 1.159 to 0.348 ns). Hold changes by at most 0.02 ns at the worst
-endpoint of any mode and corner, because the clock and the data paths slow down together.
+Route-21 is the base layout of this build and eco-08 the ECO revision built on it. With the
+fill drawn as a ground net, both gain 7.6% of extracted wire capacitance and 17.1% to 17.2%
+on the clock nets (5.0% to 5.1% and 10.9% to 11.0% as FILL shapes). Worst slack in ns, from
+the router's extraction:
 
-Clock arrival with the fill drawn as a ground net, at the slow and the fast corner
-(functional mode; the change from no fill in brackets):
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+layout                  route-21                           eco-08
+----------------------  --------------------------------  --------------------------------
+mode    corner  check   no fill  ground net  FILL shapes  no fill  ground net  FILL shapes
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+func    slow    setup   +0.583   +0.245      +0.375       +0.262   -0.313      -0.127
+func    slow    hold    +0.376   +0.357      +0.365       +0.353   +0.357      +0.354
+func    fast    setup   +2.856   +2.820      +2.833       +2.856   +2.820      +2.833
+func    fast    hold    +0.121   +0.120      +0.121       +0.102   +0.101      +0.100
+scan    slow    setup   +16.423  +15.556     +15.888      +16.416  +15.553     +15.884
+scan    slow    hold    +0.205   +0.219      +0.213       +0.206   +0.219      +0.214
+scan    fast    setup   +25.027  +24.761     +24.864      +25.026  +24.761     +24.863
+scan    fast    hold    +0.038   +0.041      +0.040       +0.038   +0.041      +0.040
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
 
-=================================  ================  ================
-sinks                              slow              fast
-=================================  ================  ================
-core port registers, mean (887)    2.605 (+0.085)    1.139 (+0.032)
-dma port registers, mean (164)     2.445 (+0.065)    1.026 (+0.021)
-latest of the 12 macro clock pins  2.448 (+0.076)    1.049 (+0.024)
-latest core sink                   2.991 (+0.178)    1.367 (+0.069)
-=================================  ================  ================
+On route-21 the fill costs functional setup 0.338 ns at the slow corner, and the worst path
+moves to ``u_ingress.push_expected[24]``. Single paths lose up to 0.811 ns, the most being
+those from ``g_bank[0].u_bank.gc_read_pointer[1]`` to the address pins of both way macros of
+bank 0 (slack 1.159 to 0.348 ns). Hold changes by at most 0.02 ns at the worst endpoint of
+any mode and corner, because the clock and the data paths slow down together.
 
-The chip should therefore expect the mean arrivals under Clocks 0.065 to 0.085 ns later at
-the slow corner and 0.02 to 0.03 ns later at the fast corner. The latest sink,
-``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, is 9 ps inside the 3.0 ns cap with the
-fill as a ground net. OpenROAD's extractor on the same inputs gives 2.968 ns for it, and the
-FILL shapes give 2.910 ns. These port registers are the registers at the end of a timed
-path from an input or at the start of one to an output, so they include the reset
-synchronizers. Scan mode counts every flop, and its figures are those of the latest sink.
-The target fails if any worst slack is below zero, any sink is later than the insertion
-limit, or a report is missing, cut off or has a line it cannot read.
+Eco-08 fails functional setup at the slow corner with the fill in either form, and
+OpenROAD's extractor on the same inputs gives -0.172 ns with the ground net. The endpoint is
+``g_bank[2].u_bank.gc_priority``, a register of the ECO, which has the least setup slack of
+the revision without fill too. Its path from ``u_ingress.gq_push_valid[2]`` runs through
+three single-strength cells that drive long nets: ``_049490_`` (0.10 pF), ``_060616_`` (0.18
+pF) and the ECO's ``eco_cell_79`` (0.16 pF), with transitions of up to 2.25 ns. The fill adds
+0.647 ns to the data arrival and 0.073 ns to the capture clock. The same slow nets also break
+the Liberty's 2.51 ns transition limit with fill (36 pins with the ground net, 13 with FILL
+shapes, none without). The cause is the ECO's weak drivers on long wires, not fill beside the
+clock nets, so a clock keep-out in the fill would not help. The fix belongs in the ECO's
+repair, which would have to size or buffer these nets. It has not been made.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Clock arrival on route-21 in functional mode, in ns, with the fill drawn as a ground net
+(the change from no fill in brackets):
+
+=================================  ==============  ==============  ==============  ==============
+sinks                              slow            slow, derated   fast            fast, derated
+=================================  ==============  ==============  ==============  ==============
+core port registers, mean (887)    2.481 (+0.081)  2.605 (+0.085)  1.085 (+0.031)  1.139 (+0.032)
+dma port registers, mean (164)     2.328 (+0.062)  2.445 (+0.065)  0.977 (+0.020)  1.026 (+0.021)
+latest of the 12 macro clock pins  2.331 (+0.072)  2.448 (+0.076)  0.999 (+0.023)  1.049 (+0.024)
+latest core sink                   2.848 (+0.170)  2.991 (+0.178)  1.302 (+0.066)  1.367 (+0.069)
+=================================  ==============  ==============  ==============  ==============
+
+Eco-08 gives the same figures within 1 ps. The chip should expect the mean arrivals under
+Clocks 0.06 to 0.08 ns later at the slow corner and 0.02 to 0.03 ns later at the fast
+corner. The latest sink, ``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, is at 2.679 ns
+without fill and at 2.848 ns with the fill as a ground net, 0.152 ns inside the 3.0 ns limit
+(with the derate, 2.991 ns and 9 ps). OpenROAD's extractor on the same inputs gives 2.672 ns
+and 2.827 ns. These port registers are the registers at the end of a timed path from an
+input or at the start of one to an output, so they include the reset synchronizers. Scan
+mode counts every flop, and its figures are those of the latest sink.
 
 Views
 -----
