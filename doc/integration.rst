@@ -308,7 +308,8 @@ OpenROAD's extractor on the same inputs gives -0.172 ns with the ground net. The
 ``g_bank[2].u_bank.gc_priority``, a register of the ECO, which has the least setup slack of
 the revision without fill too. Its path from ``u_ingress.gq_push_valid[2]`` runs through
 three single-strength cells that drive long nets: ``_049490_`` (0.10 pF), ``_060616_`` (0.18
-pF) and the ECO's ``eco_cell_79`` (0.16 pF), with transitions of up to 2.25 ns. The fill adds
+pF) and the ECO's ``eco_cell_79`` (0.16 pF), with transitions of up to 2.25 ns without fill
+and 2.37 ns with it. The fill adds
 0.647 ns to the data arrival and 0.073 ns to the capture clock. The same slow nets also break
 the Liberty's 2.51 ns transition limit with fill (36 pins with the ground net, 13 with FILL
 shapes, none without). The cause is the ECO's weak drivers on long wires, not fill beside the

@@ -2,13 +2,22 @@ Metal fill and timing
 =====================
 
 Route-21 is the base layout of this build, made by ``make gds`` with every stage run again at
-commit ``43742ab``. Its GDS carries the metal fill of ``flow/metal_fill.py``, which sign-off's
-extraction does not see, because the fill exists only in the GDS. ``make fill-timing`` reads
-that fill back into the routed DEF and times the layout with and without it (integration
-notes, section Metal fill and timing). The figures below come from ``make fill-timing
-THREADS=4`` at commit ``1a177bd``, in a worktree whose build folder was a copy of route-21's,
-and make was given ``-o build/gds/dory_mus.gds -o build/route/dory_mus.def`` so that it took
-the copy as built. The target took 86 s and at most 1.4 GB.
+commit ``43742ab``. Eco-08 is the ECO revision, built in another build folder on a routed
+base whose DEF is byte for byte route-21's. Both GDS files carry the metal fill of
+``flow/metal_fill.py``, which sign-off's extraction does not see, because the fill exists
+only in the GDS. ``make fill-timing`` reads that fill back into the routed DEF and times the
+layout with and without it (integration notes, section Metal fill and timing).
+
+The first figures of route-21 came from ``make fill-timing THREADS=4`` at commit ``1a177bd``,
+in a worktree whose build folder was a copy of route-21's, and make was given ``-o
+build/gds/dory_mus.gds -o build/route/dory_mus.def`` so that it took the copy as built. The
+target took 86 s and at most 1.4 GB. At commits ``5b8d23a`` and ``74a0a0a`` the same call
+ran again on route-21, with the clock arrivals now reported without derate as well. The
+first of them redid the timing sessions (47 s) and kept the extractions. For eco-08 the call
+was given ``FILL_TIMING_DEF`` and ``FILL_TIMING_GDS`` on that build folder's
+``eco/dory_mus.def`` and ``eco/dory_mus.gds``, and ``FILL_TIMING_DIR=build/eco/fill_timing``,
+so that make could not rebuild the ECO (79 s and 1.4 GB at ``5b8d23a``, and the check again
+at ``74a0a0a``).
 
 Fill in the extraction
 ----------------------
@@ -27,10 +36,11 @@ Metal5      100,480   118,088   1.41 mm2
 TopMetal1   14,711    14,711    1.22 mm2
 ==========  ========  ========  =========
 
-The piece counts equal those that the fill step printed for route-21. With the fill as a
-ground net, the router's extraction also checks that no piece touches a signal wire, since it stops
-on a short. A first probe whose test fill overlapped wires stopped that way, and
-the real fill passed.
+The piece counts equal those that the fill step printed for route-21. Eco-08 has 96,049,
+102,959, 81,429, 86,521, 100,425 and 14,711 pieces on the same layers, again as its fill step
+printed them. With the fill as a ground net, the router's extraction also checks that no
+piece touches a signal wire, since it stops on a short. A first probe whose test fill
+overlapped wires stopped that way, and the real fill of both revisions passed.
 
 How each extractor takes the fill was read off the SPEF files, at the rules' nominal corner,
 in the router and in OpenROAD (``openroad -exit -no_init`` as ``FILL_TIMING_EXTRACT``, into
@@ -57,10 +67,10 @@ metal and move part of the coupling to ground. Neither offers floating fill, so 
 net is the bound that is reported. The couplings are those of each extraction's log line
 ``RCX-0045``, and the capacitance split was summed from the SPEF files outside the target.
 
-Results
--------
+Results, route-21
+-----------------
 
-From ``build/fill_timing/summary.txt``:
+From ``build/fill_timing/summary.txt`` at commit ``74a0a0a``:
 
 .. code-block:: text
 
@@ -71,11 +81,12 @@ From ``build/fill_timing/summary.txt``:
 
    func   slow   setup  ground net      +0.245    -0.338  u_ingress.push_expected[24]$_DFFE_PP_/D
    scan   fast   hold   ground net      +0.041    +0.003  u_core_reset.sync_q[0]$_DFF_PN0_/RESET_B
-   func   slow   grounded core_clk    887   2.605 (+0.085)   2.711 (+0.069)     12   2.448 (+0.076)   2.991 (+0.178)  +0.1865
-   PASS fill_timing: setup and hold slack at least 0 and every clock sink within 3.0 ns, in modes func scan at corners slow fast, without fill and with each variant
+   PASS fill_timing: setup and hold slack at least 0 and every clock sink within 3.0 ns without derate, in modes func scan at corners slow fast, without fill and with each variant; latest sink 2.848 ns without derate (2.991 ns derated) in scan slow core_clk, ground net
 
-Worst slack in ns, with the fill as a ground net, in the router's extraction and in
-OpenROAD's:
+The slacks are those of the first run, because the timing script changed only after its slack
+sections. Worst slack in ns, with the fill as a ground net, in the router's extraction and in
+OpenROAD's (``FILL_TIMING_EXTRACT="openroad -exit -no_init"``, into
+``build/fill_timing_openroad``):
 
 ======  ======  ======  ===============  ===============  ===============  ===============
 mode    corner  check   router, no fill  router, fill     OpenROAD, none   OpenROAD, fill
@@ -86,37 +97,120 @@ scan    slow    setup   +16.423          +15.556          +16.524          +15.7
 scan    fast    hold    +0.038           +0.041           +0.039           +0.041
 ======  ======  ======  ===============  ===============  ===============  ===============
 
-Latest clock sink at the slow corner, in ns:
-
-=========================  ========  ==========  ===========
-extractor                  no fill   ground net  FILL shapes
-=========================  ========  ==========  ===========
-router                     2.812     2.991       2.910
-OpenROAD                   2.806     2.968       2.806
-=========================  ========  ==========  ===========
-
 The timer was the router's in every case. Without fill, OpenROAD's extraction gives +0.677
 ns of functional setup, close to sign-off's +0.678 ns on route-20, and the router's gives the
-+0.583 ns of the routed stage's own report. Every margin stays positive, and the latest sink
-stays inside the 3.0 ns cap, by 9 ps in the router's extraction with the fill as a ground
-net. The fill raises the clock nets' capacitance by more than twice the share of the other
-nets, because the clock wires keep wider spacing and the fill takes the room beside and over
-them.
++0.583 ns of the routed stage's own report. The fill raises the clock nets' capacitance by
+more than twice the share of the other nets, because the clock wires keep wider spacing and
+the fill takes the room beside and over them.
+
+Clock arrival at the slow corner, in ns, without derate and with the constraints' 5% late
+derate, core clock in functional mode (the port registers' mean over 887, the latest of the
+12 macro clock pins and the latest sink):
+
+=========================  ================  ================  ================
+route-21                   port mean         macro latest      latest sink
+=========================  ================  ================  ================
+router, no fill            2.400 / 2.520     2.259 / 2.372     2.679 / 2.812
+router, ground net         2.481 / 2.605     2.331 / 2.448     2.848 / 2.991
+router, FILL shapes        2.453 / 2.576     2.305 / 2.421     2.772 / 2.910
+OpenROAD, no fill          2.395 / 2.514     2.255 / 2.368     2.672 / 2.806
+OpenROAD, ground net       2.467 / 2.590     2.318 / 2.434     2.827 / 2.968
+=========================  ================  ================  ================
+
+Each cell gives the figure without derate, then the derated one. The derated figure is the
+other times 1.050 at every sink later than 0.5 ns, within the reports' rounding. The DMA
+clock's port registers (164) average 2.266 ns without fill and 2.328 ns with the ground net
+(2.380 and 2.445 ns derated).
+At the fast corner the core port registers average 1.054 and 1.085 ns, and the latest sink
+is 1.236 and 1.302 ns. In scan mode, where every flop counts as a port register, the core
+mean is 2.433 ns without fill in the router's extraction and 2.429 ns in OpenROAD's, and the
+latest sink is the same as in functional mode. OpenROAD's figures without fill, 2.672 ns
+latest and 2.429 ns mean, equal sign-off's on route-20, so the figures without derate are
+on sign-off's basis. The latest sink with fill is 0.152 ns inside the 3.0 ns limit in the
+router's extraction, and 9 ps inside it with the derate.
 
 The first run read no Liberty before extraction. The router's extraction then cut the wires
 into 2,002,223 pieces instead of 1,795,577, gave functional setup +0.568 ns without fill and
-a latest sink of 2.854 ns with the fill as a ground net. The target now reads the slow
-Liberty first, as the routed stages do, and OpenROAD needs it anyway.
+a latest sink of 2.854 ns (derated) with the fill as a ground net. The target now reads the
+slow Liberty first, as the routed stages do, and OpenROAD needs it anyway.
 
-Clock keep-out, an estimate
----------------------------
+Results, eco-08
+---------------
 
-Because the latest sink is only 9 ps inside the cap, two keep-outs for clock wires were
-tried on the fill list, outside the project and without changing ``flow/metal_fill.py``.
-A throwaway KLayout script read the routed DEF with net names, took the clock nets' wires,
-grew them by 1.0 um and dropped each fill box that overlapped them. The fill was not
-redrawn around the gap, so the density loss is an upper bound and the layout was not checked
-for density or DRC.
+From ``build/eco/fill_timing/summary.txt`` at commit ``74a0a0a``:
+
+.. code-block:: text
+
+   wires           nets     all (pF)   change  clocks (pF)   change
+   no fill        93799       1601.3    +0.0%        87.35    +0.0%
+   ground net     93799       1722.7    +7.6%       102.25   +17.1%
+   FILL shapes    93799       1681.5    +5.0%        96.88   +10.9%
+
+   func   slow   setup  no fill         +0.262    +0.000  g_bank[2].u_bank.gc_priority$_DFF_PP0_/D
+   func   slow   setup  ground net      -0.313    -0.575  g_bank[2].u_bank.gc_priority$_DFF_PP0_/D
+   func   slow   setup  FILL shapes     -0.127    -0.389  g_bank[2].u_bank.gc_priority$_DFF_PP0_/D
+   FAIL margin: func slow setup slack -0.313 ns, ground net
+   FAIL margin: func slow setup slack -0.127 ns, FILL shapes
+
+Worst slack in ns:
+
+======  ======  ======  ===============  ===============  ===============  ===============
+mode    corner  check   router, no fill  router, fill     OpenROAD, none   OpenROAD, fill
+======  ======  ======  ===============  ===============  ===============  ===============
+func    slow    setup   +0.262           -0.313           +0.334           -0.172
+func    slow    hold    +0.353           +0.357           +0.360           +0.360
+func    fast    setup   +2.856           +2.820           +2.869           +2.836
+func    fast    hold    +0.102           +0.101           +0.104           +0.102
+scan    slow    setup   +16.416          +15.553          +16.522          +15.728
+scan    slow    hold    +0.206           +0.219           +0.206           +0.215
+scan    fast    setup   +25.026          +24.761          +25.058          +24.812
+scan    fast    hold    +0.038           +0.041           +0.039           +0.041
+======  ======  ======  ===============  ===============  ===============  ===============
+
+The OpenROAD columns come from the same target with ``FILL_TIMING_EXTRACT="openroad -exit
+-no_init"``, into ``build/eco/fill_timing_openroad`` (4 min 51 s, 1.9 GB). The clock
+arrivals of eco-08 equal route-21's within 1 ps in every figure of the table above, so the
+latest sink is again 2.848 ns without derate and 2.991 ns derated with the ground net, and
+the 12 macro clock pins are again at most 2.331 ns (2.448 ns derated). Seven more flops are
+clocked in scan mode (14,410).
+
+The failing endpoint is the ECO's ``gc_priority`` register of bank 2, which also has the
+least setup slack of eco-08 without fill. The path, timed with a separate script on the
+ground-net extraction (``report_checks -format full_clock_expanded -fields {cap slew}``),
+runs through three single-strength cells on long nets:
+
+.. code-block:: text
+
+   Fanout      Cap     Slew    Delay     Time   Description
+        4    0.123    1.142    1.051    4.215 v _049490_/Y (sg13g2_nand2_1)
+        3    0.198    1.847    1.529    7.271 v _060616_/X (sg13g2_xor2_1)
+        1    0.171    2.366    2.686    9.957 ^ eco_cell_79/Y (sg13g2_a21oi_1)
+        1    0.010    0.432    0.576   10.534 v eco_cell_74/Y (sg13g2_o21ai_1)
+                                       -0.313   slack (VIOLATED)
+
+Without fill the same nets carry 0.101, 0.183 and 0.164 pF, and the data arrives at 9.888 ns.
+The fill adds 0.647 ns to the arrival, of which 0.078 ns is the launch clock, and moves the
+required time by 0.073 ns. The clock nets therefore cost the path almost nothing, and the
+loss comes from slow transitions on the data nets. ``report_check_types -max_slew`` in the
+same way finds no pin over the Liberty's 2.51 ns limit without fill (the worst,
+``eco_cell_83/B1``, at 2.49 ns), 36 pins over it with the ground net (worst 2.73 ns) and 13
+with FILL shapes. On route-21 no pin is over the limit in any variant.
+
+A keep-out beside the clock nets does not reach this path. The fix belongs to the ECO's
+repair on extracted wires, which would have to size or buffer ``_049490_``, ``_060616_`` and
+``eco_cell_79`` (or repair with a transition and setup margin that covers the fill). The fill
+script was not changed, and the ECO was not repaired again.
+
+Clock keep-out, an option
+-------------------------
+
+Because the latest sink with fill is close to the cap, two keep-outs for clock wires were
+tried on route-21's fill list, outside the project and without changing
+``flow/metal_fill.py``. A throwaway KLayout script read the routed DEF with net names, took
+the clock nets' wires, grew them by 1.0 um and dropped each fill box that overlapped them.
+The fill was not redrawn around the gap, so the density loss is an upper bound, and the
+layout was checked neither for density nor for DRC. The arrivals are derated, from the run at
+commit ``1a177bd``.
 
 =================================  ==========  ===========  ============  ===================
 fill as a ground net               clock nets  latest sink  func setup,   fill removed
@@ -129,29 +223,51 @@ as shipped                         +17.2%      2.991 ns     +0.245 ns     none
                                                                           to TopMetal1
 =================================  ==========  ===========  ============  ===================
 
-A keep-out on the clock wires' own layer gains 32 ps, and one that also clears the layers
-above and below gains 122 ps. With the global densities of fill-01, the second would still
-leave Metal4 near 37% and TopMetal1 near 29%, above their minimums of 35% and 25%. It is not
-implemented, because no margin is broken and it changes the shipped GDS.
+A keep-out on the clock wires' own layer gains 32 ps of insertion, and one that also clears
+the layers above and below gains 122 ps. With the global densities of fill-01, the second
+would still leave Metal4 near 37% and TopMetal1 near 29%, above their minimums of 35% and 25%.
+It stays an option and is not implemented, because on route-21 every margin is positive with
+the fill as a ground net and the latest sink is inside the cap on sign-off's basis. The
+shipped layout stays as it is. Neither keep-out was tried on eco-08, and neither would address its
+setup failure.
 
 Checks that must fail
 ---------------------
 
 Every call of ``make fill-timing`` also runs the check on a copy of the reports whose
-functional slow report with the ground net is cut off 100 lines into its clock section, and
-on the real reports with an insertion limit of 2.0 ns. Both are caught:
+functional slow report with the ground net is cut off 100 lines into its first clock section,
+and on the real reports with an insertion limit of 2.0 ns. Both cases run also when the check
+itself has failed, and the check's status is returned last. Every call at ``74a0a0a``, on
+route-21 and eco-08 with either extractor, caught both, on the arrivals without derate:
 
 .. code-block:: text
 
-   fill-timing: tests/cases/fill_timing_truncated.sh caught: FAIL report: build/fill_timing/case_truncated/grounded/func_slow.txt: sections setup hold clock, where setup, hold, clock and end are expected
-   fill-timing: an insertion limit of 2.0 ns caught: FAIL insertion: func slow core_clk, no fill: latest sink 2.812 ns over 2.0 ns at g_bank[3].u_bank.g_gc_entry[7].destination[1]$_DFF_P_/CLK
+   fill-timing: tests/cases/fill_timing_truncated.sh caught: FAIL report: build/eco/fill_timing/case_truncated/grounded/func_slow.txt: sections setup hold clock, where setup hold clock clock_without_derate end are expected
+   fill-timing: an insertion limit of 2.0 ns caught: FAIL insertion: func slow core_clk, no fill: latest sink 2.679 ns without derate (2.812 ns derated) over 2.0 ns at g_bank[3].u_bank.g_gc_entry[7].destination[1]$_DFF_P_/CLK
+
+Two calls failed on the way. The first after the second clock section was added stopped in
+the truncated case's script, whose search for the clock section found both
+(``Illegal number: 69641``), and make ended with an error. The first call on eco-08 stopped
+after the failed check, so neither case ran. Both were fixed before the runs above. A limit
+of 2.9 ns, between the latest sink without derate and the derated one, passes, as it must
+when the cap is judged without derate.
+
+Weaknesses
+----------
+
+The insertion margin with fill is thin. With the fill as a ground net, the latest sink of
+both route-21 and eco-08 is 2.848 ns without derate (0.152 ns inside the 3.0 ns limit) and
+2.991 ns with the 5% derate (9 ps inside). OpenROAD's extraction gives 2.827 and 2.968 ns.
+Eco-08 fails functional setup at the slow corner with fill, by 0.313 ns with the ground net
+and 0.127 ns with FILL shapes, and its slowest nets pass the 2.51 ns transition limit. The
+target does not check transitions, so that was found by a separate script.
 
 Not run
 -------
 
-The ECO revision was not measured, because its layout was being rebuilt. Sign-off was not run
-on any of these extractions, and crosstalk was not timed, since every coupling counts as
-capacitance to ground. Activ fill, the macros' own wires under the fill and the typical
-corner are left out. The port registers are those at the end of a timed path from an input
-or at the start of one to an output, so they include the reset synchronizers (887 and 164,
-where sign-off counts 885 and 162 on route-20).
+Sign-off was not run on any of these extractions, and crosstalk was not timed, since every
+coupling counts as capacitance to ground. Floating fill could not be extracted, so the ground
+net stays a bound, and how far below it the real fill lies is not known. Activ fill, the
+macros' own wires under the fill and the typical corner are left out. The port registers are
+those at the end of a timed path from an input or at the start of one to an output, so they
+include the reset synchronizers (887 and 164, where sign-off counts 885 and 162 on route-20).
