@@ -276,6 +276,33 @@ seed-rates:
 	fi
 	SIMULATE=$(SIM_RUN) SIM_THREADS=1 tclsh scripts/seed_rates.tcl $(SEED_DIR)/runs $(SEEDS)
 
+# counts of the log, drain and link in one test, from a probe that the testbench gets only here (outside CI)
+PROBE_TEST ?= spread21
+PROBE_SEEDS ?= 1
+PROBE_DIR ?= build/rate_probe
+PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+PROBE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+.PHONY: rate-probe
+rate-probe:
+	@mkdir -p $(PROBE_DIR)
+	@printf '%s\n' $(PROBE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PROBE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(PROBE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(foreach macro,$(MACROS),$(PROBE_KIT)/sg13g2_sram/verilog/$(macro).v) \
+	  $(abspath $(RTL) $(PROBE_BENCH) tb/mus_rate_probe.sv) > $(PROBE_DIR)/files.f
+	@failed=""; for seed in $(PROBE_SEEDS); do \
+	  log=$(PROBE_DIR)/$(PROBE_TEST).$$seed.log; \
+	  SIM_THREADS=2 $(SIM_RUN) $$log dory_mus_tb $(PROBE_DIR)/files.f $(CURDIR)/rtl +test=$(PROBE_TEST) +seed=$$seed \
+	    +period_ns=8.5 || failed="$$failed $$seed"; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || ! grep -q '^PROBE window_cycles [1-9]' $$log; then \
+	    failed="$$failed $$seed"; \
+	  fi; \
+	  grep -E '^(FIGURE|PROBE) ' $$log | sed "s/^/seed $$seed /"; \
+	done > $(PROBE_DIR)/$(PROBE_TEST).txt; \
+	awk '$$3 == "PROBE" { sum[$$4] += $$5; runs[$$4]++; if (!($$4 in order)) { order[$$4] = ++names; name[names] = $$4 } } \
+	  END { for (i = 1; i <= names; i++) printf "%-48s %12.3f\n", name[i], sum[name[i]] / runs[name[i]] }' \
+	  $(PROBE_DIR)/$(PROBE_TEST).txt | tee $(PROBE_DIR)/$(PROBE_TEST).mean; \
+	if [ -n "$$failed" ]; then echo "rate-probe: no BENCH PASS or no probe window at seeds$$failed, see $(PROBE_DIR)" >&2; exit 1; fi
+
 # the kit's whole DRC deck, extra rules and density included, on a shipped layout; it runs for over an hour,
 # so it stays out of make signoff and its result is recorded in the run records
 DRC_GDS ?= $(GDS_DIR)/$(TOP).gds
