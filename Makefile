@@ -280,6 +280,7 @@ seed-rates:
 PROBE_TEST ?= spread21
 PROBE_SEEDS ?= 1
 PROBE_DIR ?= build/rate_probe
+PROBE_ARGS ?=
 PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 PROBE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 .PHONY: rate-probe
@@ -292,7 +293,7 @@ rate-probe:
 	@failed=""; for seed in $(PROBE_SEEDS); do \
 	  log=$(PROBE_DIR)/$(PROBE_TEST).$$seed.log; \
 	  SIM_THREADS=2 $(SIM_RUN) $$log dory_mus_tb $(PROBE_DIR)/files.f $(CURDIR)/rtl +test=$(PROBE_TEST) +seed=$$seed \
-	    +period_ns=8.5 || failed="$$failed $$seed"; \
+	    $(PROBE_ARGS) +period_ns=8.5 || failed="$$failed $$seed"; \
 	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || ! grep -q '^PROBE window_cycles [1-9]' $$log; then \
 	    failed="$$failed $$seed"; \
 	  fi; \

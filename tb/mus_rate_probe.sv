@@ -9,6 +9,7 @@ module mus_rate_probe;
 
   int window_delay = 10000;
   int window_length = 10000;
+  int segments = 0;
 
   longint cycle = 0;
   longint start_cycle = -1;
@@ -145,6 +146,8 @@ module mus_rate_probe;
       ;
     if ($value$plusargs("probe_length=%d", window_length))
       ;
+    if ($value$plusargs("probe_segments=%d", segments))
+      ;
   end
 
   function automatic real per_kcycle(longint count);
@@ -219,8 +222,12 @@ module mus_rate_probe;
 
   always @(posedge dory_mus_tb.core_clk) begin
     cycle++;
-    if (start_cycle < 0 && dory_mus_tb.host_auto)
+    // the spread over another segment count, for this probe's runs alone
+    if (start_cycle < 0 && dory_mus_tb.host_auto) begin
       start_cycle = cycle;
+      if (segments > 0)
+        dory_mus_tb.segment_count = segments;
+    end
     counting = start_cycle >= 0 && cycle > start_cycle + window_delay && cycle <= start_cycle + window_delay + window_length;
     if (start_cycle >= 0 && !reported && cycle > start_cycle + window_delay + window_length) begin
       reported = 1;
