@@ -10,6 +10,7 @@ module mus_rate_probe;
   int window_delay = 10000;
   int window_length = 10000;
   int segments = 0;
+  int watermark = -1;
 
   longint cycle = 0;
   longint start_cycle = -1;
@@ -148,6 +149,8 @@ module mus_rate_probe;
       ;
     if ($value$plusargs("probe_segments=%d", segments))
       ;
+    if ($value$plusargs("probe_watermark=%d", watermark))
+      ;
   end
 
   function automatic real per_kcycle(longint count);
@@ -222,11 +225,13 @@ module mus_rate_probe;
 
   always @(posedge dory_mus_tb.core_clk) begin
     cycle++;
-    // the spread over another segment count, for this probe's runs alone
+    // another segment count or DRAIN_WATERMARK (address 0x00), for this probe's runs alone
     if (start_cycle < 0 && dory_mus_tb.host_auto) begin
       start_cycle = cycle;
       if (segments > 0)
         dory_mus_tb.segment_count = segments;
+      if (watermark >= 0)
+        dory_mus_tb.send_config(8'h00, 32'(watermark));
     end
     counting = start_cycle >= 0 && cycle > start_cycle + window_delay && cycle <= start_cycle + window_delay + window_length;
     if (start_cycle >= 0 && !reported && cycle > start_cycle + window_delay + window_length) begin
