@@ -67,11 +67,11 @@ module mus_rate_probe;
   longint wait_length_max = 0;
   longint wait_to_read_sum = 0;
   // waits by what the waiting set held when it was first compared
-  string kind_name[4] = '{"no_hit", "hit_absent", "hit_moving", "hit_only"};
-  longint kind_count[4] = '{0, 0, 0, 0};
-  longint kind_length[4] = '{0, 0, 0, 0};
-  longint kind_merge[4] = '{0, 0, 0, 0};
-  longint kind_parked[4] = '{0, 0, 0, 0};
+  string kind_name[5] = '{"no_hit", "hit_absent", "hit_moving", "hit_only", "not_compared"};
+  longint kind_count[5] = '{0, 0, 0, 0, 0};
+  longint kind_length[5] = '{0, 0, 0, 0, 0};
+  longint kind_merge[5] = '{0, 0, 0, 0, 0};
+  longint kind_parked[5] = '{0, 0, 0, 0, 0};
 
   // per bank tracking
   bit [BANKS-1:0] wait_before = '0;
@@ -280,7 +280,7 @@ module mus_rate_probe;
         wait_start[b] = cycle;
         wait_read[b] = 0;
         wait_needs_load[b] = 0;
-        wait_kind[b] = 0;
+        wait_kind[b] = 4;
         wait_merged[b] = 0;
         wait_parked[b] = 0;
       end
