@@ -461,8 +461,21 @@ before it clears the log, so an entry is never absent from both. One compare-and
 outstanding at a time, and the banks are served round robin.
 
 A set read for a waiting host update (``set_wait_q``) skips no way until another way of the
-set has merged. Its absent ways go through the miss register and are then parked, and its
-ways that hit a LOADING or EVICTING slot wait for the slot to become VALID.
+set has merged. Its ways that hit a LOADING or EVICTING slot wait for the slot to become VALID.
+An absent way of such a set is a miss candidate only while no other valid way of the set hits
+a slot that is not INVALID, because that way will merge without a load. It then goes through
+the miss register and is parked. Once another way has merged, every way of the set that is
+neither merged nor skipped is skipped, parked ways included, so the set completes and the host
+update is started again. Otherwise a parked way holds the set, and with it the update and the
+host stream behind it, until the next ``ld_done`` or ``wb_done`` (section Widest spread).
+
+The RTL of commit ``d7dc0f1`` does not release waiting sets this way. It makes every absent
+way of a waiting set a miss candidate, which replaces a segment for a set that needs none, and
+it skips only the ways that hit a LOADING or EVICTING slot, so a parked way holds its set until
+the next load or write-back ends. The release is left to a later release of the RTL (section
+RTL freeze). In the drain it changes two terms of each way: the skip takes
+``way_moving || set_parked_q`` in place of ``way_moving``, and a way joins the candidates of
+waiting sets only while the other way of its set is invalid or absent.
 
 Misses and loads
 ~~~~~~~~~~~~~~~~
@@ -1364,53 +1377,73 @@ Host updates
 
 With LPNs spread uniformly over *S* segments, 16 of them resident, a host update to an LPN
 that is not pending finds its set full with probability *f*\ :sup:`2`, where *f* is the
-share of ways that hold entries. The update then waits at the head of its host queue and the
-bank reads that set for it. When both ways are on absent segments, which happens with
-probability ((*S* - 16) / *S*)\ :sup:`2` or more because entries of resident segments are
-drained first, the set is held in the bank's one set buffer until a load lets one way
-merge, and the bank's scan stops meanwhile. Every such wait costs a load of its own, so the
-rate of new entries *n* must satisfy
+share of ways that hold entries. A bank scans only above DRAIN_WATERMARK (256 of 512 entries),
+so *f* is at least 0.5. Updates coalesce with probability 8 *f* / *S* (the log's 2,048 *f*
+entries over 256 *S* LPNs), so a share *p* = *f*\ :sup:`2` (1 - 8 *f* / *S*) of all host
+updates finds its set full, about 0.19 at *f* = 0.5.
 
-*n* x *f*\ :sup:`2` x ((*S* - 16) / *S*)\ :sup:`2` <= 6.5 / 1,000
+Such an update waits at the head of its host queue while the bank reads the set for it and
+the drain frees a way. The queue holds four updates, the waiting one included, and the ingress
+dispatches host words in acceptance order through its one register, so as soon as that
+register holds one more update for the waiting bank the host stream stops for every bank.
+A full set therefore holds the whole stream for most of its wait, whether or not the wait
+needs the link. With host words offered in every cycle the block takes
 
-at the fill *f* at which the drain keeps up. A bank scans only above DRAIN_WATERMARK (256
-of 512 entries), so *f* is at least 0.5. Updates coalesce with probability 8 *f* / *S* (the
-log's 2,048 *f* entries over 256 *S* LPNs), and *n* = *U* x (1 - 8 *f* / *S*) at *U*
-updates a cycle.
+*U* = 1 / (1 + *p* *h*)
 
-The scan's rate at fill *f* follows from the time a set takes from read to read: about 10
-cycles when it has a way to merge (A, R and C of the read, classify, pick, merge, the clear
-register, and A, R and C of the clear), about 7 when its ways are all skipped and 3 when it
-is empty. With *r* = 16 / *S*, a set holds a way to merge with probability
-1 - (1 - *f* *r*)\ :sup:`2` and is empty with probability (1 - *f*)\ :sup:`2`, and it
+host updates a cycle, where *h* is the number of cycles for which one full set holds the
+stream.
+
+A wait whose set has a way on a VALID or LOADING segment ends after the read, the drain's
+select, compare and pick stages, the merge, the compare-and-clear and the update's own A, R
+and C, about 20 cycles, of which the stream is held about 13. A wait whose ways are all on
+absent segments needs a replacement first. The victim is usually dirty, so its write-back of
+130 beats (153 cycles) comes before the load of 128 beats (151 cycles) into the freed slot,
+and the load can queue behind three loads requested ahead. Such a wait lasts 300 to 450 cycles,
+and the stream is held for nearly all of it. With *q* the share of full sets whose ways are
+all absent and *T* = 350 cycles,
+
+*h* = 13 (1 - *q*) + *T* *q*
+
+*q* is at least ((*S* - 16) / *S*)\ :sup:`2`. The log holds more entries of absent segments
+than that, because the scan merges the entries of resident segments and leaves the others.
+At the rates below a bank's scan completes no pass in 10,000 cycles, so no slot is swept,
+and the victims of waiting sets are segments whose entries are still in the log.
+
+===========  =======  ========  ======  ================  ===============================
+segments     *p*      *q* at    *h*     derived *U*       measured *U*, released sets
+                      least                               (as built)
+===========  =======  ========  ======  ================  ===============================
+16           0.19     0         13      0.29              0.34 (0.34)
+18           0.19     0.012     17      0.23              0.26 (0.14)
+21           0.20     0.057     32      0.13              0.14 (0.074)
+42           0.23     0.38      142     0.030             0.039 (0.033)
+===========  =======  ========  ======  ================  ===============================
+
+The derived column takes the least *q*, so it bounds the rate from above, and the measured
+rates lie within a quarter of it. They come from ``make rate-probe`` on the spread runs at 8
+seeds for 21 segments and 4 seeds otherwise, with the RTL of ``d7dc0f1`` and with the release
+of waiting sets (section Drain pipeline) in a sketch of that RTL (run record Waits behind full
+sets). As built, a full set with one way to merge and one absent way holds the stream for about
+130 cycles in place of 13, which halves the rate from 18 segments on.
+
+A rate of 500 needs *p* *h* <= 1, so *h* <= 5 at *p* = 0.19. A wait with a way to merge
+already holds the stream for about 13 cycles, so host updates alone stay below 500 at every
+spread with DRAIN_WATERMARK at 256, at about 0.3 a cycle with the 16 cached segments and
+about 0.13 at 21. The link is not what limits them: the spread runs carry 3.4 to 4.9 loads per
+1,000 cycles, below its 6.5. An earlier form of this section bounded only the waits that need
+a load, by the link's rate, and so derived 500 host updates per 1,000 cycles up to 21
+segments. It left out that every wait stops the stream. A rate of 500 needs a smaller *p*, from
+a lower fill, or a wait that stops only its own bank, from a dispatch register for each bank.
+Neither is specified here.
+
+The scan keeps up at these rates. A set takes about 10 cycles from read to read when it has a
+way to merge (A, R and C of the read, classify, pick, merge, the clear register, and A, R and
+C of the clear), about 7 when its ways are all skipped and 3 when it is empty. With
+*r* = 16 / *S*, a set holds a way to merge with probability 1 - (1 - *f* *r*)\ :sup:`2` and
 drains 2 *f* *r* entries on average, so the four banks drain 8 *f* *r* entries per mean set
-time. Loads add the entries of their segments that lie ahead of the scan, which this bound
-leaves out.
-
-===========  ==========  ============  ===================  ==============================
-segments     fill *f*    new entries   drained per cycle    waits that need a load,
-                         per cycle                          per 1,000 cycles
-===========  ==========  ============  ===================  ==============================
-16           0.50        0.375         0.49                 0
-20           0.50        0.400         0.40                 4.0
-21           0.53        0.400         0.40                 6.3
-22           0.56        0.398         0.40                 9.3
-26           0.69        0.394         0.39                 27.7
-42           --          0.405         0.34 at *f* = 1      --
-===========  ==========  ============  ===================  ==============================
-
-The table is for *U* = 0.5. At 500 updates per 1,000 cycles the waits stay within the link
-up to 21 segments, which is the widest spread for the goal. At 42 segments the scan alone
-drains at most 0.34 entries a cycle even with a full log, and the waits alone exhaust the
-link at *U* = 0.074, with the log at the watermark (*f* = 0.5, *n* = 0.068 and
-0.068 x 0.25 x (26/42)\ :sup:`2` = 0.0065). Host updates at 42 segments are therefore bounded
-at about 74 per 1,000 cycles. The bound of 42 segments that an earlier form of this section
-gave counted only the log's size against the link and left the waiting sets out.
-
-A slot loaded for the scan is swept only after three rounds, which take about 2.5 passes of
-the slowest bank, so the scan replaces at most about 16 / 2.5 = 6 slots a pass. At 21 segments the log holds about 2,048 x 0.53 / 21 = 52 entries of each
-segment, and half of them lie ahead of the scan when a load ends, so these replacements are
-not what limits the rate.
+time, 0.49 entries a cycle at 16 segments and 0.40 at 21, more than the new entries at the
+rates above.
 
 Relocations
 ^^^^^^^^^^^
@@ -1439,8 +1472,8 @@ allow 500, either
 0.25 x 0.81 x (*S* - 16) / *S* <= 0.0066 x 1.27, which gives *S* <= 16.7, so only the
 cached segments, or about 19 waiting entries served by each load, which needs about 480
 waiting check entries at 42 segments. The goal of 500 updates per 1,000 cycles therefore
-holds up to 21 segments for host updates (section Host updates) and only at the 16 cached
-segments for the wide run's mix. The wide run stays at 42 segments as a measure of the
+holds for the wide run's mix only at the 16 cached segments, and for host updates alone at no
+spread (section Host updates). The wide run stays at 42 segments as a measure of the
 link, and this derivation expects it to stay below 34.
 
 At the wide run's rate the log takes about 15 host updates per 1,000 cycles, so it stays
@@ -1509,7 +1542,11 @@ in the drain's one-cycle slot lookup. The bank's wait count changed with it (``d
 because the new drain's workload runs measured 998 or 999 lookups per 1,000 cycles at 18 to 28
 of 64 seeds (run record Workload update rate). As built at ``d7dc0f1`` the change adds 4,318
 cells in synthesis (59,970 against 55,652), and no drain path is the worst in the synthesis
-estimate. The wide rate stays open (section Widest spread).
+estimate. The wide rate stays open (section Widest spread). The release of waiting sets
+(section Drain pipeline) is specified for a later release of the RTL. In a sketch on
+``d7dc0f1`` it adds 26 cells to the drain synthesized alone (17,098 against 17,072, no
+register) and raises the host-only rate at 21 segments from 74 to 137 per 1,000 cycles over
+8 seeds (run record Waits behind full sets).
 
 The outline is the one that the floorplan made from the first frozen RTL (run route-13), and
 it joined the limits at that freeze. The floorplan takes it as fixed figures, and the RTL of
