@@ -1421,7 +1421,7 @@ segments     *p*      *q* at    *h*     derived *U*       measured *U*, released
 ===========  =======  ========  ======  ================  ===============================
 
 The derived column takes the least *q*, so it bounds the rate from above, and the measured
-rates lie within a quarter of it. They come from ``make rate-probe`` on the spread runs at 8
+rates lie within a third of it. They come from ``make rate-probe`` on the spread runs at 8
 seeds for 21 segments and 4 seeds otherwise, with the RTL of ``d7dc0f1`` and with the release
 of waiting sets (section Drain pipeline) in a sketch of that RTL (run record Waits behind full
 sets). As built, a full set with one way to merge and one absent way holds the stream for about

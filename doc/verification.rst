@@ -486,10 +486,11 @@ testbench. The relocation priority threshold has no effect in this revision, so 
 DR-2 case only loads the GC queue to the threshold. The bench assumes ``NUM_BANKS`` = 4 when
 it aims words at a bank, and the update goal of 500 holds only for that count. The wide run
 reports its figure without a goal, in the bench and in the seed runs, because the design
-specification holds 500 updates only up to 21 segments and expects the 42-segment mix to
-stay below 34 words per 1,000 cycles (section Widest spread). ``spread42`` and ``spread21``
-report their host update rates without a goal in the bench as well, so that the function
-sign-off judges the other runs, and the seed runs hold ``spread21`` to 500.
+specification expects the 42-segment mix to stay below 34 words per 1,000 cycles (section
+Widest spread). ``spread42`` and ``spread21`` report their host update rates without a goal
+in the bench as well, so that the function sign-off judges the other runs. The seed runs hold
+``spread21`` to the goal of 500, which the specification now derives to be out of reach for
+host updates alone at every spread, so its seeds stay listed as misses.
 
 The bench does not judge which resident segment is replaced when several are clean, nor
 whether a write-back carries a word merged while it was being read, because both values are
@@ -576,10 +577,19 @@ figure                              minimum   mean      maximum   goal
 ==================================  ========  ========  ========  ======
 
 All 64 ``spread21`` seeds are listed as misses, and the target fails for them. The other
-192 runs pass. At 21 segments the block takes 51 to 106 host updates per 1,000 cycles
-against the 500 that the design specification derives for that spread, with about 4.2 loads
-per 1,000 cycles, below the link's 6.5, so the link is not what holds the rate. At 42
-segments the rate stays below the bound of about 74 that the specification gives.
+192 runs pass. At 21 segments the block takes 51 to 106 host updates per 1,000 cycles with
+about 4.2 loads per 1,000 cycles, below the link's 6.5. The design specification had derived
+500 for that spread, and now derives at most about 130, because every full set holds the
+host stream (section Widest spread, run record Waits behind full sets). At 42 segments the
+rate stays near the 30 that it derives there.
+
+``make rate-probe`` runs one test (``PROBE_TEST``, ``spread21`` when not given) at the seeds of
+``PROBE_SEEDS`` with ``tb/mus_rate_probe.sv`` bound into the testbench, and prints the means of
+its ``PROBE`` lines over the seeds. The probe reads the RTL by hierarchical names and counts
+over the spread tests' window. ``PROBE_ARGS`` can add ``+probe_segments=N``, which spreads the
+host updates over N segments, and ``+probe_watermark=N``, which writes DRAIN_WATERMARK, both
+when the host stream starts. The design's bench runs never load the probe. The target fails
+when a run does not end in BENCH PASS or prints no window, as it did for ``PROBE_TEST=smoke``.
 
 Results
 -------

@@ -31,6 +31,9 @@ record                     runs
                            the utilization band for RTL after freeze, stronger leaf drivers,
                            and the whole sign-off of route-17
 ``drain_wide.rst``         the three attempts at the wide-spread rate
+``full_set_waits.rst``     the host-only rate at 21 segments: the probe's counts against the
+                           derivation, the waits behind full sets, and the release of waiting
+                           sets sketched, simulated and synthesized
 ``eco_first.rst``          eco-01: the relocation-priority ECO on route-13
 ``release.rst``            route-18 and route-20, the release runs from an empty build
                            folder, and the ECO runs eco-02 to eco-07 on the new base
