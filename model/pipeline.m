@@ -740,9 +740,18 @@ begin
   return way_open(w) & set_buffer.way[w].hit;
 end;
 
+-- a way of a waiting set asks for no victim while another way of the set can still merge
+function other_way_present(w : way_t) : boolean;
+begin
+  return exists v : way_t do
+    v != w & set_buffer.way[v].valid & !absent(set_buffer.way[v].equal)
+  endexists;
+end;
+
 function way_candidate(w : way_t) : boolean;
 begin
-  return way_open(w) & !set_buffer.way[w].parked & absent(set_buffer.way[w].equal);
+  return way_open(w) & !set_buffer.way[w].parked & absent(set_buffer.way[w].equal)
+    & (may_skip() | !other_way_present(w));
 end;
 
 function set_complete() : boolean;
@@ -896,7 +905,7 @@ begin
   complete := set_complete() & !clear_waiting;
   complete_merges := set_merged();
   for w : way_t do
-    skip[w] := way_open(w) & moving(set_buffer.way[w].equal) & may_skip();
+    skip[w] := way_open(w) & (moving(set_buffer.way[w].equal) | set_buffer.way[w].parked) & may_skip();
     way_hit_next[w] := false;
     if set_buffer.valid & set_buffer.known & set_buffer.way[w].valid then
       way_hit_next[w] := hit(set_buffer.way[w].equal, VALID) < SLOTS;
