@@ -146,8 +146,10 @@ The new terms feed ``set_skipped_q`` and the miss choice beside terms that were 
 and no drain path came near the worst in either estimate. The block's count fell by 244,
 which is synthesis drawing the cells anew, not the change.
 
-The pipeline model with the release (``make model-pipeline_miss`` and the other pipeline
-runs) found no error. See the model's README for the state counts.
+The pipeline model with the release found no error in its five runs (``make
+model-pipeline_miss`` and the others, one at a time). A parked way of a waiting set skipped
+before the other way merged, put into the model by hand, changed no reachable state, so the
+model does not cover that part of the release (model README, section Faults put in by hand).
 
 Not checked
 -----------
