@@ -466,14 +466,14 @@ An absent way of such a set is a miss candidate only while no other valid way of
 a slot that is not INVALID, because that way will merge without a load. It then goes through
 the miss register and is parked. Once another way has merged, every way of the set that is
 neither merged nor skipped is skipped, parked ways included, so the set completes and the host
-update is started again. Otherwise a parked way holds the set, and with it the update and the
-host stream behind it, until the next ``ld_done`` or ``wb_done`` (section Widest spread).
+update is started again. A wait holds the host stream of every bank (section Widest spread),
+so a set must not wait for an unrelated load.
 
 The RTL of commit ``d7dc0f1`` does not release waiting sets this way. It makes every absent
 way of a waiting set a miss candidate, which replaces a segment for a set that needs none, and
-it skips only the ways that hit a LOADING or EVICTING slot, so a parked way holds its set until
-the next load or write-back ends. The release is left to a later release of the RTL (section
-RTL freeze). In the drain it changes two terms of each way: the skip takes
+it skips only the ways that hit a LOADING or EVICTING slot, so a parked way holds its set, and
+the host stream, until the next ``ld_done`` or ``wb_done``. The release is left to a later
+release of the RTL (section RTL freeze). In the drain it changes two terms of each way: the skip takes
 ``way_moving || set_parked_q`` in place of ``way_moving``, and a way joins the candidates of
 waiting sets only while the other way of its set is invalid or absent.
 
