@@ -233,6 +233,113 @@ typical corner), which is 69 mA on each rail, or 1.51 mA a strap. A TopMetal1 st
 ends, the drop midway is 2.0 mV (0.17%) when the chip straps the block only at its top and
 bottom edges, and under 0.1 mV with chip straps at most 200 um apart.
 
+Metal fill and timing
+---------------------
+
+The metal fill on Metal1 to Metal5 and TopMetal1 is drawn into the GDS only (design
+specification, section Density fill). Sign-off's extraction, the SPEF views and every timing
+figure above are therefore without it. ``make fill-timing`` measures what the fill adds. It
+takes the fill pieces of the shipped GDS, splits them into rectangles, draws them into the
+routed DEF and extracts the layout with the rules of the routed stages, as the SPEF views
+are extracted. Each mode is then timed at the slow and the fast corner, one corner a session,
+against the same extraction without fill. ``make eco-fill-timing`` does the same for the ECO
+revision, and ``FILL_TIMING_DEF``, ``FILL_TIMING_GDS`` and ``FILL_TIMING_DIR`` point it at
+any other layout. The reports and a summary are written to ``build/fill_timing/`` (for the
+ECO, ``build/eco/fill_timing/``).
+
+Neither the router's extractor nor OpenROAD's has a model of floating fill, so the fill is
+extracted in two ways:
+
+=============  ==========================================================================
+fill drawn as  how extraction takes it
+=============  ==========================================================================
+ground net     Every piece is grounded metal, as a supply strap is, beside, above and below
+               the signal wires. A piece between two signal wires screens part of their
+               coupling, which becomes capacitance to ground. This is the bound for setup,
+               and the block is judged by it.
+FILL shapes    The router's extractor adds capacitance to ground for them, but keeps every
+               coupling between signal nets as it is without fill. OpenROAD's extractor
+               ignores them.
+=============  ==========================================================================
+
+The timer counts coupling capacitance as capacitance to ground, so no figure here includes
+crosstalk. Activ fill is left out, because the extraction rules have no layer below Metal1.
+So are the macros' own wires under the fill on Metal5 and TopMetal1, since the macros are
+timed from their Liberty views. TopMetal2 carries no fill.
+
+Slacks are timed with the constraints' derates. Clock arrivals are reported twice, with the
+constraints' 5% late derate and with every derate unset. The 3.0 ns insertion limit is
+judged on the arrivals without derate, as sign-off judges it, and the derated arrivals are
+printed beside them. The target fails if any worst slack is below zero, any sink without
+derate is later than the insertion limit, an arrival without derate is not below the derated
+one, or a report is missing, cut off or has a line it cannot read.
+
+Slack
+~~~~~
+
+Route-21 is the base layout of this build and eco-08 the ECO revision built on it. With the
+fill drawn as a ground net, both gain 7.6% of extracted wire capacitance and 17.1% to 17.2%
+on the clock nets (5.0% to 5.1% and 10.9% to 11.0% as FILL shapes). Worst slack in ns, from
+the router's extraction:
+
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+layout                  route-21                           eco-08
+----------------------  --------------------------------  --------------------------------
+mode    corner  check   no fill  ground net  FILL shapes  no fill  ground net  FILL shapes
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+func    slow    setup   +0.583   +0.245      +0.375       +0.262   -0.313      -0.127
+func    slow    hold    +0.376   +0.357      +0.365       +0.353   +0.357      +0.354
+func    fast    setup   +2.856   +2.820      +2.833       +2.856   +2.820      +2.833
+func    fast    hold    +0.121   +0.120      +0.121       +0.102   +0.101      +0.100
+scan    slow    setup   +16.423  +15.556     +15.888      +16.416  +15.553     +15.884
+scan    slow    hold    +0.205   +0.219      +0.213       +0.206   +0.219      +0.214
+scan    fast    setup   +25.027  +24.761     +24.864      +25.026  +24.761     +24.863
+scan    fast    hold    +0.038   +0.041      +0.040       +0.038   +0.041      +0.040
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+
+On route-21 the fill costs functional setup 0.338 ns at the slow corner, and the worst path
+moves to ``u_ingress.push_expected[24]``. Single paths lose up to 0.811 ns, the most being
+those from ``g_bank[0].u_bank.gc_read_pointer[1]`` to the address pins of both way macros of
+bank 0 (slack 1.159 to 0.348 ns). Hold changes by at most 0.02 ns at the worst endpoint of
+any mode and corner, because the clock and the data paths slow down together.
+
+Eco-08 fails functional setup at the slow corner with the fill in either form, and
+OpenROAD's extractor on the same inputs gives -0.172 ns with the ground net. The endpoint is
+``g_bank[2].u_bank.gc_priority``, a register of the ECO, which has the least setup slack of
+the revision without fill too. Its path from ``u_ingress.gq_push_valid[2]`` runs through
+three single-strength cells that drive long nets: ``_049490_`` (0.10 pF), ``_060616_`` (0.18
+pF) and the ECO's ``eco_cell_79`` (0.16 pF), with transitions of up to 2.25 ns without fill
+and 2.37 ns with it. The fill adds
+0.647 ns to the data arrival and 0.073 ns to the capture clock. The same slow nets also break
+the Liberty's 2.51 ns transition limit with fill (36 pins with the ground net, 13 with FILL
+shapes, none without). The cause is the ECO's weak drivers on long wires, not fill beside the
+clock nets, so a clock keep-out in the fill would not help. The fix belongs in the ECO's
+repair, which would have to size or buffer these nets. It has not been made.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Clock arrival on route-21 in functional mode, in ns, with the fill drawn as a ground net
+(the change from no fill in brackets):
+
+=================================  ==============  ==============  ==============  ==============
+sinks                              slow            slow, derated   fast            fast, derated
+=================================  ==============  ==============  ==============  ==============
+core port registers, mean (887)    2.481 (+0.081)  2.605 (+0.085)  1.085 (+0.031)  1.139 (+0.032)
+dma port registers, mean (164)     2.328 (+0.062)  2.445 (+0.065)  0.977 (+0.020)  1.026 (+0.021)
+latest of the 12 macro clock pins  2.331 (+0.072)  2.448 (+0.076)  0.999 (+0.023)  1.049 (+0.024)
+latest core sink                   2.848 (+0.170)  2.991 (+0.178)  1.302 (+0.066)  1.367 (+0.069)
+=================================  ==============  ==============  ==============  ==============
+
+Eco-08 gives the same figures within 1 ps. The chip should expect the mean arrivals under
+Clocks 0.06 to 0.08 ns later at the slow corner and 0.02 to 0.03 ns later at the fast
+corner. The latest sink, ``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, is at 2.679 ns
+without fill and at 2.848 ns with the fill as a ground net, 0.152 ns inside the 3.0 ns limit
+(with the derate, 2.991 ns and 9 ps). OpenROAD's extractor on the same inputs gives 2.672 ns
+and 2.827 ns. These port registers are the registers at the end of a timed path from an
+input or at the start of one to an output, so they include the reset synchronizers. Scan
+mode counts every flop, and its figures are those of the latest sink.
+
 Views
 -----
 
