@@ -329,16 +329,27 @@ signoff: $(GDS_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed="$$failed base-signoff"; \
 	$(MAKE) check-placed check-floorplan check-tree four-state || failed="$$failed base-checks"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || failed="$$failed base-scan-shift"; \
+	$(MAKE) fill-timing || failed="$$failed base-fill-timing"; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco/signoff_full || failed="$$failed eco-signoff"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) eco-fill-timing || failed="$$failed eco-fill-timing"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: both revisions passed the sign-off command and the project's own checks"
 
 # the ECO netlist's scan chains and the patched RTL in four states
-.PHONY: eco-checks
+.PHONY: eco-checks release-bars
 eco-checks: $(ECO_DIR)/$(TOP).gds
 	SIMULATE=$(SIM_RUN) tclsh scripts/scan_shift.tcl $(ECO_DIR)/$(TOP).v $(ECO_DIR)/scan_shift
 	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl $(ECO_DIR)/four_state $(ECO_SRC)/rtl
+
+# sign-off's release bars on both revisions, each in a folder of its own
+release-bars: $(GDS_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).gds
+	@failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run signoff/$(TOP).toml --release -j $(THREADS) --out build/signoff_release || failed="$$failed base"; \
+	signoff run signoff/$(TOP)_eco.toml --release -j $(THREADS) --out build/eco/signoff_release || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "release-bars: failed:$$failed" >&2; exit 1; fi; \
+	echo "release-bars: both revisions passed the release bars"
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(GDS_DIR) build/equivalence build/signoff_early build/trials build/trial_banks.csv build/check_*.log
