@@ -7,10 +7,16 @@ read_db $::env(IN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+set scan_en_free 1
 source $platform/setRC.tcl
 source flow/kit_rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 source $::env(PATCH)
+
+# extracted wires of the routed base, for the clock arrivals at its leaves
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT).spef
+read_corner_spef $::env(OUT).spef
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -243,29 +249,103 @@ foreach net [$block getNets] {
   if {![llength $sinks] || [llength $sinks] >= $leaf_fanout} continue
   if {[lsearch -exact [lmap iterm $sinks { [$iterm getMTerm] getName }] CLK] < 0} continue
   lassign [clock_source $net] port inversions
-  if {$port eq "" || $inversions % 2} continue
-  lappend leaves $net $port
+  if {$port eq "" || $inversions % 2 || $port ne $core_clock_port} continue
+  lappend leaves $net
 }
 set new_flops [lmap {inst connections} $created { if {![[$inst getMaster] isSequential]} continue; set inst }]
+
+# clock arrivals
+# Arrivals are the timer's latest at the slow corner (the larger of the two loaded) in functional mode, on the
+# extracted tree. Both modes share the tree, since scan_mode selects only the resets, and the slow corner has the
+# longest insertion delays and so the widest spread. They are all read before the first new sink joins a leaf,
+# because a joined net loses its extracted wires.
+proc pin_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+proc register_arrival {inst} {
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    if {$pin eq "NULL" || [$iterm getNet] eq "NULL" || ![get_property $pin is_register_clock]} continue
+    lappend arrivals [pin_arrival $iterm]
+  }
+  if {![llength $arrivals]} { return "" }
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+set leaf_arrivals [dict create]
+foreach net $leaves {
+  set arrivals [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; pin_arrival $iterm }]
+  dict set leaf_arrivals [$net getName] [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# registers that each new flop exchanges data with
+set partners [dict create]
+set base_arrivals [dict create]
 foreach flop $new_flops {
-  set best ""
-  set best_distance 1e18
-  foreach {net port} $leaves {
-    if {$port ne $core_clock_port} continue
-    set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-    if {[llength $sinks] >= $leaf_fanout} continue
-    foreach iterm $sinks {
-      set gap [distance [center [$iterm getInst]] [center $flop]]
-      if {$gap < $best_distance} {
-        set best $net
-        set best_distance $gap
-      }
+  set pins [list [sta::db_to_sta_pin [$flop findITerm D]]]
+  set cells [get_fanin -to $pins -flat -startpoints_only -only_cells]
+  set outputs [lmap iterm [$flop getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    sta::db_to_sta_pin $iterm
+  }]
+  if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -flat -endpoints_only -only_cells] }
+  set names {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {$inst eq $flop || [dict exists $names $name]} continue
+    dict set names $name 1
+    if {![dict exists $new_cells $name]} {
+      set arrival [register_arrival $inst]
+      if {$arrival ne ""} { dict set base_arrivals $name $arrival }
     }
   }
-  if {$best eq ""} { error "no clock leaf has room for [$flop getName]" }
-  join_pin [$flop findITerm CLK] $best
-  puts $log [format "clock of %s from leaf %s, %d sinks now, nearest sink %.1f um away" [$flop getName] [$best getName] \
-    [expr {[llength [$best getITerms]] - 1}] [expr {$best_distance / double($dbu)}]]
+  dict set partners [$flop getName] [dict keys $names]
+}
+
+# leaf of each new flop, the closest in arrival to its partners
+# Within reach means a leaf driver at most 150 um from the flop, the reach over which the tree builder moved
+# sinks between leaves, so a driver sized for its own cluster is not loaded with a long extra wire.
+set leaf_reach 150
+proc known_partners {flop} {
+  global partners base_arrivals flop_arrivals
+  lmap name [dict get $partners [$flop getName]] {
+    if {[dict exists $base_arrivals $name]} {
+      dict get $base_arrivals $name
+    } elseif {[dict exists $flop_arrivals $name]} {
+      dict get $flop_arrivals $name
+    } else continue
+  }
+}
+set flop_arrivals [dict create]
+set order [lsort -integer -decreasing -index 1 [lmap flop $new_flops { list $flop [llength [known_partners $flop]] }]]
+foreach entry $order {
+  set flop [lindex $entry 0]
+  set arrivals [known_partners $flop]
+  if {![llength $arrivals]} { error "no register with a clock exchanges data with [$flop getName]" }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set best ""
+  set candidates 0
+  foreach net $leaves {
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $sinks] >= $leaf_fanout} continue
+    set reach [expr {[distance [center [[$net getFirstOutput] getInst]] [center $flop]] / double($dbu)}]
+    if {$reach > $leaf_reach} continue
+    incr candidates
+    set gap [tcl::mathfunc::min {*}[lmap iterm $sinks { distance [center [$iterm getInst]] [center $flop] }]]
+    set error [expr {abs([dict get $leaf_arrivals [$net getName]] - $target)}]
+    if {$best eq "" || $error < [lindex $best 1] || ($error == [lindex $best 1] && $gap < [lindex $best 2])} {
+      set best [list $net $error $gap $reach]
+    }
+  }
+  if {$best eq ""} { error "no clock leaf with room within $leaf_reach um of [$flop getName]" }
+  lassign $best net error gap reach
+  join_pin [$flop findITerm CLK] $net
+  set arrival [dict get $leaf_arrivals [$net getName]]
+  dict set flop_arrivals [$flop getName] $arrival
+  puts $log [format "clock of %s: %d leaves with room within %d um, leaf %s at %.3f ns against %.3f ns from %d registers (%+.3f ns), driver %.1f um and nearest sink %.1f um away, %d sinks now" \
+    [$flop getName] $candidates $leaf_reach [$net getName] $arrival $target [llength $arrivals] [expr {$arrival - $target}] \
+    $reach [expr {$gap / double($dbu)}] [expr {[llength [$net getITerms]] - 1}]]
 }
 
 # scan chains and enable
