@@ -114,10 +114,10 @@ $(CTS_DIR)/9_repair.odb: $(CTS_DIR)/9_repair.sha | $(CTS_DIR)/8_tree.odb
 
 # insertion delay, port register skew, spare leaves and utilization after the tree, and one case that must fail
 check-tree: $(CTS_DIR)/9_repair.odb
-	DEF=$(CTS_DIR)/9_repair.def openroad -exit -no_init -threads $(THREADS) scripts/check_tree.tcl
+	DEF=$(CTS_DIR)/9_repair.def $(CHECK_RUN) $(THREADS) scripts/check_tree.tcl
 	@for case in tests/cases/tree_*.tcl; do \
 	  log=build/check_$$(basename $$case .tcl).log; \
-	  DEF=$(CTS_DIR)/9_repair.def CASE=$$case openroad -exit -no_init -threads $(THREADS) scripts/check_tree.tcl > $$log 2>&1; \
+	  DEF=$(CTS_DIR)/9_repair.def CASE=$$case $(CHECK_RUN) $(THREADS) scripts/check_tree.tcl > $$log 2>&1; \
 	  if grep -q '^FAIL ' $$log; then \
 	    echo "check-tree: $$case caught: $$(grep -m1 '^FAIL ' $$log)"; \
 	  else \
@@ -195,12 +195,15 @@ $(GDS_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.py
 # setup margin around the skew stage and the room at the bank arbiters, for the ECO
 include flow/margins.mk
 
+# timing with the metal fill of the GDS extracted beside the wires
+include flow/fill_timing.mk
+
 # floorplan and scan targets on the placed design, and one case that must fail
 check-floorplan: $(PLACE_DIR)/$(TOP).def
-	DEF=$(PLACE_DIR)/$(TOP).def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	DEF=$(PLACE_DIR)/$(TOP).def $(CHECK_RUN) $(THREADS) scripts/check_floorplan.tcl
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  log=build/check_$$(basename $$case .tcl).log; \
-	  DEF=$(PLACE_DIR)/$(TOP).def CASE=$$case openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; \
+	  DEF=$(PLACE_DIR)/$(TOP).def CASE=$$case $(CHECK_RUN) $(THREADS) scripts/check_floorplan.tcl > $$log 2>&1; \
 	  if grep -q '^FAIL ' $$log; then \
 	    echo "check-floorplan: $$case caught: $$(grep -m1 '^FAIL ' $$log)"; \
 	  else \
@@ -210,9 +213,9 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 
 # constraints, endpoints, macros and supplies on the placed layout, each mode, and one case that must fail
 check-placed: $(PLACE_DIR)/$(TOP).def
-	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_func.log 2>&1 || { tail -20 build/check_placed_func.log; exit 1; }
-	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_SCAN) openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_scan.log 2>&1 || { tail -20 build/check_placed_scan.log; exit 1; }
-	@if DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) EXTRA_SDC=tests/cases/placed_unmatched.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl > build/check_placed_case.log 2>&1; then \
+	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) $(CHECK_RUN) $(THREADS) scripts/check_placed.tcl > build/check_placed_func.log 2>&1 || { tail -20 build/check_placed_func.log; exit 1; }
+	DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_SCAN) $(CHECK_RUN) $(THREADS) scripts/check_placed.tcl > build/check_placed_scan.log 2>&1 || { tail -20 build/check_placed_scan.log; exit 1; }
+	@if DEF=$(PLACE_DIR)/$(TOP).def SDC=$(SDC_FUNC) EXTRA_SDC=tests/cases/placed_unmatched.sdc $(CHECK_RUN) $(THREADS) scripts/check_placed.tcl > build/check_placed_case.log 2>&1; then \
 	  echo "check-placed: tests/cases/placed_unmatched.sdc was not caught" >&2; exit 1; \
 	else \
 	  echo "check-placed: tests/cases/placed_unmatched.sdc caught: $$(grep -m1 '^FAIL ' build/check_placed_case.log)"; \
@@ -275,6 +278,34 @@ seed-rates:
 	  echo "seed-rates: tests/cases/seed_goal_above_reach.tcl was not caught, see $(SEED_DIR)/case.log" >&2; exit 1; \
 	fi
 	SIMULATE=$(SIM_RUN) SIM_THREADS=1 tclsh scripts/seed_rates.tcl $(SEED_DIR)/runs $(SEEDS)
+
+# counts of the log, drain and link in one test, from a probe that the testbench gets only here (outside CI)
+PROBE_TEST ?= spread21
+PROBE_SEEDS ?= 1
+PROBE_DIR ?= build/rate_probe
+PROBE_ARGS ?=
+PROBE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+PROBE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+.PHONY: rate-probe
+rate-probe:
+	@mkdir -p $(PROBE_DIR)
+	@printf '%s\n' $(PROBE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PROBE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(PROBE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(foreach macro,$(MACROS),$(PROBE_KIT)/sg13g2_sram/verilog/$(macro).v) \
+	  $(abspath $(RTL) $(PROBE_BENCH) tb/mus_rate_probe.sv) > $(PROBE_DIR)/files.f
+	@failed=""; for seed in $(PROBE_SEEDS); do \
+	  log=$(PROBE_DIR)/$(PROBE_TEST).$$seed.log; \
+	  SIM_THREADS=2 $(SIM_RUN) $$log dory_mus_tb $(PROBE_DIR)/files.f $(CURDIR)/rtl +test=$(PROBE_TEST) +seed=$$seed \
+	    $(PROBE_ARGS) +period_ns=8.5 || failed="$$failed $$seed"; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || ! grep -q '^PROBE window_cycles [1-9]' $$log; then \
+	    failed="$$failed $$seed"; \
+	  fi; \
+	  grep -E '^(FIGURE|PROBE) ' $$log | sed "s/^/seed $$seed /"; \
+	done > $(PROBE_DIR)/$(PROBE_TEST).txt; \
+	awk '$$3 == "PROBE" { sum[$$4] += $$5; runs[$$4]++; if (!($$4 in order)) { order[$$4] = ++names; name[names] = $$4 } } \
+	  END { for (i = 1; i <= names; i++) printf "%-48s %12.3f\n", name[i], sum[name[i]] / runs[name[i]] }' \
+	  $(PROBE_DIR)/$(PROBE_TEST).txt | tee $(PROBE_DIR)/$(PROBE_TEST).mean; \
+	if [ -n "$$failed" ]; then echo "rate-probe: no BENCH PASS or no probe window at seeds$$failed, see $(PROBE_DIR)" >&2; exit 1; fi
 
 # the kit's whole DRC deck, extra rules and density included, on a shipped layout; it runs for over an hour,
 # so it stays out of make signoff and its result is recorded in the run records

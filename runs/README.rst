@@ -31,12 +31,18 @@ record                     runs
                            the utilization band for RTL after freeze, stronger leaf drivers,
                            and the whole sign-off of route-17
 ``drain_wide.rst``         the three attempts at the wide-spread rate
+``full_set_waits.rst``     the host-only rate at 21 segments: the probe's counts against the
+                           derivation, the waits behind full sets, and the release of waiting
+                           sets sketched, simulated and synthesized
 ``eco_first.rst``          eco-01: the relocation-priority ECO on route-13
 ``release.rst``            route-18 and route-20, the release runs from an empty build
                            folder, and the ECO runs eco-02 to eco-07 on the new base
 ``metal_fill.rst``         fill-01 and fill-02: metal and Activ fill in the GDS merge
 ``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
                            layouts, and on the kit's macros alone
+``fill_timing.rst``        route-21 and eco-08: timing with the metal fill of their GDS
+                           extracted as a ground net and as FILL shapes, eco-08's setup
+                           failure with fill, and a clock keep-out estimated
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with
