@@ -42,6 +42,9 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
 
   global_route -start_incremental
   repair_design -max_wire_length $max_wire_length
+  # Larger cells are tried before buffers, since the ECO may add 150 cells at most: on the rebuilt base the patch's
+  # paths to the way macros' addresses missed setup by 0.66 ns, and a plain repair_timing gave them 128 buffers.
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
   repair_timing -setup
   # Hold is repaired only where it fails, with a margin just under zero: the base meets hold at sign-off, and the
   # routing stages' margin or a zero margin would pad every end of the base that meets hold narrowly.
