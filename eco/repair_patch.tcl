@@ -40,8 +40,10 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     $round $setup $hold $limits]
   if {$setup >= 0 && $hold >= 0 && $limits == 0} break
 
+  # Slew and load are repaired to the routing stages' share of their limits, since the metal fill, which this
+  # extraction leaves out, pushed 36 pins of the queue counts' nets past the slew limit on eco-08.
   global_route -start_incremental
-  repair_design -max_wire_length $max_wire_length
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
   # Larger cells are tried before buffers, since the ECO may add 150 cells at most: on the rebuilt base the patch's
   # paths to the way macros' addresses missed setup by 0.66 ns, and a plain repair_timing gave them 128 buffers.
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
@@ -78,7 +80,9 @@ if {$round > $routed_repair_rounds} {
 # The patch lengthens paths from the bank's registers through the arbiter to the way macros' address pins. On route-19
 # its worst path kept +0.04 ns after the rounds above, where the base keeps +0.58 ns. Paths under the margin get
 # larger cells only: no buffer is added or removed and no gate is copied, so the added count does not grow.
-set eco_setup_margin 0.2
+# The margin is the routing stages' own, since the metal fill, which this extraction leaves out, took 0.58 ns from
+# the worst patch path of eco-08 (+0.262 ns) with the fill as a grounded net.
+set eco_setup_margin $setup_margin
 if {[sta::worst_slack -max] < $eco_setup_margin} {
   set masters [dict create]
   foreach inst [$block getInsts] {
