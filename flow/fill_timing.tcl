@@ -38,6 +38,39 @@ foreach {side delay} {setup max hold min} {
   if {!$count} { error "no $side endpoint timed" }
 }
 
+# pins over the slew, load and fanout limits, with the worst five of each
+# The rows are read off report_check_types, and their number must equal the timer's own count of violations.
+proc limit_rows {check violators} {
+  sta::redirect_string_begin
+  report_check_types -$check {*}[expr {$violators ? "-violators" : ""}] -digits 4 -no_line_splits
+  set text [sta::redirect_string_end]
+  set rows {}
+  set table 0
+  foreach line [split $text "\n"] {
+    if {[string match ---* $line]} {
+      set table 1
+    } elseif {$table && [string trim $line] ne ""} {
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+        error "unparsed $check line: $line"
+      }
+      lappend rows [list $limit $value $slack [plain $pin]]
+    }
+  }
+  return $rows
+}
+
+puts $report "section limits"
+foreach {kind check} {slew max_slew capacitance max_capacitance fanout max_fanout} {
+  set count [sta::${check}_violation_count]
+  set rows [limit_rows $check [expr {$count > 0}]]
+  if {$count > 0 && [llength $rows] != $count} { error "$count pins over the $kind limit, but [llength $rows] listed" }
+  if {![llength $rows]} { error "no pin checked against a $kind limit" }
+  puts $report "count $kind $count"
+  foreach row [lrange [lsort -real -index 2 $rows] 0 4] {
+    puts $report "pin $kind [join $row]"
+  }
+}
+
 # registers on port paths: the ends of paths from the inputs and the starts of paths to the outputs
 proc clock_pins {pins} {
   set found {}

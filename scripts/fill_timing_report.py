@@ -7,6 +7,13 @@ import sys
 SIDES = ("setup", "hold")
 KINDS = ("register", "port_register", "macro")
 
+# electrical limits of the Liberty and the constraints, and the unit of each
+LIMITS = {
+    "slew": "ns",
+    "capacitance": "pF",
+    "fanout": "",
+}
+
 # clock arrival with the constraints' OCV derates, and without them as the insertion cap is judged
 CLOCK_SECTIONS = {
     "clock": "with the constraints' late derate",
@@ -47,19 +54,44 @@ def read_report(path):
             try:
                 if current in SIDES and len(words) == 3:
                     sections[current].append((float(words[0]), words[1], words[2]))
+                elif current == "limits" and len(words) == 3 and words[0] == "count" and words[1] in LIMITS:
+                    sections[current].append((words[1], int(words[2])))
+                elif current == "limits" and len(words) == 6 and words[0] == "pin" and words[1] in LIMITS:
+                    sections[current].append((words[1], float(words[2]), float(words[3]), float(words[4]), words[5]))
                 elif current in CLOCK_SECTIONS and len(words) == 4 and words[0] in KINDS:
                     sections[current].append((words[0], words[1], float(words[2]), words[3]))
                 else:
                     raise ValueError
             except ValueError:
                 raise Unreadable("%s:%d: unparsed line: %s" % (path, number, line.rstrip()))
-    expected = list(SIDES) + list(CLOCK_SECTIONS) + ["end"]
+    expected = list(SIDES) + ["limits"] + list(CLOCK_SECTIONS) + ["end"]
     if order != expected:
         raise Unreadable("%s: sections %s, where %s are expected" % (path, " ".join(order) or "none", " ".join(expected)))
     for name in expected[:-1]:
         if not sections[name]:
             raise Unreadable("%s: section %s is empty" % (path, name))
+    sections["limits"] = read_limits(path, sections["limits"])
     return sections
+
+
+def read_limits(path, rows):
+    counts = {}
+    pins = {kind: [] for kind in LIMITS}
+    for row in rows:
+        if len(row) == 2:
+            if row[0] in counts:
+                raise Unreadable("%s: two counts of pins over the %s limit" % (path, row[0]))
+            counts[row[0]] = row[1]
+        else:
+            pins[row[0]].append(row[1:])
+    for kind in LIMITS:
+        if kind not in counts:
+            raise Unreadable("%s: no count of pins over the %s limit" % (path, kind))
+        if not pins[kind]:
+            raise Unreadable("%s: no pin checked against the %s limit" % (path, kind))
+        if sum(1 for _, _, slack, _ in pins[kind] if slack < 0) != min(counts[kind], len(pins[kind])):
+            raise Unreadable("%s: %d pins over the %s limit, but the pins listed disagree" % (path, counts[kind], kind))
+    return {kind: (counts[kind], sorted(pins[kind], key=lambda pin: pin[2])) for kind in LIMITS}
 
 
 def insertion_limit(settings):
@@ -269,14 +301,46 @@ def main():
                     % (section, " ".join(str(count) for count in sorted(macro_counts))))
     lines.append("")
 
+    # pins over the electrical limits, and the worst pins of each kind
+    lines.append("pins over the slew, capacitance and fanout limits, and the pin nearest each limit")
+    lines.append("%-6s %-6s %-12s %5s %5s %5s  %s" % ("mode", "corner", "wires", "slew", "cap", "fan", "least slack: slew (ns), "
+                                                        "capacitance (pF), fanout"))
+    over = []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            for variant in VARIANTS:
+                limits = reports[mode, corner, variant]["limits"]
+                nearest = ", ".join("%+.3f %s" % (limits[kind][1][0][2], limits[kind][1][0][3]) for kind in LIMITS)
+                lines.append("%-6s %-6s %-12s %5d %5d %5d  %s" % ((mode, corner, VARIANTS[variant])
+                                                                  + tuple(limits[kind][0] for kind in LIMITS) + (nearest,)))
+                for kind in LIMITS:
+                    if limits[kind][0]:
+                        over.append((mode, corner, variant, kind))
+    for mode, corner, variant, kind in over:
+        count, pins = reports[mode, corner, variant]["limits"][kind]
+        lines.append("")
+        lines.append("worst pins over the %s limit, %s %s %s (%d pins)" % (kind, mode, corner, VARIANTS[variant], count))
+        lines.append("%10s %10s %10s  %s" % ("limit", kind, "slack", "pin"))
+        for limit_value, value, slack, pin in pins:
+            if slack < 0:
+                lines.append("%10.4f %10.4f %+10.4f  %s" % (limit_value, value, slack, pin))
+    lines.append("")
+
+    for mode, corner, variant, kind in over:
+        count, pins = reports[mode, corner, variant]["limits"][kind]
+        limit_value, value, slack, pin = pins[0]
+        unit = LIMITS[kind] and " " + LIMITS[kind]
+        verdict("limits", False, "%s %s %s: %d pins over the %s limit, worst %s at %.3f%s against %.3f%s"
+                % (mode, corner, VARIANTS[variant], count, kind, pin, value, unit, limit_value, unit))
     for slack, mode, corner, side, variant in checks:
         if slack < 0:
             verdict("margin", False, "%s %s %s slack %+.3f ns, %s" % (mode, corner, side, slack, VARIANTS[variant]))
     if not failures:
-        verdict("fill_timing", True, "setup and hold slack at least 0 and every clock sink within %.1f ns without derate, "
-                "in modes %s at corners %s, without fill and with each variant; latest sink %.3f ns without derate "
-                "(%.3f ns derated) in %s %s %s, %s" % ((limit, " ".join(arguments.modes), " ".join(arguments.corners))
-                                                       + worst_sink[:5] + (VARIANTS[worst_sink[5]],)))
+        verdict("fill_timing", True, "setup and hold slack at least 0, no pin over a slew, capacitance or fanout limit and "
+                "every clock sink within %.1f ns without derate, in modes %s at corners %s, without fill and with each "
+                "variant; latest sink %.3f ns without derate (%.3f ns derated) in %s %s %s, %s"
+                % ((limit, " ".join(arguments.modes), " ".join(arguments.corners)) + worst_sink[:5]
+                   + (VARIANTS[worst_sink[5]],)))
     with open(arguments.out, "w") as text:
         text.write("\n".join(lines) + "\n")
     print("\n".join(lines))
