@@ -270,14 +270,19 @@ timed from their Liberty views. TopMetal2 carries no fill.
 Slacks are timed with the constraints' derates. Clock arrivals are reported twice, with the
 constraints' 5% late derate and with every derate unset. The 3.0 ns insertion limit is
 judged on the arrivals without derate, as sign-off judges it, and the derated arrivals are
-printed beside them. The target fails if any worst slack is below zero, any sink without
-derate is later than the insertion limit, an arrival without derate is not below the derated
-one, or a report is missing, cut off or has a line it cannot read.
+printed beside them. Each session also counts the pins over the slew, capacitance and fanout
+limits of the Liberty and the constraints, and the summary lists the five worst pins of each
+kind (the pin nearest its limit where none is over). The target fails if any worst slack is
+below zero, any pin is over one of these limits, any sink without derate is later than the
+insertion limit, an arrival without derate is not below the derated one, or a report is
+missing, cut off or has a line it cannot read.
 
 Slack
 ~~~~~
 
-Route-21 is the base layout of this build and eco-08 the ECO revision built on it. With the
+Route-21 is the base layout of this build. Eco-08 and eco-09 are ECO revisions built on it,
+and eco-09, the one in this build, was repaired to 80% of the slew and load limits and to the
+routing stages' 0.5 ns setup margin. With the
 fill drawn as a ground net, both gain 7.6% of extracted wire capacitance and 17.1% to 17.2%
 on the clock nets (5.0% to 5.1% and 10.9% to 11.0% as FILL shapes). Worst slack in ns, from
 the router's extraction:
@@ -313,8 +318,25 @@ and 2.37 ns with it. The fill adds
 0.647 ns to the data arrival and 0.073 ns to the capture clock. The same slow nets also break
 the Liberty's 2.51 ns transition limit with fill (36 pins with the ground net, 13 with FILL
 shapes, none without). The cause is the ECO's weak drivers on long wires, not fill beside the
-clock nets, so a clock keep-out in the fill would not help. The fix belongs in the ECO's
-repair, which would have to size or buffer these nets. It has not been made.
+clock nets, so a clock keep-out in the fill would not help. The ECO's repair with margins on
+the limits and on setup mends it. Eco-09 has functional setup at the slow corner of +0.449
+ns without fill, +0.043 ns with the ground net and +0.214 ns with FILL shapes, and its other
+worst slacks are within 4 ps of eco-08's in the table above.
+
+Pins over the slew limit at the slow corner, in either mode (no pin is over a limit at the
+fast corner, and none over the capacitance or fanout limit anywhere):
+
+========  =======  ==========  ===========  ===================================
+layout    no fill  ground net  FILL shapes  least slew slack, ground net
+========  =======  ==========  ===========  ===================================
+route-21  0        0           0            +0.235 ns at a macro's BIST pin
+eco-08    0        36          13           -0.225 ns at ``eco_cell_83/B1``
+eco-09    0        0           0            +0.235 ns at a macro's BIST pin
+========  =======  ==========  ===========  ===================================
+
+The macro pin is ``u_seg_cache.g_macro[1].u_sram.u_macro/A_BIST_BM[35]``, whose Liberty
+limit is 0.595 ns. The least capacitance slack is 0.029 pF on route-21 and 0.032 pF on
+eco-09, and one cell output (``_045755_/Y``) drives exactly the fanout limit of 8.
 
 Clock arrival
 ~~~~~~~~~~~~~
