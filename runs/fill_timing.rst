@@ -6,7 +6,9 @@ commit ``43742ab``. Eco-08 is the ECO revision, built in another build folder on
 base whose DEF is byte for byte route-21's. Both GDS files carry the metal fill of
 ``flow/metal_fill.py``, which sign-off's extraction does not see, because the fill exists
 only in the GDS. ``make fill-timing`` reads that fill back into the routed DEF and times the
-layout with and without it (integration notes, section Metal fill and timing).
+layout with and without it (integration notes, section Metal fill and timing). Eco-09 is the
+ECO revision rebuilt after the ECO's repair gained margins on the slew and load limits and on
+setup, and it is the one in the build folder now.
 
 The first figures of route-21 came from ``make fill-timing THREADS=4`` at commit ``1a177bd``,
 in a worktree whose build folder was a copy of route-21's, and make was given ``-o
@@ -201,6 +203,73 @@ repair on extracted wires, which would have to size or buffer ``_049490_``, ``_0
 ``eco_cell_79`` (or repair with a transition and setup margin that covers the fill). The fill
 script was not changed, and the ECO was not repaired again.
 
+Slew, load and fanout limits
+----------------------------
+
+Eco-08's slow nets were found over the slew limit by a separate script, which the target
+did not include. The timing script now counts, in each session, the pins over the slew,
+capacitance and fanout limits of the Liberty and the constraints, with the timer's own
+violation counts. It lists the five worst pins of each kind from ``report_check_types
+-violators``, or the pin nearest the limit where none is over, and fails if the listed pins
+disagree with the count. The check fails on any count above zero in any mode, corner or
+variant. The new section lies between the hold section and the clock sections.
+
+All three layouts were run at commit ``ef5f4de`` with ``THREADS=4``. Route-21 ran as ``make
+fill-timing -o build/route/dory_mus.def -o build/gds/dory_mus.gds`` (94 s, extraction
+included). Eco-09 ran as the call that ``make eco-fill-timing`` makes, with ``-o`` on
+``build/eco/dory_mus.def`` and ``build/eco/dory_mus.gds`` (90 s), because make passes no
+``-o`` to a sub-make. Eco-08 was read from the build folder that made it, with
+``FILL_TIMING_DEF``, ``FILL_TIMING_GDS``, ``FILL_TIMING_DIR=build/fill_timing_eco08`` and
+``-o`` on both files (55 s after a call that made its three extractions). Memory was not
+measured.
+
+Pins over the slew limit at the slow corner, the same in both modes:
+
+========  =======  ==========  ===========  ============================================
+layout    no fill  ground net  FILL shapes  least slew slack, ground net
+========  =======  ==========  ===========  ============================================
+route-21  0        0           0            +0.235 ns, a macro pin with a 0.595 ns limit
+eco-08    0        36          13           -0.225 ns, ``eco_cell_83/B1``
+eco-09    0        0           0            +0.235 ns, the same macro pin
+========  =======  ==========  ===========  ============================================
+
+No pin is over a limit at the fast corner, and no pin is over the capacitance or fanout limit
+on any layout. The least capacitance slack is 0.029 pF on route-21 and eco-08 and 0.032 pF
+on eco-09, with the ground net. On all three, ``_045755_/Y`` drives exactly the fanout limit
+of 8. Without fill, eco-08's worst slew pin ``eco_cell_83/B1`` has 0.018 ns left. Eco-09
+passes with functional setup at the slow corner of +0.449 ns without fill, +0.043 ns with the
+ground net and +0.214 ns with FILL shapes.
+
+From ``build/fill_timing_eco08/summary.txt``, the check failing on eco-08:
+
+.. code-block:: text
+
+   worst pins over the slew limit, func slow ground net (36 pins)
+        limit       slew      slack  pin
+       2.5074     2.7324    -0.2250  eco_cell_83/B1
+       2.5074     2.7195    -0.2121  g_bank[3].u_bank.gq_count[0]$_DFF_PP0_/D
+       2.5074     2.7194    -0.2120  _071082_/A
+       2.5074     2.7194    -0.2120  _060600_/Y
+       2.5074     2.6190    -0.1116  eco_cell_71/B1
+
+   FAIL limits: func slow ground net: 36 pins over the slew limit, worst eco_cell_83/B1 at 2.732 ns against 2.507 ns
+   FAIL limits: func slow FILL shapes: 13 pins over the slew limit, worst eco_cell_83/B1 at 2.641 ns against 2.507 ns
+   FAIL limits: scan slow ground net: 36 pins over the slew limit, worst eco_cell_83/B1 at 2.732 ns against 2.507 ns
+   FAIL limits: scan slow FILL shapes: 13 pins over the slew limit, worst eco_cell_83/B1 at 2.641 ns against 2.507 ns
+   FAIL margin: func slow setup slack -0.312 ns, ground net
+   FAIL margin: func slow setup slack -0.127 ns, FILL shapes
+
+The counts equal those of the separate script on the earlier eco-08. The eco-08 layout read
+here is not byte for byte that one, though. It has 93,671 nets against 93,799, its fill has
+96,099 pieces on Metal1 against 96,049, and its functional setup at the slow corner is
++0.176 ns without fill (against +0.262 ns) and -0.312 ns with the ground net.
+
+Three copies of route-21's reports, each with the functional slow report with the ground
+net changed by hand, were also checked once outside the target. Without the fanout count,
+with an empty limits section and with a slew count of 2 beside a pin list that holds none,
+each gave ``FAIL report`` (no count of pins over the fanout limit, section limits is empty,
+and the pins listed disagree).
+
 Clock keep-out, an option
 -------------------------
 
@@ -238,7 +307,10 @@ Every call of ``make fill-timing`` also runs the check on a copy of the reports 
 functional slow report with the ground net is cut off 100 lines into its first clock section,
 and on the real reports with an insertion limit of 2.0 ns. Both cases run also when the check
 itself has failed, and the check's status is returned last. Every call at ``74a0a0a``, on
-route-21 and eco-08 with either extractor, caught both, on the arrivals without derate:
+route-21 and eco-08 with either extractor, caught both, on the arrivals without derate. At
+``ef5f4de`` the calls on route-21, eco-08 and eco-09 caught both again, and the truncated
+report was caught on the new section order (``sections setup hold limits clock, where setup
+hold limits clock clock_without_derate end are expected``):
 
 .. code-block:: text
 
@@ -260,7 +332,15 @@ both route-21 and eco-08 is 2.848 ns without derate (0.152 ns inside the 3.0 ns 
 2.991 ns with the 5% derate (9 ps inside). OpenROAD's extraction gives 2.827 and 2.968 ns.
 Eco-08 fails functional setup at the slow corner with fill, by 0.313 ns with the ground net
 and 0.127 ns with FILL shapes, and its slowest nets pass the 2.51 ns transition limit. The
-target does not check transitions, so that was found by a separate script.
+target did not check transitions then, so that was found by a separate script. The target
+now fails on it.
+
+The limit check reads the violating pins off the text of ``report_check_types`` at four
+digits, so a pin over its limit by less than 0.00005 would print a slack of zero and fail the
+report as unreadable, not as a limit. Only the five worst pins of each kind are listed. The
+fanout count takes the timer's, and sign-off sets antenna diodes aside, so the two counts
+can differ. The truncated-report case cuts a clock section, and the limits section
+alone was cut only by hand.
 
 Not run
 -------
