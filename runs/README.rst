@@ -40,10 +40,12 @@ record                     runs
 ``metal_fill.rst``         fill-01 and fill-02: metal and Activ fill in the GDS merge
 ``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
                            layouts, and on the kit's macros alone
-``fill_timing.rst``        route-21, eco-08 and eco-09: timing with the metal fill of their
-                           GDS extracted as a ground net and as FILL shapes, eco-08's setup
-                           failure and pins over the slew limit with fill, and a clock
-                           keep-out estimated
+``eco_clock_leaves.rst``   eco-08a and eco-08: the ECO's new flops on clock leaves chosen
+                           by arrival, and its repair sizing before buffering
+``fill_timing.rst``        route-21, eco-08a, eco-08 and eco-09: timing with the metal fill
+                           of their GDS extracted as a ground net and as FILL shapes, the
+                           ECO's setup failure and pins over the slew limit with fill, and
+                           a clock keep-out estimated
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with

@@ -40,3 +40,5 @@ eco-05,2026-12-21,bd8be31,signoff,+0.041,0.000,+0.022,,0,1719233,"ECO on route-1
 eco-06,2026-12-22,b867879,signoff,+0.289,0.000,+0.022,,0,1719313,"ECO on route-19 with sizing of the paths under 0.2 ns after the repair rounds: make eco, make views-eco and the ECO sign-off in the worktree, not recorded: every check passed except rebuilt (eco-05's views committed) and record (cell area and setup moved); 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted"
 route-20,2026-12-22,9deedc1,signoff,+0.678,0.000,+0.039,,0,1717950,"release run: make signoff THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder in a fresh worktree on a new machine; layout of route-19 again; SIGNOFF PASS with 29 checks, recorded; check-placed, check-floorplan (55.6% placed), check-tree (core 2.018 to 2.323 ns), four-state and scan shift passed; latest core sink 2.672 ns, IR 0.070%, 83.2 mW"
 eco-07,2026-12-22,9deedc1,signoff,+0.289,0.000,+0.022,,0,1719313,"ECO of the release run on route-20: SIGNOFF PASS with 30 checks, recorded; 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted; frozen: no change to ports, pins, pin order, outline or clock tree; scan shift of the ECO netlist and four-state of the patched RTL passed; views of both revisions equal the committed ones"
+eco-08a,2026-12-22,2d688e4,signoff,+0.333,0.000,+0.039,,0,1720539,"ECO on a copy of the base rebuilt by make gds at 43742ab (layout flow of route-20), with the new flops on the clock leaves closest in arrival to their partners: SIGNOFF FAIL with 30 checks passed; goals failed on cells_added 254 (at most 150), 150 of them from the repair's first round; 38 moved, 157 resized, 20 removed, 1442 nets rerouted; port registers in scan mode 0.243 ns from the mean (eco-07: 0.447)"
+eco-08,2026-12-22,68b9c8a,signoff,+0.270,0.000,+0.039,,0,1719231,"eco-08a with each repair round sizing before buffering: make eco, make views-eco, make eco-checks and the ECO sign-off with -j 4, not recorded: SIGNOFF PASS with 31 checks; 126 cells added, 10 moved, 29 resized, 20 removed, 812 nets rerouted; new flops within 0.019 ns of their partners' mean arrival; port registers 0.243 ns (scan) and 0.155 ns (func) from the mean; frozen: no change to ports, pins, outline or clock tree; scan shift and four-state passed"
