@@ -245,17 +245,19 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
        new threshold flops.
      - None in the RTL, whose register has three bits. The design specification states that
        the three flops need three free sinks near ``u_config``, and the physical ECO must
-       find the third on a leaf within reach without a new leaf driver.
-     - The physical ECO's report of the clock nets it uses (run eco-07 on route-20): the four
-       banks' ``gc_priority`` flops joined leaves that now hold 7 or 8 sinks, and
-       ``gc_threshold[0]`` a leaf near ``u_config`` (8 sinks now). ``gc_threshold[1]`` and
-       ``[2]`` joined the net of a balancing buffer (3 sinks now), the clock net with a free
-       sink whose sink lay nearest; the ECO script picks by distance and does not weigh a
-       net's clock arrival, and this net arrives early: in scan mode at the slow corner
-       ``gc_threshold[1]`` is clocked 0.447 ns before the core port registers' mean (sign-off
-       allows 1.2 ns), where the base's farthest register is 0.243 ns from it. Sign-off of
-       eco-07 passed with hold +0.022 ns. No new leaf driver was added (sign-off's frozen
-       check: no change to the clock tree).
+       find the third on a leaf within reach without a new leaf driver. The ECO script puts
+       each new flop on the leaf with a free sink, among those whose driver lies within
+       150 um, whose clock arrival is closest to the mean of the registers that the flop
+       exchanges data with. Up to run eco-07 it took the nearest leaf by distance alone,
+       which joined ``gc_threshold[1]`` and ``[2]`` to the net of a balancing buffer, so
+       ``gc_threshold[1]`` was clocked 0.447 ns before the core port registers' mean in scan
+       mode.
+     - Sign-off of run eco-08 (the ECO on a rebuild of route-20's flow) and the physical
+       ECO's report of the leaves it chose: in scan mode at the slow corner each of the seven
+       flops is clocked within 0.019 ns of its partners' mean arrival (``gc_threshold[1]`` at
+       2.414 ns, where eco-07 had 1.983 ns), and the core port registers lie within
+       0.243 ns of their mean, as in the base (sign-off allows 1.2 ns). No new leaf driver was
+       added (sign-off's frozen check: no change to the clock tree).
    * - R3-1
      - high
      - FLUSH is 1 and bank 3 holds no entries, while banks 0 to 2 hold entries of 17 or more

@@ -50,9 +50,7 @@ of them macro clock pins) at the slow corner, with wires estimated from the plac
 Sign-off of route-20, on its own extraction, reads the latest core port register in scan mode,
 ``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, at 2.672 ns at the slow corner, 0.33 ns
 inside the cap. The netlist views of route-20 contain no useful-skew buffers. The ECO
-revision's views give the same latest paths and an earlier shortest core path (1.91, 1.22 and
-0.84 ns at the slow, typical and fast corners), because two of its configuration flops joined an
-early clock net of the tree.
+revision's views (run eco-08) give the same clock tree paths as the base's.
 
 Resets and start-up
 -------------------
@@ -178,18 +176,22 @@ section Configuration registers, gives the write format and the rest of the beha
 ports, pins, clock tree and power grid are the same in both revisions, so the chip needs no
 change other than the views.
 
-The ECO adds seven flops, and they join the core scan chains. In run eco-07, the ECO on
-route-20 that is shipped, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and
-chain 7 still holds 706. The scan shift test of the eco-07 netlist passed on all eight chains,
-so only the test patterns change.
+The ECO adds seven flops, and they join the core scan chains. In run eco-08, the ECO of the
+committed views, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and chain 7
+still holds 706. The scan shift test of the eco-08 netlist passed on all eight chains, so only
+the test patterns change.
 
-Sign-off of eco-07 passed (``SIGNOFF PASS``, 30 checks) with 128 cells added, 13 moved, 33
-resized and 20 removed, setup +0.289 ns and hold +0.022 ns (fast corner, both modes). The
-configuration flops ``gc_threshold[1]`` and ``[2]`` hang on the net of a balancing buffer of
-the core tree, which arrives early: in scan mode at the slow
-corner ``u_config.gc_threshold[1]`` is clocked at 1.983 ns, 0.447 ns before the mean of 2.429
-ns (at most 1.2 ns in scan mode), where the base's farthest port register is 0.243 ns from it.
-In functional mode the port registers are those of the base, within 0.155 ns of the mean.
+Each new flop joins an existing leaf of the core tree, the one whose clock arrival is closest
+to that of the registers it exchanges data with. Sign-off of eco-08 passed (``SIGNOFF PASS``,
+31 checks) with 126 cells added, 10 moved, 29 resized and 20 removed, setup
++0.270 ns (functional mode, slow corner) and hold +0.039 ns (scan mode, fast corner). In scan
+mode at the slow corner the seven flops are clocked at 2.375 to 2.450 ns, each within
+0.019 ns of the mean of its partners, and every core flop lies within 0.243 ns of the mean of
+2.429 ns, as in the base. In functional mode the port registers are within 0.155 ns of it.
+
+Release 1.0 shipped eco-07, where ``gc_threshold[1]`` and ``[2]`` hung on the net of a
+balancing buffer, the nearest clock net with a free sink, and ``gc_threshold[1]`` was clocked
+at 1.983 ns, 0.447 ns before that mean in scan mode.
 
 Pins
 ----
@@ -452,9 +454,10 @@ copies without the late derate  Caught in both modes (func setup +0.9916 ns at t
 committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
 ==============================  ===============================================================
 
-The views of the ECO revision, made from the ECO layout of run eco-07 on route-20 in the same
-release run, passed the same checks, and equal the committed ones. Read alone, its functional
-constraints give +0.1944 ns of setup at the slow corner and +0.0225 ns of hold at the fast
-corner (the router's reading; sign-off reads +0.289 ns of setup and +0.022 ns of hold).
+The views of the ECO revision, made from the ECO layout of run eco-08, passed the same checks,
+and equal the committed ones. Read alone, its functional constraints give +0.1760 ns of setup
+at the slow corner and +0.1018 ns of hold at the fast corner, and its scan constraints
++0.0379 ns of hold at the fast corner (the router's reading; sign-off reads +0.270, +0.103 and
++0.039 ns).
 
 The team's pin order file and the repository's README travel with the views.
