@@ -2,7 +2,7 @@ Metal fill and timing
 =====================
 
 Route-21 is the base layout of this build, made by ``make gds`` with every stage run again at
-commit ``43742ab``. Eco-08 is the ECO revision, built in another build folder on a routed
+commit ``43742ab``. Eco-08a is the ECO revision with its new flops on leaves chosen by arrival (run record ECO flops on clock leaves chosen by arrival), built in another build folder on a routed
 base whose DEF is byte for byte route-21's. Both GDS files carry the metal fill of
 ``flow/metal_fill.py``, which sign-off's extraction does not see, because the fill exists
 only in the GDS. ``make fill-timing`` reads that fill back into the routed DEF and times the
@@ -15,7 +15,7 @@ in a worktree whose build folder was a copy of route-21's, and make was given ``
 build/gds/dory_mus.gds -o build/route/dory_mus.def`` so that it took the copy as built. The
 target took 86 s and at most 1.4 GB. At commits ``5b8d23a`` and ``74a0a0a`` the same call
 ran again on route-21, with the clock arrivals now reported without derate as well. The
-first of them redid the timing sessions (47 s) and kept the extractions. For eco-08 the call
+first of them redid the timing sessions (47 s) and kept the extractions. For eco-08a the call
 was given ``FILL_TIMING_DEF`` and ``FILL_TIMING_GDS`` on that build folder's
 ``eco/dory_mus.def`` and ``eco/dory_mus.gds``, and ``FILL_TIMING_DIR=build/eco/fill_timing``,
 so that make could not rebuild the ECO (79 s and 1.4 GB at ``5b8d23a``, and the check again
@@ -38,7 +38,7 @@ Metal5      100,480   118,088   1.41 mm2
 TopMetal1   14,711    14,711    1.22 mm2
 ==========  ========  ========  =========
 
-The piece counts equal those that the fill step printed for route-21. Eco-08 has 96,049,
+The piece counts equal those that the fill step printed for route-21. Eco-08a has 96,049,
 102,959, 81,429, 86,521, 100,425 and 14,711 pieces on the same layers, again as its fill step
 printed them. With the fill as a ground net, the router's extraction also checks that no
 piece touches a signal wire, since it stops on a short. A first probe whose test fill
@@ -136,7 +136,7 @@ into 2,002,223 pieces instead of 1,795,577, gave functional setup +0.568 ns with
 a latest sink of 2.854 ns (derated) with the fill as a ground net. The target now reads the
 slow Liberty first, as the routed stages do, and OpenROAD needs it anyway.
 
-Results, eco-08
+Results, eco-08a
 ---------------
 
 From ``build/eco/fill_timing/summary.txt`` at commit ``74a0a0a``:
@@ -171,13 +171,13 @@ scan    fast    hold    +0.038           +0.041           +0.039           +0.04
 
 The OpenROAD columns come from the same target with ``FILL_TIMING_EXTRACT="openroad -exit
 -no_init"``, into ``build/eco/fill_timing_openroad`` (4 min 51 s, 1.9 GB). The clock
-arrivals of eco-08 equal route-21's within 1 ps in every figure of the table above, so the
+arrivals of eco-08a equal route-21's within 1 ps in every figure of the table above, so the
 latest sink is again 2.848 ns without derate and 2.991 ns derated with the ground net, and
 the 12 macro clock pins are again at most 2.331 ns (2.448 ns derated). Seven more flops are
 clocked in scan mode (14,410).
 
 The failing endpoint is the ECO's ``gc_priority`` register of bank 2, which also has the
-least setup slack of eco-08 without fill. The path, timed with a separate script on the
+least setup slack of eco-08a without fill. The path, timed with a separate script on the
 ground-net extraction (``report_checks -format full_clock_expanded -fields {cap slew}``),
 runs through three single-strength cells on long nets:
 
@@ -206,7 +206,7 @@ script was not changed, and the ECO was not repaired again.
 Slew, load and fanout limits
 ----------------------------
 
-Eco-08's slow nets were found over the slew limit by a separate script, which the target
+Eco-08a's slow nets were found over the slew limit by a separate script, which the target
 did not include. The timing script now counts, in each session, the pins over the slew,
 capacitance and fanout limits of the Liberty and the constraints, with the timer's own
 violation counts. It lists the five worst pins of each kind from ``report_check_types
@@ -259,8 +259,9 @@ From ``build/fill_timing_eco08/summary.txt``, the check failing on eco-08:
    FAIL margin: func slow setup slack -0.312 ns, ground net
    FAIL margin: func slow setup slack -0.127 ns, FILL shapes
 
-The counts equal those of the separate script on the earlier eco-08. The eco-08 layout read
-here is not byte for byte that one, though. It has 93,671 nets against 93,799, its fill has
+The counts equal those of the separate script on eco-08a. The eco-08 layout read here is the
+ECO after its repair sized cells before buffering (run record ECO flops on clock leaves chosen by arrival), not
+eco-08a. It has 93,671 nets against 93,799, its fill has
 96,099 pieces on Metal1 against 96,049, and its functional setup at the slow corner is
 +0.176 ns without fill (against +0.262 ns) and -0.312 ns with the ground net.
 
@@ -297,7 +298,7 @@ the layers above and below gains 122 ps. With the global densities of fill-01, t
 would still leave Metal4 near 37% and TopMetal1 near 29%, above their minimums of 35% and 25%.
 It stays an option and is not implemented, because on route-21 every margin is positive with
 the fill as a ground net and the latest sink is inside the cap on sign-off's basis. The
-shipped layout stays as it is. Neither keep-out was tried on eco-08, and neither would address its
+shipped layout stays as it is. Neither keep-out was tried on eco-08a, and neither would address its
 setup failure.
 
 Checks that must fail
@@ -307,7 +308,7 @@ Every call of ``make fill-timing`` also runs the check on a copy of the reports 
 functional slow report with the ground net is cut off 100 lines into its first clock section,
 and on the real reports with an insertion limit of 2.0 ns. Both cases run also when the check
 itself has failed, and the check's status is returned last. Every call at ``74a0a0a``, on
-route-21 and eco-08 with either extractor, caught both, on the arrivals without derate. At
+route-21 and eco-08a with either extractor, caught both, on the arrivals without derate. At
 ``ef5f4de`` the calls on route-21, eco-08 and eco-09 caught both again, and the truncated
 report was caught on the new section order (``sections setup hold limits clock, where setup
 hold limits clock clock_without_derate end are expected``):
@@ -319,7 +320,7 @@ hold limits clock clock_without_derate end are expected``):
 
 Two calls failed on the way. The first after the second clock section was added stopped in
 the truncated case's script, whose search for the clock section found both
-(``Illegal number: 69641``), and make ended with an error. The first call on eco-08 stopped
+(``Illegal number: 69641``), and make ended with an error. The first call on eco-08a stopped
 after the failed check, so neither case ran. Both were fixed before the runs above. A limit
 of 2.9 ns, between the latest sink without derate and the derated one, passes, as it must
 when the cap is judged without derate.
@@ -328,9 +329,9 @@ Weaknesses
 ----------
 
 The insertion margin with fill is thin. With the fill as a ground net, the latest sink of
-both route-21 and eco-08 is 2.848 ns without derate (0.152 ns inside the 3.0 ns limit) and
+both route-21 and eco-08a is 2.848 ns without derate (0.152 ns inside the 3.0 ns limit) and
 2.991 ns with the 5% derate (9 ps inside). OpenROAD's extraction gives 2.827 and 2.968 ns.
-Eco-08 fails functional setup at the slow corner with fill, by 0.313 ns with the ground net
+Eco-08a fails functional setup at the slow corner with fill, by 0.313 ns with the ground net
 and 0.127 ns with FILL shapes, and its slowest nets pass the 2.51 ns transition limit. The
 target did not check transitions then, so that was found by a separate script. The target
 now fails on it.
