@@ -256,8 +256,9 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
        ECO's report of the leaves it chose: in scan mode at the slow corner each of the seven
        flops is clocked within 0.019 ns of its partners' mean arrival (``gc_threshold[1]`` at
        2.414 ns, where eco-07 had 1.983 ns), and the core port registers lie within
-       0.243 ns of their mean, as in the base (sign-off allows 1.2 ns). No new leaf driver was
-       added (sign-off's frozen check: no change to the clock tree).
+       0.243 ns of their mean, as in the base (sign-off allows 1.2 ns). Eco-10, the ECO of
+       release 1.1, chose the same leaves, and its sign-off gives the same spread. No new
+       leaf driver was added (sign-off's frozen check: no change to the clock tree).
    * - R3-1
      - high
      - FLUSH is 1 and bank 3 holds no entries, while banks 0 to 2 hold entries of 17 or more

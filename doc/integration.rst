@@ -50,7 +50,7 @@ of them macro clock pins) at the slow corner, with wires estimated from the plac
 Sign-off of route-20, on its own extraction, reads the latest core port register in scan mode,
 ``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, at 2.672 ns at the slow corner, 0.33 ns
 inside the cap. The netlist views of route-20 contain no useful-skew buffers. The ECO
-revision's views (run eco-08) give the same clock tree paths as the base's.
+revision's views (run eco-10) give the same clock tree paths as the base's.
 
 Resets and start-up
 -------------------
@@ -176,18 +176,20 @@ section Configuration registers, gives the write format and the rest of the beha
 ports, pins, clock tree and power grid are the same in both revisions, so the chip needs no
 change other than the views.
 
-The ECO adds seven flops, and they join the core scan chains. In run eco-08, the ECO of the
-committed views, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is the longest) and chain 7
-still holds 706. The scan shift test of the eco-08 netlist passed on all eight chains, so only
-the test patterns change.
+The ECO adds seven flops, and they join the core scan chains. In run eco-10, the ECO of
+release 1.1 and of the committed views, chains 0 to 6 hold 2,057 to 2,062 flops (chain 0 is
+the longest) and chain 7 still holds 706. The scan shift test of the eco-10 netlist passed on
+all eight chains, so only the test patterns change.
 
 Each new flop joins an existing leaf of the core tree, the one whose clock arrival is closest
-to that of the registers it exchanges data with. Sign-off of eco-08 passed (``SIGNOFF PASS``,
-31 checks) with 126 cells added, 10 moved, 29 resized and 20 removed, setup
-+0.270 ns (functional mode, slow corner) and hold +0.039 ns (scan mode, fast corner). In scan
-mode at the slow corner the seven flops are clocked at 2.375 to 2.450 ns, each within
-0.019 ns of the mean of its partners, and every core flop lies within 0.243 ns of the mean of
-2.429 ns, as in the base. In functional mode the port registers are within 0.155 ns of it.
+to that of the registers it exchanges data with, among the leaves with a free sink whose
+driver lies within 150 um. Sign-off of eco-10 passed (``SIGNOFF PASS``, 31 checks) with 145
+cells added, 30 moved, 69 resized and 20 removed, setup +0.537 ns (functional mode, slow
+corner) and hold +0.039 ns (scan mode, fast corner). The ECO stage put each of the seven
+flops within 0.024 ns of the mean arrival of its partners (slow corner, derated), and every
+core flop lies within 0.243 ns of the mean of 2.429 ns in scan mode, as in the base. In
+functional mode the port registers are within 0.155 ns of it (run eco-08, whose leaves are
+the same).
 
 Release 1.0 shipped eco-07, where ``gc_threshold[1]`` and ``[2]`` hung on the net of a
 balancing buffer, the nearest clock net with a free sink, and ``gc_threshold[1]`` was clocked
@@ -282,48 +284,42 @@ missing, cut off or has a line it cannot read.
 Slack
 ~~~~~
 
-Route-21 is the base layout of this build. Eco-08 and eco-09 are ECO revisions built on it,
-and eco-09, the one in this build, was repaired to 80% of the slew and load limits and to the
-routing stages' 0.5 ns setup margin. With the
-fill drawn as a ground net, both gain 7.6% of extracted wire capacitance and 17.1% to 17.2%
-on the clock nets (5.0% to 5.1% and 10.9% to 11.0% as FILL shapes). Worst slack in ns, from
-the router's extraction:
+The figures below come from ``make fill-timing`` and ``make eco-fill-timing`` in the release
+run of 1.1 (route-22 and eco-10), with the check of slew, load and fanout limits from the
+same targets run again on route-21 and eco-09, whose routed DEFs equal route-22's and
+eco-10's byte for byte. With the fill drawn as a ground net, both revisions gain 7.6% of
+extracted wire capacitance and about 17% on the clock nets (5.0% and 11% as FILL shapes).
+Worst slack in ns, from the router's extraction:
 
 ======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
-layout                  route-21                           eco-08
+layout                  route-22                           eco-10
 ----------------------  --------------------------------  --------------------------------
 mode    corner  check   no fill  ground net  FILL shapes  no fill  ground net  FILL shapes
 ======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
-func    slow    setup   +0.583   +0.245      +0.375       +0.262   -0.313      -0.127
-func    slow    hold    +0.376   +0.357      +0.365       +0.353   +0.357      +0.354
+func    slow    setup   +0.583   +0.245      +0.375       +0.449   +0.043      +0.214
+func    slow    hold    +0.376   +0.357      +0.365       +0.353   +0.357      +0.355
 func    fast    setup   +2.856   +2.820      +2.833       +2.856   +2.820      +2.833
 func    fast    hold    +0.121   +0.120      +0.121       +0.102   +0.101      +0.100
-scan    slow    setup   +16.423  +15.556     +15.888      +16.416  +15.553     +15.884
-scan    slow    hold    +0.205   +0.219      +0.213       +0.206   +0.219      +0.214
-scan    fast    setup   +25.027  +24.761     +24.864      +25.026  +24.761     +24.863
+scan    slow    setup   +16.423  +15.556     +15.888      +16.420  +15.557     +15.888
+scan    slow    hold    +0.205   +0.219      +0.213       +0.206   +0.219      +0.213
+scan    fast    setup   +25.027  +24.761     +24.864      +25.028  +24.762     +24.864
 scan    fast    hold    +0.038   +0.041      +0.040       +0.038   +0.041      +0.040
 ======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
 
-On route-21 the fill costs functional setup 0.338 ns at the slow corner, and the worst path
+In the base the fill costs functional setup 0.338 ns at the slow corner, and the worst path
 moves to ``u_ingress.push_expected[24]``. Single paths lose up to 0.811 ns, the most being
 those from ``g_bank[0].u_bank.gc_read_pointer[1]`` to the address pins of both way macros of
 bank 0 (slack 1.159 to 0.348 ns). Hold changes by at most 0.02 ns at the worst endpoint of
 any mode and corner, because the clock and the data paths slow down together.
 
-Eco-08 fails functional setup at the slow corner with the fill in either form, and
-OpenROAD's extractor on the same inputs gives -0.172 ns with the ground net. The endpoint is
-``g_bank[2].u_bank.gc_priority``, a register of the ECO, which has the least setup slack of
-the revision without fill too. Its path from ``u_ingress.gq_push_valid[2]`` runs through
-three single-strength cells that drive long nets: ``_049490_`` (0.10 pF), ``_060616_`` (0.18
-pF) and the ECO's ``eco_cell_79`` (0.16 pF), with transitions of up to 2.25 ns without fill
-and 2.37 ns with it. The fill adds
-0.647 ns to the data arrival and 0.073 ns to the capture clock. The same slow nets also break
-the Liberty's 2.51 ns transition limit with fill (36 pins with the ground net, 13 with FILL
-shapes, none without). The cause is the ECO's weak drivers on long wires, not fill beside the
-clock nets, so a clock keep-out in the fill would not help. The ECO's repair with margins on
-the limits and on setup mends it. Eco-09 has functional setup at the slow corner of +0.449
-ns without fill, +0.043 ns with the ground net and +0.214 ns with FILL shapes, and its other
-worst slacks are within 4 ps of eco-08's in the table above.
+In the ECO revision the fill costs 0.406 ns, and the worst path with the fill as a ground net
+ends at ``g_bank[0].u_bank.u_way1.u_macro/A_ADDR[5]``, through the ECO's arbiter. The ECO
+layouts before eco-09 failed here: eco-08a had +0.262 ns without fill and -0.313 ns with it,
+on ``g_bank[2].u_bank.gc_priority``, whose path ran through single-strength cells on long
+nets, and the same nets broke the Liberty's 2.51 ns transition limit with fill (run record
+Metal fill and timing). The cause was the ECO's weak drivers on long wires, not fill beside
+the clock nets, so the ECO's repair now works to the routing stages' margins of setup (0.5 ns),
+slew and load (80% of their limits) instead of a change to the fill.
 
 Pins over the slew limit at the slow corner, in either mode (no pin is over a limit at the
 fast corner, and none over the capacitance or fanout limit anywhere):
@@ -343,7 +339,7 @@ eco-09, and one cell output (``_045755_/Y``) drives exactly the fanout limit of 
 Clock arrival
 ~~~~~~~~~~~~~
 
-Clock arrival on route-21 in functional mode, in ns, with the fill drawn as a ground net
+Clock arrival on route-22 in functional mode, in ns, with the fill drawn as a ground net
 (the change from no fill in brackets):
 
 =================================  ==============  ==============  ==============  ==============
@@ -355,7 +351,7 @@ latest of the 12 macro clock pins  2.331 (+0.072)  2.448 (+0.076)  0.999 (+0.023
 latest core sink                   2.848 (+0.170)  2.991 (+0.178)  1.302 (+0.066)  1.367 (+0.069)
 =================================  ==============  ==============  ==============  ==============
 
-Eco-08 gives the same figures within 1 ps. The chip should expect the mean arrivals under
+Eco-10 gives the same figures within 1 ps. The chip should expect the mean arrivals under
 Clocks 0.06 to 0.08 ns later at the slow corner and 0.02 to 0.03 ns later at the fast
 corner. The latest sink, ``g_bank[3].u_bank.g_gc_entry[7].destination[1]``, is at 2.679 ns
 without fill and at 2.848 ns with the fill as a ground net, 0.152 ns inside the 3.0 ns limit
@@ -454,10 +450,10 @@ copies without the late derate  Caught in both modes (func setup +0.9916 ns at t
 committed abstract and models   Equal to the rebuilt ones (sign-off, rebuilt, 4 of 4 items).
 ==============================  ===============================================================
 
-The views of the ECO revision, made from the ECO layout of run eco-08, passed the same checks,
-and equal the committed ones. Read alone, its functional constraints give +0.1760 ns of setup
-at the slow corner and +0.1018 ns of hold at the fast corner, and its scan constraints
-+0.0379 ns of hold at the fast corner (the router's reading; sign-off reads +0.270, +0.103 and
-+0.039 ns).
+The views of the ECO revision, made from the ECO layout of run eco-10 in the same release
+run, passed the same checks, and equal the committed ones. Read alone, its functional
+constraints give +0.4486 ns of setup at the slow corner and +0.1017 ns of hold at the fast
+corner, and its scan constraints +0.0379 ns of hold at the fast corner (the router's reading;
+sign-off reads +0.537, +0.104 and +0.039 ns).
 
 The team's pin order file and the repository's README travel with the views.

@@ -35,8 +35,9 @@ record                     runs
                            derivation, the waits behind full sets, and the release of waiting
                            sets sketched, simulated and synthesized
 ``eco_first.rst``          eco-01: the relocation-priority ECO on route-13
-``release.rst``            route-18 and route-20, the release runs from an empty build
-                           folder, and the ECO runs eco-02 to eco-07 on the new base
+``release.rst``            route-18, route-20 and route-22, the release runs from an empty
+                           build folder, the ECO runs eco-02 to eco-07 and eco-10, and the
+                           release bars of 1.1
 ``metal_fill.rst``         fill-01 and fill-02: metal and Activ fill in the GDS merge
 ``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
                            layouts, and on the kit's macros alone

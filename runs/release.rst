@@ -1,6 +1,108 @@
 Release runs of both revisions
 ==============================
 
+Release 1.1 (route-22, eco-10)
+------------------------------
+
+Run route-22 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit ``b66c4ef`` in a
+fresh worktree beside the locked limits, with an empty build folder, started at 23:18 on
+2026-12-22 and finished at 00:17. It synthesized the RTL of ``d7dc0f1``, laid it out to GDS
+with metal and Activ fill, laid the relocation-priority ECO onto the routed base (run eco-10)
+and filled its GDS, built the hand-off views of both revisions, ran the whole sign-off of the
+base with ``--record`` and the project's own checks, then the whole sign-off of the ECO
+revision with ``--record`` and its own checks. The metal fill's timing analysis of each
+revision now runs among those checks. ``make release-bars THREADS=8`` followed in the same
+worktree. The layout stages of the base took 8 minutes and the whole target 59 minutes. The
+kit's whole deck ran on the ECO's GDS of eco-09 beside it (record of the kit's DRC with extra
+rules and density).
+
+Route-22's routed DEF is byte for byte that of route-21, the base that ``make gds`` rebuilt at
+``43742ab`` earlier the same day, and the figures that sign-off reports equal those of route-20,
+as do the abstract and timing models, so the base layout of release 1.0 is repeated. Eco-10's
+routed DEF is byte for byte that of eco-09, the ECO made at ``dc5a107`` on route-21, and its
+views equal the committed ones, which were made from eco-09. The lock comparison ran, since the
+worktree lies beside the locked limits, and passed in both revisions.
+
+Base
+~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 76 s
+   PASS  slack        42 of 42 items passed, 212 s
+   PASS  gatesim      24 of 24 items passed, 783 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dory_mus: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's own checks after it passed: check-placed in both modes, check-floorplan and
+check-tree, now run in the router, the four-state simulation, the scan shift through all eight
+chains of the routed netlist and the fill's timing, each with its failing cases caught. The
+fill's timing gave +0.245 ns of functional setup at the slow corner with the fill as a
+grounded net (+0.583 ns without it, on the router's extraction) and a latest clock sink of
+2.848 ns without derate.
+
+ECO revision
+~~~~~~~~~~~~
+
+Eco-10 is ``make eco`` in the same run: the ECO's new flops on the clock leaves closest in
+arrival to their partners, and the repair that sizes before it buffers and works to the
+routing stages' margins. Its sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 390 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dory_mus_eco: 31 passed; not applicable: levels, faults, record
+
+The frozen check found no change to ports, pins, pin order, outline or clock tree. The scan
+shift through all eight chains of the ECO netlist (2,057 to 2,062 flops on ``core_clk`` and
+706 on ``dma_clk``, 15,116 scan flops each in exactly one chain), the four-state simulation of
+the patched RTL and the fill's timing passed.
+
+==================================  ==============  ==============  ==============
+figure                              eco-07          eco-08          eco-10
+==================================  ==============  ==============  ==============
+base                                route-20        route-21        route-22
+leaf of a new flop                  nearest         by arrival      by arrival
+repair                              buffers first   sizing first    sizing first, to
+                                                                    the margins
+setup slack, slow corner            +0.289 ns       +0.270 ns       +0.537 ns
+hold slack, fast corner             +0.022 ns       +0.039 ns       +0.039 ns
+cells added (at most 150)           128             126             145
+cells moved (at most 400)           13              10              30
+cells resized                       33              29              69
+nets rerouted                       807             812             1,012
+port registers, scan, slow          0.447 ns        0.243 ns        0.243 ns
+setup with fill, ground net         --              --              +0.043 ns
+pins over slew with fill            --              36              0
+power                               83.7 mW         --              83.7 mW
+==================================  ==============  ==============  ==============
+
+The eco-08 columns come from its run record (ECO flops on clock leaves chosen by arrival), not
+from a release run, and its fill figures from the run record of fill timing. In eco-10 the
+seven new flops lie within 0.024 ns of the mean arrival of their partners by the ECO stage's
+report (derated, slow corner), and the scan-mode spread of 0.243 ns is set by a base
+register, as in the base. The repair's sizing pass stopped at +0.448 ns on the router's
+extraction, short of its 0.5 ns target. Its margin costs 15 more added cells than eco-08, and
+leaves 5 of the 150.
+
+Release bars
+~~~~~~~~~~~~
+
+@BARS@
+
+Not checked in route-22 and eco-10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the kit's DRC without its extra rules and density. Its extraction does not see
+the metal fill, whose effect the fill's timing analysis bounds with the fill as a grounded
+net. ``make eco-equivalence`` was not run on eco-10 (sign-off's equivalence check passed).
+
 Release 1.0 (route-20, eco-07)
 ------------------------------
 

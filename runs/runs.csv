@@ -42,3 +42,7 @@ route-20,2026-12-22,9deedc1,signoff,+0.678,0.000,+0.039,,0,1717950,"release run:
 eco-07,2026-12-22,9deedc1,signoff,+0.289,0.000,+0.022,,0,1719313,"ECO of the release run on route-20: SIGNOFF PASS with 30 checks, recorded; 128 cells added, 13 moved, 33 resized, 20 removed, 807 nets rerouted; frozen: no change to ports, pins, pin order, outline or clock tree; scan shift of the ECO netlist and four-state of the patched RTL passed; views of both revisions equal the committed ones"
 eco-08a,2026-12-22,2d688e4,signoff,+0.333,0.000,+0.039,,0,1720539,"ECO on a copy of the base rebuilt by make gds at 43742ab (layout flow of route-20), with the new flops on the clock leaves closest in arrival to their partners: SIGNOFF FAIL with 30 checks passed; goals failed on cells_added 254 (at most 150), 150 of them from the repair's first round; 38 moved, 157 resized, 20 removed, 1442 nets rerouted; port registers in scan mode 0.243 ns from the mean (eco-07: 0.447)"
 eco-08,2026-12-22,68b9c8a,signoff,+0.270,0.000,+0.039,,0,1719231,"eco-08a with each repair round sizing before buffering: make eco, make views-eco, make eco-checks and the ECO sign-off with -j 4, not recorded: SIGNOFF PASS with 31 checks; 126 cells added, 10 moved, 29 resized, 20 removed, 812 nets rerouted; new flops within 0.019 ns of their partners' mean arrival; port registers 0.243 ns (scan) and 0.155 ns (func) from the mean; frozen: no change to ports, pins, outline or clock tree; scan shift and four-state passed"
+route-21,2026-12-22,43742ab,gds,+0.678,0.000,+0.039,,0,1717950,"make gds THREADS=8 from an empty build folder; sign-off with --release on it (SIGNOFF PASS, 31 checks) gave route-20's figures, and its views equal the committed ones; fill timing with the fill as a grounded net: setup +0.245 ns (router's extraction), latest sink 2.848 ns without derate"
+eco-09,2026-12-22,dc5a107,eco,+0.537,0.000,+0.039,,0,1719668,"ECO on route-21 with the repair sizing first and working to the routing stages' margins (setup 0.5 ns, slew and load 80%): sign-off frozen, electrical and slack only, all passed; 145 cells added, 30 moved, 69 resized, 20 removed, 1012 nets rerouted; fill timing +0.043 ns setup with the grounded fill and no pin over a limit"
+route-22,2026-12-22,b66c4ef,signoff,+0.678,0.000,+0.039,,0,1717950,"release run of 1.1: make signoff THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder in a fresh worktree beside the locked limits; routed DEF equal to route-21's; SIGNOFF PASS with 30 checks, recorded; own checks and fill timing passed"
+eco-10,2026-12-22,b66c4ef,signoff,+0.537,0.000,+0.039,,0,1719668,"ECO of the release run of 1.1 on route-22, routed DEF equal to eco-09's: SIGNOFF PASS with 31 checks, recorded; 145 cells added, 30 moved; scan shift, four-state and fill timing passed"

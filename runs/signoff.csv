@@ -28,16 +28,16 @@ dory_mus_eco,bench_updates_per_kcycle,713
 dory_mus_eco,bench_updates_per_kcycle_spread21,78
 dory_mus_eco,bench_updates_per_kcycle_spread42,32
 dory_mus_eco,bench_updates_per_kcycle_wide,14
-dory_mus_eco,cell_area_um2,1.71931e+06
+dory_mus_eco,cell_area_um2,1.71967e+06
 dory_mus_eco,core_area_um2,5.058e+06
 dory_mus_eco,die_area_um2,5.15793e+06
 dory_mus_eco,excepted_endpoints,624
 dory_mus_eco,exceptions,17
-dory_mus_eco,hold_slack_ns,0.021725
+dory_mus_eco,hold_slack_ns,0.039386
 dory_mus_eco,max_delays_ns,48.5
 dory_mus_eco,period_ns,8.5
-dory_mus_eco,power_mw,83.6862
-dory_mus_eco,setup_slack_ns,0.288642
+dory_mus_eco,power_mw,83.6936
+dory_mus_eco,setup_slack_ns,0.536581
 dory_mus_eco,synth_cells,59923
 dory_mus_eco,timed_endpoints,84814
-dory_mus_eco,wire_length_um,8.7838e+06
+dory_mus_eco,wire_length_um,8.78492e+06
