@@ -285,9 +285,10 @@ Slack
 ~~~~~
 
 The figures below come from ``make fill-timing`` and ``make eco-fill-timing`` in the release
-run of 1.1 (route-22 and eco-10), with the check of slew, load and fanout limits from the
-same targets run again on route-21 and eco-09, whose routed DEFs equal route-22's and
-eco-10's byte for byte. With the fill drawn as a ground net, both revisions gain 7.6% of
+run of 1.1 (route-22 and eco-10). The check of slew, load and fanout limits came later, and
+the same targets at commit ``331d0a7`` ran it on that run's build (no pin over a limit in
+either revision) and on route-21 and eco-09, whose routed DEFs equal route-22's and eco-10's
+byte for byte. With the fill drawn as a ground net, both revisions gain 7.6% of
 extracted wire capacitance and about 17% on the clock nets (5.0% and 11% as FILL shapes).
 Worst slack in ns, from the router's extraction:
 

@@ -325,6 +325,21 @@ after the failed check, so neither case ran. Both were fixed before the runs abo
 of 2.9 ns, between the latest sink without derate and the derated one, passes, as it must
 when the cap is judged without derate.
 
+Release run of 1.1
+------------------
+
+``make signoff`` at ``b66c4ef`` ran ``make fill-timing`` and ``make eco-fill-timing`` on
+route-22 and eco-10, whose routed DEFs equal route-21's and eco-09's byte for byte, and whose
+fill GDS files hold the same count of fill boxes. Both passed, with every figure equal to route-21's and
+eco-09's above within 1 ps, and both failing cases were caught. That commit did not yet
+count the pins over the limits, so the same targets ran again at ``331d0a7`` on the release
+run's build, into ``build/fill_timing_limits`` and ``build/eco/fill_timing_limits`` with ``-o``
+on the layout files. Both passed with no pin over a slew, capacitance or fanout limit:
+
+.. code-block:: text
+
+   PASS fill_timing: setup and hold slack at least 0, no pin over a slew, capacitance or fanout limit and every clock sink within 3.0 ns without derate, in modes func scan at corners slow fast, without fill and with each variant; latest sink 2.848 ns without derate (2.991 ns derated) in scan slow core_clk, ground net
+
 Weaknesses
 ----------
 
