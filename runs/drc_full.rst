@@ -6,6 +6,18 @@ Sign-off runs the kit's DRC without its extra rules and without density, as at a
 shipped layout: every table, the extra rules of ``sg13g2_maximal`` and the density rules, in
 ``DRC_PARTS`` parts, writing a marker database per table.
 
+Shipped layouts of release 1.1
+------------------------------
+
+The base of release 1.1 (route-22) repeats route-20: its routed DEF equals route-21's byte
+for byte, and its sign-off figures and views equal route-20's, so the result below for
+route-20 stands for it. The ECO changed. ``make drc-full DRC_PARTS=4 THREADS=4`` started at
+23:19 on 2026-12-22 on a copy of the filled GDS of eco-09 (SHA-256 ``0415229a...``), made at
+``dc5a107`` on route-21 before the release run. Eco-10, the ECO of release 1.1, has eco-09's
+routed DEF byte for byte, and KLayout's ``strmcmp`` finds the two GDS files equal (exit 0),
+though their bytes differ. The run had not finished when release 1.1 landed, so the ECO of
+release 1.1 has not yet been through the extra rules and the offgrid table.
+
 Shipped layouts of release 1.0
 ------------------------------
 

@@ -94,7 +94,27 @@ leaves 5 of the 150.
 Release bars
 ~~~~~~~~~~~~
 
-@BARS@
+``make release-bars THREADS=8`` ran in the same worktree after ``make signoff``, from 00:18 to
+00:56 on 2026-12-23, and passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dory_mus: 31 passed; not applicable: frozen, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dory_mus_eco: 32 passed; not applicable: levels, faults
+
+A comparison of each ``report.json`` with that of the recorded run shows what the bars judged
+beyond it. Every check and item of the recorded run is there with the same result. The record
+check, which the recorded run wrote and did not compare, compared all 21 figures and the
+list with ``runs/signoff.csv`` (23 items, each within its 2%). The DRC check's note gives the
+release as the reason for leaving the kit's extra rules out, where the recorded run gives the
+configuration's ``extra_rules = false``, and the same rules ran. The bars fail on an open
+item, but nothing failed, so the pending row ``wide_rate``, which names no check of the
+sign-off command, counted as nothing open. No fault is marked for a release. The base's
+bars had also passed twice on route-21 earlier the same session (31 checks each).
 
 Not checked in route-22 and eco-10
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
