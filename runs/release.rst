@@ -114,7 +114,7 @@ release as the reason for leaving the kit's extra rules out, where the recorded 
 configuration's ``extra_rules = false``, and the same rules ran. The bars fail on an open
 item, but nothing failed, so the pending row ``wide_rate``, which names no check of the
 sign-off command, counted as nothing open. No fault is marked for a release. The base's
-bars had also passed twice on route-21 earlier the same session (31 checks each).
+bars had also passed twice on route-21 earlier that evening (31 checks each).
 
 Not checked in route-22 and eco-10
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
