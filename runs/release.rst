@@ -121,7 +121,9 @@ Not checked in route-22 and eco-10
 
 Sign-off runs the kit's DRC without its extra rules and density. Its extraction does not see
 the metal fill, whose effect the fill's timing analysis bounds with the fill as a grounded
-net. ``make eco-equivalence`` was not run on eco-10 (sign-off's equivalence check passed).
+net. ``make eco-equivalence``, the project's own equivalence of the ECO netlist with the
+patched RTL, ran on eco-10 in the same worktree after the release bars and passed (exit 0, in
+14 s).
 
 Release 1.0 (route-20, eco-07)
 ------------------------------
