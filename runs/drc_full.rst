@@ -15,8 +15,11 @@ route-20 stands for it. The ECO changed. ``make drc-full DRC_PARTS=4 THREADS=4``
 23:19 on 2026-12-22 on a copy of the filled GDS of eco-09 (SHA-256 ``0415229a...``), made at
 ``dc5a107`` on route-21 before the release run. Eco-10, the ECO of release 1.1, has eco-09's
 routed DEF byte for byte, and KLayout's ``strmcmp`` finds the two GDS files equal (exit 0),
-though their bytes differ. The run had not finished when release 1.1 landed, so the ECO of
-release 1.1 has not yet been through the extra rules and the offgrid table.
+though their bytes differ. Every table but the extra rules had finished by 00:04, with two
+rules broken as on the earlier layouts: 12,288 ``metal1_pin_Offgrid`` markers, all inside the
+12 macro outlines by their positions against eco-09's DEF, and TopMetal2's density (TM2.c).
+The extra rules of ``sg13g2_maximal`` had not finished when release 1.1 landed, so the ECO of
+release 1.1 has not yet been through them.
 
 Shipped layouts of release 1.0
 ------------------------------
