@@ -18,8 +18,16 @@ routed DEF byte for byte, and KLayout's ``strmcmp`` finds the two GDS files equa
 though their bytes differ. Every table but the extra rules had finished by 00:04, with two
 rules broken as on the earlier layouts: 12,288 ``metal1_pin_Offgrid`` markers, all inside the
 12 macro outlines by their positions against eco-09's DEF, and TopMetal2's density (TM2.c).
-The extra rules of ``sg13g2_maximal`` had not finished when release 1.1 landed, so the ECO of
-release 1.1 has not yet been through them.
+The extra rules of ``sg13g2_maximal`` finished at 01:13 on 2026-12-23, after 6,885 s, and the
+whole run after 6,891 s, with these log lines:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   Violated rules are : {'TM2.c', 'metal1_pin_Offgrid'}
+
+The ECO layout of release 1.1 therefore carries only the kit macros' offgrid markers and
+TopMetal2's density, like both layouts of release 1.0.
 
 Shipped layouts of release 1.0
 ------------------------------
