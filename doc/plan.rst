@@ -462,20 +462,39 @@ outstanding at a time, and the banks are served round robin.
 
 A set read for a waiting host update (``set_wait_q``) skips no way until another way of the
 set has merged. Its ways that hit a LOADING or EVICTING slot wait for the slot to become VALID.
-An absent way of such a set is a miss candidate only while no other valid way of the set hits
-a slot that is not INVALID, because that way will merge without a load. It then goes through
-the miss register and is parked. Once another way has merged, every way of the set that is
-neither merged nor skipped is skipped, parked ways included, so the set completes and the host
-update is started again. A wait holds the host stream of every bank (section Widest spread),
-so a set must not wait for an unrelated load.
+An absent way of such a set is no miss candidate of any class while another valid way of the
+set hits a slot that is not INVALID, because that way will merge without a load. Only when
+every valid way of the set is absent does a way go through the miss register, where it takes a
+victim or is parked. Once another way has merged, every open way of the set that does not hit
+a VALID slot is skipped in the next cycle, absent and parked ways included, so the set
+completes with no victim taken and no load requested for it, and the host update is started
+again. A wait holds the host stream of every bank (section Widest spread), so a set must not
+wait for a load that it does not need.
 
-The RTL of commit ``d7dc0f1`` does not release waiting sets this way. It makes every absent
-way of a waiting set a miss candidate, which replaces a segment for a set that needs none, and
-it skips only the ways that hit a LOADING or EVICTING slot, so a parked way holds its set, and
-the host stream, until the next ``ld_done`` or ``wb_done``. The release is left to a later
-release of the RTL (section RTL freeze). In the drain it changes two terms of each way: the skip takes
-``way_moving || set_parked_q`` in place of ``way_moving``, and a way joins the candidates of
-waiting sets only while the other way of its set is invalid or absent.
+The release takes no register. In each way of each bank the drain adds two terms:
+
+* ``way_candidate`` is cleared while ``set_wait_q`` is set and the other way is valid and
+  hits a slot that is not INVALID;
+* ``way_skip`` is set for an open way whose other way has merged (``way_may_skip``) when it
+  hits a LOADING or EVICTING slot, as before, or when its set waits and it does not hit a
+  VALID slot.
+
+No way of a waiting set is parked while its other way hits a VALID slot. The way entered the
+miss register only while every valid way of its set was absent, a slot becomes VALID only at
+an ``ld_done``, and every ``ld_done`` clears the parked flags. A merge of the other way
+therefore never finds a parked way, and a skip term for parked ways is not needed.
+
+After the merge in cycle *A*, the other way is skipped at the end of *A* + 1 and the set
+completes in *A* + 2, unless a way is still in the miss register.
+
+The RTL of commit ``d7dc0f1`` (release 1.1) does not release waiting sets. It makes every
+absent way of a waiting set a miss candidate, which replaces a segment for a set that needs
+none, and it skips only the ways that hit a LOADING or EVICTING slot, so a parked way holds
+its set, and the host stream, until the next ``ld_done`` or ``wb_done``. An earlier sketch of
+the release skipped ``way_moving || set_parked_q`` and removed the absent way only from the
+candidates of waiting sets. Its skip term for parked ways never fires, and once the other way
+had merged the absent way joined the lowest class of candidates, took a victim and requested
+a load that no entry needed. Release 1.2 makes the change as above (section RTL freeze).
 
 Misses and loads
 ~~~~~~~~~~~~~~~~
