@@ -189,8 +189,10 @@ $(GDS_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.py
 	klayout -zz -r flow/picture.py -rd design=$< -rd lyt=$(PLATFORM)/sg13g2.lyt -rd lefs="$(LAYOUT_LEFS)" -rd png=$@ -rd width=900 \
 	  > $(GDS_DIR)/picture.log 2>&1 || { tail -20 $(GDS_DIR)/picture.log; exit 1; }
 
-# ECO on the routed layout of the frozen RTL, and the hand-off views
--include eco/patch.mk eco/eco.mk flow/views.mk
+# ECOs on routed layouts, and the hand-off views
+include eco/patch.mk eco/eco.mk
+-include eco/drain.mk flow/views.mk
+
 
 # setup margin around the skew stage and the room at the bank arbiters, for the ECO
 include flow/margins.mk
@@ -254,9 +256,9 @@ scan-shift: $(PLACE_DIR)/$(TOP).def
 	  echo "scan-shift: tests/cases/scan_shift_swap.tcl was not caught by the shift, see build/scan_shift/swap.log" >&2; exit 1; \
 	fi
 
-# four-state simulation of the RTL, and a copy with one reset removed that must fail
-four-state:
-	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/rtl
+# four-state simulation of the base's RTL, and a copy of rtl/ with one reset removed that must fail
+four-state: $(if $(filter 1.2,$(RELEASE)),$(DRAIN_DESIGN))
+	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/rtl $(BASE_RTL_DIR)
 	@sh tests/cases/four_state_unreset_count.sh build/four_state/unreset_count/rtl
 	@SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/unreset_count build/four_state/unreset_count/rtl > build/four_state/unreset_count.log 2>&1; \
 	if grep -q '^FAIL known gc_done_valid' build/four_state/unreset_count.log; then \
@@ -269,15 +271,15 @@ four-state:
 SEEDS ?= 64
 SEED_DIR ?= build/seed_rates
 .PHONY: seed-rates
-seed-rates:
+seed-rates: $(BASE_DESIGN)
 	@mkdir -p $(SEED_DIR)
-	@SIMULATE=$(SIM_RUN) SIM_THREADS=1 CASE=tests/cases/seed_goal_above_reach.tcl tclsh scripts/seed_rates.tcl $(SEED_DIR)/case 1 > $(SEED_DIR)/case.log 2>&1; \
+	@DESIGN=$(BASE_DESIGN) SIMULATE=$(SIM_RUN) SIM_THREADS=1 CASE=tests/cases/seed_goal_above_reach.tcl tclsh scripts/seed_rates.tcl $(SEED_DIR)/case 1 > $(SEED_DIR)/case.log 2>&1; \
 	if grep -q '^MISS seed 1 workload: .*lookups_per_kcycle [0-9]* below goal 1001' $(SEED_DIR)/case.log; then \
 	  echo "seed-rates: tests/cases/seed_goal_above_reach.tcl caught: $$(grep -m1 '^MISS seed 1 workload' $(SEED_DIR)/case.log)"; \
 	else \
 	  echo "seed-rates: tests/cases/seed_goal_above_reach.tcl was not caught, see $(SEED_DIR)/case.log" >&2; exit 1; \
 	fi
-	SIMULATE=$(SIM_RUN) SIM_THREADS=1 tclsh scripts/seed_rates.tcl $(SEED_DIR)/runs $(SEEDS)
+	DESIGN=$(BASE_DESIGN) SIMULATE=$(SIM_RUN) SIM_THREADS=1 tclsh scripts/seed_rates.tcl $(SEED_DIR)/runs $(SEEDS)
 
 # counts of the log, drain and link in one test, from a probe that the testbench gets only here (outside CI)
 PROBE_TEST ?= spread21
@@ -309,7 +311,7 @@ rate-probe:
 
 # the kit's whole DRC deck, extra rules and density included, on a shipped layout; it runs for over an hour,
 # so it stays out of make signoff and its result is recorded in the run records
-DRC_GDS ?= $(GDS_DIR)/$(TOP).gds
+DRC_GDS ?= $(BASE_GDS)
 DRC_DIR ?= build/drc_full
 DRC_PARTS ?= 4
 .PHONY: drc-full
@@ -323,14 +325,14 @@ drc-full:
 # the whole sign-off: every check of the sign-off command on the routed layout, then the project's own checks
 # both revisions are built and judged even when the first fails, and the target fails at the end for any miss
 SIGNOFF_FLAGS ?=
-signoff: $(GDS_DIR)/$(TOP).gds
+signoff: $(BASE_GDS) $(ECO_DIR)/$(TOP).gds
 	@failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed="$$failed base-signoff"; \
+	signoff run $(SIGNOFF_BASE) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full || failed="$$failed base-signoff"; \
 	$(MAKE) check-placed check-floorplan check-tree four-state || failed="$$failed base-checks"; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v || failed="$$failed base-scan-shift"; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(basename $(BASE_DEF)).v || failed="$$failed base-scan-shift"; \
 	$(MAKE) fill-timing || failed="$$failed base-fill-timing"; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/eco/signoff_full || failed="$$failed eco-signoff"; \
+	signoff run $(SIGNOFF_ECO) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_full || failed="$$failed eco-signoff"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) eco-fill-timing || failed="$$failed eco-fill-timing"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
@@ -343,11 +345,11 @@ eco-checks: $(ECO_DIR)/$(TOP).gds
 	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl $(ECO_DIR)/four_state $(ECO_SRC)/rtl
 
 # sign-off's release bars on both revisions, each in a folder of its own
-release-bars: $(GDS_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).gds
+release-bars: $(BASE_GDS) $(ECO_DIR)/$(TOP).gds
 	@failed=""; \
 	$(MAKE) views || failed="$$failed views"; \
-	signoff run signoff/$(TOP).toml --release -j $(THREADS) --out build/signoff_release || failed="$$failed base"; \
-	signoff run signoff/$(TOP)_eco.toml --release -j $(THREADS) --out build/eco/signoff_release || failed="$$failed eco"; \
+	signoff run $(SIGNOFF_BASE) --release -j $(THREADS) --out build/signoff_release || failed="$$failed base"; \
+	signoff run $(SIGNOFF_ECO) --release -j $(THREADS) --out $(ECO_DIR)/signoff_release || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "release-bars: failed:$$failed" >&2; exit 1; fi; \
 	echo "release-bars: both revisions passed the release bars"
 

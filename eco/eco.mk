@@ -1,80 +1,102 @@
-# functional ECO on the routed layout of the frozen RTL
-ECO_BASE_DIR ?= build/route
-ECO_BASE_SYNTH ?= build/synth
-ECO_DIR := build/eco
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+# functional ECOs on routed layouts: the release of waiting sets on the routed base of release 1.1 gives base 1.2,
+# and the relocation priority on the base of the release gives its ECO revision
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 SLOW_CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RECORD_DIR := build/record
+tree_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 
-.PHONY: eco eco-equivalence eco-signoff
+ifeq ($(RELEASE),1.1)
+ECO_BASE_LAYOUT := $(ROUTE_DIR)/14_fill
+ECO_BASE_SYNTH := $(SYNTH_DIR)/$(TOP).v
+else
+ECO_BASE_LAYOUT := $(DRAIN_DIR)/layout/17_fill
+ECO_BASE_SYNTH := $(DRAIN_DIR)/synth/$(TOP).v
+endif
+
+.PHONY: eco drain eco-equivalence drain-equivalence eco-signoff
 
 eco: $(ECO_DIR)/$(TOP).gds
+drain: $(DRAIN_DIR)/$(TOP).gds
 
-# the base RTL synthesized again with a record of its choices, which must give the base's own netlist
-$(ECO_DIR)/base_synth/inputs.sha: FORCE $(DESIGN) $(RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS)
+# the RTL of release 1.1 synthesized again with a record of its choices, which must give the netlist of its routed
+# base; every ECO synthesis follows this record
+$(RECORD_DIR)/inputs.sha: FORCE $(DESIGN) $(RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS)
 	$(digest)
 
-$(ECO_DIR)/base_synth/record.txt: $(ECO_DIR)/base_synth/inputs.sha
+$(RECORD_DIR)/record.txt: $(RECORD_DIR)/inputs.sha | $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(@D)/stages
 	printf '%s\n' $(RTL) > $(@D)/files.txt
-	SYNTH_RECORD=$@ $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(@D)/files.txt > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@cmp -s $(@D)/$(TOP).v $(ECO_BASE_SYNTH)/$(TOP).v || \
-	  { echo "eco: the RTL does not synthesize to $(ECO_BASE_SYNTH)/$(TOP).v, the netlist of the routed base" >&2; rm -f $@; exit 1; }
+	SYNTH_RECORD=$@.new $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(@D)/files.txt > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cmp -s $(@D)/$(TOP).v $(SYNTH_DIR)/$(TOP).v || \
+	  { echo "eco: rtl/ does not synthesize to $(SYNTH_DIR)/$(TOP).v, the netlist of the routed base" >&2; exit 1; }
+	mv $@.new $@
 
-# the patched RTL, synthesized along the base's record
-$(ECO_DIR)/synth/inputs.sha: FORCE $(ECO_DESIGN) $(ECO_SRC)/inputs.sha $(ECO_RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS) $(ECO_DIR)/base_synth/record.txt
-	$(digest)
+# one ECO: its folder, patched design, routed base (a database without suffix), the base's synthesized netlist and
+# the prefix of its cells and nets
+# The patch is checked against the routed base by value: the base netlist's sinks must carry the routed netlist's.
+define eco_revision
+$(1)/synth/inputs.sha: FORCE $(2) $(dir $(2))inputs.sha $(call tree_files,$(2)) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS) $(RECORD_DIR)/record.txt
+	$$(digest)
 
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
-	rm -rf $(@D)/stages
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) > $(@D)/files.txt
-	SYNTH_FOLLOW=$(ECO_DIR)/base_synth/record.txt $(SYNTH_RUN) $(@D) $(SDC_FUNC) $(@D)/files.txt > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+$(1)/synth/$(TOP).v: $(1)/synth/inputs.sha
+	rm -rf $$(@D)/stages
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(2) > $$(@D)/files.txt
+	SYNTH_FOLLOW=$(RECORD_DIR)/record.txt $(SYNTH_RUN) $$(@D) $(SDC_FUNC) $$(@D)/files.txt > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 
-# patch of the routed base
-$(ECO_DIR)/patch.sha: FORCE $(ECO_DIR)/synth/$(TOP).v $(ECO_BASE_SYNTH)/$(TOP).v $(ECO_BASE_DIR)/14_fill.v eco/cone_patch.py
-	$(digest)
+$(1)/patch.sha: FORCE $(1)/synth/$(TOP).v $(4) $(3).v eco/cone_patch.py
+	$$(digest)
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha
-	python3 eco/cone_patch.py $(ECO_BASE_SYNTH)/$(TOP).v $(ECO_DIR)/synth/$(TOP).v $(ECO_BASE_DIR)/14_fill.v \
-	  --liberty $(SLOW_CELL_LIB) --lef $(CELL_LEF) --inserted scan_out --patch $@ --report $(ECO_DIR)/patch.txt
-	@grep -v '^    ' $(ECO_DIR)/patch.txt | grep -v '^  .*(new)$$'
+$(1)/patch.tcl: $(1)/patch.sha
+	python3 eco/cone_patch.py $(4) $(1)/synth/$(TOP).v $(3).v --prefix $(5) \
+	  --liberty $(SLOW_CELL_LIB) --lef $(CELL_LEF) --inserted scan_out --patch $$@ --report $(1)/patch.txt
+	@grep -v '^    ' $(1)/patch.txt | grep -v '^  .*(new)$$$$'
 
-# layout stages
-eco_stage = env IN=$(1) OUT=$(basename $@) PATCH=$(ECO_DIR)/patch.tcl SDC=$(SDC_FUNC) REPORTS=$(@D)/reports \
+$(1)/layout/15_patch.sha: FORCE $(1)/patch.tcl $(3).odb eco/insert_patch.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$$(digest)
+$(1)/layout/15_patch.odb: $(1)/layout/15_patch.sha
+	@mkdir -p $$(@D)/reports
+	$$(call eco_stage,$(3),eco/insert_patch.tcl,$(1))
+
+$(1)/layout/16_repair.sha: FORCE $(1)/layout/15_patch.odb eco/repair_patch.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$$(digest)
+$(1)/layout/16_repair.odb: $(1)/layout/16_repair.sha
+	$$(call eco_stage,$(1)/layout/15_patch,eco/repair_patch.tcl,$(1))
+
+$(1)/layout/17_fill.sha: FORCE $(1)/layout/16_repair.odb flow/fill.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
+	$$(digest)
+$(1)/layout/17_fill.odb: $(1)/layout/17_fill.sha
+	$$(call eco_stage,$(1)/layout/16_repair,flow/fill.tcl,$(1))
+
+$(1)/layout/17_fill.v: $(1)/layout/17_fill.odb
+
+$(1)/$(TOP).def: $(1)/layout/17_fill.odb
+	cp $(1)/layout/17_fill.def $$@
+	cp $(1)/layout/17_fill.v $(1)/$(TOP).v
+
+$(1)/$(TOP)_unfilled.gds: $(1)/$(TOP).def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$$< -rd out=$$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(1)/merge.log 2>&1 || { tail -20 $(1)/merge.log; exit 1; }
+
+$(1)/$(TOP).gds: $(1)/$(TOP)_unfilled.gds flow/metal_fill.py
+	klayout -zz -r flow/metal_fill.py -rd gds=$$< -rd out=$$@ -rd threads=$(THREADS) > $(1)/fill.log 2>&1 || { tail -20 $(1)/fill.log; exit 1; }
+	@tail -8 $(1)/fill.log
+endef
+
+eco_stage = env IN=$(1) OUT=$(basename $@) PATCH=$(3)/patch.tcl SDC=$(SDC_FUNC) REPORTS=$(@D)/reports \
 	$(PNR_RUN) $(2) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
-$(ECO_LAYOUT)/15_patch.sha: FORCE $(ECO_DIR)/patch.tcl $(ECO_BASE_DIR)/14_fill.odb eco/insert_patch.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
-	$(digest)
-$(ECO_LAYOUT)/15_patch.odb: $(ECO_LAYOUT)/15_patch.sha
-	@mkdir -p $(@D)/reports
-	$(call eco_stage,$(ECO_BASE_DIR)/14_fill,eco/insert_patch.tcl)
+# the database of a routed base is written by its own stage
+$(ROUTE_DIR)/14_fill.v: $(ROUTE_DIR)/14_fill.odb
 
-$(ECO_LAYOUT)/16_repair.sha: FORCE $(ECO_LAYOUT)/15_patch.odb eco/repair_patch.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
-	$(digest)
-$(ECO_LAYOUT)/16_repair.odb: $(ECO_LAYOUT)/16_repair.sha
-	$(call eco_stage,$(ECO_LAYOUT)/15_patch,eco/repair_patch.tcl)
+$(eval $(call eco_revision,$(DRAIN_DIR),$(DRAIN_DESIGN),$(ROUTE_DIR)/14_fill,$(SYNTH_DIR)/$(TOP).v,drain_))
+$(eval $(call eco_revision,$(ECO_DIR),$(ECO_DESIGN),$(ECO_BASE_LAYOUT),$(ECO_BASE_SYNTH),eco_))
 
-$(ECO_LAYOUT)/17_fill.sha: FORCE $(ECO_LAYOUT)/16_repair.odb flow/fill.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
-	$(digest)
-$(ECO_LAYOUT)/17_fill.odb: $(ECO_LAYOUT)/17_fill.sha
-	$(call eco_stage,$(ECO_LAYOUT)/16_repair,flow/fill.tcl)
-
-$(ECO_DIR)/$(TOP).def: $(ECO_LAYOUT)/17_fill.odb
-	cp $(ECO_LAYOUT)/17_fill.def $@
-	cp $(ECO_LAYOUT)/17_fill.v $(ECO_DIR)/$(TOP).v
-
-$(ECO_DIR)/$(TOP)_unfilled.gds: $(ECO_DIR)/$(TOP).def flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd design=$< -rd out=$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
-	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(ECO_DIR)/merge.log 2>&1 || { tail -20 $(ECO_DIR)/merge.log; exit 1; }
-
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP)_unfilled.gds flow/metal_fill.py
-	klayout -zz -r flow/metal_fill.py -rd gds=$< -rd out=$@ -rd threads=$(THREADS) > $(ECO_DIR)/fill.log 2>&1 || { tail -20 $(ECO_DIR)/fill.log; exit 1; }
-	@tail -8 $(ECO_DIR)/fill.log
-
-# the ECO netlist, scan in functional mode, against the patched RTL
+# each ECO netlist, scan in functional mode, against its patched RTL
 eco-equivalence: $(ECO_DIR)/$(TOP).def
 	$(EQUIV_RUN) $(ECO_DIR)/equivalence $(ECO_DIR)/$(TOP).v $(ECO_DIR)/synth/stages $(ECO_DIR)/synth/files.txt
+
+drain-equivalence: $(DRAIN_DIR)/$(TOP).def
+	$(EQUIV_RUN) $(DRAIN_DIR)/equivalence $(DRAIN_DIR)/$(TOP).v $(DRAIN_DIR)/synth/stages $(DRAIN_DIR)/synth/files.txt
 
 eco-signoff: $(ECO_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_full

@@ -1,22 +1,52 @@
-# patched copy of the base sources for the ECO revision
-ECO_SRC := build/eco/src
+# patched copies of the sources: the base revision of a release and its ECO revision
+# Release 1.1 is rtl/ with the relocation priority of that release. Release 1.2 is rtl/ with the release of waiting
+# sets as its base, and the relocation priority regenerated on top of it as its ECO revision.
+RELEASE ?= 1.2
+DRAIN_DIR := build/drain
+DRAIN_SRC := $(DRAIN_DIR)/src
+DRAIN_DESIGN := $(DRAIN_SRC)/design.json
+ifeq ($(RELEASE),1.1)
+ECO_PATCH_SETS := eco/priority-1.1
+ECO_DIR := build/release-1.1/eco
+BASE_DEF := $(ROUTE_DIR)/$(TOP).def
+BASE_GDS := $(GDS_DIR)/$(TOP).gds
+BASE_RTL_DIR := rtl
+BASE_DESIGN := design.json
+SIGNOFF_BASE := signoff/release-1.1/$(TOP).toml
+SIGNOFF_ECO := signoff/release-1.1/$(TOP)_eco.toml
+else ifeq ($(RELEASE),1.2)
+ECO_PATCH_SETS := eco/drain eco/priority
+ECO_DIR := build/eco
+BASE_DEF := $(DRAIN_DIR)/$(TOP).def
+BASE_GDS := $(DRAIN_DIR)/$(TOP).gds
+BASE_RTL_DIR := $(DRAIN_SRC)/rtl
+BASE_DESIGN := $(DRAIN_DESIGN)
+SIGNOFF_BASE := signoff/$(TOP).toml
+SIGNOFF_ECO := signoff/$(TOP)_eco.toml
+else
+$(error RELEASE must be 1.1 or 1.2, not $(RELEASE))
+endif
+ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv))
 
-.PHONY: eco-src
+SOURCE_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+.PHONY: eco-src drain-src
 
 eco-src: $(ECO_DESIGN)
+drain-src: $(DRAIN_DESIGN)
 
-$(ECO_SRC)/inputs.sha: FORCE $(ECO_BASE) $(ECO_PATCHES) eco/patch.mk
-	$(digest)
+# a patched tree: the sets of patches in the order given, each set's patches in name order
+# --fuzz=0 so that a hunk whose context has moved fails instead of landing elsewhere.
+define patched_tree
+$(1)/inputs.sha: FORCE $(SOURCE_BASE) $(foreach set,$(2),$(sort $(wildcard $(set)/*.patch))) eco/patch.mk
+	$$(digest)
 
-# --fuzz=0 so that a hunk whose context has moved in the base fails instead of landing elsewhere
-$(ECO_DESIGN): $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb design.json $(ECO_SRC)/
-	cd $(ECO_SRC) && for patch_file in $(ECO_PATCHES); do \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$$patch_file || exit 1; \
+$(1)/design.json: $(1)/inputs.sha
+	rm -rf $(1)/rtl $(1)/tb
+	cp -r rtl tb design.json $(1)/
+	cd $(1) && for patch_file in $(foreach set,$(2),$(sort $(wildcard $(set)/*.patch))); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(CURDIR)/$$$$patch_file || exit 1; \
 	done
 	python3 -c 'import json, sys; \
 	  src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
@@ -24,4 +54,8 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha
 	  design["files"] = [moved(name) for name in design["files"]]; \
 	  design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]; \
 	  design["model"] = moved(design["model"]); \
-	  json.dump(design, open(path, "w"), indent=2); open(path, "a").write("\n")' $(ECO_SRC)
+	  json.dump(design, open(path, "w"), indent=2); open(path, "a").write("\n")' $(1)
+endef
+
+$(eval $(call patched_tree,$(ECO_SRC),$(ECO_PATCH_SETS)))
+$(eval $(call patched_tree,$(DRAIN_SRC),eco/drain))

@@ -1,19 +1,16 @@
 # hand-off views of each revision, from its routed layout
-VIEWS_DIR := build/views
-VIEWS_BASE ?= $(ROUTE_DIR)
-VIEWS_ECO ?= build/eco
-VIEWS_BASE_DEF ?= $(VIEWS_BASE)/$(TOP).def
-VIEWS_ECO_DEF ?= $(VIEWS_ECO)/$(TOP).def
-VIEWS_ECO_GDS ?= $(VIEWS_ECO)/$(TOP).gds
+VIEWS_DIR := $(if $(filter 1.1,$(RELEASE)),build/release-1.1/views,build/views)
+VIEWS_BASE_DEF ?= $(BASE_DEF)
+VIEWS_BASE_GDS ?= $(BASE_GDS)
+VIEWS_ECO_DEF ?= $(ECO_DIR)/$(TOP).def
+VIEWS_ECO_GDS ?= $(ECO_DIR)/$(TOP).gds
 
 .PHONY: views views-base views-eco views-revision
 
 views: views-base views-eco
 
-# the base takes the merged layout of the gds stage unless its folder holds one
 views-base:
-	$(MAKE) views-revision REVISION=base REVISION_DEF=$(VIEWS_BASE_DEF) \
-	  REVISION_GDS=$(firstword $(wildcard $(VIEWS_BASE)/$(TOP).gds) $(GDS_DIR)/$(TOP).gds)
+	$(MAKE) views-revision REVISION=base REVISION_DEF=$(VIEWS_BASE_DEF) REVISION_GDS=$(VIEWS_BASE_GDS)
 
 views-eco:
 	$(MAKE) views-revision REVISION=eco REVISION_DEF=$(VIEWS_ECO_DEF) REVISION_GDS=$(VIEWS_ECO_GDS)

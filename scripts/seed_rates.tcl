@@ -29,7 +29,7 @@ if {$missing ne {}} {
   exit 1
 }
 source flow/settings.tcl
-set handle [open design.json]
+set handle [open [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "design.json"}]]
 set design [json::json2dict [read $handle]]
 close $handle
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

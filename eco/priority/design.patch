@@ -1,0 +1,11 @@
+--- a/design.json
++++ b/design.json
+@@ -62,7 +62,7 @@
+       "+test=random +seed=2",
+       "+test=workload",
+       "+test=wide,spread42,spread21",
+-      "+test=races",
++      "+test=races,priority,priority_timing",
+       "+test=core_reset",
+       "+test=dma_reset",
+       "+test=bist",
