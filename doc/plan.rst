@@ -463,7 +463,8 @@ outstanding at a time, and the banks are served round robin.
 A set read for a waiting host update (``set_wait_q``) skips no way until another way of the
 set has merged. Its ways that hit a LOADING or EVICTING slot wait for the slot to become VALID.
 An absent way of such a set is no miss candidate of any class while another valid way of the
-set hits a slot that is not INVALID, because that way will merge without a load. Only when
+set hits a slot that is not INVALID or has merged, because that way will merge, or has merged,
+without a load. Only when
 every valid way of the set is absent does a way go through the miss register, where it takes a
 victim or is parked. Once another way has merged, every open way of the set that does not hit
 a VALID slot is skipped in the next cycle, absent and parked ways included, so the set
@@ -474,7 +475,7 @@ wait for a load that it does not need.
 The release takes no register. In each way of each bank the drain adds two terms:
 
 * ``way_candidate`` is cleared while ``set_wait_q`` is set and the other way is valid and
-  hits a slot that is not INVALID;
+  hits a slot that is not INVALID or has merged (``way_partner_merges``);
 * ``way_skip`` is set for an open way whose other way has merged (``way_may_skip``) when it
   hits a LOADING or EVICTING slot, as before, or when its set waits and it does not hit a
   VALID slot.
@@ -1431,22 +1432,28 @@ than that, because the scan merges the entries of resident segments and leaves t
 At the rates below a bank's scan completes no pass in 10,000 cycles, so no slot is swept,
 and the victims of waiting sets are segments whose entries are still in the log.
 
-===========  =======  ========  ======  ================  ===============================
-segments     *p*      *q* at    *h*     derived *U*       measured *U*, released sets
-                      least                               (as built)
-===========  =======  ========  ======  ================  ===============================
-16           0.19     0         13      0.29              0.34 (0.34)
-18           0.19     0.012     17      0.23              0.26 (0.14)
-21           0.20     0.057     32      0.13              0.14 (0.074)
-42           0.23     0.38      142     0.030             0.039 (0.033)
-===========  =======  ========  ======  ================  ===============================
+===========  =======  ========  ======  ================  ================  ================
+segments     *p*      *q* at    *h*     derived *U*       release 1.2,      release 1.1,
+                      least                               64 seeds          64 seeds
+===========  =======  ========  ======  ================  ================  ================
+16           0.19     0         13      0.29              --                --
+18           0.19     0.012     17      0.23              --                --
+21           0.20     0.057     32      0.13              0.11 to 0.18      0.051 to 0.106
+                                                          (0.148)           (0.076)
+42           0.23     0.38      142     0.030             0.024 to 0.049    0.022 to 0.047
+                                                          (0.035)           (0.031)
+===========  =======  ========  ======  ================  ================  ================
 
-The derived column takes the least *q*, so it bounds the rate from above, and the measured
-rates lie within a third of it. They come from ``make rate-probe`` on the spread runs at 8
-seeds for 21 segments and 4 seeds otherwise, with the RTL of ``d7dc0f1`` and with the release
-of waiting sets (section Drain pipeline) in a sketch of that RTL (run record Waits behind full
-sets). As built, a full set with one way to merge and one absent way holds the stream for about
-130 cycles in place of 13, which halves the rate from 18 segments on.
+The measured rates come from ``make seed-rates`` over seeds 1 to 64, on the RTL of release 1.2
+(the drain with the release of waiting sets, section Drain pipeline) and of release 1.1 (commit
+``d7dc0f1``), with means in parentheses (run record Release of waiting sets, rates). The
+derived column takes the least *q* with *T* = 350 cycles, so it is an estimate and not a
+bound: the waits that need a load lasted about 310 cycles with the release (run record Waits
+behind full sets), and with that *T* and the measured *p* of 0.185 the derivation gives 0.15 at
+21 segments, which the mean of release 1.2 meets. Without the release, a full set with one way
+to merge and one absent way holds the stream for about 130 cycles in place of 13, which halves
+the rate from 18 segments on. The rates at 16 and 18 segments were measured only with ``make
+rate-probe`` at 4 seeds (0.34 and 0.26 with the release, 0.34 and 0.14 without).
 
 A rate of 500 needs *p* *h* <= 1, so *h* <= 5 at *p* = 0.19. A wait with a way to merge
 already holds the stream for about 13 cycles, so host updates alone stay below 500 at every
