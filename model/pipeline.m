@@ -740,7 +740,7 @@ begin
   return way_open(w) & set_buffer.way[w].hit;
 end;
 
--- a way of a waiting set asks for no victim while another way of the set can still merge
+-- the other way hits a slot that is not INVALID, and so can merge without a load
 function other_way_present(w : way_t) : boolean;
 begin
   return exists v : way_t do
@@ -748,10 +748,19 @@ begin
   endexists;
 end;
 
+-- a waiting set asks for no load while another way can merge, also after that way has merged
 function way_candidate(w : way_t) : boolean;
 begin
   return way_open(w) & !set_buffer.way[w].parked & absent(set_buffer.way[w].equal)
-    & (may_skip() | !other_way_present(w));
+    & !(set_buffer.wait & other_way_present(w));
+end;
+
+-- once another way has merged, a waiting set skips every open way without a VALID slot
+function way_skip(w : way_t) : boolean;
+begin
+  return way_open(w) & may_skip()
+    & (moving(set_buffer.way[w].equal)
+       | (set_buffer.wait & hit(set_buffer.way[w].equal, VALID) = SLOTS));
 end;
 
 function set_complete() : boolean;
@@ -905,7 +914,7 @@ begin
   complete := set_complete() & !clear_waiting;
   complete_merges := set_merged();
   for w : way_t do
-    skip[w] := way_open(w) & (moving(set_buffer.way[w].equal) | set_buffer.way[w].parked) & may_skip();
+    skip[w] := way_skip(w);
     way_hit_next[w] := false;
     if set_buffer.valid & set_buffer.known & set_buffer.way[w].valid then
       way_hit_next[w] := hit(set_buffer.way[w].equal, VALID) < SLOTS;
@@ -1494,7 +1503,6 @@ begin
         endalias;
       endfor;
     else
-      assert !set_buffer.wait "waiting set freed without a clear";
       undefine set_buffer;
       set_buffer.valid := false;
       set_buffer.known := false;
@@ -2184,3 +2192,32 @@ invariant "one slot per segment"
   forall a : slot_t do forall b : slot_t do
     (a != b & slots[a].state != INVALID & slots[b].state != INVALID) -> slots[a].seg != slots[b].seg
   endforall endforall;
+
+-- release of waiting sets
+
+function segment_in(x : lpn_t; valid_only : boolean) : boolean;
+begin
+  return exists s : slot_t do
+    slot_tag_is(s, x) & slots[s].state != INVALID & (slots[s].state = VALID | !valid_only)
+  endexists;
+end;
+
+function other_segment_in(w : way_t; valid_only : boolean) : boolean;
+begin
+  return exists v : way_t do
+    v != w & set_buffer.way[v].valid & segment_in(set_buffer.way[v].lpn, valid_only)
+  endexists;
+end;
+
+invariant "no miss for a waiting set whose other way can merge"
+  (miss.valid & !miss.check & set_buffer.valid & set_buffer.wait)
+  -> !other_segment_in(miss.index, false);
+
+invariant "no way of a waiting set parked while its other way is VALID"
+  (set_buffer.valid & set_buffer.wait)
+  -> forall w : way_t do
+       !(set_buffer.way[w].valid & set_buffer.way[w].parked & other_segment_in(w, true))
+     endforall;
+
+invariant "a waiting set completes only with a merge"
+  (set_complete() & set_buffer.wait) -> set_merged();
