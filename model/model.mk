@@ -5,7 +5,7 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_THREADS ?= 2
 
 # configurations: name, model and the constants that differ from the model file
-MODEL_RUNS := messages_order messages_checks messages_lookup messages_reset pipeline_order pipeline_lookup pipeline_commit pipeline_miss pipeline_checks
+MODEL_RUNS := messages_order messages_checks messages_lookup messages_reset pipeline_order pipeline_lookup pipeline_commit pipeline_miss pipeline_checks pipeline_park
 
 messages_order_SOURCE := model/messages.m
 messages_order_SIZES := WORD_BUDGET=3 LOOKUP_BUDGET=0 CLEAN_BUDGET=0 CORE_RESET_BUDGET=0 DMA_RESET_BUDGET=0 REST_CHECK=0
@@ -25,6 +25,8 @@ pipeline_miss_SOURCE := model/pipeline.m
 pipeline_miss_SIZES := SLOTS=2 RESIDENT=1 HOST_DEPTH=1 HOST_BUDGET=1 RELOC_BUDGET=1 LOOKUP_BUDGET=0 AGE_BUDGET=0 EVICT_BUDGET=0
 pipeline_checks_SOURCE := model/pipeline.m
 pipeline_checks_SIZES := SLOTS=2 RESIDENT=2 HOST_DEPTH=1 HOST_BUDGET=0 RELOC_BUDGET=2 LOOKUP_BUDGET=0 AGE_BUDGET=0 EVICT_BUDGET=0
+pipeline_park_SOURCE := model/pipeline.m
+pipeline_park_SIZES := SLOTS=1 RESIDENT=1 HOST_DEPTH=1 HOST_BUDGET=1 RELOC_BUDGET=1 LOOKUP_BUDGET=0 AGE_BUDGET=0 EVICT_BUDGET=0
 
 .PHONY: model model-tool $(addprefix model-,$(MODEL_RUNS))
 
