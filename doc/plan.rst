@@ -487,6 +487,21 @@ therefore never finds a parked way, and a skip term for parked ways is not neede
 After the merge in cycle *A*, the other way is skipped at the end of *A* + 1 and the set
 completes in *A* + 2, unless a way is still in the miss register.
 
+The bank takes the clear in *A* + 3 and starts it in *A* + 4, and the host update starts in the
+cycle after the clear's C and is written in its own C in *A* + 9. The clear register serves the
+banks round robin. Each of the other three banks can put one clear ahead, which holds the
+register for two cycles, so three clears move the update's C to *A* + 15. A relocation of the
+bank can reserve the cycle of the clear's or the update's A for its own C, and the bank's next
+relocation starts five cycles later at the earliest. In the ECO revision a relocation can also win
+the update's contest at the threshold (section Relocation priority). The update is therefore
+written by *A* + 16 in the base and by *A* + 17 in the ECO revision. This leaves out lookups
+announced to the bank and a replacement for another source in *A* + 1 or *A* + 2, which marks the
+set not known and adds its S and K. The merge is not visible at the ports, so the testbench counts
+from the step of ``stat_load_count`` for the load of the merged way's segment. The step comes in
+*L* + 1 for an ``ld_done`` in *L*, and the merge in *L* + 3. The update's entry reaches
+``stat_log_entries`` three cycles after its C, in *L* + 15, so with no other clear and no
+relocation in the bank the test allows 14 cycles from the step.
+
 The RTL of commit ``d7dc0f1`` (release 1.1) does not release waiting sets. It makes every
 absent way of a waiting set a miss candidate, which replaces a segment for a set that needs
 none, and it skips only the ways that hit a LOADING or EVICTING slot, so a parked way holds
