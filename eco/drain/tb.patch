@@ -1,6 +1,6 @@
 --- a/tb/dory_mus_tb.sv
 +++ b/tb/dory_mus_tb.sv
-@@ -3266,6 +3266,147 @@
+@@ -3266,6 +3266,156 @@
      final_check(where);
    endtask
  
@@ -11,13 +11,14 @@
 +  // absent segment, while free slots remain and a relocation on a third
 +  // segment passes through the miss register. The absent way must take no
 +  // victim, so nothing leaves on seg_wb_ for its segment, and the update must
-+  // be written without waiting for a load.
++  // be written without waiting for a load. The rounds take every bank with the
++  // absent way in either way, and the partner's segment in a different slot.
 +  task automatic test_release_waiting();
 +    string where;
 +
 +    rsp_ready_percent = 100;
 +    done_ready_percent = 100;
-+    for (int round = 0; round < 6; round++) begin
++    for (int round = 0; round < 8; round++) begin
 +      logic [19:0] resident;
 +      logic [27:0] partner_lpn;
 +      logic [27:0] absent_lpn;
@@ -44,21 +45,29 @@
 +        wait_stat_ready(where);
 +      end
 +      u_dma.latency_cycles = 0;
-+      loading = round >= 4;
++      loading = (round + round / 4) % 2 == 1;
 +      bank = round % NUM_BANKS;
++
++      // slots taken ahead of the partner's segment
++      for (int i = 0; i < 2 * round; i++)
++        send_update(lpn_in_set(fresh_segment(), 1), next_ppn());
 +      resident = fresh_segment();
-+      if (!loading) begin
++      if (!loading)
 +        send_update(lpn_in_set(resident, 1), next_ppn());
++      if (round > 0 || !loading) begin
 +        flush_log(where);
 +        wait_dma_idle(where, 20);
 +      end
 +
-+      // the full set
++      // the full set, the absent way first in the later rounds
 +      partner_lpn = lpn_for(resident, bank, 40 + 8 * round);
 +      absent_lpn = lpn_in_bank_set(bank, int'(lpn_set(partner_lpn)));
 +      waiting_lpn = lpn_in_bank_set(bank, int'(lpn_set(partner_lpn)));
++      if (round >= 4)
++        send_update(absent_lpn, next_ppn());
 +      send_update(partner_lpn, next_ppn());
-+      send_update(absent_lpn, next_ppn());
++      if (round < 4)
++        send_update(absent_lpn, next_ppn());
 +      wait_host_idle(where);
 +      wait_cycles(20);
 +
@@ -130,7 +139,7 @@
 +          fail($sformatf("%s: load requested for segment %h of the absent way of the waiting set", where,
 +                         lpn_segment(absent_lpn)));
 +      if (u_dma.writebacks + u_dma.writebacks_aborted != writebacks)
-+        fail($sformatf("%s: %0d write-backs with free slots, expected none", where,
++        fail($sformatf("%s: %0d write-backs in the round, expected none", where,
 +                       u_dma.writebacks + u_dma.writebacks_aborted - writebacks));
 +      expect_status(check_ppn, STATUS_COMMIT, where);
 +      if (loading)
@@ -148,7 +157,7 @@
    // Host updates alone, uniform over a number of segments, with lookups as in
    // the workload run, from an empty log.
    task automatic test_spread(int segments);
-@@ -3451,6 +3592,7 @@
+@@ -3451,6 +3601,7 @@
        "spread21": test_spread(21);
        "done_at_decision": test_done_at_decision();
        "spread42": test_spread(42);
