@@ -495,8 +495,8 @@ bank can reserve the cycle of the clear's or the update's A for its own C, and t
 relocation starts five cycles later at the earliest. In the ECO revision a relocation can also win
 the update's contest at the threshold (section Relocation priority). The update is therefore
 written by *A* + 16 in the base and by *A* + 17 in the ECO revision. This leaves out lookups
-announced to the bank and a replacement for another source in *A* + 1 or *A* + 2, which marks the
-set not known and adds its S and K. The merge is not visible at the ports, so the testbench counts
+announced to the bank and a replacement for another source in *A* to *A* + 2, which marks the set
+not known and adds its S and K. The merge is not visible at the ports, so the testbench counts
 from the step of ``stat_load_count`` for the load of the merged way's segment. The step comes in
 *L* + 1 for an ``ld_done`` in *L*, and the merge in *L* + 3. The update's entry reaches
 ``stat_log_entries`` three cycles after its C, in *L* + 15, so with no other clear and no
