@@ -1,34 +1,34 @@
 # the release of waiting sets: its directed test on the patched sources, which must pass, and on the frozen RTL
 # and the earlier sketch of the release, which must both fail
-DRAIN_DIR ?= build/drain_test
+DRAIN_TEST_DIR ?= build/drain_test
 DRAIN_TEST ?= release_waiting
 DRAIN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DRAIN_PATCH = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
 .PHONY: drain-test
 drain-test:
-	@rm -rf $(DRAIN_DIR) && mkdir -p $(DRAIN_DIR)
+	@rm -rf $(DRAIN_TEST_DIR) && mkdir -p $(DRAIN_TEST_DIR)
 	@for tree in release base sketch; do \
-	  mkdir -p $(DRAIN_DIR)/$$tree && cp -r rtl tb design.json $(DRAIN_DIR)/$$tree/ || exit 1; \
+	  mkdir -p $(DRAIN_TEST_DIR)/$$tree && cp -r rtl tb design.json $(DRAIN_TEST_DIR)/$$tree/ || exit 1; \
 	done
-	@cd $(DRAIN_DIR)/release && $(DRAIN_PATCH) < $(CURDIR)/eco/drain/rtl.patch > patch.log || { cat patch.log; exit 1; }
-	@cd $(DRAIN_DIR)/sketch && $(DRAIN_PATCH) < $(CURDIR)/tests/cases/drain_sketch.patch > patch.log || { cat patch.log; exit 1; }
+	@cd $(DRAIN_TEST_DIR)/release && $(DRAIN_PATCH) < $(CURDIR)/eco/drain/rtl.patch > patch.log || { cat patch.log; exit 1; }
+	@cd $(DRAIN_TEST_DIR)/sketch && $(DRAIN_PATCH) < $(CURDIR)/tests/cases/drain_sketch.patch > patch.log || { cat patch.log; exit 1; }
 	@for tree in release base sketch; do \
-	  cd $(CURDIR)/$(DRAIN_DIR)/$$tree && for part in tb design; do \
+	  cd $(CURDIR)/$(DRAIN_TEST_DIR)/$$tree && for part in tb design; do \
 	    $(DRAIN_PATCH) < $(CURDIR)/eco/drain/$$part.patch >> patch.log || { cat patch.log; exit 1; }; \
 	  done; \
 	done
 	@for tree in release base sketch; do \
 	  printf '%s\n' $(DRAIN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(DRAIN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    $(DRAIN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(foreach macro,$(MACROS),$(DRAIN_KIT)/sg13g2_sram/verilog/$(macro).v) > $(DRAIN_DIR)/$$tree/files.f; \
+	    $(foreach macro,$(MACROS),$(DRAIN_KIT)/sg13g2_sram/verilog/$(macro).v) > $(DRAIN_TEST_DIR)/$$tree/files.f; \
 	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1] + "/design.json")); \
 	    print("\n".join(sys.argv[1] + "/" + name for name in design["files"] + design["bench"]["files"]))' \
-	    $(CURDIR)/$(DRAIN_DIR)/$$tree >> $(DRAIN_DIR)/$$tree/files.f; \
+	    $(CURDIR)/$(DRAIN_TEST_DIR)/$$tree >> $(DRAIN_TEST_DIR)/$$tree/files.f; \
 	done
 	@failed=""; for tree in release base sketch; do \
-	  log=$(DRAIN_DIR)/$$tree.log; \
-	  SIM_THREADS=2 $(SIM_RUN) $$log dory_mus_tb $(DRAIN_DIR)/$$tree/files.f $(CURDIR)/$(DRAIN_DIR)/$$tree/rtl \
+	  log=$(DRAIN_TEST_DIR)/$$tree.log; \
+	  SIM_THREADS=2 $(SIM_RUN) $$log dory_mus_tb $(DRAIN_TEST_DIR)/$$tree/files.f $(CURDIR)/$(DRAIN_TEST_DIR)/$$tree/rtl \
 	    +test=$(DRAIN_TEST) +period_ns=8.5; \
 	  last="$$(tail -n 1 $$log)"; \
 	  grep -E '^(ERROR|NOTE .*round)' $$log | head -n 12 | sed "s/^/$$tree: /"; \

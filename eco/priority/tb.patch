@@ -769,7 +769,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -3428,6 +4053,8 @@
+@@ -3578,6 +4203,8 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
