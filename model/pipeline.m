@@ -744,11 +744,11 @@ end;
 function other_way_present(w : way_t) : boolean;
 begin
   return exists v : way_t do
-    v != w & set_buffer.way[v].valid & !absent(set_buffer.way[v].equal)
+    v != w & set_buffer.way[v].valid & (!absent(set_buffer.way[v].equal) | set_buffer.way[v].state = MERGED)
   endexists;
 end;
 
--- a waiting set asks for no load while another way can merge, also after that way has merged
+-- a waiting set asks for no load while another way can merge or has merged
 function way_candidate(w : way_t) : boolean;
 begin
   return way_open(w) & !set_buffer.way[w].parked & absent(set_buffer.way[w].equal)
