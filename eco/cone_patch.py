@@ -7,6 +7,7 @@ from collections import defaultdict
 
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
+RARE = 16
 
 
 def read_lef_pins(paths):
@@ -348,6 +349,7 @@ class Solver:
                                         text=True, bufsize=1)
         self.variables = {}
         self.names = {}
+        self.defined = 0
         self.queries = 0
         self.log = open(log_path, "w")
 
@@ -404,7 +406,8 @@ class Solver:
                         stack.extend(missing)
                         continue
                     expression = smt_formula(FORMULAS[master][pin], {p: names[n] for p, n in inputs.items()})
-            name = "%s_%d" % (tag, len(names))
+            self.defined += 1
+            name = "%s_%d" % (tag, self.defined)
             self.send("(define-fun %s () Bool %s)" % (name, expression))
             names[top] = name
             stack.pop()
@@ -417,8 +420,8 @@ class Solver:
         answer = self.process.stdout.readline().strip()
         while answer in ("success", ""):
             answer = self.process.stdout.readline().strip()
-        if answer not in ("sat", "unsat", "unknown"):
-            raise SystemExit("z3: %s" % answer)
+        if answer not in ("sat", "unsat"):
+            raise SystemExit("z3 left %s = %s undecided: %s" % (first, right, answer))
         self.log.write("%s %s %s\n" % (first, right, answer))
         return answer == "unsat"
 
@@ -476,6 +479,116 @@ def made_here(netlist, net):
     return True
 
 
+def source_key(netlist, net):
+    """The key of a port, register, macro or clock gate output, alike in every netlist."""
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return ("undriven", net)
+    cell, pin = driver
+    if cell == "":
+        return ("port", pin)
+    if cell == "=":
+        return None
+    sort = kind(netlist.cells[cell][0])
+    if sort == "register":
+        return ("register", register_key(cell), pin)
+    if sort in ("macro", "clock_gate"):
+        return (sort, cell, pin)
+    return None
+
+
+def gate_key(netlist, net, labels):
+    """Function and input labels of the gate that drives a net, with interchangeable inputs sorted."""
+    cell, pin = netlist.driver[net]
+    function = re.sub(r"_\d+$", "", netlist.cells[cell][0])
+    symmetric = re.fullmatch(r"sg13g2_(n?and|n?or|xn?or)\d+b?", function)
+    product = re.fullmatch(r"sg13g2_[ao]\d+o?i?", function)
+    fixed = []
+    groups = defaultdict(list)
+    for input_pin, input_net in netlist.inputs_of(cell).items():
+        if input_net not in labels:
+            return None
+        if symmetric and not input_pin.endswith("_N"):
+            groups["*"].append(labels[input_net])
+        elif product and re.fullmatch(r"[A-Z]\d", input_pin):
+            groups[input_pin[0]].append(labels[input_net])
+        else:
+            fixed.append((input_pin, labels[input_net]))
+    terms = sorted((len(group), tuple(sorted(group))) for group in groups.values())
+    return (function, pin, tuple(sorted(fixed)), tuple(terms))
+
+
+def passed_on(netlist, net):
+    """The input and inversion of a net driven by an alias, buffer or inverter."""
+    driver = netlist.driver.get(net)
+    if driver is None or driver[0] == "":
+        return None
+    if driver[0] == "=":
+        return driver[1], False
+    sort = kind(netlist.cells[driver[0]][0])
+    if sort in ("buffer", "inverter"):
+        return netlist.inputs_of(driver[0])["A"], sort == "inverter"
+    return None
+
+
+def match_nets(base, new, base_sim, new_sim, solver):
+    """Labels (base net, inverted) of the base nets and of the new nets that match one: by the same source, by
+    the same gate on matched inputs, else by a proof of equal value. Returns both labels, the z3 terms of the
+    matched new nets and the number of proofs tried."""
+    table = {}
+    base_labels = {}
+    base_by_value = defaultdict(list)
+    for net in base_sim.order:
+        inner = passed_on(base, net)
+        if inner is not None:
+            label = base_labels[inner[0]]
+            base_labels[net] = (label[0], label[1] != inner[1])
+            continue
+        key = source_key(base, net)
+        if key is None:
+            key = gate_key(base, net, base_labels)
+        if key not in table:
+            table[key] = (net, False)
+            base_by_value[base_sim.values[net]].append(net)
+        base_labels[net] = table[key]
+
+    # the new side of a proof takes the base terms of matched nets, so that z3 sees the shared logic as shared
+    labels = {}
+    shared = {}
+    tried = 0
+    for net in new_sim.order:
+        inner = passed_on(new, net)
+        if inner is not None:
+            if inner[0] in labels:
+                label = labels[inner[0]]
+                labels[net] = (label[0], label[1] != inner[1])
+            continue
+        found = None
+        source = source_key(new, net)
+        if source is not None:
+            found = table.get(source)
+        else:
+            found = table.get(gate_key(new, net, labels))
+            # a value that is nearly constant over the patterns is shared by many unrelated nets, which z3 is slow
+            # to tell apart, so only the first of them is tried
+            value = new_sim.values[net]
+            ones = value.bit_count()
+            trials = 4 if RARE < ones < PATTERNS - RARE else 1
+            for inverted, wanted in ((False, value), (True, ~value & MASK)):
+                for old in base_by_value.get(wanted, [])[:trials]:
+                    if found:
+                        break
+                    tried += 1
+                    if solver.equal(solver.term(base, "b", old), solver.term(new, "m", net, None, shared), inverted):
+                        found = (old, inverted)
+        if found:
+            labels[net] = found
+            solver.names.get("m", {}).pop(net, None)
+            term = solver.term(base, "b", found[0])
+            shared[net] = "(not %s)" % term if found[1] else term
+    return base_labels, labels, shared, tried
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="synthesized netlist of the routed base")
@@ -515,8 +628,16 @@ def main():
                for name in new_registers}
     reached = fan_out(new, [new.cells[name][1][pin] for name in new_registers for pin in outputs[name]])
 
-    # changed sinks, by value or by proof
+    # new nets matched to the base, the others changed
+    base_labels, labels, shared, match_proofs = match_nets(base, new, base_sim, new_sim, solver)
+    changed_nets = [net for net in new_sim.order if net not in labels and passed_on(new, net) is None]
+    changed_reach = fan_out(new, changed_nets)
+    report.write("new nets matched to the base: %d, changed: %d, in %d proofs\n" % (
+        sum(passed_on(new, net) is None for net in labels), len(changed_nets), match_proofs))
+
+    # changed sinks: every sink in the reach of a changed net, or matched to another base net, is proved
     changed = []
+    flagged = []
     for key in sorted(new_sinks):
         if key not in base_sinks:
             changed.append(key)
@@ -525,11 +646,15 @@ def main():
             continue
         new_net = new_sinks[key][2]
         base_net = base_sinks[key][2]
+        if new_net not in changed_reach and labels.get(new_net) == base_labels[base_net]:
+            continue
+        flagged.append(key)
         if new_sim.value(new_net) != base_sim.value(base_net):
             changed.append(key)
-        elif new_net in reached and not solver.equal(solver.term(new, "n", new_net), solver.term(base, "b", base_net)):
+        elif not solver.equal(solver.term(new, "m", new_net, None, shared), solver.term(base, "b", base_net)):
             changed.append(key)
     old_changed = [key for key in changed if key in base_sinks]
+    report.write("sinks proved or simulated against the base: %d\n" % len(flagged))
     report.write("changed sinks: %d (%d of them of new registers)\n" % (len(changed), len(changed) - len(old_changed)))
     for key in changed:
         report.write("  %s/%s%s\n" % (key[0], key[1], "  (new)" if key not in base_sinks else ""))
