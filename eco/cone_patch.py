@@ -8,6 +8,8 @@ from collections import defaultdict
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 RARE = 16
+NEAR_PER_NET = 8
+SMALL_CUT = 8
 
 
 def read_lef_pins(paths):
@@ -266,20 +268,18 @@ class Simulation:
     def source(self, net):
         driver = self.netlist.driver.get(net)
         if driver is None:
-            return variable(("undriven", net))
-        cell, pin = driver
-        if cell == "":
-            return variable(("port", pin))
-        master = self.netlist.cells[cell][0]
-        sort = kind(master)
-        if sort == "register":
-            key = ("register", register_key(cell), pin)
-            return self.forced.get(key, variable(key))
-        if sort == "macro":
-            return variable(("macro", cell, pin))
-        if sort == "clock_gate":
-            return variable(("clock_gate", cell, pin))
-        return None
+            key = ("undriven", net)
+        elif driver[0] == "":
+            key = ("port", driver[1])
+        else:
+            sort = kind(self.netlist.cells[driver[0]][0])
+            if sort == "register":
+                key = ("register", register_key(driver[0]), driver[1])
+            elif sort in ("macro", "clock_gate"):
+                key = (sort, driver[0], driver[1])
+            else:
+                return None
+        return self.forced.get(key, variable(key))
 
     def evaluate(self, cell, pin, inputs):
         master = self.netlist.cells[cell][0]
@@ -413,17 +413,56 @@ class Solver:
             stack.pop()
         return names[net]
 
-    def equal(self, first, second, inverted=False):
+    def equal(self, first, second, inverted=False, sources=None):
+        """Whether two terms are equal; where they are not, the values of the sources that tell them apart,
+        of those that sources() lists, are kept as the witness."""
         self.queries += 1
         right = "(not %s)" % second if inverted else second
-        self.send("(push)\n(assert (not (= %s %s)))\n(check-sat)\n(pop)" % (first, right))
+        self.send("(push)\n(assert (not (= %s %s)))\n(check-sat)" % (first, right))
         answer = self.process.stdout.readline().strip()
         while answer in ("success", ""):
             answer = self.process.stdout.readline().strip()
         if answer not in ("sat", "unsat"):
             raise SystemExit("z3 left %s = %s undecided: %s" % (first, right, answer))
+        if answer == "sat" and sources:
+            self.witness = self.values(sources())
+        self.send("(pop)")
         self.log.write("%s %s %s\n" % (first, right, answer))
         return answer == "unsat"
+
+    def values(self, keys):
+        names = {self.variables[key]: key for key in keys if key in self.variables}
+        if not names:
+            return {}
+        self.send("(get-value (%s))" % " ".join(names))
+        text = ""
+        while text.count("(") == 0 or text.count("(") > text.count(")"):
+            line = self.process.stdout.readline()
+            if not line:
+                raise SystemExit("z3 ended while giving values")
+            text += line
+        found = re.findall(r"\((\w+)\s+(true|false)\)", text)
+        if len(found) != len(names):
+            raise SystemExit("z3 gave %d of %d values: %s" % (len(found), len(names), text[:200]))
+        return {names[name]: value == "true" for name, value in found}
+
+
+class Substituted(dict):
+    """Terms for a proof of the base with some nets replaced: the given terms, then the base's own terms
+    outside the fan-out of the replaced nets."""
+
+    def __init__(self, terms, inside, outside):
+        super().__init__(terms)
+        self.inside = inside
+        self.outside = outside
+
+    def __contains__(self, net):
+        return dict.__contains__(self, net) or net not in self.inside
+
+    def __getitem__(self, net):
+        if dict.__contains__(self, net):
+            return dict.__getitem__(self, net)
+        return self.outside(net)
 
 
 def fan_in(netlist, nets):
@@ -599,7 +638,11 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that layout rewires, by prefix")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_", help="start of the names of new cells and nets")
     arguments = parser.parse_args()
+    prefix = arguments.prefix
+    if not re.fullmatch(r"[A-Za-z]\w*", prefix):
+        raise SystemExit("--prefix %s: a name start of letters, digits and underscores is needed" % prefix)
     lef = read_lef_pins(arguments.lef)
     functions = read_functions(arguments.liberty)
     base = Netlist(arguments.base, lef)
@@ -611,7 +654,7 @@ def main():
     base_sinks = sinks(base, arguments.inserted)
     new_sinks = sinks(new, arguments.inserted)
     routed_sinks = sinks(routed, arguments.inserted)
-    report = open(arguments.report, "w")
+    report = open(arguments.report, "w", buffering=1)
     solver = Solver(arguments.report + ".smt")
 
     # routed base against its netlist
@@ -734,6 +777,30 @@ def main():
     wrong = set(old_changed)
     replacements = {}
     tried = 0
+
+    def attempt(old, fresh, inverted, partial=False):
+        """Keeps a replacement that mends changed sinks and breaks none, by proof, or with partial one that
+        breaks none; returns the sinks mended."""
+        nonlocal replacements, tried
+        tried += 1
+        trial = dict(replacements)
+        trial[old] = (fresh, inverted)
+        overrides = {}
+        for net, (source, flip) in trial.items():
+            term = solver.term(new, "n", source)
+            overrides[net] = "(not %s)" % term if flip else term
+        terms = Substituted(overrides, fan_out(base, list(trial)), lambda net: solver.term(base, "b", net))
+        tag = "t%d" % tried
+        touched = [key for net in fan_out(base, [old]) for key in base_sink_nets.get(net, [])]
+        good = {key: solver.equal(solver.term(base, tag, base_sinks[key][2], None, terms),
+                                  solver.term(new, "n", new_sinks[key][2])) for key in touched}
+        mended = [key for key in touched if key in wrong and good[key]]
+        if not (mended or partial) or not all(good[key] for key in touched if key not in wrong):
+            return None
+        replacements = trial
+        wrong.difference_update(mended)
+        return len(mended)
+
     for size, inverted, old, fresh in candidates:
         if not wrong:
             break
@@ -742,31 +809,162 @@ def main():
         quiet_tag = "q%d" % len(solver.names)
         if not solver.equal(solver.term(base, "b", old), solver.term(new, quiet_tag, fresh, neutral), inverted):
             continue
-        tried += 1
-        trial = dict(replacements)
-        trial[old] = (fresh, inverted)
-        tag = "t%d" % tried
-        overrides = {}
-        for net, (source, flip) in trial.items():
-            term = solver.term(new, "n", source)
-            overrides[net] = "(not %s)" % term if flip else term
-        touched = [key for net in fan_out(base, [old]) for key in base_sink_nets.get(net, [])]
-        mended = broken = 0
-        for key in touched:
-            good = solver.equal(solver.term(base, tag, base_sinks[key][2], None, overrides),
-                                solver.term(new, "n", new_sinks[key][2]))
-            if key in wrong and good:
-                mended += 1
-            elif key not in wrong and not good:
-                broken += 1
-        if mended and not broken:
-            replacements = trial
-            for key in touched:
-                if key in wrong and solver.equal(solver.term(base, tag, base_sinks[key][2], None, overrides),
-                                                 solver.term(new, "n", new_sinks[key][2])):
-                    wrong.discard(key)
+        mended = attempt(old, fresh, inverted)
+        if mended:
             report.write("  replace %s by %s%s (%d new gates at most): %d sinks mended\n" % (
                 old, "the complement of " if inverted else "", fresh, size, mended))
+
+    # near replacements, for a change that no new register explains: a witness of each sink still wrong
+    # shows where the new netlist parts from the base, and a changed new net that differs from a base net
+    # on the witnesses and on no random pattern is tried in its place, the fewest new gates first
+    if wrong:
+        wrong_keys = sorted(wrong)
+        witnesses = []
+        for key in wrong_keys:
+            new_net = new_sinks[key][2]
+            base_net = base_sinks[key][2]
+
+            def sources():
+                return {source_key(netlist, net) for netlist, top in ((new, new_net), (base, base_net))
+                        for net in fan_in(netlist, [top])} - {None}
+
+            if solver.equal(solver.term(new, "n", new_net), solver.term(base, "b", base_net), sources=sources):
+                raise SystemExit("%s/%s was found changed and now proves equal" % key)
+            witnesses.append(solver.witness)
+        forced = {}
+        for index, witness in enumerate(witnesses):
+            for source, level in witness.items():
+                value = forced.get(source, variable(source)) & ~(1 << index)
+                forced[source] = value | (level << index)
+        witness_mask = (1 << len(witnesses)) - 1
+        base_witness = Simulation(base, functions, forced)
+        new_witness = Simulation(new, functions, forced)
+
+        def copy_cost(net, seen):
+            if net in seen or net in labels:
+                return 0
+            seen.add(net)
+            driver = new.driver.get(net)
+            if driver is None or driver[0] in ("", "=") or kind(new.cells[driver[0]][0]) not in ("gate", "inverter", "buffer"):
+                return 0
+            return (kind(new.cells[driver[0]][0]) != "buffer") + sum(copy_cost(n, seen) for n in new.inputs_of(driver[0]).values())
+
+        base_order = {net: index for index, net in enumerate(base_witness.order)}
+
+        def resimulate(trial):
+            values = {old: new_witness.value(fresh) ^ (MASK if flip else 0) for old, (fresh, flip) in trial.items()}
+            for net in sorted(fan_out(base, list(trial)) - set(trial), key=base_order.get):
+                cell, pin = base.driver[net]
+                if cell == "=":
+                    values[net] = values.get(pin, base_witness.value(pin))
+                    continue
+                inputs = {p: values.get(n, base_witness.value(n)) for p, n in base.inputs_of(cell).items()}
+                values[net] = base_witness.evaluate(cell, pin, inputs)
+            return values
+
+        # a base net is near a changed new net if it reaches some of the same wrong sinks and parts from it
+        # on the fewest witnesses
+        wrong_by_net = defaultdict(set)
+        for key in wrong_keys:
+            wrong_by_net[new_sinks[key][2]].add(key)
+            wrong_by_net[base_sinks[key][2]].add(key)
+        reach_cache = {}
+
+        def reaches(netlist, net):
+            if (netlist is base, net) not in reach_cache:
+                reach_cache[(netlist is base, net)] = {key for n in fan_out(netlist, [net]) for key in wrong_by_net.get(n, ())}
+            return reach_cache[(netlist is base, net)]
+
+        random_by_value = defaultdict(list)
+        for net in fan_in(base, [base_sinks[key][2] for key in wrong_keys]):
+            if made_here(base, net) and base.driver[net][0] != "":
+                random_by_value[base_witness.value(net) >> len(witnesses)].append(net)
+        fresh_nets = [net for net in fan_in(new, [new_sinks[key][2] for key in wrong_keys]) & changed_reach
+                      if net not in labels and made_here(new, net) and new.driver[net][0] != ""]
+        near = []
+        for fresh in fresh_nets:
+            value = new_witness.value(fresh)
+            wanted_sinks = reaches(new, fresh)
+            pairs = []
+            for inverted in (False, True):
+                wanted = (~value & MASK) if inverted else value
+                for old in random_by_value.get(wanted >> len(witnesses), []):
+                    parted = (base_witness.value(old) ^ wanted) & witness_mask
+                    if parted:
+                        pairs.append((parted.bit_count(), old, inverted))
+            kept = 0
+            for parted, old, inverted in sorted(pairs):
+                if kept == NEAR_PER_NET:
+                    break
+                if reaches(base, old) & wanted_sinks:
+                    near.append((old, fresh, inverted, parted))
+                    kept += 1
+
+        # The witnesses tell how many wrong sink values a replacement mends. A cut point such as one term of a
+        # choice among several ways mends no sink alone, so a replacement that mends values and breaks none, on
+        # the witnesses and random patterns and by proof, is kept even where no sink is proved mended yet.
+        def errors(trial):
+            values = resimulate(trial) if trial else {}
+            found = {}
+            for key in wrong_keys:
+                net = base_sinks[key][2]
+                found[key] = values.get(net, base_witness.value(net)) ^ new_witness.value(new_sinks[key][2])
+            for net in values:
+                for key in base_sink_nets.get(net, []):
+                    if key in new_sinks and key not in found:
+                        found[key] = values[net] ^ new_witness.value(new_sinks[key][2])
+            return found
+
+        def gain(trial, before):
+            after = errors(trial)
+            if any(after[key] & ~before.get(key, 0) for key in after):
+                return None
+            return sum(before.get(key, 0).bit_count() - after[key].bit_count() for key in after)
+
+        start_errors = errors({})
+        ranked = []
+        for old, fresh, inverted, parted in near:
+            mended = gain({old: (fresh, inverted)}, start_errors)
+            if mended:
+                size = copy_cost(fresh, set())
+                ranked.append((size / mended, size, -mended, parted, old, fresh, inverted))
+        ranked.sort()
+        report.write("near replacements: %d, %d of them mending values of %d witnesses\n" % (
+            len(near), len(ranked), len(witnesses)))
+
+        # small cut points first, so that the terms of a choice are all in before a deep net mends its output
+        exact_replacements = dict(replacements)
+        exact_wrong = set(wrong)
+        near_tried = 0
+        passes = [entry for entry in ranked if entry[1] <= SMALL_CUT] + [entry for entry in ranked if entry[1] > SMALL_CUT]
+        for ratio, size, expected, parted, old, fresh, inverted in passes:
+            if not wrong:
+                break
+            if old in replacements or not reaches(base, old) & wrong:
+                continue
+            before = errors({net: replacements[net] for net in replacements})
+            trial = dict(replacements)
+            trial[old] = (fresh, inverted)
+            if not gain(trial, before):
+                continue
+            near_tried += 1
+            mended = attempt(old, fresh, inverted, partial=True)
+            if mended is not None:
+                report.write("  replace %s by %s%s (%d new gates at most, apart on %d witnesses): %d sinks mended\n" % (
+                    old, "the complement of " if inverted else "", fresh, size, parted, mended))
+        report.write("near replacements proved: %d\n" % near_tried)
+
+        # the cut points are dropped where copying the cones of the changed sinks would take fewer new gates
+        seen = set()
+        near_size = sum(copy_cost(fresh, seen) for net, (fresh, flip) in replacements.items() if net not in exact_replacements)
+        near_size += sum(copy_cost(new_sinks[key][2], seen) for key in wrong)
+        seen = set()
+        plain_size = sum(copy_cost(new_sinks[key][2], seen) for key in exact_wrong)
+        report.write("new gates at most: %d with the near replacements, %d without\n" % (near_size, plain_size))
+        if plain_size <= near_size:
+            replacements = exact_replacements
+            wrong = exact_wrong
+
     report.write("base nets replaced: %d after %d trials, old sinks left to rewire: %d\n" % (
         len(replacements), tried, len(wrong)))
 
@@ -823,10 +1021,10 @@ def main():
         if inverted:
             key = ("inverter", net)
             if key not in copies:
-                output = "eco_net_%d" % len(copies)
+                output = prefix + "net_%d" % len(copies)
                 copies[key] = output
                 new_nets.append(output)
-                copy_cells.append(("eco_cell_%d" % (len(copies) - 1), "sg13g2_inv_1",
+                copy_cells.append((prefix + "cell_%d" % (len(copies) - 1), "sg13g2_inv_1",
                                    {"A": realize(net), "Y": ("new", output)}))
             return ("new", copies[key])
         if driver is None or driver[0] in ("", "="):
@@ -834,18 +1032,18 @@ def main():
         cell, pin = driver
         sort = kind(new.cells[cell][0])
         if sort == "register" and register_key(cell) in new_keys:
-            return ("new", "eco_net_" + re.sub(r"\W", "_", register_key(cell)) + "_" + pin)
+            return ("new", prefix + "net_" + re.sub(r"\W", "_", register_key(cell)) + "_" + pin)
         if sort == "buffer":
             return realize(new.inputs_of(cell)["A"])
         if sort not in ("gate", "inverter", "tie"):
             raise SystemExit("%s comes from %s, which has no routed counterpart" % (net, cell))
         key = ("cell", cell)
         if key not in copies:
-            output = "eco_net_%d" % len(copies)
+            output = prefix + "net_%d" % len(copies)
             copies[key] = output
             new_nets.append(output)
             connections = {pin: ("new", output)}
-            copy_cells.append(("eco_cell_%d" % (len(copies) - 1), new.cells[cell][0], connections))
+            copy_cells.append((prefix + "cell_%d" % (len(copies) - 1), new.cells[cell][0], connections))
             for input_pin, input_net in new.inputs_of(cell).items():
                 connections[input_pin] = realize(input_net)
         return ("new", copies[key])
@@ -870,7 +1068,7 @@ def main():
                 connections[pin] = realize(net)
         for pin, net in pins.items():
             if lef[master][pin][0] == "OUTPUT" and new.loads.get(net):
-                output = "eco_net_" + re.sub(r"\W", "_", register_key(name)) + "_" + pin
+                output = prefix + "net_" + re.sub(r"\W", "_", register_key(name)) + "_" + pin
                 new_nets.append(output)
                 connections[pin] = ("new", output)
         register_cells.append((name, master, connections))
@@ -898,14 +1096,19 @@ def main():
         for pin, reference in connections.items():
             if lef[master][pin][0] == "OUTPUT":
                 patched.driver[reference[1]] = (name, pin)
+    # the fan-out of every replaced net and rewired gate, and every sink proved against the base above
     checked = 0
-    touched = fan_out(routed, [net for net, fresh, inverted in replaced]) | {routed_sinks[key][2] for key in wrong}
+    rewired_outputs = [routed.output_of(cell) for cell, pin in rewires
+                       if cell not in ("", "=") and kind(routed.cells[cell][0]) in ("gate", "inverter", "buffer")]
+    touched = fan_out(routed, [net for net, fresh, inverted in replaced] + rewired_outputs)
+    touched |= {routed_sinks[key][2] for key in wrong}
+    proved_before = set(flagged) | set(changed)
     for key, (name, pin, net) in new_sinks.items():
         if "CLK" in pin:
             continue
         if key in routed_sinks:
             cell, routed_pin, routed_net = routed_sinks[key]
-            if routed_net not in touched and (cell, routed_pin) not in rewires:
+            if routed_net not in touched and (cell, routed_pin) not in rewires and key not in proved_before:
                 continue
             target = patched.cells[cell][1][routed_pin] if cell else routed_net
         else:
