@@ -75,19 +75,31 @@ proc mean {points} {
 }
 
 # new nets, cells and registers
+# The database's create calls return NULL on a name it already holds, and a patch laid on an earlier one
+# must not take that object over, so every such return stops the stage.
+proc master_of {name} {
+  global db
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} { error "insert_patch: no master $name in the libraries" }
+  return $master
+}
 foreach name $patch_nets {
-  odb::dbNet_create $block $name
+  if {[odb::dbNet_create $block $name] eq "NULL"} { error "insert_patch: net $name cannot be created, the name is taken" }
 }
 set created {}
 set new_cells [dict create]
 foreach entry $patch_cells {
   lassign $entry name master connections
-  lappend created [odb::dbInst_create $block [$db findMaster $master] $name] $connections
+  set inst [odb::dbInst_create $block [master_of $master] $name]
+  if {$inst eq "NULL"} { error "insert_patch: cell $name cannot be created, the name is taken" }
+  lappend created $inst $connections
 }
 foreach entry $patch_registers {
   lassign $entry name master connections
-  set twin [$db findMaster [dict get $scan_twins $master]]
-  lappend created [odb::dbInst_create $block $twin [db_name $name]] $connections
+  if {![dict exists $scan_twins $master]} { error "insert_patch: no scan flop for $master of $name" }
+  set inst [odb::dbInst_create $block [master_of [dict get $scan_twins $master]] [db_name $name]]
+  if {$inst eq "NULL"} { error "insert_patch: register $name cannot be created, the name is taken" }
+  lappend created $inst $connections
 }
 puts $log "created [expr {[llength $created] / 2}] cells: [llength $patch_cells] logic, [llength $patch_registers] scan flops"
 
