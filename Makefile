@@ -191,7 +191,7 @@ $(GDS_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.py
 
 # ECOs on routed layouts, and the hand-off views
 include eco/patch.mk eco/eco.mk
--include eco/drain.mk flow/views.mk
+-include eco/drain.mk eco/cases.mk flow/views.mk
 
 
 # setup margin around the skew stage and the room at the bank arbiters, for the ECO
