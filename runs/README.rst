@@ -47,6 +47,12 @@ record                     runs
                            of their GDS extracted as a ground net and as FILL shapes, the
                            ECO's setup failure and pins over the slew limit with fill, and
                            a clock keep-out estimated
+``release_waiting.rst``    the release of waiting sets in the RTL of 1.2: its directed test,
+                           the pipeline model's runs and the seed rates of both releases
+``eco_drain_cone.rst``     the cone script on a change without a new register, and the cut
+                           searches tried on the drain change
+``rebuild_1.1.rst``        eco-11: release 1.1's ECO rebuilt with the rules for two
+                           releases
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with

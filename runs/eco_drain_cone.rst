@@ -43,8 +43,7 @@ changed sinks instead was estimated at 695 gates, so the replacements were kept.
 not laid on the layout.
 
 The ECO insertion now stops on a cell, net or register that the database will not create and on
-a master it cannot find. ``make eco-cases`` (eco/cases.mk, which the Makefile does not yet
-include) lays tests/cases/insert_taken_name.tcl, whose cell takes the name _045915_ of a routed
+a master it cannot find. ``make eco-cases`` (eco/cases.mk) lays tests/cases/insert_taken_name.tcl, whose cell takes the name _045915_ of a routed
 cell, on the routed base of release 1.1. The stage exited non-zero after 17 s and the case was
 caught:
 
@@ -54,3 +53,39 @@ caught:
 
 A first call without the kit's macro libraries failed to read them, and the target reported it
 as a failure for another reason, as it must.
+
+Later runs on the final drain change
+------------------------------------
+
+The drain patch then gained the merged part of its candidate term (run record Release of
+waiting sets), and its follow synthesis gave 60,004 cells. On that netlist the committed script
+finds 58 changed sinks again and copies 949 cells in 3 min 23 s (933 with the exact search of
+changed sinks alone, before the near replacements). Further changes were tried outside the
+repository, each on the same inputs, to find a cut at the candidate terms:
+
+==============================================================  ==============
+change tried                                                    copied cells
+==============================================================  ==============
+none (committed script)                                         949
+an inverter on a routed net of the complement, in place of a    936
+copied cone
+routed copies looked up by the base net that they match, and    931
+every synthesized copy of a replaced base net replaced with it
+patterns in which each register family leans low or high in     928
+blocks, marked beside the witnesses
+the old candidate and skip terms kept as nets (``keep``) in     830
+the changed RTL, with a pairing of each changed gate and the
+base net that its kept input matches
+the same, with the absent and partner terms kept too and the    stopped after
+pairing taken on proof alone                                    25 min
+==============================================================  ==============
+
+The skip terms then came out as cut points of two or three gates for all eight ways, but no run
+paired the eight candidate terms of the base with their new forms: the witnesses of the changed
+sinks show the change only for the lowest bank that the miss choice favours, the kept terms are
+near-constant over the patterns and were matched to no base net, and the new candidate terms
+copy the 16-slot presence test of the other way (14 gates each) where the base already has it.
+The cut needs a resubstitution that builds each new term from base nets (the old candidate term,
+the other way's absent term and two flags, about three gates a way), which the script does not
+do. These changes were not committed. The drain ECO was
+therefore not laid on the layout, and base 1.2 has no layout.

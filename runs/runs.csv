@@ -46,3 +46,4 @@ route-21,2026-12-22,43742ab,gds,+0.678,0.000,+0.039,,0,1717950,"make gds THREADS
 eco-09,2026-12-22,dc5a107,eco,+0.537,0.000,+0.039,,0,1719668,"ECO on route-21 with the repair sizing first and working to the routing stages' margins (setup 0.5 ns, slew and load 80%): sign-off frozen, electrical and slack only, all passed; 145 cells added, 30 moved, 69 resized, 20 removed, 1012 nets rerouted; fill timing +0.043 ns setup with the grounded fill and no pin over a limit"
 route-22,2026-12-22,b66c4ef,signoff,+0.678,0.000,+0.039,,0,1717950,"release run of 1.1: make signoff THREADS=8 SIGNOFF_FLAGS=--record from an empty build folder in a fresh worktree beside the locked limits; routed DEF equal to route-21's; SIGNOFF PASS with 30 checks, recorded; own checks and fill timing passed"
 eco-10,2026-12-22,b66c4ef,signoff,+0.537,0.000,+0.039,,0,1719668,"ECO of the release run of 1.1 on route-22, routed DEF equal to eco-09's: SIGNOFF PASS with 31 checks, recorded; 145 cells added, 30 moved; scan shift, four-state and fill timing passed"
+eco-11,2026-12-23,abf2bd6 and later,eco,,,,,,,"release 1.1 ECO rebuilt by make RELEASE=1.1 eco with the rules for two releases on route-21, from an empty folder: patch.tcl and routed DEF equal to eco-10's byte for byte; sign-off not run again"
