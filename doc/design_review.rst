@@ -10,8 +10,11 @@ of the drain that passes over absent entries, made on the design specification o
 ``2c70e32``. Each was then checked against the RTL of commit ``cc06132``, and where a fix was
 already built, only the specification's text changed. Rows ECO-1 to ECO-5 are cases found in the
 same way on the relocation priority of the ECO revision, worked through the interface and
-design specifications alone. Tests named ``+test=`` are runs of the testbench, and
-``make model`` runs the Murphi models of the ordering protocol.
+design specifications alone. Rows R12-1 to R12-5 are
+the findings of one reading of the plan for release 1.2 (the release of waiting sets, laid by
+ECO on both revisions) against the design specification, ``mus_drain`` and the ECO scripts.
+Tests named ``+test=`` are runs of the testbench, and ``make model`` runs the Murphi models of
+the ordering protocol.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +336,69 @@ design specifications alone. Tests named ``+test=`` are runs of the testbench, a
        is not full. The specification now says so.
      - ``+test=lookup_hold``, whose longest hold is 5 cycles, against 611 with the count run
        from the head of the queue
+   * - R12-1
+     - high
+     - A waiting set in bank 3 with way 0 on VALID slot 4, way 1 absent and slots 10 to 15
+       INVALID. In the earlier sketch of the release, when way 0 merges in cycle *m*, way 1 is
+       absent, not moving and not parked, joins the lowest class of candidates, enters the miss
+       register in *m* + 1 and takes slot 10 as a load requested ahead in *m* + 2, so a load is
+       requested for a segment that no entry needs. The sketch's skip term for parked ways
+       cannot fire, because no way is parked when its partner merges.
+     - An absent way of a waiting set is no miss candidate of any class while the other valid
+       way hits a slot that is not INVALID or has merged, and once the other way has merged
+       every open way that does not hit a VALID slot is skipped in the next cycle. The
+       specification, the pipeline model and the drain patch follow this, with no register
+       added and no skip term for parked ways.
+     - ``+test=release_waiting`` (``make drain-test``), which fails on ``d7dc0f1`` with a load
+       request for the absent way's segment and on the sketch with a load request and a
+       release 17 cycles after the partner's load where 14 are allowed, and passes on
+       release 1.2. The pipeline model's run ``pipeline_park`` finds a parked way skipped
+       before another way has merged, and its invariants find both faults of the sketch (run
+       record Release of waiting sets)
+   * - R12-2
+     - high
+     - The ECO's cone script of release 1.1 finds replacement candidates only in the reach of
+       new registers, and changed sinks by random patterns alone. On the drain change, which
+       adds no register, it found no changed sink and wrote an empty patch; with its changed
+       sinks found exactly (58, behind the miss choice and the skip and claim flags) it copied
+       their whole changed fan-in, 933 cells against the drain ECO's limit of 100.
+     - The script matches the new netlist to the base structurally and by proof, proves every
+       sink in the reach of a changed net, and searches replacements of base nets by changed
+       nets of the new netlist without new registers, keeping one only when a proof shows that
+       it mends changed sinks and breaks none.
+     - Not closed. The exact search of changed sinks finds all 58, and ``make eco-cases`` and
+       the rebuild of release 1.1's ECO show the rest of the script unchanged, but the cut
+       search still copies 949 cells on the drain change, so base 1.2 has no layout yet (run
+       record Cone script on the drain change)
+   * - R12-3
+     - high
+     - A second ECO on a database that holds a first: both name their objects ``eco_cell_N``
+       and ``eco_net_N``, so the second's creations collide, a failed creation went unchecked,
+       and the ECO rules required a fresh synthesis of ``rtl/`` to equal the routed base's
+       netlist, which base 1.2's netlist is not.
+     - Each patch takes a prefix of its own (``drain_`` for the release of waiting sets,
+       ``eco_`` for the relocation priority), the insertion stops with an error on any object
+       that it fails to create, and the synthesis record is made once from ``rtl/`` and
+       compared with route-22's netlist, while each ECO's base netlist is checked against its
+       routed base by value in the cone script.
+     - ``make eco-cases``, in which a patch cell named like a routed cell stops the insertion,
+       and ``make RELEASE=1.1 eco``, whose patch and routed DEF equal eco-10's with the new
+       rules (run record Release 1.1 from the two-release checkout). The second ECO on a
+       database with a first was not laid, since base 1.2 has no layout yet
+   * - R12-4
+     - medium
+     - The relocation ECO has 5 cells of headroom on its base (it added 128, 254, 126 and 145
+       cells on bases with equal figures), and base 1.2 changes that base.
+     - The ECO revision 1.2 is made first on base 1.2's routed database, as a go or no-go,
+       with eco-10 with the drain cone laid onto it as the fallback.
+     - Not run, since base 1.2 has no layout yet
+   * - R12-5
+     - medium
+     - The drain change and the relocation priority both edit the testbench and the run list,
+       and the patch rule applied every patch in name order into one tree, so nothing built or
+       checked base 1.2's sources alone.
+     - The drain change is a patch set of its own (``eco/drain``), base 1.2 is ``rtl/`` with it
+       and the ECO revision 1.2 is that tree with the relocation patches (``eco/priority``),
+       regenerated on it and applied after it with no fuzz. ``rtl/`` stays release 1.1's
+       source, and ``RELEASE=1.1`` rebuilds both of its revisions.
+     - CI's function sign-off of each 1.2 revision on its own tree, and ``make drain-test``

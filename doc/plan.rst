@@ -515,7 +515,9 @@ a load that no entry needed. Release 1.2 makes the change as above (section RTL 
 Misses and loads
 ~~~~~~~~~~~~~~~~
 
-An entry is a miss candidate when it is known, absent, not parked and not claimed. The miss
+An entry is a miss candidate when it is known, absent, not parked and not claimed, and a way of
+a waiting set only while no other valid way of its set hits a slot that is not INVALID or has
+merged (section Drain pipeline). The miss
 register takes one candidate in a cycle in which it is empty, check entries first, then the
 ways of waiting sets, then other ways, the lowest bank first. It decides in the next cycle
 (M), in which nothing is picked or compared, so no other tag changes meanwhile.
@@ -1573,7 +1575,19 @@ RTL freeze
 
 The RTL is frozen at commit ``d7dc0f1``. Any later change to the RTL is an ECO on the routed
 layout of this RTL, such as the relocation-priority change above. The shipped base is run
-route-20, the release run's layout of this RTL with the flow of release 1.0.
+route-20, the release run's layout of this RTL with the flow of release 1.0, which route-22
+repeats for release 1.1.
+
+The freeze is lifted for one change, the release of waiting sets (section Drain pipeline),
+because the spread runs showed that a parked way holds the host stream of every bank for about
+130 cycles a wait (run record Waits behind full sets). The change is a patch set of its own
+(``eco/drain``), and ``rtl/`` stays the source of release 1.1. Release 1.2 takes ``rtl/`` with
+that patch set as its base, laid by ECO on route-22's routed database with no new register, and
+that tree with the relocation patches (``eco/priority``) as its ECO revision. The freeze holds
+again after this change. Synthesis along the record of ``rtl/`` gives 60,004 cells for the base
+of 1.2, with the same 15,109 registers. Its layout is not made yet, because the ECO's cone
+script does not yet cut a change without a new register to within the ECO's 100 cells (run
+record Cone script on the drain change).
 
 The first freeze was at commit ``01eadfa``, whose last change registers the BIST compares
 beside the macros (section BIST compare). The drain of commits ``cc06132`` to ``d7dc0f1``

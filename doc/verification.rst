@@ -361,6 +361,16 @@ scoreboard rules, FLUSH, CLEAN and the flash image.
      - The waiting update written within 2,000 cycles of the end of the lookups in every
        round (its relocation COMMIT), the held check op COMMIT and the relocation of A
        STALE.
+   * - ``release_waiting`` (release 1.2, patch set ``eco/drain``)
+     - Eight rounds, every bank with the absent way in way 0 and in way 1: a host update
+       waits for a full set with one way on a resident or loading segment and one on an
+       absent segment, with INVALID slots free and a relocation on a third absent segment
+       contending for the miss register, swept by 0 to 3 cycles against the update.
+     - No load request for the absent way's segment and no write-back. Where the other way's
+       segment is loading, the update's entry reaches ``stat_log_entries`` within 14 cycles
+       of the step of ``stat_load_count`` for that load (design specification, section Drain
+       pipeline). ``make drain-test`` also runs it on ``d7dc0f1`` and on the earlier sketch,
+       where it must fail.
    * - ``wide`` (added check)
      - The wide run of the test plan.
      - At least one LOG and one CACHE result in the window of 3,000 cycles, so that the
