@@ -85,6 +85,14 @@ paired the eight candidate terms of the base with their new forms: the witnesses
 sinks show the change only for the lowest bank that the miss choice favours, the kept terms are
 near-constant over the patterns and were matched to no base net, and the new candidate terms
 copy the 16-slot presence test of the other way (14 gates each) where the base already has it.
+One more trial wrote the partner term of the RTL from the other way's absent term
+(``!way_absent[b][!w] || set_merged_q[b][!w]``, the same function) in a loop of its own, which
+synthesis then builds from the absent term that the base has too (59,867 cells). The new
+candidate terms then cost three gates each in place of 14, but the committed script still
+copied 818 cells and the experimental changes 766, because only some banks' candidate terms
+were paired: a pair must agree with its base net on every random pattern and be among the
+eight nearest on the witnesses, and the witnesses mostly show the lowest bank.
+
 The cut needs a resubstitution that builds each new term from base nets (the old candidate term,
 the other way's absent term and two flags, about three gates a way), which the script does not
 do. These changes were not committed. The drain ECO was
