@@ -31,8 +31,8 @@ $(RECORD_DIR)/record.txt: $(RECORD_DIR)/inputs.sha | $(SYNTH_DIR)/$(TOP).v
 	  { echo "eco: rtl/ does not synthesize to $(SYNTH_DIR)/$(TOP).v, the netlist of the routed base" >&2; exit 1; }
 	mv $@.new $@
 
-# one ECO: its folder, patched design, routed base (a database without suffix), the base's synthesized netlist and
-# the prefix of its cells and nets
+# one ECO: its folder, patched design, routed base (a database without suffix), the base's synthesized netlist, the
+# prefix of its cells and nets, and the cut file of a change without new registers (or nothing)
 # The patch is checked against the routed base by value: the base netlist's sinks must carry the routed netlist's.
 define eco_revision
 $(1)/synth/inputs.sha: FORCE $(2) $(dir $(2))inputs.sha $(call tree_files,$(2)) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS) $(RECORD_DIR)/record.txt
@@ -43,11 +43,11 @@ $(1)/synth/$(TOP).v: $(1)/synth/inputs.sha
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(2) > $$(@D)/files.txt
 	SYNTH_FOLLOW=$(RECORD_DIR)/record.txt $(SYNTH_RUN) $$(@D) $(SDC_FUNC) $$(@D)/files.txt > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 
-$(1)/patch.sha: FORCE $(1)/synth/$(TOP).v $(4) $(3).v eco/cone_patch.py
+$(1)/patch.sha: FORCE $(1)/synth/$(TOP).v $(4) $(3).v eco/cone_patch.py $(6)
 	$$(digest)
 
 $(1)/patch.tcl: $(1)/patch.sha
-	python3 eco/cone_patch.py $(4) $(1)/synth/$(TOP).v $(3).v --prefix $(5) \
+	python3 eco/cone_patch.py $(4) $(1)/synth/$(TOP).v $(3).v --prefix $(5) $(if $(6),--cut $(6)) \
 	  --liberty $(SLOW_CELL_LIB) --lef $(CELL_LEF) --inserted scan_out --patch $$@ --report $(1)/patch.txt
 	@grep -v '^    ' $(1)/patch.txt | grep -v '^  .*(new)$$$$'
 
@@ -88,7 +88,7 @@ eco_stage = env IN=$(1) OUT=$(basename $@) PATCH=$(3)/patch.tcl SDC=$(SDC_FUNC) 
 # the database of a routed base is written by its own stage
 $(ROUTE_DIR)/14_fill.v: $(ROUTE_DIR)/14_fill.odb
 
-$(eval $(call eco_revision,$(DRAIN_DIR),$(DRAIN_DESIGN),$(ROUTE_DIR)/14_fill,$(SYNTH_DIR)/$(TOP).v,drain_))
+$(eval $(call eco_revision,$(DRAIN_DIR),$(DRAIN_DESIGN),$(ROUTE_DIR)/14_fill,$(SYNTH_DIR)/$(TOP).v,drain_,eco/drain/cut.py))
 $(eval $(call eco_revision,$(ECO_DIR),$(ECO_DESIGN),$(ECO_BASE_LAYOUT),$(ECO_BASE_SYNTH),eco_))
 
 # each ECO netlist, scan in functional mode, against its patched RTL
