@@ -9,11 +9,17 @@ ifeq ($(RELEASE),1.1)
 ECO_BASE_LAYOUT := $(ROUTE_DIR)/14_fill
 ECO_BASE_SYNTH := $(SYNTH_DIR)/$(TOP).v
 else
+# Base 1.2 is route-22's netlist with the drain patch, not a synthesis of its RTL, so its routed netlist serves as the
+# base netlist too. The drain's synthesized netlist has the same functions at its sinks but other nets inside; a
+# patch cut against it was stopped by the proof of the sinks, with a macro address pin of bank 0 left wrong.
 ECO_BASE_LAYOUT := $(DRAIN_DIR)/layout/17_fill
-ECO_BASE_SYNTH := $(DRAIN_DIR)/synth/$(TOP).v
+ECO_BASE_SYNTH := $(DRAIN_DIR)/layout/17_fill.v
 endif
 
-.PHONY: eco drain eco-equivalence drain-equivalence eco-signoff
+.PHONY: eco drain eco-equivalence drain-equivalence eco-signoff eco-pictures
+
+# pictures of both ECO layouts, each with its own patch's cells marked
+eco-pictures: $(DRAIN_DIR)/$(TOP).png $(ECO_DIR)/$(TOP).png
 
 eco: $(ECO_DIR)/$(TOP).gds
 drain: $(DRAIN_DIR)/$(TOP).gds
@@ -73,6 +79,11 @@ $(1)/$(TOP).def: $(1)/layout/17_fill.odb
 	cp $(1)/layout/17_fill.def $$@
 	cp $(1)/layout/17_fill.v $(1)/$(TOP).v
 
+# the routed layout with the patch's cells marked
+$(1)/$(TOP).png: $(1)/$(TOP).def flow/picture.py
+	$$(call eco_picture,$$<,$$@,$(5))
+	@tail -1 $$(@D)/picture.log
+
 $(1)/$(TOP)_unfilled.gds: $(1)/$(TOP).def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$$< -rd out=$$@ -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	  -rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" > $(1)/merge.log 2>&1 || { tail -20 $(1)/merge.log; exit 1; }
@@ -81,6 +92,9 @@ $(1)/$(TOP).gds: $(1)/$(TOP)_unfilled.gds flow/metal_fill.py
 	klayout -zz -r flow/metal_fill.py -rd gds=$$< -rd out=$$@ -rd threads=$(THREADS) > $(1)/fill.log 2>&1 || { tail -20 $(1)/fill.log; exit 1; }
 	@tail -8 $(1)/fill.log
 endef
+
+eco_picture = klayout -zz -r flow/picture.py -rd design=$(1) -rd lyt=$(PLATFORM)/sg13g2.lyt -rd lefs="$(LAYOUT_LEFS)" \
+	-rd png=$(2) -rd width=900 -rd marked=$(3) > $(dir $(2))picture.log 2>&1 || { tail -20 $(dir $(2))picture.log; exit 1; }
 
 eco_stage = env IN=$(1) OUT=$(basename $@) PATCH=$(3)/patch.tcl SDC=$(SDC_FUNC) REPORTS=$(@D)/reports \
 	$(PNR_RUN) $(2) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }

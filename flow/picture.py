@@ -1,4 +1,5 @@
 # klayout -zz -r flow/picture.py -rd design=DEF -rd lyt=TECH.lyt -rd lefs="TECH.lef CELLS.lef ..." -rd png=PNG -rd width=PIXELS
+#   [-rd marked=PREFIX,PREFIX...]  cells whose names start so, such as an ECO's, each drawn with a ring round it
 import os
 import re
 
@@ -24,6 +25,9 @@ CELLS = "#d0d0d0"
 MACROS = "#505050"
 CHANNELS = "#000000"
 STRAPS = "#ff6060"
+MARKED = "#000000"
+MARK_RING_UM = 6
+marked_prefixes = tuple(prefix for prefix in globals().get("marked", "").split(",") if prefix)
 TOP_METAL1 = (126, 0)
 
 technology = pya.Technology()
@@ -68,6 +72,7 @@ def unit_of(name):
 
 known = [unit for unit, _ in UNITS]
 macros = []
+marked_count = 0
 for instance in top.each_inst():
     cell = routed.cell(instance.cell_index)
     if cell.name not in sizes:
@@ -80,6 +85,13 @@ for instance in top.each_inst():
     if cell.name.startswith("sg13g2_fill"):
         continue
     name = str(instance.property("name") or "")
+    if marked_prefixes and name.replace("\\", "").startswith(marked_prefixes):
+        ring = round(MARK_RING_UM / routed.dbu)
+        halo = pya.Region(box.enlarged(ring, ring)) - pya.Region(box.enlarged(ring // 2, ring // 2))
+        canvas.shapes(layer("marked", 6)).insert(halo)
+        canvas.shapes(layer("marked", 6)).insert(box)
+        marked_count += 1
+        continue
     register = re.match(r"sg13g2_s?df", cell.name) is not None
     if register and unit_of(name) in known:
         target = layer(unit_of(name), 10 + known.index(unit_of(name)))
@@ -105,15 +117,18 @@ canvas.shapes(layer("die", 1)).insert(top.bbox())
 
 # legend beside the die
 die = top.bbox()
-step = die.height() // (len(UNITS) + 2)
-for index, (unit, _) in enumerate(UNITS):
+rows = [(unit, layer(unit, 10 + index)) for index, (unit, _) in enumerate(UNITS)]
+if marked_count:
+    rows.append(("marked: " + ", ".join(marked_prefixes), layer("marked", 6)))
+step = die.height() // (len(UNITS) + 3)
+for index, (text, target) in enumerate(rows):
     y = die.top - (index + 1) * step
     x = die.right + step // 2
-    canvas.shapes(layer(unit, 10 + index)).insert(pya.Box(x, y, x + step // 2, y + step // 2))
-    label = pya.Text(unit, pya.Trans(x + step * 3 // 4, y))
+    canvas.shapes(target).insert(pya.Box(x, y, x + step // 2, y + step // 2))
+    label = pya.Text(text, pya.Trans(x + step * 3 // 4, y))
     label.size = step // 3
     canvas.shapes(layer("legend", 5)).insert(label)
-canvas.shapes(layer("legend", 5)).insert(pya.Box(die.right + step // 4, die.top - (len(UNITS) + 1) * step, die.right + die.width() // 4, die.top))
+canvas.shapes(layer("legend", 5)).insert(pya.Box(die.right + step // 4, die.top - (len(UNITS) + 2) * step, die.right + die.width() // 4, die.top))
 
 view = pya.LayoutView()
 view.set_config("grid-visible", "false")
@@ -126,9 +141,10 @@ view.show_layout(picture, False)
 view.max_hier_levels = 1
 
 colours = {"die": ("#000000", 1), "macros": (MACROS, 0), "channels": (CHANNELS, 1), "TopMetal1": (STRAPS, 0),
-           "cells": (CELLS, 0), "other registers": (OTHER_REGISTERS, 0), "legend": ("#000000", 1)}
+           "cells": (CELLS, 0), "other registers": (OTHER_REGISTERS, 0), "legend": ("#000000", 1),
+           "marked": (MARKED, 0)}
 colours.update({unit: (colour, 0) for unit, colour in UNITS})
-order = ["cells", "other registers"] + known + ["macros", "channels", "TopMetal1", "die", "legend"]
+order = ["cells", "other registers"] + known + ["macros", "channels", "TopMetal1", "marked", "die", "legend"]
 view.clear_layers()
 for name in order:
     if name not in layers:
@@ -147,4 +163,6 @@ view.zoom_fit()
 pixels = int(width)
 extent = canvas.bbox()
 view.save_image(png, pixels, int(pixels * extent.height() / extent.width()) + 10)
-print("picture: wrote %s, %d macros, %d cell layers" % (png, len(macros), len(layers)))
+print("picture: wrote %s, %d macros, %d cell layers, %d cells marked" % (png, len(macros), len(layers), marked_count))
+if marked_prefixes and not marked_count:
+    raise SystemExit("picture: no cell starts with %s" % ", ".join(marked_prefixes))
