@@ -97,3 +97,39 @@ The cut needs a resubstitution that builds each new term from base nets (the old
 the other way's absent term and two flags, about three gates a way), which the script does not
 do. These changes were not committed. The drain ECO was
 therefore not laid on the layout, and base 1.2 has no layout.
+
+The cut file
+------------
+
+The cone script now takes a cut file for a change without new registers (``--cut``, in
+eco/cone_patch.py). The drain's cut, eco/drain/cut.py, writes for each way of each bank the old
+miss-candidate and skip terms over the drain's registers and the terms that replace them, each
+written from the base's own terms: the partner term from the other way's absent term (the same
+function as the RTL's presence test, since a slot that is not INVALID is VALID, LOADING or
+EVICTING), and the skip term as the old one or an open, waiting way whose other way has merged
+and that does not hit. The script finds the routed nets that carry each term by value, with the
+set equality vectors drawn sparse (AND of four random words) so that absent ways come true,
+proves each with z3, moves the loads of the old terms' nets to the new terms and builds these
+with the fewest new gates over the proved nets. The proof of the sinks is the same as before.
+
+On the routed 14_fill netlist of route-22, through ``make drain`` (one thread for the script and
+one for z3, 1 min 1 s):
+
+=====================================  ======================
+figure                                 drain, drain\_
+=====================================  ======================
+changed sinks (of new registers)       58 (0)
+routed nets that carry an old term     21 (2 positive, 19 complement)
+copied cells                           51
+rewired pins                           35
+sinks in the final proof               5372
+proofs                                 20415
+=====================================  ======================
+
+Each new candidate term takes three or four gates and each skip term two or three. The same
+command on release 1.1's relocation change still writes eco-10's patch byte for byte. A first
+draft numbered each cell before its inputs, so that two cells took one name; the proof then ran
+without end on the loop that this made, and now stops on any combinational loop through the
+patch with its nets named, as it did on that draft. ``make eco-cases`` also takes out the merged
+part of the partner term from a copy of the cut file; the script then stops with "the patch
+leaves u_drain.miss_tag_q[0]/D unlike the new netlist", as it must.
