@@ -362,14 +362,16 @@ the ordering protocol.
        adds no register, it found no changed sink and wrote an empty patch; with its changed
        sinks found exactly (58, behind the miss choice and the skip and claim flags) it copied
        their whole changed fan-in, 933 cells against the drain ECO's limit of 100.
-     - The script matches the new netlist to the base structurally and by proof, proves every
-       sink in the reach of a changed net, and searches replacements of base nets by changed
-       nets of the new netlist without new registers, keeping one only when a proof shows that
-       it mends changed sinks and breaks none.
-     - Not closed. The exact search of changed sinks finds all 58, and ``make eco-cases`` and
-       the rebuild of release 1.1's ECO show the rest of the script unchanged, but the cut
-       search still copies 949 cells on the drain change, so base 1.2 has no layout yet (run
-       record Cone script on the drain change)
+     - The script matches the new netlist to the base structurally and by proof and proves
+       every sink in the reach of a changed net. For a change without new registers it takes a
+       cut file (eco/drain/cut.py) that names the old candidate and skip terms of each way and
+       their new terms, written from the base's own terms; it proves which routed nets carry
+       each, moves the old nets' loads to the new terms and builds these with the fewest gates.
+     - Closed. On route-22 the drain patch copies 51 cells where the search of release 1.1
+       copied 949 on the final drain change, and all 5,372 flagged, changed and touched sinks prove equal to the changed
+       RTL's netlist; a cut file without the merged part of the partner term is stopped by that
+       proof (``make eco-cases``). Base 1.2 (drain-01) added 51 cells and moved 31 against the
+       limits of 100 and 400 (run records Cone script on the drain change and Release 1.2)
    * - R12-3
      - high
      - A second ECO on a database that holds a first: both name their objects ``eco_cell_N``
@@ -383,15 +385,22 @@ the ordering protocol.
        routed base by value in the cone script.
      - ``make eco-cases``, in which a patch cell named like a routed cell stops the insertion,
        and ``make RELEASE=1.1 eco``, whose patch and routed DEF equal eco-10's with the new
-       rules (run record Release 1.1 from the two-release checkout). The second ECO on a
-       database with a first was not laid, since base 1.2 has no layout yet
+       rules (run record Release 1.1 from the two-release checkout). The relocation ECO was then
+       laid on base 1.2, whose database holds the drain ECO's ``drain_`` objects, with its own
+       ``eco_`` names (eco-12), and both ECO netlists passed sign-off's equivalence
    * - R12-4
      - medium
      - The relocation ECO has 5 cells of headroom on its base (it added 128, 254, 126 and 145
        cells on bases with equal figures), and base 1.2 changes that base.
      - The ECO revision 1.2 is made first on base 1.2's routed database, as a go or no-go,
        with eco-10 with the drain cone laid onto it as the fallback.
-     - Not run, since base 1.2 has no layout yet
+     - Go. ``make eco`` on base 1.2 (eco-12) added 137 cells and moved 15, against eco-10's
+       145 and 30 on route-22. Every moved cell is a resized base cell, the only base cells that
+       the repair leaves unlocked. The repair's log shows the final sizing toward the 0.5 ns
+       margin resizing 21 base cells on eco-12 against 45 on eco-10, since the worst path stood
+       at +0.054 ns after the repair rounds against +0.024 ns; why the rounds ended there on
+       the changed base was not traced further. The fallback was not needed (run record Release
+       1.2)
    * - R12-5
      - medium
      - The drain change and the relocation priority both edit the testbench and the run list,

@@ -1,7 +1,7 @@
 # timing without and with the GDS's metal fill, on the extraction and constraints of the flow
 FILL_TIMING_DIR ?= build/fill_timing
-FILL_TIMING_DEF ?= $(ROUTE_DIR)/$(TOP).def
-FILL_TIMING_GDS ?= $(GDS_DIR)/$(TOP).gds
+FILL_TIMING_DEF ?= $(BASE_DEF)
+FILL_TIMING_GDS ?= $(BASE_GDS)
 FILL_TIMING_MODES := func scan
 FILL_TIMING_CORNERS := slow fast
 FILL_TIMING_VARIANTS := nofill grounded shapes
