@@ -114,3 +114,6 @@ drain-equivalence: $(DRAIN_DIR)/$(TOP).def
 
 eco-signoff: $(ECO_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_full
+
+# route-22's DEF is the frozen start of base 1.2's sign-off, so it is written whenever base 1.2 is
+$(DRAIN_DIR)/$(TOP).def: $(ROUTE_DIR)/$(TOP).def
