@@ -7,6 +7,22 @@ north side and the DMA on its east side. Its ports, registers and behaviour are 
 the interface specification, and its implementation in the design specification. These
 notes cover what the chip must provide around it.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no port, pin, pin order, outline, power grid or clock tree cell of either
+revision. Its base is the routed layout of release 1.1 (route-22) with the release of waiting
+sets laid on it by ECO (51 cells added, 31 moved, no flop), and its ECO revision is that base
+with the relocation priority (137 cells added, 15 moved, the same seven flops as in release
+1.1). The committed views in ``views/`` are those of release 1.2; against release 1.1 their
+pins and outline are the same and their obstructions and timing tables change where the ECOs'
+cells and wires lie. Sign-off of both 1.2 revisions in the release run (drain-02 and eco-13)
+reads the same mean clock arrivals as route-20 below (2.429 ns on ``core_clk`` and 2.248 ns on
+``dma_clk`` at the slow corner) and the same scan-mode spread of 0.243 ns, so the clock figures
+of this section hold for both releases. The metal fill's timing of release 1.2 is in section
+Metal fill and timing, after release 1.1's. The rest of these notes gives release 1.1's runs
+where a figure was not measured again.
+
 Clocks
 ------
 
@@ -321,6 +337,33 @@ nets, and the same nets broke the Liberty's 2.51 ns transition limit with fill (
 Metal fill and timing). The cause was the ECO's weak drivers on long wires, not fill beside
 the clock nets, so the ECO's repair now works to the routing stages' margins of setup (0.5 ns),
 slew and load (80% of their limits) instead of a change to the fill.
+
+Release 1.2: ``make fill-timing`` and ``make eco-fill-timing`` on drain-01 and eco-12, whose
+routed DEFs equal those of the release run's drain-02 and eco-13 byte for byte. Both pass, with
+no pin over a slew, load or fanout limit and the latest clock sink at 2.848 ns without derate
+(2.991 ns derated) in scan mode at the slow corner with the fill as a ground net, as in release
+1.1. Worst slack in ns, from the router's extraction:
+
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+layout                  drain-01 (base 1.2)                eco-12 (ECO revision 1.2)
+----------------------  --------------------------------  --------------------------------
+mode    corner  check   no fill  ground net  FILL shapes  no fill  ground net  FILL shapes
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+func    slow    setup   +0.479   +0.227      +0.341       +0.492   +0.079      +0.274
+func    slow    hold    +0.376   +0.357      +0.365       +0.376   +0.357      +0.366
+func    fast    setup   +2.856   +2.820      +2.833       +2.856   +2.820      +2.833
+func    fast    hold    +0.121   +0.120      +0.121       +0.109   +0.104      +0.106
+scan    slow    setup   +16.422  +15.553     +15.887      +16.417  +15.552     +15.885
+scan    slow    hold    +0.205   +0.218      +0.213       +0.205   +0.218      +0.213
+scan    fast    setup   +25.027  +24.761     +24.863      +25.026  +24.760     +24.863
+scan    fast    hold    +0.038   +0.041      +0.040       +0.038   +0.041      +0.040
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+
+In base 1.2 the worst functional path at the slow corner ends at
+``u_drain.miss_tag_q[14]``, behind the drain ECO's candidate terms, with and without fill; the
+fill costs it 0.252 ns. In the ECO revision 1.2 the worst path with the fill as a ground net
+ends at ``g_bank[0].u_bank.u_way0.u_macro/A_ADDR[0]``, through the relocation ECO's arbiter, as
+in eco-10, and keeps +0.079 ns against eco-10's +0.043 ns.
 
 Pins over the slew limit at the slow corner, in either mode (no pin is over a limit at the
 fast corner, and none over the capacitance or fanout limit anywhere):

@@ -1585,9 +1585,11 @@ because the spread runs showed that a parked way holds the host stream of every 
 that patch set as its base, laid by ECO on route-22's routed database with no new register, and
 that tree with the relocation patches (``eco/priority``) as its ECO revision. The freeze holds
 again after this change. Synthesis along the record of ``rtl/`` gives 60,004 cells for the base
-of 1.2, with the same 15,109 registers. Its layout is not made yet, because the ECO's cone
-script does not yet cut a change without a new register to within the ECO's 100 cells (run
-record Cone script on the drain change).
+of 1.2, with the same 15,109 registers. Its layout is route-22 with the drain ECO: the cone
+script cuts the change at the candidate and skip terms of each way (eco/drain/cut.py), which
+adds 51 cells and moves 31 against the late change's limits of 100 and 400, with no new flop
+and the clock tree, pins and outline unchanged (run records Cone script on the drain change and
+Release runs of both revisions).
 
 The first freeze was at commit ``01eadfa``, whose last change registers the BIST compares
 beside the macros (section BIST compare). The drain of commits ``cc06132`` to ``d7dc0f1``
