@@ -338,11 +338,11 @@ Metal fill and timing). The cause was the ECO's weak drivers on long wires, not 
 the clock nets, so the ECO's repair now works to the routing stages' margins of setup (0.5 ns),
 slew and load (80% of their limits) instead of a change to the fill.
 
-Release 1.2: ``make fill-timing`` and ``make eco-fill-timing`` on drain-01 and eco-12, whose
-routed DEFs equal those of the release run's drain-02 and eco-13 byte for byte. Both pass, with
-no pin over a slew, load or fanout limit and the latest clock sink at 2.848 ns without derate
-(2.991 ns derated) in scan mode at the slow corner with the fill as a ground net, as in release
-1.1. Worst slack in ns, from the router's extraction:
+Release 1.2: ``make fill-timing`` and ``make eco-fill-timing`` on drain-01 and eco-12 in the
+working build, and again in the release run on drain-02 and eco-13 with the same figures. Both
+pass, with no pin over a slew, load or fanout limit and the latest clock sink at 2.848 ns
+without derate (2.991 ns derated) in scan mode at the slow corner with the fill as a ground
+net, as in release 1.1. Worst slack in ns, from the router's extraction:
 
 ======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
 layout                  drain-01 (base 1.2)                eco-12 (ECO revision 1.2)

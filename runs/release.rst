@@ -1,6 +1,158 @@
 Release runs of both revisions
 ==============================
 
+Release 1.2 (route-23, drain-02, eco-13)
+----------------------------------------
+
+Run route-23 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit ``7a6263c`` in a
+fresh worktree beside the locked limits, with an empty build folder on a newly set-up machine,
+started at 12:09 on 2026-12-23 and finished at 14:06. It synthesized ``rtl/`` and laid it out
+to route-22's routed database (route-23), laid the release of waiting sets onto it by ECO and
+filled its GDS (drain-02, base 1.2), laid the relocation-priority ECO onto drain-02 and filled
+its GDS (eco-13, ECO revision 1.2), built the hand-off views of both revisions, ran the whole
+sign-off of each with ``--record`` and the project's own checks of each, the metal fill's
+timing among them. The layout stages ended at 12:39: synthesis at 12:09, the routed DEFs of
+route-23 and drain-02 at 12:19, drain-02's GDS at 12:27, eco-13's routed DEF at 12:31 and its
+GDS at 12:39. The two sign-off runs took 2,529 s and 2,137 s, over twice release 1.1's,
+because the kit's whole deck ran on both GDS files beside them (record of the kit's DRC with
+extra rules and density). ``make release-bars THREADS=8`` followed in the same worktree.
+
+Three earlier starts did not finish and count for nothing here. The one at ``309a98a``
+stopped at the frozen check, since a build from an empty folder left route-22's DEF, the
+frozen start, unwritten (fixed in ``c43dddb``). Of two at ``c43dddb``, the first stopped when
+the disk filled, and the second was stopped with its machine after the base's sign-off had
+passed; the build folders of both were lost with that machine. ``7a6263c`` differs from
+``c43dddb`` only in documents, the run table and tool log excerpts.
+
+The layouts repeat those of the working build, drain-01 and eco-12, whose build folder was
+lost with the same machine, so their DEFs could not be compared again. The views that sign-off
+rebuilt from drain-02 and eco-13, the abstract and the three timing models of each, equal byte
+for byte and entry for entry those committed from drain-01 and eco-12 (the rebuilt check), and
+every figure below that drain-01 and eco-12 also gave is the same. The routed DEFs of the second
+start at ``c43dddb`` had equalled drain-01's and eco-12's byte for byte. For later runs, the
+SHA-256 of this run's files:
+
+.. code-block:: text
+
+   ad98589cc5c34117cd15a4a78ea7ef38d9ef78d705d539282db04b3fab440cee  route/dory_mus.def    (route-23)
+   a51dbe05029ac4910fd352f21299dadbcf94ebd557691d2782031879f6bc3792  drain/dory_mus.def    (drain-02)
+   daf2d6d2121b016013640425ea6da454a3b80dab99edee5ce8d54ee474c3159c  drain/dory_mus.gds    (drain-02)
+   92920569dc176d1dd8ff061cbd5dc04e9750ca07c37e730aece11cb44b658134  drain/patch.tcl       (drain-02)
+   58c2ef2f6698e756d06c6b47bcc19885f7a64c6bcd49c625c0a5170f626c95de  eco/dory_mus.def      (eco-13)
+   ff368eeab484cb9ff23c2d3c6a526f3300f32e647a3c83f7bd2a3d42affea1aa  eco/dory_mus.gds      (eco-13)
+   1152769cefc0535183cb79765d3d16072a846272a410410cdca13ddf9152af8d  eco/patch.tcl         (eco-13)
+
+Base 1.2
+~~~~~~~~
+
+Drain-02 is ``make drain`` in the run: the cut file's patch of 51 cells on route-22's routed
+database, placed incrementally, repaired to the ECO's margins, rerouted, filled and written to
+GDS. Its sign-off (the whole list of verdict lines is ``runs/signoff_release_1.2.txt``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 175 s
+   PASS  equiv        6 of 6 items passed, 382 s
+   PASS  slack        42 of 42 items passed, 424 s
+   PASS  frozen       5 of 5 items passed, 999 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dory_mus: 31 passed; not applicable: levels, faults, record
+
+The frozen check found no change to ports, pins, pin order, outline or clock tree against
+route-22's DEF, and counted 51 cells added, 31 moved, 52 resized and 2 removed, and 428 nets
+rerouted; the goals passed at 51 of 100 added and 31 of 400 moved. Sign-off's equivalence
+proved all 15,109 registers, 307 outputs and 3,392 macro inputs equal to the synthesized
+netlist of ``rtl/`` with the drain patches. The project's own checks after it passed:
+check-placed in both modes, check-floorplan, check-tree, the four-state simulation of the
+patched RTL, the scan shift through all eight chains of drain-02's netlist and the fill's
+timing, each with its failing case caught. The fill's timing gave +0.227 ns of functional
+setup at the slow corner with the fill as a grounded net (+0.479 ns without it, on the
+router's extraction), worst at ``u_drain.miss_tag_q[14]`` both ways, and a latest clock sink
+of 2.848 ns without derate (2.991 ns derated), as on drain-01.
+
+ECO revision 1.2
+~~~~~~~~~~~~~~~~
+
+Eco-13 is ``make eco`` on drain-02 in the same run, with drain-02's routed netlist as the
+ECO's base netlist. Its sign-off:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 518 s
+   PASS  frozen       6 of 6 items passed, 767 s
+   PASS  slack        42 of 42 items passed, 1098 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dory_mus_eco: 31 passed; not applicable: levels, faults, record
+
+Against drain-02 the frozen check counted 137 cells added, 15 moved, 39 resized and 22
+removed, and 835 nets rerouted, with the seven new flops allowed on the clock tree and nothing
+else changed; the goals passed at 137 of 150 added and 15 of 400 moved. Equivalence proved all
+15,116 registers. The scan shift through the eight chains of eco-13's netlist, the four-state
+simulation of the ECO revision's RTL and its fill's timing passed: +0.079 ns with the fill as a
+grounded net (+0.492 ns without), worst at ``g_bank[0].u_bank.u_way0.u_macro/A_ADDR[0]`` with
+fill, and the same latest clock sink as the base.
+
+==================================  ==============  ==============  ==============
+figure                              eco-10          drain-02        eco-13
+==================================  ==============  ==============  ==============
+base                                route-22        route-22        drain-02
+cells added (limit)                 145 (150)       51 (100)        137 (150)
+cells moved (limit 400)             30              31              15
+cells resized                       69              52              39
+cells removed                       not recorded    2               22
+nets rerouted                       1,012           428             835
+setup slack, slow corner            +0.537 ns       +0.560 ns       +0.538 ns
+hold slack, fast corner (scan)      +0.039 ns       +0.039 ns       +0.039 ns
+setup with fill, ground net         +0.043 ns       +0.227 ns       +0.079 ns
+power                               83.7 mW         83.2 mW         83.7 mW
+==================================  ==============  ==============  ==============
+
+The repair logs of drain-02 and eco-13 give the same counts as those of drain-01 and eco-12
+(excerpts in ``tools/``): the drain ECO's sizing resized 58 cells and stopped at +0.455 ns on
+the router's extraction, and the relocation ECO's first round inserted 35 buffers in 34 nets
+and resized 18 cells. Eco-13's added count lies within a fifth of eco-10's and its moved count
+at half of it; every moved cell is a resized base cell (design review, finding R12-4).
+
+Release bars
+~~~~~~~~~~~~
+
+``make release-bars THREADS=8`` ran in the same worktree from 14:06. Its ECO revision passed
+at 15:09; its base run was killed by the machine at 14:32, when memory ran out with the
+kit's whole deck running on both GDS files beside it, so the target failed. The base's bars
+were run again alone with the target's own command line (``signoff run signoff/dory_mus.toml
+--release -j 8 --out build/signoff_release``) from 15:14 to 15:54, beside the two deck runs,
+with at most 36.8 GB of the machine's 47 GB in use, and passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dory_mus: 32 passed; not applicable: levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dory_mus_eco: 32 passed; not applicable: levels, faults
+
+The record check compared all 21 figures of each revision and the list with
+``runs/signoff.csv`` as this run wrote it (23 items each). The pending row ``wide_rate``
+names no check of the sign-off command, and nothing failed, so the bars found nothing open.
+
+Not checked in drain-02 and eco-13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the kit's DRC without its extra rules and density; ``make drc-full`` ran on
+copies of both GDS files, taken at 12:40 when the run started on the views (record of the
+kit's DRC with extra rules and density). Sign-off's extraction does not see the metal fill,
+whose effect the fill's timing analysis bounds. ``make drain-equivalence`` and ``make eco-equivalence``, the project's own equivalence of each
+ECO netlist with its patched RTL, ran on drain-02 and eco-13 in the same worktree after the
+release bars and passed (exit 0, in about 36 s each).
+
 Release 1.1 (route-22, eco-10)
 ------------------------------
 

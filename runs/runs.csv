@@ -49,3 +49,6 @@ eco-10,2026-12-22,b66c4ef,signoff,+0.537,0.000,+0.039,,0,1719668,"ECO of the rel
 eco-11,2026-12-23,abf2bd6 and later,eco,,,,,,,"release 1.1 ECO rebuilt by make RELEASE=1.1 eco with the rules for two releases on route-21, from an empty folder: patch.tcl and routed DEF equal to eco-10's byte for byte; sign-off not run again"
 drain-01,2026-12-23,c6d96c0,signoff,+0.560,0.000,+0.039,,0,1718865,"base 1.2: the drain ECO on route-22 in the working build (make drain, cut file): 51 cells added, 31 moved; sign-off failed only its record check (the rates moved) before the views of 1.2 were committed; fill timing +0.227 ns with the fill as a ground net"
 eco-12,2026-12-23,4d41b79,signoff,+0.538,0.000,+0.039,,0,1720251,"ECO revision 1.2: make eco on drain-01 with its routed netlist as base netlist: 137 cells added, 15 moved; sign-off failed only record (rates) and rebuilt (views of 1.2 not yet committed); the first try against the drain's synthesized netlist was stopped by the proof of the sinks"
+route-23,2026-12-23,7a6263c,route,,,,,,,"release run of 1.2 from an empty build folder in a fresh worktree: route-22's routed database built again as the start of both ECOs of 1.2; not signed off on its own"
+drain-02,2026-12-23,7a6263c,signoff,+0.560,0.000,+0.039,,0,1718865,"base 1.2 in the release run of 1.2 (make drain on route-23): SIGNOFF PASS with 31 checks, recorded; 51 cells added, 31 moved; views equal to those of drain-01; own checks and fill timing (+0.227 ns, ground net) passed"
+eco-13,2026-12-23,7a6263c,signoff,+0.538,0.000,+0.039,,0,1720251,"ECO revision 1.2 in the release run of 1.2 (make eco on drain-02): SIGNOFF PASS with 31 checks, recorded, and the release bars (32); 137 cells added, 15 moved; views equal to those of eco-12; own checks and fill timing (+0.079 ns, ground net) passed"
