@@ -35,9 +35,10 @@ record                     runs
                            derivation, the waits behind full sets, and the release of waiting
                            sets sketched, simulated and synthesized
 ``eco_first.rst``          eco-01: the relocation-priority ECO on route-13
-``release.rst``            route-18, route-20 and route-22, the release runs from an empty
-                           build folder, the ECO runs eco-02 to eco-07 and eco-10, and the
-                           release bars of 1.1
+``release.rst``            route-18, route-20, route-22 and route-23, the release runs from
+                           an empty build folder, the ECO runs eco-02 to eco-07, eco-10,
+                           eco-12 and eco-13, the drain ECO runs drain-01 and drain-02 of
+                           base 1.2, and the release bars of 1.1 and 1.2
 ``metal_fill.rst``         fill-01 and fill-02: metal and Activ fill in the GDS merge
 ``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
                            layouts, and on the kit's macros alone
@@ -49,8 +50,8 @@ record                     runs
                            a clock keep-out estimated
 ``release_waiting.rst``    the release of waiting sets in the RTL of 1.2: its directed test,
                            the pipeline model's runs and the seed rates of both releases
-``eco_drain_cone.rst``     the cone script on a change without a new register, and the cut
-                           searches tried on the drain change
+``eco_drain_cone.rst``     the cone script on a change without a new register, the cut
+                           searches tried on the drain change, and the cut file
 ``rebuild_1.1.rst``        eco-11: release 1.1's ECO rebuilt with the rules for two
                            releases
 =========================  ============================================================
