@@ -6,6 +6,51 @@ Sign-off runs the kit's DRC without its extra rules and without density, as at a
 shipped layout: every table, the extra rules of ``sg13g2_maximal`` and the density rules, in
 ``DRC_PARTS`` parts, writing a marker database per table.
 
+Shipped layouts of release 1.2
+------------------------------
+
+The shipped layouts of release 1.2 are the filled GDS files of its release run: drain-02 (base
+1.2, SHA-256 ``daf2d6d2...``) and eco-13 (ECO revision 1.2, ``ff368eea...``), copied at 12:40
+on 2026-12-23, when that run had written both and started on the views. ``make drc-full
+DRC_GDS=... DRC_DIR=... DRC_PARTS=3 THREADS=3`` started on each copy at 12:40, beside the
+release run's sign-off. Every table but the extra rules had finished on both by 14:45, with
+the same two rules broken as on every earlier layout:
+
+=====================================  ===============  ===============
+table                                  drain-02         eco-13
+=====================================  ===============  ===============
+every table but the three below        no marker        no marker
+density                                TM2.c only       TM2.c only
+offgrid                                12,288, all      12,288, all
+                                       inside macros    inside macros
+angle                                  no marker        no marker
+extra rules (``sg13g2_maximal``)       no marker        no marker
+=====================================  ===============  ===============
+
+The ``metal1_pin_Offgrid`` markers were counted by position against the outlines of the 12
+macros that each revision's routed DEF places: all 12,288 lie inside them in both, where the
+kit's macro layouts alone give the same rule (section Shipped layouts of release 1.0). The one
+density marker, TM2.c, covers the whole die and lies outside every macro. The density table
+measured on drain-02: Activ 37.09%, Metal1 43.98%, Metal2 38.54%, Metal3 39.75%, Metal4
+42.44%, Metal5 42.97%, TopMetal1 35.59% and TopMetal2 0%, as on the layouts of 1.0 to within
+0.01 points; TopMetal2 is the chip's layer (integration notes, section Power).
+
+The extra rules of ``sg13g2_maximal`` ended with no marker on both: on eco-13 at 16:38 after
+14,273 s, and on drain-02 at 16:49 after 14,975 s, each on about one core, beside the release
+run until 15:54 and a CI run from 16:21. Each run's whole marker database holds the 12,288
+``metal1_pin_Offgrid`` markers and the one TM2.c marker, and nothing else; ``make drc-full``
+exits with an error on them, as on every earlier layout. The last lines of the drain-02 run:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 14974.97 seconds
+   Violated rules are : {'TM2.c', 'metal1_pin_Offgrid'}
+   Total DRC Run time: 14983.98 seconds (including execution, analysis, and reporting)
+
+Both layouts of release 1.2 therefore carry only the kit macros' offgrid markers and
+TopMetal2's density, like those of releases 1.0 and 1.1.
+
 Shipped layouts of release 1.1
 ------------------------------
 
