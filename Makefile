@@ -191,7 +191,7 @@ $(GDS_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.py
 
 # ECOs on routed layouts, and the hand-off views
 include eco/patch.mk eco/eco.mk
--include eco/drain.mk eco/cases.mk flow/views.mk
+-include eco/cases.mk flow/views.mk
 
 
 # setup margin around the skew stage and the room at the bank arbiters, for the ECO
@@ -257,7 +257,7 @@ scan-shift: $(PLACE_DIR)/$(TOP).def
 	fi
 
 # four-state simulation of the base's RTL, and a copy of rtl/ with one reset removed that must fail
-four-state: $(if $(filter 1.2,$(RELEASE)),$(DRAIN_DESIGN))
+four-state:
 	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/rtl $(BASE_RTL_DIR)
 	@sh tests/cases/four_state_unreset_count.sh build/four_state/unreset_count/rtl
 	@SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/unreset_count build/four_state/unreset_count/rtl > build/four_state/unreset_count.log 2>&1; \

@@ -1,3 +1,6 @@
+# targets of release 1.2, whose base was laid by this ECO; the Makefile no longer includes this file, and the
+# targets run at commit 1f11a7b, where rtl/ was release 1.1's source and eco/drain its patch set
+
 # the release of waiting sets: its directed test on the patched sources, which must pass, and on the frozen RTL
 # and the earlier sketch of the release, which must both fail
 DRAIN_TEST_DIR ?= build/drain_test
@@ -41,3 +44,21 @@ drain-test:
 	done; \
 	if [ -n "$$failed" ]; then echo "drain-test: not as expected:$$failed (release must pass, base and sketch must fail)" >&2; exit 1; fi; \
 	echo "drain-test: the release passes, and the frozen RTL and the sketch fail"
+
+# the drain's cut with the merged part of the partner term left out: the proof of the patched sinks must stop it
+DRAIN_CUT_CASE := $(ECO_CASE_DIR)/cut_unmerged
+.PHONY: drain-cut-case
+drain-cut-case: $(SYNTH_DIR)/$(TOP).v $(DRAIN_DIR)/synth/$(TOP).v $(ROUTE_DIR)/14_fill.v eco/cone_patch.py eco/drain/cut.py
+	@mkdir -p $(DRAIN_CUT_CASE)
+	@sed 's/(~absent\[o\] | merged_other)/~absent[o]/' eco/drain/cut.py > $(DRAIN_CUT_CASE)/cut.py
+	@if cmp -s eco/drain/cut.py $(DRAIN_CUT_CASE)/cut.py; then \
+	  echo "eco-cases: the partner term of eco/drain/cut.py was not found to take out its merged part" >&2; exit 1; fi
+	@if python3 eco/cone_patch.py $(SYNTH_DIR)/$(TOP).v $(DRAIN_DIR)/synth/$(TOP).v $(ROUTE_DIR)/14_fill.v --prefix drain_ \
+	  --cut $(DRAIN_CUT_CASE)/cut.py --liberty $(SLOW_CELL_LIB) --lef $(CELL_LEF) --inserted scan_out \
+	  --patch $(DRAIN_CUT_CASE)/patch.tcl --report $(DRAIN_CUT_CASE)/patch.txt > $(DRAIN_CUT_CASE).log 2>&1; then \
+	  echo "eco-cases: the cut without the merged part was not caught, see $(DRAIN_CUT_CASE).log" >&2; exit 1; \
+	elif grep -q '^the patch leaves .* unlike the new netlist' $(DRAIN_CUT_CASE).log; then \
+	  echo "eco-cases: the cut without the merged part caught: $$(head -1 $(DRAIN_CUT_CASE).log)"; \
+	else \
+	  echo "eco-cases: the cut without the merged part failed for another reason, see $(DRAIN_CUT_CASE).log" >&2; exit 1; \
+	fi

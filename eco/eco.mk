@@ -1,31 +1,21 @@
-# functional ECOs on routed layouts: the release of waiting sets on the routed base of release 1.1 gives base 1.2,
-# and the relocation priority on the base of the release gives its ECO revision
+# the functional ECO on the routed base: the relocation priority gives the ECO revision
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
 SLOW_CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RECORD_DIR := build/record
 tree_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 
-ifeq ($(RELEASE),1.1)
 ECO_BASE_LAYOUT := $(ROUTE_DIR)/14_fill
 ECO_BASE_SYNTH := $(SYNTH_DIR)/$(TOP).v
-else
-# Base 1.2 is route-22's netlist with the drain patch, not a synthesis of its RTL, so its routed netlist serves as the
-# base netlist too. The drain's synthesized netlist has the same functions at its sinks but other nets inside; a
-# patch cut against it was stopped by the proof of the sinks, with a macro address pin of bank 0 left wrong.
-ECO_BASE_LAYOUT := $(DRAIN_DIR)/layout/17_fill
-ECO_BASE_SYNTH := $(DRAIN_DIR)/layout/17_fill.v
-endif
 
-.PHONY: eco drain eco-equivalence drain-equivalence eco-signoff eco-pictures
+.PHONY: eco eco-equivalence eco-signoff eco-pictures
 
-# pictures of both ECO layouts, each with its own patch's cells marked
-eco-pictures: $(DRAIN_DIR)/$(TOP).png $(ECO_DIR)/$(TOP).png
+# the picture of the ECO layout with the patch's cells marked
+eco-pictures: $(ECO_DIR)/$(TOP).png
 
 eco: $(ECO_DIR)/$(TOP).gds
-drain: $(DRAIN_DIR)/$(TOP).gds
 
-# the RTL of release 1.1 synthesized again with a record of its choices, which must give the netlist of its routed
-# base; every ECO synthesis follows this record
+# the RTL of the base synthesized again with a record of its choices, which must give the netlist of its routed
+# base; the ECO synthesis follows this record
 $(RECORD_DIR)/inputs.sha: FORCE $(DESIGN) $(RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS)
 	$(digest)
 
@@ -102,18 +92,11 @@ eco_stage = env IN=$(1) OUT=$(basename $@) PATCH=$(3)/patch.tcl SDC=$(SDC_FUNC) 
 # the database of a routed base is written by its own stage
 $(ROUTE_DIR)/14_fill.v: $(ROUTE_DIR)/14_fill.odb
 
-$(eval $(call eco_revision,$(DRAIN_DIR),$(DRAIN_DESIGN),$(ROUTE_DIR)/14_fill,$(SYNTH_DIR)/$(TOP).v,drain_,eco/drain/cut.py))
 $(eval $(call eco_revision,$(ECO_DIR),$(ECO_DESIGN),$(ECO_BASE_LAYOUT),$(ECO_BASE_SYNTH),eco_))
 
-# each ECO netlist, scan in functional mode, against its patched RTL
+# the ECO netlist, scan in functional mode, against its patched RTL
 eco-equivalence: $(ECO_DIR)/$(TOP).def
 	$(EQUIV_RUN) $(ECO_DIR)/equivalence $(ECO_DIR)/$(TOP).v $(ECO_DIR)/synth/stages $(ECO_DIR)/synth/files.txt
 
-drain-equivalence: $(DRAIN_DIR)/$(TOP).def
-	$(EQUIV_RUN) $(DRAIN_DIR)/equivalence $(DRAIN_DIR)/$(TOP).v $(DRAIN_DIR)/synth/stages $(DRAIN_DIR)/synth/files.txt
-
 eco-signoff: $(ECO_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_full
-
-# route-22's DEF is the frozen start of base 1.2's sign-off, so it is written whenever base 1.2 is
-$(DRAIN_DIR)/$(TOP).def: $(ROUTE_DIR)/$(TOP).def

@@ -1,40 +1,21 @@
-# patched copies of the sources: the base revision of a release and its ECO revision
-# Release 1.1 is rtl/ with the relocation priority of that release. Release 1.2 is rtl/ with the release of waiting
-# sets as its base, and the relocation priority regenerated on top of it as its ECO revision.
-RELEASE ?= 1.2
-DRAIN_DIR := build/drain
-DRAIN_SRC := $(DRAIN_DIR)/src
-DRAIN_DESIGN := $(DRAIN_SRC)/design.json
-ifeq ($(RELEASE),1.1)
-ECO_PATCH_SETS := eco/priority-1.1
-ECO_DIR := build/release-1.1/eco
+# the patched copy of the sources of the ECO revision: rtl/ is the base's source, and the relocation priority is laid
+# onto it by its patch set
+ECO_PATCH_SETS := eco/priority
+ECO_DIR := build/eco
 BASE_DEF := $(ROUTE_DIR)/$(TOP).def
 BASE_GDS := $(GDS_DIR)/$(TOP).gds
 BASE_RTL_DIR := rtl
 BASE_DESIGN := design.json
-SIGNOFF_BASE := signoff/release-1.1/$(TOP).toml
-SIGNOFF_ECO := signoff/release-1.1/$(TOP)_eco.toml
-else ifeq ($(RELEASE),1.2)
-ECO_PATCH_SETS := eco/drain eco/priority
-ECO_DIR := build/eco
-BASE_DEF := $(DRAIN_DIR)/$(TOP).def
-BASE_GDS := $(DRAIN_DIR)/$(TOP).gds
-BASE_RTL_DIR := $(DRAIN_SRC)/rtl
-BASE_DESIGN := $(DRAIN_DESIGN)
 SIGNOFF_BASE := signoff/$(TOP).toml
 SIGNOFF_ECO := signoff/$(TOP)_eco.toml
-else
-$(error RELEASE must be 1.1 or 1.2, not $(RELEASE))
-endif
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 
 SOURCE_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv))
 
-.PHONY: eco-src drain-src
+.PHONY: eco-src
 
 eco-src: $(ECO_DESIGN)
-drain-src: $(DRAIN_DESIGN)
 
 # a patched tree: the sets of patches in the order given, each set's patches in name order
 # --fuzz=0 so that a hunk whose context has moved fails instead of landing elsewhere.
@@ -58,4 +39,3 @@ $(1)/design.json: $(1)/inputs.sha
 endef
 
 $(eval $(call patched_tree,$(ECO_SRC),$(ECO_PATCH_SETS)))
-$(eval $(call patched_tree,$(DRAIN_SRC),eco/drain))

@@ -1,5 +1,5 @@
 # hand-off views of each revision, from its routed layout
-VIEWS_DIR := $(if $(filter 1.1,$(RELEASE)),build/release-1.1/views,build/views)
+VIEWS_DIR := build/views
 VIEWS_BASE_DEF ?= $(BASE_DEF)
 VIEWS_BASE_GDS ?= $(BASE_GDS)
 VIEWS_ECO_DEF ?= $(ECO_DIR)/$(TOP).def

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# continuous integration: function sign-off of both revisions of release 1.2 and of sources and bench of release 1.1, the flow to placement, its checks, equivalence and early sign-off
+# continuous integration: function sign-off of both revisions, the flow to placement, its checks, equivalence and early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,13 +26,9 @@ for tool in signoff verilator yosys openroad make patch python3 sha256sum; do
   command -v "$tool" >/dev/null || { echo "ci: $tool is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# release 1.2: base and ECO revision, each from its patched sources; a patch that fails to apply fails the step
-step "function sign-off, base 1.2" bash -c 'make drain-src && signoff run signoff/dory_mus.toml --only lock,design,bench,coverage,mutants -j "$1" --out build/ci/function' _ "$threads"
-step "function sign-off, ECO revision 1.2" bash -c 'make eco-src && signoff run signoff/dory_mus_eco.toml --only design,bench,coverage,mutants -j "$1" --out build/ci/eco_function' _ "$threads"
-step "release of waiting sets, directed test" make drain-test THREADS="$threads"
-
-# release 1.1: sources and bench of both revisions
-step "sources and bench, release 1.1" bash -c 'make RELEASE=1.1 eco-src && signoff run signoff/release-1.1/dory_mus.toml --only design,bench -j "$1" --out build/ci/function_1.1 && signoff run signoff/release-1.1/dory_mus_eco.toml --only design,bench -j "$1" --out build/ci/eco_function_1.1' _ "$threads"
+# base and ECO revision, the ECO revision from its patched sources; a patch that fails to apply fails the step
+step "function sign-off, base" signoff run signoff/dory_mus.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
+step "function sign-off, ECO revision" bash -c 'make eco-src && signoff run signoff/dory_mus_eco.toml --only design,bench,coverage,mutants -j "$1" --out build/ci/eco_function' _ "$threads"
 
 step "flow to placement" make place THREADS="$threads"
 step "placed layout checks" make check-placed THREADS="$threads"
@@ -40,7 +36,7 @@ step "floorplan and scan targets" make check-floorplan THREADS="$threads"
 step "equivalence of the placed netlist" make equivalence THREADS="$threads"
 step "scan shift through every chain" make scan-shift THREADS="$threads"
 step "four-state simulation" make four-state THREADS="$threads"
-step "early sign-off" signoff run signoff/release-1.1/dory_mus.toml --early build/place/dory_mus.def -j "$threads" --out build/ci/early
+step "early sign-off" signoff run signoff/dory_mus.toml --early build/place/dory_mus.def -j "$threads" --out build/ci/early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,25 +1,11 @@
 include = "signoff/dory_mus.limits.toml"
-design = "build/drain/src/design.json"
+design = "design.json"
 patience = 3
 
 [files]
-synth = "build/drain/synth/dory_mus.v"
-def = "build/drain/dory_mus.def"
-gds = "build/drain/dory_mus.gds"
-
-[frozen]
-start = "build/route/dory_mus.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the release of waiting sets is a late change of the drain's logic, laid by ECO on the routed layout of release 1.1 with no new register; the tree's cells, places and sinks stay as they are"
-
-# the late change's own limits on the routed layout of release 1.1
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 400
+synth = "build/synth/dory_mus.v"
+def = "build/route/dory_mus.def"
+gds = "build/gds/dory_mus.gds"
 
 [[mode]]
 name = "func"

@@ -8,13 +8,13 @@ def = "build/eco/dory_mus.def"
 gds = "build/eco/dory_mus.gds"
 
 [frozen]
-start = "build/drain/dory_mus.def"
+start = "build/route/dory_mus.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 # the seven flops of the change (u_config.gc_threshold and each bank's gc_priority) are new sinks on existing clock leaves
 except = ["u_config.gc_threshold*", "g_bank*.u_bank.gc_priority*"]
 reason = "the flops of the relocation priority, u_config.gc_threshold and the gc_priority flag of each bank, join leaves of the clock tree that were built with room for one more sink each; the tree's own cells and places are unchanged"
 
-# the change's own limits on the routed layout of base 1.2
+# the change's own limits on the routed layout of the base
 [[goal]]
 figure = "cells_added"
 max = 150
