@@ -140,12 +140,14 @@ module mus_status #(
       stat_load_count <= '0;
       stat_writeback_count <= '0;
     end else if (counter_clear) begin
-      stat_update_count <= '0;
-      stat_commit_count <= '0;
-      stat_stale_count <= '0;
-      stat_malformed_count <= '0;
-      stat_load_count <= '0;
-      stat_writeback_count <= '0;
+      // The clear reaches this register one cycle after the counts of a host word popped with it would, so what
+      // is counted in its cycle comes after it and is kept.
+      stat_update_count <= {15'd0, host_accept};
+      stat_commit_count <= {15'd0, leave_commit};
+      stat_stale_count <= {15'd0, leave_stale};
+      stat_malformed_count <= {7'd0, leave_malformed} + {7'd0, host_malformed};
+      stat_load_count <= {15'd0, load_done};
+      stat_writeback_count <= {15'd0, writeback_done};
     end else begin
       stat_update_count <= stat_update_count + {15'd0, host_accept};
       stat_commit_count <= stat_commit_count + {15'd0, leave_commit};
