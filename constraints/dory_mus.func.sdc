@@ -104,8 +104,10 @@ foreach pin [get_pins {*.sync_q[*]*/D}] {
     lappend first_stages $name
   }
 }
-# gray pointers and reset requests enter the other domain only through a first stage, so one core period bounds their skew between bits
-set_max_delay $core_period -ignore_clock_latency -to [get_pins $first_stages]
+# gray pointers and reset requests enter the other domain only through a first stage; half a core period bounds their
+# skew between bits, and keeps a reset request that leaves with a torn write pointer within one core edge of it, which
+# the pointer's stage more covers (design specification, section Reset synchronizers)
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -to [get_pins $first_stages]
 set_false_path -hold -to [get_pins $first_stages]
 # fifo words are read in the other domain only after their synchronized write pointer has passed them, so they stand still while read
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_seg_engine.u_wb_fifo.fifo_mem*}] -to [get_clocks dma_clk]

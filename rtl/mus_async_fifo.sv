@@ -32,8 +32,9 @@ module mus_async_fifo #(
   // write side
   assign write_next = write_pointer + 1'b1;
 
-  // The write pointer has no asynchronous reset. It is cleared only while the reader is stopped, so that a reset
-  // of the write side never shows the reader a torn pointer.
+  // The write pointer has no asynchronous reset, so that a reset of the write side does not clear it under the
+  // reader; it is cleared only while the reader is stopped. Its enable comes from flops that such a reset clears at
+  // once, so a reset at a writing edge can still tear the word and the pointer (see the reader's synchronizer).
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
       write_pointer <= '0;
@@ -84,8 +85,12 @@ module mus_async_fifo #(
     end
   end
 
+  // The write pointer takes one stage more than the reset requests beside it. A reset of the writer's domain that
+  // falls at a writing edge can leave the word and the binary pointer part old and part new, and the Gray pointer
+  // old or new; the reader learns of the reset no later than of that pointer, and stops before it reads the word.
   mus_sync #(
-    .WIDTH(DEPTH_LOG2 + 1)
+    .WIDTH (DEPTH_LOG2 + 1),
+    .STAGES(3)
   ) u_write_sync (
     .clk  (read_clk),
     .rst_n(read_rst_n),

@@ -54,6 +54,7 @@ module mus_seg_engine (
   logic dma_acknowledge;
   logic dma_ack_sync;
   logic link_now;
+  logic link_now_q;
   logic link_q;
   logic active;
   logic wb_fifo_clear;
@@ -138,13 +139,16 @@ module mus_seg_engine (
 
   assign link_now = !core_request && !dma_ack_sync && !core_acknowledge;
 
-  // The link comes up only after the cache traffic of a cut request has ended. Being one cycle later than the
-  // handshake, it also covers the skew between the handshake and the pointers crossing beside it.
+  // The link comes up only after the cache traffic of a cut request has ended. Being two cycles later than the
+  // handshake, it also covers the skew between the handshake and the pointers crossing beside it, whose
+  // synchronizers are one stage longer.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      link_now_q <= 1'b0;
       link_q <= 1'b0;
     end else begin
-      link_q <= link_now && (link_q || (!reading && !se_wr_valid));
+      link_now_q <= link_now;
+      link_q <= link_now && link_now_q && (link_q || (!reading && !se_wr_valid));
     end
   end
 
@@ -289,9 +293,10 @@ module mus_seg_engine (
     .seg_wb_tuser    (seg_wb_tuser)
   );
 
-  // write-back acknowledge
+  // write-back acknowledge, one stage longer than the DMA reset request, as the FIFO pointers (mus_async_fifo)
   mus_sync #(
-    .WIDTH(ACK_W)
+    .WIDTH (ACK_W),
+    .STAGES(3)
   ) u_ack_sync (
     .clk  (core_clk),
     .rst_n(core_rst_n),

@@ -30,6 +30,7 @@ module mus_seg_stream (
 
   logic core_ack_sync;
   logic link_ok;
+  logic link_ok_q;
   logic run;
   logic active;
   logic wb_transfer;
@@ -81,13 +82,16 @@ module mus_seg_stream (
 
   assign write_clear = dma_acknowledge || core_ack_sync;
 
-  // The stream runs again only once the port is idle, so that a cut packet ends before new traffic, and one cycle
-  // after the handshake, which covers the skew between the handshake and the cleared write pointer beside it.
+  // The stream runs again only once the port is idle, so that a cut packet ends before new traffic, and two cycles
+  // after the handshake, which covers the skew between the handshake and the cleared write pointer beside it, whose
+  // synchronizer is one stage longer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      link_ok_q <= 1'b0;
       run <= 1'b0;
     end else begin
-      run <= link_ok && (run || (!seg_wb_tvalid && !wb_open));
+      link_ok_q <= link_ok;
+      run <= link_ok && link_ok_q && (run || (!seg_wb_tvalid && !wb_open));
     end
   end
 
