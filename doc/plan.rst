@@ -72,8 +72,8 @@ Macros, clock gates and synchronizers sit behind wrappers. ``mus_sram_256x64`` a
 ``A_CLK`` net. ``mus_clock_gate`` holds one ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
 Clock gates serve large register arrays that are written rarely (queue storage, FIFO words,
 segment tags), and each drives at most about 64 flops of one array. ``mus_sync`` is a
-two-stage synchronizer whose flops are named ``sync_q``, and its first stage feeds only the
-second.
+synchronizer of two stages, or three where a parameter asks for them, whose flops are named
+``sync_q``, and each stage feeds only the next.
 
 Formats
 -------
@@ -833,14 +833,18 @@ is divided or generated inside the block.
 
 Every crossing goes through ``mus_sync`` or is qualified by a synchronized signal:
 
-* the Gray pointers of both FIFOs
-* the reset requests between the domains and ``dma_up``
-* the Gray count of acknowledged write-backs
+* the Gray write pointers of both FIFOs, through three stages
+* the Gray read pointers of both FIFOs, through two stages
+* the reset requests and their acknowledgements between the domains, through two stages
+* the Gray count of acknowledged write-backs, through three stages
 * the FIFO words, which are written on one clock and read on the other through a multiplexer
   selected by the reader's pointer and qualified by the synchronized writer's pointer.
 
-Each crossing has a ``set_max_delay -ignore_clock_latency`` of one core period (8.5 ns) and no
-hold check. No clock groups and no blanket false paths are used.
+The first stage of each synchronizer has a ``set_max_delay -ignore_clock_latency`` of half a
+core period (4.25 ns), and the FIFO words one of a core period (8.5 ns), each with no hold
+check. The half period also bounds the skew between the bits of a Gray pointer and keeps a
+reset request within one edge of a pointer that left with it (section Core reset alone). No
+clock groups and no blanket false paths are used.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -865,11 +869,22 @@ the core reset, of load requests accepted at the port less load TLAST beats rece
 header that waits in the port register when the core reset comes keeps TVALID and is
 counted when it is accepted, so its data is discarded too (``make model-messages_reset``).
 
-Both FIFOs are cleared on both sides through synchronized reset requests. A reset of one
-domain never moves a FIFO pointer that the other side reads, because the write pointers have
-no asynchronous reset and are cleared only while the reader is stopped. The entries stay
-until the other side has taken the reset request, and write-back acknowledgements still in
-flight are dropped then. The segment ports accept nothing new from the core until both sides
+Both FIFOs are cleared on both sides through synchronized reset requests. The write pointers
+have no asynchronous reset and are cleared only while the reader is stopped, so a reset never
+clears a pointer under its reader. Their write enables, the write-back FIFO's choice between a
+header and a data word, and the enable of the acknowledge count come from flops that the
+writer's reset clears at once, however. A reset that falls at a writing edge can therefore
+leave the word and the binary pointer part old and part new, and the Gray pointer or count old
+or new. The reader must learn of the reset before it can see such a pointer. The write
+pointers and the acknowledge count cross in three stages and the reset requests in two, and
+each first stage is bound to half a core period, so the request reaches the reader no later
+than the pointer that left at its edge, and the reader stops before it takes the word. This
+holds while the reset reaches the request flop and the writer's flops within the rest of that
+bound. No constraint bounds that skew, and it is measured on the routed layout (run record
+Torn words at a reset).
+The entries stay until the other side has taken the reset request, and write-back
+acknowledgements still in flight are dropped then. Each side starts its stream again two
+cycles after the handshake ends, once the cleared pointers, a stage later, have arrived. The segment ports accept nothing new from the core until both sides
 are out of reset. The core ports stay closed until the DMA side has taken the core reset,
 which holds because the log sweep lasts far longer than the crossing.
 
