@@ -256,6 +256,42 @@ scan-shift: $(PLACE_DIR)/$(TOP).def
 	  echo "scan-shift: tests/cases/scan_shift_swap.tcl was not caught by the shift, see build/scan_shift/swap.log" >&2; exit 1; \
 	fi
 
+# resets forced at FIFO writing edges with a torn word and the reset request a cycle late: the RTL must pass, and a
+# copy of rtl/ whose pointers cross as fast as the requests must fail on the torn word
+TORN_DIR ?= build/torn_words
+TORN_TESTS := torn_load torn_writeback
+TORN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+.PHONY: torn-words
+torn-words:
+	@rm -rf $(TORN_DIR) && mkdir -p $(TORN_DIR)/rtl $(TORN_DIR)/unmended
+	@cp -r rtl $(TORN_DIR)/unmended/
+	@cd $(TORN_DIR)/unmended && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  < $(CURDIR)/tests/cases/torn_word_unmended.patch > patch.log || { cat patch.log; exit 1; }
+	@for tree in rtl unmended; do \
+	  if [ $$tree = rtl ]; then src=$(CURDIR)/rtl; else src=$(CURDIR)/$(TORN_DIR)/unmended/rtl; fi; \
+	  printf '%s\n' $(TORN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TORN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    $(TORN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(foreach macro,$(MACROS),$(TORN_KIT)/sg13g2_sram/verilog/$(macro).v) \
+	    $(patsubst rtl/%,$$src/%,$(abspath $(RTL))) $(abspath $(PROBE_BENCH) tb/mus_torn_word_tb.sv) \
+	    | sed "s|$(CURDIR)/rtl/|$$src/|" > $(TORN_DIR)/$$tree/files.f; \
+	done
+	@failed=""; for tree in rtl unmended; do for test in $(TORN_TESTS); do \
+	  log=$(TORN_DIR)/$$tree/$$test.log; \
+	  SIM_THREADS=2 $(SIM_RUN) $$log mus_torn_word_tb $(TORN_DIR)/$$tree/files.f $(CURDIR)/rtl +test=$$test +torn_words \
+	    +period_ns=8.5; \
+	  last="$$(tail -n 1 $$log)"; \
+	  grep -E '^(NOTE|ERROR) .*torn word' $$log | head -n 4 | sed "s/^/$$tree $$test: /"; \
+	  echo "$$tree $$test: $$last"; \
+	  grep -q '^NOTE .*torn word: .* holds' $$log || failed="$$failed $$tree/$$test(no-tear)"; \
+	  if [ $$tree = rtl ]; then \
+	    [ "$$last" = "BENCH PASS" ] || failed="$$failed $$tree/$$test"; \
+	  elif ! echo "$$last" | grep -q '^BENCH FAIL' || ! grep -q '^ERROR .*torn word: ' $$log; then \
+	    failed="$$failed $$tree/$$test"; \
+	  fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "torn-words: not as expected:$$failed (rtl must pass, unmended must fail)" >&2; exit 1; fi; \
+	echo "torn-words: the RTL passes, and the copy with pointers as fast as the requests fails on the torn word"
+
 # four-state simulation of the base's RTL, and a copy of rtl/ with one reset removed that must fail
 four-state:
 	SIMULATE=$(SIM_RUN) tclsh scripts/four_state.tcl build/four_state/rtl $(BASE_RTL_DIR)

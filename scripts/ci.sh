@@ -30,6 +30,8 @@ done
 step "function sign-off, base" signoff run signoff/dory_mus.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "function sign-off, ECO revision" bash -c 'make eco-src && signoff run signoff/dory_mus_eco.toml --only design,bench,coverage,mutants -j "$1" --out build/ci/eco_function' _ "$threads"
 
+step "resets at FIFO writing edges, forced" make torn-words THREADS="$threads"
+
 step "flow to placement" make place THREADS="$threads"
 step "placed layout checks" make check-placed THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"

@@ -8,6 +8,9 @@ module dory_mus_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int WIDE_SEGMENTS = 42;
   localparam int FLUSH_SEGMENTS = 20;
+  localparam int TORN_WRITEBACK_STARVE = 116;
+  localparam int TORN_WRITEBACK_FIRST = 4;
+  localparam int TORN_WRITEBACK_ROUNDS = 3;
 
   typedef struct {
     logic [27:0] lpn;
@@ -201,6 +204,7 @@ module dory_mus_tb;
   logic [27:0] touched_lpns[$];
   bit touched_set[int];
   bit reset_acted = 0;
+  realtime core_reset_time = -1.0;
   bit epoch_pending = 1;
   longint stat_ready_cycle = 0;
   longint epoch_first_lookup = 0;
@@ -230,6 +234,9 @@ module dory_mus_tb;
   int count_stale = 0;
   int base_loads = 0;
   int base_writebacks = 0;
+  longint clear_cycle = -1;
+  longint malformed_host_cycle = -1;
+  longint malformed_gc_cycle = -1;
 
   // outputs seen in the previous cycle
   bit rsp_waiting = 0;
@@ -382,7 +389,7 @@ module dory_mus_tb;
     gc_taken = 0;
     lookup_taken = 0;
     if (core_rst_n !== 1'b1) begin
-      if (reset_acted && (host_ready !== 1'b0 || gc_ready !== 1'b0 || lkp_req_ready !== 1'b0
+      if (reset_acted && $realtime != core_reset_time && (host_ready !== 1'b0 || gc_ready !== 1'b0 || lkp_req_ready !== 1'b0
                           || gc_done_valid !== 1'b0 || lkp_rsp_valid !== 1'b0))
         fail("a core port is ready or valid while core_rst_n is asserted");
       rsp_waiting = 0;
@@ -450,6 +457,7 @@ module dory_mus_tb;
         OPCODE_CONFIG: begin
           model.host_other(cycle);
           if (host_data[39:32] == REG_COUNTER_CLEAR) begin
+            clear_cycle = cycle;
             count_updates = 0;
             count_malformed = 0;
             count_commit = 0;
@@ -460,6 +468,7 @@ module dory_mus_tb;
         end
         default: begin
           model.host_other(cycle);
+          malformed_host_cycle = cycle;
           count_malformed++;
         end
       endcase
@@ -471,8 +480,10 @@ module dory_mus_tb;
       gc_words++;
       r = model.relocation_accepted(gc_data, cycle);
       relocation_by_ppn[r.new_ppn] = r;
-      if (r.malformed)
+      if (r.malformed) begin
+        malformed_gc_cycle = cycle;
         count_malformed++;
+      end
     end
 
     // lookup request
@@ -877,6 +888,7 @@ module dory_mus_tb;
 
   task automatic assert_core_reset();
     core_rst_n = 0;
+    core_reset_time = $realtime;
     epoch_pending = 1;
     open_lookups.delete();
     model.orphan_open(0);
@@ -1807,6 +1819,144 @@ module dory_mus_tb;
       fail("DMA reset: no write-back was sent again after its TLAST, so the case did not arise");
   endtask
 
+  // A load's last beat, taken at the port at one DMA edge, is written into
+  // the load FIFO at the next. The DMA reset falls exactly at that edge, or
+  // one edge later. The load must then be requested again, or kept with all
+  // its data.
+  task automatic test_torn_load();
+    logic [19:0] segment;
+    logic [27:0] lpns[$];
+    int delivered;
+    int requests;
+    int waited;
+    bit requested;
+    string where;
+
+    u_dma.full_rate_loads = 1;
+    for (int round = 0; round < 2; round++) begin
+      where = $sformatf("DMA reset %0d DMA edges after the last load beat", round + 1);
+      segment = fresh_segment();
+      lpns = '{lpn_in_set(segment, 3), {segment, 8'h00}, {segment, 8'h80}, {segment, 8'hFD}, {segment, 8'hFE},
+               {segment, 8'hFF}};
+      delivered = u_dma.loads_delivered;
+      send_update(lpns[0], next_ppn());
+      send_config(REG_FLUSH, 32'd1);
+      waited = 0;
+      while (u_dma.loads_delivered == delivered && waited < 6000) begin
+        @(posedge dma_clk);
+        #(DRIVE_DELAY_NS + 0.5);
+        waited++;
+      end
+      if (u_dma.loads_delivered == delivered || u_dma.last_done_segment != segment) begin
+        fail($sformatf("%s: the load of segment %h did not arrive", where, segment));
+        continue;
+      end
+      requests = u_dma.load_request_log.size();
+      repeat (round + 1) @(posedge dma_clk);
+      dma_rst_n = 0;
+      note($sformatf("%s: dma_rst_n asserted at the DMA edge of %0.1f ns", where, $realtime));
+      repeat (20) @(posedge dma_clk);
+      if (stat_dma_up !== 1'b0)
+        fail($sformatf("%s: stat_dma_up is %b 20 DMA cycles into the DMA reset", where, stat_dma_up));
+      #(3.3);
+      dma_rst_n = 1;
+
+      wait_log_empty(where, 20000);
+      send_config(REG_FLUSH, 32'd0);
+      wait_host_idle(where);
+      wait_dma_idle(where, 100);
+      requested = 0;
+      for (int i = requests; i < u_dma.load_request_log.size(); i++)
+        if (u_dma.load_request_log[i] == longint'(segment))
+          requested = 1;
+      note($sformatf("%s: load of segment %h %s", where, segment, requested ? "requested again" : "kept"));
+      foreach (lpns[i])
+        send_lookup(lpns[i], int'(RESULT_CACHE));
+      quiesce(where);
+    end
+    final_check("torn load");
+  endtask
+
+  // The core reset falls at one of the core edges around the one that
+  // writes the last data beat of a write-back into the write-back FIFO.
+  // Lookups of a word in the last word's macro hold its cache read back until
+  // the read ages, so the DMA side has taken every other beat and waits for
+  // that one. The aged read then holds lookups back for a cycle, which
+  // lkp_req_ready shows, and the word reaches the FIFO a fixed number of core
+  // cycles later. The rounds reset one core edge apart around that edge.
+  task automatic starve_last_word(logic [19:0] segment);
+    while (lookup_queue.size() < 4)
+      send_lookup({segment, 8'h06}, int'(RESULT_CACHE));
+  endtask
+
+  task automatic test_torn_writeback();
+    logic [19:0] segment;
+    int aborted_before;
+    int writebacks_before;
+    int waited;
+    string where;
+
+    for (int round = 0; round < TORN_WRITEBACK_ROUNDS; round++) begin
+      where = $sformatf("core reset %0d core edges after lookups were held back at the last write-back word",
+                        round + TORN_WRITEBACK_FIRST);
+      prepare_dirty_segment(segment);
+      wait_dma_idle(where, 100);
+      aborted_before = u_dma.writebacks_aborted;
+      writebacks_before = u_dma.writebacks;
+      send_config(REG_CLEAN, 32'd0);
+      waited = 0;
+      while (!(u_dma.packet_open && !u_dma.packet_load && u_dma.packet_beats == WORDS_PER_SEGMENT) && waited < 6000) begin
+        if (u_dma.packet_open && u_dma.packet_beats >= TORN_WRITEBACK_STARVE)
+          starve_last_word(segment);
+        @(posedge dma_clk);
+        #(DRIVE_DELAY_NS + 0.5);
+        waited++;
+      end
+      if (waited >= 6000) begin
+        fail($sformatf("%s: the write-back of segment %h never reached data beat 127", where, segment));
+        continue;
+      end
+
+      waited = 0;
+      while (!(lkp_req_valid && !lkp_req_ready) && waited < 200) begin
+        starve_last_word(segment);
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 200) begin
+        fail($sformatf("%s: lookups were never held back by the last cache read", where));
+        lookup_queue.delete();
+        quiesce(where);
+        continue;
+      end
+      for (int i = 0; i < round + TORN_WRITEBACK_FIRST; i++) begin
+        starve_last_word(segment);
+        @(posedge core_clk);
+      end
+      assert_core_reset();
+      lookup_queue.delete();
+      lookup_current.expect_result = -1;
+      note($sformatf("%s: core_rst_n asserted at the core edge of %0.1f ns", where, $realtime));
+      repeat (6) @(posedge core_clk);
+      #(2.1);
+      core_rst_n = 1;
+
+      waited = 0;
+      while (u_dma.writebacks + u_dma.writebacks_aborted == writebacks_before + aborted_before && waited < 2000) begin
+        @(posedge dma_clk);
+        waited++;
+      end
+      if (u_dma.writebacks + u_dma.writebacks_aborted == writebacks_before + aborted_before)
+        fail($sformatf("%s: the write-back never ended with TLAST", where));
+      else
+        note($sformatf("%s: the write-back %s", where, u_dma.writebacks_aborted == aborted_before
+                       ? "completed before the reset reached the DMA side" : "ended with the abort flag"));
+      first_access_after_reset(segment, where);
+      quiesce(where);
+    end
+    final_check("torn write-back");
+  endtask
+
   // BIST
   task automatic bist_command(bit write, logic [8:0] address, logic [63:0] data, logic [63:0] mask);
     @(posedge core_clk);
@@ -2217,6 +2367,115 @@ module dory_mus_tb;
       send_lookup(paired[i] ^ 28'h1);
     quiesce("registers: folded tag lookups");
     final_check("registers");
+  endtask
+
+  task automatic expect_counts(string where, int updates, int malformed, int commits = 0, int stale = 0,
+                              int loads = 0, int writebacks = 0);
+    wait_cycles(40);
+    if (stat_update_count !== 16'(updates))
+      fail($sformatf("%s: stat_update_count %0d, expected %0d", where, stat_update_count, updates));
+    if (stat_malformed_count !== 8'(malformed))
+      fail($sformatf("%s: stat_malformed_count %0d, expected %0d", where, stat_malformed_count, malformed));
+    if (stat_commit_count !== 16'(commits))
+      fail($sformatf("%s: stat_commit_count %0d, expected %0d", where, stat_commit_count, commits));
+    if (stat_stale_count !== 16'(stale))
+      fail($sformatf("%s: stat_stale_count %0d, expected %0d", where, stat_stale_count, stale));
+    if (stat_load_count !== 16'(loads))
+      fail($sformatf("%s: stat_load_count %0d, expected %0d", where, stat_load_count, loads));
+    if (stat_writeback_count !== 16'(writebacks))
+      fail($sformatf("%s: stat_writeback_count %0d, expected %0d", where, stat_writeback_count, writebacks));
+    check_counters(where);
+  endtask
+
+  function automatic void expect_spacing(string where, string what, longint accepted, int distance);
+    if (clear_cycle < 0 || accepted - clear_cycle != distance)
+      fail($sformatf("%s: %s accepted in cycle %0d, COUNTER_CLEAR in cycle %0d, expected %0d cycles apart",
+                     where, what, accepted, clear_cycle, distance));
+  endfunction
+
+  // Host words go back to back from the queue, so each word below is
+  // accepted one cycle after the one before it on an idle block.
+  task automatic test_clear_counts();
+    logic [19:0] segment;
+    logic [27:0] lpn;
+    logic [31:0] ppn;
+    logic [31:0] later_ppn;
+    logic [31:0] commit_ppn;
+    logic [31:0] stale_ppn;
+    logic [63:0] malformed_word;
+    string where;
+
+    u_dma.full_rate_loads = 1;
+    segment = fresh_segment();
+    lpn = lpn_in_set(segment, 7);
+    malformed_word = {4'h5, 60'h0A5_5A5A_0F0F_1234};
+
+    // one count of each kind
+    where = "clear counts: before the clear";
+    send_update(lpn, next_ppn());
+    host_queue.push_back(malformed_word);
+    gc_queue.push_back({4'h3, lpn, 32'h1357_9BDF, next_ppn()});
+    quiesce(where);
+    commit_ppn = next_ppn();
+    stale_ppn = next_ppn();
+    send_relocation(lpn, model.likely_current(lpn), commit_ppn);
+    quiesce(where);
+    send_relocation(lpn, 32'h0000_0BAD, stale_ppn);
+    quiesce(where);
+    expect_status(commit_ppn, STATUS_COMMIT, where);
+    expect_status(stale_ppn, STATUS_STALE, where);
+    flush_and_clean(where);
+    expect_counts(where, 1, 2, 1, 1, 1, 1);
+
+    // update in the cycle after the clear
+    where = "clear counts: update right after COUNTER_CLEAR";
+    ppn = next_ppn();
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    send_update(lpn_in_set(segment, 9), ppn);
+    wait_host_accepted(ppn, where);
+    expect_spacing(where, "the update", host_accept_cycle[ppn], 1);
+    expect_counts(where, 1, 0);
+
+    // malformed host word in the cycle after the clear
+    where = "clear counts: malformed word right after COUNTER_CLEAR";
+    send_config(REG_COUNTER_CLEAR, 32'hFFFF_FFFF);
+    host_queue.push_back(malformed_word);
+    wait_host_idle(where);
+    expect_spacing(where, "the malformed word", malformed_host_cycle, 1);
+    expect_counts(where, 0, 1);
+
+    // The GC word taken with the clear follows it in acceptance order.
+    where = "clear counts: GC word with COUNTER_CLEAR, host words after it";
+    ppn = next_ppn();
+    later_ppn = next_ppn();
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    gc_queue.push_back({4'h3, lpn, 32'h1357_9BDF, next_ppn()});
+    send_update(lpn_in_set(segment, 11), ppn);
+    host_queue.push_back(malformed_word);
+    send_update(lpn_in_set(segment, 13), later_ppn);
+    quiesce(where);
+    expect_spacing(where, "the malformed GC word", malformed_gc_cycle, 0);
+    expect_spacing(where, "the first update", host_accept_cycle[ppn], 1);
+    expect_counts(where, 2, 2);
+
+    // words in the cycle before the clear are cleared with the rest
+    where = "clear counts: words right before COUNTER_CLEAR";
+    ppn = next_ppn();
+    later_ppn = next_ppn();
+    send_update(lpn_in_set(segment, 15), ppn);
+    host_queue.push_back(malformed_word);
+    gc_queue.push_back({4'h3, lpn, 32'h1357_9BDF, next_ppn()});
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    send_config(REG_COUNTER_CLEAR, 32'd0);
+    send_update(lpn_in_set(segment, 17), later_ppn);
+    quiesce(where);
+    if (malformed_host_cycle >= clear_cycle - 1)
+      fail($sformatf("%s: the malformed host word accepted in cycle %0d, after the first COUNTER_CLEAR", where,
+                     malformed_host_cycle));
+    expect_spacing(where, "the update after the two clears", host_accept_cycle[later_ppn], 1);
+    expect_counts(where, 1, 0);
+
+    final_check("clear counts");
   endtask
 
   task automatic wait_relocation_done(logic [31:0] ppn, string where, int limit);
@@ -3583,6 +3842,9 @@ module dory_mus_tb;
       "bist": test_bist();
       "starve": test_starve();
       "registers": test_registers();
+      "torn_load": test_torn_load();
+      "torn_writeback": test_torn_writeback();
+      "clear_counts": test_clear_counts();
       "cache": test_cache();
       "skip_coalesce": test_skip_coalesce();
       "check_reorder": test_check_reorder();
