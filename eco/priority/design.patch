@@ -6,6 +6,6 @@
        "+test=wide,spread42,spread21",
 -      "+test=races",
 +      "+test=races,priority,priority_timing",
-       "+test=core_reset",
-       "+test=dma_reset",
+       "+test=core_reset,torn_writeback",
+       "+test=dma_reset,torn_load",
        "+test=bist",

@@ -6,10 +6,10 @@
    localparam int FLUSH_SEGMENTS = 20;
 +  localparam int THRESHOLD_LATENCY = 4;
 +  localparam int HOST_WAIT_LIMIT = 80;
- 
-   typedef struct {
-     logic [27:0] lpn;
-@@ -198,6 +200,8 @@
+   localparam int TORN_WRITEBACK_STARVE = 116;
+   localparam int TORN_WRITEBACK_FIRST = 4;
+   localparam int TORN_WRITEBACK_ROUNDS = 3;
+@@ -201,6 +203,8 @@
    mus_lookup open_lookups[$];
    mus_relocation relocation_by_ppn[logic [31:0]];
    longint host_accept_cycle[logic [31:0]];
@@ -18,15 +18,15 @@
    logic [27:0] touched_lpns[$];
    bit touched_set[int];
    bit reset_acted = 0;
-@@ -449,6 +453,7 @@
+@@ -456,6 +460,7 @@
          end
          OPCODE_CONFIG: begin
            model.host_other(cycle);
 +          config_accept_cycle = cycle;
            if (host_data[39:32] == REG_COUNTER_CLEAR) begin
+             clear_cycle = cycle;
              count_updates = 0;
-             count_malformed = 0;
-@@ -485,6 +490,7 @@
+@@ -496,6 +501,7 @@
        lookup.expect_result = lookup_current.expect_result;
        lookup.must_equal_flash = final_phase;
        open_lookups.push_back(lookup);
@@ -34,7 +34,7 @@
        lookups_accepted++;
        if (epoch_first_lookup < 0)
          epoch_first_lookup = cycle;
-@@ -1257,57 +1263,7 @@
+@@ -1269,57 +1275,7 @@
        fail("DR-1: the host stream was not held back, so the case did not arise");
      settle("DR-1");
  
@@ -93,7 +93,7 @@
  
      // case d and DR-3: a relocation waiting for its segment meets a younger
      // host update of the same LPN, then of the other LPN in the same word,
-@@ -1355,6 +1311,675 @@
+@@ -1367,6 +1323,675 @@
      final_check("races");
    endtask
  
@@ -769,7 +769,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -3578,6 +4203,8 @@
+@@ -3837,6 +4462,8 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
