@@ -64,7 +64,7 @@ set port_buffer sg13g2_buf_4
 set read_register_rows 3
 set place_density 0.60
 set mouth_depth 60
-set mouth_density 60
+set mouth_density 45
 set arbiter_reach 60
 set arbiter_density 70
 set signal_layers Metal2-Metal5
