@@ -25,7 +25,8 @@ port            dir    description
 Every port is sampled or driven on the rising edge of its clock. The segment ports
 (``seg_ld_*``, ``seg_wb_*``) belong to ``dma_clk``, all other ports to ``core_clk``.
 Each reset is released synchronously inside the block. Each reset may be asserted alone;
-the section on resets gives the effect of each.
+the section on resets gives the effect of each. ``dma_clk`` may stop while ``dma_rst_n`` is
+low.
 
 Ports
 -----
@@ -50,7 +51,8 @@ port              dir  width  description
 bits          field     description
 ============  ========  ================================================
 [63:60]       opcode    ``4'h1`` update, ``4'hC`` configuration write
-[59:32]       lpn       logical page number (update); [39:32] register address (configuration)
+[59:32]       lpn       logical page number (update); [39:32] register address (configuration),
+                        and bits [59:40] of a configuration word are ignored
 [31:0]        ppn       physical page number (update); register value (configuration)
 ============  ========  ================================================
 
@@ -90,6 +92,9 @@ bits          field         description
 2                   MALFORMED  the opcode was not ``4'h2``; nothing changed
 ==================  =========  ===================================================
 
+For MALFORMED, ``gc_done_lpn`` and ``gc_done_ppn`` carry bits [91:64] and [31:0] of the
+word.
+
 Every accepted GC word produces exactly one completion. Completions may leave in any
 order.
 
@@ -114,11 +119,11 @@ Responses leave in request order. A request accepted in cycle *t* with no bank c
 and ``lkp_rsp_ready`` high produces its response in cycle *t* + 8. The block holds at most
 9 requests that have been accepted and whose response has not been taken: the 8 of a full
 pipeline and one more accepted in the cycle in which ``lkp_rsp_ready`` falls, because
-``lkp_req_ready`` comes from a flop. ``lkp_req_ready`` stays low while responses are held
-back. The result is LOG when
-the mapping came from a host update or relocation that has not yet been drained, CACHE
-when it came from a resident segment, and MISS when the LPN has no pending entry and its
-segment is not resident.
+``lkp_req_ready`` comes from a flop. ``lkp_req_ready`` falls when 9 requests are held, or
+when two requests wait for a blocked bank or cache macro. The result is LOG when the
+mapping came from a host update or relocation that has not yet been drained, CACHE when it
+came from a resident segment, and MISS when the LPN has no pending entry and its segment is
+not resident.
 
 Segment load stream (east, ``dma_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +177,7 @@ port                dir  width  description
 ``bist_ren``        in   1      read enable
 ``bist_addr``       in   9      address; the 256-word macros take part only when [8] is 0
 ``bist_din``        in   64     write data, or expected data with a read
-``bist_bm``         in   64     write bit mask
+``bist_bm``         in   64     write bit mask, 1 writes the bit
 ``bist_fail``       out  12     sticky compare failure, one bit per macro
 ==================  ===  =====  ==========================================
 
@@ -201,6 +206,13 @@ port                        dir  width  description
 ==========================  ===  =====  ==========================================
 
 The counters clear on a core reset and on a write to COUNTER_CLEAR.
+``stat_commit_count``, ``stat_stale_count`` and the GC part of ``stat_malformed_count`` step
+when the completion is taken on ``gc_done_*``, ``stat_load_count`` when a load ends, and
+``stat_writeback_count`` when a write-back is acknowledged. COUNTER_CLEAR clears what was
+counted up to the cycle in which it leaves the ingress and keeps what is counted later.
+Host words are counted in acceptance order with it, so it clears the count of every host
+word accepted before it and of none accepted after it. The completion of a relocation
+accepted before it can be counted after it.
 
 Scan port (south)
 ~~~~~~~~~~~~~~~~~
@@ -225,7 +237,8 @@ order with the host and GC words around it. Registers cannot be read back.
 =======  =====================  =====  =======  ================================================
 addr     name                   bits   reset    description
 =======  =====================  =====  =======  ================================================
-0x00     DRAIN_WATERMARK        [8:0]  256      a bank drains while it holds more valid entries than this
+0x00     DRAIN_WATERMARK        [8:0]  256      a bank drains while it holds more valid entries than this,
+                                                and can stop up to 3 entries below it
 0x01     GC_PRIORITY_THRESHOLD  [2:0]  6        reserved for the relocation priority; writes have no effect
 0x02     COUNTER_CLEAR          --     --       any write clears the ``stat_*_count`` counters
 0x03     FLUSH                  [0]    0        1 drains every bank down to empty, ignoring the watermark
@@ -273,9 +286,14 @@ hash       ``lpn[7:4] ^ lpn[11:8] ^ lpn[19:16] ^ lpn[27:24]``
 bank       ``hash % NUM_BANKS``
 =========  ==============================================================================
 
-The hash shares no bit combination with the set index, so LPNs spread evenly over the
-segments reach every set of every bank. Each bank holds 256 sets of two ways, so a bank
-holds at most 512 pending entries and a set at most two. A host update to an LPN that is not pending in a full set waits at the head of
+With ``NUM_BANKS`` = 4 the bank is ``set[5:4] ^ k``, where k is
+``tag[1:0] ^ tag[5:4] ^ tag[9:8] ^ tag[13:12] ^ tag[17:16]`` and depends on the segment
+alone. One segment therefore reaches 64 sets of each bank, and segments with equal k reach
+the same sets. For example, the 16 segments 0x00, 0x04, 0x08, 0x0c, 0x40, ..., 0xcc all have
+k = 0 and reach 256 of the 1,024 (bank, set) pairs, 16 LPNs to a set.
+
+Each bank holds 256 sets of two ways, so a bank holds at most 512 pending entries and a set
+at most two. A host update to an LPN that is not pending in a full set waits at the head of
 its bank's host queue until the drain frees a way. Bank queues hold 4 host updates and 8
 relocations.
 
@@ -287,7 +305,8 @@ Ordering rules
 2. A relocation takes effect only after every host update to its LPN accepted before it.
    It then compares its expected PPN with the current mapping: COMMIT and replace when
    equal, STALE otherwise. A host update accepted after a relocation may take effect before
-   it, and the relocation then sees that update's PPN. That order is free. A relocation
+   it, and the relocation then sees that update's PPN. That order is free. Relocations of
+   one LPN take effect in acceptance order. A relocation
    whose LPN is not pending in the log is compared in the cache once its segment is
    resident; if a host update to its LPN takes effect in the log before that compare, the
    relocation completes STALE whatever the two PPNs are.
@@ -389,12 +408,13 @@ ends at P2 in both cases.
 Drain and cache
 ~~~~~~~~~~~~~~~
 
-A bank drains a set while it holds more valid entries than DRAIN_WATERMARK, while a host
-update waits for a full set, or while FLUSH is 1. Draining moves the entries into their
-resident segment. When the segment is not resident the block loads it, first writing back
-a dirty victim if all 16 slots are in use. Write-backs and loads are the only traffic on
-the segment ports. CLEAN writes back every resident segment that has been changed since
-its load.
+A bank drains while it holds more valid entries than DRAIN_WATERMARK, and can stop up to 3
+entries below it. It also drains while a host update waits for a full set and while FLUSH
+is 1. Draining moves the entries into their resident segment. When the segment is not
+resident the block loads it, first writing back a dirty victim if all 16 slots are in use.
+A slot emptied by an eviction can stay empty until a later miss takes it. Write-backs and
+loads are the only traffic on the segment ports. CLEAN writes back every resident segment
+that has been changed since its load.
 
 Resets
 ------
@@ -429,9 +449,16 @@ after its reset for a load that was requested before it.
 BIST mode
 ~~~~~~~~~
 
-When ``bist_en`` rises, the core ports go not ready, the pipelines empty and
-``bist_ready`` rises. From then until ``bist_en`` falls, the ``bist_*`` commands alone
-reach the macros. When ``bist_en`` falls, ``bist_ready`` falls and the block runs the log
-sweep and clears the segment tags, as after a core reset, because the patterns have
-overwritten the macros. Pending log entries and dirty segments are lost. ``stat_ready``
-rises when the sweep ends.
+When ``bist_en`` rises, the core ports go not ready at the fourth clock edge after the one
+that samples it high, and words taken before then are processed. The pipelines empty, every
+write-back already requested is taken by the DMA, and ``bist_ready`` rises. From then until
+``bist_en`` falls, the ``bist_*`` commands alone reach the macros. When ``bist_en`` falls,
+``bist_ready`` falls and the block runs the log sweep and clears the segment tags, as after
+a core reset, because the patterns have overwritten the macros. Pending log entries and
+dirty segments are lost. ``stat_ready`` rises when the sweep ends.
+
+CLEAN's write-backs are among those taken before ``bist_ready`` rises only when the CLEAN
+word was taken no later than the edge that samples ``bist_en`` high. A CLEAN taken after
+that edge can let ``bist_ready`` rise first, and its write-backs are then lost or leave
+after BIST with what the patterns left in the cache. ``bist_en`` must therefore not rise
+before CLEAN has been taken.

@@ -97,11 +97,12 @@ Address hash. The tag ``lpn[27:8]`` is also the segment number, and because the 
 ``lpn[7:0]`` XORed with a fold of the tag, the LPN is rebuilt from tag and set as
 ``{tag, set ^ fold(tag)}`` (``mus_pkg::rebuild_lpn``). The bank is the XOR of nibbles 1,
 2, 4 and 6 of the LPN modulo ``NUM_BANKS`` (``mus_pkg::bank_hash``). Over GF(2) the two bank
-bits and the eight set bits are independent functions of the LPN, also when only the LPN's
-low byte and the low bits of the tag vary, as they do across consecutive segments. Uniform
-LPNs therefore reach every set of every bank. The first hash, the XOR of all seven nibbles,
-equalled ``set[1:0] ^ set[5:4]``, so each bank could use only 64 of its 256 sets, which the
-testbench found.
+bits and the eight set bits are independent functions of the LPN, but not within one
+segment, where the bank follows set bits 5:4 as the interface specification, section Address
+hash, gives. LPNs reach every set of every bank only over segments that take all four values
+of k there, and load the sets evenly only where those values are equally common. The first
+hash, the XOR of all seven nibbles, equalled ``set[1:0] ^ set[5:4]``, so each bank could use
+only 64 of its 256 sets whatever the segments, which the testbench found.
 
 Log entry
 ~~~~~~~~~
@@ -919,10 +920,16 @@ chains are stitched.
 BIST
 ~~~~
 
-BIST is a mode change, because BIST patterns overwrite the log and the cache. When
-``bist_en`` rises, every core port goes not ready and the pipelines empty. The macros' enables
-are then held low for one cycle (``mem_hold``), after which ``bist_mode`` sets ``A_BIST_EN``
-on every macro and ``bist_ready`` rises. The BIST port commands are registered at the port,
+BIST is a mode change, because BIST patterns overwrite the log and the cache. Its effect at
+the ports is given in the interface specification, section BIST mode. The port register of
+``bist_en`` sets ``quiesce``, which clears ``core_enable``, and the ready flops of the core
+ports follow. The sequencer then waits for a cycle in which every unit is idle. The drain is
+idle only with no write-back requested or unacknowledged and no slot still marked by CLEAN,
+and the segment engine only with no request outstanding. A CLEAN that leaves the ingress
+after the ports have closed marks its slots one cycle after its ``clean`` pulse, and every
+unit can be idle in the pulse cycle, so BIST can be entered before its write-backs start.
+The macros' enables are then held low for one cycle (``mem_hold``), after which
+``bist_mode`` sets ``A_BIST_EN`` on every macro and ``bist_ready`` rises. The BIST port commands are registered at the port,
 and the registers are held at 0 outside BIST and around each ``A_BIST_EN`` edge. When
 ``bist_en`` falls, ``bist_ready`` and ``bist_mode`` fall, the enables are held low for one more
 cycle, and the sweep and the tag clear run as after a core reset. ``bist_fail`` clears when
@@ -1410,9 +1417,14 @@ relocation's C cycle, one cycle before the push. Each bank can therefore pass ab
 2 / 10 = 0.2 relocations a cycle through the cache, more than its whole share of 0.125
 updates a cycle.
 
-The workload run measures the update and lookup rates at a spread of 16 segments. With the
-RTL of commit aea693c it gives 750 updates and 1,000 lookups per 1,000 cycles at its fixed
-seed, against a goal of 500 updates (run record workload_rate.rst).
+The workload run measures the update and lookup rates over 16 consecutive segments
+(0x08001 to 0x08010). With the RTL of commit aea693c it gives 750 updates and 1,000 lookups
+per 1,000 cycles at its fixed seed, against a goal of 500 updates (run record Workload
+update rate). These figures, and every rate of this section, are for consecutive segments,
+over which the values of k of the bank hash (interface specification, section Address hash)
+are about equally common. Any 16 consecutive segments give each value to 3 to 5 of them, and
+the workload run's to 3, 5, 4 and 4. A spread with uneven values of k loads some sets more
+than others, and can stay below 500.
 
 Widest spread
 ~~~~~~~~~~~~~
@@ -1429,8 +1441,8 @@ beats alone, so loads never exceed about 6.6 per 1,000 cycles.
 Host updates
 ^^^^^^^^^^^^
 
-With LPNs spread uniformly over *S* segments, 16 of them resident, a host update to an LPN
-that is not pending finds its set full with probability *f*\ :sup:`2`, where *f* is the
+With LPNs spread uniformly over *S* consecutive segments, 16 of them resident, a host update
+to an LPN that is not pending finds its set full with probability *f*\ :sup:`2`, where *f* is the
 share of ways that hold entries. A bank scans only above DRAIN_WATERMARK (256 of 512 entries),
 so *f* is at least 0.5. Updates coalesce with probability 8 *f* / *S* (the log's 2,048 *f*
 entries over 256 *S* LPNs), so a share *p* = *f*\ :sup:`2` (1 - 8 *f* / *S*) of all host
@@ -1531,10 +1543,11 @@ link busy (run record Drain for the widest spread). For relocations at half the 
 allow 500, either
 0.25 x 0.81 x (*S* - 16) / *S* <= 0.0066 x 1.27, which gives *S* <= 16.7, so only the
 cached segments, or about 19 waiting entries served by each load, which needs about 480
-waiting check entries at 42 segments. The goal of 500 updates per 1,000 cycles therefore
-holds for the wide run's mix only at the 16 cached segments, and for host updates alone at no
-spread (section Host updates). The wide run stays at 42 segments as a measure of the
-link, and this derivation expects it to stay below 34.
+waiting check entries at 42 segments. The goal of 500 updates per 1,000 cycles can
+therefore hold for the wide run's mix only when the LPNs stay within 16 segments, and there
+only when their values of k are about equally common (section Port budget per bank). For
+host updates alone it holds at no spread (section Host updates). The wide run stays at 42
+segments as a measure of the link, and this derivation expects it to stay below 34.
 
 At the wide run's rate the log takes about 15 host updates per 1,000 cycles, so it stays
 below DRAIN_WATERMARK in the run's window, and the wide figure measures the check queue and

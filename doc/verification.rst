@@ -129,8 +129,11 @@ in the design review table.
      - DR-10
      - All scoreboard rules, exact counters after the burst, flash image after CLEAN
    * - ``+test=workload``
-     - All three input streams always valid, LPNs uniform over 16 segments, warm-up until
-       the cache is full and 1,000 cycles more, a window of 3,000 cycles
+     - All three input streams always valid, LPNs uniform over the 16 consecutive segments
+       0x08001 to 0x08010, warm-up until the cache is full and 1,000 cycles more, a window of
+       3,000 cycles. The figures hold for consecutive segments, over which the values of k
+       of the bank hash are about equally common (design specification, section Port budget
+       per bank), and a spread with uneven values of k can stay below 500.
      - DR-10, DR-12
      - ``FIGURE updates_per_kcycle`` at least 500 and ``FIGURE lookups_per_kcycle`` at least
        1,000, all scoreboard rules
