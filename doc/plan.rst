@@ -1055,15 +1055,15 @@ at least 1,801 um high (the same cell area with two more pairs of macros), so it
 Placement rules
 ~~~~~~~~~~~~~~~
 
-Every macro keeps a halo of 10 um. No channel mouth is filled above 60% density, and at
+Every macro keeps a halo of 10 um. No channel mouth is filled above 45% density, and at
 least 30% of the area around each bank arbiter is left free for the relocation-priority
 change. The read outputs of the cache macros are registered within a few tens of microns of
 their pins, because their read path leaves little time (section Timing budgets).
 
 As built, the density limits are placement blockages that serve global placement alone,
 because the legalizer treats a partial blockage as a full one. After legalization the
-fullest channel mouth is 47.0% full and the fullest arbiter area 47.6% (run record
-channel_density.rst). A step before global placement puts every read register of the log
+fullest channel mouth is 36.5% full and the fullest arbiter area 47.1% in route-25 (run
+record Channel mouth limits). A step before global placement puts every read register of the log
 and cache macros on a free site in the three rows beside its pin, and the farthest one lies
 38 um from its pin in place-05.
 
