@@ -230,6 +230,12 @@ while {[llength $left]} {
     }
   }
   puts $log "removed [$inst getName] ([[$inst getMaster] getName])"
+  # a new cell whose loads were all rewired away goes too, and leaves the list of new cells
+  set kept {}
+  foreach {new_inst connections} $created {
+    if {$new_inst ne $inst} { lappend kept $new_inst $connections }
+  }
+  set created $kept
   odb::dbInst_destroy $inst
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
@@ -443,7 +449,36 @@ puts $log "nets rerouted: [dict size $touched] touched, $rerouted of them had wi
 close $log
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/patch_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+# A call that stops with violations is called again, with the wires of the nets that it names taken away and
+# routed again globally, so that the router can lay them anew around the crowding. On the base of route-25 the first
+# call left 70 at the west mouth of bank 0's channel, where the base routes at its densest, and further calls that
+# kept those wires went only to 28.
+proc violating_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
+  }
+  return [list [regexp -all -line {^violation type:} $text] [dict keys $nets]]
+}
+for {set call 1} {$call <= 4} {incr call} {
+  detailed_route -output_drc $reports/patch_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  lassign [violating_nets $reports/patch_drc.rpt] left nets
+  puts "insert_patch: detailed routing call $call left $left violations on [llength $nets] nets"
+  if {$left == 0 || $call == 4} break
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set touched [$net getName] 1
+  }
+  global_route -end_incremental
+}
 check_antennas -report_file $reports/antenna_patch.txt
 
 set file [open $::env(OUT).cells w]
