@@ -1,4 +1,5 @@
-# setup margin with and without the skew stage, and timing and room at the bank arbiters, on a routed database
+# setup margin with and without the skew stage, timing and room at the bank arbiters, and the reset skew at the
+# segment engine, on a routed database
 MARGIN_DIR := build/margins
 MARGIN_SCRIPTS := flow/read_routed.tcl flow/kit_rc.tcl $(SETTINGS) $(SDC_FUNC)
 
@@ -11,7 +12,8 @@ margin = @mkdir -p $(@D); env ODB=$(1).odb SPEF=$(1).spef SDC=$(SDC_FUNC) WORK=$
 .PHONY: margins margins-base margins-run
 margins: margins-run
 margins-base: $(MARGIN_DIR)/base/setup_after_skew.txt $(MARGIN_DIR)/base/setup_before_skew.txt $(MARGIN_DIR)/base/arbiters.txt
-margins-run: $(MARGIN_DIR)/run/setup_after_skew.txt $(MARGIN_DIR)/run/setup_before_skew.txt $(MARGIN_DIR)/run/arbiters.txt
+margins-run: $(MARGIN_DIR)/run/setup_after_skew.txt $(MARGIN_DIR)/run/setup_before_skew.txt $(MARGIN_DIR)/run/arbiters.txt \
+  $(MARGIN_DIR)/run/reset_skew.txt
 
 $(MARGIN_DIR)/base/setup_after_skew.txt: $(FROZEN_BASE)/14_fill.odb flow/report_setup_margin.tcl $(MARGIN_SCRIPTS)
 	$(call margin,$(FROZEN_BASE)/14_fill,report_setup_margin)
@@ -26,3 +28,7 @@ $(MARGIN_DIR)/run/setup_before_skew.txt: $(ROUTE_DIR)/12_repair.odb flow/report_
 	$(call margin,$(ROUTE_DIR)/12_repair,report_setup_margin)
 $(MARGIN_DIR)/run/arbiters.txt: $(ROUTE_DIR)/14_fill.odb flow/report_arbiters.tcl $(MARGIN_SCRIPTS)
 	$(call margin,$(ROUTE_DIR)/14_fill,report_arbiters)
+
+# assertion of each reset across the segment engine, against the bound of the synchronizers' first stages
+$(MARGIN_DIR)/run/reset_skew.txt: $(ROUTE_DIR)/14_fill.odb flow/report_reset_skew.tcl $(MARGIN_SCRIPTS)
+	$(call margin,$(ROUTE_DIR)/14_fill,report_reset_skew)
