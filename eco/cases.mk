@@ -9,7 +9,7 @@ eco-cases: $(ROUTE_DIR)/14_fill.odb eco/insert_patch.tcl tests/cases/insert_take
 	@if env IN=$(ROUTE_DIR)/14_fill OUT=$(ECO_CASE_DIR)/taken_name/15_patch PATCH=tests/cases/insert_taken_name.tcl \
 	  SDC=$(SDC_FUNC) REPORTS=$(ECO_CASE_DIR)/taken_name/reports $(PNR_RUN) eco/insert_patch.tcl > $(ECO_CASE_DIR)/taken_name.log 2>&1; then \
 	  echo "eco-cases: tests/cases/insert_taken_name.tcl was not caught, see $(ECO_CASE_DIR)/taken_name.log" >&2; exit 1; \
-	elif grep -q 'insert_patch: cell _045915_ cannot be created, the name is taken' $(ECO_CASE_DIR)/taken_name.log; then \
+	elif grep -q 'insert_patch: cell _045508_ cannot be created, the name is taken' $(ECO_CASE_DIR)/taken_name.log; then \
 	  echo "eco-cases: tests/cases/insert_taken_name.tcl caught: $$(grep -m1 'insert_patch: cell' $(ECO_CASE_DIR)/taken_name.log)"; \
 	else \
 	  echo "eco-cases: tests/cases/insert_taken_name.tcl failed for another reason, see $(ECO_CASE_DIR)/taken_name.log" >&2; exit 1; \
