@@ -42,8 +42,11 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
 
   # Slew and load are repaired to the routing stages' share of their limits, since the metal fill, which this
   # extraction leaves out, pushed 36 pins of the queue counts' nets past the slew limit on eco-08.
+  # Wires are buffered for length only from 1,472 um, below which the repair reports that a buffer adds delay: on
+  # route-25 the layout's 1,000 um took 10 buffers more (54 against 44), on nets whose slew and load were within
+  # their limits, and the ECO may add 150 cells at most.
   global_route -start_incremental
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length 1472
   # Larger cells are tried before buffers, since the ECO may add 150 cells at most: on the rebuilt base the patch's
   # paths to the way macros' addresses missed setup by 0.66 ns, and a plain repair_timing gave them 128 buffers.
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
