@@ -7,21 +7,22 @@ north side and the DMA on its east side. Its ports, registers and behaviour are 
 the interface specification, and its implementation in the design specification. These
 notes cover what the chip must provide around it.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes no port, pin, pin order, outline, power grid or clock tree cell of either
-revision. Its base is the routed layout of release 1.1 (route-22) with the release of waiting
-sets laid on it by ECO (51 cells added, 31 moved, no flop), and its ECO revision is that base
-with the relocation priority (137 cells added, 15 moved, the same seven flops as in release
-1.1). The committed views in ``views/`` are those of release 1.2; against release 1.1 their
-pins and outline are the same and their obstructions and timing tables change where the ECOs'
-cells and wires lie. Sign-off of both 1.2 revisions in the release run (drain-02 and eco-13)
-reads the same mean clock arrivals as route-20 below (2.429 ns on ``core_clk`` and 2.248 ns on
-``dma_clk`` at the slow corner) and the same scan-mode spread of 0.243 ns, so the clock figures
-of this section hold for both releases. The metal fill's timing of release 1.2 is in section
-Metal fill and timing, after release 1.1's. The rest of these notes gives release 1.1's runs
-where a figure was not measured again.
+Release 1.3 changes no port, pin, pin order or outline of either revision. Its base is laid out
+anew from its RTL (run route-25), so its placement, clock tree and routes differ from those of
+release 1.2, and its ECO revision is that base with the relocation priority (eco-14: 148 cells
+added, 24 moved, the same seven flops as in releases 1.1 and 1.2). The committed views in
+``views/`` are those of release 1.3, and release 1.2's are kept in ``views/release-1.2/``.
+Sign-off of both revisions reads mean clock arrivals of 2.331 ns on ``core_clk`` and 2.143 ns
+on ``dma_clk`` at the slow corner and a spread of the port registers of 0.289 ns. At the ports,
+the write pointers' extra synchronizer stage and the link's extra cycle after a reset move
+``stat_dma_up`` one core cycle later after either reset, and each load beat and write-back
+acknowledgement one core cycle later and each write-back beat one DMA cycle later through the
+block; no protocol rule of the interface specification changes. The metal fill's timing of
+release 1.3 is in section Metal fill and timing, after the earlier releases'. The rest of these
+notes gives the earlier releases' runs where a figure was not measured again.
 
 Clocks
 ------
@@ -367,6 +368,30 @@ In base 1.2 the worst functional path at the slow corner ends at
 fill costs it 0.252 ns. In the ECO revision 1.2 the worst path with the fill as a ground net
 ends at ``g_bank[0].u_bank.u_way0.u_macro/A_ADDR[0]``, through the relocation ECO's arbiter, as
 in eco-10, and keeps +0.079 ns against eco-10's +0.043 ns.
+
+Release 1.3: ``make fill-timing`` and ``make eco-fill-timing`` on route-25 and eco-14 in the
+working build. Both pass, with no pin over a slew, load or fanout limit and the latest clock sink
+at 2.834 ns without derate (2.975 ns derated) in scan mode at the slow corner with the fill as a
+ground net. Worst slack in ns, from the router's extraction:
+
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+layout                  route-25 (base 1.3)                eco-14 (ECO revision 1.3)
+----------------------  --------------------------------  --------------------------------
+mode    corner  check   no fill  ground net  FILL shapes  no fill  ground net  FILL shapes
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+func    slow    setup   +0.517   +0.339      +0.403       +0.506   +0.254      +0.344
+func    slow    hold    +0.349   +0.246      +0.317       +0.210   +0.246      +0.253
+func    fast    setup   +2.884   +2.836      +2.853       +2.883   +2.836      +2.852
+func    fast    hold    +0.117   +0.117      +0.117       +0.032   +0.056      +0.047
+scan    slow    setup   +16.064  +15.375     +15.665      +16.057  +15.325     +15.611
+scan    slow    hold    +0.220   +0.246      +0.245       +0.210   +0.246      +0.245
+scan    fast    setup   +24.927  +24.723     +24.805      +24.928  +24.716     +24.800
+scan    fast    hold    +0.065   +0.081      +0.074       +0.032   +0.056      +0.047
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+
+In base 1.3 the worst functional path at the slow corner ends at ``u_drain.op_row_q[14]`` with
+and without fill. In the ECO revision the worst path with the fill as a ground net ends at
+``g_bank[1].u_bank.u_way1.u_macro/A_ADDR[4]``, through the relocation ECO's arbiter.
 
 Pins over the slew limit at the slow corner, in either mode (no pin is over a limit at the
 fast corner, and none over the capacitance or fanout limit anywhere):

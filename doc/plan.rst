@@ -1477,24 +1477,26 @@ At the rates below a bank's scan completes no pass in 10,000 cycles, so no slot 
 and the victims of waiting sets are segments whose entries are still in the log.
 
 ===========  =======  ========  ======  ================  ================  ================
-segments     *p*      *q* at    *h*     derived *U*       release 1.2,      release 1.1,
+segments     *p*      *q* at    *h*     derived *U*       release 1.3,      release 1.1,
                       least                               64 seeds          64 seeds
 ===========  =======  ========  ======  ================  ================  ================
 16           0.19     0         13      0.29              --                --
 18           0.19     0.012     17      0.23              --                --
-21           0.20     0.057     32      0.13              0.11 to 0.18      0.051 to 0.106
-                                                          (0.148)           (0.076)
-42           0.23     0.38      142     0.030             0.024 to 0.049    0.022 to 0.047
+21           0.20     0.057     32      0.13              0.12 to 0.17      0.051 to 0.106
+                                                          (0.146)           (0.076)
+42           0.23     0.38      142     0.030             0.023 to 0.046    0.022 to 0.047
                                                           (0.035)           (0.031)
 ===========  =======  ========  ======  ================  ================  ================
 
-The measured rates come from ``make seed-rates`` over seeds 1 to 64, on the RTL of release 1.2
-(the drain with the release of waiting sets, section Drain pipeline) and of release 1.1 (commit
-``d7dc0f1``), with means in parentheses (run record Release of waiting sets, rates). The
-derived column takes the least *q* with *T* = 350 cycles, so it is an estimate and not a
-bound: the waits that need a load lasted about 310 cycles with the release (run record Waits
-behind full sets), and with that *T* and the measured *p* of 0.185 the derivation gives 0.15 at
-21 segments, which the mean of release 1.2 meets. Without the release, a full set with one way
+The measured rates come from ``make seed-rates`` over seeds 1 to 64, on the RTL of release 1.3
+(the drain with the release of waiting sets, section Drain pipeline, run record Torn words at a
+reset, section Rates) and of release 1.1 (commit ``d7dc0f1``, run record Release of waiting
+sets), with means in parentheses. Release 1.2 gave 0.11 to 0.18 (0.148) at 21 segments and
+0.024 to 0.049 (0.035) at 42. The derived column takes the least *q* with *T* = 350 cycles, so
+it is an estimate and not a bound: the waits that need a load lasted about 310 cycles with the
+release (run record Waits behind full sets), and with that *T* and the measured *p* of 0.185
+the derivation gives 0.15 at 21 segments, which the means of releases 1.2 and 1.3 meet within
+0.004. Without the release, a full set with one way
 to merge and one absent way holds the stream for about 130 cycles in place of 13, which halves
 the rate from 18 segments on. The rates at 16 and 18 segments were measured only with ``make
 rate-probe`` at 4 seeds (0.34 and 0.26 with the release, 0.34 and 0.14 without).
@@ -1601,23 +1603,22 @@ are within reach.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d7dc0f1``. Any later change to the RTL is an ECO on the routed
-layout of this RTL, such as the relocation-priority change above. The shipped base is run
-route-20, the release run's layout of this RTL with the flow of release 1.0, which route-22
-repeats for release 1.1.
+The RTL was frozen at commit ``d7dc0f1``, and a later change to it was made as an ECO on the
+routed layout of that RTL, such as the relocation-priority change above. Route-20 was the
+release run's layout of that RTL with the flow of release 1.0, and route-22 repeated it for
+release 1.1.
 
-The freeze is lifted for one change, the release of waiting sets (section Drain pipeline),
-because the spread runs showed that a parked way holds the host stream of every bank for about
-130 cycles a wait (run record Waits behind full sets). The change is a patch set of its own
-(``eco/drain``), and ``rtl/`` stays the source of release 1.1. Release 1.2 takes ``rtl/`` with
-that patch set as its base, laid by ECO on route-22's routed database with no new register, and
-that tree with the relocation patches (``eco/priority``) as its ECO revision. The freeze holds
-again after this change. Synthesis along the record of ``rtl/`` gives 60,004 cells for the base
-of 1.2, with the same 15,109 registers. Its layout is route-22 with the drain ECO: the cone
-script cuts the change at the candidate and skip terms of each way (eco/drain/cut.py), which
-adds 51 cells and moves 31 against the late change's limits of 100 and 400, with no new flop
-and the clock tree, pins and outline unchanged (run records Cone script on the drain change and
-Release runs of both revisions).
+The freeze was lifted for the release of waiting sets (section Drain pipeline), because the
+spread runs showed that a parked way holds the host stream of every bank for about 130 cycles
+a wait (run record Waits behind full sets). Release 1.2 laid it by ECO on route-22 with no new
+register (patch set ``eco/drain``, 51 cells added and 31 moved against limits of 100 and 400).
+It was lifted again for release 1.3, which mends the counters' clear (interface specification,
+section Status port) and the crossings of the FIFO pointers and the acknowledge count at a
+reset (section Core reset alone), with 13 more flops. Release 1.3 changes logic that the
+layout holds, so its base is laid out anew from ``rtl/``, which now holds the release of
+waiting sets (run route-25), and its ECO revision is the relocation priority laid by ECO on it
+(``eco/priority``, run eco-14). Synthesis of ``rtl/`` gives 59,842 cells with 15,122 registers.
+The freeze holds again after this release.
 
 The first freeze was at commit ``01eadfa``, whose last change registers the BIST compares
 beside the macros (section BIST compare). The drain of commits ``cc06132`` to ``d7dc0f1``

@@ -164,7 +164,7 @@ in the design review table.
        case d STALE ending at the update's PPN, the DR-3 relocation COMMIT with both LPNs
        of the word kept, STALE ending at the expected PPN, the relocation of the drained
        LPN COMMIT ending at its new PPN
-   * - ``+test=core_reset``
+   * - ``+test=core_reset`` (run with ``torn_writeback``)
      - Core reset alone in light traffic during a write-back at beats 0, 1, 64 and 127 with
        TREADY held low and running, during a load at beats 0, 1, 64 and 127, and between a
        load request and its first beat, then a load of another segment
@@ -172,7 +172,7 @@ in the design review table.
      - No port ready before ``stat_ready``, the cut write-back ends with TLAST and, when
        TREADY was held, ``tuser[1]``, the owed loads are taken, the held lookups are accepted
        within 2 cycles of ``stat_ready`` and answer MISS, the later load brings its own data
-   * - ``+test=dma_reset``
+   * - ``+test=dma_reset`` (run with ``torn_load``)
      - DMA reset alone after 120 of 128 write-back data beats, during a load and while idle,
        with host, GC and lookup traffic running. Six DMA resets just after the TLAST of the
        first write-back of a CLEAN of 16 dirty slots, while a load needs a slot.
@@ -180,6 +180,29 @@ in the design review table.
      - Lookups accepted during the reset, ``stat_dma_up`` low during and high after it, the
        cut write-back sent again before any load, the cut load requested again, no mapping
        lost, at least one complete write-back sent again, with its own segment's data
+   * - ``torn_load``
+     - ``dma_rst_n`` falls at the DMA edge that writes a load's last beat into the load FIFO,
+       and in a second round one edge later, with lookups of the segment's first, middle and
+       last LPNs after the reset.
+     - Design specification, section Core reset alone (FIFO crossings)
+     - The load requested again or kept whole, CACHE results with the loaded values
+   * - ``torn_writeback``
+     - ``core_rst_n`` falls 4, 5 and 6 core edges after lookups are held back by the aged
+       cache read of a write-back's last word, which brings the write of its last data beat
+       into the write-back FIFO 5 edges after that fall.
+     - Design specification, section Core reset alone (FIFO crossings)
+     - Every write-back that leaves with ``tuser`` 00 carries its segment's data, a cut one
+       ends with ``tuser[1]``
+   * - ``make torn-words``
+     - ``torn_load`` and ``torn_writeback`` under a top of their own that forces, at the reset
+       edge, the FIFO entry part old and part new, the write pointers a step on and the reset
+       request one reader cycle late in its first stage. It reaches into the design by name,
+       which sign-off's bench may not, so it runs outside the run list. A copy of ``rtl/``
+       whose pointers cross as fast as the requests (``tests/cases/torn_word_unmended.patch``)
+       must fail it.
+     - Design specification, section Core reset alone (FIFO crossings)
+     - No torn word written into a segment slot, no load completed with it, no write-back
+       beat with it and ``tuser`` 00 (run record Torn words at a reset)
    * - ``+test=bist``
      - ``bist_en`` raised in traffic, writes and reads on both halves of the address space,
        a masked write, wrong expected data in each half, a second entry, then traffic.
@@ -203,7 +226,8 @@ in the design review table.
      - All 48 updates in the log within 6,000 cycles, the relocations completed, the log
        empty after FLUSH, each single update in the log and no lookup held longer than 40
        cycles in the 200 cycles after the pause
-   * - ``+test=registers`` (run with ``cache``, ``replace_waiting`` and ``victim_waiting``)
+   * - ``+test=registers`` (run with ``clear_counts``, ``cache``, ``replace_waiting`` and
+       ``victim_waiting``)
      - Six updates held below the watermark while DRAIN_WATERMARK (257),
        GC_PRIORITY_THRESHOLD, COUNTER_CLEAR, CLEAN and four unused addresses are written one
        at a time with bit 0 set. The same writes with bit 0 clear while FLUSH is 1, then six
@@ -213,6 +237,13 @@ in the design review table.
      - Six log entries and no load after each write, exact counters after COUNTER_CLEAR, no
        write-back from CLEAN, the log empty within 3,000 cycles under FLUSH, CACHE results
        with the drained values, all scoreboard rules
+   * - ``clear_counts``
+     - One count of each kind, then COUNTER_CLEAR followed in the next cycle by a host
+       update, by a malformed host word, a malformed GC word in the clear's own cycle, and
+       words just before a double clear.
+     - Status port, COUNTER_CLEAR
+     - All six ``stat_*_count`` outputs exact after each round (run record Counts after
+       COUNTER_CLEAR)
    * - ``+test=cache`` (run after ``registers``)
      - Sixteen relocations, each loading its segment and going stale on a younger update
        before the data arrives, then a relocation on a seventeenth segment. Lookups every
@@ -364,7 +395,7 @@ scoreboard rules, FLUSH, CLEAN and the flash image.
      - The waiting update written within 2,000 cycles of the end of the lookups in every
        round (its relocation COMMIT), the held check op COMMIT and the relocation of A
        STALE.
-   * - ``release_waiting`` (release 1.2, patch set ``eco/drain``)
+   * - ``release_waiting``
      - Eight rounds, every bank with the absent way in way 0 and in way 1: a host update
        waits for a full set with one way on a resident or loading segment and one on an
        absent segment, with INVALID slots free and a relocation on a third absent segment
@@ -372,8 +403,8 @@ scoreboard rules, FLUSH, CLEAN and the flash image.
      - No load request for the absent way's segment and no write-back. Where the other way's
        segment is loading, the update's entry reaches ``stat_log_entries`` within 14 cycles
        of the step of ``stat_load_count`` for that load (design specification, section Drain
-       pipeline). ``make drain-test`` also runs it on ``d7dc0f1`` and on the earlier sketch,
-       where it must fail.
+       pipeline). At commit ``1f11a7b``, ``make drain-test`` also ran it on
+       ``d7dc0f1`` and on the earlier sketch, where it failed.
    * - ``wide`` (added check)
      - The wide run of the test plan.
      - At least one LOG and one CACHE result in the window of 3,000 cycles, so that the

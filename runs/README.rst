@@ -14,7 +14,7 @@ record                     runs
 =========================  ============================================================
 ``bank_count.rst``         trial synthesis at 3 to 6 banks
 ``grid_metal5.rst``        grid-01
-``channel_density.rst``    place-00
+``channel_density.rst``    place-00, and route-24 and route-25 with the mouths at 45%
 ``setup_repair.rst``       place-01 to place-04
 ``read_registers.rst``     place-05, place-06
 ``clock_tree.rst``         cts-01 to cts-04, the last with route-19: clock gates at the
@@ -38,7 +38,8 @@ record                     runs
 ``release.rst``            route-18, route-20, route-22 and route-23, the release runs from
                            an empty build folder, the ECO runs eco-02 to eco-07, eco-10,
                            eco-12 and eco-13, the drain ECO runs drain-01 and drain-02 of
-                           base 1.2, and the release bars of 1.1 and 1.2
+                           base 1.2, the release bars of 1.1 and 1.2, and route-25 and
+                           eco-14 of release 1.3
 ``metal_fill.rst``         fill-01 and fill-02: metal and Activ fill in the GDS merge
 ``drc_full.rst``           the kit's DRC with its extra rules and density on the shipped
                            layouts, and on the kit's macros alone
@@ -54,6 +55,10 @@ record                     runs
                            searches tried on the drain change, and the cut file
 ``rebuild_1.1.rst``        eco-11: release 1.1's ECO rebuilt with the rules for two
                            releases
+``counter_clear.rst``      the count of a host word taken after COUNTER_CLEAR, its mend and
+                           its test
+``torn_words.rst``         the FIFO crossings at a reset, their mend, the forced test, the
+                           reset lag on route-25 and the seed rates of release 1.3
 =========================  ============================================================
 
 route-08 is a detailed route of the RTL of ``ab250e1`` that was stopped after 49 minutes with

@@ -36,17 +36,17 @@ RTL placed by the same flow at commit ``1f11a7b``, most of them at both mouths o
 whose west mouth held 634 cells against 457. Detailed routing stopped with 597 violations, 495 of
 them at those two mouths. A limit of 45% (route-25) gave:
 
-=====================================  ==============  ==============  ==============
-figure                                 release 1.1     route-24        route-25
-                                       RTL, 60%        60%             45%
-=====================================  ==============  ==============  ==============
-routing estimate, top 1% of the die    1.390           1.448           1.386
-gcell edges short, first global route  14              265             45
-gcell edges short, end of global route 33              327             71
-setup after global routing's repair    +0.011 ns       -1.566 ns       -0.182 ns
-router violations                      --              597             0
-fullest mouth after legalization       --              44.4%           36.5%
-=====================================  ==============  ==============  ==============
+========================================  ==============  ==============  ==============
+figure                                    release 1.1     route-24        route-25
+                                          RTL, 60%        60%             45%
+========================================  ==============  ==============  ==============
+routing estimate, top 1% of the die       1.390           1.448           1.386
+gcell edges short, first global route     14              265             45
+gcell edges short, end of global route    33              327             71
+setup after global routing's repair       +0.011 ns       -1.566 ns       -0.182 ns
+router violations                         --              597             0
+fullest mouth after legalization          --              44.4%           36.5%
+========================================  ==============  ==============  ==============
 
 A target density of 0.55 in place of 0.60 was tried beside route-25 and left 652 edges short at
 its first global route, so it was stopped there. The release 1.1 column was placed and globally

@@ -1,6 +1,98 @@
 Release runs of both revisions
 ==============================
 
+Release 1.3 (route-25, eco-14)
+------------------------------
+
+Release 1.3 was signed off in the working build, not in a fresh worktree from an empty build
+folder as the earlier releases were. The base's layout is route-25, ``make gds THREADS=8`` on
+the files of ``377954b``: its stages up to global routing ran in a worktree of that commit with
+its own build folder (4 threads), were copied into the working build, whose stage digests they
+match, and the rest ran there (8 threads) from 02:16 to 02:34. Its sign-off ran from 02:38 to
+03:06 (``signoff run signoff/dory_mus.toml -j 6 --record``). The ECO revision is eco-14, ``make
+eco THREADS=8`` at ``d6759aa``, after two stops described below, and its sign-off ran with
+``-j 8 --record``. The verdict lines of both are ``runs/signoff_release_1.3.txt``.
+
+.. code-block:: text
+
+   3ef18aa8caa8ef53ad6f9c75ad10bf938272fa8d6550cff857e3f7c85f62f851  route/dory_mus.def    (route-25)
+   c552e5d304eeda40c68fd0a024337c7e105d060b88ab5c2404e03d9391e58eac  gds/dory_mus.gds      (route-25)
+   4e5b86386971f2f6ab5a9db5f3e54b8daea7316be609557fb686421880b8fec1  eco/dory_mus.def      (eco-14)
+   4b0b105f1281c0e6f255c83bf64c840f7c01686eb24beb659e1e48a9dd5a9aa2  eco/dory_mus.gds      (eco-14)
+   3da82c0ccc0f817410e27ff7865b52bc37502dac48ddd696807b33d83ad59864  eco/patch.tcl         (eco-14)
+
+Base 1.3
+~~~~~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 299 s
+   PASS  slack        42 of 42 items passed, 353 s
+   PASS  drc          3 of 3 items passed, 1369 s
+   PASS  mutants      2 of 2 items passed, 1699 s
+   SIGNOFF PASS dory_mus: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup +0.581 ns (func, slow), hold +0.066 ns (scan, fast) and +0.116 ns (func, fast), core clock
+arrival 2.331 ns and DMA 2.143 ns on average at the slow corner, clock-pin slew 116.5 ps at the
+typical corner, static IR drop 0.050%, power 83.1 mW, 60.5% of the core placed, 0 router
+violations. The project's own checks passed: ``make check-placed``, ``check-floorplan`` (fullest
+mouth 36.5%, at most 45%), ``check-tree`` (core sinks 1.822 to 2.211 ns, DMA 2.151 to 2.159
+ns, 40 spare leaves with at most 7 sinks), ``four-state``, ``scan-shift`` on the routed netlist
+(18 passed, every chain in order, the swapped case caught) and ``fill-timing``: +0.339 ns of
+setup with the fill as a grounded net and +0.403 ns with it as FILL shapes (+0.517 ns without),
+latest sink 2.834 ns without derate (2.975 ns derated). ``make eco-cases`` caught the taken cell
+name on route-25.
+
+ECO revision 1.3
+~~~~~~~~~~~~~~~~
+
+The first ECO run stopped in its insertion twice. The removal of logic that drives nothing
+took two new inverters whose loads the patch had rewired away, and the search for the new flops
+then read a destroyed instance. Detailed routing then left 70 violations at the west mouth of
+bank 0's channel, where route-25 routes at its densest, and further calls on the same wires
+went to 32 and 28. Both are mended in ``23f6710``: the new cells that the removal takes leave the
+list, and the nets named by a call's violations are routed again globally with their wires
+taken away before the next call, which then left none. That run's sign-off failed on one goal,
+158 cells added against 150: the repair's first round had inserted 54 buffers in 45 nets,
+most for length at 1,000 um. With the ECO's repair buffering for length from 1,472 um
+(``d6759aa``) it inserted 44, and the ECO added 148.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  frozen       6 of 6 items passed, 506 s
+   PASS  lvs          11 of 11 items passed, 1407 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS dory_mus_eco: 31 passed; not applicable: levels, faults, record
+
+=====================================  ==============  ==============  ==============
+figure                                 eco-13          eco-14, first   eco-14
+                                       (base 1.2)      run             
+=====================================  ==============  ==============  ==============
+cells added (at most 150)              137             158             148
+cells moved (at most 400)              15              27              24
+cells resized                          39              66              62
+cells removed                          22              18              18
+nets rerouted                          835             2,862           2,832
+setup, func, slow                      +0.538 ns       +0.590 ns       +0.575 ns
+hold, worst mode and corner            +0.039 ns       +0.008 ns       +0.020 ns
+power                                  83.7 mW         83.2 mW         83.2 mW
+=====================================  ==============  ==============  ==============
+
+The nets rerouted count the 62 nets that the second routing call took up, and the nets around
+them that the router moved. Against eco-13 the ECO adds 11 cells more, within a fifth; its
+threshold flops and 41 of its logic cells lie at the bottom of the die beside the
+configuration registers, where route-25's placement put them, and not between the banks.
+The project's own checks passed: ``make eco-checks`` (scan shift of the ECO netlist through all
+eight chains, four-state simulation of the patched RTL, 16 passed), ``make eco-fill-timing``
+(+0.254 ns of setup with the fill as a grounded net, +0.344 ns as FILL shapes, +0.506 ns
+without; latest sink 2.834 ns without derate) and ``make eco-equivalence`` (EQUIVALENT, exit
+0). The worst hold of eco-14, +0.020 ns at the fast corner in both modes, is the smallest
+margin of either revision.
+
 Release 1.2 (route-23, drain-02, eco-13)
 ----------------------------------------
 

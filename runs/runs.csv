@@ -52,3 +52,6 @@ eco-12,2026-12-23,4d41b79,signoff,+0.538,0.000,+0.039,,0,1720251,"ECO revision 1
 route-23,2026-12-23,7a6263c,route,,,,,,,"release run of 1.2 from an empty build folder in a fresh worktree: route-22's routed database built again as the start of both ECOs of 1.2; not signed off on its own"
 drain-02,2026-12-23,7a6263c,signoff,+0.560,0.000,+0.039,,0,1718865,"base 1.2 in the release run of 1.2 (make drain on route-23): SIGNOFF PASS with 31 checks, recorded; 51 cells added, 31 moved; views equal to those of drain-01; own checks and fill timing (+0.227 ns, ground net) passed"
 eco-13,2026-12-23,7a6263c,signoff,+0.538,0.000,+0.039,,0,1720251,"ECO revision 1.2 in the release run of 1.2 (make eco on drain-02): SIGNOFF PASS with 31 checks, recorded, and the release bars (32); 137 cells added, 15 moved; views equal to those of eco-12; own checks and fill timing (+0.079 ns, ground net) passed"
+route-24,2026-12-24,a16be5c,droute,-1.566,-12.555,+0.050,265,597,,"RTL of a16be5c (release of waiting sets folded into rtl/, the counters' clear and the FIFO crossings mended) on the flow of release 1.2: 265 gcell edges short at the first global route (release 1.1's RTL: 14), 327 at its end; detailed routing stopped after 15 minutes with 597 violations, 495 of them at both mouths of bank 0's channel; stopped there"
+route-25,2026-12-24,377954b,signoff,+0.581,0.000,+0.066,45,0,1716263,"route-24 with the channel mouths held to 45% in global placement: 45 gcell edges short at the first global route, 71 at its end; 0 router violations; SIGNOFF PASS dory_mus with 30 checks, recorded; own checks and fill timing (+0.339 ns, ground net) passed; reset lag at the segment engine 0.487 ns (DMA) and 1.189 ns (core)"
+eco-14,2026-12-24,d6759aa,signoff,+0.575,0.000,+0.020,,0,1718106,"relocation-priority ECO on route-25 (make eco): SIGNOFF PASS dory_mus_eco with 31 checks, recorded; 148 cells added, 24 moved, 62 resized, 18 removed, 2832 nets rerouted; insertion needed a second detailed-routing call on 62 nets (23f6710); a first run with the repair buffering for length at 1,000 um added 158 and failed the goals; scan shift, four-state, fill timing (+0.254 ns, ground net) and make eco-equivalence passed"
