@@ -21,6 +21,13 @@ eco THREADS=8`` at ``d6759aa``, after two stops described below, and its sign-of
    4b0b105f1281c0e6f255c83bf64c840f7c01686eb24beb659e1e48a9dd5a9aa2  eco/dory_mus.gds      (eco-14)
    3da82c0ccc0f817410e27ff7865b52bc37502dac48ddd696807b33d83ad59864  eco/patch.tcl         (eco-14)
 
+A fresh worktree at ``d6759aa`` with an empty build folder then built both layouts again with
+the same thread counts (``make build/route/10_groute.odb THREADS=4``, then ``make gds eco
+THREADS=8``), from 04:29 to 05:25. Its routed DEFs and ``patch.tcl`` equal those above byte for
+byte. Its GDS files differ in bytes (structure dates and the order of fill elements), and a
+hierarchical XOR of each against the working build's (``strmxor -u``) found no difference.
+Sign-off was not run again on that build.
+
 Base 1.3
 ~~~~~~~~
 
