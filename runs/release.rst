@@ -28,6 +28,11 @@ byte. Its GDS files differ in bytes (structure dates and the order of fill eleme
 hierarchical XOR of each against the working build's (``strmxor -u``) found no difference.
 Sign-off was not run again on that build.
 
+The release bars followed in the working build (``signoff run --release``, the base with
+``-j 6`` and the ECO revision with ``-j 8``): ``SIGNOFF PASS dory_mus`` with 31 checks and
+``SIGNOFF PASS dory_mus_eco`` with 32, the record check 23 of 23 in each, against the figures
+that the recorded runs wrote.
+
 Base 1.3
 ~~~~~~~~
 
