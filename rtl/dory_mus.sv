@@ -77,6 +77,7 @@ module dory_mus #(
   logic cache_idle;
   logic engine_idle;
   logic status_idle;
+  logic config_idle;
   logic [NUM_BANKS-1:0] sweep_done;
   logic quiesce;
   logic bist_mode;
@@ -274,7 +275,8 @@ module dory_mus #(
     .watermark    (watermark),
     .flush        (flush),
     .clean        (clean),
-    .counter_clear(counter_clear)
+    .counter_clear(counter_clear),
+    .idle         (config_idle)
   );
 
   // lookup
@@ -572,7 +574,7 @@ module dory_mus #(
   // bist
   // mem_hold follows all_idle by one cycle, so a unit must drop idle in any cycle in which it
   // starts an operation of its own.
-  assign all_idle = ingress_idle && lookup_idle && &bank_idle && drain_idle && cache_idle
+  assign all_idle = ingress_idle && config_idle && lookup_idle && &bank_idle && drain_idle && cache_idle
                     && engine_idle && status_idle;
 
   mus_bist #(

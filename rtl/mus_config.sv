@@ -7,7 +7,8 @@ module mus_config (
   output logic [8:0]  watermark,
   output logic        flush,
   output logic        clean,
-  output logic        counter_clear
+  output logic        counter_clear,
+  output logic        idle
 );
 
   import mus_pkg::*;
@@ -48,5 +49,8 @@ module mus_config (
       counter_clear <= write_counter_clear;
     end
   end
+
+  // A pulse starts its unit's work in the cycle after the ingress has let the word go.
+  assign idle = !clean && !counter_clear;
 
 endmodule

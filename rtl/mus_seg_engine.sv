@@ -43,8 +43,11 @@ module mus_seg_engine (
 
   localparam int LIST_DEPTH = 4;
   localparam int LIST_PTR_W = 3;
-  localparam int FIFO_DEPTH_LOG2 = 3;
+  // Sixteen words cover a pointer's round trip between the domains with the write pointer's third stage, so that
+  // the streams move a word in every DMA cycle.
+  localparam int FIFO_DEPTH_LOG2 = 4;
   localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_LOG2;
+  localparam int CREDIT_W = FIFO_DEPTH_LOG2 + 2;
   localparam int ACK_W = 3;
   localparam logic [WORD_W-1:0] LAST_WORD = '1;
 
@@ -198,7 +201,7 @@ module mus_seg_engine (
   assign header_seg = wb_unsent ? wb_seg[wb_send[LIST_PTR_W-2:0]] : ld_seg[ld_send[LIST_PTR_W-2:0]];
 
   // write-back reads
-  assign read_credit = 5'(wb_used) + 5'(reads_out) < 5'(FIFO_DEPTH);
+  assign read_credit = CREDIT_W'(wb_used) + CREDIT_W'(reads_out) < CREDIT_W'(FIFO_DEPTH);
 
   assign read_issue = reading && active && !read_count[WORD_W] && (!se_rd_valid || se_rd_ready) && read_credit;
 
@@ -266,7 +269,9 @@ module mus_seg_engine (
   );
 
   // DMA side
-  mus_seg_stream u_stream (
+  mus_seg_stream #(
+    .FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)
+  ) u_stream (
     .clk             (dma_clk),
     .rst_n           (dma_rst_n),
     .core_request    (core_request),

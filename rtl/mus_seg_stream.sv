@@ -1,4 +1,6 @@
-module mus_seg_stream (
+module mus_seg_stream #(
+  parameter int FIFO_DEPTH_LOG2 = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_request,
@@ -12,7 +14,7 @@ module mus_seg_stream (
   input  logic [65:0] wb_read_data,
   output logic        ld_write_enable,
   output logic [63:0] ld_write_data,
-  input  logic [3:0]  ld_write_used,
+  input  logic [FIFO_DEPTH_LOG2:0] ld_write_used,
   output logic [2:0]  ack_gray,
   input  logic        seg_ld_tvalid,
   output logic        seg_ld_tready,
@@ -25,7 +27,8 @@ module mus_seg_stream (
   output logic [1:0]  seg_wb_tuser
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_LOG2;
+  localparam int SPACE_W = FIFO_DEPTH_LOG2 + 2;
   localparam int LOAD_COUNT_W = 6;
 
   logic core_ack_sync;
@@ -181,7 +184,7 @@ module mus_seg_stream (
   assign discard_next = run ? discard - LOAD_COUNT_W'(ld_end && discarding) : pending_next;
 
   // Ready counts the beat in the port register and one more that may arrive while it is granted.
-  assign ld_space = 5'(ld_write_used) + 5'(ld_valid) + 5'(seg_ld_tready) < 5'(FIFO_DEPTH);
+  assign ld_space = SPACE_W'(ld_write_used) + SPACE_W'(ld_valid) + SPACE_W'(seg_ld_tready) < SPACE_W'(FIFO_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

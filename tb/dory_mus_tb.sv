@@ -8,7 +8,7 @@ module dory_mus_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int WIDE_SEGMENTS = 42;
   localparam int FLUSH_SEGMENTS = 20;
-  localparam int TORN_WRITEBACK_STARVE = 116;
+  localparam int TORN_WRITEBACK_STARVE = 100;
   localparam int TORN_WRITEBACK_FIRST = 4;
   localparam int TORN_WRITEBACK_ROUNDS = 3;
 

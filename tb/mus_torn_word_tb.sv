@@ -16,8 +16,8 @@ module mus_torn_word_tb;
   // load FIFO, between DMA edges
   realtime dma_edge = -1.0;
   logic ld_enable = 0;
-  logic [3:0] ld_pointer;
-  logic [7:0][63:0] ld_memory;
+  logic [4:0] ld_pointer;
+  logic [15:0][63:0] ld_memory;
   logic [63:0] ld_data;
   logic [63:0] ld_torn;
   bit ld_torn_open = 0;
@@ -25,19 +25,19 @@ module mus_torn_word_tb;
   // write-back FIFO, between core edges
   realtime core_edge = -1.0;
   logic wb_enable = 0;
-  logic [3:0] wb_pointer;
-  logic [7:0][65:0] wb_memory;
+  logic [4:0] wb_pointer;
+  logic [15:0][65:0] wb_memory;
   logic [65:0] wb_data;
   logic [63:0] wb_torn;
   bit wb_torn_open = 0;
 
   // forced values
-  logic [7:0][63:0] ld_memory_forced;
-  logic [3:0] ld_pointer_forced;
-  logic [3:0] ld_gray_forced;
-  logic [7:0][65:0] wb_memory_forced;
-  logic [3:0] wb_pointer_forced;
-  logic [3:0] wb_gray_forced;
+  logic [15:0][63:0] ld_memory_forced;
+  logic [4:0] ld_pointer_forced;
+  logic [4:0] ld_gray_forced;
+  logic [15:0][65:0] wb_memory_forced;
+  logic [4:0] wb_pointer_forced;
+  logic [4:0] wb_gray_forced;
   logic [1:0] request_held = '0;
 
   initial
@@ -80,16 +80,16 @@ module mus_torn_word_tb;
     fall = $realtime;
     #0.1;
     if (enabled && dma_edge == fall && ld_enable === 1'b1) begin
-      ld_torn = tear(ld_memory[ld_pointer[2:0]], ld_data);
+      ld_torn = tear(ld_memory[ld_pointer[3:0]], ld_data);
       ld_memory_forced = ld_memory;
-      ld_memory_forced[ld_pointer[2:0]] = ld_torn;
-      ld_pointer_forced = ld_pointer + 4'd1;
+      ld_memory_forced[ld_pointer[3:0]] = ld_torn;
+      ld_pointer_forced = ld_pointer + 5'd1;
       ld_gray_forced = ld_pointer_forced ^ (ld_pointer_forced >> 1);
       request_held = bench.dut.u_seg_engine.u_dma_request_sync.sync_q;
       if (request_held !== 2'b00 || core_edge > fall)
         bench.fail("torn word: the DMA reset request was already crossing at the reset edge");
       $display("NOTE %0t ns: torn word: load FIFO entry %0d holds %h in place of %h, write pointer %0d",
-               $realtime, ld_pointer[2:0], ld_torn, ld_data, ld_pointer_forced);
+               $realtime, ld_pointer[3:0], ld_torn, ld_data, ld_pointer_forced);
       force bench.dut.u_seg_engine.u_ld_fifo.fifo_mem = ld_memory_forced;
       force bench.dut.u_seg_engine.u_ld_fifo.write_pointer = ld_pointer_forced;
       force bench.dut.u_seg_engine.u_ld_fifo.write_gray = ld_gray_forced;
@@ -112,16 +112,16 @@ module mus_torn_word_tb;
     fall = $realtime;
     #0.1;
     if (enabled && core_edge == fall && wb_enable === 1'b1 && wb_data[65:64] == 2'b01) begin
-      wb_torn = tear(wb_memory[wb_pointer[2:0]][63:0], wb_data[63:0]);
+      wb_torn = tear(wb_memory[wb_pointer[3:0]][63:0], wb_data[63:0]);
       wb_memory_forced = wb_memory;
-      wb_memory_forced[wb_pointer[2:0]] = {wb_data[65:64], wb_torn};
-      wb_pointer_forced = wb_pointer + 4'd1;
+      wb_memory_forced[wb_pointer[3:0]] = {wb_data[65:64], wb_torn};
+      wb_pointer_forced = wb_pointer + 5'd1;
       wb_gray_forced = wb_pointer_forced ^ (wb_pointer_forced >> 1);
       request_held = bench.dut.u_seg_engine.u_stream.u_core_request_sync.sync_q;
       if (request_held !== 2'b00 || dma_edge > fall)
         bench.fail("torn word: the core reset request was already crossing at the reset edge");
       $display("NOTE %0t ns: torn word: write-back FIFO entry %0d holds %h in place of %h, write pointer %0d",
-               $realtime, wb_pointer[2:0], wb_torn, wb_data[63:0], wb_pointer_forced);
+               $realtime, wb_pointer[3:0], wb_torn, wb_data[63:0], wb_pointer_forced);
       force bench.dut.u_seg_engine.u_wb_fifo.fifo_mem = wb_memory_forced;
       force bench.dut.u_seg_engine.u_wb_fifo.write_pointer = wb_pointer_forced;
       force bench.dut.u_seg_engine.u_wb_fifo.write_gray = wb_gray_forced;

@@ -1,6 +1,6 @@
 --- a/rtl/dory_mus.sv
 +++ b/rtl/dory_mus.sv
-@@ -98,6 +98,7 @@
+@@ -99,6 +99,7 @@
    logic [7:0] cfg_addr;
    logic [31:0] cfg_data;
    logic [8:0] watermark;
@@ -8,15 +8,15 @@
    logic flush;
    logic clean;
    logic counter_clear;
-@@ -272,6 +273,7 @@
+@@ -273,6 +274,7 @@
      .cfg_addr     (cfg_addr),
      .cfg_data     (cfg_data),
      .watermark    (watermark),
 +    .gc_threshold (gc_threshold),
      .flush        (flush),
      .clean        (clean),
-     .counter_clear(counter_clear)
-@@ -332,6 +334,7 @@
+     .counter_clear(counter_clear),
+@@ -334,6 +336,7 @@
        .gq_count         (),
        .cfg_watermark    (watermark),
        .cfg_flush        (flush),
@@ -33,8 +33,8 @@
 +  output logic [2:0]  gc_threshold,
    output logic        flush,
    output logic        clean,
-   output logic        counter_clear
-@@ -13,12 +14,14 @@
+   output logic        counter_clear,
+@@ -14,12 +15,14 @@
    import mus_pkg::*;
  
    logic write_watermark;
@@ -49,7 +49,7 @@
    assign write_counter_clear = cfg_write && cfg_addr == CFG_COUNTER_CLEAR;
    assign write_flush = cfg_write && cfg_addr == CFG_FLUSH;
    assign write_clean = cfg_write && cfg_addr == CFG_CLEAN;
-@@ -27,11 +30,15 @@
+@@ -28,11 +31,15 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        watermark <= WATERMARK_RESET;
