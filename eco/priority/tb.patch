@@ -6,7 +6,7 @@
    localparam int FLUSH_SEGMENTS = 20;
 +  localparam int THRESHOLD_LATENCY = 4;
 +  localparam int HOST_WAIT_LIMIT = 80;
-   localparam int TORN_WRITEBACK_STARVE = 116;
+   localparam int TORN_WRITEBACK_STARVE = 100;
    localparam int TORN_WRITEBACK_FIRST = 4;
    localparam int TORN_WRITEBACK_ROUNDS = 3;
 @@ -201,6 +203,8 @@
