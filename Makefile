@@ -194,8 +194,9 @@ include eco/patch.mk eco/eco.mk
 -include eco/cases.mk flow/views.mk
 
 
-# setup margin around the skew stage and the room at the bank arbiters, for the ECO
-include flow/margins.mk
+# setup margin around the skew stage and the room at the bank arbiters, for the ECO, and the order of the reset
+# requests against the write pointers
+include flow/margins.mk flow/reset_order.mk
 
 # timing with the metal fill of the GDS extracted beside the wires
 include flow/fill_timing.mk
@@ -368,9 +369,11 @@ signoff: $(BASE_GDS) $(ECO_DIR)/$(TOP).gds
 	$(MAKE) check-placed check-floorplan check-tree four-state || failed="$$failed base-checks"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(basename $(BASE_DEF)).v || failed="$$failed base-scan-shift"; \
 	$(MAKE) fill-timing || failed="$$failed base-fill-timing"; \
+	$(MAKE) reset-order || failed="$$failed base-reset-order"; \
 	signoff run $(SIGNOFF_ECO) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_full || failed="$$failed eco-signoff"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) eco-fill-timing || failed="$$failed eco-fill-timing"; \
+	$(MAKE) eco-reset-order || failed="$$failed eco-reset-order"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: both revisions passed the sign-off command and the project's own checks"
 

@@ -104,9 +104,9 @@ foreach pin [get_pins {*.sync_q[*]*/D}] {
     lappend first_stages $name
   }
 }
-# gray pointers and reset requests enter the other domain only through a first stage; half a core period bounds their
-# skew between bits, and keeps a reset request that leaves with a torn write pointer within one core edge of it, which
-# the pointer's stage more covers (design specification, section Reset synchronizers)
+# gray pointers and reset requests enter the other domain only through a first stage, and half a core period bounds
+# the skew between a pointer's bits. A request set by the reset that tears a pointer is not timed here, so make
+# reset-order checks on the layout that it reaches its first stage within one reader edge of the pointer.
 set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -to [get_pins $first_stages]
 set_false_path -hold -to [get_pins $first_stages]
 # fifo words are read in the other domain only after their synchronized write pointer has passed them, so they stand still while read
