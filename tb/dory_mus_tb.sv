@@ -653,6 +653,42 @@ module dory_mus_tb;
     end
   end
 
+  // segment packet spans in DMA cycles
+  longint dma_cycle = 0;
+  bit span_watch = 0;
+  int writeback_spans[$];
+  int load_spans[$];
+  longint writeback_first = -1;
+  longint load_first = -1;
+
+  always @(posedge dma_clk) begin
+    dma_cycle++;
+    if (dma_rst_n !== 1'b1) begin
+      writeback_first = -1;
+      load_first = -1;
+    end else begin
+      if (seg_wb_tvalid === 1'b1 && seg_wb_tready === 1'b1 && seg_wb_tuser[0] === 1'b0) begin
+        if (writeback_first < 0)
+          writeback_first = dma_cycle;
+        if (seg_wb_tlast) begin
+          if (span_watch && !seg_wb_tuser[1])
+            writeback_spans.push_back(int'(dma_cycle - writeback_first + 1));
+          writeback_first = -1;
+        end
+      end
+
+      if (seg_ld_tvalid === 1'b1 && seg_ld_tready === 1'b1) begin
+        if (load_first < 0)
+          load_first = dma_cycle;
+        if (seg_ld_tlast) begin
+          if (span_watch)
+            load_spans.push_back(int'(dma_cycle - load_first + 1));
+          load_first = -1;
+        end
+      end
+    end
+  end
+
   task automatic finish_bench();
     if (finished)
       return;
@@ -3803,6 +3839,74 @@ module dory_mus_tb;
     final_check(where);
   endtask
 
+  // Both limits allow six DMA cycles over one beat a cycle.
+  localparam int PACE_WRITEBACK_CYCLES = 135;
+  localparam int PACE_LOAD_CYCLES = 134;
+
+  function automatic void judge_spans(string where, string what, int spans[$], int limit, int least);
+    int low;
+    int high;
+    int over;
+    longint total;
+
+    if (spans.size() < least) begin
+      fail($sformatf("%s: %0d %ss measured, expected at least %0d", where, spans.size(), what, least));
+      if (spans.size() == 0)
+        return;
+    end
+
+    low = spans[0];
+    high = spans[0];
+    over = 0;
+    total = 0;
+    foreach (spans[i]) begin
+      if (spans[i] < low)
+        low = spans[i];
+      if (spans[i] > high)
+        high = spans[i];
+      if (spans[i] > limit)
+        over++;
+      total += spans[i];
+    end
+    note($sformatf("%s: %0d %ss in %0d to %0d DMA cycles, mean %0.1f, limit %0d", where, spans.size(), what,
+                   low, high, real'(total) / spans.size(), limit));
+    if (over != 0)
+      fail($sformatf("%s: %0d of %0d %ss took more than %0d DMA cycles, the slowest %0d", where, over, spans.size(),
+                     what, limit, high));
+  endfunction
+
+  // With DRAIN_WATERMARK at 0 every update is drained at once, so the first
+  // round fills the 16 slots with dirty segments and each later update
+  // replaces a dirty victim.
+  task automatic test_link_pace();
+    string where;
+
+    where = "link pace";
+    u_dma.ready_percent = 100;
+    u_dma.valid_percent = 100;
+    u_dma.latency_cycles = 0;
+    u_dma.latency_random = 0;
+    send_config(REG_DRAIN_WATERMARK, 32'd0);
+    wait_host_idle(where);
+    writeback_spans.delete();
+    load_spans.delete();
+    span_watch = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < SEGMENT_SLOTS; i++)
+        send_update(lpn_in_set(fresh_segment(), 1), next_ppn());
+      wait_host_idle(where);
+      wait_cycles(20);
+      wait_log_empty(where);
+      wait_dma_idle(where, 100);
+    end
+    span_watch = 0;
+
+    judge_spans(where, "write-back", writeback_spans, PACE_WRITEBACK_CYCLES, 2 * SEGMENT_SLOTS);
+    judge_spans(where, "load", load_spans, PACE_LOAD_CYCLES, 3 * SEGMENT_SLOTS);
+    final_check(where);
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -3864,6 +3968,7 @@ module dory_mus_tb;
       "done_at_decision": test_done_at_decision();
       "spread42": test_spread(42);
       "release_waiting": test_release_waiting();
+      "link_pace": test_link_pace();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
