@@ -660,6 +660,8 @@ module dory_mus_tb;
   int load_spans[$];
   longint writeback_first = -1;
   longint load_first = -1;
+  bit writeback_quiet = 0;
+  int writeback_busy_cycles = 0;
 
   always @(posedge dma_clk) begin
     dma_cycle++;
@@ -686,6 +688,9 @@ module dory_mus_tb;
           load_first = -1;
         end
       end
+
+      if (writeback_quiet && seg_wb_tvalid === 1'b1)
+        writeback_busy_cycles++;
     end
   end
 
@@ -3907,6 +3912,111 @@ module dory_mus_tb;
     final_check(where);
   endtask
 
+  // CLEAN of 16 dirty slots taken 0 to 3 edges after the edge that samples
+  // bist_en high, while the host port is still open
+  task automatic test_bist_clean();
+    u_dma.ready_percent = 100;
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [19:0] segments[$];
+      logic [27:0] lpns[SEGMENT_SLOTS];
+      logic [31:0] values[SEGMENT_SLOTS];
+      longint bist_edge;
+      longint clean_edge;
+      int writebacks_before;
+      int logged_before;
+      int missing;
+      int limit;
+      int waited;
+      string where;
+
+      where = $sformatf("CLEAN %0d edges after bist_en", offset);
+      make_resident(segments, SEGMENT_SLOTS, where);
+      if (popcount16(stat_seg_valid) != SEGMENT_SLOTS)
+        fail($sformatf("%s: stat_seg_valid %h before BIST, expected all 16 slots", where, stat_seg_valid));
+      foreach (segments[i]) begin
+        lpns[i] = lpn_in_set(segments[i], 1);
+        values[i] = model.likely_current(lpns[i]);
+      end
+      writebacks_before = u_dma.writebacks;
+      logged_before = u_dma.writeback_log.size();
+
+      // bist_en and then CLEAN
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS / 2.0);
+      bist_en = 1;
+      bist_edge = cycle + 1;
+      repeat (offset) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY_NS / 2.0);
+      end
+      send_config(REG_CLEAN, 32'd0);
+      clean_edge = -1;
+      waited = 0;
+      while (clean_edge < 0 && waited < 8) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY_NS / 2.0);
+        waited++;
+        if (host_taken)
+          clean_edge = cycle;
+      end
+      if (clean_edge != bist_edge + offset)
+        fail($sformatf("%s: CLEAN taken %0d edges after the edge that sampled bist_en, expected %0d", where,
+                       clean_edge < 0 ? -1 : clean_edge - bist_edge, offset));
+
+      // every write-back of CLEAN ahead of bist_ready
+      limit = bist_entry_limit(0, SEGMENT_SLOTS);
+      waited = 0;
+      while (bist_ready !== 1'b1 && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (bist_ready !== 1'b1) begin
+        fail($sformatf("%s: bist_ready not high %0d cycles after CLEAN", where, limit));
+        finish_bench();
+      end
+      writeback_busy_cycles = 0;
+      writeback_quiet = 1;
+      note($sformatf("%s: bist_ready %0d cycles after CLEAN, %0d write-backs taken", where, waited,
+                     u_dma.writebacks - writebacks_before));
+      if (stat_ready !== 1'b0)
+        fail($sformatf("%s: stat_ready high while BIST is on", where));
+      if (u_dma.writebacks - writebacks_before != SEGMENT_SLOTS)
+        fail($sformatf("%s: bist_ready rose with %0d of the %0d write-backs of CLEAN taken", where,
+                       u_dma.writebacks - writebacks_before, SEGMENT_SLOTS));
+      missing = 0;
+      foreach (segments[i]) begin
+        int seen;
+        seen = 0;
+        for (int j = logged_before; j < u_dma.writeback_log.size(); j++)
+          if (u_dma.writeback_log[j] == longint'(segments[i]))
+            seen++;
+        if (seen != 1)
+          missing++;
+      end
+      if (missing != 0)
+        fail($sformatf("%s: %0d dirty segments not written back exactly once before bist_ready", where, missing));
+
+      // nothing may leave on seg_wb_ during or after BIST
+      leave_bist(where);
+      repeat (2000) @(posedge dma_clk);
+      writeback_quiet = 0;
+      if (writeback_busy_cycles != 0)
+        fail($sformatf("%s: seg_wb_tvalid high in %0d DMA cycles after bist_ready (%0d write-backs in all)", where,
+                       writeback_busy_cycles, u_dma.writebacks - writebacks_before));
+      missing = 0;
+      foreach (lpns[i])
+        if (flash.read(int'(lpns[i])) != values[i]) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("%s: flash holds %h for lpn %h after BIST, expected %h from CLEAN", where,
+                           flash.read(int'(lpns[i])), lpns[i], values[i]));
+        end
+      if (missing > 4)
+        fail($sformatf("%s: %0d of %0d LPNs lost in flash", where, missing, SEGMENT_SLOTS));
+    end
+    final_check("bist clean");
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -3969,6 +4079,7 @@ module dory_mus_tb;
       "spread42": test_spread(42);
       "release_waiting": test_release_waiting();
       "link_pace": test_link_pace();
+      "bist_clean": test_bist_clean();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
