@@ -61,11 +61,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=wide,spread42,spread21",
+      "+test=wide,spread42,spread21,link_pace",
       "+test=races",
       "+test=core_reset,torn_writeback",
       "+test=dma_reset,torn_load",
-      "+test=bist",
+      "+test=bist,bist_clean",
       "+test=starve,starve_banks,wait_behind_loads,release_waiting",
       "+test=registers,clear_counts,cache,replace_waiting,victim_waiting,victim_order",
       "+test=flush_bank_empty,lookup_hold,skip_coalesce,check_reorder,victim_merge,evicted_check,load_core_reset,load_dma_reset,log_full"

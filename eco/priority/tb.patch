@@ -34,7 +34,7 @@
        lookups_accepted++;
        if (epoch_first_lookup < 0)
          epoch_first_lookup = cycle;
-@@ -1269,57 +1275,7 @@
+@@ -1310,57 +1316,7 @@
        fail("DR-1: the host stream was not held back, so the case did not arise");
      settle("DR-1");
  
@@ -93,7 +93,7 @@
  
      // case d and DR-3: a relocation waiting for its segment meets a younger
      // host update of the same LPN, then of the other LPN in the same word,
-@@ -1367,6 +1323,675 @@
+@@ -1408,6 +1364,675 @@
      final_check("races");
    endtask
  
@@ -769,7 +769,7 @@
    // A check op in the cache meets the broadcast of a younger host update of
    // its LPN, swept over the cycles around its compare. Either outcome is legal.
    task automatic check_meets_broadcast();
-@@ -3837,6 +4462,8 @@
+@@ -4051,6 +4676,8 @@
        "workload": test_workload(0);
        "wide": test_workload(1);
        "races": test_races();
