@@ -37,9 +37,9 @@ first starts from a core reset with the bench's default settings. The sign-off c
 at most twelve bench runs, so ``registers``, ``cache``, ``replace_waiting``,
 ``victim_waiting`` and ``victim_order`` share a run, ``starve``, ``starve_banks`` and
 ``wait_behind_loads`` another, ``smoke`` and ``done_at_decision`` a third, ``wide``,
-``spread42`` and ``spread21`` a fourth, and the other drain tests a fifth. The last line of
-a run is ``BENCH PASS`` or ``BENCH FAIL``, and a run stops after 40 errors or 2 ms of
-simulated time.
+``spread42``, ``spread21`` and ``link_pace`` a fourth, the other drain tests a fifth, and
+``bist`` and ``bist_clean`` a sixth. The last line of a run is ``BENCH PASS`` or
+``BENCH FAIL``, and a run stops after 40 errors or 2 ms of simulated time.
 
 Directed tests aim words with the address hash of the interface specification. For a
 fixed segment, bits 5:4 of the set decide the bank, so the bench replaces them and keeps the
@@ -150,6 +150,15 @@ in the design review table.
        last 10,000 cycles, with ``FIGURE loads_spread42`` and ``loads_spread21``, the loads
        in that window. No pass limit in the bench, and the seed runs hold the 21-segment
        figure to 500 (section Seed runs).
+   * - ``link_pace`` (run after ``spread21``)
+     - DRAIN_WATERMARK 0, one update in each of 16 segments, then two more rounds of 16
+       segments that each replace a dirty victim. TREADY stays high, and the DMA model offers
+       each load's first beat in the cycle after its request and a beat in every cycle.
+     - Design specification, section Widest spread
+     - At least 32 write-backs and 48 loads timed, every write-back from header to TLAST
+       within 135 DMA cycles and every load from first beat to TLAST within 134, with
+       ``NOTE`` lines giving the least, greatest and mean spans. Release 1.3 takes 138 to
+       140 cycles a write-back.
    * - ``+test=races``
      - Lookups of an update held in the ingress and of updates held in the bank queue,
        behind a full set and a slow load. A relocation behind an older held update, alone
@@ -218,6 +227,15 @@ in the design review table.
        60 cycles while responses are held, no update from before BIST seen after it,
        ``stat_ready`` after the sweep, ``bist_ready`` within the bound for the FLUSH
        (section below), all scoreboard rules afterwards
+   * - ``bist_clean`` (run after ``bist``)
+     - Four rounds, each with 16 dirty slots after FLUSH, ``bist_en`` raised and CLEAN taken
+       on the host port 0, 1, 2 and 3 edges after the edge that samples ``bist_en`` high. No
+       other word is offered.
+     - Interface specification, section BIST mode
+     - CLEAN taken at the intended edge, the 16 write-backs taken before ``bist_ready``
+       rises, ``seg_wb_tvalid`` low from then until 2,000 DMA cycles after ``stat_ready``,
+       and the updates in flash. Release 1.3 passes the round at 0 edges and loses the
+       write-backs in the others.
    * - ``+test=starve`` (run with ``starve_banks``)
      - Lookups to bank 0 every cycle while 48 updates, 8 relocations and a FLUSH of bank 0
        are pending. Then 32 single updates, each with the lookups paused 16 to 47 cycles
