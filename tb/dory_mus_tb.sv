@@ -653,6 +653,47 @@ module dory_mus_tb;
     end
   end
 
+  // segment packet spans in DMA cycles
+  longint dma_cycle = 0;
+  bit span_watch = 0;
+  int writeback_spans[$];
+  int load_spans[$];
+  longint writeback_first = -1;
+  longint load_first = -1;
+  bit writeback_quiet = 0;
+  int writeback_busy_cycles = 0;
+
+  always @(posedge dma_clk) begin
+    dma_cycle++;
+    if (dma_rst_n !== 1'b1) begin
+      writeback_first = -1;
+      load_first = -1;
+    end else begin
+      if (seg_wb_tvalid === 1'b1 && seg_wb_tready === 1'b1 && seg_wb_tuser[0] === 1'b0) begin
+        if (writeback_first < 0)
+          writeback_first = dma_cycle;
+        if (seg_wb_tlast) begin
+          if (span_watch && !seg_wb_tuser[1])
+            writeback_spans.push_back(int'(dma_cycle - writeback_first + 1));
+          writeback_first = -1;
+        end
+      end
+
+      if (seg_ld_tvalid === 1'b1 && seg_ld_tready === 1'b1) begin
+        if (load_first < 0)
+          load_first = dma_cycle;
+        if (seg_ld_tlast) begin
+          if (span_watch)
+            load_spans.push_back(int'(dma_cycle - load_first + 1));
+          load_first = -1;
+        end
+      end
+
+      if (writeback_quiet && seg_wb_tvalid === 1'b1)
+        writeback_busy_cycles++;
+    end
+  end
+
   task automatic finish_bench();
     if (finished)
       return;
@@ -3803,6 +3844,179 @@ module dory_mus_tb;
     final_check(where);
   endtask
 
+  // Both limits allow six DMA cycles over one beat a cycle.
+  localparam int PACE_WRITEBACK_CYCLES = 135;
+  localparam int PACE_LOAD_CYCLES = 134;
+
+  function automatic void judge_spans(string where, string what, int spans[$], int limit, int least);
+    int low;
+    int high;
+    int over;
+    longint total;
+
+    if (spans.size() < least) begin
+      fail($sformatf("%s: %0d %ss measured, expected at least %0d", where, spans.size(), what, least));
+      if (spans.size() == 0)
+        return;
+    end
+
+    low = spans[0];
+    high = spans[0];
+    over = 0;
+    total = 0;
+    foreach (spans[i]) begin
+      if (spans[i] < low)
+        low = spans[i];
+      if (spans[i] > high)
+        high = spans[i];
+      if (spans[i] > limit)
+        over++;
+      total += spans[i];
+    end
+    note($sformatf("%s: %0d %ss in %0d to %0d DMA cycles, mean %0.1f, limit %0d", where, spans.size(), what,
+                   low, high, real'(total) / spans.size(), limit));
+    if (over != 0)
+      fail($sformatf("%s: %0d of %0d %ss took more than %0d DMA cycles, the slowest %0d", where, over, spans.size(),
+                     what, limit, high));
+  endfunction
+
+  // With DRAIN_WATERMARK at 0 every update is drained at once, so the first
+  // round fills the 16 slots with dirty segments and each later update
+  // replaces a dirty victim.
+  task automatic test_link_pace();
+    string where;
+
+    where = "link pace";
+    u_dma.ready_percent = 100;
+    u_dma.valid_percent = 100;
+    u_dma.latency_cycles = 0;
+    u_dma.latency_random = 0;
+    send_config(REG_DRAIN_WATERMARK, 32'd0);
+    wait_host_idle(where);
+    writeback_spans.delete();
+    load_spans.delete();
+    span_watch = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < SEGMENT_SLOTS; i++)
+        send_update(lpn_in_set(fresh_segment(), 1), next_ppn());
+      wait_host_idle(where);
+      wait_cycles(20);
+      wait_log_empty(where);
+      wait_dma_idle(where, 100);
+    end
+    span_watch = 0;
+
+    judge_spans(where, "write-back", writeback_spans, PACE_WRITEBACK_CYCLES, 2 * SEGMENT_SLOTS);
+    judge_spans(where, "load", load_spans, PACE_LOAD_CYCLES, 3 * SEGMENT_SLOTS);
+    final_check(where);
+  endtask
+
+  // CLEAN of 16 dirty slots taken 0 to 3 edges after the edge that samples
+  // bist_en high, while the host port is still open
+  task automatic test_bist_clean();
+    u_dma.ready_percent = 100;
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [19:0] segments[$];
+      logic [27:0] lpns[SEGMENT_SLOTS];
+      logic [31:0] values[SEGMENT_SLOTS];
+      longint bist_edge;
+      longint clean_edge;
+      int writebacks_before;
+      int logged_before;
+      int missing;
+      int limit;
+      int waited;
+      string where;
+
+      where = $sformatf("CLEAN %0d edges after bist_en", offset);
+      make_resident(segments, SEGMENT_SLOTS, where);
+      if (popcount16(stat_seg_valid) != SEGMENT_SLOTS)
+        fail($sformatf("%s: stat_seg_valid %h before BIST, expected all 16 slots", where, stat_seg_valid));
+      foreach (segments[i]) begin
+        lpns[i] = lpn_in_set(segments[i], 1);
+        values[i] = model.likely_current(lpns[i]);
+      end
+      writebacks_before = u_dma.writebacks;
+      logged_before = u_dma.writeback_log.size();
+
+      // bist_en and then CLEAN
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS / 2.0);
+      bist_en = 1;
+      bist_edge = cycle + 1;
+      repeat (offset) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY_NS / 2.0);
+      end
+      send_config(REG_CLEAN, 32'd0);
+      clean_edge = -1;
+      waited = 0;
+      while (clean_edge < 0 && waited < 8) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY_NS / 2.0);
+        waited++;
+        if (host_taken)
+          clean_edge = cycle;
+      end
+      if (clean_edge != bist_edge + offset)
+        fail($sformatf("%s: CLEAN taken %0d edges after the edge that sampled bist_en, expected %0d", where,
+                       clean_edge < 0 ? -1 : clean_edge - bist_edge, offset));
+
+      // every write-back of CLEAN ahead of bist_ready
+      limit = bist_entry_limit(0, SEGMENT_SLOTS);
+      waited = 0;
+      while (bist_ready !== 1'b1 && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (bist_ready !== 1'b1) begin
+        fail($sformatf("%s: bist_ready not high %0d cycles after CLEAN", where, limit));
+        finish_bench();
+      end
+      writeback_busy_cycles = 0;
+      writeback_quiet = 1;
+      note($sformatf("%s: bist_ready %0d cycles after CLEAN, %0d write-backs taken", where, waited,
+                     u_dma.writebacks - writebacks_before));
+      if (stat_ready !== 1'b0)
+        fail($sformatf("%s: stat_ready high while BIST is on", where));
+      if (u_dma.writebacks - writebacks_before != SEGMENT_SLOTS)
+        fail($sformatf("%s: bist_ready rose with %0d of the %0d write-backs of CLEAN taken", where,
+                       u_dma.writebacks - writebacks_before, SEGMENT_SLOTS));
+      missing = 0;
+      foreach (segments[i]) begin
+        int seen;
+        seen = 0;
+        for (int j = logged_before; j < u_dma.writeback_log.size(); j++)
+          if (u_dma.writeback_log[j] == longint'(segments[i]))
+            seen++;
+        if (seen != 1)
+          missing++;
+      end
+      if (missing != 0)
+        fail($sformatf("%s: %0d dirty segments not written back exactly once before bist_ready", where, missing));
+
+      // nothing may leave on seg_wb_ during or after BIST
+      leave_bist(where);
+      repeat (2000) @(posedge dma_clk);
+      writeback_quiet = 0;
+      if (writeback_busy_cycles != 0)
+        fail($sformatf("%s: seg_wb_tvalid high in %0d DMA cycles after bist_ready (%0d write-backs in all)", where,
+                       writeback_busy_cycles, u_dma.writebacks - writebacks_before));
+      missing = 0;
+      foreach (lpns[i])
+        if (flash.read(int'(lpns[i])) != values[i]) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("%s: flash holds %h for lpn %h after BIST, expected %h from CLEAN", where,
+                           flash.read(int'(lpns[i])), lpns[i], values[i]));
+        end
+      if (missing > 4)
+        fail($sformatf("%s: %0d of %0d LPNs lost in flash", where, missing, SEGMENT_SLOTS));
+    end
+    final_check("bist clean");
+  endtask
+
   // the bench's default settings, before each test of a list
   task automatic restore_defaults();
     background_traffic(0);
@@ -3864,6 +4078,8 @@ module dory_mus_tb;
       "done_at_decision": test_done_at_decision();
       "spread42": test_spread(42);
       "release_waiting": test_release_waiting();
+      "link_pace": test_link_pace();
+      "bist_clean": test_bist_clean();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
