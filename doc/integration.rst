@@ -95,10 +95,9 @@ and no hold arc, because its release is synchronized inside the block.
 
 A core reset empties the log, the queues and the segment cache. Mappings that are still in
 the log or in dirty segments are lost, so before a planned core reset the firmware sets
-FLUSH, waits for ``stat_log_entries`` to read 0 and writes CLEAN. Once the CLEAN word has
-been taken, it raises ``bist_en`` and waits for ``bist_ready``, which rises only once the
-DMA has taken CLEAN's write-backs (interface specification, section BIST mode), and it lowers
-``bist_en`` while ``core_rst_n`` is low. A DMA reset alone loses nothing, and the block
+FLUSH, waits for ``stat_log_entries`` to read 0, writes CLEAN, raises ``bist_en`` and waits
+for ``bist_ready``, which rises only once the DMA has taken CLEAN's write-backs (interface
+specification, section BIST mode), and it lowers ``bist_en`` while ``core_rst_n`` is low. A DMA reset alone loses nothing, and the block
 repeats the transfers it cut.
 
 DMA partner
@@ -151,11 +150,10 @@ sequence is:
 
 1. Write 1 to FLUSH and wait until ``stat_log_entries`` reads 0.
 2. Write CLEAN. Step 3 waits until the DMA has taken its write-backs.
-3. Once the CLEAN word has been taken on the host port, raise ``bist_en`` and wait for
-   ``bist_ready``. Entering BIST waits for the pipelines to empty and for the DMA to take
-   every write-back requested, CLEAN's included (interface specification, section BIST
-   mode), so lookup responses, GC completions and loads already requested must still be
-   taken.
+3. Raise ``bist_en`` and wait for ``bist_ready``. Entering BIST waits for the pipelines to
+   empty and for the DMA to take every write-back requested, CLEAN's included (interface
+   specification, section BIST mode), so lookup responses, GC completions and loads already
+   requested must still be taken.
 4. Drive one command a cycle on ``bist_*``. A write has ``bist_men`` and ``bist_wen`` high
    with data and bit mask. A read has ``bist_men`` and ``bist_ren`` high, with the expected
    data on ``bist_din``. With ``bist_addr[8]`` = 1 only the four 512-word cache macros take

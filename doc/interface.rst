@@ -456,9 +456,3 @@ write-back already requested is taken by the DMA, and ``bist_ready`` rises. From
 ``bist_ready`` falls and the block runs the log sweep and clears the segment tags, as after
 a core reset, because the patterns have overwritten the macros. Pending log entries and
 dirty segments are lost. ``stat_ready`` rises when the sweep ends.
-
-CLEAN's write-backs are among those taken before ``bist_ready`` rises only when the CLEAN
-word was taken no later than the edge that samples ``bist_en`` high. A CLEAN taken after
-that edge can let ``bist_ready`` rise first, and its write-backs are then lost or leave
-after BIST with what the patterns left in the cache. ``bist_en`` must therefore not rise
-before CLEAN has been taken.

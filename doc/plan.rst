@@ -754,7 +754,7 @@ sends its header beat, and load data from the DMA is written into the slot of th
 outstanding load, after which ``ld_done`` pulses. ``wb_done`` pulses only when the DMA side
 has seen the write-back's TLAST beat accepted at the port. That acknowledgement crosses to
 the core as a Gray count of completed write-backs. Headers and write-back data cross to the
-DMA side in one asynchronous FIFO, and load data crosses to the core in another.
+DMA side in one asynchronous FIFO of 16 words, and load data crosses to the core in another.
 
 Ordering rules
 --------------
@@ -843,9 +843,9 @@ Every crossing goes through ``mus_sync`` or is qualified by a synchronized signa
 
 The first stage of each synchronizer has a ``set_max_delay -ignore_clock_latency`` of half a
 core period (4.25 ns), and the FIFO words one of a core period (8.5 ns), each with no hold
-check. The half period also bounds the skew between the bits of a Gray pointer and keeps a
-reset request within one edge of a pointer that left with it (section Core reset alone). No
-clock groups and no blanket false paths are used.
+check. The half period also bounds the skew between the bits of a Gray pointer. A reset
+request set by the reset that tears a pointer is ordered against it by the check of section
+Core reset alone. No clock groups and no blanket false paths are used.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -879,10 +879,21 @@ leave the word and the binary pointer part old and part new, and the Gray pointe
 or new. The reader must learn of the reset before it can see such a pointer. The write
 pointers and the acknowledge count cross in three stages and the reset requests in two, and
 each first stage is bound to half a core period, so the request reaches the reader no later
-than the pointer that left at its edge, and the reader stops before it takes the word. This
-holds while the reset reaches the request flop and the writer's flops within the rest of that
-bound. No constraint bounds that skew, and it is measured on the routed layout (run record
-Torn words at a reset).
+than the pointer that left at its edge, and the reader stops before it takes the word. The
+request may reach its first stage up to one reader edge after the pointer reaches its own,
+because it has a stage less. This holds while
+
+*G* + *S*\ :sub:`w` + *S*\ :sub:`r` + *W* <= *P*
+
+where *G* is the latest arrival of the reset request at its first stage less the earliest
+arrival of the reset at a flop of the writer's side of the segment engine, *S*\ :sub:`w` the
+writer's clock skew between those flops and the Gray pointer's, *S*\ :sub:`r` the reader's
+clock skew between the pointers' first stages and the request's, *W* the reader's setup
+uncertainty plus 0.4 ns for the request's setup and the writer flop's recovery, and *P* the
+reader's period (8.5 ns for the DMA reset, whose pointers the core reads, and 10 ns for the
+core reset). ``make reset-order`` and ``make eco-reset-order`` measure each term on the
+routed layouts, one corner a session, and fail on a negative margin; ``make signoff`` runs
+both.
 The entries stay until the other side has taken the reset request, and write-back
 acknowledgements still in flight are dropped then. Each side starts its stream again two
 cycles after the handshake ends, once the cleared pointers, a stage later, have arrived. The segment ports accept nothing new from the core until both sides
@@ -925,10 +936,11 @@ the ports is given in the interface specification, section BIST mode. The port r
 ``bist_en`` sets ``quiesce``, which clears ``core_enable``, and the ready flops of the core
 ports follow. The sequencer then waits for a cycle in which every unit is idle. The drain is
 idle only with no write-back requested or unacknowledged and no slot still marked by CLEAN,
-and the segment engine only with no request outstanding. A CLEAN that leaves the ingress
-after the ports have closed marks its slots one cycle after its ``clean`` pulse, and every
-unit can be idle in the pulse cycle, so BIST can be entered before its write-backs start.
-The macros' enables are then held low for one cycle (``mem_hold``), after which
+and the segment engine only with no request outstanding. CLEAN and COUNTER_CLEAR act one
+cycle after the ingress has released their word, through the configuration unit's pulses, so
+the configuration unit counts as busy while a pulse is pending. A CLEAN taken up to the
+edge at which the ports close thus marks its slots before the sequencer can find every unit
+idle, and its write-backs are taken before ``bist_ready`` rises. The macros' enables are then held low for one cycle (``mem_hold``), after which
 ``bist_mode`` sets ``A_BIST_EN`` on every macro and ``bist_ready`` rises. The BIST port commands are registered at the port,
 and the registers are held at 0 outside BIST and around each ``A_BIST_EN`` edge. When
 ``bist_en`` falls, ``bist_ready`` and ``bist_mode`` fall, the enables are held low for one more
@@ -1434,7 +1446,12 @@ replacement of a dirty segment moves 130 beats out on ``seg_wb_`` (a write-back 
 and a load request of one) and 128 beats in on ``seg_ld_``. The two streams run at once, so
 the outbound stream sets the pace: 130 beats at 100 MHz take 1.30 us, which is 153 core
 cycles. The link carries at most 6.5 replacements per 1,000 core cycles. This assumes that
-the DMA takes write-back beats while it returns load data. A DMA that serializes them needs
+the DMA takes write-back beats while it returns load data, and that each FIFO holds more
+words than a pointer's round trip lasts DMA cycles. A word's write pointer crosses in three
+reader cycles and its read pointer returns in two writer cycles, with the port and credit
+registers at both ends, which comes to a little more than eight DMA cycles. The FIFOs
+therefore hold 16 words. With eight, a write-back of 129 beats took 139 to 145 DMA cycles
+and a load of 128 beats 131 to 133. A DMA that serializes them needs
 258 beats, or 304 core cycles, for each replacement. A clean replacement needs the 128 load
 beats alone, so loads never exceed about 6.6 per 1,000 cycles.
 
