@@ -28,9 +28,10 @@ set cache_channel 160
 set pair_gap 20
 set pairs_in_log_column 4
 set utilization_allowance 3
-# the drain changed after the freeze adds 1.25 points of this core at the start (53.2% against the planned 52%),
-# and the outline may not grow, so the placed band gets 1.5 points on top of the buffers' 3
-set utilization_after_freeze 1.5
+# the drain changed after the freeze adds 1.25 points of this core at the start (53.2% against the planned 52%), and
+# the 16-word segment FIFOs of release 1.4 1.9 points placed (57.5% against 55.6%); the outline may not grow, so the
+# placed band gets 3.5 points on top of the buffers' 3
+set utilization_after_freeze 3.5
 
 # pins
 set pin_order flow/pin_order.cfg
