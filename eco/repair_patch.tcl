@@ -83,9 +83,10 @@ if {$round > $routed_repair_rounds} {
 # The patch lengthens paths from the bank's registers through the arbiter to the way macros' address pins. On route-19
 # its worst path kept +0.04 ns after the rounds above, where the base keeps +0.58 ns. Paths under the margin get
 # larger cells only: no buffer is added or removed and no gate is copied, so the added count does not grow.
-# The margin is the routing stages' own, since the metal fill, which this extraction leaves out, took 0.58 ns from
-# the worst patch path of eco-08 (+0.262 ns) with the fill as a grounded net.
-set eco_setup_margin $setup_margin
+# The margin covers the metal fill, which this extraction leaves out: with the fill as a grounded net it took 0.58 ns
+# from the worst patch path of eco-08 and 0.56 ns from that of eco-15, whose path to a way macro's address then missed
+# by 0.028 ns at the routing stages' 0.5 ns, so 0.2 ns more is asked of the patch's paths.
+set eco_setup_margin [expr {$setup_margin + 0.2}]
 if {[sta::worst_slack -max] < $eco_setup_margin} {
   set masters [dict create]
   foreach inst [$block getInsts] {
