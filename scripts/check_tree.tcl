@@ -45,7 +45,7 @@ foreach clock {core_clk dma_clk} {
   set arrivals [lmap pin $sinks { arrival $pin }]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
-  set last [get_full_name [lindex $sinks [lsearch -exact $arrivals $latest]]]
+  set last [get_full_name [lindex $sinks [lsearch -exact -real $arrivals $latest]]]
   set macros [llength [lmap pin $sinks { if {[get_property $pin is_register_clock]} continue; set pin }]]
   verdict insertion [expr {$latest <= $insertion_limit}] \
     [format "%s %.3f to %.3f ns over %d sinks (%d macro pins), at most %.1f ns, latest %s" \
