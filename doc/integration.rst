@@ -7,22 +7,28 @@ north side and the DMA on its east side. Its ports, registers and behaviour are 
 the interface specification, and its implementation in the design specification. These
 notes cover what the chip must provide around it.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 changes no port, pin, pin order or outline of either revision. Its base is laid out
-anew from its RTL (run route-25), so its placement, clock tree and routes differ from those of
-release 1.2, and its ECO revision is that base with the relocation priority (eco-14: 148 cells
-added, 24 moved, the same seven flops as in releases 1.1 and 1.2). The committed views in
-``views/`` are those of release 1.3, and release 1.2's are kept in ``views/release-1.2/``.
-Sign-off of both revisions reads mean clock arrivals of 2.331 ns on ``core_clk`` and 2.143 ns
-on ``dma_clk`` at the slow corner and a spread of the port registers of 0.289 ns. At the ports,
-the write pointers' extra synchronizer stage and the link's extra cycle after a reset move
-``stat_dma_up`` one core cycle later after either reset, and each load beat and write-back
-acknowledgement one core cycle later and each write-back beat one DMA cycle later through the
-block; no protocol rule of the interface specification changes. The metal fill's timing of
-release 1.3 is in section Metal fill and timing, after the earlier releases'. The rest of these
-notes gives the earlier releases' runs where a figure was not measured again.
+Release 1.4 changes no port, pin, pin shape, pin order or outline of either revision. Its base
+is laid out anew from its RTL (run route-26), so its placement, clock tree and routes differ
+from those of release 1.3, and its ECO revision is that base with the relocation priority
+(eco-15: 131 cells added, 13 moved, the same seven flops as in the earlier releases). The
+committed views in ``views/`` are those of release 1.4, and release 1.3's are kept in
+``views/release-1.3/``. Sign-off of the base reads mean clock arrivals of 2.414 ns on
+``core_clk`` and 2.246 ns on ``dma_clk`` at the slow corner and a spread of the port registers
+of 0.263 ns, and of the ECO revision 2.414 ns, 2.246 ns and 0.261 ns.
+
+At the ports, the segment streams move one beat a DMA cycle again, as in release 1.2: with the
+DMA always ready and answering a load at once, a write-back of 129 beats takes 131 to 132 DMA
+cycles and a load of 128 beats 128 (testbench, ``link_pace``). A CLEAN taken on the host port
+before the ports close for BIST is processed, and its write-backs are taken before
+``bist_ready`` rises. As in release 1.3, ``stat_dma_up`` rises one core cycle later after either
+reset than in release 1.2, and each load beat and write-back acknowledgement takes one core
+cycle more and each write-back beat one DMA cycle more through the block. No protocol rule of
+the interface specification changes. The metal fill's timing of release 1.4 is in section
+Metal fill and timing, after the earlier releases'. The rest of these notes gives the earlier
+releases' runs where a figure was not measured again.
 
 Clocks
 ------
@@ -390,6 +396,32 @@ scan    fast    hold    +0.065   +0.081      +0.074       +0.032   +0.056      +
 In base 1.3 the worst functional path at the slow corner ends at ``u_drain.op_row_q[14]`` with
 and without fill. In the ECO revision the worst path with the fill as a ground net ends at
 ``g_bank[1].u_bank.u_way1.u_macro/A_ADDR[4]``, through the relocation ECO's arbiter.
+
+Release 1.4: ``make fill-timing`` and ``make eco-fill-timing`` on route-26 and eco-15 in the
+working build. Both pass, with no pin over a slew, load or fanout limit and the latest clock sink
+at 2.849 ns without derate (2.992 ns derated) in scan mode at the slow corner with the fill as a
+ground net. Worst slack in ns, from the router's extraction:
+
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+layout                  route-26 (base 1.4)                eco-15 (ECO revision 1.4)
+----------------------  --------------------------------  --------------------------------
+mode    corner  check   no fill  ground net  FILL shapes  no fill  ground net  FILL shapes
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+func    slow    setup   +0.538   +0.191      +0.491       +0.673   +0.181      +0.389
+func    slow    hold    +0.357   +0.250      +0.308       +0.322   +0.250      +0.301
+func    fast    setup   +2.886   +2.811      +2.835       +2.886   +2.811      +2.835
+func    fast    hold    +0.121   +0.127      +0.127       +0.095   +0.084      +0.088
+scan    slow    setup   +13.560  +12.605     +12.970      +13.484  +12.549     +12.906
+scan    slow    hold    +0.212   +0.250      +0.238       +0.213   +0.250      +0.238
+scan    fast    setup   +23.910  +23.614     +23.728      +23.887  +23.597     +23.709
+scan    fast    hold    +0.061   +0.077      +0.071       +0.062   +0.077      +0.071
+======  ======  ======  =======  ==========  ===========  =======  ==========  ===========
+
+In both revisions the worst functional path at the slow corner with the fill as a ground net
+ends at ``g_bank[0].u_bank.u_way0.u_macro/A_ADDR[6]``, from ``g_bank[0].u_bank.gc_read_pointer[1]``.
+The fill costs it 0.56 ns, most of it at a four-input NAND and an AOI driving long wires. On
+the first ECO layout it missed by 0.028 ns; the ECO's sizing step now works to 0.7 ns in place
+of 0.5 ns, which resizes 26 base cells in place of 8.
 
 Pins over the slew limit at the slow corner, in either mode (no pin is over a limit at the
 fast corner, and none over the capacitance or fanout limit anywhere):

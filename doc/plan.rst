@@ -1634,8 +1634,16 @@ section Status port) and the crossings of the FIFO pointers and the acknowledge 
 reset (section Core reset alone), with 13 more flops. Release 1.3 changes logic that the
 layout holds, so its base is laid out anew from ``rtl/``, which now holds the release of
 waiting sets (run route-25), and its ECO revision is the relocation priority laid by ECO on it
-(``eco/priority``, run eco-14). Synthesis of ``rtl/`` gives 59,842 cells with 15,122 registers.
-The freeze holds again after this release.
+(``eco/priority``, run eco-14). Synthesis of that RTL gave 59,842 cells with 15,122 registers.
+
+It was lifted once more for release 1.4, which gives the segment FIFOs 16 words (section
+Widest spread) and makes the configuration unit's pulses hold off BIST entry (section BIST).
+The FIFOs add 1,059 flops, so the base is laid out anew (run route-26) with the ECO revision
+on it (run eco-15). Synthesis of ``rtl/`` gives 64,832 cells with 16,181 registers, and the
+placed core is 57.5% full against 55.6% for release 1.3. The outline may not grow, so the
+floorplan check's band for RTL changed after the freeze is 3.5 points (1.5 for the drain of
+``d7dc0f1`` and 2 for the FIFOs), which puts its ceiling at 58.5%. The freeze holds again
+after this release.
 
 The first freeze was at commit ``01eadfa``, whose last change registers the BIST compares
 beside the macros (section BIST compare). The drain of commits ``cc06132`` to ``d7dc0f1``

@@ -1,6 +1,80 @@
 Release runs of both revisions
 ==============================
 
+Release 1.4 (route-26, eco-15)
+-------------------------------
+
+Release 1.4 was signed off in the working build. The base's layout is route-26, ``make gds
+THREADS=8`` on the layout sources of ``e8c5d95`` (06:55 to 07:10), and its sign-off ran from
+07:13 to 07:45 (``signoff run signoff/dory_mus.toml -j 6 --record``). The ECO revision is
+eco-15, ``make eco THREADS=8`` on it with the repair of ``cc27678`` (08:00 to 08:14), and its
+sign-off ran from 08:24 to 08:56 with ``-j 7 --record``. The verdict lines of both are
+``runs/signoff_release_1.4.txt``.
+
+.. code-block:: text
+
+   0af9375642aec3f6ae5920de8836c7c574b533c3e49c5bfc464ce6c1e6057ed8  route/dory_mus.def    (route-26)
+   8ab383a9048b6096b4ffe6794536606f33de0915c039af8e5058f7a176fa3085  gds/dory_mus.gds      (route-26)
+   52daa5f986bbef8150d2fbdba3970c0f339bf783079a423a53276d33f1c50d8f  eco/dory_mus.def      (eco-15)
+   353993d399a3256302161dc89f20cf64a803e957e65cff8f1cc85e77453aca59  eco/dory_mus.gds      (eco-15)
+   93ce6b73b66594dc2ca81024e8432bc77c8f2e3ebdaae0ad98f5d142ea9c2cb9  eco/patch.tcl         (eco-15)
+
+``934edc8`` changed the settings file (the floorplan check's band), which every layout stage
+reads, after route-26 was built. A fresh worktree at ``cc27678`` with an empty build folder
+therefore built both layouts again (``make gds eco THREADS=8``, 08:20 to 08:55). Its routed DEFs
+and ``patch.tcl`` equal those above byte for byte. Its GDS files differ in bytes, and a
+hierarchical XOR of each against the working build's (``strmxor -u``) found no difference. That
+build ran ``make check-floorplan``, ``check-tree`` and ``four-state`` at ``5375733``; sign-off was
+not run again there.
+
+Base 1.4
+~~~~~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  slack        42 of 42 items passed, 466 s
+   PASS  bench        16 of 16 items passed, 475 s
+   PASS  equiv        6 of 6 items passed, 475 s
+   PASS  drc          3 of 3 items passed, 1786 s
+   PASS  mutants      2 of 2 items passed, 1867 s
+   SIGNOFF PASS dory_mus: 30 passed; not applicable: frozen, levels, faults, record
+
+Setup +0.617 ns (func, slow), hold +0.064 ns (scan, fast) and +0.122 ns (func, fast), core clock
+arrival 2.414 ns and DMA 2.246 ns on average at the slow corner, clock-pin slew 121.7 ps at the
+typical corner, static IR drop 0.063%, power 89.7 mW, 62.7% of the core routed, 0 router
+violations. The project's own checks passed: ``make check-placed``, ``check-floorplan`` (57.5% of
+the core, at most 58.5%; fullest mouth 38.1%, at most 45%), ``check-tree`` (core sinks 1.928 to
+2.314 ns, DMA 2.254 to 2.268 ns, 44 spare leaves with at most 7 sinks), ``four-state``,
+``scan-shift`` on the routed netlist (18 passed, the swapped case caught), ``fill-timing``
+(+0.191 ns of setup with the fill as a grounded net, +0.491 ns as FILL shapes, +0.538 ns without;
+latest sink 2.849 ns without derate, 2.992 ns derated) and ``reset-order`` (margins +6.540 and
++7.372 ns at the slow corner, the case caught). ``check-floorplan`` first failed at 57.5%
+against the ceiling of 56.5%, and ``check-tree``'s case first stopped with an error; both are
+described in the run record Link pace and BIST entry after CLEAN and in ``5375733``.
+
+ECO revision 1.4
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 178 s
+   PASS  equiv        6 of 6 items passed, 379 s
+   PASS  slack        42 of 42 items passed, 495 s
+   PASS  frozen       6 of 6 items passed, 657 s
+   PASS  drc          3 of 3 items passed, 1812 s
+   PASS  mutants      2 of 2 items passed, 1937 s
+   SIGNOFF PASS dory_mus_eco: 31 passed; not applicable: levels, faults, record
+
+131 cells added, 13 moved, 42 resized and 23 removed against route-26 (limits 150 and 400), 1,675
+nets rerouted; setup +0.743 ns, hold +0.064 ns (scan, fast) and +0.092 ns (func, fast), 90.2 mW.
+The insertion placed 97 cells (90 logic, 7 scan flops) and the repair's rounds the other 34;
+its sizing step adds none. ``make eco-checks`` (scan shift 18 passed, four-state 16 passed), ``eco-fill-timing``
+(+0.181 ns with the fill as a grounded net), ``eco-reset-order`` and ``make eco-equivalence``
+(EQUIVALENT, exit 0) passed. The first eco-15, with the sizing step at 0.5 ns, failed
+``eco-fill-timing`` at -0.028 ns and was not signed off.
+
 Release 1.3 (route-25, eco-14)
 ------------------------------
 

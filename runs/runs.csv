@@ -55,3 +55,5 @@ eco-13,2026-12-23,7a6263c,signoff,+0.538,0.000,+0.039,,0,1720251,"ECO revision 1
 route-24,2026-12-24,a16be5c,droute,-1.566,-12.555,+0.050,265,597,,"RTL of a16be5c (release of waiting sets folded into rtl/, the counters' clear and the FIFO crossings mended) on the flow of release 1.2: 265 gcell edges short at the first global route (release 1.1's RTL: 14), 327 at its end; detailed routing stopped after 15 minutes with 597 violations, 495 of them at both mouths of bank 0's channel; stopped there"
 route-25,2026-12-24,377954b,signoff,+0.581,0.000,+0.066,45,0,1716263,"route-24 with the channel mouths held to 45% in global placement: 45 gcell edges short at the first global route, 71 at its end; 0 router violations; SIGNOFF PASS dory_mus with 30 checks, recorded; own checks and fill timing (+0.339 ns, ground net) passed; reset lag at the segment engine 0.487 ns (DMA) and 1.189 ns (core)"
 eco-14,2026-12-24,d6759aa,signoff,+0.575,0.000,+0.020,,0,1718106,"relocation-priority ECO on route-25 (make eco): SIGNOFF PASS dory_mus_eco with 31 checks, recorded; 148 cells added, 24 moved, 62 resized, 18 removed, 2832 nets rerouted; insertion needed a second detailed-routing call on 62 nets (23f6710); a first run with the repair buffering for length at 1,000 um added 158 and failed the goals; scan shift, four-state, fill timing (+0.254 ns, ground net) and make eco-equivalence passed"
+route-26,2026-12-24,e8c5d95,signoff,+0.617,0.000,+0.064,36,0,1823917,"RTL of 161d011 (segment FIFOs of 16 words, configuration pulses hold off BIST entry) on the flow of release 1.3: 36 gcell edges short at the first global route, 0 router violations; SIGNOFF PASS dory_mus with 30 checks, recorded; check-floorplan failed at 57.5% placed against 56.5% until the band was re-derived (934edc8); fill timing +0.191 ns (ground net); reset order +6.540 ns (DMA) and +7.372 ns (core) at the slow corner; rebuilt byte for byte in a fresh worktree of cc27678"
+eco-15,2026-12-24,cc27678,signoff,+0.743,0.000,+0.064,,0,1825306,"relocation-priority ECO on route-26 (make eco): SIGNOFF PASS dory_mus_eco with 31 checks, recorded; 131 cells added, 13 moved, 42 resized, 23 removed, 1675 nets rerouted; its first layout (sizing to 0.5 ns) missed setup by 0.028 ns with the fill as a ground net, and the sizing step to 0.7 ns (cc27678) gave +0.181 ns; scan shift, four-state, reset order and make eco-equivalence (EQUIVALENT, exit 0) passed; rebuilt byte for byte in a fresh worktree of cc27678"

@@ -48,6 +48,11 @@ With a lag of 1.189 ns, a clock-to-output of about 0.4 ns and the bound of 4.25 
 reaches its first stage at most 5.9 ns after the pointer, inside the core period of 8.5 ns less
 the first stage's setup and hold window, and inside the DMA period of 10 ns.
 
+This figure was a report only, and of the base alone. From release 1.4 on, ``make reset-order``
+and ``make eco-reset-order`` measure the request's own arrival at its first stage and fail on
+either revision when the order does not hold (run record Link pace and BIST entry after CLEAN,
+section Reset order).
+
 Tests
 -----
 
@@ -94,8 +99,9 @@ host updates at 42 segments     24, 35.2, 49          23, 34.8, 46
 loads at 42 segments            30, 35.3, 42          27, 32.3, 39
 ==============================  ====================  ====================
 
-The extra cycle on each load beat and acknowledgement moves the means by 1 to 3%, and the
-wide run's by 14%, within the seeds' spread. The seed runs' logs are not kept in the tree.
+The wide run's mean fell by 14% and the loads' at 42 segments by 9%. The cause was not the
+seeds' spread but the link's pace, which the third stage had slowed (run record Link pace and
+BIST entry after CLEAN). The seed runs' logs are not kept in the tree.
 
 Not covered
 -----------
