@@ -27,6 +27,11 @@ hierarchical XOR of each against the working build's (``strmxor -u``) found no d
 build ran ``make check-floorplan``, ``check-tree`` and ``four-state`` at ``5375733``; sign-off was
 not run again there.
 
+The release bars followed in the working build (``signoff run --release -j 7``, the base from
+09:25 and the ECO revision from 09:56): ``SIGNOFF PASS dory_mus`` with 31 checks and ``SIGNOFF
+PASS dory_mus_eco`` with 32, the record check 23 of 23 in each, against the figures that the
+recorded runs wrote.
+
 Base 1.4
 ~~~~~~~~
 
